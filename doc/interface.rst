@@ -1,0 +1,428 @@
+Interface
+=========
+
+Chiloe-FMX is seen from outside through four groups of ports: the two ring PHYs, the two local audio streams, the APB3 slave and the scan ports.
+This chapter gives what each port carries, the register map and the rules that apply wherever two requests can meet on one address or resource.
+It is written so that the block can be verified from it alone.
+Times are in cycles of clk_line (8.68 ns) unless a unit is given.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk_line
+     - in
+     - 1
+     - line clock, 115.2 MHz (2,400 x 48 kHz)
+   * - rst_line_n
+     - in
+     - 1
+     - line-domain reset, active low, asserted asynchronously, released through a synchronizer
+   * - pclk
+     - in
+     - 1
+     - APB clock, 50 MHz, asynchronous to clk_line
+   * - presetn
+     - in
+     - 1
+     - APB-domain reset, active low, asserted asynchronously, released through a synchronizer
+   * - ring_a_rx_data
+     - in
+     - 32
+     - ring A receive word, one per cycle, sampled on clk_line
+   * - ring_a_tx_data
+     - out
+     - 32
+     - ring A transmit word, one per cycle, from a register on clk_line
+   * - ring_b_rx_data
+     - in
+     - 32
+     - ring B receive word
+   * - ring_b_tx_data
+     - out
+     - 32
+     - ring B transmit word
+   * - loc_in_valid
+     - in
+     - 1
+     - local input word offered
+   * - loc_in_ready
+     - out
+     - 1
+     - local input word accepted in this cycle if loc_in_valid is high
+   * - loc_in_channel
+     - in
+     - 8
+     - local channel of the offered word, 0 to 255
+   * - loc_in_data
+     - in
+     - 32
+     - local input sample
+   * - loc_out_valid
+     - out
+     - 1
+     - local output word offered
+   * - loc_out_ready
+     - in
+     - 1
+     - local output word taken in this cycle if loc_out_valid is high
+   * - loc_out_channel
+     - out
+     - 8
+     - local channel of the offered output word
+   * - loc_out_data
+     - out
+     - 32
+     - local output sample
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - APB3 control
+   * - apb_paddr
+     - in
+     - 13
+     - byte address; bits 1 and 0 are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - read data, valid in the cycle in which apb_pready is high
+   * - apb_pready
+     - out
+     - 1
+     - access complete
+   * - apb_pslverr
+     - out
+     - 1
+     - access refused, valid with apb_pready
+   * - apb_irq
+     - out
+     - 1
+     - interrupt, a level from a pclk register
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable; held low in functional operation
+   * - scan_mode
+     - in
+     - 1
+     - scan mode; held low in functional operation
+   * - scan_in
+     - in
+     - 8
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan chain outputs
+
+Every output except apb_irq comes from a register on clk_line or pclk, so the ports can be timed against the clock at the port registers.
+
+Ring frame
+----------
+
+A ring carries one 32-bit word per cycle and a frame of 2,400 words every 48 kHz period.
+Word f of a frame belongs to codeword group g = f / 240 at offset o = f mod 240.
+Byte lane k is bits 8k+7 to 8k.
+Each group holds four RS(240,232) codewords, one per lane, sent in parallel.
+Offsets 0 to 231 carry data and 232 to 239 carry parity.
+
+The code is RS(255,247) over GF(2^8) shortened to 240 symbols, with the field polynomial x^8+x^4+x^3+x^2+1, primitive element alpha = 0x02 and generator roots alpha^0 to alpha^7.
+The byte at offset o is the coefficient of x^(239-o).
+The parity is the remainder of m(x) x^8 divided by the generator polynomial, so every valid codeword has zero syndromes.
+Up to four symbol errors per codeword are corrected.
+
+The payload index p = 232 g + o runs from 0 to 2,319 over the data words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - payload index
+     - content
+   * - 0
+     - sync word 0x1ACFFC1D
+   * - 1
+     - header word 1: bits 15..0 frame counter, bit 16 idle mark, bits 31..17 zero
+   * - 2 to 15
+     - header words 2 to 15, reserved; idle frames carry zero
+   * - 16 to 2,063
+     - audio slots 0 to 2,047 (slot s at p = 16 + s)
+   * - 2,064 to 2,319
+     - control words 0 to 255 (control word c at p = 2,064 + c)
+
+Receive
+-------
+
+The framer searches each ring for the sync word at a distance of 2,400 words from the previous candidate.
+A word counts as sync when it differs from 0x1ACFFC1D in at most two bits.
+Lock is declared after three syncs in a row and lost after four misses in a row.
+Each ring keeps a flywheel frame counter that steps at every frame start.
+It is loaded from header word 1 only when group 0 of the frame decoded in every lane and the headers of two frames in a row agree with each other.
+A decoded header that disagrees with the flywheel is counted in HEADER_MISMATCH and otherwise ignored.
+
+A codeword whose errors cannot be corrected (more than four, detected by the locator degree or by the number of roots found) fails.
+A failed codeword is passed on uncorrected and counted in UNCORRECTABLE.
+The number of corrected symbols is counted in CORRECTED.
+The decoder's latency is fixed and independent of the error pattern.
+
+Transmit
+--------
+
+Each transmitter forwards its own ring while that ring's receiver is locked.
+The hop latency from the receive port register to the transmit port register is exactly 310 cycles.
+A forwarded frame keeps every word as corrected by the decoder except:
+
+* audio slots whose slot-table entry has the add flag set, which are replaced by the local input word of the entry's channel,
+* the control words in the mailbox window of the frame for which a transmit message is armed, which are replaced by the transmit mailbox,
+* the parity words, which the encoder recomputes for all four lanes.
+
+A slot whose drop flag is set and whose add flag is clear is passed on unchanged.
+For a lane that failed in the receiver, the recomputed parity is XORed with the fixed pattern PARITY_POISON (eight bytes, offsets 232 to 239, given in the reference model), whose syndromes no correctable error pattern has.
+The next node therefore also sees that codeword as failed, and the failure stays visible around the ring.
+
+While its receiver has no lock, and during the initialization sweep, a transmitter sends idle frames.
+An idle frame carries the sync word, header word 1 with the idle mark set and the frame counter, zero in header words 2 to 15, zero audio except the transmitter's own adds, zero control words except an armed mailbox message, and valid parity.
+The idle mark of a forwarded frame is passed on unchanged.
+
+An idle transmitter takes its frame timing and counter from the other transmitter while that one forwards.
+It starts each frame at the other transmitter's start of the frame with the same counter plus the signed offset TX_OFFSET, so the two rings keep the skew they had while both were locked.
+The offset is measured whenever both transmitters forward, and firmware can write it for a cold start.
+When neither ring is locked both transmitters follow a free-running frame timer and counter, at the offset.
+A transmitter changes from idle to forwarding at the first frame start of its locked receiver, and from forwarding to idle by continuing the frame in progress as an idle frame.
+A change can shorten one frame, never lengthen it, so the interval between transmitted sync words never exceeds 2,400 cycles.
+
+Slot table
+----------
+
+The slot table has 2,048 entries of 16 bits, one per audio slot.
+Table word w at APB address 0x1000 + 4w holds slot 2w in bits 15..0 and slot 2w+1 in bits 31..16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 15
+     - add: replace the slot on both rings with the local input of the channel
+   * - 14
+     - drop: deliver the slot to the local output of the channel
+   * - 13..11
+     - reserved, written as zero, read as written
+   * - 10..8
+     - delay in frames, 0 to 6; 7 is taken as 6
+   * - 7..0
+     - local channel
+
+Each ring reads its own copy of the table.
+A table write lands in both copies in the same cycle, so both rings and the merge always see the same entry.
+A write takes effect for every slot that is read after it lands, which is at most one frame after the access completes.
+Which frame first uses a newly written entry is free.
+
+Deskew and merge
+----------------
+
+The corrected payload of both rings is written into a deskew buffer addressed by frame counter and payload index.
+The merge reads both rings at the same frame position and picks each codeword group from one ring.
+The base rule takes ring A's group unless it failed in any lane, otherwise ring B's.
+A ring takes part in the merge only while it is locked and its current frame is not marked idle, so the valid idle frames of a node whose input is cut do not displace the other ring.
+
+The merge starts once both rings are locked, or four frames after the first lock when the other ring stays down.
+Its timeline follows the later ring at a read distance of 8 payload words.
+The earlier ring may lead by up to 1,015 payload words (at least 1,047 cycles, 9.09 us).
+A larger lead is counted in DESKEW_EVENTS and the earlier ring is left out of the merge.
+When the reference ring drops out, the timeline stays on the other ring at the same read distance.
+A ring that regains lock rejoins at a frame boundary once its lead fits the buffer; if it is later than the timeline and its lag fits, the timeline steps back once to 8 words behind it.
+Each move of the timeline is counted in DESKEW_EVENTS.
+
+Latency equalizer and local outputs
+-----------------------------------
+
+A word of an audio slot whose drop flag is set is taken from the merged stream in merge frame n and delivered in merge frame n + 1 + d, where d is the slot's delay field (7 taken as 6).
+During each merge frame the block offers the 256 local channels in order, channel 0 first, on loc_out.
+A channel that no slot dropped into that frame is sent as zero.
+If two slots drop into the same channel and frame, the later slot's word is sent.
+
+An offered word stays on the port, with valid high and channel and data unchanged, until it is taken.
+If the stream of frame n has not finished when frame n + 1 starts, the word on the port is still sent, the remaining words of frame n are dropped and counted in EQ_DROPS, and the stream of frame n + 1 follows from channel 0.
+While the merge is not active no word is offered.
+When the merge stops, the equalizer memory is cleared, so no stale word is played when it starts again.
+
+Local inputs
+------------
+
+The neighbor sends each local input sample with its channel number, in any order.
+The local input buffer holds two halves of 256 words, selected by bit 0 of the frame counter.
+Both transmitters read the half given by bit 0 of the counter of the frame they send, so one frame counter carries the same local inputs on both rings.
+
+Half h is open for writing from the moment both transmitters have started frames of the other parity until either starts a frame of parity h.
+Words accepted while half h is open are added to the next frame of parity h on both rings.
+With the skew between the rings at most 1,059 cycles the window is at least 1,341 cycles long.
+loc_in_ready is low outside the window, in cycles where both transmitters read the buffer, and while the line domain is in reset.
+A channel written twice in one window keeps the later word.
+When the window closes, the number of words accepted short of 256 is counted in LOCAL_UNDERRUN, and the channels not written keep the word they held two frames earlier.
+
+Register file
+-------------
+
+The APB3 slave decodes a 13-bit byte address.
+Every access crosses to clk_line and back, so apb_pready is low for several pclk cycles; the count is free.
+Addresses without a register read zero and ignore writes, without an error.
+Writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - address
+     - name
+     - access
+     - function
+   * - 0x000
+     - ID
+     - RO
+     - 0x43464D58
+   * - 0x004
+     - STATUS
+     - RO
+     - bit 0 lock A, 1 lock B, 2 transmitter A forwarding, 3 transmitter B forwarding, 4 merge active, 5 ring A in merge, 6 ring B in merge, 7 receive mailbox full, 8 transmit message armed
+   * - 0x008
+     - IRQ_STATUS
+     - RW1C
+     - bit 0 message received, 1 lock changed on either ring, 2 transmit message sent on both rings, 3 deskew overflow
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - same bits; apb_irq is high while any enabled status bit is set
+   * - 0x010
+     - MBX_WINDOW
+     - RW
+     - bits 7..0 first control word of the mailbox window, bits 12..8 length 0 to 16 (0 disables the mailbox, larger values are taken as 16)
+   * - 0x014
+     - MBX_CONTROL
+     - WO
+     - write bit 0 to arm the transmit message, bit 1 to release the receive mailbox
+   * - 0x018
+     - MBX_FRAME
+     - RO
+     - bits 15..0 frame counter of the armed or last sent message, bits 31..16 frame counter of the last received message
+   * - 0x01C
+     - TX_OFFSET
+     - RW
+     - bits 11..0 signed offset in cycles of transmitter A's frame start after transmitter B's start of the frame with the same counter, -1,200 to 1,199; measured while both forward
+   * - 0x030
+     - reserved
+     - RO
+     - reads zero
+   * - 0x040
+     - CORRECTED_A
+     - RC
+     - corrected symbols on ring A
+   * - 0x044
+     - CORRECTED_B
+     - RC
+     - corrected symbols on ring B
+   * - 0x048
+     - UNCORRECTABLE_A
+     - RC
+     - failed codewords on ring A
+   * - 0x04C
+     - UNCORRECTABLE_B
+     - RC
+     - failed codewords on ring B
+   * - 0x050
+     - LOCK_CHANGES
+     - RC
+     - bits 15..0 lock changes of ring A, bits 31..16 of ring B
+   * - 0x054
+     - HEADER_MISMATCH
+     - RC
+     - bits 15..0 ring A, bits 31..16 ring B
+   * - 0x058
+     - DESKEW_EVENTS
+     - RC
+     - bits 15..0 deskew overflows, bits 31..16 timeline moves
+   * - 0x05C
+     - STREAM_EVENTS
+     - RC
+     - bits 15..0 equalizer words dropped, bits 31..16 local input words missing
+   * - 0x060
+     - MBX_EVENTS
+     - RC
+     - bits 15..0 messages received, bits 31..16 messages lost
+   * - 0x100 to 0x13C
+     - RX_MAILBOX
+     - RO
+     - receive mailbox words 0 to 15
+   * - 0x140 to 0x17C
+     - TX_MAILBOX
+     - RW
+     - transmit mailbox words 0 to 15
+   * - 0x1000 to 0x1FFC
+     - SLOT_TABLE
+     - RW
+     - table words 0 to 1,023
+
+RC counters count up and wrap; a write of any value clears the whole register.
+An event that meets a clearing write in the same cycle is lost.
+The ring counters count the group status of every group that reaches the merge's select logic.
+
+Mailbox
+-------
+
+The mailbox window (MBX_WINDOW) selects up to 16 control words, from the first control word up to word 255.
+Bit 31 of the window's first word is the message mark.
+
+To send, firmware writes the transmit mailbox and then arms it.
+The armed message is tied to the first frame counter that neither transmitter has started, and both transmitters replace the window's control words of that frame with the mailbox words, the first with its mark set.
+Both rings therefore carry the message in the same frame.
+STATUS bit 8 stays set until both transmitters have sent the frame, and IRQ_STATUS bit 2 is then set.
+While a message is armed, writes to the transmit mailbox and further arm requests are ignored.
+When no message is armed the window's control words are forwarded unchanged.
+
+To receive, the merge watches the window in the merged stream.
+A window whose first word carries the mark, and whose groups were all taken from a ring on which they decoded, is captured when the receive mailbox is empty.
+The mailbox then holds the message, STATUS bit 7 and IRQ_STATUS bit 0 are set, and MBX_FRAME gives its frame counter.
+It holds the message until firmware releases it.
+A marked window that arrives while the mailbox is full, or whose groups failed on both rings, is counted as lost in MBX_EVENTS.
+
+Slot-table access
+-----------------
+
+A table write is held in a one-entry write buffer and completes on APB once it is in the buffer.
+It lands in both copies in a cycle that no reader uses, at most one frame later.
+A second table write, or a table read, waits with apb_pready low until the buffered write has landed, so a read always returns the last completed write.
+APB reads come from ring A's copy and also wait for a cycle that no reader uses.
+
+Reset
+-----
+
+Each reset clears its own domain alone.
+rst_line_n and presetn must each be held low for at least 100 ns (five pclk cycles, twelve clk_line cycles), which clears both synchronizers and the handshake on both sides of the APB crossing.
+
+After rst_line_n is released, the line domain leaves reset two cycles later and then runs an initialization sweep of 512 cycles that writes zero to every word of the slot tables, the equalizer and the local input buffer.
+During the sweep and while rst_line_n is low the line domain counts as in reset: loc_in_ready and loc_out_valid are low and every APB access completes with apb_pslverr high and no effect.
+While rst_line_n is low the ring outputs are zero; during the sweep the transmitters send idle frames.
+A line reset discards a pending table write, and every counter, the mailboxes and TX_OFFSET return to zero.
+
+While presetn is low apb_pready, apb_pslverr, apb_prdata and apb_irq are low.
+A reset of either domain returns the other side of the APB handshake to idle through a synchronized reset indication, so no stale request or acknowledge survives.
+Whether an access cut by presetn takes effect is free: it does if its request had already reached clk_line.
+The first access after either reset ends is served normally once the line domain is ready.
+
+Scan
+----
+
+With scan_mode high, every internal reset is taken from its reset pin in place of its synchronizer, and the clock gates are open.
+With scan_en high, every register shifts on one of eight chains from scan_in[k] to scan_out[k], at 25 MHz on both clocks.
