@@ -236,7 +236,8 @@ Deskew and merge
 The corrected payload of both rings is written into a deskew buffer addressed by frame counter and payload index.
 The merge reads both rings at the same frame position and picks each codeword group from one ring.
 The base rule takes ring A's group unless it failed in any lane, otherwise ring B's.
-A ring takes part in the merge only while it is locked and its current frame is not marked idle, so the valid idle frames of a node whose input is cut do not displace the other ring.
+A ring takes part in the merge only while it is locked, its current frame's sync word was found and the frame is not marked idle.
+The valid idle frames of a node whose input is cut, and the all-zero words of a dead link during the four frames before lock is lost, therefore do not displace the other ring.
 
 The merge starts once both rings are locked, or four frames after the first lock when the other ring stays down.
 Its timeline follows the later ring at a read distance of 8 payload words.
