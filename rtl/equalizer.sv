@@ -1,0 +1,317 @@
+module equalizer
+  import chiloe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_ready,
+  input  logic        sweep_active,
+  input  logic [8:0]  sweep_address,
+  input  logic        write,
+  input  logic [7:0]  write_channel,
+  input  logic [2:0]  write_delay,
+  input  logic [31:0] write_data,
+  input  logic        merge_active,
+  input  logic        merge_frame_start,
+  input  logic [2:0]  merge_frame,
+  output logic        loc_out_valid,
+  input  logic        loc_out_ready,
+  output logic [7:0]  loc_out_channel,
+  output logic [31:0] loc_out_data,
+  output logic        drop,
+  output logic [8:0]  drop_words
+);
+
+  localparam int CHANNELS = 256;
+
+  // The reader changes frame slot at the first control word of the merge frame, not at word 0.
+  // No dropped slot is written between there and audio slot 0 of the next frame (288 cycles),
+  // so the words left unsent can be zeroed before a delay-6 write of the next frame reuses the slot.
+  localparam int SWITCH_CYCLE = CONTROL_FIRST + (CONTROL_FIRST / DATA_WORDS) * (GROUP_WORDS - DATA_WORDS);
+
+  // merged words, registered at the block edge
+  logic        in_write;
+  logic [7:0]  in_channel;
+  logic [2:0]  in_delay;
+  logic [31:0] in_data;
+  logic        in_active;
+  logic        in_start;
+  logic [2:0]  in_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_write <= 1'b0;
+      in_active <= 1'b0;
+      in_start <= 1'b0;
+      in_frame <= 3'd0;
+    end else begin
+      in_write <= write;
+      in_active <= merge_active;
+      in_start <= merge_frame_start;
+      in_frame <= merge_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_channel <= write_channel;
+    in_delay <= write_delay;
+    in_data <= write_data;
+  end
+
+  // target slot, a delay of 7 is taken as 6
+  logic [2:0] write_slot;
+  logic [1:0] write_bank;
+
+  assign write_slot = in_frame + 3'd1 + ((in_delay == 3'd7) ? 3'd6 : in_delay);
+  assign write_bank = write_slot[2:1];
+
+  // frame slot being streamed
+  logic        reader_run;
+  logic [2:0]  reader_slot;
+  logic [8:0]  read_channel;
+  logic [8:0]  load_channel;
+  logic [11:0] since_start;
+  logic        begin_now;
+  logic        switch_now;
+  logic        stop_now;
+  logic        flush;
+
+  assign begin_now = in_start && in_active && !reader_run && line_ready;
+  assign switch_now = reader_run && in_active && (since_start == 12'(SWITCH_CYCLE));
+  assign stop_now = reader_run && !in_active;
+  assign flush = switch_now || stop_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= 12'd0;
+    end else if (!in_active) begin
+      since_start <= 12'd0;
+    end else if (in_start) begin
+      since_start <= 12'd1;
+    end else if (since_start == 12'(SWITCH_CYCLE)) begin
+      since_start <= 12'd0;
+    end else if (since_start != 12'd0) begin
+      since_start <= since_start + 12'd1;
+    end
+  end
+
+  // clear after reset and whenever the merge stops
+  logic       clearing;
+  logic [8:0] clear_count;
+  logic       clear_now;
+  logic [8:0] clear_address;
+
+  assign clear_now = sweep_active || clearing;
+  assign clear_address = sweep_active ? sweep_address : clear_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b0;
+      clear_count <= 9'd0;
+    end else if (stop_now) begin
+      clearing <= 1'b1;
+      clear_count <= 9'd0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 9'd1;
+      if (clear_count == 9'(SWEEP_CYCLES - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // bank requests, merged words before the reader
+  logic       zero_pending;
+  logic [2:0] zero_slot;
+  logic [7:0] zero_channel;
+  logic       clean_active;
+  logic [2:0] clean_slot;
+  logic [7:0] clean_channel;
+  logic       read_valid_1;
+  logic       returned;
+  logic       held;
+  logic       waiting;
+  logic       load;
+  logic       read_want;
+  logic       zero_go;
+  logic       clean_go;
+  logic       read_go;
+
+  // The word read last stays in the bank's wrapper register until the next read of that bank,
+  // so one word is read ahead and waits there for the port.
+  assign waiting = returned || held;
+  assign load = waiting && (!loc_out_valid || loc_out_ready) && !flush;
+  assign read_want = reader_run && in_active && !clear_now && !read_channel[8] && !zero_pending && !switch_now
+                     && !read_valid_1 && (!waiting || load);
+  assign zero_go = zero_pending && !clear_now && !(in_write && (write_bank == zero_slot[2:1]));
+  assign clean_go = clean_active && !clear_now && !(in_write && (write_bank == clean_slot[2:1]))
+                    && !(zero_go && (zero_slot[2:1] == clean_slot[2:1]));
+  assign read_go = read_want && !(in_write && (write_bank == reader_slot[2:1]))
+                   && !(clean_go && (clean_slot[2:1] == reader_slot[2:1]));
+
+  logic        bank_enable [4];
+  logic        bank_write [4];
+  logic [8:0]  bank_address [4];
+  logic [31:0] bank_data [4];
+  logic [31:0] bank_read_data [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_enable[bank] = 1'b0;
+      bank_write[bank] = 1'b1;
+      bank_address[bank] = {reader_slot[0], read_channel[7:0]};
+      bank_data[bank] = 32'd0;
+      if (clear_now) begin
+        bank_enable[bank] = 1'b1;
+        bank_address[bank] = clear_address;
+      end else if (in_write && (write_bank == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_address[bank] = {write_slot[0], in_channel};
+        bank_data[bank] = in_data;
+      end else if (zero_go && (zero_slot[2:1] == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_address[bank] = {zero_slot[0], zero_channel};
+      end else if (clean_go && (clean_slot[2:1] == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_address[bank] = {clean_slot[0], clean_channel};
+      end else if (read_go && (reader_slot[2:1] == 2'(bank))) begin
+        bank_enable[bank] = 1'b1;
+        bank_write[bank] = 1'b0;
+      end
+    end
+  end
+
+  sram_1p u_bank_0 (
+    .clk(clk),
+    .enable(bank_enable[0]),
+    .write(bank_write[0]),
+    .address(bank_address[0]),
+    .write_data(bank_data[0]),
+    .read_data(bank_read_data[0])
+  );
+
+  sram_1p u_bank_1 (
+    .clk(clk),
+    .enable(bank_enable[1]),
+    .write(bank_write[1]),
+    .address(bank_address[1]),
+    .write_data(bank_data[1]),
+    .read_data(bank_read_data[1])
+  );
+
+  sram_1p u_bank_2 (
+    .clk(clk),
+    .enable(bank_enable[2]),
+    .write(bank_write[2]),
+    .address(bank_address[2]),
+    .write_data(bank_data[2]),
+    .read_data(bank_read_data[2])
+  );
+
+  sram_1p u_bank_3 (
+    .clk(clk),
+    .enable(bank_enable[3]),
+    .write(bank_write[3]),
+    .address(bank_address[3]),
+    .write_data(bank_data[3]),
+    .read_data(bank_read_data[3])
+  );
+
+  // reader, zero-writeback and cleanup of words left unsent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_run <= 1'b0;
+      reader_slot <= 3'd0;
+      read_channel <= 9'd0;
+      zero_pending <= 1'b0;
+      zero_slot <= 3'd0;
+      zero_channel <= 8'd0;
+      clean_active <= 1'b0;
+      clean_slot <= 3'd0;
+      clean_channel <= 8'd0;
+      read_valid_1 <= 1'b0;
+      returned <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      if (begin_now) begin
+        reader_run <= 1'b1;
+        reader_slot <= in_frame;
+        read_channel <= 9'd0;
+      end else if (stop_now) begin
+        reader_run <= 1'b0;
+      end else if (switch_now) begin
+        reader_slot <= in_frame + 3'd1;
+        read_channel <= 9'd0;
+      end else if (read_go) begin
+        read_channel <= read_channel + 9'd1;
+      end
+
+      if (stop_now) begin
+        zero_pending <= 1'b0;
+      end else if (read_go) begin
+        zero_pending <= 1'b1;
+        zero_slot <= reader_slot;
+        zero_channel <= read_channel[7:0];
+      end else if (zero_go) begin
+        zero_pending <= 1'b0;
+      end
+
+      if (stop_now) begin
+        clean_active <= 1'b0;
+      end else if (switch_now) begin
+        clean_active <= !read_channel[8];
+        clean_slot <= reader_slot;
+        clean_channel <= read_channel[7:0];
+      end else if (clean_go) begin
+        clean_channel <= clean_channel + 8'd1;
+        if (clean_channel == 8'(CHANNELS - 1)) begin
+          clean_active <= 1'b0;
+        end
+      end
+
+      read_valid_1 <= read_go;
+      returned <= read_valid_1 && !flush;
+      held <= waiting && !load && !flush;
+    end
+  end
+
+  // output port, an offered word holds until it is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loc_out_valid <= 1'b0;
+      loc_out_channel <= 8'd0;
+      load_channel <= 9'd0;
+    end else begin
+      if (load) begin
+        loc_out_valid <= 1'b1;
+        loc_out_channel <= load_channel[7:0];
+      end else if (loc_out_ready || !line_ready) begin
+        loc_out_valid <= 1'b0;
+      end
+
+      if (begin_now || switch_now) begin
+        load_channel <= 9'd0;
+      end else if (load) begin
+        load_channel <= load_channel + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      loc_out_data <= bank_read_data[reader_slot[2:1]];
+    end
+  end
+
+  // words of the old frame not sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop <= 1'b0;
+      drop_words <= 9'd0;
+    end else begin
+      drop <= switch_now && (load_channel != 9'(CHANNELS));
+      if (switch_now) begin
+        drop_words <= 9'(CHANNELS) - load_channel;
+      end
+    end
+  end
+
+endmodule
