@@ -423,6 +423,7 @@ module chiloe_fmx
     .offset_write_data(offset_write_data),
     .merge_active(merge_active),
     .merge_rings(merge_rings),
+    .merge_frame(merge_frame),
     .status_a_valid(status_a_valid),
     .status_a_count(status_a_count),
     .status_a_failed(status_a_failed),

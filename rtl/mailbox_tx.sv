@@ -1,0 +1,93 @@
+module mailbox_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+
+  // register port
+  input  logic        write,
+  input  logic [3:0]  write_index,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  read_index,
+  output logic [31:0] read_data,
+  input  logic        arm,
+  input  logic        enabled,
+  output logic        armed,
+  output logic [15:0] frame,
+  output logic        sent,
+
+  // transmitters
+  input  logic [15:0] tx_a_frame,
+  input  logic [15:0] tx_b_frame,
+  input  logic [3:0]  tx_a_index,
+  output logic [31:0] tx_a_data,
+  input  logic        tx_a_sent,
+  input  logic [3:0]  tx_b_index,
+  output logic [31:0] tx_b_data,
+  input  logic        tx_b_sent
+);
+
+  logic [31:0] words [16];
+  logic        sent_a;
+  logic        sent_b;
+  logic [15:0] frame_difference;
+  logic [15:0] later_frame;
+
+  // one clock gate per word, in place of a hold mux on every flop
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(write && !armed && (write_index == 4'(w))),
+      .test_enable(scan_mode),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 32'd0;
+      end else begin
+        word <= write_data;
+      end
+    end
+
+    assign words[w] = word;
+  end
+
+  assign read_data = words[read_index];
+  assign tx_a_data = words[tx_a_index];
+  assign tx_b_data = words[tx_b_index];
+
+  // the message goes into the first frame that neither transmitter has started,
+  // taking the later counter by serial-number order
+  assign frame_difference = tx_a_frame - tx_b_frame;
+  assign later_frame = frame_difference[15] ? tx_b_frame : tx_a_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      frame <= 16'd0;
+      sent_a <= 1'b0;
+      sent_b <= 1'b0;
+      sent <= 1'b0;
+    end else begin
+      sent <= 1'b0;
+      if (armed) begin
+        if ((sent_a || tx_a_sent) && (sent_b || tx_b_sent)) begin
+          armed <= 1'b0;
+          sent_a <= 1'b0;
+          sent_b <= 1'b0;
+          sent <= 1'b1;
+        end else begin
+          sent_a <= sent_a || tx_a_sent;
+          sent_b <= sent_b || tx_b_sent;
+        end
+      end else if (arm && enabled) begin
+        armed <= 1'b1;
+        frame <= later_frame + 16'd1;
+      end
+    end
+  end
+
+endmodule
