@@ -19,6 +19,10 @@ package chiloe_pkg;
   // header word 1
   parameter int HEADER_IDLE_BIT = 16;
 
+  // XORed onto the recomputed parity of a lane that failed upstream, so the next node fails it too.
+  // The byte for offset 232 + j sits in bits 63 - 8j down to 56 - 8j, as in the reference model.
+  parameter logic [63:0] PARITY_POISON = 64'h0101_0101_0101_0101;
+
   // slot entry fields
   parameter int SLOT_ADD_BIT = 15;
   parameter int SLOT_DROP_BIT = 14;

@@ -1,0 +1,450 @@
+module ring_tx
+  import chiloe_pkg::*;
+#(
+  parameter bit OFFSET_NEGATE = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_ready,
+  input  logic        locked,
+  input  logic        cor_valid,
+  input  logic [11:0] cor_word,
+  input  logic [15:0] cor_frame,
+  input  logic [31:0] cor_data,
+  input  logic [3:0]  cor_lane_fail,
+  input  logic        peer_forwarding,
+  input  logic        peer_frame_start,
+  input  logic [15:0] peer_frame,
+  output logic        forwarding,
+  output logic        frame_start,
+  output logic [15:0] frame,
+  input  logic        offset_write,
+  input  logic [11:0] offset_write_data,
+  output logic [11:0] offset,
+  input  logic        table_phase,
+  output logic        table_read,
+  output logic [9:0]  table_address,
+  input  logic [31:0] table_data,
+  output logic        local_read,
+  output logic [8:0]  local_address,
+  input  logic [31:0] local_data,
+  input  logic [7:0]  mbx_base,
+  input  logic [4:0]  mbx_length,
+  input  logic        mbx_armed,
+  input  logic [15:0] mbx_frame,
+  output logic [3:0]  mbx_index,
+  input  logic [31:0] mbx_data,
+  output logic        mbx_sent,
+  output logic [31:0] tx_data
+);
+
+  // The read stage, where frame_start and frame change, runs READ_LEAD cycles ahead of the
+  // add-drop select and 14 ahead of the port register. The lead covers the table read (3),
+  // buffering the pair, the local read (3) and capturing the word. After a realign the
+  // frame start comes only 3 cycles ahead of the sync at the port.
+  localparam int READ_LEAD = 11;
+
+  // receive stream
+  logic cor_start;
+  logic aligned;
+  logic realign;
+
+  assign cor_start = cor_valid && locked && line_ready && (cor_word == 12'd0);
+
+  // read stage position
+  logic [7:0]  read_offset;
+  logic [3:0]  read_group;
+  logic [11:0] read_payload;
+  logic        start_at_zero;
+  logic        last_word;
+  logic [7:0]  next_offset;
+  logic [3:0]  next_group;
+  logic [11:0] next_payload;
+
+  assign last_word = (read_group == 4'(GROUPS - 1)) && (read_offset == 8'(GROUP_WORDS - 1));
+  assign aligned = forwarding && (read_group == 4'd0) && (read_offset == 8'(READ_LEAD - 1)) && (frame == cor_frame);
+  assign realign = cor_start && !aligned;
+
+  always_comb begin
+    next_offset = read_offset + 8'd1;
+    next_group = read_group;
+    if (read_offset == 8'(GROUP_WORDS - 1)) begin
+      next_offset = 8'd0;
+      next_group = read_group + 4'd1;
+    end
+    next_payload = read_payload;
+    if (next_offset < 8'(DATA_WORDS)) begin
+      next_payload = read_payload + 12'd1;
+    end
+  end
+
+  // time since the peer's frame start
+  logic [11:0]        peer_elapsed;
+  logic [11:0]        elapsed_now;
+  logic               peer_forwarding_last;
+  logic               peer_steady;
+  logic               steady_now;
+  logic               same_frame;
+  logic               later_frame;
+  logic signed [13:0] measured;
+  logic signed [13:0] measured_offset;
+  logic               measure;
+
+  assign elapsed_now = peer_frame_start ? 12'd0 : peer_elapsed;
+  assign steady_now = peer_frame_start ? peer_forwarding_last : peer_steady;
+  assign same_frame = (frame == peer_frame);
+  assign later_frame = (frame == peer_frame + 16'd1);
+  assign measured = same_frame ? $signed({2'b00, elapsed_now}) : $signed({2'b00, elapsed_now}) - 14'sd2400;
+  assign measured_offset = OFFSET_NEGATE ? -measured : measured;
+  assign measure = frame_start && start_at_zero && forwarding && peer_forwarding && steady_now && (same_frame || later_frame) && (measured_offset >= -14'sd1200) && (measured_offset <= 14'sd1199);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_elapsed <= 12'd0;
+      peer_forwarding_last <= 1'b0;
+      peer_steady <= 1'b0;
+      offset <= 12'd0;
+    end else begin
+      if (peer_frame_start) begin
+        peer_elapsed <= 12'd1;
+      end else if (peer_elapsed != 12'hFFF) begin
+        peer_elapsed <= peer_elapsed + 12'd1;
+      end
+      peer_forwarding_last <= peer_forwarding;
+      peer_steady <= steady_now;
+      if (offset_write) begin
+        offset <= offset_write_data;
+      end else if (measure) begin
+        offset <= measured_offset[11:0];
+      end
+    end
+  end
+
+  // timing taken from the peer
+  logic signed [11:0] own_offset;
+  logic               offset_positive;
+  logic [11:0]        follow_delay;
+  logic               follow_schedule;
+  logic               follow_armed;
+  logic               follow_pending;
+  logic               follow_now;
+  logic [15:0]        follow_target;
+
+  assign own_offset = OFFSET_NEGATE ? -$signed(offset) : $signed(offset);
+  assign offset_positive = (own_offset > 12'sd0);
+  assign follow_delay = offset_positive ? own_offset : own_offset + 12'd2400;
+
+  // transmitter B follows A even when A free-runs, so one timer serves both when neither ring is locked
+  assign follow_schedule = peer_frame_start && !forwarding && (peer_forwarding || OFFSET_NEGATE);
+  assign follow_armed = follow_schedule || follow_pending;
+  assign follow_now = !forwarding && follow_armed && (elapsed_now == follow_delay - 12'd1);
+  assign follow_target = offset_positive ? peer_frame : peer_frame + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_pending <= 1'b0;
+    end else begin
+      follow_pending <= !forwarding && follow_armed && !follow_now;
+    end
+  end
+
+  // frame starts at the read stage
+  logic        start_pulse;
+  logic [15:0] start_frame;
+
+  assign start_pulse = !realign && (follow_now || last_word);
+  assign start_frame = follow_now ? follow_target : frame + 16'd1;
+
+  // A realign puts the read stage READ_LEAD words into the received frame, since its first
+  // words are sync and header and need no reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_offset <= 8'(GROUP_WORDS - 1);
+      read_group <= 4'(GROUPS - 1);
+      read_payload <= 12'(PAYLOAD_WORDS - 1);
+      frame <= 16'hFFFF;
+      frame_start <= 1'b0;
+      start_at_zero <= 1'b0;
+      forwarding <= 1'b0;
+    end else if (realign) begin
+      read_offset <= 8'(READ_LEAD);
+      read_group <= 4'd0;
+      read_payload <= 12'(READ_LEAD);
+      frame <= cor_frame;
+      frame_start <= 1'b1;
+      start_at_zero <= 1'b0;
+      forwarding <= 1'b1;
+    end else if (start_pulse) begin
+      read_offset <= 8'd0;
+      read_group <= 4'd0;
+      read_payload <= 12'd0;
+      frame <= start_frame;
+      frame_start <= 1'b1;
+      start_at_zero <= 1'b1;
+      forwarding <= forwarding && locked && line_ready;
+    end else begin
+      read_offset <= next_offset;
+      read_group <= next_group;
+      read_payload <= next_payload;
+      frame_start <= 1'b0;
+    end
+  end
+
+  // read stage decode
+  logic        read_data_word;
+  logic        read_audio;
+  logic        read_control;
+  logic [11:0] read_slot;
+  logic [11:0] read_control_index;
+  logic        read_request;
+
+  assign read_data_word = (read_offset < 8'(DATA_WORDS));
+  assign read_audio = read_data_word && (read_payload >= 12'(AUDIO_FIRST)) && (read_payload < 12'(CONTROL_FIRST));
+  assign read_control = read_data_word && (read_payload >= 12'(CONTROL_FIRST));
+  assign read_slot = read_payload - 12'(AUDIO_FIRST);
+  assign read_control_index = read_payload - 12'(CONTROL_FIRST);
+
+  // A table word holds an even slot and the next one, which is never across a parity gap.
+  // The read goes out in the phase-0 cycle of the two, so it is issued with phase 1.
+  assign read_request = line_ready && read_audio && !table_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+      table_address <= 10'd0;
+    end else begin
+      table_read <= read_request;
+      table_address <= read_slot[10:1];
+    end
+  end
+
+  // mailbox window at the read stage
+  logic [4:0] window_length;
+  logic [7:0] window_position;
+  logic       armed_frame;
+  logic       read_window;
+  logic       read_first;
+  logic       read_last;
+  logic       read_sent;
+
+  assign window_length = (mbx_length > 5'd16) ? 5'd16 : mbx_length;
+  assign window_position = read_control_index[7:0] - mbx_base;
+  assign armed_frame = mbx_armed && (frame == mbx_frame);
+  assign read_window = armed_frame && read_control && (read_control_index[7:0] >= mbx_base) && (window_position < {3'b000, window_length});
+  assign read_first = read_window && (window_position == 8'd0);
+  assign read_last = read_window && ((window_position == {3'b000, window_length} - 8'd1) || (read_control_index[7:0] == 8'd255));
+  assign read_sent = (window_length == 5'd0) ? (armed_frame && read_control && (read_control_index[7:0] == 8'd255)) : read_last;
+
+  // flags carried from the read stage, indexed by lead
+  logic [10:5] audio_lead;
+  logic [10:5] odd_lead;
+  logic [10:5] half_lead;
+  logic [9:6]  request_lead;
+  logic [10:0] window_lead;
+  logic [10:1] first_lead;
+  logic [10:1] sent_lead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      audio_lead <= '0;
+      odd_lead <= '0;
+      half_lead <= '0;
+      request_lead <= '0;
+      window_lead <= '0;
+      first_lead <= '0;
+      sent_lead <= '0;
+    end else begin
+      audio_lead <= {read_audio, audio_lead[10:6]};
+      odd_lead <= {read_slot[0], odd_lead[10:6]};
+      half_lead <= {frame[0], half_lead[10:6]};
+      request_lead <= {table_read, request_lead[9:7]};
+      window_lead <= {read_window, window_lead[10:1]};
+      first_lead <= {read_first, first_lead[10:2]};
+      sent_lead <= {read_sent, sent_lead[10:2]};
+    end
+  end
+
+  // slot entry and local read
+  logic [1:0]      pair_add;
+  logic [1:0][7:0] pair_channel;
+  logic            entry_add;
+  logic [7:0]      entry_channel;
+  logic            add_now;
+  logic [3:0]      add_lead;
+
+  assign entry_add = odd_lead[5] ? pair_add[1] : pair_add[0];
+  assign entry_channel = odd_lead[5] ? pair_channel[1] : pair_channel[0];
+  assign add_now = audio_lead[5] && entry_add;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_add <= 2'b00;
+      pair_channel <= '0;
+      local_read <= 1'b0;
+      local_address <= 9'd0;
+      add_lead <= '0;
+    end else begin
+      if (audio_lead[6] && !odd_lead[6]) begin
+        pair_add <= (request_lead[6] || request_lead[7]) ? {table_data[16 + SLOT_ADD_BIT], table_data[SLOT_ADD_BIT]} : 2'b00;
+        pair_channel <= {table_data[23:16], table_data[7:0]};
+      end
+      local_read <= add_now;
+      local_address <= {half_lead[5], entry_channel};
+      add_lead <= {local_read, add_lead[3:1]};
+    end
+  end
+
+  // mailbox read, local or mailbox word captured for the select stage, sent pulse
+  logic        jump;
+  logic [15:0] jump_frame;
+  logic        mbx_drop;
+  logic        mbx_sent_next;
+  logic        mbx_done;
+  logic [31:0] insert_word;
+
+  // A jump that skips the armed frame gives the message up on this ring, so mbx_armed cannot hang.
+  assign jump = realign || (follow_now && !(last_word && (follow_target == frame + 16'd1)));
+  assign jump_frame = realign ? cor_frame : follow_target;
+  assign mbx_drop = jump && (jump_frame != mbx_frame) && (jump_frame + 16'd1 != mbx_frame);
+  assign mbx_sent_next = mbx_armed && !mbx_done && (sent_lead[1] || mbx_drop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbx_index <= 4'd0;
+      mbx_sent <= 1'b0;
+      mbx_done <= 1'b0;
+      insert_word <= '0;
+    end else begin
+      if (window_lead[2]) begin
+        mbx_index <= first_lead[2] ? 4'd0 : mbx_index + 4'd1;
+      end
+      mbx_sent <= mbx_sent_next;
+      mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);
+      insert_word <= window_lead[1] ? {mbx_data[31] || first_lead[1], mbx_data[30:0]} : local_data;
+    end
+  end
+
+  // input register
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic [3:0]  in_fail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_data <= '0;
+      in_fail <= 4'd0;
+    end else begin
+      in_valid <= cor_valid && locked;
+      in_data <= cor_data;
+      in_fail <= cor_lane_fail;
+    end
+  end
+
+  // select stage position, READ_LEAD words behind the read stage
+  logic [READ_LEAD-1:0] start_delay;
+  logic [7:0]           select_offset;
+  logic [3:0]           select_group;
+  logic                 select_forwarding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      select_offset <= 8'(GROUP_WORDS - 1 - READ_LEAD);
+      select_group <= 4'(GROUPS - 1);
+      select_forwarding <= 1'b0;
+    end else begin
+      if (realign) begin
+        start_delay <= '0;
+      end else begin
+        start_delay <= {start_delay[READ_LEAD-2:0], start_pulse};
+      end
+      if (cor_start || start_delay[READ_LEAD-1]) begin
+        select_offset <= 8'd0;
+        select_group <= 4'd0;
+      end else if (select_offset == 8'(GROUP_WORDS - 1)) begin
+        select_offset <= 8'd0;
+        select_group <= (select_group == 4'(GROUPS - 1)) ? 4'd0 : select_group + 4'd1;
+      end else begin
+        select_offset <= select_offset + 8'd1;
+      end
+      select_forwarding <= cor_start || (select_forwarding && cor_valid && locked);
+    end
+  end
+
+  // add-drop select
+  logic        sync_position;
+  logic        header_position;
+  logic        payload_area;
+  logic        forward_word;
+  logic [31:0] select_word;
+
+  assign sync_position = (select_group == 4'd0) && (select_offset == 8'd0);
+  assign header_position = (select_group == 4'd0) && (select_offset == 8'(HEADER_FIRST));
+  assign payload_area = (select_group != 4'd0) || (select_offset >= 8'(AUDIO_FIRST));
+  assign forward_word = select_forwarding && in_valid;
+
+  // Flags left in flight by a realign land on header words and are ignored there.
+  // The idle header takes the read-stage counter, which is READ_LEAD words into the same frame.
+  always_comb begin
+    if ((add_lead[0] || window_lead[0]) && payload_area) begin
+      select_word = insert_word;
+    end else if (forward_word) begin
+      select_word = in_data;
+    end else if (sync_position) begin
+      select_word = SYNC_WORD;
+    end else if (header_position) begin
+      select_word = {15'd0, 1'b1, frame};
+    end else begin
+      select_word = 32'd0;
+    end
+  end
+
+  logic [31:0] stage_word;
+  logic        stage_first;
+  logic        stage_parity;
+  logic [2:0]  stage_index;
+  logic [3:0]  stage_poison;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word <= '0;
+      stage_first <= 1'b0;
+      stage_parity <= 1'b0;
+      stage_index <= 3'd0;
+      stage_poison <= 4'd0;
+    end else begin
+      stage_word <= select_word;
+      stage_first <= (select_offset == 8'd0);
+      stage_parity <= (select_offset >= 8'(DATA_WORDS));
+      stage_index <= select_offset[2:0];
+      stage_poison <= forward_word ? in_fail : 4'd0;
+    end
+  end
+
+  // encoder and port register
+  logic [31:0] encoded_word;
+  logic [31:0] tx_port_q;
+
+  tx_encoder u_encoder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data(stage_word),
+    .first(stage_first),
+    .parity(stage_parity),
+    .index(stage_index),
+    .poison(stage_poison),
+    .word(encoded_word)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_port_q <= '0;
+    end else begin
+      tx_port_q <= encoded_word;
+    end
+  end
+
+  assign tx_data = tx_port_q;
+
+endmodule
