@@ -1,0 +1,40 @@
+set design $::env(DESIGN)
+set out $::env(SYNTH_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set_thread_count $::env(THREADS)
+
+# libraries, slow corner; the first sets the units, the macros come last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# wire estimate from the technology, not from the wire load model
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# clock gates are instantiated by the rtl alone, and scan flops come from the layout
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+
+read_rtl -top $design {*}$::env(RTL_FILES)
+set_reset_inputs {rst_line_n presetn}
+
+# registers stay as the rtl names them, holding their own value, so that the sign-off rtl check can pair them
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out/stages
+
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 4 > $out/paths.rpt
+write_register_record $out/registers.tsv
+write_netlist $out/$design.v
