@@ -1,0 +1,147 @@
+DESIGN := chiloe_fmx
+BUILD := build/$(DESIGN)
+PYTHON ?= python3
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+
+# kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# sources
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/lib/*.tcl))
+
+# each stage reruns only when its stamp, a hash of what it reads, changes.
+STAMP = $(PYTHON) scripts/stamp.py
+
+# layout stages, in order; each script writes $(BUILD)/STAGE/$(DESIGN).odb and .def
+SCRIPT_stitch := flow/$(DESIGN)/scan.tcl
+LAYOUT_SCRIPT = $(or $(SCRIPT_$(1)),flow/$(DESIGN)/$(1).tcl)
+TARGET_CHECK ?= flow/check_targets.py
+
+-include flow/layout.mk
+
+.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv early signoff-quick targets ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: $(BUILD)/place/checked $(BUILD)/equiv/passed
+
+# synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	DESIGN=$(DESIGN) SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) MACROS="$(MACROS)" SDC=constraints/func.sdc \
+	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -40 $(BUILD)/synth/synth.log; exit 1)
+	grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# layout
+LAYOUT_ENV = LAYOUT_NETLIST=$(BUILD)/synth/$(DESIGN).v LAYOUT_SDC=constraints/func.sdc LAYOUT_RESULTS=$(BUILD) \
+             LAYOUT_THREADS=$(THREADS)
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $$(FLOW_SCRIPTS) $$(CONSTRAINTS) --setting "$$(PNR_RUN) $(call LAYOUT_SCRIPT,$(1))"
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	@test -f $(call LAYOUT_SCRIPT,$(1)) || (echo "no layout script $(call LAYOUT_SCRIPT,$(1)) yet"; exit 1)
+	mkdir -p $(BUILD)/$(1)
+	$$(LAYOUT_ENV) $$(PNR_RUN) $(call LAYOUT_SCRIPT,$(1)) > $(BUILD)/$(1)/$(1).log 2>&1 || (tail -40 $(BUILD)/$(1)/$(1).log; exit 1)
+	test -f $(BUILD)/$(1)/$(DESIGN).def
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
+$(eval $(call layout_stage,stitch,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call layout_stage,place,$(BUILD)/stitch/$(DESIGN).odb))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb))
+$(eval $(call layout_stage,finish,$(BUILD)/route/$(DESIGN).odb))
+
+# stream out; the technology file names the LEFs by absolute path, since KLayout reads them from the DEF's folder
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+# the SRAM streams leave these bit-cell frames empty, as the kit ships them.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/finish/$(DESIGN).gds: $(BUILD)/finish/$(DESIGN).odb
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/finish/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)/finish \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/finish/$(DESIGN).def -rd in_files="$(LAYOUT_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/finish/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/finish/gds.log 2>&1 || (tail -20 $(BUILD)/finish/gds.log; exit 1)
+
+gds: $(BUILD)/finish/$(DESIGN).gds
+
+# constraints, macros and supplies of the placed design, in both modes
+$(BUILD)/place/checks.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< scripts/check_layout.tcl $(CONSTRAINTS) --setting "$(PNR_RUN) $(MACROS)"
+
+$(BUILD)/place/checked: $(BUILD)/place/checks.sha
+	rm -f $@
+	failed=0; for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/place/$(DESIGN).odb CHECK_SDC=constraints/$$mode.sdc MACROS="$(MACROS)" \
+	  CHECK_UNTIMED=$(BUILD)/place/untimed_$$mode.txt \
+	  $(PNR_RUN) scripts/check_layout.tcl > $(BUILD)/place/check_$$mode.log 2>&1 || failed=1; \
+	  grep -h -E "^(FAULT|CHECK)" $(BUILD)/place/check_$$mode.log; \
+	done; \
+	sort -u $(BUILD)/place/untimed_func.txt > $(BUILD)/place/untimed_func.sorted; \
+	sort -u $(BUILD)/place/untimed_shift.txt > $(BUILD)/place/untimed_shift.sorted; \
+	comm -12 $(BUILD)/place/untimed_func.sorted $(BUILD)/place/untimed_shift.sorted > $(BUILD)/place/untimed.txt; \
+	sed 's/^/FAULT: untimed in every mode, /' $(BUILD)/place/untimed.txt; \
+	test $$failed -eq 0 -a ! -s $(BUILD)/place/untimed.txt
+	touch $@
+
+place-checks: $(BUILD)/place/checked
+
+# equivalence of the placed netlist with the rtl
+$(BUILD)/place/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(BUILD)/place/netlist.log 2>&1 || (tail $(BUILD)/place/netlist.log; exit 1)
+
+$(BUILD)/equiv/inputs.sha: $(BUILD)/place/$(DESIGN).v FORCE
+	@$(STAMP) $@ $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(RTL_FILES) $(EQUIV_SCRIPT) --setting "$(EQUIV_RUN) $(MACROS)"
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(BUILD)/place/$(DESIGN).v --stages $(BUILD)/synth/stages \
+	  --out $(BUILD)/equiv/run $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk_line --clock pclk \
+	  --hold scan_en=0 --remove-port scan_out --threads $(THREADS) $(RTL_FILES)
+	touch $@
+
+equiv: $(BUILD)/equiv/passed
+
+# sign-off
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)
+
+targets: $(BUILD)/place/$(DESIGN).odb
+	@test -f $(TARGET_CHECK) || (echo "no floorplan and scan target check $(TARGET_CHECK) yet"; exit 1)
+	$(PYTHON) $(TARGET_CHECK) $(BUILD)
+
+ci:
+	$(PYTHON) scripts/ci.py
+
+signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD) build/signoff-ci build/signoff-early build/signoff/$(DESIGN)

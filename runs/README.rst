@@ -1,0 +1,33 @@
+Runs
+====
+
+Each run that decided something has a record beside this file.
+Area is the cell area including the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `first_synthesis <first_synthesis.rst>`_
+     - synthesis
+     - 0.00 (estimate)
+     - 0.00 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 2,395,117
+   * - `early_signoff_via_rule <early_signoff_via_rule.rst>`_
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured

@@ -1,0 +1,65 @@
+include = "signoff/chiloe_fmx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/chiloe_fmx/synth/chiloe_fmx.v"
+def = "build/chiloe_fmx/finish/chiloe_fmx.def"
+gds = "build/chiloe_fmx/finish/chiloe_fmx.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, so scan_in drives nothing and scan_out is tied low in the rtl"
+
+# apb crossing, clk_line to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_access.acknowledge", "u_regs.line_alive", "u_regs.u_bank.irq_level"]
+reason = "handshake acknowledge, line-domain alive flag and interrupt level, each through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_access.read_data"]
+reason = "read data is held until the acknowledge toggles and is taken only after its synchronizer"
+
+# apb crossing, pclk to clk_line
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.request", "u_regs.u_apb.apb_alive"]
+reason = "handshake request and apb-domain alive flag, each through a two-stage sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.hold_address", "u_regs.u_apb.hold_write", "u_regs.u_apb.hold_data"]
+reason = "address, direction and write data are held from the request until the acknowledge and are taken only after the request synchronizer"
+
+# resets and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_line_n", "presetn"]
+modes = ["shift"]
+reason = "under scan_mode each domain reset is taken from its pin, held inactive by the tester during shift"
