@@ -11,3 +11,4 @@ EQUIV_SCRIPT = tools/equivalence.py
 
 # simulation
 SIM_RUN = poppy sim
+include tools/scan.mk
