@@ -29,7 +29,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv early signoff-quick targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim early signoff-quick targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -125,6 +125,19 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
 	touch $@
 
 equiv: $(BUILD)/equiv/passed
+
+# scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_CHAINS ?= $(BUILD)/stitch/scan_chains.tsv
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_CELL_LIB := $(firstword $(SLOW_LIBS))
+SCAN_MACRO_LIBS := $(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))
+
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	$(call CELL_MODELS,$(SCAN_CELL_LIB),$(SCAN_DIR)/cells.v) > $(SCAN_DIR)/models.log 2>&1 || (cat $(SCAN_DIR)/models.log; exit 1)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SCAN_DIR)/cells.v \
+	  --liberty $(SCAN_CELL_LIB) $(foreach lib,$(SCAN_MACRO_LIBS),--macro-liberty $(lib)) --out $(SCAN_DIR) --run '$(SCAN_SIM_RUN)'
 
 # sign-off
 signoff-quick:
