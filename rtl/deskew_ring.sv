@@ -108,6 +108,21 @@ module deskew_ring
     write_data <= cor_data;
   end
 
+  // A frame whose corrected word 0 is not the sync word counts as idle: a dead link sends zero
+  // words that decode as valid codewords until the framer has missed four syncs.
+  logic frame_sync_ok;
+  logic frame_left_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sync_ok <= 1'b0;
+    end else if (accept_first) begin
+      frame_sync_ok <= (cor_data == SYNC_WORD);
+    end
+  end
+
+  assign frame_left_out = cor_idle || !frame_sync_ok;
+
   // Idle mark and group status are taken from the inputs while word 2 of the group is in the
   // write register, so from word 3. The status holds for the whole group and the mark from word 2 on.
   logic frame_idle;
@@ -118,7 +133,7 @@ module deskew_ring
     end else if (!framed) begin
       frame_idle <= 1'b1;
     end else if ((group == 4'd0) && (offset == 8'(IDLE_OFFSET))) begin
-      frame_idle <= cor_idle;
+      frame_idle <= frame_left_out;
     end
   end
 
@@ -150,7 +165,7 @@ module deskew_ring
 
   always_ff @(posedge clk) begin
     if (status_write) begin
-      status_entry[status_write_index] <= {cor_idle, cor_count, count_lanes(cor_lane_fail)};
+      status_entry[status_write_index] <= {frame_left_out, cor_count, count_lanes(cor_lane_fail)};
     end
   end
 

@@ -87,6 +87,9 @@ module deskew_equalizer_tb;
   function automatic logic [31:0] data_of(input int ring, input int frame, input int word);
     logic [15:0] counter;
     counter = 16'(COUNTER_BASE + frame);
+    if (word == 0) begin
+      return 32'h1ACFFC1D;
+    end
     return {1'(ring), counter[14:0], 4'h5, 12'(word)};
   endfunction
 
