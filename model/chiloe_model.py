@@ -211,7 +211,8 @@ def receive(receiver, words, counters, ring):
 
     decoded = frame.decode_frame(words)
     header = decoded.words[frame.HEADER_FIRST]
-    receiver.idle = bool(header >> frame.IDLE_BIT & 1)
+    # a frame without its sync word after correction is left out like an idle one (a dead link decodes as zeros)
+    receiver.idle = bool(header >> frame.IDLE_BIT & 1) or decoded.words[0] != frame.SYNC_WORD
 
     # flywheel
     if receiver.counter is not None:

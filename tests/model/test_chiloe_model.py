@@ -296,3 +296,11 @@ def test_reference_ring_drops_out_and_returns():
         state = model.next_state(state, model.StepInputs(rx={"a": words, "b": words}, delay=delays))
     assert state.merge.rings == ("a", "b")
     assert model.read_register(state, model.REG_DESKEW_EVENTS) == 0
+
+
+def test_dead_link_left_out_of_merge():
+    state = locked_state()
+    for miss in range(1, 4):
+        state = step(state, [0] * frame.FRAME_WORDS, audio_frame(START + 2 + miss))
+        assert state.receivers["a"].locked
+        assert state.merge.rings == ("b",)
