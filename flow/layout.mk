@@ -15,3 +15,34 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 picture: $(BUILD)/place/$(DESIGN).png
 
 .PHONY: picture
+
+# the per-block clock file; the hooks in tools/ count among the inputs of every stage
+SCRIPT_cts := flow/$(DESIGN)/clock.tcl
+FLOW_SCRIPTS += $(sort $(wildcard tools/hooks/*.tcl))
+
+# clock targets of the final layout in each mode: port-register skew, insertion delay and SRAM clock order
+$(BUILD)/finish/clock_targets.sha: $(BUILD)/finish/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $< scripts/clock_targets.tcl $(CONSTRAINTS) --setting "$(PNR_RUN) $(MACROS)"
+
+$(BUILD)/finish/clock_targets_met: $(BUILD)/finish/clock_targets.sha
+	rm -f $@
+	failed=0; for mode in func shift; do \
+	  CLOCK_MODE=$$mode CLOCK_DB=$(BUILD)/finish/$(DESIGN).odb CLOCK_SDC=constraints/$$mode.sdc MACROS="$(MACROS)" \
+	  $(PNR_RUN) scripts/clock_targets.tcl > $(BUILD)/finish/clock_targets_$$mode.log 2>&1 || failed=1; \
+	  grep -h -E "^(MISS|CLOCK|mode|$$mode )" $(BUILD)/finish/clock_targets_$$mode.log; \
+	done; \
+	test $$failed -eq 0
+	touch $@
+
+clock-targets: $(BUILD)/finish/clock_targets_met
+
+# the block draws nothing on TopMetal2, which belongs to the chip
+$(BUILD)/finish/gds_checked: $(BUILD)/finish/$(DESIGN).gds scripts/check_gds.py
+	$(KLAYOUT_PYTHON) scripts/check_gds.py $<
+	touch $@
+
+gds-check: $(BUILD)/finish/gds_checked
+
+signoff: $(BUILD)/finish/clock_targets_met $(BUILD)/finish/gds_checked
+
+.PHONY: clock-targets gds-check

@@ -17,16 +17,17 @@ lassign [build_buffer_tree [[block] findNet scan_en] scan_enable_tree $tree_leaf
 puts "place: scan enable tree, $buffers buffers in $levels levels"
 global_connect
 
-# global placement, from the stitched places
-global_placement -skip_initial_place -timing_driven -density $place_density
-
-# The ring regions guide global placement alone. The detailed placer would keep every other cell out of them.
+# The ring regions guided the first placement, which put the port registers into their bands. Left in place here,
+# they would pack the ring logic under the codeword-buffer row and overflow the routing across that row.
 foreach group [[block] getGroups] {
     odb::dbGroup_destroy $group
 }
 foreach region [[block] getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# global placement, from the stitched places
+global_placement -skip_initial_place -timing_driven -density $place_density
 
 # repair
 estimate_parasitics -placement

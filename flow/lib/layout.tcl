@@ -1,0 +1,264 @@
+# Options that only the team's router takes are kept in tools/hooks, one file a step, so that these scripts run on
+# plain OpenROAD too. A hook sets variables at the top level and may run commands of its own.
+proc source_hook {name} {
+    set hook [file join $::root_dir tools hooks $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc count_cells {} {
+    set cells 0
+    set fill 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            incr fill
+        } else {
+            incr cells
+        }
+    }
+    return [list $cells $fill]
+}
+
+proc stage_summary {stage values} {
+    set out [open $::results_dir/$stage/summary.txt w]
+    foreach {name value} $values {
+        puts $out "$name $value"
+    }
+    close $out
+}
+
+# worst slack and total negative slack of setup and hold at each corner
+proc slack_figures {} {
+    set figures {}
+    foreach corner $::corners {
+        foreach {check side} {setup max hold min} {
+            lappend figures ${check}_slack_${corner}_ns [format %.3f [worst_slack -$side -corner $corner]] \
+                ${check}_tns_${corner}_ns [format %.3f [total_negative_slack -$side -corner $corner]]
+        }
+    }
+    return $figures
+}
+
+proc count_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# SRAM clock pins, taken off their nets
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend detached $iterm
+                $iterm disconnect
+            }
+        }
+    }
+    return $detached
+}
+
+# registers that take the read data of an SRAM clock pin, as the wrappers name them; a write port of a two-port
+# SRAM has none and takes those of the other port
+proc macro_readers {iterm} {
+    set name [[$iterm getInst] getName]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    set port [string tolower [string index [[$iterm getMTerm] getName] 0]]
+    set patterns [list $wrapper.read_data*]
+    if {[[$iterm getInst] findITerm B_CLK] ne "NULL"} {
+        set other [expr {$port eq "a" ? "b" : "a"}]
+        set patterns [list $wrapper.${port}_read_data* $wrapper.${other}_read_data*]
+    }
+    foreach pattern $patterns {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] > 0} {
+            return [lmap cell $cells {[block] findInst [get_full_name $cell]}]
+        }
+    }
+    return {}
+}
+
+# loads of a net other than buffers and antenna diodes
+proc bare_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* $cell] && ![string match sg13g2_antenna* $cell]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Setup repair takes out buffers that do not pay for themselves, port buffers too, so these are kept as placed.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    return $kept
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# net that drives a buffer of the tree, or NULL above its root
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                return [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# nets of the tree above the leaves of an SRAM pin's read registers, level by level, each level nearest first
+proc levels_above_readers {iterm} {
+    set nets {}
+    foreach reader [macro_readers $iterm] {
+        set net [[$reader findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set levels {}
+    while {[llength $nets] > 0} {
+        set above {}
+        foreach net $nets {
+            set parent [net_above $net]
+            if {$parent eq "NULL" || [lsearch -exact -index 1 $above $parent] >= 0} {
+                continue
+            }
+            foreach candidate [$parent getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set box [[$candidate getInst] getBBox]
+                }
+            }
+            lappend above [list [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] $parent]
+        }
+        set above [lsort -integer -index 0 $above]
+        lappend levels [lmap item $above {lindex $item 1}]
+        set nets [lindex $levels end]
+    }
+    return $levels
+}
+
+# Each SRAM clock pin joins the tree on the nearest net with room one level or more above the leaves of its read
+# registers, so that the macro is clocked ahead of the registers that capture its data.
+proc attach_macro_clocks {detached fanout} {
+    foreach iterm $detached {
+        set chosen NULL
+        foreach level [levels_above_readers $iterm] {
+            foreach net $level {
+                if {[net_loads $net] < $fanout} {
+                    set chosen $net
+                    break
+                }
+            }
+            if {$chosen ne "NULL"} {
+                break
+            }
+        }
+        if {$chosen eq "NULL"} {
+            error "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] found no net with room above its read registers"
+        }
+        $iterm connect $chosen
+    }
+}
+
+# arrival of the rising clk_line edge at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\(clk_line \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# least time by which an SRAM clock pin is ahead of its read registers, over the corners
+proc macro_clock_advance {iterm} {
+    set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set advance ""
+    foreach corner $::corners {
+        set macro_time [clock_arrival $macro_pin $corner]
+        foreach reader [macro_readers $iterm] {
+            set reader_pin [get_pins [$reader getName]/CLK]
+            set margin [expr {[clock_arrival $reader_pin $corner] - $macro_time}]
+            if {$advance eq "" || $margin < $advance} {
+                set advance $margin
+            }
+        }
+    }
+    return $advance
+}
+
+# An SRAM clock pin that is ahead of one of its read registers by less than the margin tries the other nets with
+# room, level by level up the tree, and keeps the first on which it has the margin, else the best.
+proc raise_late_macro_clocks {detached fanout margin} {
+    foreach iterm $detached {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set best [macro_clock_advance $iterm]
+        set best_net [$iterm getNet]
+        foreach level [levels_above_readers $iterm] {
+            foreach net $level {
+                if {$best >= $margin} {
+                    break
+                }
+                if {$net eq [$iterm getNet] || [net_loads $net] >= $fanout} {
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $net
+                estimate_parasitics -placement
+                set advance [macro_clock_advance $iterm]
+                if {$advance > $best} {
+                    set best $advance
+                    set best_net $net
+                }
+            }
+        }
+        if {[$iterm getNet] ne $best_net} {
+            $iterm disconnect
+            $iterm connect $best_net
+            estimate_parasitics -placement
+        }
+        if {$best < 0} {
+            puts "clock: $name still arrives [format %.3f [expr {-$best}]] ns after its read registers"
+        } else {
+            puts "clock: $name is ahead of its read registers by [format %.3f $best] ns"
+        }
+    }
+}
