@@ -12,3 +12,4 @@ EQUIV_SCRIPT = tools/equivalence.py
 # simulation
 SIM_RUN = poppy sim
 include tools/scan.mk
+include tools/xcheck.mk
