@@ -168,8 +168,10 @@ The framer searches each ring for the sync word at a distance of 2,400 words fro
 A word counts as sync when it differs from 0x1ACFFC1D in at most two bits.
 Lock is declared after three syncs in a row and lost after four misses in a row.
 Each ring keeps a flywheel frame counter that steps at every frame start.
-It is loaded from header word 1 only when group 0 of the frame decoded in every lane and the headers of two frames in a row agree with each other.
+It is loaded from header word 1 only when group 0 of the frame decoded in every lane and the headers of two frames in a row, both received in lock, agree with each other.
 A decoded header that disagrees with the flywheel is counted in HEADER_MISMATCH and otherwise ignored.
+A ring's frames are used (forwarded, merged, counted) from the first frame that starts after the counter has been loaded.
+With clean headers that is the second frame after the one in which lock is declared, so a ring is used from its fifth sync on.
 
 A codeword whose errors cannot be corrected (more than four, detected by the locator degree or by the number of roots found) fails.
 A failed codeword is passed on uncorrected and counted in UNCORRECTABLE.
@@ -179,7 +181,7 @@ The decoder's latency is fixed and independent of the error pattern.
 Transmit
 --------
 
-Each transmitter forwards its own ring while that ring's receiver is locked.
+Each transmitter forwards its own ring while that ring's receiver is locked and its frames are used.
 The hop latency from the receive port register to the transmit port register is exactly 310 cycles.
 A forwarded frame keeps every word as corrected by the decoder except:
 
@@ -199,7 +201,7 @@ An idle transmitter takes its frame timing and counter from the other transmitte
 It starts each frame at the other transmitter's start of the frame with the same counter plus the signed offset TX_OFFSET, so the two rings keep the skew they had while both were locked.
 The offset is measured whenever both transmitters forward, and firmware can write it for a cold start.
 When neither ring is locked both transmitters follow a free-running frame timer and counter, at the offset.
-A transmitter changes from idle to forwarding at the first frame start of its locked receiver, and from forwarding to idle by continuing the frame in progress as an idle frame.
+A transmitter changes from idle to forwarding at the start of the first frame its receiver marks as used, and from forwarding to idle by continuing the frame in progress as an idle frame.
 A change can shorten one frame, never lengthen it, so the interval between transmitted sync words never exceeds 2,400 cycles.
 
 Slot table
