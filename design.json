@@ -64,7 +64,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "chiloe_fmx_tb",
+    "files": [
+      "tb/tb_rs.sv",
+      "tb/tb_frame.sv",
+      "tb/chiloe_fmx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=errors +seed=2",
+      "+test=skew +seed=3",
+      "+test=ringloss +seed=4",
+      "+test=mailbox +seed=5",
+      "+test=table +seed=6",
+      "+test=local +seed=7",
+      "+test=resets +seed=8",
+      "+test=poison +seed=9"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
