@@ -2,6 +2,7 @@ DESIGN := chiloe_fmx
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
 THREADS ?= 4
+SIGNOFF_JOBS ?= 12
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -29,7 +30,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim early signoff-quick targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim early signoff-quick model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -141,7 +142,17 @@ scan-sim: $(SCAN_NETLIST)
 
 # sign-off
 signoff-quick:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_JOBS)
+
+# the chip's supply feeds as sign-off power sources; the committed copy is held to this one by the rebuilt check
+$(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(BUILD)/floorplan/supply_feeds.csv $@
+
+power-sources: $(BUILD)/floorplan/power_sources.toml
+
+# reference model
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)
@@ -153,7 +164,7 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed
+signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 clean:

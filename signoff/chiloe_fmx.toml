@@ -1,4 +1,4 @@
-include = "signoff/chiloe_fmx.limits.toml"
+include = ["signoff/chiloe_fmx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -38,7 +38,7 @@ reason = "handshake acknowledge, line-domain alive flag and interrupt level, eac
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_access.read_data"]
-reason = "read data is held until the acknowledge toggles and is taken only after its synchronizer"
+reason = "read data is held until the acknowledge rises and is taken only after its synchronizer"
 
 # apb crossing, pclk to clk_line
 [[crossing]]
@@ -63,3 +63,19 @@ scheme = "other"
 from = ["rst_line_n", "presetn"]
 modes = ["shift"]
 reason = "under scan_mode each domain reset is taken from its pin, held inactive by the tester during shift"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch that ends the clk_line part of scan chain 7 ahead of its pclk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, and the interface specification ignores address bits 1 and 0"
+
+# the supply feed points, generated from the frozen floorplan
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/chiloe_fmx/floorplan/power_sources.toml"
