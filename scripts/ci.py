@@ -11,13 +11,16 @@ import sys
 import time
 
 STEPS = [
-    ("sign-off lock, design and bench", "signoff-quick", []),
+    ("reference model tests", "model-tests", []),
+    ("sign-off lock, design, bench, mutants and coverage", "signoff-quick", []),
+    ("four-state run of the testbench", "xcheck", []),
     ("synthesis", "synth", []),
     ("floorplan", "floorplan", ["synth"]),
     ("scan stitching", "stitch", ["floorplan"]),
     ("global placement", "place", ["stitch"]),
     ("placed-design checks", "place-checks", ["place"]),
     ("equivalence of the placed netlist", "equiv", ["place"]),
+    ("scan shift through every chain", "scan-sim", ["place"]),
     ("early sign-off", "early", ["place"]),
     ("floorplan and scan targets", "targets", ["place"]),
 ]
