@@ -14,7 +14,14 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_pictur
 
 picture: $(BUILD)/place/$(DESIGN).png
 
-.PHONY: picture
+# the routed block, for the README
+doc/layout.png: $(BUILD)/finish/$(DESIGN).odb scripts/layout_picture.tcl
+	$(LAYOUT_ENV) LAYOUT_DEF=$(BUILD)/finish/$(DESIGN).def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=560 \
+	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(BUILD)/finish/picture.log 2>&1 || (tail -20 $(BUILD)/finish/picture.log; exit 1)
+
+picture-final: doc/layout.png
+
+.PHONY: picture picture-final
 
 # the per-block clock file; the hooks in tools/ count among the inputs of every stage
 SCRIPT_cts := flow/$(DESIGN)/clock.tcl

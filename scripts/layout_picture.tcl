@@ -4,7 +4,11 @@ read_lefs
 read_def $::env(LAYOUT_DEF)
 
 # supply wiring hides the cells beneath it
-save_image -width 800 \
+set width 800
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+    set width $::env(LAYOUT_PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/TopMetal1 false} \
