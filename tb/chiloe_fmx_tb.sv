@@ -230,6 +230,8 @@ module chiloe_fmx_tb;
   int header_delta [2];
   int sync_flip_frame [2] = '{-1, -1};
   logic [31:0] sync_flip_mask [2];
+  int header_flip_frame [2] = '{-1, -1};
+  logic [31:0] header_flip_mask [2];
   int message_frames [32];
   int message_count = 0;
   int up_window_base = 0;
@@ -346,6 +348,7 @@ module chiloe_fmx_tb;
       end
     end
     if (group == 0 && sync_flip_frame[ring] == frame_number) gen_error[ring][0] = gen_error[ring][0] ^ sync_flip_mask[ring];
+    if (group == 0 && header_flip_frame[ring] == frame_number) gen_error[ring][1] = gen_error[ring][1] ^ header_flip_mask[ring];
   endfunction
 
   function automatic logic [31:0] frame_content(input int ring, input int frame_number, input int p);
@@ -2214,9 +2217,17 @@ module chiloe_fmx_tb;
     sync_flip_mask[RING_A] = 32'h00000081;
     sync_flip_frame[RING_B] = base + 5;
     sync_flip_mask[RING_B] = 32'h00010000;
+    // the header counter itself is hit inside the failing lanes, so a decoder that checked it would count a mismatch
+    header_flip_frame[RING_A] = base;
+    header_flip_mask[RING_A] = 32'h00000024;
+    header_flip_frame[RING_B] = base + 2;
+    header_flip_mask[RING_B] = 32'h00004200;
     wait_frames(9);
     decode_counters_expect(total_corrected[RING_A] - corrected[RING_A], total_corrected[RING_B] - corrected[RING_B],
                            total_failed[RING_A] - failed[RING_A], total_failed[RING_B] - failed[RING_B]);
+    require(rx_tag[RING_A][base % HISTORY] == base && rx_fail[RING_A][base % HISTORY][0][0], "group 0 lane 0 failed on ring A with its header hit");
+    require(rx_tag[RING_B][(base + 2) % HISTORY] == base + 2 && rx_fail[RING_B][(base + 2) % HISTORY][0][1], "group 0 lane 1 failed on ring B with its header hit");
+    reg_expect(REG_HEADER_MISMATCH, '0, '1, "HEADER_MISMATCH after headers hit inside failed groups");
 
     // a decoded header that disagrees with the flywheel
     counters_clear();
@@ -2406,6 +2417,16 @@ module chiloe_fmx_tb;
     wait_frames(4);
     status_expect(32'h0, 32'h80, "receive mailbox empty after a window failed on both rings");
     reg_expect(REG_MBX_EVENTS, 32'h00010001, '1, "MBX_EVENTS after a window failed on both rings");
+
+    // a window whose first group failed on both rings is lost, although its last group decoded
+    base = current_frame(RING_A) + 2;
+    message_frames[4] = base;
+    message_count = 5;
+    force_errors(RING_A, base, 8, 0, 6, 1'b1);
+    force_errors(RING_B, base, 8, 2, 5, 1'b1);
+    wait_frames(4);
+    status_expect(32'h0, 32'h80, "receive mailbox empty after the first window group failed on both rings");
+    reg_expect(REG_MBX_EVENTS, 32'h00020001, '1, "MBX_EVENTS after the first window group failed on both rings");
     require(messages_sent >= 24, "messages on both rings");
   endtask
 
