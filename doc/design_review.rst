@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
-A second reading of the plan added cases R2-1 to R2-5.
+A second reading of the plan added cases R2-1 to R2-5, and the project's own work on the model, the RTL and the bench added P-1 to P-3.
 Each row gives the failing case, its severity, the fix now in the specification and the bench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -96,3 +96,18 @@ Bench runs are named by their plusargs (``test=NAME``).
      - minor
      - The first window word carries a mark; only marked windows whose groups decoded are captured, held until released, and the rest are counted as lost.
      - test=mailbox
+   * - P-1
+     - A link goes dead and the PHY delivers zero words. Zero codewords decode without failure, and for the four frames before the framer drops lock the base rule takes that ring's zero groups and plays silence.
+     - serious
+     - A frame whose corrected word 0 is not the sync word takes no part in the merge, like an idle frame.
+     - model test ``test_dead_link_left_out_of_merge``, deskew unit bench
+   * - P-2
+     - A transmitter that forwards from the frame in which lock is declared sends local inputs and mailbox words under a frame counter that no header has checked yet.
+     - minor
+     - A ring's frames are used from the first frame after two agreeing headers have loaded the counter, its fifth sync.
+     - every bench run checks the first forwarded frame
+   * - P-3
+     - The poisoned parity of a failed lane meets one or two more symbol errors on the next link; about 3.1% of such codewords then decode to a wrong codeword and the failure is no longer seen.
+     - minor
+     - None: the rate is that of the code itself for five or more errors, and the pattern was chosen to fail for any data when the link adds nothing.
+     - ``scripts/poison_check.py`` (96.85% and 96.89% still fail with one and two extra errors)

@@ -31,3 +31,19 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not measured
+   * - `size_parameter <size_parameter.rst>`_
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2,395,117
+   * - `first_full_pass <first_full_pass.rst>`_ (signoff-full1)
+     - GDS and whole sign-off
+     - +0.968 (slow, func)
+     - 0.000
+     - +0.015 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,648,239 (955,929 of cells)

@@ -34,10 +34,10 @@ set rc_script $platform/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
 # outline
-# The core is 45% full of cells and macros at an aspect of 1.3 to 1. It is derived from the synthesized area until
-# the outline is frozen at RTL freeze, and from then on fixed at frozen_core, the figure of that synthesis.
-set outline_frozen 0
-set frozen_core {2625.60 2022.30}
+# The core is 45% full of cells and macros at an aspect of 1.3 to 1. It was derived from the synthesized area
+# (2.392 mm2) until RTL freeze, and is now fixed at frozen_core, the figure of that synthesis.
+set outline_frozen 1
+set frozen_core {2628.96 2022.30}
 set utilization 0.45
 set aspect_ratio 1.3
 set site CoreSite

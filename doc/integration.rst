@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+Chiloe-FMX is delivered as one flat hard block with its own clock trees, power grid and scan chains.
+This chapter gives what the chip needs to place, feed, time and test it.
+
+Outline and pins
+----------------
+
+The die is 2,649.12 x 2,037.42 um (5.40 mm2), long side south, with the core inset by about 10 um on every side.
+Signal pins are on Metal2 to Metal5, on the edges the plan gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - ports
+   * - south
+     - ring_a_* in the west half, ring_b_* in the east half, clk_line and rst_line_n at the center
+   * - north
+     - loc_* between the equalizer banks
+   * - east
+     - apb_*, pclk, presetn and scan_* beside the channel between the deskew pairs
+
+The pin order with each pin's layer and position is written by the floorplan stage to ``build/chiloe_fmx/floorplan/pin_order.txt``.
+
+Power
+-----
+
+The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
+The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it and connect wherever it crosses the TopMetal1 straps.
+The static drop inside the block is judged with those crossings as the sources, and the chip's own drop adds to it.
+
+Clocks and resets
+-----------------
+
+clk_line (8.68 ns) and pclk (20 ns) are asynchronous to each other and enter at the south center and on the east edge.
+The block's trees are built and frozen; the chip sees clk_line with about 1.8 ns of insertion delay at the slow corner.
+The port budgets of the ring, local and APB interfaces count from the mean clock arrival at the port registers, so the chip balances its clock to the block's clock pin plus that insertion.
+rst_line_n and presetn are asserted asynchronously and must be held low for at least 100 ns.
+
+Scan
+----
+
+Eight chains run from scan_in[k] to scan_out[k] at 25 MHz with scan_mode and scan_en high.
+Both clocks shift at 40 ns.
+Chain 7 ends with the pclk registers behind a lockup latch.
+scan_mode must be low and scan_en low in functional operation.
+
+Timing views
+------------
+
+The hand-off views (Liberty per corner, LEF, netlist, SPEF and SDC) are built by ``make handoff`` from the routed database.
+The SDC of each mode is in ``constraints/``.

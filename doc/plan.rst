@@ -1,0 +1,244 @@
+Chiloe-FMX design specification
+===============================
+
+Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
+It decodes two redundant rings that run in opposite directions, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
+It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with about 53,000 placed cells and 15 SRAM macros of 512 x 32 bits.
+The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test, and the revisions are patches on a copy.
+What is seen at the ports and registers is specified in the Interface chapter; this chapter gives the structure, the budgets and the physical plan.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - unit
+     - instance
+     - function
+   * - rx_decoder
+     - u_rx_a, u_rx_b
+     - port register, framer, flywheel counter, syndromes, key-equation solver, root search and Forney, codeword buffer, correction
+   * - deskew_merge
+     - u_deskew
+     - deskew buffers, group-status FIFOs, merge timeline, merge_select, slot-entry reads for the drop path
+   * - ring_tx
+     - u_tx_a, u_tx_b
+     - slot-table and local-input reads ahead of the word, add-drop, mailbox insertion, four encoders, idle frames, port register
+   * - equalizer
+     - u_equalizer
+     - delays each dropped channel by its table delay and streams the local outputs
+   * - local_in
+     - u_local_in
+     - two frames of 256 local inputs, ping-ponged by frame counter parity
+   * - slot_table
+     - u_slot_table
+     - two copies of the slot table, reader phases and the host write buffer
+   * - register_file
+     - u_regs
+     - APB3 slave, crossing to clk_line, registers, counters and the control mailbox
+   * - line_init
+     - u_line_init
+     - zeroing sweep after each line reset
+
+Each ring runs rx port register, framer, syndromes and codeword buffer write, solver, buffer read and correction, add-drop, encoder and tx port register.
+The corrected payload of both rings also enters the deskew buffers.
+The merged stream feeds the equalizer and the receive mailbox.
+Local inputs enter the local input buffer and are added by both transmitters.
+
+Latency plan
+------------
+
+The hop latency is fixed at 310 cycles, independent of the error pattern, against the limit of 320.
+Cycles count from the cycle in which a group's first word sits in the rx port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - cycle
+   * - last word of the group written, syndromes final
+     - 241
+   * - four lane slots of at most 12 cycles, then the last root search
+     - 242 to 301
+   * - codeword buffer read of word 0
+     - 303
+   * - corrected word registered (corrected stream)
+     - 306
+   * - add-drop, encoder, tx port register
+     - 310
+
+With KES_PER_RING = 1 one solver slice serves the four lanes in turn, so the solver is busy 60 of every 240 cycles.
+The codeword buffer is read about 303 words behind its write pointer, well inside its 512 words.
+The 10 cycles left to the limit are the margin for wire stages that placement may ask for.
+
+Sizes and margins
+-----------------
+
+Deskew coverage.
+The deskew buffer of each ring holds 1,024 payload words, and the merge reads 8 words behind the later ring, so the earlier ring may lead by 1,015 payload words.
+A frame of 2,400 cycles carries 2,320 payload words and 80 parity words, so 1,015 payload words span at least 1,015 + 4 x 8 = 1,047 cycles (9.09 us).
+The largest path difference of the requirements is 8.9 us, or 1,025 cycles.
+
+Local input window.
+With the transmitters at most 1,059 cycles apart, half h is writable for at least 2,400 - 1,059 = 1,341 cycles of every frame, and 256 words need 256 of them.
+
+Equalizer bandwidth.
+The reader needs 512 accesses per frame (a read and a zero write per channel) in the bank it streams from.
+Only writes with delay 0 (even frames) or 6 (odd frames) land in that bank, so up to 1,888 such writes per frame leave the reader its cycles.
+
+Slot-table bandwidth.
+Each reader needs one table word per two cycles, on its own phase: the transmitters on even cycles, the merge on odd cycles.
+A host write lands in the first cycle that no reader uses on either copy.
+The header, control and parity words leave at least 352 such cycles in every frame, so a write waits less than one frame.
+
+SRAM read path.
+At the slow corner a macro's read data appears 6.4 to 6.9 ns after the clock.
+With 8.68 ns, 0.26 ns of uncertainty and 5% derate, about 1.0 ns remains for the wire and the setup of the register at the macro's pin edge, so no logic stands between the macro and that register.
+
+Port budgets.
+The ring PHY ports have 5.64 ns of input and output delay, which leaves 8.68 - 5.64 - 0.26 = 2.78 ns between the south pins and the first and last flops.
+The port registers are therefore placed within 100 um of their pins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 8 30
+
+   * - use
+     - instance
+     - type
+     - access
+   * - codeword buffer
+     - u_rx_a.u_codeword_buffer, u_rx_b.u_codeword_buffer
+     - 2P
+     - write every raw word, read 303 behind
+   * - deskew buffer
+     - u_deskew.u_buffer_a0, a1, b0, b1
+     - 2P
+     - each ring writes its payload words, the merge reads both
+   * - local input buffer
+     - u_local_in.u_buffer
+     - 2P
+     - transmitter A on port A, B on port B, writes on the free port
+   * - slot table
+     - u_slot_table.u_table_a0, a1, b0, b1
+     - 1P
+     - copy A for transmitter A and the merge, copy B for transmitter B
+   * - equalizer
+     - u_equalizer.u_bank_0 to u_bank_3
+     - 1P
+     - writes from the merge, reads and zero writes by the stream
+
+The two-port macros are RM_IHPSG13_2P_512x32_c2_bm_bist and the single-port ones RM_IHPSG13_1P_512x32_c2_bm_bist.
+They sit behind the wrappers sram_2p and sram_1p, which tie the BIST inputs off, tie A_DLY and B_DLY to 1, set every byte mask bit and register the read data at the pin edge.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - clock
+     - period
+     - source
+     - loads
+   * - clk_line
+     - 8.68 ns
+     - south edge, center
+     - almost every register and all macros
+   * - pclk
+     - 20 ns
+     - east edge
+     - APB front end only, asynchronous to clk_line
+
+In scan shift both clocks run at 40 ns.
+clk_line is one balanced tree.
+The PHY port registers of both rings (64 per ring) must agree within 0.6 ns, with at most 3.0 ns of insertion delay at every corner, and the macro clock pins must not arrive later than the registers that capture their data.
+Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1 for the large enabled banks (syndrome holding registers, error tables, mailboxes), with scan_mode on the test enable.
+
+Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
+The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
+
+Resets
+------
+
+rst_line_n and presetn are asserted asynchronously and released through reset_sync, two stages on the domain's own clock.
+Under scan_mode each internal reset is taken from its reset pin in place of the synchronizer output, so shifting through the synchronizer resets nothing.
+Each reset must be held for at least 100 ns, which covers five pclk cycles for the synchronizers and the handshake on the APB side and twelve clk_line cycles on the line side.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3 to 1, long side south, at 45% utilization of standard cells and macros over the core.
+The 15 macros cover 7 x 685.49 x 219.77 + 8 x 416.64 x 191.34 um2, or 1.692 mm2.
+The synthesized netlist at RTL freeze adds 0.700 mm2 of standard cells, so 2.392 mm2 at 45% asks for a core of 5.316 mm2.
+At 1.3 to 1 that is a core of 2,628.96 x 2,022.30 um, rounded up to the placement site and row.
+With a margin of 10.08 um at the sides and 7.56 um at the top and bottom the die is 2,649.12 x 2,037.42 um, or 5.397 mm2.
+This outline is frozen; the layout scripts take it as a fixed figure, and both revisions keep it.
+After scan insertion, the buffer trees, the clock trees and timing repair the placed utilization is 49.8%.
+
+Every macro is placed in R0 or MX, so that its Metal4 straps run upright and its pins face the logic it serves.
+Ring A is on the west half and ring B mirrors it on the east half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - band, from south
+     - macros
+     - logic
+   * - south edge to about 380 um
+     - none
+     - port registers, framers, syndromes, solvers, correction, transmitters and encoders
+   * - about 400 to 620 um
+     - codeword buffers at the west and east ends, local input buffer at the center, pins facing south
+     -
+   * - about 700 to 890 um
+     - slot tables A0 and A1 west, B0 and B1 east, pins facing north
+     - slot-table controller between them
+   * - about 1,000 to 1,780 um
+     - deskew A0 over A1 west and B0 over B1 east, each pair facing each other across a 340 um channel
+     - deskew write and read logic in the channels, merge and register file in the center
+   * - north edge
+     - equalizer macros, two west and two east, pins facing south
+     - local stream ports and registers in the gap between them
+
+Channels between macros are at least 40 um.
+The ring pins are on the south edge, ring A in the west half and ring B in the east half, with clk_line and rst_line_n at the center.
+The APB and scan pins sit on the east edge beside the channel between the deskew pairs, and the local stream pins on the north edge between the equalizer macros.
+The merge and register-file region is placed at a lower density than the rest, to leave room for the revisions.
+Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The block grid uses Metal1 rails and vertical TopMetal1 straps, which are the block's supply pins.
+The straps are 16 um wide, as TopMetal1's minimum density asks, and 50 um apart, so no cell is more than 25 um of rail from a via stack.
+Over each SRAM, horizontal Metal5 straps cross the macro's Metal4 supply straps and join the TopMetal1 straps above.
+Metal5 straps over the logic, as first planned, cut the rails' vias to TopMetal1 and were left out; the rails reach TopMetal1 through via stacks held to four columns, so that Metal2 and Metal4 keep their tracks.
+TopMetal2 belongs to the chip, and the block draws nothing on it.
+VDDARRAY joins VDD.
+The chip feeds the block where its TopMetal2 grid crosses the TopMetal1 straps, taken as every 200 um along each strap, and the static drop must stay within 3% on each rail at the workload's power with those crossings as the sources.
+Because the drop of the chip's own grid adds to the block's, the block aims at about 1% of that budget.
+
+Scan
+----
+
+Every register is a scan flop on one of eight chains from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with scan_en and scan_mode high.
+The chains are stitched by location after the first global placement and hold 988 registers each.
+Chain 7 ends with the pclk registers behind a lockup latch (sg13g2_dllrq_1), open while clk_line is low.
+No chain ends on a synchronizer's first stage.
+
+Revisions
+---------
+
+Two functional changes follow the base, each on the base routed database with the clock tree and grid frozen, adding or moving at most 200 cells.
+eco1 replaces the merge rule by the ring with fewer corrected symbols over the four lanes; a failed group ranks below any group that decoded, and on a tie the last choice stands.
+eco2 adds a sticky uncorrectable-codeword flag per ring, set by the decoder and read and cleared at register 0x030.
+Both start from the base, so either can ship without the other.
