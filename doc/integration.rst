@@ -8,7 +8,7 @@ Outline and pins
 ----------------
 
 The die is 2,649.12 x 2,037.42 um (5.40 mm2), long side south, with the core inset by about 10 um on every side.
-Signal pins are on Metal2 to Metal5, on the edges the plan gives.
+Signal pins are on Metal3 and Metal4, on the edges the plan gives.
 
 .. list-table::
    :header-rows: 1
@@ -51,5 +51,41 @@ scan_mode must be low and scan_en low in functional operation.
 Timing views
 ------------
 
-The hand-off views (Liberty per corner, LEF, netlist, SPEF and SDC) are built by ``make handoff`` from the routed database.
-The SDC of each mode is in ``constraints/``.
+``make handoff`` writes the views of the routed and filled block to ``build/chiloe_fmx/handoff/``, with a ``MANIFEST.txt`` that says how each was made and a ``SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``chiloe_fmx.gds``
+     - the routed and filled block
+   * - abstract
+     - ``chiloe_fmx.lef``
+     - signal pins, Metal1 to Metal5 obstructed over the whole block, VDD and VSS pins on the TopMetal1 straps
+   * - timing models
+     - ``chiloe_fmx_slow.lib``, ``chiloe_fmx_typ.lib``, ``chiloe_fmx_fast.lib``
+     - functional mode, one corner each
+   * - netlists
+     - ``chiloe_fmx.v``, ``chiloe_fmx_power.v``
+     - the second with supply connections and fill cells, for LVS
+   * - parasitics
+     - ``chiloe_fmx_slow.spef``, ``chiloe_fmx_fast.spef``
+     - extracted from the routed wires
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode as read on the routed block
+
+The timing models are written from the functional constraints without their input driving cell, which the model would otherwise add into every arc.
+They hold no on-chip variation derate, and the chip must apply 5% early and late derates to the block's arcs, as the block's constraints do.
+Shift mode has no model.
+
+Both SPEF files hold the same extraction at nominal RC, because the platform has one extraction model.
+Sign-off extracts the block again with maximum RC at the slow corner and minimum RC at the fast one, and its slack can differ slightly from timing on these files.
+The SPEF has no entry for the 220 SRAM data outputs that drive nothing (A_DOUT of the deskew and codeword buffers, and 14 bits each of slot tables b0 and b1), and an annotation report lists them as unannotated.
+
+``func.sdc`` and ``shift.sdc`` time the block alone, on ``chiloe_fmx.v`` and the SPEF.
+They give each port budget against the clock pin of the register nearest the mean arrival and do not apply at chip level, where the timing model stands in for the block.

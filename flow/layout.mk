@@ -53,3 +53,30 @@ gds-check: $(BUILD)/finish/gds_checked
 signoff: $(BUILD)/finish/clock_targets_met $(BUILD)/finish/gds_checked
 
 .PHONY: clock-targets gds-check
+
+# hand-off views of the routed block
+# The stages never read the hand-off script, so it stays out of their stamps, and a change to it rebuilds no layout.
+FLOW_SCRIPTS := $(filter-out flow/$(DESIGN)/handoff.tcl,$(FLOW_SCRIPTS))
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_SCRIPT := flow/$(DESIGN)/handoff.tcl
+
+$(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN).gds $(HANDOFF_SCRIPT) $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=layout $(PNR_RUN) $(HANDOFF_SCRIPT) > $(HANDOFF)/logs/layout.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/logs/layout.log; exit 1)
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) LAYOUT_SDC=constraints/$$mode.sdc HANDOFF_VIEW=sdc $(PNR_RUN) $(HANDOFF_SCRIPT) \
+	    > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 || (tail -20 $(HANDOFF)/logs/sdc_$$mode.log; exit 1); \
+	done
+	for corner in slow typ fast; do \
+	  $(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_CORNER=$$corner $(PNR_RUN) $(HANDOFF_SCRIPT) \
+	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 || (tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1); \
+	done
+	cd $(HANDOFF) && sha256sum $(DESIGN)* *.sdc > SHA256SUMS
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+.PHONY: handoff
