@@ -229,6 +229,7 @@ module chiloe_fmx_tb;
   int header_delta_frame [2] = '{-1, -1};
   int header_delta [2];
   int sync_flip_frame [2] = '{-1, -1};
+  int sync_flip_last [2] = '{-1, -1};
   logic [31:0] sync_flip_mask [2];
   int header_flip_frame [2] = '{-1, -1};
   logic [31:0] header_flip_mask [2];
@@ -347,7 +348,10 @@ module chiloe_fmx_tb;
         end
       end
     end
-    if (group == 0 && sync_flip_frame[ring] == frame_number) gen_error[ring][0] = gen_error[ring][0] ^ sync_flip_mask[ring];
+    if (group == 0 && (sync_flip_frame[ring] == frame_number
+                       || (frame_number >= sync_flip_frame[ring] && frame_number <= sync_flip_last[ring]))) begin
+      gen_error[ring][0] = gen_error[ring][0] ^ sync_flip_mask[ring];
+    end
     if (group == 0 && header_flip_frame[ring] == frame_number) gen_error[ring][1] = gen_error[ring][1] ^ header_flip_mask[ring];
   endfunction
 
@@ -2175,6 +2179,7 @@ module chiloe_fmx_tb;
     longint corrected [2];
     longint failed [2];
     int base;
+    int changes;
     power_up(-200, 16'h1200);
     for (int k = 0; k < CHANNELS; k++) begin
       table_write(4 * k + 1, slot_pair(slot_entry(0, 0, 0, 0), slot_entry(0, 1, 0, k)));
@@ -2238,6 +2243,17 @@ module chiloe_fmx_tb;
     header_delta[RING_B] = -3;
     wait_frames(5);
     reg_expect(REG_HEADER_MISMATCH, 32'h00010001, '1, "HEADER_MISMATCH");
+
+    // five syncs in a row, each three bits off and one of them bit 9, take ring A out of lock until it relocks
+    changes = lock_changes_early[RING_A];
+    base = current_frame(RING_A) + 2;
+    sync_flip_frame[RING_A] = base;
+    sync_flip_last[RING_A] = base + 4;
+    sync_flip_mask[RING_A] = 32'h00000222;
+    // status_steady judges the frame two back, so ring A must have been used again for two frames before it
+    wait_frames(16);
+    require(lock_changes_early[RING_A] - changes == 2, "ring A lost and regained lock on syncs three bits off");
+    lock_changes_expect();
     status_steady("after errors");
     require(poison_lanes_checked[RING_A] > 0 && poison_lanes_checked[RING_B] > 0, "poisoned lanes on both rings");
     require(streams_checked >= 12 && channels_nonzero > 1500, "local output streams");
