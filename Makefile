@@ -30,7 +30,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim early signoff-quick model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -140,6 +140,10 @@ scan-sim: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SCAN_DIR)/cells.v \
 	  --liberty $(SCAN_CELL_LIB) $(foreach lib,$(SCAN_MACRO_LIBS),--macro-liberty $(lib)) --out $(SCAN_DIR) --run '$(SCAN_SIM_RUN)'
 
+# the same on the final netlist of the routed block
+scan-sim-final: $(BUILD)/handoff/MANIFEST.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/handoff/$(DESIGN).v SCAN_DIR=$(BUILD)/scan-final
+
 # sign-off
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_JOBS)
@@ -164,8 +168,8 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD) build/signoff-ci build/signoff-early build/signoff/$(DESIGN)
