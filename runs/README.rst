@@ -47,3 +47,11 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,648,239 (955,929 of cells)
+   * - `signoff_full2 <signoff_full2.rst>`_ (signoff-full2)
+     - whole sign-off, 29 checks pass
+     - +0.968 (slow, func)
+     - 0.000
+     - +0.015 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,648,239 (955,929 of cells)
