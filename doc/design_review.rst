@@ -22,7 +22,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - Both transmitters read the half given by bit 0 of the counter of the frame they send; an idle transmitter takes the other's timing and counter.
      - test=skew, test=ringloss
    * - DR-2
-     - Ring A leads by 500 cycles and locks first, the merge timeline trails A and ring B's lag never fits; counting the lead modulo 1,024 reads stale words.
+     - Ring A leads by 500 cycles and locks first, the merge timeline trails A and ring B's lag never fits; counting that lead modulo 1,024 reads stale words.
      - serious
      - The merge starts when both rings lock or four frames after the first, follows the later ring and steps back once; leads are signed numbers from the flywheel counters.
      - test=skew
