@@ -257,6 +257,7 @@ During each merge frame the block offers the 256 local channels in order, channe
 A channel that no slot dropped into that frame is sent as zero.
 If two slots drop into the same channel and frame, the later slot's word is sent.
 
+Writes from the merge never wait; the stream reads and clears the equalizer memory in the cycles the writes leave free, so a write and a read of the same word in one frame slot cannot meet.
 An offered word stays on the port, with valid high and channel and data unchanged, until it is taken.
 If the stream of frame n has not finished when frame n + 1 starts, the word on the port is still sent, the remaining words of frame n are dropped and counted in EQ_DROPS, and the stream of frame n + 1 follows from channel 0.
 While the merge is not active no word is offered.

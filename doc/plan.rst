@@ -164,6 +164,8 @@ Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_
 
 Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
 The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
+In functional mode scan_in and scan_out carry nothing and have no budget, so they too are bounded by one clk_line period with no hold check.
+The equivalence proof of the placed netlist against the RTL, with scan_en held low, shows that they then reach no functional register; in shift mode they keep their port budgets and hold checks.
 
 Resets
 ------
