@@ -55,3 +55,11 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,648,239 (955,929 of cells)
+   * - `signoff_full3 <signoff_full3.rst>`_ (signoff-full3)
+     - whole sign-off, SIGNOFF PASS
+     - +0.968 (slow, func)
+     - 0.000
+     - +0.015 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,648,239 (955,929 of cells)
