@@ -68,7 +68,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, finish |
 | `tools/` | everything that names the team's tools: the make include, synthesis script, equivalence job and hooks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | Python and Tcl helpers: stage stamps, checks of the floorplan, clock targets, GDS and scan shift |
+| `scripts/` | Python and Tcl scripts: stage stamps, checks of the floorplan, clock targets, GDS and scan shift |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | model tests and the cases written by the project |
