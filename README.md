@@ -67,7 +67,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `constraints/` | SDC by mode (func, shift), by clock and by interface |
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, finish |
 | `tools/` | everything that names the team's tools: the make include, synthesis script, equivalence job and hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits and the supply feed points (a pending list stands here only while a check misses) |
 | `scripts/` | Python and Tcl scripts: stage stamps, checks of the floorplan, clock targets, GDS and scan shift |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
