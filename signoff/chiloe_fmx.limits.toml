@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                   # ceiling, twice the planned 31,000 placed cells
+cells = 62000                   # twice the estimate of 31,000 placed cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +82,9 @@ max = 2400
 [[goal]]
 figure = "bench_max_hop_latency_cycles"
 max = 320
+
+# outline, fixed at rtl freeze: 2,649.12 x 2,037.42 um die at 45% utilization, the same for every revision
+[[goal]]
+figure = "die_area_um2"
+min = 5397300
+max = 5397400
