@@ -20,6 +20,10 @@ foreach macro $::env(MACROS) {
 # clock gates are instantiated by the rtl alone, and scan flops come from the layout
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
+# The late changes sit in merge_select and regs_bank. Kept as their own hierarchy, built in place, they keep the
+# nets at their ports, so that a gate-level patch can find the points that it replaces.
+set_keep_hierarchy -in_place merge_select regs_bank
+
 read_rtl -top $design {*}$::env(RTL_FILES)
 set_reset_inputs {rst_line_n presetn}
 
@@ -37,4 +41,5 @@ report_cell_usage > $out/cells.rpt
 report_estimate > $out/estimate.rpt
 report_checks -path_count 4 > $out/paths.rpt
 write_register_record $out/registers.tsv
-write_netlist $out/$design.v
+write_netlist -flat -paths $out/$design.v
+write_netlist $out/${design}_hier.v

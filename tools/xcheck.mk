@@ -8,7 +8,7 @@ XCHECK_MODELS = $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bis
                 $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-XCHECK_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+XCHECK_FILES = $(shell python3 -c 'import json; d = json.load(open("$(or $(DESIGN_JSON),design.json)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: xcheck
 xcheck:
