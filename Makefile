@@ -1,5 +1,10 @@
 DESIGN := chiloe_fmx
-BUILD := build/$(DESIGN)
+BASE_BUILD := build/$(DESIGN)
+# a late change (eco1, eco2) builds in its own folder from a patched copy of the sources
+REVISION ?=
+REVISIONS := eco1 eco2
+BUILD := $(if $(REVISION),build/$(REVISION),$(BASE_BUILD))
+DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_JOBS ?= 12
@@ -16,9 +21,12 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # sources
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/lib/*.tcl))
+# the base stages never read the revisions' layout scripts
+ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl
+FLOW_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS))
 
 # each stage reruns only when its stamp, a hash of what it reads, changes.
 STAMP = $(PYTHON) scripts/stamp.py
@@ -30,14 +38,14 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
@@ -64,12 +72,17 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
+ifeq ($(REVISION),)
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call layout_stage,stitch,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/stitch/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb))
-$(eval $(call layout_stage,finish,$(BUILD)/route/$(DESIGN).odb))
+else
+include flow/revision.mk
+endif
+$(eval $(call layout_stage,hold,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call layout_stage,finish,$(BUILD)/hold/$(DESIGN).odb))
 
 # stream out; the technology file names the LEFs by absolute path, since KLayout reads them from the DEF's folder
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -112,15 +125,16 @@ $(BUILD)/place/checked: $(BUILD)/place/checks.sha
 
 place-checks: $(BUILD)/place/checked
 
-# equivalence of the placed netlist with the rtl
+# equivalence of the placed netlist with the rtl; a revision's final netlist with its own rtl
+EQUIV_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 $(BUILD)/place/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(BUILD)/place/netlist.log 2>&1 || (tail $(BUILD)/place/netlist.log; exit 1)
 
-$(BUILD)/equiv/inputs.sha: $(BUILD)/place/$(DESIGN).v FORCE
-	@$(STAMP) $@ $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/stages $(RTL_FILES) $(EQUIV_SCRIPT) --setting "$(EQUIV_RUN) $(MACROS)"
+$(BUILD)/equiv/inputs.sha: $(EQUIV_NETLIST) FORCE
+	@$(STAMP) $@ $(EQUIV_NETLIST) $(BUILD)/synth/stages $(RTL_FILES) $(EQUIV_SCRIPT) --setting "$(EQUIV_RUN) $(MACROS)"
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
-	$(EQUIV_RUN) --top $(DESIGN) --netlist $(BUILD)/place/$(DESIGN).v --stages $(BUILD)/synth/stages \
+	$(EQUIV_RUN) --top $(DESIGN) --netlist $(EQUIV_NETLIST) --stages $(BUILD)/synth/stages \
 	  --out $(BUILD)/equiv/run $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --clock clk_line --clock pclk \
 	  --hold scan_en=0 --remove-port scan_out --threads $(THREADS) $(RTL_FILES)
 	touch $@
@@ -170,6 +184,15 @@ ci:
 
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || exit 1; \
+	done
+
+# a revision's sign-off; its sources must have been copied by eco-source first
+signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
+  $(BUILD)/finish/gds_checked
+	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD) build/signoff-ci build/signoff-early build/signoff/$(DESIGN)

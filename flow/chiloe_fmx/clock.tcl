@@ -67,12 +67,12 @@ report_clock_skew > $report_dir/skew_tree.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 > $report_dir/setup_tree.rpt
 
 # repair
-# Hold is repaired with 0.1 ns in hand, which hold into the kit's SRAMs needs at sign-off.
+# Hold is repaired with 0.1 ns in hand at SRAM inputs, which their hold needs at sign-off, and 0.03 ns at
+# register inputs, most of which are scan shift paths between neighbours.
 set setup_margin 0.1
-set hold_margin 0.1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_margins 0.03 0.1 $hold_uncertainty
 detailed_placement
 check_placement -verbose
 lassign [count_cells] repaired_cells

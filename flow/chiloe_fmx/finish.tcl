@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root_dir/flow/lib/layout.tcl
 
 set clock_tree_built 1
-open_stage route
+open_stage hold
 set report_dir $results_dir/finish
 file mkdir $report_dir
 
@@ -16,9 +16,8 @@ save_stage finish
 
 # timing on extracted wires
 # The timer takes extracted parasitics only from a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report_dir/$design.spef
-read_spef $report_dir/$design.spef
+write_corner_spefs $report_dir/$design
+read_corner_spefs $report_dir/$design
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 20 -format full_clock_expanded \
         > $report_dir/setup_$corner.rpt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $root_dir/flow/lib/layout.tcl
 
 set clock_tree_built 1
 set view $::env(HANDOFF_VIEW)
@@ -48,12 +49,10 @@ if {$view eq "layout"} {
     write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
     list_view ${design}_power.v "netlist with VDD and VSS on every cell, fill cells included, for LVS"
 
-    # The platform has one extraction model, so the slow and fast files hold the same extraction at nominal RC.
-    set rules $platform/rcx_patterns.rules
-    extract_parasitics -ext_model_file $rules
+    # The platform has one extraction model, whose capacitance is scaled for the slow and fast corners.
+    write_corner_spefs $handoff_dir/$design
     foreach corner $corners {
-        write_spef $handoff_dir/${design}_$corner.spef
-        list_view ${design}_$corner.spef "extracted with [file tail $rules], the same for both corners"
+        list_view ${design}_$corner.spef "extracted with rcx_patterns.rules, capacitance times $corner_capacitance_scale($corner)"
     }
 }
 

@@ -27,7 +27,9 @@ foreach region [[block] getRegions] {
 }
 
 # global placement, from the stitched places
-global_placement -skip_initial_place -timing_driven -density $place_density
+# Timing-driven placement leaves the netlist alone: the buffers that it adds on its rough early places were kept
+# before, some 6,000 of them, where the repair after placement needs far fewer.
+global_placement -skip_initial_place -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # repair
 estimate_parasitics -placement

@@ -17,10 +17,9 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 > $report_dir/setup_global.rpt
 
 # repair on global routes
-# Hold is repaired with 0.15 ns in hand. With 0.1 ns an SRAM address input missed hold by 14 ps at sign-off's
-# fast corner, whose extraction has less load than the router's.
+# Hold is repaired with 0.15 ns in hand at SRAM inputs. With 0.1 ns an SRAM address input missed hold by 14 ps at
+# sign-off's fast corner, whose extraction has less load than the router's. Register inputs keep 0.03 ns.
 set setup_margin 0.05
-set hold_margin 0.15
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -28,7 +27,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_des
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_margins 0.03 0.15 $hold_uncertainty
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
@@ -67,6 +66,7 @@ lassign [count_cells] routed_cells fill_cells
 
 # The database and DEF are written before any extraction, which would drop the router's patches.
 save_stage route
+write_corner_spefs $report_dir/routed
 
 stage_summary route [list \
     cells_global $global_cells cells_antenna $antenna_cells cells_routed $routed_cells cells_fill $fill_cells \

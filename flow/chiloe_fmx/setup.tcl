@@ -31,6 +31,10 @@ foreach corner $corners {
     }
 }
 set rc_script $platform/setRC.tcl
+set corner_capacitance_scale(slow) 1.12
+set corner_capacitance_scale(fast) 0.88
+# the clocks' hold uncertainty in the constraints, which the SRAMs' repair margin replaces for a while
+set hold_uncertainty 0.05
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
 
 # outline

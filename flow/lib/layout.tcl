@@ -79,10 +79,17 @@ proc macro_readers {iterm} {
         set other [expr {$port eq "a" ? "b" : "a"}]
         set patterns [list $wrapper.${port}_read_data* $wrapper.${other}_read_data*]
     }
+    # tie cells take the name of the register that they serve, so only cells with a clock pin count
     foreach pattern $patterns {
-        set cells [get_cells -quiet $pattern]
-        if {[llength $cells] > 0} {
-            return [lmap cell $cells {[block] findInst [get_full_name $cell]}]
+        set readers {}
+        foreach cell [get_cells -quiet $pattern] {
+            set inst [[block] findInst [get_full_name $cell]]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend readers $inst
+            }
+        }
+        if {[llength $readers] > 0} {
+            return $readers
         }
     }
     return {}
@@ -261,4 +268,74 @@ proc raise_late_macro_clocks {detached fanout margin} {
             puts "clock: $name is ahead of its read registers by [format %.3f $best] ns"
         }
     }
+}
+
+# Hold repair with a small margin at register inputs and a larger one at SRAM inputs, whose hold reads worse at
+# sign-off than on the flow's wires. The SRAMs' extra margin stands as hold uncertainty on their clock pins for
+# the repair alone.
+proc repair_hold_margins {register_margin sram_margin clock_hold_uncertainty} {
+    set sram_clock_pins {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set extra [expr {$clock_hold_uncertainty + $sram_margin - $register_margin}]
+    set_clock_uncertainty -hold $extra $sram_clock_pins
+    repair_timing -hold -hold_margin $register_margin
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
+
+# Sign-off extracts the slow corner with 1.12 times the capacitance and the fast one with 0.88 times, which the
+# estimates do not foretell. Each corner reads the block's own extraction, scaled so in the SPEF's unit.
+proc write_corner_spefs {prefix} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $prefix.spef
+    foreach corner $::corners {
+        set in [open $prefix.spef]
+        set out [open ${prefix}_$corner.spef w]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line all value unit]} {
+                puts $out "*C_UNIT [expr {$value * $::corner_capacitance_scale($corner)}] $unit"
+                break
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+    }
+    file delete $prefix.spef
+}
+
+proc read_corner_spefs {prefix} {
+    foreach corner $::corners {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# Other cells are locked while new or changed ones are legalized, so only these move.
+proc hold_base_cells {new_cells} {
+    set ::held_cells {}
+    foreach inst [[block] getInsts] {
+        if {[lsearch -exact $new_cells $inst] >= 0} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::held_cells $inst
+        }
+    }
+}
+
+proc release_base_cells {} {
+    foreach inst $::held_cells {
+        $inst setPlacementStatus PLACED
+    }
+    set ::held_cells {}
 }

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root_dir/flow/lib/layout.tcl
+source $root_dir/flow/lib/placement.tcl
+
+# The estimates that the route stage repaired on read hold more hopefully than sign-off's extraction at the fast
+# corner. The routed block is repaired once more on its own extraction, scaled as sign-off scales it; the delay
+# cells are legalized with every other cell held, and only their nets are routed again.
+set clock_tree_built 1
+open_stage route
+set report_dir $results_dir/hold
+file mkdir $report_dir
+read_corner_spefs $results_dir/route/routed
+set hold_before [worst_slack -min -corner fast]
+set setup_before [worst_slack -max -corner slow]
+
+set routed_hold_margin 0.02
+set cells_before [lmap inst [[block] getInsts] {$inst getName}]
+set masters_before [dict create {*}[concat {*}[lmap inst [[block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -skip_size_down
+
+# cells that the repair added or resized, and the nets on their pins
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![is_supply $iterm]} {
+            lappend touched $net
+        }
+    }
+}
+puts "hold: [llength $changed] cells added or resized on [llength [lsort -unique $touched]] nets"
+
+hold_base_cells $changed
+detailed_placement
+check_placement -verbose
+release_base_cells
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+set detail_route_threads 8
+set_thread_count $detail_route_threads
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+set_thread_count $thread_count
+set router_markers [count_markers $report_dir/drc.rpt]
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+
+# fill, as in the route stage
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+lassign [count_cells] cells fill_cells
+
+save_stage hold
+
+stage_summary hold [list cells $cells cells_fill $fill_cells cells_changed [llength $changed] \
+    hold_slack_routed_ns [format %.3f $hold_before] setup_slack_routed_ns [format %.3f $setup_before] \
+    antennas $antennas router_markers $router_markers]
