@@ -53,10 +53,21 @@ proc clock_pin {cell} {
     return [get_pins -of_objects $cell -filter "is_clock==1"]
 }
 
+# tie cells take the name of the register that they serve, so only cells with a clock pin count
+proc registers_named {pattern} {
+    set registers {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[clock_pin $cell] ne ""} {
+            lappend registers $cell
+        }
+    }
+    return $registers
+}
+
 # ring port registers
 set port_pins {}
 foreach pattern {u_rx_a.rx_port* u_rx_b.rx_port* u_tx_a.tx_port_q* u_tx_b.tx_port_q*} {
-    set cells [get_cells -quiet $pattern]
+    set cells [registers_named $pattern]
     if {[llength $cells] != 32} {
         miss "$mode: $pattern matches [llength $cells] registers, not 32"
     }
@@ -92,7 +103,7 @@ foreach name $macros {
             continue
         }
         set data [expr {$two_port ? "[string tolower $port]_read_data" : "read_data"}]
-        set readers [get_cells -quiet $wrapper.$data*]
+        set readers [registers_named $wrapper.$data*]
         if {[llength $readers] > 0} {
             lappend macro_pairs $clock $readers
         } elseif {!$two_port} {
