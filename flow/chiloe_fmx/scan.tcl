@@ -262,6 +262,10 @@ foreach port $ports placed $placed_regions {
                 odb::dbInst_destroy [$iterm getInst]
             }
             odb::dbNet_destroy $tied
+        } else {
+            # Synthesis may share the tie-low net with macro test pins. It keeps them under a name of its own,
+            # since a net named like the port would read as the port's to sign-off.
+            $tied rename scan_out_tie_$index
         }
     }
     lappend chains $chain
