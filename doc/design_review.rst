@@ -111,3 +111,141 @@ Bench runs are named by their plusargs (``test=NAME``).
      - minor
      - None: the rate is that of the code itself for five or more errors, and the pattern was chosen to fail for any data when the link adds nothing.
      - ``scripts/poison_check.py`` (96.85% and 96.89% still fail with one and two extra errors)
+
+Revision readings
+-----------------
+
+Each revision's specification had one review reading with no part in the change, given only the requirements and the changed text.
+E1-1 to E1-10 come from the reading of eco1 and E2-1 to E2-12 from that of eco2.
+Several concern the base text that the revisions rely on, and their fix stands in the base text.
+Model tests and the unit bench named with a revision come with that revision's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - Nodes X and Y send in the same frame, and at node N ring A carries Y's message and ring B X's. A window over groups 8 and 9 is taken from A in group 8 and from B in group 9 on their counts, so the mailbox holds a message that no node sent.
+     - serious
+     - None in the RTL. The choice per group is the customer's rule, and holding one ring for a window needs the window's position, which merge_select does not see, while eco1 is held inside it within 200 cells. The specification states that each word comes from the ring of its group and that two senders in one frame collide under either rule, so firmware keeps to one sender per frame.
+     - test=mailbox for one sender and a window over groups 8 and 9 (base rule), none for two senders
+   * - E1-2
+     - Ring A leads B by 1,100 words and is left out with one overflow, then B's fiber is cut. No rule says whether A takes over.
+     - serious
+     - A left-out ring waits and is checked at every frame boundary. When B leaves, no ring is in the merge, so the merge stops and restarts on A under the start rule four frames later.
+     - none
+   * - E1-3
+     - The timeline is on A while B is down, and B returns 1,100 words behind it. Whether B waits or the timeline jumps back to it is not said.
+     - serious
+     - B counts one overflow and waits. It joins, or the timeline steps back for it, at the first frame boundary at which it fits, and the timeline never jumps to a ring that does not fit.
+     - model test ``test_lagging_ring_that_does_not_fit``, no bench run
+   * - E1-4
+     - eco1 counts every group of each ring in the merge, the Register file every group that reaches the select logic. Ring B sends valid idle frames with 3 corrections per group while A carries the traffic.
+     - minor
+     - The Register file defines them once as the groups that the merge reads from a ring in the merge, for which STATUS bit 5 or 6 shows the ring. An idle, left-out or waiting ring adds nothing, and eco1 and eco2 refer to this.
+     - test=errors with both rings in the merge, model tests ``test_idle_ring_is_left_out``, ``test_counters_and_status_as_base`` (eco1) and ``test_uncorrectable_flag_follows_the_merge`` (eco2)
+   * - E1-5
+     - When the timeline steps back, the stretch between the old and the new timeline is read twice, and counters, output words and a mailbox window act twice.
+     - minor
+     - None in the RTL, which holds the timeline at the frame boundary until the later ring is 8 words into the next frame. No position is read twice and the merge stays active, and the specification now says so.
+     - test=ringloss (ring B rejoins 300 cycles later, one timeline move), model test ``test_lagging_ring_that_fits_rejoins_with_the_last_choice``
+   * - E1-6
+     - When the merge stops is not stated. Both rings lose lock and only A regains it. Whether A rejoins or restarts the merge, and what STATUS bit 4 shows in between, is open.
+     - minor
+     - The merge stops when no ring is left in it, or when the ring awaited in a step back drops out or arrives with another frame counter. STATUS bits 4 to 6 then read zero, and the merge restarts under the start rule no sooner than 1,023 cycles later.
+     - test=ringloss (both rings down, then ring A alone), model test ``test_merge_restart_keeps_last_choice``
+   * - E1-7
+     - Both rings return together. The prose gives a rejoining ring its first group only with a lower count, while the table gives a tie to the last choice.
+     - minor
+     - Reworded. A ring that joins while the other is in the merge takes its first group only by ranking above the other's, and when both start the merge together, ties and double failures go to the ring taken last before the stop.
+     - tb/unit/merge_select_tb.sv, every input against the model, model tests ``test_first_group_after_rejoin_keeps_the_ring_that_stayed`` and ``test_merge_restart_keeps_last_choice``
+   * - E1-8
+     - The first window group fails on both rings, the last choice is A, and the mark reads 1 on A and 0 on B. The base takes B and counts nothing, eco1 takes A and counts a lost message, so the two do not lose the same windows.
+     - minor
+     - The text keeps that the same windows are captured, and states that the mark comes from the ring taken, so MBX_EVENTS can count a different number of losses.
+     - none
+   * - E1-9
+     - A marked window is lost when its groups failed on both rings, which is unclear for a window over two groups.
+     - minor
+     - Lost when any of its groups failed on every ring in the merge, and also when the merge stops in it.
+     - test=mailbox (window failed on both rings in its last group, and in its first group only), none for a merge stop in a window
+   * - E1-10
+     - The counters are said to count groups rather than symbols and codewords, and the plan's eco2 sentence differs from the Interface on a clearing write.
+     - minor
+     - The Register file gives what each ring counter adds per group, and the plan follows the Interface (E2-1).
+     - test=errors
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2-1
+     - A failed group meets a clearing write of UNCORRECTABLE_A in the same cycle and its count is lost. The Interface sets the flag, the plan only for failures that the counter counts.
+     - minor
+     - The RTL sets the flag from the group status, apart from the counter, and the plan now says so.
+     - none
+   * - E2-2
+     - 100 ns is 11.52 clk_line periods, 11 or 12 rising edges, and not the twelve cycles stated.
+     - minor
+     - Assertion clears both synchronizer stages and the domain at once, so no clock cycle is needed, and the flops need at most 4.2 ns at the slow corner. The 100 ns minimum stays as a margin, and both documents drop the cycle counts.
+     - test=resets and tb/unit/register_file_tb.sv, at 100 ns and longer, none shorter
+   * - E2-3
+     - A read of 0x030 meets a set in the same clk_line cycle, and the counters have the same gap.
+     - minor
+     - A register read returns the value before an event of the same cycle, and the event shows at the next read. Stated once for every register.
+     - none
+   * - E2-4
+     - A failure between apb_psel and apb_pready of a clearing write can end with the flag at 0 or 1.
+     - minor
+     - Both outcomes are allowed, and a failure after apb_pready always sets the flag again. Stated once for every register.
+     - none
+   * - E2-5
+     - An access cut by rst_line_n has no stated outcome.
+     - minor
+     - It completes normally with data read before the reset, or with apb_pslverr high, and which one is free. The reset clears what a write changed.
+     - tb/unit/register_file_tb.sv line reset trials with both outcomes, test=resets with rst_line_n in each line cycle of a read
+   * - E2-6
+     - Ring B is locked and forwarding but not in the merge, and one of its codewords fails. Whether it is counted and flagged is unclear.
+     - minor
+     - Neither. The flags take the groups of the ring counters, defined through STATUS bits 5 and 6 (E1-4).
+     - model test ``test_uncorrectable_flag_follows_the_merge``
+   * - E2-7
+     - RC reads as read-clears, while a write clears these counters.
+     - minor
+     - Renamed WC, and a read leaves the counter unchanged.
+     - tb/unit/register_file_tb.sv (CORRECTED_B reads the same after CORRECTED_A is cleared)
+   * - E2-8
+     - A line reset clears the flags, and 0x030 and 0x048 then read zero with nothing to show that a reset took place.
+     - minor
+     - No register records a line reset. Firmware finds one by reading back as zero a value it wrote (IRQ_ENABLE, MBX_WINDOW or a slot-table word), which it must watch anyway because the sweep zeroes the table. A bit that survives rst_line_n would sit on pclk, outside regs_bank, to which eco2 is held.
+     - test=resets (MBX_WINDOW and SLOT_TABLE read zero after the line reset)
+   * - E2-9
+     - Where a line reset ends is not defined.
+     - minor
+     - It ends with the sweep, and every access that starts more than four pclk cycles later is served normally.
+     - tb/unit/register_file_tb.sv (pslverr during the sweep, first access served within 400 ns of line ready), test=resets
+   * - E2-10
+     - The read data of an access that completes with apb_pslverr is not given.
+     - minor
+     - apb_prdata is zero.
+     - tb/unit/register_file_tb.sv (read while the line domain is in reset)
+   * - E2-11
+     - The Reset section's list leaves out the flags.
+     - minor
+     - A line reset returns every register except ID to zero, the flags of eco2 included.
+     - test=resets for the base registers, none for the flags
+   * - E2-12
+     - The width of CORRECTED_A, CORRECTED_B, UNCORRECTABLE_A and UNCORRECTABLE_B is not given.
+     - minor
+     - Bits 31..0, in the register table.
+     - test=errors reads all 32 bits, none for the wrap

@@ -174,8 +174,8 @@ A ring's frames are used (forwarded, merged, counted) from the first frame that 
 With clean headers that is the second frame after the one in which lock is declared, so a ring is used from its fifth sync on.
 
 A codeword whose errors cannot be corrected (more than four, detected by the locator degree or by the number of roots found) fails.
-A failed codeword is passed on uncorrected and counted in UNCORRECTABLE.
-The number of corrected symbols is counted in CORRECTED.
+A failed codeword is passed on uncorrected.
+The corrected symbols and failed codewords of each group are counted as given under Register file.
 The decoder's latency is fixed and independent of the error pattern.
 
 Transmit
@@ -241,13 +241,75 @@ The base rule takes ring A's group unless it failed in any lane, otherwise ring 
 A ring takes part in the merge only while it is locked, its current frame's sync word was found and the frame is not marked idle.
 The valid idle frames of a node whose input is cut, and the all-zero words of a dead link during the four frames before lock is lost, therefore do not displace the other ring.
 
-The merge starts once both rings are locked, or four frames after the first lock when the other ring stays down.
+The merge starts once both rings take part, or four frames after the first when the other ring stays out.
 Its timeline follows the later ring at a read distance of 8 payload words.
 The earlier ring may lead by up to 1,015 payload words (at least 1,047 cycles, 9.09 us).
-A larger lead is counted in DESKEW_EVENTS and the earlier ring is left out of the merge.
-When the reference ring drops out, the timeline stays on the other ring at the same read distance.
-A ring that regains lock rejoins at a frame boundary once its lead fits the buffer; if it is later than the timeline and its lag fits, the timeline steps back once to 8 words behind it.
-Each move of the timeline is counted in DESKEW_EVENTS.
+A larger lead is counted as one overflow in DESKEW_EVENTS and the earlier ring is left out of the merge, and the same holds for a ring in the merge whose lead later grows beyond the limit.
+When the ring that the timeline follows drops out, the timeline keeps its pace and the other ring stays in the merge with the lead it had.
+
+A ring that takes part but is not in the merge waits to rejoin, whether it has just regained lock, returned from idle frames or been left out after an overflow.
+It is checked at every frame boundary of the timeline:
+
+* if it leads the timeline by 1 to 1,023 payload words, it joins with the next frame,
+* if it is later than the timeline and the ring in the merge leads it by at most 1,015 words, the timeline steps back to 8 words behind it,
+* otherwise it stays out, and one overflow is counted for the whole wait.
+
+To step back, the timeline holds at the frame boundary until the later ring is 8 words into the next frame, and then goes on with both rings.
+No frame position is read twice, so every group is counted and seen by the mailbox once, and the merge stays active during the hold.
+The merged stream and the local outputs are later by the length of the hold from then on.
+Each step back is counted as a timeline move in DESKEW_EVENTS.
+
+The merge stops when no ring is left in it, and also when the ring awaited in a step back drops out or arrives with another frame counter.
+STATUS bits 4 to 6 then read zero, and the merge starts again under the start rule, no sooner than 1,023 cycles after the stop.
+A waiting ring does not take over when the last ring in the merge leaves, because the merge then stops at once and a ring joins only at a frame boundary of a running timeline.
+If it is the only ring that takes part, it restarts the merge four frames later.
+
+Merge rule of revision eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision eco1 replaces the base rule.
+Each group is ranked by its decoding status and by its count, the number of symbols corrected over its four lanes (0 to 16), which is the figure the group adds to CORRECTED_A or CORRECTED_B.
+A group that decoded in every lane ranks above a failed one, and between two decoded groups the lower count wins.
+The last choice is the ring from which the previous group was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - groups of the rings in the merge
+     - group taken
+   * - both decoded, counts differ
+     - the one with the lower count
+   * - both decoded, equal counts
+     - the one of the last choice
+   * - one decoded, one failed
+     - the decoded one, whatever its count
+   * - both failed
+     - the one of the last choice, whatever the counts
+   * - one ring in the merge
+     - that ring's group, failed or not
+   * - no ring in the merge
+     - none, and the last choice is kept
+
+A ring that is idle, unlocked, left out after a deskew overflow or still waiting to rejoin offers no group, so every group is taken from the other ring, which thereby becomes the last choice.
+A ring that joins while the other ring is in the merge, or a lagging ring for which the timeline steps back, therefore takes its first group only when that group ranks above the other ring's, with a lower count or by decoding where the other failed.
+
+A line reset (rst_line_n) sets the last choice to ring A, so the first group after it goes to ring A on equal counts or when both rings failed.
+No other event resets it, and it is kept while the merge is stopped, so when both rings start the merge together, ties and groups failed on both go to the ring taken last before the stop.
+
+The rule changes only which ring's words enter the merged stream.
+STATUS bits 5 and 6 and the ring counters are the same as under the base rule, whichever ring is taken.
+The group taken has failed only when no ring in the merge decoded it, so the mailbox captures the same windows as under the base rule.
+When the first group of a window failed on both rings, eco1 takes it from the ring of the last choice where the base rule takes ring B.
+The mark that decides whether a loss is counted is then read from another ring, so MBX_EVENTS can count a different number of lost messages.
+
+The ring is chosen per group, and each word of the mailbox window is taken from the group that holds it.
+A window that spans control words 23 and 24 lies in groups 8 and 9, and its words can then come from both rings.
+With one sender in the frame both rings carry the same message, so this does not change what is captured.
+Two nodes that send in the same frame collide under either rule, because each ring then carries a different message past some nodes, and the base rule also takes a group from ring B when it fails on ring A.
+Firmware must therefore keep to one sender per frame.
+The choice per group is the customer's rule and is kept.
+Holding one ring for a whole window would need the window's position, which merge_select does not see, while eco1 is held inside merge_select within its 200 cells.
 
 Latency equalizer and local outputs
 -----------------------------------
@@ -262,6 +324,7 @@ An offered word stays on the port, with valid high and channel and data unchange
 If the stream of frame n has not finished when frame n + 1 starts, the word on the port is still sent, the remaining words of frame n are dropped and counted in EQ_DROPS, and the stream of frame n + 1 follows from channel 0.
 While the merge is not active no word is offered.
 When the merge stops, the equalizer memory is cleared, so no stale word is played when it starts again.
+The stream in progress ends with the word on the port, and its remaining channels are neither sent nor counted.
 
 Local inputs
 ------------
@@ -326,44 +389,44 @@ Writes to read-only registers are ignored.
      - RW
      - bits 11..0 signed offset in cycles of transmitter A's frame start after transmitter B's start of the frame with the same counter, -1,200 to 1,199; measured while both forward
    * - 0x030
-     - reserved
-     - RO
-     - reads zero
+     - reserved in the base, UNCORRECTABLE_FLAGS in eco2
+     - RO, RW1C in eco2
+     - reads zero in the base. In eco2, bit 0 ring A and bit 1 ring B, set by a failed group of the ring
    * - 0x040
      - CORRECTED_A
-     - RC
-     - corrected symbols on ring A
+     - WC
+     - bits 31..0 corrected symbols on ring A
    * - 0x044
      - CORRECTED_B
-     - RC
-     - corrected symbols on ring B
+     - WC
+     - bits 31..0 corrected symbols on ring B
    * - 0x048
      - UNCORRECTABLE_A
-     - RC
-     - failed codewords on ring A
+     - WC
+     - bits 31..0 failed codewords on ring A
    * - 0x04C
      - UNCORRECTABLE_B
-     - RC
-     - failed codewords on ring B
+     - WC
+     - bits 31..0 failed codewords on ring B
    * - 0x050
      - LOCK_CHANGES
-     - RC
+     - WC
      - bits 15..0 lock changes of ring A, bits 31..16 of ring B
    * - 0x054
      - HEADER_MISMATCH
-     - RC
+     - WC
      - bits 15..0 ring A, bits 31..16 ring B
    * - 0x058
      - DESKEW_EVENTS
-     - RC
+     - WC
      - bits 15..0 deskew overflows, bits 31..16 timeline moves
    * - 0x05C
      - STREAM_EVENTS
-     - RC
+     - WC
      - bits 15..0 equalizer words dropped, bits 31..16 local input words missing
    * - 0x060
      - MBX_EVENTS
-     - RC
+     - WC
      - bits 15..0 messages received, bits 31..16 messages lost
    * - 0x100 to 0x13C
      - RX_MAILBOX
@@ -378,9 +441,32 @@ Writes to read-only registers are ignored.
      - RW
      - table words 0 to 1,023
 
-RC counters count up and wrap; a write of any value clears the whole register.
+WC counters count up and wrap, each half of a paired counter on its own.
+A write of any value clears the whole register, and a read leaves it unchanged.
 An event that meets a clearing write in the same cycle is lost.
-The ring counters count the group status of every group that reaches the merge's select logic.
+
+The ring counters take every group that the merge reads from a ring in the merge, which are the groups for which STATUS bit 5 or 6 shows the ring.
+CORRECTED_A and CORRECTED_B add the group's corrected symbols over its four lanes (0 to 16), and UNCORRECTABLE_A and UNCORRECTABLE_B its failed codewords (0 to 4).
+A ring that is locked and forwarding but idle, left out or waiting to rejoin adds nothing, and neither do frames that the merge does not read.
+
+Each register access is carried out in one clk_line cycle between its setup phase and apb_pready.
+A read returns the values held at the start of that cycle, so an event in the same cycle shows at the next read, and a write acts at the end of it.
+Which cycle that is cannot be seen at the ports, so an event during an access may fall before or after it, and both outcomes are allowed.
+An event after apb_pready always acts after the access.
+An access that completes with apb_pslverr high returns zero on apb_prdata.
+
+Uncorrectable flags of revision eco2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision eco2, UNCORRECTABLE_FLAGS holds one sticky flag per ring, bit 0 for ring A and bit 1 for ring B.
+A flag is set by every group with at least one failed codeword that the ring counters take from its ring, so a ring outside the merge sets no flag.
+It is set in the cycle in which UNCORRECTABLE_A or UNCORRECTABLE_B adds the group, and also when a clearing write of that counter loses it.
+It stays set until firmware writes a one to its bit.
+A zero leaves the bit unchanged, and bits 31 to 2 read zero and ignore writes.
+A failed group that meets a clearing write of its flag in the same cycle keeps the flag set, so no failure is lost to a clear.
+Clearing a flag leaves its counter unchanged, and clearing a counter leaves its flag unchanged.
+The flags have no bit in IRQ_STATUS and do not raise apb_irq, so firmware polls them.
+In the base, 0x030 is reserved: it reads zero and ignores writes.
 
 Mailbox
 -------
@@ -399,7 +485,8 @@ To receive, the merge watches the window in the merged stream.
 A window whose first word carries the mark, and whose groups were all taken from a ring on which they decoded, is captured when the receive mailbox is empty.
 The mailbox then holds the message, STATUS bit 7 and IRQ_STATUS bit 0 are set, and MBX_FRAME gives its frame counter.
 It holds the message until firmware releases it.
-A marked window that arrives while the mailbox is full, or whose groups failed on both rings, is counted as lost in MBX_EVENTS.
+A marked window that arrives while the mailbox is full, any of whose groups failed on every ring in the merge, or in which the merge stops, is counted as lost in MBX_EVENTS.
+The mark is read from the word taken into the merged stream, also when its group failed.
 
 Slot-table access
 -----------------
@@ -413,17 +500,25 @@ Reset
 -----
 
 Each reset clears its own domain alone.
-rst_line_n and presetn must each be held low for at least 100 ns (five pclk cycles, twelve clk_line cycles), which clears both synchronizers and the handshake on both sides of the APB crossing.
+rst_line_n and presetn must each be held low for at least 100 ns.
+Neither clock needs to run in that time, because assertion clears the synchronizers, and through them the domain, at once.
 
 After rst_line_n is released, the line domain leaves reset two cycles later and then runs an initialization sweep of 512 cycles that writes zero to every word of the slot tables, the equalizer and the local input buffer.
 During the sweep and while rst_line_n is low the line domain counts as in reset: loc_in_ready and loc_out_valid are low and every APB access completes with apb_pslverr high and no effect.
 While rst_line_n is low the ring outputs are zero; during the sweep the transmitters send idle frames.
-A line reset discards a pending table write, and every counter, the mailboxes and TX_OFFSET return to zero.
+A line reset discards a pending table write and returns every register except ID to zero, the uncorrectable flags of eco2 included.
+No register records that a line reset took place.
+Firmware finds one by reading back as zero a value it wrote, such as IRQ_ENABLE, MBX_WINDOW or a slot-table word, and must then load the slot table and the registers again.
+An access in progress when rst_line_n is asserted completes either normally, with data read before the reset, or with apb_pslverr high.
+Which one is free, and in both cases the reset clears what a write changed.
+
+The line reset ends with the sweep.
+The APB side sees its end within four pclk cycles, and every access that starts after that is served normally.
 
 While presetn is low apb_pready, apb_pslverr, apb_prdata and apb_irq are low.
 A reset of either domain returns the other side of the APB handshake to idle through a synchronized reset indication, so no stale request or acknowledge survives.
 Whether an access cut by presetn takes effect is free: it does if its request had already reached clk_line.
-The first access after either reset ends is served normally once the line domain is ready.
+After presetn is released, an access waits with apb_pready low for a few pclk cycles until the APB side is ready, and is then served.
 
 Scan
 ----

@@ -172,7 +172,10 @@ Resets
 
 rst_line_n and presetn are asserted asynchronously and released through reset_sync, two stages on the domain's own clock.
 Under scan_mode each internal reset is taken from its reset pin in place of the synchronizer output, so shifting through the synchronizer resets nothing.
-Each reset must be held for at least 100 ns, which covers five pclk cycles for the synchronizers and the handshake on the APB side and twelve clk_line cycles on the line side.
+Assertion clears both stages at once and, through the second, resets the domain, so the reset length counts no clock cycles.
+The other domain learns of a reset from an indication that outlasts the pulse.
+apb_alive stays low for at least two pclk cycles after presetn is released, which clk_line samples at least four times, and line_alive stays low until the sweep after rst_line_n has ended.
+The length required at the pins, given in the Reset section of the Interface chapter, therefore only has to cover the flops' minimum reset pulse, at most 4.2 ns at the slow corner, which it does with a wide margin.
 
 Floorplan
 ---------
@@ -217,6 +220,21 @@ The APB and scan pins sit on the east edge beside the channel between the deskew
 The merge and register-file region is placed at a lower density than the rest, to leave room for the revisions.
 Signals route on Metal1 to Metal5.
 
+.. figure:: placement_units.png
+
+   Placed standard cells by unit in the routed base layout built from commit e079c1f.
+
+The figure is drawn by scripts/unit_picture.py from the routed DEF of the base layout built from commit e079c1f, with fill cells left out.
+Only registers, clock gates, tie cells and the gates inside the kept hierarchies carry a unit in their names (11,628 of 51,390 standard cells).
+The clock tree, the reset and scan-enable trees with the repair buffers inside them, and the port buffers are drawn as classes of their own, and every other cell is attributed by connectivity.
+Such a cell belongs to the unit that owns most of the registers, clock gates, macros and output ports that its output reaches first through combinational cells and buffers, where an output port belongs to the unit of most registers and macros behind it and a tie goes to the unit listed first in the legend.
+A cell that reaches none of them takes the unit of most of the cells that drive its inputs.
+The decoders fill the south band of their own half beside the ring pins and the gap between their codeword buffer and the local input buffer, and more than a third of each lies in the slot-table band, mostly toward the center.
+The transmitters lie in the center column between the decoders, from the south band up into the deskew band, with about two fifths of their cells in the slot-table band rather than beside the ring pins they drive.
+Local input stays around its buffer at the south center, far from its stream pins on the north edge.
+Deskew and merge keeps about two fifths of its cells in rows along the macro faces in the two channels, and the rest sits west of the center between the deskew pairs, with the register file filling the center east of it.
+The equalizer lines the south face of the north macros and gathers in the gap between them, and the slot-table controller lines the north face of the slot-table macros.
+
 Power grid
 ----------
 
@@ -241,6 +259,6 @@ Revisions
 ---------
 
 Two functional changes follow the base, each on the base routed database with the clock tree and grid frozen, adding or moving at most 200 cells.
-eco1 replaces the merge rule by the ring with fewer corrected symbols over the four lanes; a failed group ranks below any group that decoded, and on a tie the last choice stands.
-eco2 adds a sticky uncorrectable-codeword flag per ring, set by the decoder and read and cleared at register 0x030.
+eco1 takes each group from the ring whose group decoded with fewer corrected symbols over its four lanes, ranks a failed group below any decoded one and keeps the last choice on a tie or when both rings failed, with the change held inside merge_select.
+eco2 adds a sticky uncorrectable-codeword flag per ring at register 0x030 (UNCORRECTABLE_FLAGS), set by every failed group that the ring counters take, also when a clearing write of the counter loses its count, and cleared by writing one, with its two registers and their logic held inside regs_bank.
 Both start from the base, so either can ship without the other.
