@@ -45,7 +45,7 @@ all: $(BUILD)/place/checked $(BUILD)/equiv/passed
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
@@ -159,6 +159,11 @@ scan-sim-final: $(BUILD)/handoff/MANIFEST.txt
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/handoff/$(DESIGN).v SCAN_DIR=$(BUILD)/scan-final
 
 # sign-off
+# the whole run's folder, whose parasitics and timing tables the hold-path report reads
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+HOLD_SPEF ?= $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
+HOLD_SOURCE ?= HOLD_TABLE=$(SIGNOFF_RUN)/timing/$*/fast_1p32V_m40C/sta.tsv
+
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_JOBS)
 

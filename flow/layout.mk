@@ -80,3 +80,16 @@ $(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN)
 handoff: $(HANDOFF)/MANIFEST.txt
 
 .PHONY: handoff
+
+# hold at the fast corner on the ten worst endpoints of each mode, with the clock arrival at both ends
+HOLD_PATHS_DIR := $(BUILD)/finish/hold_paths
+hold-paths-%: $(BUILD)/finish/$(DESIGN).odb
+	mkdir -p $(HOLD_PATHS_DIR)
+	HOLD_DB=$(BUILD)/finish/$(DESIGN).odb HOLD_SDC=constraints/$*.sdc HOLD_SPEF=$(HOLD_SPEF) $(HOLD_SOURCE) \
+	  HOLD_OUT=$(HOLD_PATHS_DIR)/$*.rpt LAYOUT_NETLIST=none LAYOUT_SDC=constraints/$*.sdc LAYOUT_RESULTS=$(BUILD) \
+	  $(PNR_RUN) scripts/hold_paths.tcl > $(HOLD_PATHS_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -h "^HOLD" $(HOLD_PATHS_DIR)/$*.log; exit $$status
+
+hold-paths: hold-paths-func hold-paths-shift
+
+.PHONY: hold-paths

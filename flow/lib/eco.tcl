@@ -1,0 +1,374 @@
+source [file join [file dirname [info script]] placement.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+# The database escapes the brackets of flattened names, which the patch writes plain.
+proc db_name {name} {
+    if {[string first \\ $name] >= 0} {
+        return $name
+    }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[block] findInst [db_name $name]]
+    }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[block] findNet [db_name $name]]
+    }
+    return $net
+}
+
+# new nets and cells, moved pins and dead cells; returns the names of the nets whose pins changed
+proc apply_patch {new_nets new_cells reconnect remove} {
+    set database [ord::get_db]
+    set touched {}
+    foreach name $new_nets {
+        lappend touched [[odb::dbNet_create [block] [db_name $name]] getName]
+    }
+    foreach entry $new_cells {
+        lassign $entry name master_name connections
+        set master [$database findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco: $name needs the cell $master_name, which the libraries lack"
+        }
+        set inst [odb::dbInst_create [block] $master [db_name $name]]
+        foreach {pin net_name} $connections {
+            # a register's clock pin joins a leaf of the tree after placement
+            if {[lindex $net_name 0] eq "clock"} {
+                continue
+            }
+            set net [find_net $net_name]
+            if {$net eq "NULL"} {
+                error "eco: $name/$pin wants the net $net_name, which the base lacks"
+            }
+            [$inst findITerm $pin] connect $net
+            lappend touched [$net getName]
+        }
+    }
+    foreach entry $reconnect {
+        lassign $entry inst_name pin net_name
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $inst_name to reconnect"
+        }
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            lappend touched [$old getName]
+        }
+        set net [find_net $net_name]
+        if {$net eq "NULL"} {
+            error "eco: $inst_name/$pin wants the net $net_name, which the base lacks"
+        }
+        $iterm disconnect
+        $iterm connect $net
+        lappend touched [$net getName]
+    }
+    foreach name $remove {
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no cell $name to remove"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![is_supply $iterm]} {
+                lappend touched [$net getName]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+
+    # nets that lost every pin go too
+    set kept {}
+    foreach name [lsort -unique $touched] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        } else {
+            lappend kept $name
+        }
+    }
+    return $kept
+}
+
+# each new register becomes its scan twin, with its connections; returns the new instances
+proc swap_new_registers {names} {
+    set database [ord::get_db]
+    array set twin $::scan_flops
+    set swapped {}
+    foreach name $names {
+        set inst [find_inst $name]
+        set master_name [[$inst getMaster] getName]
+        if {![info exists twin($master_name)]} {
+            error "eco: register $name is a $master_name, which has no scan twin"
+        }
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![is_supply $iterm]} {
+                lappend connections [[$iterm getMTerm] getName] $net
+            }
+        }
+        set db_name [$inst getName]
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create [block] [$database findMaster $twin($master_name)] $db_name]
+        foreach {term net} $connections {
+            [$scan_inst findITerm $term] connect $net
+        }
+        lappend swapped $scan_inst
+    }
+    return $swapped
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each new cell starts at the mean place of the placed cells and ports on its nets; a few rounds settle chains of
+# new cells. Nets of more than 16 pins, such as resets, are left out of the mean.
+proc place_new_cells {cells} {
+    set placed {}
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $cells {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [is_supply $iterm] || [llength [$net getITerms]] > 16} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} {
+                        continue
+                    }
+                    if {[lsearch -exact $cells $other_inst] >= 0 && [lsearch -exact $placed $other_inst] < 0} {
+                        continue
+                    }
+                    lassign [inst_center $other_inst] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+                foreach bterm [$net getBTerms] {
+                    lassign [pin_center $bterm] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {$count == 0} {
+                continue
+            }
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+            if {[lsearch -exact $placed $inst] < 0} {
+                lappend placed $inst
+            }
+        }
+    }
+    foreach inst $cells {
+        if {[lsearch -exact $placed $inst] < 0} {
+            error "eco: [$inst getName] has no placed neighbour to start from"
+        }
+    }
+}
+
+# A new register joins the nearest leaf of the tree with room that already clocks registers of its own module,
+# or else registers of the same clock. No buffer is added.
+proc join_clock_leaf {inst fanout} {
+    set name [$inst getName]
+    set prefix [string range $name 0 [string last . [lindex [split $name \$] 0]]]
+    set siblings {}
+    foreach other [[block] getInsts] {
+        if {$other ne $inst && [string match "$prefix*" [$other getName]] && [is_flop $other]} {
+            lappend siblings $other
+        }
+    }
+    if {[llength $siblings] == 0} {
+        error "eco: no register of $prefix to take a clock leaf from"
+    }
+    set source [clock_source [[lindex $siblings 0] findITerm CLK]]
+    set leaves {}
+    foreach sibling $siblings {
+        set net [[$sibling findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+            lappend leaves $net
+        }
+    }
+    set chosen [nearest_leaf_with_room $inst $leaves $fanout]
+    if {$chosen eq "NULL"} {
+        set leaves {}
+        foreach other [[block] getInsts] {
+            if {$other eq $inst || ![is_flop $other]} {
+                continue
+            }
+            set iterm [$other findITerm CLK]
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0 && [clock_source $iterm] eq $source} {
+                lappend leaves $net
+            }
+        }
+        set chosen [nearest_leaf_with_room $inst $leaves $fanout]
+    }
+    if {$chosen eq "NULL"} {
+        error "eco: no leaf of the $source tree has room for $name"
+    }
+    [$inst findITerm CLK] connect $chosen
+    return $chosen
+}
+
+proc nearest_leaf_with_room {inst leaves fanout} {
+    lassign [inst_center $inst] x y
+    set best NULL
+    set best_distance 0
+    foreach net $leaves {
+        if {[net_loads $net] >= $fanout} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [inst_center $driver] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# scan chains as the stitch stage wrote them: a list of chains, each a list of {instance cell clock}
+proc read_scan_chains {file_name} {
+    set chains {}
+    set in [open $file_name]
+    gets $in
+    while {[gets $in line] >= 0} {
+        lassign [split $line \t] chain scan_in scan_out position instance cell clock
+        while {[llength $chains] <= $chain} {
+            lappend chains {}
+        }
+        set members [lindex $chains $chain]
+        lappend members [list $instance $cell $clock]
+        lset chains $chain $members
+    }
+    close $in
+    return $chains
+}
+
+proc write_chain_table {file_name chains} {
+    set out [open $file_name w]
+    puts $out "chain\tscan_in\tscan_out\tposition\tinstance\tcell\tclock"
+    set index 0
+    foreach chain $chains {
+        set position 0
+        foreach member $chain {
+            lassign $member instance cell clock
+            puts $out "$index\tscan_in\[$index\]\tscan_out\[$index\]\t$position\t$instance\t$cell\t$clock"
+            incr position
+        }
+        incr index
+    }
+    close $out
+}
+
+# A new register goes behind the nearest register of its clock whose successor has the same clock, so that the
+# chain crosses no lockup latch there. Returns the chains and the nets whose pins changed.
+proc insert_into_chain {inst chains} {
+    set source [clock_source [$inst findITerm CLK]]
+    lassign [inst_center $inst] x y
+    set best {}
+    set best_distance 0
+    set chain_index 0
+    foreach chain $chains {
+        for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+            lassign [lindex $chain $position] name cell clock
+            lassign [lindex $chain [expr {$position + 1}]] next_name next_cell next_clock
+            if {$clock ne $source || $next_clock ne $source} {
+                continue
+            }
+            set member [find_inst $name]
+            lassign [inst_center $member] member_x member_y
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $chain_index $position $member [find_inst $next_name]]
+                set best_distance $distance
+            }
+        }
+        incr chain_index
+    }
+    if {$best eq ""} {
+        error "eco: no chain position of clock $source for [$inst getName]"
+    }
+    lassign $best chain_index position member successor
+
+    # successor's scan input moves to the new register's output
+    set scan_data [[$successor findITerm SCD] getNet]
+    set output [output_net $inst [$inst getName]_scan]
+    [$successor findITerm SCD] disconnect
+    [$successor findITerm SCD] connect $output
+    [$inst findITerm SCD] connect $scan_data
+    [$inst findITerm SCE] connect [[$member findITerm SCE] getNet]
+
+    set chain [lindex $chains $chain_index]
+    set chain [linsert $chain [expr {$position + 1}] [list [plain_name [$inst getName]] [[$inst getMaster] getName] $source]]
+    lset chains $chain_index $chain
+    puts "eco: [plain_name [$inst getName]] enters chain $chain_index after [plain_name [$member getName]], [format %.1f [microns $best_distance]] um away"
+    return [list $chains [list [$scan_data getName] [$output getName] [[[$member findITerm SCE] getNet] getName]]]
+}
+
+# A new register's reset comes from the patch as the net that its reset tree starts from; it moves to the nearest
+# leaf of that tree with room, as the registers of the base are wired.
+proc join_reset_leaf {inst fanout} {
+    set iterm [$inst findITerm RESET_B]
+    set root [$iterm getNet]
+    if {$root eq "NULL"} {
+        return ""
+    }
+    set leaves {}
+    set level [list $root]
+    while {[llength $level] > 0} {
+        set next {}
+        foreach net $level {
+            foreach load [$net getITerms] {
+                set driver [$load getInst]
+                if {[string match reset_tree_* [$driver getName]] && [$load isInputSignal]} {
+                    set output [[$driver findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+            if {$net ne $root} {
+                lappend leaves $net
+            }
+        }
+        set level $next
+    }
+    set chosen [nearest_leaf_with_room $inst $leaves $fanout]
+    if {$chosen eq "NULL"} {
+        return ""
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    return [list [$root getName] [$chosen getName]]
+}

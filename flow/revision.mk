@@ -1,0 +1,54 @@
+# A revision (eco1, eco2) starts from the base's final database. Its sources are the base's with the patches in
+# eco/REVISION/ applied to a copy, its netlist is synthesized from that copy, and its layout is the eco stage:
+# the base database with the gate-level patch, new cells placed and only their nets routed again.
+REVISION_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
+ECO_PATCH_SCRIPT := scripts/eco_patch.py
+
+# sources; a separate make call, since the copy's design.json names the files of every later rule
+eco-source:
+	$(PYTHON) scripts/eco_source.py $(foreach file,eco/$(REVISION)/$(REVISION).patch $(filter-out eco/$(REVISION)/$(REVISION).patch,$(REVISION_PATCHES)),--patch $(file)) \
+	  --out $(BUILD)/src > $(BUILD).source.log 2>&1 || (cat $(BUILD).source.log; exit 1)
+
+# gate-level patch: the base's final netlist against the revision's synthesis, with the base's own synthesis for
+# the points that the revision replaces
+$(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/handoff/MANIFEST.txt FORCE
+	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN)_hier.v $(BASE_BUILD)/synth/$(DESIGN)_hier.v $(BASE_BUILD)/handoff/$(DESIGN).v \
+	  $(ECO_PATCH_SCRIPT) --setting "$(REVISION) $(SLOW_LIBS)"
+
+$(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha
+	mkdir -p $(BUILD)/patch
+	$(PYTHON) $(ECO_PATCH_SCRIPT) --base $(BASE_BUILD)/handoff/$(DESIGN).v --reference $(BASE_BUILD)/synth/$(DESIGN)_hier.v \
+	  --changed $(BUILD)/synth/$(DESIGN)_hier.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --prefix $(REVISION) \
+	  --tcl $@ --report $(BUILD)/patch/report.txt --verilog $(BUILD)/patch/patched.v \
+	  > $(BUILD)/patch/patch.log 2>&1 || (tail -30 $(BUILD)/patch/patch.log; exit 1)
+
+# the cells that the patch removes and the registers that it adds, as exceptions of the frozen table
+$(BUILD)/patch/frozen.toml: $(BUILD)/patch/patch.tcl scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $< --revision $(REVISION) > $@
+
+patch: $(BUILD)/patch/patch.tcl $(BUILD)/patch/frozen.toml
+
+# the eco stage writes the revision's route stage, which the base's hold and finish stages then take
+$(BUILD)/route/inputs.sha: $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/stitch/scan_chains.tsv \
+	  $(FLOW_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) --setting "$(PNR_RUN) flow/$(DESIGN)/eco.tcl"
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	mkdir -p $(BUILD)/route
+	$(LAYOUT_ENV) ECO_BASE=$(BASE_BUILD) ECO_PATCH=$(BUILD)/patch/patch.tcl \
+	  ECO_CHAINS_IN=$(BASE_BUILD)/stitch/scan_chains.tsv ECO_CHAINS_OUT=$(BUILD)/route/scan_chains.tsv \
+	  $(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD)/route/eco.log 2>&1 || (tail -40 $(BUILD)/route/eco.log; exit 1)
+	test -f $(BUILD)/route/$(DESIGN).def
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+# the revision's chains and final netlist
+SCAN_CHAINS := $(BUILD)/route/scan_chains.tsv
+EQUIV_NETLIST := $(BUILD)/handoff/$(DESIGN).v
+
+.PHONY: eco-source patch
+XCHECK_DIR := $(BUILD)/xcheck
+
+# hold on the base's worst endpoints, on the revision's own extraction
+HOLD_SPEF := $(BUILD)/finish/$(DESIGN)_fast.spef
+HOLD_SOURCE = HOLD_ENDPOINTS=runs/reports/hold_endpoints_$*.txt

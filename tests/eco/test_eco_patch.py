@@ -1,0 +1,129 @@
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
+SCRIPT = os.environ.get('ECO_PATCH', os.path.join(ROOT, 'scripts', 'eco_patch.py'))
+CASES = os.path.join(ROOT, 'tests', 'cases', 'eco')
+LIBERTY = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_stdcell', 'lib',
+                       'sg13g2_stdcell_slow_1p08V_125C.lib')
+
+pytestmark = pytest.mark.skipif(not os.path.exists(LIBERTY), reason='the IHP SG13G2 kit is not installed')
+
+
+def tcl_list(text):
+    items = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            return items
+        if text[position] == '{':
+            depth = 1
+            start = position + 1
+            position += 1
+            while depth:
+                if text[position] == '\\':
+                    position += 1
+                elif text[position] == '{':
+                    depth += 1
+                elif text[position] == '}':
+                    depth -= 1
+                position += 1
+            items.append(text[start:position - 1])
+        else:
+            start = position
+            while position < len(text) and not text[position].isspace():
+                position += 1
+            items.append(text[start:position])
+
+
+def read_patch(path):
+    words = tcl_list(open(path).read())
+    values = {words[index + 1]: words[index + 2] for index in range(0, len(words), 3) if words[index] == 'set'}
+    cells = {}
+    for item in tcl_list(values['eco_new_cells']):
+        name, master, pins = tcl_list(item)
+        pins = tcl_list(pins)
+        cells[name] = (master, {pins[index]: pins[index + 1] for index in range(0, len(pins), 2)})
+    return {
+        'nets': tcl_list(values['eco_new_nets']),
+        'cells': cells,
+        'reconnect': [tcl_list(item) for item in tcl_list(values['eco_reconnect'])],
+        'remove': tcl_list(values['eco_remove_cells']),
+        'registers': tcl_list(values['eco_new_registers']),
+    }
+
+
+def run_patch(folder, changed, *options, base='base.v', reference='reference.v'):
+    outputs = {kind: str(folder / f'patch.{kind}') for kind in ('tcl', 'report', 'verilog')}
+    command = [sys.executable, SCRIPT, '--liberty', LIBERTY, '--prefix', 'eco',
+               '--base', os.path.join(CASES, base) if not os.path.isabs(base) else base,
+               '--reference', os.path.join(CASES, reference),
+               '--changed', os.path.join(CASES, changed),
+               '--tcl', outputs['tcl'], '--report', outputs['report'], '--verilog', outputs['verilog'], *options]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result, outputs
+
+
+def test_changed_port_takes_the_new_cone_only(tmp_path):
+    result, outputs = run_patch(tmp_path, 'changed_port.v')
+    assert result.returncode == 0, result.stderr
+    patch = read_patch(outputs['tcl'])
+
+    assert set(patch['cells']) == {'eco_u_pick._3_', 'eco_u_pick._4_', 'eco_u_pick._5_'}
+    assert patch['cells']['eco_u_pick._4_'] == ('sg13g2_nor2b_1', {'A': 'n1', 'B_N': 'r1', 'Y': 'eco_u_pick._2_'})
+    output = patch['cells']['eco_u_pick._5_'][1]['X']
+    assert output in patch['nets']
+    assert patch['reconnect'] == [['rebuffer1', 'A', output]]
+    assert patch['remove'] == ['u_pick.u_and']
+    assert patch['registers'] == []
+    assert 'result: PASS' in open(outputs['report']).read()
+
+
+def test_new_register_gets_its_cone(tmp_path):
+    result, outputs = run_patch(tmp_path, 'changed_register.v')
+    assert result.returncode == 0, result.stderr
+    patch = read_patch(outputs['tcl'])
+
+    assert patch['registers'] == ['seen$_DFF_PN0_']
+    master, pins = patch['cells']['seen$_DFF_PN0_']
+    assert master == 'sg13g2_dfrbpq_1'
+    assert tcl_list(pins['CLK']) == ['clock', 'clk']
+    assert pins['RESET_B'] == 'rst_n'
+    assert patch['cells']['eco__26_'][1]['X'] == pins['D']
+    assert patch['cells']['eco__25_'] == ('sg13g2_and2_1', {'A': 'n1', 'B': 'd3', 'X': 'eco__14_'})
+    assert set(patch['cells']) == {'seen$_DFF_PN0_', 'eco__25_', 'eco__26_', 'eco_u_pick._2_', 'eco_u_pick._3_'}
+    assert patch['cells']['eco_u_pick._3_'][1]['B'] == pins['Q']
+
+
+def test_wrong_reuse_is_caught(tmp_path):
+    # the term not(a) and c of the new rule is tied to the base's d2 or d3, which verification must reject
+    result, outputs = run_patch(tmp_path, 'changed_port.v', '--force-match', 'u_pick._2_=n2')
+    assert result.returncode == 1
+    assert 'FAIL' in result.stderr
+    assert not os.path.exists(outputs['tcl'])
+    assert not os.path.exists(outputs['verilog'])
+    assert 'result: FAIL' in open(outputs['report']).read()
+
+
+def test_patched_netlist_equals_the_changed_one(tmp_path):
+    result, outputs = run_patch(tmp_path, 'changed_register.v')
+    assert result.returncode == 0, result.stderr
+    folder = tmp_path / 'again'
+    folder.mkdir()
+    again, second = run_patch(folder, 'changed_register.v', base=outputs['verilog'], reference='changed_register.v')
+    assert again.returncode == 0, again.stderr
+    report = open(second['report']).read()
+    assert 'differing before the patch: 0' in report
+    assert read_patch(second['tcl'])['cells'] == {}
+
+
+def test_cell_limit_fails_after_writing(tmp_path):
+    result, outputs = run_patch(tmp_path, 'changed_port.v', '--max-cells', '2')
+    assert result.returncode == 1
+    assert 'more than 2 new cells' in result.stderr
+    assert len(read_patch(outputs['tcl'])['cells']) == 3
