@@ -8,6 +8,8 @@ DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF_JOBS ?= 12
+# for example --record, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -38,7 +40,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -167,6 +169,15 @@ HOLD_SOURCE ?= HOLD_TABLE=$(SIGNOFF_RUN)/timing/$*/fast_1p32V_m40C/sta.tsv
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_JOBS)
 
+# each revision's patches apply to the base, and its bench passes on its rtl
+revision-benches:
+	for revision in $(REVISIONS); do \
+	  mkdir -p build/$$revision && \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
+	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision -j $(SIGNOFF_JOBS) \
+	  || exit 1; \
+	done
+
 # the chip's supply feeds as sign-off power sources; the committed copy is held to this one by the rebuilt check
 $(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/floorplan/supply_feeds.csv $@
@@ -188,7 +199,8 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory hold-paths
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || exit 1; \
@@ -196,8 +208,8 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
-  $(BUILD)/finish/gds_checked
-	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS)
+  $(BUILD)/finish/gds_checked hold-paths
+	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD) build/signoff-ci build/signoff-early build/signoff/$(DESIGN)

@@ -88,7 +88,8 @@ hold-paths-%: $(BUILD)/finish/$(DESIGN).odb
 	HOLD_DB=$(BUILD)/finish/$(DESIGN).odb HOLD_SDC=constraints/$*.sdc HOLD_SPEF=$(HOLD_SPEF) $(HOLD_SOURCE) \
 	  HOLD_OUT=$(HOLD_PATHS_DIR)/$*.rpt LAYOUT_NETLIST=none LAYOUT_SDC=constraints/$*.sdc LAYOUT_RESULTS=$(BUILD) \
 	  $(PNR_RUN) scripts/hold_paths.tcl > $(HOLD_PATHS_DIR)/$*.log 2>&1; status=$$?; \
-	  grep -h "^HOLD" $(HOLD_PATHS_DIR)/$*.log; exit $$status
+	  grep -h "^HOLD" $(HOLD_PATHS_DIR)/$*.log; \
+	  grep -h "^HOLD $* " $(HOLD_PATHS_DIR)/$*.log | awk '{print $$3}' > $(HOLD_PATHS_DIR)/$*.endpoints; exit $$status
 
 hold-paths: hold-paths-func hold-paths-shift
 

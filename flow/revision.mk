@@ -45,6 +45,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # the revision's chains and final netlist
 SCAN_CHAINS := $(BUILD)/route/scan_chains.tsv
 EQUIV_NETLIST := $(BUILD)/handoff/$(DESIGN).v
+$(BUILD)/handoff/$(DESIGN).v: $(BUILD)/handoff/MANIFEST.txt ;
 
 .PHONY: eco-source patch
 XCHECK_DIR := $(BUILD)/xcheck

@@ -13,6 +13,7 @@ import time
 STEPS = [
     ("reference model tests", "model-tests", []),
     ("sign-off lock, design, bench, mutants and coverage", "signoff-quick", []),
+    ("revision patches and their benches", "revision-benches", []),
     ("four-state run of the testbench", "xcheck", []),
     ("synthesis", "synth", []),
     ("floorplan", "floorplan", ["synth"]),
