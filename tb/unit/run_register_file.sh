@@ -32,4 +32,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -v "$cells/sg13g2_stdcell.v" \
   > verilate.log 2>&1 || { tail -40 verilate.log; exit 1; }
 
-./obj/Vregister_file_tb +verilator+rand+reset+2 +verilator+seed+"$seed" | tee run.log
+# the run's own status decides, which a pipe into tee would hide
+status=0
+./obj/Vregister_file_tb +verilator+rand+reset+2 +verilator+seed+"$seed" > run.log 2>&1 || status=$?
+cat run.log
+exit $status
