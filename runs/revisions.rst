@@ -1,0 +1,79 @@
+Revisions eco1 and eco2 on the routed base
+==========================================
+
+Each revision is made on the base's final database, with the clock tree and the grid frozen, by the flow's eco stage (make REVISION=eco1 or eco2).
+The revision's RTL, model and bench are the base's with the patches in eco/ applied to a copy, and its netlist is synthesized from that copy with the base's script.
+The gate-level patch (scripts/eco_patch.py) compares the base's final netlist with that synthesis by signatures of 16,384 random patterns, replaces the function at the ports of the kept modules merge_select and regs_bank whose function changed, copies the new cone back to nets that the base already has, and removes what the change leaves dead.
+It then checks every register input, output port and macro pin of the patched netlist against the revision's synthesis on fresh patterns; equivalence of the final netlist with the revision's RTL is proved afterwards.
+
+The patch
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - kept port changed
+     - cells added
+     - registers added
+     - base cells removed
+     - pins moved
+     - hold cells
+   * - eco1
+     - u_deskew.u_select.choose_b
+     - 26
+     - 0
+     - 2
+     - 3
+     - 2
+   * - eco2
+     - u_regs.u_bank.register_read_data[1:0]
+     - 75
+     - 2
+     - 24
+     - 2
+     - 1
+
+Both stay far inside the limit of 200 cells added or moved; no base cell moves, since every base cell is locked while the new ones are legalized.
+eco2's patch is mostly the read multiplexer of bits 0 and 1 rebuilt from the revision's synthesis, which groups its terms otherwise than the base.
+The two flag registers are scan twins on clk_line leaves that already clock registers of regs_bank, each on a leaf of its reset tree, and enter chain 0 behind their nearest neighbours, 9 and 12 um away; chain 0 grows from 989 to 991 registers.
+
+Layout and checks
+-----------------
+
+The eco stage destroys the wires of the 49 (eco1) and 173 (eco2) nets whose pins changed and routes them again; the router ended with no violation in both.
+The hold stage then repaired the extracted block and added 2 and 1 delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - eco1
+     - eco2
+   * - placed standard cells
+     - 51,390
+     - 51,416
+     - 51,442
+   * - setup slack, slow, flow's extraction (ns)
+     - +0.894
+     - +0.893
+     - +0.892
+   * - hold slack, fast, flow's extraction (ns)
+     - +0.076
+     - +0.075
+     - +0.077
+   * - equivalence of the final netlist with the RTL
+     - proved
+     - proved
+     - proved
+   * - scan shift through every chain of the final netlist
+     - 8 passed
+     - 8 passed
+     - 8 passed
+   * - clock targets (port spread, insertion)
+     - met
+     - met
+     - met
+
+The base's ten worst hold endpoints of each mode (runs/reports/hold_endpoints_func.txt and _shift.txt) are timed again on each revision by make hold-paths; none lies in the merge or the register file, and none lost slack (eco2, shift, worst u_deskew.u_ring_b.write_data[0] from scan_in[7], +0.013 ns on the flow's extraction).
