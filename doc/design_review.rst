@@ -116,7 +116,7 @@ Revision readings
 -----------------
 
 Each revision's specification had one review reading with no part in the change, given only the requirements and the changed text.
-E1-1 to E1-10 come from the reading of eco1 and E2-1 to E2-12 from that of eco2.
+E1-1 to E1-10 come from the reading of eco1 and E2-1 to E2-12 from that of eco2; E1-11 was found while the eco1 bench was written.
 Several concern the base text that the revisions rely on, and their fix stands in the base text.
 Model tests and the unit bench named with a revision come with that revision's patch.
 
@@ -163,7 +163,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - Both rings return together. The prose gives a rejoining ring its first group only with a lower count, while the table gives a tie to the last choice.
      - minor
      - Reworded. A ring that joins while the other is in the merge takes its first group only by ranking above the other's, and when both start the merge together, ties and double failures go to the ring taken last before the stop.
-     - tb/unit/merge_select_tb.sv, every input against the model, model tests ``test_first_group_after_rejoin_keeps_the_ring_that_stayed`` and ``test_merge_restart_keeps_last_choice``
+     - eco1 bench test=merge_rule (ties, a decoded group against a failed one, both failed with the last choice on A and on B, a rejoin with ties, ties to ring A after a line reset); tb/unit/merge_select_tb.sv; eco1 model tests
    * - E1-8
      - The first window group fails on both rings, the last choice is A, and the mark reads 1 on A and 0 on B. The base takes B and counts nothing, eco1 takes A and counts a lost message, so the two do not lose the same windows.
      - minor
@@ -193,7 +193,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - A failed group meets a clearing write of UNCORRECTABLE_A in the same cycle and its count is lost. The Interface sets the flag, the plan only for failures that the counter counts.
      - minor
      - The RTL sets the flag from the group status, apart from the counter, and the plan now says so.
-     - none
+     - eco2 bench test=errors (counter clears in the cycle of the failed group leave the flag set)
    * - E2-2
      - 100 ns is 11.52 clk_line periods, 11 or 12 rising edges, and not the twelve cycles stated.
      - minor
@@ -208,7 +208,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - A failure between apb_psel and apb_pready of a clearing write can end with the flag at 0 or 1.
      - minor
      - Both outcomes are allowed, and a failure after apb_pready always sets the flag again. Stated once for every register.
-     - none
+     - eco2 bench test=errors (flag clears placed before, in and after the cycle of the failed group)
    * - E2-5
      - An access cut by rst_line_n has no stated outcome.
      - minor
@@ -243,9 +243,14 @@ Model tests and the unit bench named with a revision come with that revision's p
      - The Reset section's list leaves out the flags.
      - minor
      - A line reset returns every register except ID to zero, the flags of eco2 included.
-     - test=resets for the base registers, none for the flags
+     - test=resets for the base registers; eco2 bench test=resets (rst_line_n clears both flags, presetn alone leaves them)
    * - E2-12
      - The width of CORRECTED_A, CORRECTED_B, UNCORRECTABLE_A and UNCORRECTABLE_B is not given.
      - minor
      - Bits 31..0, in the register table.
      - test=errors reads all 32 bits, none for the wrap
+   * - E1-11
+     - Found while writing the eco1 bench: a ring cut to zeros in mid-frame keeps the sync found for that frame, and its all-zero groups decode with no correction, so under eco1 they are taken over the other ring's groups with corrections for the rest of that frame. Under the base rule the same holds for ring A only.
+     - serious
+     - None in the RTL: the all-zero word is a codeword, and the ring leaves the merge at the next frame's missing sync, as the specification says. The words of that frame after the cut are lost under either rule; the specification's eco1 subsection says so.
+     - none

@@ -311,6 +311,10 @@ Firmware must therefore keep to one sender per frame.
 The choice per group is the customer's rule and is kept.
 Holding one ring for a whole window would need the window's position, which merge_select does not see, while eco1 is held inside merge_select within its 200 cells.
 
+A ring whose link is cut to zeros in mid-frame keeps the sync found for that frame, and its all-zero groups decode with no correction, since the all-zero word is a codeword.
+Under eco1 these groups are taken over the other ring's groups that needed corrections, so the words of that frame after the cut are lost, as they are under the base rule when ring A is cut.
+The ring leaves the merge at the next frame, whose sync it lacks.
+
 Latency equalizer and local outputs
 -----------------------------------
 
