@@ -83,11 +83,13 @@
       "+test=table +seed=6",
       "+test=local +seed=7",
       "+test=resets +seed=8",
-      "+test=poison +seed=9"
+      "+test=poison +seed=9",
+      "+test=rejoin +seed=10",
+      "+test=alone +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/chiloe_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -629,6 +629,12 @@ module chiloe_fmx_tb;
     return EITHER;
   endfunction
 
+  // a ring joins the merge once it is locked and its frames are not idle
+  function automatic bit joining(input int ring, input int m);
+    if (lock_state(ring, m) != YES || idle_state(ring, m) != NO) return 1'b0;
+    return lock_state(ring, m - 1) != YES || idle_state(ring, m - 1) != NO;
+  endfunction
+
   function automatic bit resync_frame(input int m);
     return m >= resync_from && m <= resync_to;
   endfunction
@@ -722,7 +728,7 @@ module chiloe_fmx_tb;
       end
     end else begin
       for (int ring = 0; ring < 2; ring++) begin
-        if (now[ring] == YES && previous[ring] != YES && frame_tag[ring][kept] == m) begin
+        if (joining(ring, m) && frame_tag[ring][kept] == m) begin
           delay = frame_delay[ring][kept];
           if (delay > timeline_delay) begin
             timeline_delay = delay;
@@ -822,6 +828,7 @@ module chiloe_fmx_tb;
   int mbx_base;
   int mbx_length;
   int mbx_sent_frame = -1;
+  int message_cut [2] = '{-1, -1};
 
   function automatic bit counter_in(input logic [15:0] value, input logic [15:0] first, input logic [15:0] last);
     return 16'(value - first) <= 16'(last - first);
@@ -967,11 +974,15 @@ module chiloe_fmx_tb;
     end
   endfunction
 
+  // a frame cut short ahead of its window gives the message up on that ring
   function automatic void message_close(input int ring, input logic [15:0] counter);
+    bit cut;
     if (!tracker_message[ring]) return;
-    if (tracker_message_hits[ring] == mbx_length) begin
+    cut = tracker_message_hits[ring] == 0 && tracker_pos[ring] < word_of(CONTROL_FIRST + mbx_base);
+    if (tracker_message_hits[ring] == mbx_length || cut) begin
       mbx_sent[ring] = int'(counter);
-      messages_sent++;
+      if (cut) message_cut[ring] = int'(counter);
+      else messages_sent++;
       if (mbx_sent[1 - ring] >= 0 && mbx_sent[1 - ring] != int'(counter)) begin
         mismatch($sformatf("mailbox message sent in frame %04h on ring %s but in frame %04h on ring %s",
                            counter, ring_name(ring), mbx_sent[1 - ring], ring_name(1 - ring)));
@@ -1005,6 +1016,13 @@ module chiloe_fmx_tb;
       end
       if (required == NO && (tracker_phase[ring] == PHASE_FORWARD || tracker_switched[ring])) begin
         mismatch($sformatf("ring %s forwarded frame %04h without lock", ring_name(ring), counter));
+      end
+      // a frame locked from its sync to the next one is forwarded whole
+      if (tracker_switched[ring] && tracker_aligned[ring] && tracker_rx_frame[ring] >= void_before
+          && frame_tag[ring][tracker_rx_frame[ring] % KEPT] == tracker_rx_frame[ring]
+          && frame_early[ring][tracker_rx_frame[ring] % KEPT] && frame_late[ring][tracker_rx_frame[ring] % KEPT]) begin
+        mismatch($sformatf("ring %s went idle in group %0d of frame %04h, which its receiver had in lock up to the next sync",
+                           ring_name(ring), tracker_switch_group[ring], counter));
       end
       if (forwarded) forwarded_frames[ring]++;
       if (idle) idle_frames[ring]++;
@@ -1699,6 +1717,7 @@ module chiloe_fmx_tb;
       lock_changes_early[ring] = 0;
       lock_changes_late[ring] = 0;
       mbx_sent[ring] = -1;
+      message_cut[ring] = -1;
     end
     void_before = (current_frame(RING_A) > current_frame(RING_B) ? current_frame(RING_A) : current_frame(RING_B)) + 1;
     timeline_valid = 1'b0;
@@ -1904,6 +1923,8 @@ module chiloe_fmx_tb;
     first = next_unstarted();
     mbx_sent[RING_A] = -1;
     mbx_sent[RING_B] = -1;
+    message_cut[RING_A] = -1;
+    message_cut[RING_B] = -1;
     mbx_sent_frame = -1;
     mbx_base = window_base;
     mbx_length = window_length;
@@ -1954,6 +1975,13 @@ module chiloe_fmx_tb;
     deadline = cycle + longint'(limit_frames) * FRAME_WORDS;
     while (cycle < deadline && !(tracker_last_kind[RING_A] == PHASE_FORWARD && tracker_last_kind[RING_B] == PHASE_FORWARD)) wait_cycles(100);
     if (cycle >= deadline) mismatch("rings not forwarded in time");
+  endtask
+
+  task automatic wait_ring_forwarding(input int ring, input int limit_frames);
+    longint deadline;
+    deadline = cycle + longint'(limit_frames) * FRAME_WORDS;
+    while (cycle < deadline && tracker_last_kind[ring] != PHASE_FORWARD) wait_cycles(100);
+    if (cycle >= deadline) mismatch($sformatf("ring %s not forwarded in time", ring_name(ring)));
   endtask
 
   task automatic wait_stream_known(input int limit_frames);
@@ -2446,6 +2474,124 @@ module chiloe_fmx_tb;
     require(messages_sent >= 24, "messages on both rings");
   endtask
 
+  // ring A returns 300 cycles later than the timeline, with idle frames first
+  task automatic run_rejoin();
+    int changes;
+    power_up(-300, 16'h5800);
+    ring_cut(RING_A, MODE_NOISE);
+    program_channels(-1);
+    wait_ring_forwarding(RING_B, 8);
+    wait_stream_known(12);
+    status_steady("ring B alone");
+    reg_expect(REG_DESKEW_EVENTS, '0, '1, "DESKEW_EVENTS with ring B alone");
+
+    // locked with idle frames, ring A takes no part and the timeline stays
+    changes = lock_changes_early[RING_A];
+    ring_restore(RING_A, 1'b1);
+    wait_frames(6);
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(1.5);
+      status_steady("ring A idle frames");
+    end
+    require(lock_changes_early[RING_A] - changes == 1 && lock_early[RING_A], "ring A locked on idle frames");
+    reg_expect(REG_DESKEW_EVENTS, '0, '1, "DESKEW_EVENTS with ring A idle");
+
+    // with frames of its own ring A joins, and the timeline steps back to it
+    ring_restore(RING_A, 1'b0);
+    wait_frames(8);
+    status_steady("ring A joined later than the timeline");
+    reg_expect(REG_DESKEW_EVENTS, {16'(moves_expected), 16'h0}, '1, "DESKEW_EVENTS after ring A joined");
+    require(moves_expected == 1, "a timeline move back to ring A");
+    offset_expect();
+    require(streams_checked >= 14, "local output streams");
+  endtask
+
+  // ring B alone: transmitter A follows it, and the merge runs on it
+  task automatic run_alone();
+    int frame;
+    int base;
+    int attempts;
+    int start;
+    int changes;
+    bit aborted;
+    logic [31:0] data;
+    logic [15:0] received;
+    power_up(-8, 16'h2C00);
+    reg_write(REG_MBX_WINDOW, 32'h000010F1);
+    up_window_base = 241;
+    up_window_length = 15;
+    wait_forwarding(8);
+    ring_cut(RING_A, MODE_NOISE);
+    wait_frames(6);
+    status_steady("ring A cut");
+
+    // an offset written while transmitter A follows cuts its armed frame short ahead of the window
+    for (int i = 0; i < 15; i++) begin
+      tx_mailbox[i] = mix(32'hCD, 32'(i), 32'h3);
+      reg_write(REG_TX_MAILBOX + 13'(4 * i), tx_mailbox[i]);
+    end
+    while (!(tracker_active[RING_A] && tracker_counter_known[RING_A] && tracker_pos[RING_A] >= 100 && tracker_pos[RING_A] < 200)) @(posedge clk_line);
+    reg_write(REG_TX_OFFSET, 32'h00000C18);
+    mailbox_arm();
+    while (!(tracker_counter_known[RING_A] && tracker_counter_known[RING_B]
+             && tracker_counter[RING_A] == mbx_first + 16'd1 && tracker_counter[RING_B] == mbx_first + 16'd1)) @(posedge clk_line);
+    wait_cycles(100);
+    status_expect(32'h0, 32'h100, "message armed after both rings sent its frame");
+    mailbox_wait_sent(frame);
+    require(frame >= 0 && message_cut[RING_A] == frame && message_cut[RING_B] < 0, "armed frame cut short ahead of its window on ring A alone");
+    wait_frames(2);
+    offset_expect();
+
+    // The window shrinks to end at word 254 while its capture is under way. Only a write that
+    // lands between words 254 and 255 cuts the capture, and those reach the mailbox near word
+    // 318 of ring B. A write lands at a pclk edge, and those fall 12 ns later in each frame, so
+    // five frames from one start word land in every cycle of a three-cycle span. The start word
+    // then moves on by two, until one mailbox stays empty.
+    reg_read(REG_MBX_FRAME, data);
+    received = data[31:16];
+    aborted = 1'b0;
+    message_count++;
+    for (attempts = 0; attempts < 45 && !aborted; attempts++) begin
+      base = current_frame(RING_B) + (current_word(RING_B) > 2000 ? 1 : 0);
+      message_frames[message_count - 1] = base;
+      start = 304 + 2 * (attempts / 5);
+      while (!(current_frame(RING_B) == base + 1 && current_word(RING_B) == start)) @(posedge clk_line);
+      reg_write(REG_MBX_WINDOW, 32'h00000EF1);
+      wait_cycles(300);
+      reg_write(REG_MBX_WINDOW, 32'h000010F1);
+      reg_read(REG_STATUS, data);
+      if (trace) $display("window shrunk from word %0d of ring B frame %0d: mailbox %s", start, base + 1, data[7] ? "full" : "empty");
+      if (data[7]) begin
+        reg_expect(REG_MBX_FRAME, {counter_of(base), 16'h0}, 32'hFFFF0000, "MBX_FRAME of a window shrunk around its capture");
+        for (int i = 0; i < 14; i++) begin
+          reg_expect(REG_RX_MAILBOX + 13'(4 * i), message_word(base, i), i == 0 ? 32'h7FFFFFFF : '1, "RX_MAILBOX of a window shrunk around its capture");
+        end
+        received = counter_of(base);
+        reg_write(REG_MBX_CONTROL, 32'h2);
+      end else begin
+        aborted = 1'b1;
+        reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after a capture cut by the shrunk window");
+      end
+    end
+    require(aborted, "a window shrunk between its last two words");
+
+    // ring B loses lock at the sync after a marked window, so the merge stops inside it
+    reg_write(REG_MBX_EVENTS, '0);
+    changes = lock_changes_early[RING_B];
+    base = current_frame(RING_B) + 4;
+    message_frames[message_count] = base;
+    message_count++;
+    sync_flip_frame[RING_B] = base - 2;
+    sync_flip_last[RING_B] = base + 1;
+    sync_flip_mask[RING_B] = 32'h00000222;
+    wait_frames(17);
+    status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
+    reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
+    reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
+    require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
+    status_steady("ring B back");
+  endtask
+
   // each dropped slot has a channel of its own, so every drop shows at loc_out
   function automatic logic [15:0] full_entry(input int slot);
     bit drop;
@@ -2789,6 +2935,8 @@ module chiloe_fmx_tb;
       "local": run_local();
       "resets": run_resets();
       "poison": run_poison();
+      "rejoin": run_rejoin();
+      "alone": run_alone();
       "xcheck": run_xcheck();
       default: mismatch({"unknown test ", test_name});
     endcase
