@@ -3,7 +3,7 @@ Chiloe-FMX design specification
 
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant rings that run in opposite directions, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
-It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with about 53,000 placed cells and 15 SRAM macros of 512 x 32 bits.
+It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with 51,390 placed cells and 15 SRAM macros of 512 x 32 bits.
 The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test, and the revisions are patches on a copy.
 What is seen at the ports and registers is specified in the Interface chapter; this chapter gives the structure, the budgets and the physical plan.
 
@@ -101,6 +101,65 @@ With 8.68 ns, 0.26 ns of uncertainty and 5% derate, about 1.0 ns remains for the
 Port budgets.
 The ring PHY ports have 5.64 ns of input and output delay, which leaves 8.68 - 5.64 - 0.26 = 2.78 ns between the south pins and the first and last flops.
 The port registers are therefore placed within 100 um of their pins.
+
+Cell count
+----------
+
+The requirement estimates about 31,000 placed cells.
+Synthesis gives 38,512 standard cells (2,052 of them buffers that the layout removes), and the routed base holds 51,390, with the size parameter at its smallest (KES_PER_RING = 1).
+Each cell is counted to the unit of the registers that it feeds (scripts/unit_picture.py); the clock, reset and scan-enable trees and the port buffers stand apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - synthesized
+     - registers
+     - placed
+   * - decoder A, decoder B
+     - 10,082, 10,076
+     - 1,726 each
+     - 11,561, 11,617
+   * - deskew and merge
+     - 3,873
+     - 920
+     - 6,398
+   * - transmitter A, transmitter B
+     - 3,455, 3,449
+     - 623 each
+     - 3,808, 3,816
+   * - equalizer
+     - 1,240
+     - 299
+     - 2,140
+   * - register file
+     - 5,065
+     - 1,569
+     - 5,357
+   * - local input
+     - 467
+     - 151
+     - 888
+   * - slot table
+     - 765
+     - 254
+     - 1,807
+   * - line initialization and reset synchronizers
+     - 40
+     - 15
+     - 70
+   * - clock, reset and scan-enable trees, port buffers
+     - 0
+     - 0
+     - 3,928
+   * - total
+     - 38,512
+     - 7,906
+     - 51,390
+
+The estimate is exceeded because each decoder runs four lanes of syndromes, root search and Forney correction at one word per cycle, with the solver's locator tables, and the register file holds 1,024 mailbox flops.
+The layout adds tie cells for the 2,662 registers without a reset (every flop of the kit has a reset pin), wire and fanout buffers across the 2.6 mm die under the kit's fanout limit of 8, hold cells mostly on scan shift paths, and three trees of some 1,000 leaves each (runs/cell_budget.rst).
 
 Memories
 --------
