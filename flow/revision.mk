@@ -53,3 +53,7 @@ XCHECK_DIR := $(BUILD)/xcheck
 # hold on the base's worst endpoints, on the revision's own extraction
 HOLD_SPEF := $(BUILD)/finish/$(DESIGN)_fast.spef
 HOLD_SOURCE = HOLD_ENDPOINTS=runs/reports/hold_endpoints_$*.txt
+
+# the supply feed points of the base, which the revision's sign-off reads too
+$(BASE_BUILD)/floorplan/power_sources.toml: $(BASE_BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(BASE_BUILD)/floorplan/supply_feeds.csv $@
