@@ -31,7 +31,7 @@ Power
 The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
 The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it.
 The chip must connect its grid to every TopMetal1 strap of the block at least every 200 um along the strap (TopVia2 arrays on the crossings), 272 feed points on VDD and 262 on VSS, as signoff/power_sources.toml lists them.
-The block's static drop, 0.12% on VDD and 0.14% on VSS of 1.08 V at 94.7 mW (run signoff-full4), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
+The block's static drop, 0.12% on VDD and 0.16% on VSS of 1.08 V at 94.7 mW (run signoff-full5), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
 
 Clocks and resets
 -----------------

@@ -63,3 +63,19 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,648,239 (955,929 of cells)
+   * - `cell_budget <cell_budget.rst>`_ (scratch run f6, signoff-full4)
+     - GDS, whole sign-off of the rebuilt base: 27 checks pass, structure, equiv and rtl fail on the scan_out tie net, record on the setup slack
+     - +1.185 (slow, func)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,637,337 (945,027 of cells)
+   * - `signoff_full5 <signoff_full5.rst>`_ (signoff-full5)
+     - clean checkout, make signoff of the base, SIGNOFF PASS
+     - +1.185 (slow, func)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,637,337 (945,027 of cells)

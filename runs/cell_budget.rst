@@ -162,8 +162,8 @@ The other classes are the design's need.
 Results
 -------
 
-Sign-off of the rebuilt layout (run signoff-full4, layout checks): setup +1.185 ns, hold +0.053 ns, against +0.968 ns and +0.015 ns in signoff-full3, static drop 0.124% and 0.143% (VDD, VSS), 94.7 mW; DRC and LVS passed.
-That run also found a net that kept the name scan_out[0] after the scan output left it (structure, equiv and rtl failed on it); the stitch stage renames it now, which changed no cell or place, and the next whole run judged the block with that fix.
+Sign-off of the rebuilt layout (run signoff-full4, layout checks): setup +1.185 ns, hold +0.053 ns, against +0.968 ns and +0.015 ns in signoff-full3, static drop 0.117% and 0.157% (VDD, VSS), 94.7 mW; DRC and LVS passed.
+That run also found a net that kept the name scan_out[0] after the scan output left it (structure, equiv and rtl failed on it); the stitch stage renames it now, which changed no cell or place. Run signoff-full5, a clean checkout's make signoff at commit 9bb0c44, then gave SIGNOFF PASS with the same figures (runs/signoff_full5.rst).
 
 Planned size
 ------------
