@@ -41,7 +41,8 @@ The layout is that of signoff-full4 (runs/cell_budget.rst) with the scan_out tie
 The three surviving mutants are those shown to change no output in runs/mutant_survivors.rst.
 
 Hold paths.
-The worst hold endpoint at the fast corner is, in shift, u_deskew.u_ring_b.write_data[0]/SCD from scan_in[7] (+0.012 ns on sign-off's parasitics); in func, u_deskew.u_ring_b.write_data[18]/SCD (+0.051 ns).
+The worst hold endpoint at the fast corner is, in shift, u_deskew.u_ring_b.write_data[0]/SCD from scan_in[7] (+0.053 ns at sign-off); in func, u_deskew.u_ring_b.write_data[18]/SCD from its neighbour on the chain (+0.067 ns).
+The table also gives each path's slack from the flow's timer on sign-off's parasitics, 0.016 to 0.042 ns less, because the flow reads the kit's Liberty of a later revision than sign-off's.
 All twenty are scan data inputs; the deskew write registers of ring B and the transmitter encoders hold most of them.
 None lies in merge_select, the merge's select and stream registers or the register file, which the revisions change.
 The revisions time these endpoints again on their own layouts (make hold-paths) before their sign-off.

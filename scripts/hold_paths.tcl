@@ -24,6 +24,7 @@ if {[info exists ::env(HOLD_TABLE)]} {
     close $in
     foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
         lappend endpoints [lindex $row 1]
+        set judged([lindex $row 1]) [lindex $row 0]
     }
 } else {
     set in [open $::env(HOLD_ENDPOINTS)]
@@ -77,7 +78,10 @@ foreach endpoint $endpoints {
     }
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
-    puts [format "HOLD %s %-60s %8.4f launch %s capture %s from %s" $mode $endpoint $slack $launch $capture $start]
+    # sign-off's own slack, where its table named the endpoint; the timer here reads the flow's Liberty
+    set judged_slack [expr {[info exists judged($endpoint)] ? [format %.4f $judged($endpoint)] : "-"}]
+    puts [format "HOLD %s %-60s %8.4f sign-off %s launch %s capture %s from %s" $mode $endpoint $slack $judged_slack \
+        $launch $capture $start]
     if {$slack < 0} {
         puts "HOLD MISS: $mode $endpoint [format %.4f $slack]"
         incr missed
