@@ -186,7 +186,7 @@ power-sources: $(BUILD)/floorplan/power_sources.toml
 
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)

@@ -11,7 +11,7 @@ import sys
 import time
 
 STEPS = [
-    ("reference model tests", "model-tests", []),
+    ("reference model and gate-level patch tests", "model-tests", []),
     ("sign-off lock, design, bench, mutants and coverage", "signoff-quick", []),
     ("revision patches and their benches", "revision-benches", []),
     ("four-state run of the testbench", "xcheck", []),
