@@ -90,3 +90,10 @@ The SPEF has no entry for the 220 SRAM data outputs that drive nothing (A_DOUT o
 
 ``func.sdc`` and ``shift.sdc`` time the block alone, on ``chiloe_fmx.v`` and the SPEF.
 They give each port budget against the clock pin of the register nearest the mean arrival and do not apply at chip level, where the timing model stands in for the block.
+
+Revisions
+---------
+
+Each revision (eco1, eco2) has its own database, GDS, netlists, SPEF, timing models and SDC, built by make REVISION=eco1 handoff (or eco2) into build/eco1/handoff.
+Its outline, pins and pin order are those of the base, which its sign-off holds frozen, so the pin order file of the base serves both.
+A revision's cell count, equivalence and timing results are in runs/revisions.rst.

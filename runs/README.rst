@@ -79,3 +79,19 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,637,337 (945,027 of cells)
+   * - `revisions <revisions.rst>`_ (signoff-eco1)
+     - eco1 on the base's database, clean checkout, SIGNOFF PASS
+     - +1.185 (slow, func)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 28 cells added, 2 removed
+   * - `revisions <revisions.rst>`_ (signoff-eco2)
+     - eco2 on the base's database, clean checkout, SIGNOFF PASS
+     - +1.185 (slow, func)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 76 cells added, 24 removed

@@ -77,3 +77,47 @@ The hold stage then repaired the extracted block and added 2 and 1 delay cells.
      - met
 
 The base's ten worst hold endpoints of each mode (runs/reports/hold_endpoints_func.txt and _shift.txt) are timed again on each revision by make hold-paths; none lies in the merge or the register file, and none lost slack (eco2, shift, worst u_deskew.u_ring_b.write_data[0] from scan_in[7], +0.013 ns on the flow's extraction).
+
+Sign-off
+--------
+
+Each revision was signed off from a clean checkout whose build folder was filled from empty by the flow at commit 9bb0c44 (base, then the revision), with make REVISION=ecoN signoff-revision SIGNOFF_ARGS=--record at commit 2af6a63, which only adds two prerequisites to that target.
+A first attempt at 9bb0c44 stopped on the rebuilt check, because the frozen-table exceptions and the base's feed points were not yet prerequisites of the revision's sign-off.
+Both ended in SIGNOFF PASS with 31 checks passed (levels and faults not applicable, record written); the verdicts and the hold-path tables are in reports/signoff_eco1_* and reports/signoff_eco2_*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco1 (run signoff-eco1)
+     - eco2 (run signoff-eco2)
+   * - frozen: ports, clock tree, placement, pins, pin order, outline
+     - unchanged but the listed exceptions
+     - unchanged but the listed exceptions
+   * - cells added, removed, moved (sign-off's count)
+     - 28, 2, 0
+     - 76, 24, 0
+   * - nets rerouted
+     - 66
+     - 226
+   * - setup slack, func, slow / fast (ns)
+     - +1.185 / +2.394
+     - +1.185 / +2.394
+   * - hold slack, fast, func / shift (ns)
+     - +0.067 / +0.053
+     - +0.067 / +0.053
+   * - static drop, VDD / VSS
+     - 0.117% / 0.157%
+     - 0.117% / 0.157%
+   * - power on the workload (mW)
+     - 94.7
+     - 94.7
+   * - mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 17 of 20
+   * - die area goal, frame and hop latency goals, eco_cells at most 200
+     - met
+     - met
+
+Sign-off's added cells include the delay cells of the hold stage (2 and 1).
+In eco2's draw the mutant that removes the reset of u_local_in.b_read_q survived, which the base's and eco1's draws set aside; the bench does not see that register's reset.
