@@ -245,7 +245,7 @@ The merge starts once both rings take part, or four frames after the first when 
 Its timeline follows the later ring at a read distance of 8 payload words.
 The earlier ring may lead by up to 1,015 payload words (at least 1,047 cycles, 9.09 us).
 A larger lead is counted as one overflow in DESKEW_EVENTS and the earlier ring is left out of the merge, and the same holds for a ring in the merge whose lead later grows beyond the limit.
-When the ring that the timeline follows drops out, the timeline keeps its pace and the other ring stays in the merge with the lead it had.
+When the ring that the timeline follows drops out, the timeline keeps its pace and the other ring stays in the merge with its lead unchanged.
 
 A ring that takes part but is not in the merge waits to rejoin, whether it has just regained lock, returned from idle frames or been left out after an overflow.
 It is checked at every frame boundary of the timeline:

@@ -152,7 +152,7 @@ The select stage trails the read stage by 11 words, and every frame start of the
 The wrap therefore never decides the next group.
 Proof ``select_wrap`` takes ring_tx with every input free, for both values of OFFSET_NEGATE.
 It asserts that the last word of group 9 or 13 is never selected without a restart in the same cycle, which are the only states in which the mutant differs.
-The helper invariants tie the read position to the newest pending restart and the select position to the read position.
+The auxiliary invariants tie the read position to the newest pending restart and the select position to the read position.
 
 Second mailbox-sent pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,10 +193,10 @@ Each proof was seen to fail on a broken input.
      - master allowed to leave its access phase before pready
      - base case fails on transfer_done
    * - ``select_wrap``
-     - copy of ring_tx whose select stage leaves reset one word further on, helpers removed
+     - copy of ring_tx whose select stage leaves reset one word further on, auxiliary invariants removed
      - bounded check fails on the wrap assertion
    * - ``mailbox_sent``
-     - copy of mailbox_tx that does not hold sent_a and sent_b, helpers removed
+     - copy of mailbox_tx that does not hold sent_a and sent_b, auxiliary invariants removed
      - bounded check fails on armed and sent
 
 Evidence on the mutants

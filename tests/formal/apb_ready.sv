@@ -72,7 +72,7 @@ module apb_ready_check (
     end
   end
 
-  // helper: the slave waits only inside an access phase
+  // auxiliary invariant: the slave waits only inside an access phase
   always_comb begin
     if (rst_n && u_apb.state != 2'd0) assert (apb_psel && apb_penable && !apb_pready);
   end

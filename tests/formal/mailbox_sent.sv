@@ -222,7 +222,7 @@ module mailbox_sent_check #(
     assert (mutant_mbx_sent == mbx_sent);
   end
 
-  // helpers: a transmitter is done only once the mailbox holds its pulse, which absorbs a second one
+  // auxiliary invariants: a transmitter is done only once the mailbox holds its pulse, which absorbs a second one
   logic real_done;
   logic real_sent;
   logic held;
