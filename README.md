@@ -41,6 +41,7 @@ Figures on typical or abstract SRAM views are not used anywhere above: the SRAMs
 
 Known weaknesses, also listed in the design review and the records of `runs/`:
 
+* `make signoff` has not been run end to end at one commit: its base part ran as signoff-full5, and each revision's part in its own clean checkout (`runs/revisions.rst`).
 * The block holds 51,390 placed cells against the requirement's estimate of about 31,000: the two decoders are 53% of the synthesized cells and the register file holds 1,024 mailbox flops (`runs/cell_budget.rst`, the specification's cell count).
 * Three mutants survive; proofs in `tests/formal/` show that they change no output (`runs/mutant_survivors.rst`). In eco2's draw a fourth, the removed reset of `u_local_in.b_read_q`, survived; the base's and eco1's draws set it aside.
 * Under eco1, a mailbox window that spans two groups can take its words from both rings; with two senders in one frame the captured message mixes them, so firmware keeps one sender per frame (E1-1). A ring cut to zeros in mid-frame wins the rest of that frame's groups under eco1 (E1-11).
