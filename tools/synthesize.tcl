@@ -1,11 +1,12 @@
 set design $::env(DESIGN)
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count $::env(THREADS)
 
 # libraries, slow corner; the first sets the units, the macros come last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
