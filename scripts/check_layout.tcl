@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set mode $::env(CHECK_MODE)
 set faults {}
 
@@ -8,7 +9,7 @@ proc fault {text} {
 }
 
 # libraries, slow corner; the database brings its own technology and cell views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -16,7 +16,7 @@ set suffixes(slow) {slow_1p08V_125C slow_1p08V_125C}
 set suffixes(fast) {fast_1p32V_m40C fast_1p32V_m55C}
 foreach corner {slow fast} {
     lassign $suffixes($corner) cell_suffix macro_suffix
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_suffix.lib
     foreach macro $::env(MACROS) {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
     }

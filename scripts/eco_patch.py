@@ -2079,7 +2079,8 @@ def passed(verification):
 
 def default_liberty():
     kit = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref')
-    return [os.path.join(kit, 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'),
+    platform = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'ihp-sg13g2')
+    return [os.path.join(platform, 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'),
             os.path.join(kit, 'sg13g2_sram', 'lib', 'RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib'),
             os.path.join(kit, 'sg13g2_sram', 'lib', 'RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib')]
 

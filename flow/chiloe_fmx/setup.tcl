@@ -20,12 +20,13 @@ set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.l
 foreach cell $macro_cells {
     lappend lef_files $kit/sg13g2_sram/lef/$cell.lef
 }
+# cells timed with the platform's Liberty, which sign-off reads; the SRAMs with the kit's
 set corners {slow fast}
 set corner_suffix(slow) {slow_1p08V_125C slow_1p08V_125C}
 set corner_suffix(fast) {fast_1p32V_m40C fast_1p32V_m55C}
 foreach corner $corners {
     lassign $corner_suffix($corner) cell_suffix macro_suffix
-    set lib_files($corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+    set lib_files($corner) [list $platform/lib/sg13g2_stdcell_$cell_suffix.lib]
     foreach cell $macro_cells {
         lappend lib_files($corner) $kit/sg13g2_sram/lib/${cell}_$macro_suffix.lib
     }

@@ -7,10 +7,9 @@ import pytest
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
 SCRIPT = os.environ.get('ECO_PATCH', os.path.join(ROOT, 'scripts', 'eco_patch.py'))
 CASES = os.path.join(ROOT, 'tests', 'cases', 'eco')
-LIBERTY = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_stdcell', 'lib',
+LIBERTY = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'ihp-sg13g2', 'lib',
                        'sg13g2_stdcell_slow_1p08V_125C.lib')
 
-pytestmark = pytest.mark.skipif(not os.path.exists(LIBERTY), reason='the IHP SG13G2 kit is not installed')
 
 
 def tcl_list(text):
