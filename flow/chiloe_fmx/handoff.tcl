@@ -14,7 +14,7 @@ proc list_view {name how} {
 }
 
 # typical corner, for the timing model only
-set lib_files(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set lib_files(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach cell $macro_cells {
     lappend lib_files(typ) $kit/sg13g2_sram/lib/${cell}_typ_1p20V_25C.lib
 }
@@ -49,7 +49,10 @@ if {$view eq "layout"} {
     write_verilog -include_pwr_gnd $handoff_dir/${design}_power.v
     list_view ${design}_power.v "netlist with VDD and VSS on every cell, fill cells included, for LVS"
 
-    # The platform has one extraction model, whose capacitance is scaled for the slow and fast corners.
+    # The platform has one extraction model, whose capacitance is scaled for the slow and fast corners and
+    # taken as it is at the typical one, as sign-off does.
+    set corner_capacitance_scale(typ) 1.0
+    set corners {slow typ fast}
     write_corner_spefs $handoff_dir/$design
     foreach corner $corners {
         list_view ${design}_$corner.spef "extracted with rcx_patterns.rules, capacitance times $corner_capacitance_scale($corner)"
@@ -73,9 +76,9 @@ if {$view eq "model"} {
     set corners [list $corner]
     proc ::sta::set_driving_cell {args} {}
     open_stage finish
-    set spef_file ${design}_[expr {$corner eq "fast" ? "fast" : "slow"}].spef
+    set spef_file ${design}_$corner.spef
     read_spef $handoff_dir/$spef_file
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
     set libraries [lmap file $lib_files($corner) {file rootname [file tail $file]}]
-    list_view ${design}_$corner.lib "timing model from [file tail $sdc_file] without driving cells and $spef_file, on [join $libraries {, }]"
+    list_view ${design}_$corner.lib "timing model from [file tail $sdc_file] without driving cells, on the extraction $spef_file and [join $libraries {, }]"
 }
