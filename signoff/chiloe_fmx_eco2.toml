@@ -11,6 +11,8 @@ gds = "build/eco2/finish/chiloe_fmx.gds"
 [frozen]
 start = "build/chiloe_fmx/finish/chiloe_fmx.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# the grid alone lies on TopMetal1 and its vias; the Metal5 straps are compared by make's supply check
+layers = ["TopMetal1", "TopVia1"]
 reason = "the base cells that the gate-level patch removes and the new registers that join the clock tree, listed in the generated exceptions file"
 
 # the revision's own targets
