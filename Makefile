@@ -7,7 +7,10 @@ BUILD := $(if $(REVISION),build/$(REVISION),$(BASE_BUILD))
 DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
 THREADS ?= 4
-SIGNOFF_JOBS ?= 12
+# per sign-off run; make signoff runs three side by side
+SIGNOFF_JOBS ?= 5
+# the partial sign-off runs of CI, one at a time
+CHECK_JOBS ?= 12
 # for example --record, after a change that moves the main figures
 SIGNOFF_ARGS ?=
 PDK_ROOT ?= /opt/pdk
@@ -168,14 +171,14 @@ HOLD_SPEF ?= $(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef
 HOLD_SOURCE ?= HOLD_TABLE=$(SIGNOFF_RUN)/timing/$*/fast_1p32V_m40C/sta.tsv
 
 signoff-quick:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(CHECK_JOBS)
 
 # each revision's patches apply to the base, and its bench passes on its rtl
 revision-benches:
 	for revision in $(REVISIONS); do \
 	  mkdir -p build/$$revision && \
 	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
-	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision -j $(CHECK_JOBS) \
 	  || exit 1; \
 	done
 
@@ -199,13 +202,26 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
+# the base and both revisions are judged side by side, each with SIGNOFF_JOBS; a revision builds on the base's
+# final database while the base is judged. Each run's output goes to build/signoff-logs.
+SIGNOFF_LOGS := build/signoff-logs
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory hold-paths
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || exit 1; \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-source > $(SIGNOFF_LOGS)/$$revision.source.log 2>&1 || exit 1; \
 	done
+	status=0; \
+	(signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & pids=$$!; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > $(SIGNOFF_LOGS)/$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(DESIGN) $(REVISIONS); do \
+	  echo "$$name: $$(grep -h -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(SIGNOFF_LOGS)/$$name.log || echo 'no verdict, see $(SIGNOFF_LOGS)/'$$name.log)"; \
+	done; \
+	exit $$status
 
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \

@@ -94,3 +94,18 @@ hold-paths-%: $(BUILD)/finish/$(DESIGN).odb
 hold-paths: hold-paths-func hold-paths-shift
 
 .PHONY: hold-paths
+
+# the base's ten worst hold endpoints by the flow's timer on its own extraction, which the revisions time again;
+# the flow reads sign-off's Liberty, so these are the ones sign-off finds
+hold-endpoints-%: $(BUILD)/finish/$(DESIGN).odb
+	mkdir -p $(HOLD_PATHS_DIR)
+	HOLD_DB=$(BUILD)/finish/$(DESIGN).odb HOLD_SDC=constraints/$*.sdc HOLD_SPEF=$(BUILD)/finish/$(DESIGN)_fast.spef \
+	  HOLD_OUT=$(HOLD_PATHS_DIR)/worst_$*.rpt LAYOUT_NETLIST=none LAYOUT_SDC=constraints/$*.sdc LAYOUT_RESULTS=$(BUILD) \
+	  $(PNR_RUN) scripts/hold_paths.tcl > $(HOLD_PATHS_DIR)/worst_$*.log 2>&1; status=$$?; \
+	  grep -h "^HOLD" $(HOLD_PATHS_DIR)/worst_$*.log; \
+	  { echo "# the ten worst hold endpoints of the base at the fast corner, mode $*, written by make hold-endpoints"; \
+	    grep -h "^HOLD $* " $(HOLD_PATHS_DIR)/worst_$*.log | awk '{print $$3}'; } > runs/reports/hold_endpoints_$*.txt; exit $$status
+
+hold-endpoints: hold-endpoints-func hold-endpoints-shift
+
+.PHONY: hold-endpoints

@@ -1,5 +1,6 @@
 # Hold at the fast corner on named endpoints of a routed block, with the clock arrival at each end of the path.
-# The endpoints are the ten worst of a sign-off run's timing table (HOLD_TABLE), or a list (HOLD_ENDPOINTS).
+# The endpoints are the ten worst of a sign-off run's timing table (HOLD_TABLE), a list (HOLD_ENDPOINTS), or else
+# the ten worst by this timer.
 source [file join [file dirname [info script]] .. flow chiloe_fmx setup.tcl]
 
 set corners {fast}
@@ -26,7 +27,7 @@ if {[info exists ::env(HOLD_TABLE)]} {
         lappend endpoints [lindex $row 1]
         set judged([lindex $row 1]) [lindex $row 0]
     }
-} else {
+} elseif {[info exists ::env(HOLD_ENDPOINTS)]} {
     set in [open $::env(HOLD_ENDPOINTS)]
     while {[gets $in line] >= 0} {
         if {[string trim $line] ne "" && ![string match #* $line]} {
@@ -34,6 +35,15 @@ if {[info exists ::env(HOLD_TABLE)]} {
         }
     }
     close $in
+} else {
+    # ten a path group, then the ten worst of them all
+    set rows {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1] {
+        lappend rows [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+        lappend endpoints [lindex $row 1]
+    }
 }
 if {[llength $endpoints] == 0} {
     puts "HOLD ERROR: no endpoints read"
