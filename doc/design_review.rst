@@ -138,12 +138,12 @@ Model tests and the unit bench named with a revision come with that revision's p
      - Ring A leads B by 1,100 words and is left out with one overflow, then B's fiber is cut. No rule says whether A takes over.
      - serious
      - A left-out ring waits and is checked at every frame boundary. When B leaves, no ring is in the merge, so the merge stops and restarts on A under the start rule four frames later.
-     - none
+     - test=skew (skew 1,100 cycles: ring A left out with one overflow, then ring B cut to zeros; STATUS bits 4 to 6 read zero and loc_out stays quiet until the merge restarts on ring A four frames after the first frame that follows the stop), model test ``test_empty_merge_stops_and_restarts_under_the_start_rule``
    * - E1-3
      - The timeline is on A while B is down, and B returns 1,100 words behind it. Whether B waits or the timeline jumps back to it is not said.
      - serious
      - B counts one overflow and waits. It joins, or the timeline steps back for it, at the first frame boundary at which it fits, and the timeline never jumps to a ring that does not fit.
-     - model test ``test_lagging_ring_that_does_not_fit``, no bench run
+     - test=ringloss (ring B back 1,100 cycles behind ring A's timeline: one overflow over a wait of several frames, no timeline move and loc_out kept on ring A; back again 300 cycles behind: one timeline move), model tests ``test_lagging_ring_that_does_not_fit`` and ``test_lagging_ring_waits_until_it_fits``
    * - E1-4
      - eco1 counts every group of each ring in the merge, the Register file every group that reaches the select logic. Ring B sends valid idle frames with 3 corrections per group while A carries the traffic.
      - minor

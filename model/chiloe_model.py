@@ -119,6 +119,7 @@ class Merge:
     read_delay: int = 0
     last_choice: str = "a"
     rings: tuple = ()
+    overflowed: tuple = ()
 
 
 @dataclass
@@ -242,31 +243,25 @@ def merge_frame(state, decoded, delays, select):
     receivers = state.receivers
     counters = state.counters
     present = [ring for ring in RINGS if receivers[ring].locked and receivers[ring].counter is not None]
+    taking_part = [ring for ring in present if not receivers[ring].idle]
 
-    # start and stop
-    if not present:
-        if merge.active:
-            state.equalizer = [[0] * CHANNELS for _ in range(EQ_FRAMES)]
-        merge.active = False
-        merge.wait = None
-        merge.rings = ()
-        return None, None
+    # start rule
     if not merge.active:
-        if len(present) == len(RINGS) or merge.wait == 0:
-            candidates = [ring for ring in present if not receivers[ring].idle] or present
-            reference = max(candidates, key=lambda ring: delays[ring])
-            merge.active = True
-            merge.counter = receivers[reference].counter
-            merge.read_delay = delays[reference] + READ_DISTANCE
-        else:
-            merge.wait = MERGE_WAIT_FRAMES - 1 if merge.wait is None else merge.wait - 1
-            merge.rings = ()
+        merge.rings = ()
+        if not taking_part:
+            merge.wait = None
             return None, None
+        if len(taking_part) < len(RINGS) and merge.wait != 0:
+            merge.wait = MERGE_WAIT_FRAMES - 1 if merge.wait is None else merge.wait - 1
+            return None, None
+        reference = max(taking_part, key=lambda ring: delays[ring])
+        merge.active = True
+        merge.counter = receivers[reference].counter
+        merge.read_delay = delays[reference] + READ_DISTANCE
     else:
         merge.counter = (merge.counter + 1) & frame.COUNTER_MASK
 
     # rings that fit the deskew buffer
-    taking_part = [ring for ring in present if not receivers[ring].idle]
     ahead = {ring: ahead_of_timeline(merge, receivers[ring], delays[ring]) for ring in taking_part}
     fitting = [ring for ring in taking_part if READ_DISTANCE <= ahead[ring] < DESKEW_WORDS]
     late = [ring for ring in taking_part if ahead[ring] < READ_DISTANCE]
@@ -277,13 +272,24 @@ def merge_frame(state, decoded, delays, select):
             merge.read_delay += step
             counters["timeline_moves"] += 1
             ahead = {ring: value + step for ring, value in ahead.items()}
-    rings = []
+    rings = [ring for ring in taking_part if READ_DISTANCE <= ahead[ring] < DESKEW_WORDS]
+
+    # one overflow for each wait of a ring that does not fit, however many frames it lasts
     for ring in taking_part:
-        if READ_DISTANCE <= ahead[ring] < DESKEW_WORDS:
-            rings.append(ring)
-        else:
+        if ring not in rings and ring not in merge.overflowed:
             counters["deskew_overflows"] += 1
             state.irq_status |= IRQ_OVERFLOW
+    merge.overflowed = tuple(ring for ring in taking_part if ring not in rings)
+
+    # A merge with no ring left in it stops, and a waiting ring does not take it over. It starts
+    # again under the start rule, counted from the next frame.
+    if not rings:
+        state.equalizer = [[0] * CHANNELS for _ in range(EQ_FRAMES)]
+        merge.active = False
+        merge.wait = None
+        merge.rings = ()
+        merge.overflowed = ()
+        return None, None
     merge.rings = tuple(rings)
 
     # status counters at the select inputs

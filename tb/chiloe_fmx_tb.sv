@@ -541,8 +541,9 @@ module chiloe_fmx_tb;
   int resync_from = -100;
   int resync_to = -100;
   int moves_expected;
-  bit overflow_expected;
-  bit overflow_possible;
+  bit moves_unsure;
+  int overflows_expected;
+  int overflows_possible;
   int void_before;
   bit merge_possible;
   int lead_low_cache [int];
@@ -556,6 +557,25 @@ module chiloe_fmx_tb;
     end
     low = lead_low_cache[cycles];
     high = lead_high_cache[cycles];
+  endfunction
+
+  // merge stops, settled with the frame: YES stopped, EITHER perhaps, NO as the locks give it
+  int stop_tag [KEPT] = '{default: -1};
+  int stop_state [KEPT];
+  bit stopped;
+  int stop_unsure_to = -100;
+  int start_run_low [2];
+  int start_run_high [2];
+
+  function automatic int stop_of(input int m);
+    if (stop_tag[m % KEPT] == m) return stop_state[m % KEPT];
+    return stopped || m <= stop_unsure_to ? EITHER : NO;
+  endfunction
+
+  // each new wait of a ring outside the merge counts one overflow
+  function automatic void overflow_count(input int low, input int high);
+    if (low > DESKEW_LEAD_LIMIT) overflows_expected++;
+    if (high > DESKEW_LEAD_LIMIT) overflows_possible++;
   endfunction
 
   function automatic int lock_state(input int ring, input int frame_number);
@@ -590,29 +610,105 @@ module chiloe_fmx_tb;
     int b0;
     int a1;
     int b1;
+    int state;
     if (m < void_before) return NO;
-    a0 = lock_state(RING_A, m);
-    b0 = lock_state(RING_B, m);
-    a1 = m - 1 < void_before ? NO : lock_state(RING_A, m - 1);
-    b1 = m - 1 < void_before ? NO : lock_state(RING_B, m - 1);
-    if (a0 == YES && b0 == YES && a1 == YES && b1 == YES) return active_state(m);
+    if (stop_of(m) == YES) return NO;
+    a0 = part_taken(RING_A, m);
+    b0 = part_taken(RING_B, m);
+    a1 = m - 1 < void_before ? NO : part_taken(RING_A, m - 1);
+    b1 = m - 1 < void_before ? NO : part_taken(RING_B, m - 1);
     long_a = 1'b1;
     long_b = 1'b1;
     for (int k = 0; k < 7; k++) begin
-      if (m - k < void_before || lock_state(RING_A, m - k) != YES) long_a = 1'b0;
-      if (m - k < void_before || lock_state(RING_B, m - k) != YES) long_b = 1'b0;
+      if (m - k < void_before || part_taken(RING_A, m - k) != YES) long_a = 1'b0;
+      if (m - k < void_before || part_taken(RING_B, m - k) != YES) long_b = 1'b0;
     end
-    if (long_a || long_b) return active_state(m);
-    if (a0 == NO && b0 == NO && a1 == NO && b1 == NO) return NO;
+    if ((a0 == YES && b0 == YES && a1 == YES && b1 == YES) || long_a || long_b) state = active_state(m);
+    else if (a0 == NO && b0 == NO && a1 == NO && b1 == NO) state = NO;
+    else state = EITHER;
+    if (state == YES && stop_of(m) == EITHER) return EITHER;
+    return state;
+  endfunction
+
+  // frame_tick stops the merge once no ring can be in it; this covers the frames it has not settled
+  function automatic int active_state(input int m);
+    for (int ring = 0; ring < 2; ring++) begin
+      if (part_state(ring, m) != NO) return YES;
+    end
     return EITHER;
   endfunction
 
-  // the specification leaves open whether the merge stays active while no ring with valid frames takes part
-  function automatic int active_state(input int m);
-    for (int ring = 0; ring < 2; ring++) begin
-      if (part_state(ring, m) != NO && frame_mode[ring][m % KEPT] == MODE_GOOD) return YES;
+  // a ring that takes part and fits the buffer can be in the merge, whatever the resynchronization
+  function automatic int member_state(input int ring, input int m);
+    int taken;
+    int fit;
+    taken = part_taken(ring, m);
+    if (taken == NO) return NO;
+    fit = fit_state(ring, m);
+    if (fit == NO) return NO;
+    return taken == YES && fit == YES ? YES : EITHER;
+  endfunction
+
+  // The merge stops once no ring can be in it, and restarts under the start rule: in the frame
+  // both rings take part, or four frames after the first frame that one ring takes part alone.
+  function automatic void stop_settle(input int m);
+    int kept;
+    int sure;
+    int possible;
+    int taken [2];
+    bit restart_possible;
+    bit restart_sure;
+    kept = m % KEPT;
+    stop_tag[kept] = m;
+    stop_state[kept] = m <= stop_unsure_to ? EITHER : NO;
+    if (!stopped) begin
+      if (!timeline_valid) return;
+      sure = 0;
+      possible = 0;
+      for (int ring = 0; ring < 2; ring++) begin
+        if (member_state(ring, m) == YES) sure++;
+        if (member_state(ring, m) != NO) possible++;
+      end
+      if (possible == 0) begin
+        stopped = 1'b1;
+        timeline_valid = 1'b0;
+        stop_state[kept] = EITHER;
+        for (int ring = 0; ring < 2; ring++) begin
+          start_run_low[ring] = 0;
+          start_run_high[ring] = 0;
+        end
+      end else if (sure == 0) begin
+        // a stop here is not certain, and after one the restart would come within six frames
+        stop_state[kept] = EITHER;
+        stop_unsure_to = m + 6;
+        mark_resync(m - 4, m + 6);
+      end
+      return;
     end
-    return EITHER;
+    for (int ring = 0; ring < 2; ring++) begin
+      taken[ring] = part_taken(ring, m);
+      start_run_low[ring] = taken[ring] == YES ? start_run_low[ring] + 1 : 0;
+      start_run_high[ring] = taken[ring] != NO ? start_run_high[ring] + 1 : 0;
+    end
+    restart_possible = (taken[RING_A] != NO && taken[RING_B] != NO) || start_run_high[RING_A] > 4 || start_run_high[RING_B] > 4;
+    restart_sure = (taken[RING_A] == YES && taken[RING_B] == YES) || start_run_low[RING_A] > 4 || start_run_low[RING_B] > 4;
+    if (restart_possible || m <= stop_unsure_to) stop_state[kept] = EITHER;
+    else stop_state[kept] = YES;
+    if (restart_sure) stopped = 1'b0;
+  endfunction
+
+  // a ring takes part while it is used and its frame has its sync word and no idle mark
+  function automatic int part_taken(input int ring, input int m);
+    int kept;
+    int lock;
+    int idle;
+    kept = m % KEPT;
+    if (m < void_before || frame_tag[ring][kept] != m || frame_mode[ring][kept] != MODE_GOOD) return NO;
+    lock = lock_state(ring, m);
+    if (lock == NO) return NO;
+    idle = idle_state(ring, m);
+    if (idle == YES) return NO;
+    return lock == YES && idle == NO ? YES : EITHER;
   endfunction
 
   // a header that fails or disagrees with the flywheel is ignored, so the idle mark of the last good header holds
@@ -629,10 +725,9 @@ module chiloe_fmx_tb;
     return EITHER;
   endfunction
 
-  // a ring joins the merge once it is locked and its frames are not idle
+  // a ring joins the merge once it takes part
   function automatic bit joining(input int ring, input int m);
-    if (lock_state(ring, m) != YES || idle_state(ring, m) != NO) return 1'b0;
-    return lock_state(ring, m - 1) != YES || idle_state(ring, m - 1) != NO;
+    return part_taken(ring, m) == YES && part_taken(ring, m - 1) != YES;
   endfunction
 
   function automatic bit resync_frame(input int m);
@@ -662,7 +757,10 @@ module chiloe_fmx_tb;
     if (!valid) return YES;
     if (frame_tag[ring][kept] != m) return EITHER;
     lead = timeline - frame_delay[ring][kept];
-    if (lead < 0) return EITHER;
+    if (lead < 0) begin
+      lead_range(-lead, low, high);
+      return low > DESKEW_LEAD_LIMIT ? NO : EITHER;
+    end
     lead_range(lead, low, high);
     if (high <= DESKEW_LEAD_LIMIT) return YES;
     if (low > DESKEW_LEAD_LIMIT) return NO;
@@ -676,7 +774,7 @@ module chiloe_fmx_tb;
     int fit;
     int idle;
     kept = m % KEPT;
-    if (m < void_before || frame_tag[ring][kept] != m) return NO;
+    if (m < void_before || frame_tag[ring][kept] != m || frame_mode[ring][kept] != MODE_GOOD || stop_of(m) == YES) return NO;
     now = lock_state(ring, m);
     if (now == NO) return NO;
     idle = idle_state(ring, m);
@@ -684,7 +782,7 @@ module chiloe_fmx_tb;
     fit = fit_state(ring, m);
     if (fit == NO) return NO;
     previous = lock_state(ring, m - 1);
-    if (now == YES && previous == YES && fit == YES && idle == NO && !resync_frame(m)) return YES;
+    if (now == YES && previous == YES && fit == YES && idle == NO && !resync_frame(m) && stop_of(m) == NO) return YES;
     return EITHER;
   endfunction
 
@@ -699,12 +797,14 @@ module chiloe_fmx_tb;
     int low;
     int high;
     int kept;
+    int member;
     m = frame_number - 2;
     if (m < 0) return;
     kept = m % KEPT;
+    stop_settle(m);
     state = merge_state(m);
     for (int ring = 0; ring < 2; ring++) begin
-      now[ring] = lock_state(ring, m);
+      now[ring] = part_taken(ring, m);
       previous[ring] = lock_state(ring, m - 1);
     end
     if (state == NO) begin
@@ -713,31 +813,36 @@ module chiloe_fmx_tb;
       if (state == YES) begin
         later = -1 << 30;
         for (int ring = 0; ring < 2; ring++) begin
-          if (now[ring] == YES && frame_tag[ring][kept] == m && frame_delay[ring][kept] > later) later = frame_delay[ring][kept];
+          if (now[ring] == YES && frame_delay[ring][kept] > later) later = frame_delay[ring][kept];
         end
         timeline_valid = 1'b1;
         timeline_delay = later;
         mark_resync(m - 4, m + 1);
         for (int ring = 0; ring < 2; ring++) begin
-          if (now[ring] == YES && frame_tag[ring][kept] == m) begin
+          if (now[ring] == YES) begin
             lead_range(timeline_delay - frame_delay[ring][kept], low, high);
-            if (low > DESKEW_LEAD_LIMIT) overflow_expected = 1'b1;
-            if (high > DESKEW_LEAD_LIMIT) overflow_possible = 1'b1;
+            overflow_count(low, high);
           end
         end
       end
     end else begin
       for (int ring = 0; ring < 2; ring++) begin
-        if (joining(ring, m) && frame_tag[ring][kept] == m) begin
+        if (joining(ring, m)) begin
           delay = frame_delay[ring][kept];
           if (delay > timeline_delay) begin
-            timeline_delay = delay;
-            moves_expected++;
-            mark_resync(m - 3, m + 3);
+            // the timeline steps back only if the ring in the merge leads the later ring by no more than the limit
+            member = member_state(1 - ring, m) != NO ? frame_delay[1 - ring][kept] : timeline_delay;
+            lead_range(delay - member, low, high);
+            overflow_count(low, high);
+            if (low <= DESKEW_LEAD_LIMIT) begin
+              if (high > DESKEW_LEAD_LIMIT) moves_unsure = 1'b1;
+              else moves_expected++;
+              timeline_delay = delay;
+              mark_resync(m - 3, m + 3);
+            end
           end else begin
             lead_range(timeline_delay - delay, low, high);
-            if (low > DESKEW_LEAD_LIMIT) overflow_expected = 1'b1;
-            if (high > DESKEW_LEAD_LIMIT) overflow_possible = 1'b1;
+            overflow_count(low, high);
           end
         end
       end
@@ -800,6 +905,25 @@ module chiloe_fmx_tb;
   logic [31:0] local_other [2][CHANNELS];
   bit local_unsure [2][CHANNELS];
 
+  // accepts close to a frame start, kept until the start has been seen at the port
+  localparam int RECENT = 32;
+  localparam int START_LEAD = 16;
+  longint recent_cycle [RECENT];
+  int recent_channel [RECENT];
+  bit recent_half [RECENT];
+  bit recent_open [RECENT];
+  logic [31:0] recent_word [RECENT];
+  logic [31:0] recent_value [RECENT];
+  logic [31:0] recent_other [RECENT];
+  bit recent_unsure [RECENT];
+  int recent_next;
+  longint half_closed [2];
+  bit half_close_seen [2];
+  int window_carry;
+  bit window_carry_half;
+  longint closed_ready [$];
+  logic [15:0] closed_counter [$];
+
   function automatic int local_values(input logic [15:0] counter, input int channel, output logic [31:0] first, output logic [31:0] second);
     first = local_value[counter[0]][channel];
     second = local_other[counter[0]][channel];
@@ -814,6 +938,12 @@ module chiloe_fmx_tb;
         local_unsure[h][c] = 1'b0;
       end
     end
+    for (int k = 0; k < RECENT; k++) recent_open[k] = 1'b0;
+    closed_ready.delete();
+    closed_counter.delete();
+    half_close_seen[0] = 1'b0;
+    half_close_seen[1] = 1'b0;
+    window_carry = 0;
   endfunction
 
   // mailbox model
@@ -1091,6 +1221,7 @@ module chiloe_fmx_tb;
 
     tracker_message[ring] = 1'b0;
     tracker_message_hits[ring] = 0;
+    if (sync_start) local_frame_start(header[0], u);
   endfunction
 
   function automatic void tx_word_check(input int ring, input logic [31:0] word, input longint u);
@@ -1285,6 +1416,66 @@ module chiloe_fmx_tb;
   bit window_in_frame;
   bit ready_sample;
 
+  function automatic void recent_accept(input bit h, input int channel, input logic [31:0] word);
+    recent_cycle[recent_next] = cycle;
+    recent_channel[recent_next] = channel;
+    recent_half[recent_next] = h;
+    recent_open[recent_next] = 1'b1;
+    recent_word[recent_next] = word;
+    recent_value[recent_next] = local_value[h][channel];
+    recent_other[recent_next] = local_other[h][channel];
+    recent_unsure[recent_next] = local_unsure[h][channel];
+    recent_next = (recent_next + 1) % RECENT;
+  endfunction
+
+  // a frame start seen at the port settles the neighbour's last words and excuses the ready samples just before it
+  function automatic void local_frame_start(input bit h, input longint u);
+    half_closed[h] = u;
+    half_close_seen[h] = 1'b1;
+    while (closed_ready.size() > 0 && closed_ready[closed_ready.size() - 1] >= u - START_LEAD) begin
+      void'(closed_ready.pop_back());
+      void'(closed_counter.pop_back());
+    end
+  endfunction
+
+  // A frame of parity h that starts where the window estimate did not expect it, as when a
+  // transmitter changes from idle to forwarding, closes half h under the neighbour's last words.
+  // Words accepted after the port start went to the other half. The read stage starts the frame
+  // up to 14 cycles ahead of the port, so a word accepted in those cycles may be in either half.
+  function automatic void half_close_settle(input bit h);
+    int k;
+    int channel;
+    for (int i = 1; i <= RECENT; i++) begin
+      k = (recent_next - i + RECENT) % RECENT;
+      if (recent_open[k] && recent_half[k] == h && recent_cycle[k] >= half_closed[h] - START_LEAD) begin
+        channel = recent_channel[k];
+        local_value[h][channel] = recent_value[k];
+        local_other[h][channel] = recent_other[k];
+        local_unsure[h][channel] = recent_unsure[k];
+      end
+    end
+    for (int i = RECENT; i >= 1; i--) begin
+      k = (recent_next - i + RECENT) % RECENT;
+      if (recent_open[k] && recent_half[k] == h && recent_cycle[k] >= half_closed[h] - START_LEAD) begin
+        channel = recent_channel[k];
+        if (recent_cycle[k] > half_closed[h]) begin
+          if (window_open && window_target[0] == h) window_accepted--;
+          window_carry++;
+          window_carry_half = !h;
+        end else begin
+          local_other[h][channel] = local_value[h][channel];
+          local_value[h][channel] = recent_word[k];
+          local_unsure[h][channel] = 1'b1;
+          underrun_unsure = 1'b1;
+        end
+        local_other[!h][channel] = local_value[!h][channel];
+        local_value[!h][channel] = recent_word[k];
+        local_unsure[!h][channel] = recent_cycle[k] <= half_closed[h];
+        recent_open[k] = 1'b0;
+      end
+    end
+  endfunction
+
   function automatic int neighbour_channel(input int index);
     if (index >= CHANNELS) return (window_first + 3 * window_stride) % CHANNELS;
     return (window_first + index * window_stride) % CHANNELS;
@@ -1314,6 +1505,9 @@ module chiloe_fmx_tb;
   function automatic void window_closed_check();
     int ahead;
     int behind;
+    while (closed_ready.size() > 0 && closed_ready[0] < cycle - START_LEAD - 4) begin
+      mismatch($sformatf("loc_in_ready high in cycle %0d between the frame starts of %04h on the two rings", closed_ready.pop_front(), closed_counter.pop_front()));
+    end
     if (!line_running()) return;
     if (!(tracker_active[RING_A] && tracker_active[RING_B] && tracker_counter_known[RING_A] && tracker_counter_known[RING_B])) return;
     if (tracker_counter[RING_A] == tracker_counter[RING_B]) return;
@@ -1326,8 +1520,10 @@ module chiloe_fmx_tb;
     end else begin
       return;
     end
+    // a frame of the ring behind that starts early, as when it changes to forwarding, may open the window
     if (cycle >= tracker_start[ahead] + 40 && cycle < tracker_start[behind] + FRAME_WORDS - 40 && ready_sample) begin
-      mismatch($sformatf("loc_in_ready high between the frame starts of %04h on the two rings", tracker_counter[ahead]));
+      closed_ready.push_back(cycle);
+      closed_counter.push_back(tracker_counter[ahead]);
     end
   endfunction
 
@@ -1339,6 +1535,7 @@ module chiloe_fmx_tb;
     if (loc_in_valid && ready_sample) begin
       h = window_target[0];
       channel = loc_in_channel;
+      recent_accept(window_target[0], channel, loc_in_data);
       local_other[h][channel] = local_value[h][channel];
       local_value[h][channel] = loc_in_data;
       local_unsure[h][channel] = 1'b0;
@@ -1350,6 +1547,11 @@ module chiloe_fmx_tb;
     end
     if (judged && line_held() && ready_sample && cycle > line_assert_cycle + 2) mismatch("loc_in_ready high while the line domain is in reset");
 
+    for (int p = 0; p < 2; p++) begin
+      if (half_close_seen[p]) half_close_settle(1'(p));
+      half_close_seen[p] = 1'b0;
+    end
+
     open_now = window_estimate(target);
     if (window_open && (!open_now || target != window_target)) begin
       window_open = 1'b0;
@@ -1359,7 +1561,8 @@ module chiloe_fmx_tb;
       window_open = 1'b1;
       window_target = target;
       window_sent = 0;
-      window_accepted = 0;
+      window_accepted = window_carry_half == target[0] ? window_carry : 0;
+      window_carry = 0;
       window_wait = 0;
       window_first = random_range(0, CHANNELS - 1);
       window_stride = 2 * random_range(0, 127) + 1;
@@ -1722,8 +1925,11 @@ module chiloe_fmx_tb;
     void_before = (current_frame(RING_A) > current_frame(RING_B) ? current_frame(RING_A) : current_frame(RING_B)) + 1;
     timeline_valid = 1'b0;
     moves_expected = 0;
-    overflow_expected = 1'b0;
-    overflow_possible = 1'b0;
+    moves_unsure = 1'b0;
+    overflows_expected = 0;
+    overflows_possible = 0;
+    stopped = 1'b0;
+    stop_unsure_to = -100;
     merge_possible = 1'b0;
     table_clear();
     local_clear();
@@ -2087,12 +2293,58 @@ module chiloe_fmx_tb;
     status_expect(expected, mask, name);
   endtask
 
-  task automatic deskew_overflow_expect();
+  // overflows between the waits that surely overflow and those that may, timeline moves exactly
+  task automatic deskew_events_expect(input string name);
     logic [31:0] data;
     reg_read(REG_DESKEW_EVENTS, data);
     registers_checked++;
-    if (data[15:0] == 0) mismatch($sformatf("DESKEW_EVENTS reads %08h with a lead beyond the buffer", data));
-    reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS deskew overflow");
+    if (data === 'x || int'(data[15:0]) < overflows_expected || int'(data[15:0]) > overflows_possible || (!moves_unsure && int'(data[31:16]) != moves_expected)) begin
+      mismatch($sformatf("DESKEW_EVENTS %s reads %08h, expected %0d to %0d overflows and %0s%0d timeline moves",
+                         name, data, overflows_expected, overflows_possible, moves_unsure ? "about " : "", moves_expected));
+    end
+    if (overflows_expected > 0) reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS deskew overflow");
+  endtask
+
+  // the merge stops when its last ring leaves, although the other ring waits; it restarts on that ring alone
+  task automatic ring_b_cut_after_overflow(input int delay);
+    int cut;
+    int streams;
+    longint quiet_from;
+    longint quiet_to;
+    bit quiet_broken;
+    wait_ring_word(RING_B, 1200);
+    cut = current_frame(RING_B) + 1;
+    ring_cut(RING_B, MODE_ZERO);
+    quiet_from = longint'(cut) * FRAME_WORDS - ring_shift[RING_B] + HOP_LATENCY + 300;
+    quiet_to = longint'(cut + 5) * FRAME_WORDS - ring_shift[RING_A];
+    quiet_broken = 1'b0;
+    fork
+      while (cycle < quiet_to) begin
+        @(posedge clk_line);
+        if (cycle >= quiet_from && loc_out_valid && !quiet_broken) begin
+          mismatch("loc_out_valid high while the merge is stopped");
+          quiet_broken = 1'b1;
+        end
+      end
+      begin
+        while (!(current_frame(RING_A) == cut + 2 && current_word(RING_A) == 1200)) @(posedge clk_line);
+        status_expect(32'h0, 32'h70, "merge stopped with ring A waiting and ring B cut");
+        while (!(current_frame(RING_A) == cut + 4 && current_word(RING_A) == 1200)) @(posedge clk_line);
+        status_steady("merge stopped");
+        status_expect(32'h0, 32'h70, "merge stopped in the fourth frame of ring A alone");
+      end
+    join
+    while (!(current_frame(RING_A) == cut + 5 && current_word(RING_A) == 1200)) @(posedge clk_line);
+    status_expect(32'h30, 32'h70, "merge restarted on ring A four frames after its first frame alone");
+    deskew_events_expect("after the restart on ring A");
+    require(overflows_expected == 1 && overflows_possible == 1 && moves_expected == 0, "one overflow and no timeline move up to the restart");
+
+    // the streams follow the new timeline on ring A
+    streams = streams_checked;
+    wait_stream_known(6 + delay);
+    status_steady("merge on ring A after the restart");
+    require(streams_checked > streams, "local output streams after the restart");
+    ring_restore(RING_B, 1'b0);
   endtask
 
   task automatic lock_changes_expect();
@@ -2296,7 +2548,8 @@ module chiloe_fmx_tb;
       $display("skew %0d cycles from cycle %0d", skews[phase], cycle);
       program_channels(phase % 7);
       wait_forwarding(8);
-      wait_stream_known(10);
+      // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
+      wait_stream_known(6 + phase % 7);
       wait_mid_window();
       underrun_begin();
       base = current_frame(RING_A) + 1;
@@ -2308,15 +2561,17 @@ module chiloe_fmx_tb;
       stream_events_expect(1'b1);
       offset_expect();
       status_steady($sformatf("skew %0d", skews[phase]));
-      if (overflow_expected) deskew_overflow_expect();
-      else if (!overflow_possible) reg_expect(REG_DESKEW_EVENTS, {16'(moves_expected), 16'h0}, '1, "DESKEW_EVENTS");
+      deskew_events_expect($sformatf("at skew %0d", skews[phase]));
+      if (skews[phase] == 1100 || skews[phase] == -1100) require(overflows_expected == 1 && overflows_possible == 1, "one overflow for the whole wait of the leading ring");
       lock_changes_expect();
+      if (skews[phase] == 1100) ring_b_cut_after_overflow(phase % 7);
     end
     require(offsets_checked > 8 && forwarded_frames[RING_B] >= 24, "forwarded frames at every skew");
     require(streams_checked >= 16, "local output streams");
   endtask
 
   task automatic run_ringloss();
+    int streams;
     power_up(461, 16'h4000);
     program_channels(-1);
     reg_write(REG_IRQ_ENABLE, 32'h00000002);
@@ -2375,15 +2630,31 @@ module chiloe_fmx_tb;
     offset_expect();
     status_steady("both rings down");
 
-    // ring A returns alone, ring B later than the timeline
-    ring_shift[RING_B] = ring_shift[RING_A] - 300;
+    // ring A returns alone, then ring B 1,100 cycles later than the timeline, too far for ring A to lead it
+    ring_shift[RING_B] = ring_shift[RING_A] - 1100;
     ring_restore(RING_A, 1'b0);
     wait_frames(9);
     ring_restore(RING_B, 1'b0);
+    wait_frames(7);
+    streams = streams_checked;
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(1.5);
+      status_steady("ring B waiting later than the timeline");
+    end
+    status_expect(32'h30, 32'h70, "ring B waiting outside the merge");
+    deskew_events_expect("with ring B waiting");
+    require(overflows_expected == 1 && overflows_possible == 1 && moves_expected == 0 && !moves_unsure, "one overflow and no timeline move for ring B's wait");
+    require(streams_checked - streams >= 4, "local output streams on ring A's timeline while ring B waits");
+
+    // ring B cut again and back 300 cycles later than the timeline, which steps back for it
+    ring_cut(RING_B, MODE_ZERO);
+    wait_frames(6);
+    ring_shift[RING_B] = ring_shift[RING_A] - 300;
+    ring_restore(RING_B, 1'b0);
     wait_frames(8);
     status_steady("ring B rejoined later");
-    reg_expect(REG_DESKEW_EVENTS, {16'(moves_expected), 16'h0}, 32'hFFFF0000, "DESKEW_EVENTS timeline moves");
-    require(moves_expected == 1, "a timeline move");
+    deskew_events_expect("after ring B rejoined");
+    require(moves_expected == 1 && overflows_expected == 1, "a timeline move after the overflow");
     require(offsets_checked > 4, "idle transmitter offsets");
     require(streams_checked >= 20, "local output streams");
   endtask

@@ -188,7 +188,7 @@ def test_path_difference_and_overflow():
         words = audio_frame(START + index)
         state = model.next_state(state, model.StepInputs(rx={"a": words, "b": words}, delay={"a": 0, "b": 1100}))
     assert state.merge.rings == ("b",)
-    assert model.read_register(state, model.REG_DESKEW_EVENTS) == 2
+    assert model.read_register(state, model.REG_DESKEW_EVENTS) == 1
 
 
 def test_timeline_steps_back_for_later_ring():

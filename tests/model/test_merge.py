@@ -58,10 +58,10 @@ def corrupt(words, group, lane, count, seed):
     return received
 
 
-def ring_frames(marker, idle=False):
+def ring_frames(marker, idle=False, count=5):
     # slot 0 is in group 0, slot 500 in group 2
     frames = []
-    for index in range(5):
+    for index in range(count):
         audio = [0] * frame.AUDIO_SLOTS
         audio[0] = marker
         audio[500] = marker + 1
@@ -94,15 +94,16 @@ def test_eco1_takes_fewer_corrections():
 
 
 def test_idle_ring_is_not_taken():
+    # ring B takes no part, so the merge starts on A four frames after A's first used frame
     writes = drop_slots([], {0: 1, 500: 2})
-    frames_a = ring_frames(0xA0)
-    frames_b = ring_frames(0, idle=True)
-    frames_a[3] = corrupt(frames_a[3], 2, 0, 6, 5)
+    frames_a = ring_frames(0xA0, count=9)
+    frames_b = ring_frames(0, idle=True, count=9)
+    frames_a[7] = corrupt(frames_a[7], 2, 0, 6, 5)
     state = run_pair(frames_a, frames_b, writes)
     assert state.merge.rings == ("a",)
     output = model.local_output(state)
     assert output[1] == 0xA0
-    assert output[2] == frames_a[3][frame.word_index(frame.AUDIO_FIRST + 500)]
+    assert output[2] == frames_a[7][frame.word_index(frame.AUDIO_FIRST + 500)]
     assert model.read_register(state, model.REG_STATUS) >> 5 & 3 == 1
 
 
