@@ -2646,6 +2646,16 @@ module chiloe_fmx_tb;
     require(overflows_expected == 1 && overflows_possible == 1 && moves_expected == 0 && !moves_unsure, "one overflow and no timeline move for ring B's wait");
     require(streams_checked - streams >= 4, "local output streams on ring A's timeline while ring B waits");
 
+    // ring B sends idle frames and returns as late as before, which is a new wait with an overflow of its own
+    ring_restore(RING_B, 1'b1);
+    wait_frames(3);
+    ring_restore(RING_B, 1'b0);
+    wait_frames(6);
+    status_steady("ring B back from idle frames, waiting");
+    status_expect(32'h30, 32'h70, "ring B waiting outside the merge after idle frames");
+    deskew_events_expect("after ring B returned from idle frames");
+    require(overflows_expected == 2 && overflows_possible == 2 && moves_expected == 0, "a second overflow for the wait after idle frames");
+
     // ring B cut again and back 300 cycles later than the timeline, which steps back for it
     ring_cut(RING_B, MODE_ZERO);
     wait_frames(6);
@@ -2654,7 +2664,7 @@ module chiloe_fmx_tb;
     wait_frames(8);
     status_steady("ring B rejoined later");
     deskew_events_expect("after ring B rejoined");
-    require(moves_expected == 1 && overflows_expected == 1, "a timeline move after the overflow");
+    require(moves_expected == 1 && overflows_expected == 2, "a timeline move after the overflows");
     require(offsets_checked > 4, "idle transmitter offsets");
     require(streams_checked >= 20, "local output streams");
   endtask
