@@ -379,13 +379,13 @@ module deskew_merge
 
       if (overflow_a) begin
         reported_a <= 1'b1;
-      end else if (!a_running || timeline_start || join_a) begin
+      end else if (!a_part || timeline_start || join_a) begin
         reported_a <= 1'b0;
       end
 
       if (overflow_b) begin
         reported_b <= 1'b1;
-      end else if (!b_running || timeline_start || join_b) begin
+      end else if (!b_part || timeline_start || join_b) begin
         reported_b <= 1'b0;
       end
     end
