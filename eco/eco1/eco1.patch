@@ -285,7 +285,7 @@ index 0000000..789d607
 +def test_idle_ring_is_left_out():
 +    select = Choices()
 +    state = model.reset_state()
-+    for index in range(4):
++    for index in range(8):
 +        counter = START + index
 +        words_a = with_errors(ring_frame("a", counter, idle=True), {2: 2}, index)
 +        words_b = with_errors(ring_frame("b", counter), {2: 3, 5: 4}, index)
