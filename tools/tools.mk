@@ -11,5 +11,7 @@ EQUIV_SCRIPT = tools/equivalence.py
 
 # simulation
 SIM_RUN = poppy sim
+# one bench run of the seed regression, with its build also held to one thread
+SEED_SIM_RUN = $(SIM_RUN) -f {files} $(XCHECK_MODELS) -nospecify --top {top} --threads 1 --build-threads 1 {plusargs}
 include tools/scan.mk
 include tools/xcheck.mk
