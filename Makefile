@@ -178,6 +178,30 @@ revision-benches:
 	  || exit 1; \
 	done
 
+# every bench run of the base and of each revision over many seeds, side by side
+SEEDS ?= 1-30
+SEED_JOBS ?= 12
+SEEDS_DIR := build/seeds
+
+seed-regression:
+	for revision in $(REVISIONS); do \
+	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
+	done
+	$(PYTHON) scripts/seed_regression.py --bench $(DESIGN)=design.json \
+	  $(foreach revision,$(REVISIONS),--bench $(revision)=build/$(revision)/src/design.json) \
+	  --seeds $(SEEDS) --jobs $(SEED_JOBS) --out $(SEEDS_DIR) --stamp $(SEEDS_DIR)/passed.sha --run '$(SEED_SIM_RUN)'
+
+# the revision keeps the base's supply grid, shape for shape, on every layer
+$(BUILD)/finish/supply_checked: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/finish/$(DESIGN).odb scripts/compare_supply.py
+	rm -f $@
+	$(PYTHON) scripts/compare_supply.py $(BASE_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
+	  > $(BUILD)/finish/supply.log 2>&1; status=$$?; cat $(BUILD)/finish/supply.log; exit $$status
+	touch $@
+
+supply-check: $(BUILD)/finish/supply_checked
+
+.PHONY: seed-regression supply-check
+
 # the chip's supply feeds as sign-off power sources; the committed copy is held to this one by the rebuilt check
 $(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/floorplan/supply_feeds.csv $@
@@ -198,7 +222,7 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
+signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck seed-regression
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory hold-paths
 	for revision in $(REVISIONS); do \
@@ -208,7 +232,8 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
-  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml
+  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
+  $(BUILD)/finish/supply_checked
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
