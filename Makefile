@@ -182,6 +182,32 @@ revision-benches:
 	  || exit 1; \
 	done
 
+# every bench run of the base and of each revision over many seeds, side by side
+SEEDS ?= 1-30
+SEED_JOBS ?= 12
+SEEDS_DIR := build/seeds
+
+SEED_REGRESSION = $(PYTHON) scripts/seed_regression.py --bench $(DESIGN)=design.json \
+  $(foreach revision,$(REVISIONS),--bench $(revision)=build/$(revision)/src/design.json) \
+  --seeds $(SEEDS) --out $(SEEDS_DIR) --stamp $(SEEDS_DIR)/passed.sha --run '$(SEED_SIM_RUN)'
+
+seed-regression:
+	for revision in $(REVISIONS); do \
+	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
+	done
+	$(SEED_REGRESSION) --jobs $(SEED_JOBS)
+
+# the revision keeps the base's supply grid, shape for shape, on every layer
+$(BUILD)/finish/supply_checked: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/finish/$(DESIGN).odb scripts/compare_supply.py
+	rm -f $@
+	$(PYTHON) scripts/compare_supply.py $(BASE_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
+	  > $(BUILD)/finish/supply.log 2>&1; status=$$?; cat $(BUILD)/finish/supply.log; exit $$status
+	touch $@
+
+supply-check: $(BUILD)/finish/supply_checked
+
+.PHONY: seed-regression supply-check
+
 # the chip's supply feeds as sign-off power sources; the committed copy is held to this one by the rebuilt check
 $(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/floorplan/supply_feeds.csv $@
@@ -190,7 +216,7 @@ power-sources: $(BUILD)/floorplan/power_sources.toml
 
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)
@@ -202,8 +228,10 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-# the base and both revisions are judged side by side, each with SIGNOFF_JOBS; a revision builds on the base's
-# final database while the base is judged. Each run's output goes to build/signoff-logs.
+# the base and both revisions are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside
+# them; a revision builds on the base's final database while the base is judged. Each run's output goes to
+# build/signoff-logs.
+SIGNOFF_SEED_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff-logs
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
 	rm -rf $(SIGNOFF_LOGS)
@@ -217,7 +245,9 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > $(SIGNOFF_LOGS)/$$revision.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	$(SEED_REGRESSION) --jobs $(SIGNOFF_SEED_JOBS) > $(SIGNOFF_LOGS)/seeds.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(SIGNOFF_LOGS)/seeds.log; \
 	for name in $(DESIGN) $(REVISIONS); do \
 	  echo "$$name: $$(grep -h -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(SIGNOFF_LOGS)/$$name.log || echo 'no verdict, see $(SIGNOFF_LOGS)/'$$name.log)"; \
 	done; \
@@ -225,7 +255,8 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
-  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml
+  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
+  $(BUILD)/finish/supply_checked
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
