@@ -168,12 +168,12 @@ Model tests and the unit bench named with a revision come with that revision's p
      - The first window group fails on both rings, the last choice is A, and the mark reads 1 on A and 0 on B. The base takes B and counts nothing, eco1 takes A and counts a lost message, so the two do not lose the same windows.
      - minor
      - The text keeps that the same windows are captured, and states that the mark comes from the ring taken, so MBX_EVENTS can count a different number of losses.
-     - none
+     - eco1 bench test=mailbox (first window group failed on both rings with the mark set on ring A alone, counted as lost with the last choice on A and not counted with it on B)
    * - E1-9
      - A marked window is lost when its groups failed on both rings, which is unclear for a window over two groups.
      - minor
      - Lost when any of its groups failed on every ring in the merge, and also when the merge stops in it.
-     - test=mailbox (window failed on both rings in its last group, and in its first group only), none for a merge stop in a window
+     - test=mailbox (window failed on both rings in its last group, and in its first group only); eco1 bench test=alone for a merge stop in a window (ring B loses lock inside a marked window, which is counted as lost and not captured)
    * - E1-10
      - The counters are said to count groups rather than symbols and codewords, and the plan's eco2 sentence differs from the Interface on a clearing write.
      - minor
@@ -203,7 +203,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - A read of 0x030 meets a set in the same clk_line cycle, and the counters have the same gap.
      - minor
      - A register read returns the value before an event of the same cycle, and the event shows at the next read. Stated once for every register.
-     - none
+     - eco2 bench test=errors (reads of UNCORRECTABLE_FLAGS and UNCORRECTABLE_A placed in the cycle of a failed group return the value before it, and the next read the value after it)
    * - E2-4
      - A failure between apb_psel and apb_pready of a clearing write can end with the flag at 0 or 1.
      - minor
@@ -248,7 +248,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - The width of CORRECTED_A, CORRECTED_B, UNCORRECTABLE_A and UNCORRECTABLE_B is not given.
      - minor
      - Bits 31..0, in the register table.
-     - test=errors reads all 32 bits, none for the wrap
+     - test=errors reads all 32 bits; tb/unit/register_file_tb.sv of eco2 for the wrap (the four counters forced near 2^32 - 1 and counted over it, with the flags)
    * - E1-11
      - Found while writing the eco1 bench: a ring cut to zeros in mid-frame keeps the sync found for that frame, and its all-zero groups decode with no correction, so under eco1 they are taken over the other ring's groups with corrections for the rest of that frame. Under the base rule the same holds for ring A only.
      - serious

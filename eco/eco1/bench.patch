@@ -16,7 +16,15 @@
  
    int frame_tag [2][KEPT];
    int frame_mode [2][KEPT];
-@@ -286,6 +288,18 @@
+@@ -235,6 +237,7 @@
+   logic [31:0] header_flip_mask [2];
+   int message_frames [32];
+   int message_count = 0;
++  int unmarked_frame [2] = '{-1, -1};
+   int up_window_base = 0;
+   int up_window_length = 0;
+ 
+@@ -286,6 +289,18 @@
      forced_count++;
    endfunction
  
@@ -35,7 +43,26 @@
    function automatic int error_count(input int ring, input int frame_number, input int group, input int lane, output bit parity_only);
      logic [31:0] h;
      int draw;
-@@ -434,6 +448,7 @@
+@@ -358,6 +373,7 @@
+   function automatic logic [31:0] frame_content(input int ring, input int frame_number, input int p);
+     bit idle;
+     logic [15:0] counter;
++    logic [31:0] word;
+     int c;
+     idle = frame_idle[ring][frame_number % KEPT];
+     counter = counter_of(frame_number);
+@@ -371,7 +387,9 @@
+     if (p < CONTROL_FIRST) return audio_word(ring, frame_number, p - AUDIO_FIRST);
+     c = p - CONTROL_FIRST;
+     if (message_frame(frame_number) && c >= up_window_base && c < up_window_base + up_window_length) begin
+-      return message_word(frame_number, c - up_window_base);
++      word = message_word(frame_number, c - up_window_base);
++      if (c == up_window_base && unmarked_frame[ring] == frame_number) word[31] = 1'b0;
++      return word;
+     end
+     return control_word(ring, frame_number, c);
+   endfunction
+@@ -434,6 +452,7 @@
              rx_correction[ring][slot][f][8 * lane +: 8] = rx_correction[ring][slot][f][8 * lane +: 8] ^ result.value[k];
            end
            total_corrected[ring] += longint'(result.count);
@@ -43,7 +70,7 @@
          end
        end
      end
-@@ -450,7 +465,10 @@
+@@ -450,7 +469,10 @@
      slot = frame_number % HISTORY;
      kept = frame_number % KEPT;
      rx_tag[ring][slot] = frame_number;
@@ -55,7 +82,7 @@
      frame_tag[ring][kept] = frame_number;
      frame_mode[ring][kept] = ring_mode[ring];
      frame_idle[ring][kept] = ring_idle[ring] && ring_mode[ring] == MODE_GOOD;
-@@ -688,6 +706,118 @@
+@@ -688,6 +710,118 @@
      return EITHER;
    endfunction
  
@@ -174,7 +201,7 @@
    // runs at each frame start of ring A and settles the frame two back, whose lock states are final by then
    function automatic void frame_tick(input int frame_number);
      int m;
-@@ -745,6 +875,7 @@
+@@ -745,6 +879,7 @@
      timeline_tag[kept] = m;
      timeline_history_valid[kept] = timeline_valid;
      timeline_history[kept] = timeline_delay;
@@ -182,7 +209,7 @@
    endfunction
  
    // slot table shadow
-@@ -1401,39 +1532,38 @@
+@@ -1401,39 +1536,38 @@
    int stream_frame;
    int drops_counted;
    logic [31:0] expected_value [CHANNELS];
@@ -245,7 +272,7 @@
    endfunction
  
    function automatic int expected_stream(input int n);
-@@ -1447,12 +1577,15 @@
+@@ -1447,12 +1581,15 @@
      logic [15:0] entry_old;
      logic [15:0] entry_new;
      logic [31:0] word;
@@ -261,7 +288,7 @@
      int distinctive;
  
      // merge state of the source frames, and whether the equalizer was cleared since
-@@ -1464,12 +1597,15 @@
+@@ -1464,12 +1601,15 @@
          if (state[k] == NO) frame_kind[d] = 0;
          else if (state[k] == EITHER && frame_kind[d] != 0) frame_kind[d] = 2;
        end
@@ -279,7 +306,7 @@
        expected_unsure[i] = 1'b0;
        best[i] = -1;
        open[i] = -1;
-@@ -1489,10 +1625,14 @@
+@@ -1489,10 +1629,14 @@
          key = longint'(m) * AUDIO_SLOTS + s;
          kind = frame_kind[delay];
          if (kind == 0) continue;
@@ -295,7 +322,7 @@
          end
          if (kind == 2 && key > open[c]) open[c] = key;
        end
-@@ -1510,9 +1650,12 @@
+@@ -1510,9 +1654,12 @@
      count = 0;
      void'(expected_stream(n));
      for (int c = 0; c < CHANNELS; c++) begin
@@ -310,7 +337,7 @@
        end
      end
      return count;
-@@ -1533,6 +1676,8 @@
+@@ -1533,6 +1680,8 @@
      int closest;
      int fewest;
      int count;
@@ -319,7 +346,7 @@
      if (line_held() || out_begin < line_release_cycle + RESET_SETTLE) begin
        stream_known = 1'b0;
        return;
-@@ -1577,12 +1722,31 @@
+@@ -1577,12 +1726,31 @@
          mismatch($sformatf("loc_out stream of frame %04h followed frame %04h", counter_of(chosen), counter_of(stream_frame)));
        end
      end
@@ -351,7 +378,7 @@
        end
      end
      if (distinctive > 0 || stream_known) begin
-@@ -1991,6 +2155,13 @@
+@@ -1991,6 +2159,13 @@
      if (!stream_known) mismatch("loc_out streams could not be matched to merged frames");
    endtask
  
@@ -365,7 +392,7 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2296,7 +2467,7 @@
+@@ -2296,7 +2471,7 @@
        $display("skew %0d cycles from cycle %0d", skews[phase], cycle);
        program_channels(phase % 7);
        wait_forwarding(8);
@@ -374,7 +401,7 @@
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2304,6 +2475,8 @@
+@@ -2304,6 +2479,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -383,24 +410,62 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2392,6 +2565,8 @@
+@@ -2391,7 +2568,11 @@
+   task automatic run_mailbox();
      int frame;
      int base;
++    int slot;
++    int mark_word;
      power_up(1025, 16'h2000);
 +    // drops show at loc_out which ring each group was taken from, since the message words are the same on both
 +    program_channels(-1);
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2472,6 +2647,7 @@
+@@ -2471,7 +2652,34 @@
+     wait_frames(4);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the first window group failed on both rings");
      reg_expect(REG_MBX_EVENTS, 32'h00020001, '1, "MBX_EVENTS after the first window group failed on both rings");
++
++    // the first window group fails on both rings and its mark is set on ring A alone, so the ring of the last choice decides
++    // One correction in group 7 on ring B leaves the last choice on A, and the window is lost. One on A leaves it on B, and nothing is counted.
++    reg_write(REG_MBX_CONTROL, 32'h2);
++    reg_write(REG_MBX_EVENTS, '0);
++    for (int trial = 0; trial < 2; trial++) begin
++      base = current_frame(RING_A) + 2;
++      message_frames[message_count] = base;
++      message_count++;
++      unmarked_frame[RING_B] = base;
++      force_group(trial == 0 ? RING_B : RING_A, base, 7, 1);
++      force_group(RING_A, base, 8, -1);
++      force_group(RING_B, base, 8, -1);
++      wait_frames(4);
++      slot = base % HISTORY;
++      mark_word = word_of(CONTROL_FIRST + 20);
++      require(rx_tag[RING_A][slot] == base && rx_tag[RING_B][slot] == base
++              && rx_fail[RING_A][slot][8] != '0 && rx_fail[RING_B][slot][8] != '0
++              && rx_fail[RING_A][slot][7] == '0 && rx_fail[RING_B][slot][7] == '0
++              && rx_count[RING_A][slot][7] == trial && rx_count[RING_B][slot][7] == 1 - trial,
++              $sformatf("group 7 decoded with one correction on ring %s and group 8 failed on both rings", trial == 0 ? "B" : "A"));
++      require((rx_word[RING_A][slot][mark_word] ^ rx_correction[RING_A][slot][mark_word]) >> 31 == 1
++              && (rx_word[RING_B][slot][mark_word] ^ rx_correction[RING_B][slot][mark_word]) >> 31 == 0, "mark set on ring A alone");
++      status_expect(32'h0, 32'h80, $sformatf("receive mailbox empty after a window failed on both rings, last choice %s", trial == 0 ? "A" : "B"));
++      reg_expect(REG_MBX_EVENTS, 32'h00010000, '1, $sformatf("MBX_EVENTS after a window failed on both rings, marked on A, last choice %s", trial == 0 ? "A" : "B"));
++    end
      require(messages_sent >= 24, "messages on both rings");
 +    require(channels_nonzero > 5000, "local output streams");
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -2829,6 +3005,77 @@
+@@ -2587,6 +2795,7 @@
+     wait_frames(17);
+     status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
+     reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
++    reg_expect(REG_MBX_EVENTS, 32'h00010000, 32'hFFFF0000, "MBX_EVENTS lost count after the merge stopped inside the window");
+     reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
+     require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
+     status_steady("ring B back");
+@@ -2833,6 +3042,77 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -478,7 +543,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -2865,7 +3112,10 @@
+@@ -2869,7 +3149,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -490,7 +555,7 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -2931,6 +3181,7 @@
+@@ -2935,6 +3218,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -498,7 +563,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -2947,6 +3198,7 @@
+@@ -2951,6 +3235,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);

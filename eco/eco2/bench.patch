@@ -19,7 +19,7 @@
      reg_write(REG_HEADER_MISMATCH, '0);
      reg_write(REG_STREAM_EVENTS, '0);
      reg_write(REG_DESKEW_EVENTS, '0);
-@@ -2137,6 +2138,226 @@
+@@ -2137,6 +2138,305 @@
      reg_expect(REG_CORRECTED_B, 32'(corrected_b), '1, "CORRECTED_B");
      reg_expect(REG_UNCORRECTABLE_A, 32'(failed_a), '1, "UNCORRECTABLE_A");
      reg_expect(REG_UNCORRECTABLE_B, 32'(failed_b), '1, "UNCORRECTABLE_B");
@@ -43,7 +43,9 @@
 +  // A clear of UNCORRECTABLE_A loses the group exactly when it lands in the cycle of the count or later, so counter
 +  // trials place that cycle in tau, the time from the group's last word to the pclk rise before the write.
 +  // Flag trials are judged against it, which takes a write to 0x030 to land after the same delay as one to the counter.
-+  localparam int SWEEP_FRAMES = 4;
++  // Read trials take a read to act after that delay too, so a read in the cycle of the count returns the value before
++  // the group and the next read the value after it.
++  localparam int SWEEP_FRAMES = 6;
 +  localparam int SWEEP_TRIALS = SWEEP_FRAMES * (GROUPS - 1);
 +  real sweep_kept;
 +  real sweep_lost;
@@ -53,6 +55,10 @@
 +  real counter_tau [SWEEP_TRIALS];
 +  bit counter_kept [SWEEP_TRIALS];
 +  int counter_trials;
++  real read_tau [SWEEP_TRIALS];
++  bit read_flags [SWEEP_TRIALS];
++  bit read_before [SWEEP_TRIALS];
++  int read_trials;
 +
 +  function automatic longint group_last(input int frame_number, input int group);
 +    return frame_time(frame_number) + longint'(group * GROUP_WORDS + GROUP_WORDS - 1);
@@ -92,10 +98,31 @@
 +    reg_read(REG_UNCORRECTABLE_FLAGS, flags);
 +  endtask
 +
++  task automatic read_trial(input bit flag_read, input longint last, input real tau, input longint settle,
++                            output logic [31:0] seen, output logic [31:0] next, output logic [31:0] counter, output logic [31:0] flags);
++    real start;
++    reg_write(REG_UNCORRECTABLE_A, '0);
++    reg_write(REG_UNCORRECTABLE_FLAGS, 32'h1);
++    start = edge_ns(last) + tau;
++    if ($realtime > start - 1.0) mismatch($sformatf("sweep trial for a read at %0.2f ns started too late", tau));
++    else #(start - 1.0 - $realtime);
++    @(posedge pclk);
++    if ($realtime - start > 0.002 || start - $realtime > 0.002) mismatch("pclk rise of a sweep trial off its time");
++    reg_read(flag_read ? REG_UNCORRECTABLE_FLAGS : REG_UNCORRECTABLE_A, seen);
++    reg_read(flag_read ? REG_UNCORRECTABLE_FLAGS : REG_UNCORRECTABLE_A, next);
++    wait (cycle >= settle);
++    reg_read(REG_UNCORRECTABLE_A, counter);
++    reg_read(REG_UNCORRECTABLE_FLAGS, flags);
++  endtask
++
 +  task automatic flags_sweep();
 +    logic [31:0] data;
 +    logic [31:0] counter;
 +    logic [31:0] flags;
++    logic [31:0] seen;
++    logic [31:0] next;
++    logic [31:0] value_before;
++    logic [31:0] value_after;
 +    longint last;
 +    longint previous;
 +    int frame_number;
@@ -108,13 +135,18 @@
 +    int counter_meets;
 +    int flag_before;
 +    int flag_after;
++    int read_meets;
++    int counter_read_meets;
 +    real origin;
 +    real earliest;
++    real read_earliest;
 +    real middle;
 +    real tau;
 +    real meet;
 +    real refine;
 +    bit flag_write;
++    bit reading;
++    bit flag_read;
 +
 +    // poll the counter across one failed group, with ring B's flag set for the whole sweep
 +    forced_count = 0;
@@ -155,26 +187,36 @@
 +    counter_meets = 0;
 +    flag_before = 0;
 +    flag_after = 0;
++    read_trials = 0;
++    read_meets = 0;
 +    for (int f = 0; f < SWEEP_FRAMES; f++) begin
 +      for (int g = 1; g < GROUPS; g++) begin
 +        last = group_last(first_frame + f, g);
 +        origin = edge_ns(last);
 +        earliest = $realtime - origin + real'(write_cycles + 8) * period_ns;
++        read_earliest = $realtime - origin + real'(2 * write_cycles + 8) * period_ns;
 +        middle = (sweep_kept + sweep_lost) / 2.0;
 +        refine = rise_tau(origin, middle - pclk_period_ns / 2.0);
 +        if (refine <= sweep_kept || refine >= sweep_lost || refine < earliest) refine = -1.0;
 +        meet = rise_tau(origin, sweep_lost);
 +        if (meet >= sweep_kept + period_ns || meet < earliest) meet = -1.0;
 +
-+        // narrow the cycle of the count first, then clear in it, else on either side of it
++        // narrow the cycle of the count first, then clear or read in it, else clear on either side of it
++        reading = 1'b0;
 +        if (refine >= 0.0 && (sweep_lost - sweep_kept > 2.0 || meet < 0.0)) begin
 +          flag_write = 1'b0;
 +          tau = refine;
 +        end else if (meet >= 0.0) begin
-+          flag_write = flag_meets <= 2 * counter_meets;
 +          tau = meet;
-+          if (flag_write) flag_meets++;
-+          else counter_meets++;
++          reading = meet >= read_earliest && read_meets < flag_meets + counter_meets;
++          if (reading) begin
++            flag_read = read_meets % 2 == 0;
++            read_meets++;
++          end else begin
++            flag_write = flag_meets <= 2 * counter_meets;
++            if (flag_write) flag_meets++;
++            else counter_meets++;
++          end
 +        end else begin
 +          flag_write = 1'b1;
 +          if (flag_before <= flag_after) begin
@@ -188,6 +230,27 @@
 +            wait (cycle >= last + reach);
 +            continue;
 +          end
++        end
++
++        // ring B's flag stays set, ring A's flag and counter are cleared ahead of the read
++        if (reading) begin
++          read_trial(flag_read, last, tau, last + reach, seen, next, counter, flags);
++          lanes = failed_lanes(RING_A, first_frame + f, g);
++          value_before = flag_read ? 32'h2 : 32'h0;
++          value_after = flag_read ? 32'h3 : 32'(lanes);
++          if (trace) $display("sweep %s read at %0.2f ns: %08h then %08h, %0d failed lanes", flag_read ? "flag" : "counter", tau, seen, next, lanes);
++          if (lanes == 0) continue;
++          read_tau[read_trials] = tau;
++          read_flags[read_trials] = flag_read;
++          read_before[read_trials] = seen === value_before;
++          read_trials++;
++          if (seen !== value_before && seen !== value_after) mismatch($sformatf("%s reads %08h in a read at %0.2f ns near a group with %0d failed lanes",
++                                                                  flag_read ? "UNCORRECTABLE_FLAGS" : "UNCORRECTABLE_A", seen, tau, lanes));
++          if (next !== value_after) mismatch($sformatf("%s reads %08h in the read after one at %0.2f ns, expected %08h",
++                                                 flag_read ? "UNCORRECTABLE_FLAGS" : "UNCORRECTABLE_A", next, tau, value_after));
++          if (counter !== 32'(lanes) || flags !== 32'h3) mismatch($sformatf("UNCORRECTABLE_A %08h and UNCORRECTABLE_FLAGS %08h after a read near a group with %0d failed lanes",
++                                                                            counter, flags, lanes));
++          continue;
 +        end
 +
 +        sweep_trial(flag_write, last, tau, last + reach, counter, flags);
@@ -232,11 +295,27 @@
 +    for (int i = 0; i < counter_trials; i++) begin
 +      if (!counter_kept[i] && counter_tau[i] < sweep_kept + period_ns) counter_meets++;
 +    end
-+    $display("flag sweep: %0d counter and %0d flag trials, count between %0.2f and %0.2f ns, %0d flag and %0d counter clears in its cycle",
-+             counter_trials, flag_trials, sweep_kept, sweep_lost, flag_meets, counter_meets);
++
++    // reads up to the counter's cycle return the value before the failure
++    read_meets = 0;
++    counter_read_meets = 0;
++    for (int i = 0; i < read_trials; i++) begin
++      if (read_tau[i] < sweep_kept + period_ns && !read_before[i]) begin
++        mismatch($sformatf("%s read at %0.2f ns, in or before the cycle of the failed group, returned the value after it",
++                           read_flags[i] ? "UNCORRECTABLE_FLAGS" : "UNCORRECTABLE_A", read_tau[i]));
++      end
++      if (read_tau[i] >= sweep_lost && read_tau[i] < sweep_kept + period_ns) begin
++        if (read_flags[i]) read_meets++;
++        else counter_read_meets++;
++      end
++    end
++    $display("flag sweep: %0d counter, %0d flag and %0d read trials, count between %0.2f and %0.2f ns, %0d flag and %0d counter clears and %0d flag and %0d counter reads in its cycle",
++             counter_trials, flag_trials, read_trials, sweep_kept, sweep_lost, flag_meets, counter_meets, read_meets, counter_read_meets);
 +    require(flag_meets >= 2, "flag clears in the cycle of a failed group");
 +    require(flag_after >= 1, "flag clears after the cycle of a failed group");
 +    require(counter_meets >= 1, "counter clears in the cycle of a failed group");
++    require(read_meets >= 1, "flag reads in the cycle of a failed group");
++    require(counter_read_meets >= 1, "counter reads in the cycle of a failed group");
 +
 +    // each bit clears alone
 +    reg_write(REG_UNCORRECTABLE_FLAGS, 32'h2);
@@ -246,7 +325,7 @@
    endtask
  
    // accesses during the sweep fail, and the first one served must read the ID
-@@ -2158,7 +2379,7 @@
+@@ -2158,7 +2458,7 @@
      reg_expect(REG_ID, CHIP_ID, '1, "ID");
      reg_write(REG_ID, 32'hFFFFFFFF);
      reg_expect(REG_ID, CHIP_ID, '1, "ID after a write");
@@ -255,7 +334,7 @@
      reg_expect(13'h0FC, '0, '1, "unmapped 0x0FC");
      reg_write(13'h0F0, 32'hDEADBEEF);
      reg_expect(13'h0F0, '0, '1, "unmapped 0x0F0 after a write");
-@@ -2231,6 +2452,24 @@
+@@ -2231,6 +2531,24 @@
                             total_failed[RING_A] - failed[RING_A], total_failed[RING_B] - failed[RING_B]);
      reg_expect(REG_HEADER_MISMATCH, '0, '1, "HEADER_MISMATCH after errors outside group 0");
  
@@ -280,7 +359,7 @@
      // group 0 of single frames, one ring at a time, and a group failing on both rings
      counters_clear();
      for (int ring = 0; ring < 2; ring++) begin
-@@ -2261,6 +2500,9 @@
+@@ -2261,6 +2579,9 @@
      require(rx_tag[RING_A][base % HISTORY] == base && rx_fail[RING_A][base % HISTORY][0][0], "group 0 lane 0 failed on ring A with its header hit");
      require(rx_tag[RING_B][(base + 2) % HISTORY] == base + 2 && rx_fail[RING_B][(base + 2) % HISTORY][0][1], "group 0 lane 1 failed on ring B with its header hit");
      reg_expect(REG_HEADER_MISMATCH, '0, '1, "HEADER_MISMATCH after headers hit inside failed groups");
@@ -290,7 +369,7 @@
  
      // a decoded header that disagrees with the flywheel
      counters_clear();
-@@ -2285,6 +2527,8 @@
+@@ -2285,6 +2606,8 @@
      status_steady("after errors");
      require(poison_lanes_checked[RING_A] > 0 && poison_lanes_checked[RING_B] > 0, "poisoned lanes on both rings");
      require(streams_checked >= 12 && channels_nonzero > 1500, "local output streams");
@@ -299,7 +378,7 @@
    endtask
  
    task automatic run_skew();
-@@ -2338,6 +2582,7 @@
+@@ -2338,6 +2661,7 @@
      status_steady("ring B lost");
      offset_expect();
      lock_changes_expect();
@@ -307,7 +386,7 @@
      reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS lock changed");
      if (apb_irq !== 1'b1) mismatch("apb_irq low with the lock change enabled and set");
      reg_write(REG_IRQ_STATUS, 32'h2);
-@@ -2352,6 +2597,7 @@
+@@ -2352,6 +2676,7 @@
  
      // reference ring A lost, 8.9 us behind B
      restart_with_skew(-1025, 600.0);
@@ -315,7 +394,7 @@
      program_channels(-1);
      wait_forwarding(8);
      wait_stream_known(6);
-@@ -2360,6 +2606,7 @@
+@@ -2360,6 +2685,7 @@
      wait_frames(7);
      status_steady("ring A lost");
      offset_expect();
@@ -323,7 +402,7 @@
  
      // ring A carries valid idle frames, ring B the audio
      ring_restore(RING_A, 1'b1);
-@@ -2700,6 +2947,7 @@
+@@ -2704,6 +3030,7 @@
      bit error;
      bit done;
      int cut_cycles;
@@ -331,7 +410,7 @@
  
      // random start, then both resets at their minimum length
      configure_rings(320);
-@@ -2730,7 +2978,13 @@
+@@ -2734,7 +3061,13 @@
      program_channels(2);
      reg_write(REG_IRQ_ENABLE, 32'h2);
      reg_write(REG_TX_OFFSET, 32'h00000010);
@@ -345,7 +424,7 @@
  
      // line reset alone in mid-traffic
      line_reset_pulse(100.0);
-@@ -2741,7 +2995,13 @@
+@@ -2745,7 +3078,13 @@
      reg_expect(REG_MBX_FRAME, '0, '1, "MBX_FRAME after the line reset");
      reg_expect(REG_MBX_WINDOW, '0, '1, "MBX_WINDOW after the line reset");
      reg_expect(REG_SLOT_TABLE, '0, '1, "SLOT_TABLE after the line reset");
@@ -359,7 +438,7 @@
      wait_frames(3);
  
      // apb reset alone in mid-traffic, the line domain keeps its registers
-@@ -2750,6 +3010,7 @@
+@@ -2754,6 +3093,7 @@
      apb_reset_pulse(100.0);
      reg_expect(REG_TX_MAILBOX, 32'hCAFE0001, '1, "first access after the apb reset");
      reg_expect(REG_SLOT_TABLE + 13'(4 * 8), table_now[16] | (32'(table_now[17]) << 16), '1, "SLOT_TABLE after the apb reset");
@@ -367,7 +446,7 @@
      wait_frames(2);
  
      // both together, and each released first
-@@ -2827,6 +3088,7 @@
+@@ -2831,6 +3171,7 @@
      end
      wait_frames(6);
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
@@ -397,7 +476,7 @@
      for (int i = 0; i < 8; i++) begin
        logic [12:0] unmapped [8];
        unmapped = '{13'h020, 13'h02C, 13'h034, 13'h064, 13'h0FC, 13'h180, 13'h1FC, 13'hFFC};
-@@ -710,6 +710,15 @@
+@@ -710,6 +710,66 @@
      expect_register(CORRECTED_B, 32'(count_b), "CORRECTED_B");
      expect_register(UNCORRECTABLE_A, 32'(failed_a), "UNCORRECTABLE_A");
      expect_register(UNCORRECTABLE_B, 32'(failed_b), "UNCORRECTABLE_B");
@@ -410,6 +489,57 @@
 +    expect_register(UNCORRECTABLE_FLAGS, 32'h0, "a one clears ring B's flag alone");
 +    expect_register(UNCORRECTABLE_A, 32'(failed_a), "flag clears leave UNCORRECTABLE_A");
 +    expect_register(UNCORRECTABLE_B, 32'(failed_b), "flag clears leave UNCORRECTABLE_B");
++
++    // ring counters wrap past 2^32 - 1, from values forced in near the top
++    // A register released after a force keeps the forced value until its next count.
++    @(posedge clk_line);
++    #1;
++    force u_regs.u_counters.corrected_a = 32'hFFFF_FFF0;
++    force u_regs.u_counters.uncorrectable_a = 32'hFFFF_FFFE;
++    force u_regs.u_counters.corrected_b = 32'hFFFF_FFFB;
++    force u_regs.u_counters.uncorrectable_b = 32'hFFFF_FFFC;
++    #1;
++    release u_regs.u_counters.corrected_a;
++    release u_regs.u_counters.uncorrectable_a;
++    release u_regs.u_counters.corrected_b;
++    release u_regs.u_counters.uncorrectable_b;
++    expect_register(CORRECTED_A, 32'hFFFF_FFF0, "CORRECTED_A preloaded");
++    expect_register(UNCORRECTABLE_A, 32'hFFFF_FFFE, "UNCORRECTABLE_A preloaded");
++    expect_register(CORRECTED_B, 32'hFFFF_FFFB, "CORRECTED_B preloaded");
++    expect_register(UNCORRECTABLE_B, 32'hFFFF_FFFC, "UNCORRECTABLE_B preloaded");
++    expect_register(UNCORRECTABLE_FLAGS, 32'd0, "no uncorrectable flag from a preload");
++
++    // ring A to the top, over it to zero, then on
++    pulse_status(1'b0, 5'd15, 3'd1);
++    expect_register(CORRECTED_A, 32'hFFFF_FFFF, "CORRECTED_A at the top");
++    expect_register(UNCORRECTABLE_A, 32'hFFFF_FFFF, "UNCORRECTABLE_A at the top");
++    expect_register(UNCORRECTABLE_FLAGS, 32'h1, "ring A's flag at the top of its counter");
++    write_register(UNCORRECTABLE_FLAGS, 32'h1);
++    pulse_status(1'b0, 5'd1, 3'd1);
++    expect_register(CORRECTED_A, 32'd0, "CORRECTED_A wraps to zero");
++    expect_register(UNCORRECTABLE_A, 32'd0, "UNCORRECTABLE_A wraps to zero");
++    expect_register(UNCORRECTABLE_FLAGS, 32'h1, "ring A's flag set by the group that wrapped its counter to zero");
++    pulse_status(1'b0, 5'd16, 3'd4);
++    expect_register(CORRECTED_A, 32'd16, "CORRECTED_A counts on after the wrap");
++    expect_register(UNCORRECTABLE_A, 32'd4, "UNCORRECTABLE_A counts on after the wrap");
++
++    // ring B over the top in one group, and a group without failures that wraps CORRECTED_B alone
++    write_register(UNCORRECTABLE_FLAGS, 32'h1);
++    pulse_status(1'b1, 5'd16, 3'd4);
++    expect_register(CORRECTED_B, 32'h0000_000B, "CORRECTED_B wraps");
++    expect_register(UNCORRECTABLE_B, 32'd0, "UNCORRECTABLE_B wraps to zero");
++    expect_register(UNCORRECTABLE_FLAGS, 32'h2, "ring B's flag set by the group that wrapped its counter");
++    write_register(UNCORRECTABLE_FLAGS, 32'h2);
++    force u_regs.u_counters.corrected_b = 32'hFFFF_FFFF;
++    #1;
++    release u_regs.u_counters.corrected_b;
++    pulse_status(1'b1, 5'd3, 3'd0);
++    expect_register(CORRECTED_B, 32'd2, "CORRECTED_B wraps on a group without failures");
++    expect_register(UNCORRECTABLE_B, 32'd0, "UNCORRECTABLE_B kept by a group without failures");
++    expect_register(UNCORRECTABLE_FLAGS, 32'd0, "no flag from a group without failures");
++    expect_register(CORRECTED_A, 32'd16, "CORRECTED_A kept while ring B wraps");
++    expect_register(UNCORRECTABLE_A, 32'd4, "UNCORRECTABLE_A kept while ring B wraps");
++    count_b = 2;
  
      for (int edge_index = 0; edge_index < 5; edge_index++) begin
        line_cycles(3);
