@@ -82,7 +82,7 @@
      frame_tag[ring][kept] = frame_number;
      frame_mode[ring][kept] = ring_mode[ring];
      frame_idle[ring][kept] = ring_idle[ring] && ring_mode[ring] == MODE_GOOD;
-@@ -688,6 +710,118 @@
+@@ -786,6 +808,118 @@
      return EITHER;
    endfunction
  
@@ -201,7 +201,7 @@
    // runs at each frame start of ring A and settles the frame two back, whose lock states are final by then
    function automatic void frame_tick(input int frame_number);
      int m;
-@@ -745,6 +879,7 @@
+@@ -850,6 +984,7 @@
      timeline_tag[kept] = m;
      timeline_history_valid[kept] = timeline_valid;
      timeline_history[kept] = timeline_delay;
@@ -209,7 +209,7 @@
    endfunction
  
    // slot table shadow
-@@ -1401,39 +1536,38 @@
+@@ -1604,39 +1739,38 @@
    int stream_frame;
    int drops_counted;
    logic [31:0] expected_value [CHANNELS];
@@ -272,7 +272,7 @@
    endfunction
  
    function automatic int expected_stream(input int n);
-@@ -1447,12 +1581,15 @@
+@@ -1650,12 +1784,15 @@
      logic [15:0] entry_old;
      logic [15:0] entry_new;
      logic [31:0] word;
@@ -288,7 +288,7 @@
      int distinctive;
  
      // merge state of the source frames, and whether the equalizer was cleared since
-@@ -1464,12 +1601,15 @@
+@@ -1667,12 +1804,15 @@
          if (state[k] == NO) frame_kind[d] = 0;
          else if (state[k] == EITHER && frame_kind[d] != 0) frame_kind[d] = 2;
        end
@@ -306,7 +306,7 @@
        expected_unsure[i] = 1'b0;
        best[i] = -1;
        open[i] = -1;
-@@ -1489,10 +1629,14 @@
+@@ -1692,10 +1832,14 @@
          key = longint'(m) * AUDIO_SLOTS + s;
          kind = frame_kind[delay];
          if (kind == 0) continue;
@@ -322,7 +322,7 @@
          end
          if (kind == 2 && key > open[c]) open[c] = key;
        end
-@@ -1510,9 +1654,12 @@
+@@ -1713,9 +1857,12 @@
      count = 0;
      void'(expected_stream(n));
      for (int c = 0; c < CHANNELS; c++) begin
@@ -337,7 +337,7 @@
        end
      end
      return count;
-@@ -1533,6 +1680,8 @@
+@@ -1736,6 +1883,8 @@
      int closest;
      int fewest;
      int count;
@@ -346,7 +346,7 @@
      if (line_held() || out_begin < line_release_cycle + RESET_SETTLE) begin
        stream_known = 1'b0;
        return;
-@@ -1577,12 +1726,31 @@
+@@ -1780,12 +1929,31 @@
          mismatch($sformatf("loc_out stream of frame %04h followed frame %04h", counter_of(chosen), counter_of(stream_frame)));
        end
      end
@@ -378,7 +378,7 @@
        end
      end
      if (distinctive > 0 || stream_known) begin
-@@ -1991,6 +2159,13 @@
+@@ -2197,6 +2365,13 @@
      if (!stream_known) mismatch("loc_out streams could not be matched to merged frames");
    endtask
  
@@ -392,16 +392,16 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2296,7 +2471,7 @@
-       $display("skew %0d cycles from cycle %0d", skews[phase], cycle);
+@@ -2549,7 +2724,7 @@
        program_channels(phase % 7);
        wait_forwarding(8);
--      wait_stream_known(10);
+       // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
+-      wait_stream_known(6 + phase % 7);
 +      wait_stream_known(14);
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2304,6 +2479,8 @@
+@@ -2557,6 +2732,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -410,7 +410,7 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2391,7 +2568,11 @@
+@@ -2672,7 +2849,11 @@
    task automatic run_mailbox();
      int frame;
      int base;
@@ -422,7 +422,7 @@
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2471,7 +2652,34 @@
+@@ -2752,7 +2933,34 @@
      wait_frames(4);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the first window group failed on both rings");
      reg_expect(REG_MBX_EVENTS, 32'h00020001, '1, "MBX_EVENTS after the first window group failed on both rings");
@@ -457,7 +457,7 @@
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -2587,6 +2795,7 @@
+@@ -2868,6 +3076,7 @@
      wait_frames(17);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
      reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
@@ -465,7 +465,7 @@
      reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
      require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
      status_steady("ring B back");
-@@ -2833,6 +3042,77 @@
+@@ -3114,6 +3323,77 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -543,7 +543,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -2869,7 +3149,10 @@
+@@ -3150,7 +3430,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -555,7 +555,7 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -2935,6 +3218,7 @@
+@@ -3216,6 +3499,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -563,7 +563,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -2951,6 +3235,7 @@
+@@ -3232,6 +3516,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);
