@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults they could show.
-A second reading of the plan added cases R2-1 to R2-5, and the project's own work on the model, the RTL and the bench added P-1 to P-3.
+A second reading of the plan added cases R2-1 to R2-5, and the project's own work on the model, the RTL and the bench added P-1 to P-4.
 Each row gives the failing case, its severity, the fix now in the specification and the bench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -111,6 +111,11 @@ Bench runs are named by their plusargs (``test=NAME``).
      - minor
      - None: the rate is that of the code itself for five or more errors, and the pattern was chosen to fail for any data when the link adds nothing.
      - ``scripts/poison_check.py`` (96.85% and 96.89% still fail with one and two extra errors)
+   * - P-4
+     - A ring left out after an overflow sends idle frames and returns still too far from the timeline. Its second wait counted no overflow, because the RTL ended a wait only when the ring lost its frame.
+     - minor
+     - Fixed in the RTL: a wait ends whenever the ring stops taking part, so every wait counts one overflow, as Deskew and merge states.
+     - test=ringloss (ring B back from idle frames 1,100 cycles late, two overflows), model test ``test_return_from_idle_frames_is_a_new_wait``
 
 Revision readings
 -----------------
