@@ -31,6 +31,11 @@ module chiloe_fmx_tb;
   localparam int OUTPUT_ALWAYS = 0;
   localparam int OUTPUT_RANDOM = 1;
 
+  localparam int LANE_CLEAN = 0;
+  localparam int LANE_CORRECTED = 1;
+  localparam int LANE_FAILED = 2;
+  localparam int LANE_MISCORRECTED = 3;
+
   // A word driven on ring_x_rx_data in cycle c is on ring_x_tx_data in cycle c + 311, 310 cycles from port register to port register.
   // hop_latency_cycles is that tx cycle minus the rx cycle, less one.
   localparam int HOP_EDGES = HOP_LATENCY + 1;
@@ -173,6 +178,7 @@ module chiloe_fmx_tb;
   longint line_assert_cycle = 0;
   longint line_release_cycle = 0;
   bit apb_low = 1'b1;
+  int apb_resets = 0;
   longint count_early_from = 64'h7FFFFFFFFFFFFFFF;
   longint count_late_from = 64'h7FFFFFFFFFFFFFFF;
 
@@ -213,6 +219,14 @@ module chiloe_fmx_tb;
 
   longint total_corrected [2];
   longint total_failed [2];
+
+  // decoder outcomes of the lanes sent with errors, and the headers they leave
+  logic [1:0] rx_outcome [2][HISTORY][GROUPS][4];
+  int lane_outcomes [4];
+  longint lane_symbols;
+  bit gen_good [2];
+  int header_mismatch_expected [2];
+  bit header_mismatch_unsure [2];
 
   // error plan
   int error_profile = PROFILE_NONE;
@@ -328,6 +342,7 @@ module chiloe_fmx_tb;
       gen_parity[ring][lane] = '0;
       gen_syndrome[ring][lane] = '0;
     end
+    gen_good[ring] = ring_mode[ring] == MODE_GOOD;
     if (ring_mode[ring] != MODE_GOOD) return;
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -437,6 +452,57 @@ module chiloe_fmx_tb;
         end
       end
     end
+    lane_outcome(ring, frame_number, group);
+    if (group == 0) header_predict(ring, frame_number);
+  endfunction
+
+  // The bench's own decoder gives each lane's outcome. A correction that does not undo the errors
+  // sent has reached another codeword, and that miscorrected word is what the next node and the
+  // merge then see.
+  function automatic void lane_outcome(input int ring, input int frame_number, input int group);
+    int slot;
+    int outcome;
+    int symbols;
+    logic [7:0] correction;
+    slot = frame_number % HISTORY;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_outcome[ring][slot][group][lane] = 2'(LANE_CLEAN);
+      if (gen_syndrome[ring][lane] == '0) continue;
+      outcome = LANE_CORRECTED;
+      symbols = 0;
+      if (rx_fail[ring][slot][group][lane]) outcome = LANE_FAILED;
+      for (int o = 0; o < GROUP_WORDS && outcome != LANE_FAILED; o++) begin
+        correction = rx_correction[ring][slot][group * GROUP_WORDS + o][8 * lane +: 8];
+        if (correction != 0) symbols++;
+        if (correction != gen_error[ring][o][8 * lane +: 8]) outcome = LANE_MISCORRECTED;
+      end
+      rx_outcome[ring][slot][group][lane] = 2'(outcome);
+      if (gen_good[ring] && ring_mode[ring] == MODE_GOOD) begin
+        lane_outcomes[outcome]++;
+        lane_symbols += longint'(symbols);
+      end
+      if (trace && outcome == LANE_MISCORRECTED) $display("rx %s frame %0d group %0d lane %0d miscorrected", ring_name(ring), frame_number, group, lane);
+    end
+  endfunction
+
+  // the decoded header word 1 of a frame whose group 0 decoded in every lane
+  function automatic bit header_decoded(input int ring, input int frame_number, output logic [31:0] header);
+    int slot;
+    slot = frame_number % HISTORY;
+    header = '0;
+    if (rx_tag[ring][slot] != frame_number || rx_fail[ring][slot][0] != '0) return 1'b0;
+    header = rx_word[ring][slot][1] ^ rx_correction[ring][slot][1];
+    return 1'b1;
+  endfunction
+
+  // a frame in use checks its decoded header against the flywheel, which holds the frame's own counter
+  function automatic void header_predict(input int ring, input int frame_number);
+    logic [31:0] header;
+    int kept;
+    kept = frame_number % KEPT;
+    if (!header_decoded(ring, frame_number, header) || header[15:0] == counter_of(frame_number)) return;
+    if (frame_early[ring][kept] && frame_late[ring][kept]) header_mismatch_expected[ring]++;
+    else if (frame_early[ring][kept] || frame_late[ring][kept]) header_mismatch_unsure[ring] = 1'b1;
   endfunction
 
   function automatic void frame_begin(input int ring, input int frame_number);
@@ -618,12 +684,15 @@ module chiloe_fmx_tb;
   // a header that fails or disagrees with the flywheel is ignored, so the idle mark of the last good header holds
   function automatic int idle_state(input int ring, input int m);
     int kept;
+    logic [31:0] header;
     for (int k = m; k > m - 8; k--) begin
       kept = k % KEPT;
       if (k < void_before || frame_tag[ring][kept] != k) return EITHER;
-      if (frame_mode[ring][kept] == MODE_GOOD && header_delta_frame[ring] != k
-          && !(rx_tag[ring][k % HISTORY] == k && rx_fail[ring][k % HISTORY][0] != '0)) begin
+      if (frame_mode[ring][kept] == MODE_GOOD && header_delta_frame[ring] != k && rx_tag[ring][k % HISTORY] != k) begin
         return frame_idle[ring][kept] ? YES : NO;
+      end
+      if (frame_mode[ring][kept] == MODE_GOOD && header_decoded(ring, k, header) && header[15:0] == counter_of(k)) begin
+        return header[16] ? YES : NO;
       end
     end
     return EITHER;
@@ -800,6 +869,16 @@ module chiloe_fmx_tb;
   logic [31:0] local_other [2][CHANNELS];
   bit local_unsure [2][CHANNELS];
 
+  // last words accepted, for a frame start that comes earlier than the bench's window allows
+  localparam int LOCAL_RECENT = 32;
+  localparam int LOCAL_START_LEAD = 16;
+  longint recent_cycle [LOCAL_RECENT];
+  int recent_half [LOCAL_RECENT];
+  int recent_channel [LOCAL_RECENT];
+  logic [31:0] recent_data [LOCAL_RECENT];
+  int recent_next;
+  int locals_either_half;
+
   function automatic int local_values(input logic [15:0] counter, input int channel, output logic [31:0] first, output logic [31:0] second);
     first = local_value[counter[0]][channel];
     second = local_other[counter[0]][channel];
@@ -813,6 +892,36 @@ module chiloe_fmx_tb;
         local_other[h][c] = '0;
         local_unsure[h][c] = 1'b0;
       end
+    end
+    for (int i = 0; i < LOCAL_RECENT; i++) recent_cycle[i] = -1;
+  endfunction
+
+  function automatic void local_recent(input int half, input int channel, input logic [31:0] data);
+    recent_cycle[recent_next] = cycle;
+    recent_half[recent_next] = half;
+    recent_channel[recent_next] = channel;
+    recent_data[recent_next] = data;
+    recent_next = (recent_next + 1) % LOCAL_RECENT;
+  endfunction
+
+  // A transmitter starts a frame inside the block before its sync word reaches the port, and a
+  // frame cut short at a change to forwarding comes without notice. A word accepted for half h in
+  // the last LOCAL_START_LEAD cycles before the port shows a frame of parity h may be in either half.
+  function automatic void local_late_words(input longint start, input bit parity);
+    int h;
+    int c;
+    for (int i = 0; i < LOCAL_RECENT; i++) begin
+      if (recent_cycle[i] < start - LOCAL_START_LEAD || recent_half[i] != int'(parity)) continue;
+      h = recent_half[i];
+      c = recent_channel[i];
+      recent_cycle[i] = -1;
+      locals_either_half++;
+      local_unsure[h][c] = 1'b1;
+      if (local_value[1 - h][c] != recent_data[i]) begin
+        local_other[1 - h][c] = local_value[1 - h][c];
+        local_value[1 - h][c] = recent_data[i];
+      end
+      local_unsure[1 - h][c] = 1'b1;
     end
   endfunction
 
@@ -1126,6 +1235,7 @@ module chiloe_fmx_tb;
       tracker_counter[ring] = tracker_aligned[ring] ? counter_of(tracker_rx_frame[ring]) : tracker_header[ring];
       tracker_counter_known[ring] = 1'b1;
       tracker_message[ring] = message_candidate(ring, tracker_counter[ring]);
+      local_late_words(tracker_start[ring], tracker_counter[ring][0]);
     end
 
     position = ring_position(ring, u - HOP_EDGES);
@@ -1342,6 +1452,7 @@ module chiloe_fmx_tb;
       local_other[h][channel] = local_value[h][channel];
       local_value[h][channel] = loc_in_data;
       local_unsure[h][channel] = 1'b0;
+      local_recent(h, channel, loc_in_data);
       window_accepted++;
       window_sent++;
       window_wait = neighbour_mode == NEIGHBOUR_SLOW ? neighbour_gap : 0;
@@ -1744,6 +1855,8 @@ module chiloe_fmx_tb;
     for (int ring = 0; ring < 2; ring++) begin
       total_corrected[ring] = 0;
       total_failed[ring] = 0;
+      header_mismatch_expected[ring] = 0;
+      header_mismatch_unsure[ring] = 1'b0;
     end
   endfunction
 
@@ -1760,6 +1873,7 @@ module chiloe_fmx_tb;
   function automatic void apb_reset_assert();
     presetn = 1'b0;
     apb_low = 1'b1;
+    apb_resets++;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endfunction
@@ -1796,14 +1910,18 @@ module chiloe_fmx_tb;
   longint apb_started;
   longint apb_completed;
 
+  // Every presetn assertion cuts the access in progress, also a pulse between two pclk edges that
+  // is never seen low at an edge, so the master never waits on a slave that was reset under it.
   task automatic apb_transfer(input bit write, input logic [12:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit done);
     int waited;
+    int resets;
     read_data = '0;
     error = 1'b0;
     done = 1'b0;
     @(posedge pclk);
     if (apb_low) return;
+    resets = apb_resets;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -1811,11 +1929,11 @@ module chiloe_fmx_tb;
     apb_pwdata <= data;
     apb_started = cycle;
     @(posedge pclk);
-    if (!apb_low) apb_penable <= 1'b1;
+    if (!apb_low && apb_resets == resets) apb_penable <= 1'b1;
     waited = 0;
-    while (!apb_low) begin
+    while (!apb_low && apb_resets == resets) begin
       @(posedge pclk);
-      if (apb_low) break;
+      if (apb_low || apb_resets != resets) break;
       if (apb_pready) begin
         done = 1'b1;
         read_data = apb_prdata;
@@ -2132,6 +2250,25 @@ module chiloe_fmx_tb;
     end
   endtask
 
+  // HEADER_MISMATCH from the decoded headers since the given counts
+  task automatic header_mismatch_expect(input int since [2], input string name);
+    if (header_mismatch_unsure[RING_A] || header_mismatch_unsure[RING_B]) begin
+      mismatch({name, " read after a mismatched header at a lock change"});
+      return;
+    end
+    reg_expect(REG_HEADER_MISMATCH, {16'(header_mismatch_expected[RING_B] - since[RING_B]), 16'(header_mismatch_expected[RING_A] - since[RING_A])}, '1, name);
+  endtask
+
+  function automatic string lane_outcome_name(input int ring, input int frame_number, input int group, input int lane);
+    if (rx_tag[ring][frame_number % HISTORY] != frame_number) return "not decoded";
+    case (int'(rx_outcome[ring][frame_number % HISTORY][group][lane]))
+      LANE_CORRECTED: return "corrected";
+      LANE_FAILED: return "failed";
+      LANE_MISCORRECTED: return "miscorrected";
+      default: return "clean";
+    endcase
+  endfunction
+
   task automatic decode_counters_expect(input longint corrected_a, input longint corrected_b, input longint failed_a, input longint failed_b);
     reg_expect(REG_CORRECTED_A, 32'(corrected_a), '1, "CORRECTED_A");
     reg_expect(REG_CORRECTED_B, 32'(corrected_b), '1, "CORRECTED_B");
@@ -2206,8 +2343,10 @@ module chiloe_fmx_tb;
   task automatic run_errors();
     longint corrected [2];
     longint failed [2];
+    int headers [2];
     int base;
     int changes;
+    string outcome;
     power_up(-200, 16'h1200);
     for (int k = 0; k < CHANNELS; k++) begin
       table_write(4 * k + 1, slot_pair(slot_entry(0, 0, 0, 0), slot_entry(0, 1, 0, k)));
@@ -2215,7 +2354,7 @@ module chiloe_fmx_tb;
     wait_forwarding(8);
     wait_stream_known(6);
 
-    // random errors, 0 to 4 corrected and 5 or more failing, outside group 0
+    // random errors outside group 0, 0 to 4 corrected, 5 or more failing or miscorrected
     wait_mid_window();
     counters_clear();
     for (int ring = 0; ring < 2; ring++) begin
@@ -2236,6 +2375,7 @@ module chiloe_fmx_tb;
     for (int ring = 0; ring < 2; ring++) begin
       corrected[ring] = total_corrected[ring];
       failed[ring] = total_failed[ring];
+      headers[ring] = header_mismatch_expected[ring];
     end
     base = current_frame(RING_A) + 2;
     force_errors(RING_A, base, 0, 0, 5, 1'b0);
@@ -2258,9 +2398,15 @@ module chiloe_fmx_tb;
     wait_frames(9);
     decode_counters_expect(total_corrected[RING_A] - corrected[RING_A], total_corrected[RING_B] - corrected[RING_B],
                            total_failed[RING_A] - failed[RING_A], total_failed[RING_B] - failed[RING_B]);
-    require(rx_tag[RING_A][base % HISTORY] == base && rx_fail[RING_A][base % HISTORY][0][0], "group 0 lane 0 failed on ring A with its header hit");
-    require(rx_tag[RING_B][(base + 2) % HISTORY] == base + 2 && rx_fail[RING_B][(base + 2) % HISTORY][0][1], "group 0 lane 1 failed on ring B with its header hit");
-    reg_expect(REG_HEADER_MISMATCH, '0, '1, "HEADER_MISMATCH after headers hit inside failed groups");
+    // A lane with five or more errors fails or, in a few percent of cases, miscorrects. A miscorrected
+    // header that disagrees with the flywheel is then counted as a mismatch.
+    outcome = lane_outcome_name(RING_A, base, 0, 0);
+    require(outcome == "failed" || outcome == "miscorrected", {"group 0 lane 0 failed or miscorrected on ring A with its header hit, ", outcome});
+    if (outcome == "miscorrected") $display("group 0 lane 0 of ring A frame %0d miscorrected", base);
+    outcome = lane_outcome_name(RING_B, base + 2, 0, 1);
+    require(outcome == "failed" || outcome == "miscorrected", {"group 0 lane 1 failed or miscorrected on ring B with its header hit, ", outcome});
+    if (outcome == "miscorrected") $display("group 0 lane 1 of ring B frame %0d miscorrected", base + 2);
+    header_mismatch_expect(headers, "HEADER_MISMATCH after headers hit inside failed or miscorrected groups");
 
     // a decoded header that disagrees with the flywheel
     counters_clear();
@@ -2388,7 +2534,57 @@ module chiloe_fmx_tb;
     require(streams_checked >= 20, "local output streams");
   endtask
 
+  // Receive mailbox after the marked window of frame m, with both rings in the merge under the base
+  // rule. A window group sent with five or more errors can miscorrect on a ring, and is then taken
+  // from that ring as decoded.
+  function automatic bit mailbox_predict(input int m, inout bit full, inout int received, inout int lost, inout int held, inout logic [31:0] held_words [16]);
+    int slot;
+    int p;
+    int group;
+    int ring;
+    bit failed;
+    logic [31:0] words [16];
+    slot = m % HISTORY;
+    failed = 1'b0;
+    for (int i = 0; i < 16; i++) words[i] = '0;
+    if (rx_tag[RING_A][slot] != m || rx_tag[RING_B][slot] != m) return 1'b0;
+    for (int i = 0; i < window_length; i++) begin
+      p = CONTROL_FIRST + window_base + i;
+      group = p / DATA_WORDS;
+      ring = rx_fail[RING_A][slot][group] != '0 ? RING_B : RING_A;
+      if (rx_fail[RING_A][slot][group] != '0 && rx_fail[RING_B][slot][group] != '0) failed = 1'b1;
+      words[i] = rx_word[ring][slot][word_of(p)] ^ rx_correction[ring][slot][word_of(p)];
+    end
+    if (!words[0][31]) return 1'b1;
+    if (full || failed) begin
+      lost++;
+    end else begin
+      full = 1'b1;
+      received++;
+      held = m;
+      held_words = words;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic mailbox_expect(input bit full, input int held, input logic [31:0] held_words [16], input int received, input int lost, input string name);
+    status_expect(full ? 32'h80 : 32'h0, 32'h80, {"receive mailbox ", full ? "full" : "empty", " after ", name});
+    if (full) begin
+      reg_expect(REG_MBX_FRAME, {counter_of(held), 16'h0}, 32'hFFFF0000, {"MBX_FRAME after ", name});
+      for (int i = 0; i < window_length; i++) begin
+        reg_expect(REG_RX_MAILBOX + 13'(4 * i), held_words[i], i == 0 ? 32'h7FFFFFFF : '1, {"RX_MAILBOX after ", name});
+      end
+    end
+    reg_expect(REG_MBX_EVENTS, {16'(lost), 16'(received)}, '1, {"MBX_EVENTS after ", name});
+  endtask
+
   task automatic run_mailbox();
+    bit full;
+    int received;
+    int lost;
+    int held;
+    int captured;
+    logic [31:0] words [16];
     int frame;
     int base;
     power_up(1025, 16'h2000);
@@ -2444,23 +2640,29 @@ module chiloe_fmx_tb;
     message_count = 3;
     force_errors(RING_A, base, 8, 1, 6, 1'b1);
     wait_frames(4);
-    status_expect(32'h80, 32'h80, "receive mailbox full after a failed group on A");
-    reg_expect(REG_MBX_FRAME, {counter_of(base), 16'h0}, 32'hFFFF0000, "MBX_FRAME after a failed group on A");
+    full = 1'b0;
+    received = 0;
+    lost = 0;
+    require(mailbox_predict(base, full, received, lost, held, words) && full, "message captured after a failed or miscorrected group on A");
     for (int i = 0; i < 8; i++) begin
-      reg_expect(REG_RX_MAILBOX + 13'(4 * i), message_word(base, i), i == 0 ? 32'h7FFFFFFF : '1, "RX_MAILBOX from ring B");
+      if (words[i] != message_word(base, i)) $display("mailbox word %0d of frame %0d miscorrected on ring A", i, base);
     end
+    mailbox_expect(full, held, words, received, lost, "a failed group on A");
     reg_write(REG_MBX_CONTROL, 32'h2);
+    full = 1'b0;
     messages_received++;
 
-    // a window whose group failed on both rings is lost
+    // a window whose group failed on both rings is lost, unless it miscorrected on one of them
     base = current_frame(RING_A) + 2;
     message_frames[3] = base;
     message_count = 4;
     force_errors(RING_A, base, 9, 0, 6, 1'b1);
     force_errors(RING_B, base, 9, 2, 5, 1'b1);
     wait_frames(4);
-    status_expect(32'h0, 32'h80, "receive mailbox empty after a window failed on both rings");
-    reg_expect(REG_MBX_EVENTS, 32'h00010001, '1, "MBX_EVENTS after a window failed on both rings");
+    captured = received;
+    require(mailbox_predict(base, full, received, lost, held, words), "window of a group failed on both rings decoded by the bench");
+    if (received > captured) $display("window of frame %0d captured, its group miscorrected on one ring", base);
+    mailbox_expect(full, held, words, received, lost, "a window failed on both rings");
 
     // a window whose first group failed on both rings is lost, although its last group decoded
     base = current_frame(RING_A) + 2;
@@ -2469,8 +2671,10 @@ module chiloe_fmx_tb;
     force_errors(RING_A, base, 8, 0, 6, 1'b1);
     force_errors(RING_B, base, 8, 2, 5, 1'b1);
     wait_frames(4);
-    status_expect(32'h0, 32'h80, "receive mailbox empty after the first window group failed on both rings");
-    reg_expect(REG_MBX_EVENTS, 32'h00020001, '1, "MBX_EVENTS after the first window group failed on both rings");
+    captured = received;
+    require(mailbox_predict(base, full, received, lost, held, words), "window of a first group failed on both rings decoded by the bench");
+    if (received > captured) $display("window of frame %0d captured, its first group miscorrected on one ring", base);
+    mailbox_expect(full, held, words, received, lost, "the first window group failed on both rings");
     require(messages_sent >= 24, "messages on both rings");
   endtask
 
@@ -2651,6 +2855,8 @@ module chiloe_fmx_tb;
 
   task automatic run_local();
     longint stream_begin;
+    int adds [2];
+    int accepted;
     power_up(200, 16'h3000);
     output_policy = OUTPUT_RANDOM;
     output_ready_percent = 60;
@@ -2696,11 +2902,35 @@ module chiloe_fmx_tb;
     wait_frames(2);
     require(locals_accepted > 2000, "local inputs");
     require(streams_checked >= 8, "local output streams");
+
+    // line reset alone while local inputs are accepted, then the first adds after it
+    wait_mid_window();
+    while (!(loc_in_valid && ready_sample)) @(posedge clk_line);
+    wait_cycles(random_range(0, 60));
+    line_reset_pulse(100.0);
+    neighbour_mode = NEIGHBOUR_SHORT;
+    neighbour_short = 0;
+    first_access("first access after the line reset in local traffic");
+    table_write(0, slot_pair(slot_entry(1, 0, 0, 0), slot_entry(1, 0, 0, 1)));
+    wait_forwarding(8);
+
+    // the sweep has cleared the buffer, so entries 0 and 1 go out as zero until written again
+    for (int ring = 0; ring < 2; ring++) adds[ring] = adds_checked[ring];
+    wait_frames(2);
+    require(adds_checked[RING_A] - adds[RING_A] >= 4 && adds_checked[RING_B] - adds[RING_B] >= 4, "swept entries added after the line reset");
+    for (int ring = 0; ring < 2; ring++) adds[ring] = adds_checked[ring];
+    accepted = locals_accepted;
+    neighbour_mode = NEIGHBOUR_FAST;
+    wait_frames(3);
+    require(locals_accepted - accepted >= 2 * CHANNELS && adds_checked[RING_A] - adds[RING_A] >= 4 && adds_checked[RING_B] - adds[RING_B] >= 4,
+            "local inputs added after the line reset");
   endtask
 
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] old_data;
+    logic [31:0] irq_before;
+    longint pulse_start;
     bit error;
     bit done;
     int cut_cycles;
@@ -2814,6 +3044,48 @@ module chiloe_fmx_tb;
     wait_forwarding(8);
     wait_frames(3);
     require(forwarded_frames[RING_A] > 10, "forwarded frames between resets");
+
+    // presetn of 100 ns at a random phase of an access leaves the line registers as they were
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_write(REG_MBX_WINDOW, 32'h00000A31);
+    reg_write(REG_TX_MAILBOX + 13'h8, 32'h5A5A0002);
+    reg_read(REG_IRQ_STATUS, irq_before);
+    require(irq_before !== 'x && irq_before[1], "lock change pending across presetn");
+    fork
+      apb_transfer(1'b0, REG_MBX_WINDOW, '0, data, error, done);
+      begin
+        repeat (random_range(0, 8)) @(posedge pclk);
+        #(real'(random_range(0, 189)) / 10.0);
+        apb_reset_pulse(100.0);
+      end
+    join
+    if (done && !error && (data & 32'h1FFF) !== 32'h00000A31) mismatch($sformatf("MBX_WINDOW read cut by presetn returned %08h", data));
+    apb_transfer(1'b0, REG_ID, '0, data, error, done);
+    registers_checked++;
+    if (!done || error || data !== CHIP_ID) mismatch($sformatf("first access after presetn of the minimum length: ID reads %08h%s", data, !done ? ", access cut" : error ? " with pslverr" : ""));
+    reg_expect(REG_IRQ_ENABLE, 32'h2, 32'hF, "IRQ_ENABLE after presetn");
+    reg_expect(REG_MBX_WINDOW, 32'h00000A31, 32'h1FFF, "MBX_WINDOW after presetn");
+    reg_expect(REG_TX_MAILBOX + 13'h8, 32'h5A5A0002, '1, "TX_MAILBOX after presetn");
+    reg_read(REG_IRQ_STATUS, data);
+    registers_checked++;
+    if ((data & irq_before) !== irq_before) mismatch($sformatf("IRQ_STATUS reads %08h after presetn, %08h before", data, irq_before));
+    if (data !== 'x && data[1] && apb_irq !== 1'b1) mismatch("apb_irq low after presetn with the lock change enabled and set");
+
+    // A presetn pulse shorter than a pclk period has no defined effect on the block, so only the
+    // master's recovery is checked, and a pulse of 100 ns then brings the slave back.
+    pulse_start = cycle;
+    fork
+      apb_transfer(1'b0, REG_ID, '0, data, error, done);
+      begin
+        repeat (3) @(posedge pclk);
+        apb_reset_pulse(7.0);
+      end
+    join
+    require(!done && cycle - pulse_start < 100, "apb master back after a presetn pulse shorter than a pclk period");
+    apb_reset_pulse(100.0);
+    apb_transfer(1'b0, REG_ID, '0, data, error, done);
+    registers_checked++;
+    if (!done || error || data !== CHIP_ID) mismatch($sformatf("first access after a short presetn pulse and one of the minimum length: ID reads %08h%s", data, !done ? ", access cut" : error ? " with pslverr" : ""));
   endtask
 
   task automatic run_poison();
@@ -2830,6 +3102,7 @@ module chiloe_fmx_tb;
       if (g != 0) force_errors(RING_B, base + 2, g, 3, 8, 1'b0);
     end
     wait_frames(6);
+    require(poison_lanes_checked[RING_A] == total_failed[RING_A] && poison_lanes_checked[RING_B] == total_failed[RING_B], "poisoned parity on every lane that failed");
     require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
   endtask
 
@@ -2954,6 +3227,9 @@ module chiloe_fmx_tb;
     $display("  apb: %0d accesses, %0d register checks; %0d frame offsets, %0d messages sent on a ring, %0d received; %0d decodes",
              apb_accesses, registers_checked, offsets_checked, messages_sent, messages_received, decodes);
     if (hop_latency_max >= 0) $display("  hop latency %0d to %0d cycles over the forwarded frames", hop_latency_min, hop_latency_max);
+    $display("  lanes sent with errors: %0d corrected, %0d failed, %0d miscorrected lanes; %0d symbols corrected",
+             lane_outcomes[LANE_CORRECTED], lane_outcomes[LANE_FAILED], lane_outcomes[LANE_MISCORRECTED], lane_symbols);
+    $display("  loc_in: %0d words accepted just before a frame cut short, allowed in either half", locals_either_half);
     if (hop_latency_max >= 0) $display("FIGURE hop_latency_cycles %0d", hop_latency_max);
     if (test_name == "workload") $display("FIGURE frame_cycles %0d", frame_cycles_max);
     $display("FIGURE cycles %0d", cycle);
