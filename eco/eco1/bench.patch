@@ -1,6 +1,6 @@
 --- a/tb/chiloe_fmx_tb.sv
 +++ b/tb/chiloe_fmx_tb.sv
-@@ -129,6 +129,7 @@
+@@ -134,6 +134,7 @@
    int streams_unchecked;
    int channels_checked;
    int channels_nonzero;
@@ -8,7 +8,7 @@
    int offsets_checked;
    int locals_accepted;
    int apb_accesses;
-@@ -197,6 +198,7 @@
+@@ -203,6 +204,7 @@
    logic [31:0] rx_correction [2][HISTORY][FRAME_WORDS];
    int rx_tag [2][HISTORY];
    logic [3:0] rx_fail [2][HISTORY][GROUPS];
@@ -16,7 +16,7 @@
  
    int frame_tag [2][KEPT];
    int frame_mode [2][KEPT];
-@@ -235,6 +237,7 @@
+@@ -249,6 +251,7 @@
    logic [31:0] header_flip_mask [2];
    int message_frames [32];
    int message_count = 0;
@@ -24,7 +24,7 @@
    int up_window_base = 0;
    int up_window_length = 0;
  
-@@ -286,6 +289,18 @@
+@@ -300,6 +303,18 @@
      forced_count++;
    endfunction
  
@@ -43,7 +43,7 @@
    function automatic int error_count(input int ring, input int frame_number, input int group, input int lane, output bit parity_only);
      logic [31:0] h;
      int draw;
-@@ -358,6 +373,7 @@
+@@ -373,6 +388,7 @@
    function automatic logic [31:0] frame_content(input int ring, input int frame_number, input int p);
      bit idle;
      logic [15:0] counter;
@@ -51,7 +51,7 @@
      int c;
      idle = frame_idle[ring][frame_number % KEPT];
      counter = counter_of(frame_number);
-@@ -371,7 +387,9 @@
+@@ -386,7 +402,9 @@
      if (p < CONTROL_FIRST) return audio_word(ring, frame_number, p - AUDIO_FIRST);
      c = p - CONTROL_FIRST;
      if (message_frame(frame_number) && c >= up_window_base && c < up_window_base + up_window_length) begin
@@ -62,7 +62,7 @@
      end
      return control_word(ring, frame_number, c);
    endfunction
-@@ -434,6 +452,7 @@
+@@ -449,6 +467,7 @@
              rx_correction[ring][slot][f][8 * lane +: 8] = rx_correction[ring][slot][f][8 * lane +: 8] ^ result.value[k];
            end
            total_corrected[ring] += longint'(result.count);
@@ -70,7 +70,7 @@
          end
        end
      end
-@@ -450,7 +469,10 @@
+@@ -516,7 +535,10 @@
      slot = frame_number % HISTORY;
      kept = frame_number % KEPT;
      rx_tag[ring][slot] = frame_number;
@@ -82,7 +82,7 @@
      frame_tag[ring][kept] = frame_number;
      frame_mode[ring][kept] = ring_mode[ring];
      frame_idle[ring][kept] = ring_idle[ring] && ring_mode[ring] == MODE_GOOD;
-@@ -786,6 +808,118 @@
+@@ -855,6 +877,118 @@
      return EITHER;
    endfunction
  
@@ -201,7 +201,7 @@
    // runs at each frame start of ring A and settles the frame two back, whose lock states are final by then
    function automatic void frame_tick(input int frame_number);
      int m;
-@@ -850,6 +984,7 @@
+@@ -919,6 +1053,7 @@
      timeline_tag[kept] = m;
      timeline_history_valid[kept] = timeline_valid;
      timeline_history[kept] = timeline_delay;
@@ -209,7 +209,7 @@
    endfunction
  
    // slot table shadow
-@@ -1604,39 +1739,38 @@
+@@ -1673,39 +1808,38 @@
    int stream_frame;
    int drops_counted;
    logic [31:0] expected_value [CHANNELS];
@@ -272,7 +272,7 @@
    endfunction
  
    function automatic int expected_stream(input int n);
-@@ -1650,12 +1784,15 @@
+@@ -1719,12 +1853,15 @@
      logic [15:0] entry_old;
      logic [15:0] entry_new;
      logic [31:0] word;
@@ -288,7 +288,7 @@
      int distinctive;
  
      // merge state of the source frames, and whether the equalizer was cleared since
-@@ -1667,12 +1804,15 @@
+@@ -1736,12 +1873,15 @@
          if (state[k] == NO) frame_kind[d] = 0;
          else if (state[k] == EITHER && frame_kind[d] != 0) frame_kind[d] = 2;
        end
@@ -306,7 +306,7 @@
        expected_unsure[i] = 1'b0;
        best[i] = -1;
        open[i] = -1;
-@@ -1692,10 +1832,14 @@
+@@ -1761,10 +1901,14 @@
          key = longint'(m) * AUDIO_SLOTS + s;
          kind = frame_kind[delay];
          if (kind == 0) continue;
@@ -322,7 +322,7 @@
          end
          if (kind == 2 && key > open[c]) open[c] = key;
        end
-@@ -1713,9 +1857,12 @@
+@@ -1782,9 +1926,12 @@
      count = 0;
      void'(expected_stream(n));
      for (int c = 0; c < CHANNELS; c++) begin
@@ -337,7 +337,7 @@
        end
      end
      return count;
-@@ -1736,6 +1883,8 @@
+@@ -1805,6 +1952,8 @@
      int closest;
      int fewest;
      int count;
@@ -346,7 +346,7 @@
      if (line_held() || out_begin < line_release_cycle + RESET_SETTLE) begin
        stream_known = 1'b0;
        return;
-@@ -1780,12 +1929,31 @@
+@@ -1849,12 +1998,31 @@
          mismatch($sformatf("loc_out stream of frame %04h followed frame %04h", counter_of(chosen), counter_of(stream_frame)));
        end
      end
@@ -378,7 +378,7 @@
        end
      end
      if (distinctive > 0 || stream_known) begin
-@@ -2197,6 +2365,13 @@
+@@ -2273,6 +2441,13 @@
      if (!stream_known) mismatch("loc_out streams could not be matched to merged frames");
    endtask
  
@@ -392,7 +392,7 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2549,7 +2724,7 @@
+@@ -2653,7 +2828,7 @@
        program_channels(phase % 7);
        wait_forwarding(8);
        // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
@@ -401,7 +401,7 @@
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2557,6 +2732,8 @@
+@@ -2661,6 +2836,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -410,8 +410,8 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2672,7 +2849,11 @@
-   task automatic run_mailbox();
+@@ -2826,7 +3003,11 @@
+     logic [31:0] words [16];
      int frame;
      int base;
 +    int slot;
@@ -422,10 +422,10 @@
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2752,7 +2933,34 @@
-     wait_frames(4);
-     status_expect(32'h0, 32'h80, "receive mailbox empty after the first window group failed on both rings");
-     reg_expect(REG_MBX_EVENTS, 32'h00020001, '1, "MBX_EVENTS after the first window group failed on both rings");
+@@ -2914,7 +3095,34 @@
+     require(mailbox_predict(base, full, received, lost, held, words), "window of a first group failed on both rings decoded by the bench");
+     if (received > captured) $display("window of frame %0d captured, its first group miscorrected on one ring", base);
+     mailbox_expect(full, held, words, received, lost, "the first window group failed on both rings");
 +
 +    // the first window group fails on both rings and its mark is set on ring A alone, so the ring of the last choice decides
 +    // One correction in group 7 on ring B leaves the last choice on A, and the window is lost. One on A leaves it on B, and nothing is counted.
@@ -457,7 +457,7 @@
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -2868,6 +3076,7 @@
+@@ -3030,6 +3238,7 @@
      wait_frames(17);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
      reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
@@ -465,7 +465,7 @@
      reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
      require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
      status_steady("ring B back");
-@@ -3114,6 +3323,77 @@
+@@ -3345,6 +3554,77 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -543,7 +543,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -3150,7 +3430,10 @@
+@@ -3381,7 +3661,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -555,7 +555,7 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -3216,6 +3499,7 @@
+@@ -3447,6 +3730,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -563,7 +563,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -3232,6 +3516,7 @@
+@@ -3463,6 +3747,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);
