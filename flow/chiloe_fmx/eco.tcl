@@ -24,10 +24,58 @@ global_connect
 # New registers become their scan twins.
 set new_registers [swap_new_registers $eco_new_registers]
 
+set new_cells [lmap entry $eco_new_cells {find_inst [lindex $entry 0]}]
+
+# fanout
+# A base net that the patch gives new loads can pass the cells' fanout limit of 8. Its new loads then move behind
+# a buffer of their own, so that the base loads keep their wires and timing.
+set fanout_limit 8
+set fanout_buffers 0
+foreach name [lsort -unique $touched] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set loads 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+            lappend new_loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    if {$loads <= $fanout_limit || [llength $new_loads] == 0} {
+        continue
+    }
+    if {$loads - [llength $new_loads] + 1 > $fanout_limit} {
+        error "eco: net $name has $loads loads, and its base loads alone pass the limit behind a buffer"
+    }
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_2] eco_fanout_$fanout_buffers]
+    set buffered [odb::dbNet_create [block] eco_fanout_net_$fanout_buffers]
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    puts "eco: net $name has $loads loads, [llength $new_loads] of them new, which move behind [$buffer getName]"
+    lappend new_cells $buffer
+    lappend touched [$buffered getName]
+    incr fanout_buffers
+}
+global_connect
+
 # placement
 # New cells start at the middle of the cells that they connect to and are legalized with every base cell held,
 # so that only they move. The merge and register-file region was placed with room for them.
-set new_cells [lmap entry $eco_new_cells {find_inst [lindex $entry 0]}]
 place_new_cells $new_cells
 hold_base_cells $new_cells
 detailed_placement
@@ -93,6 +141,7 @@ puts $out "new_cells [llength $eco_new_cells]"
 puts $out "removed_cells [llength $eco_remove_cells]"
 puts $out "reconnected_pins [llength $eco_reconnect]"
 puts $out "new_registers [llength $new_registers]"
+puts $out "fanout_buffers $fanout_buffers"
 puts $out "touched_nets [llength $touched]"
 close $out
 
