@@ -3371,6 +3371,13 @@ module chiloe_fmx_tb;
       end
       for (int k = 0; k < HISTORY; k++) rx_tag[ring][k] = -1;
       for (int k = 0; k < HISTORY_CYCLES; k++) history_abs[ring][k] = -1;
+
+      // the first group after the start has no group_begin, and its words are zeros
+      for (int lane = 0; lane < 4; lane++) begin
+        gen_parity[ring][lane] = '0;
+        gen_syndrome[ring][lane] = '0;
+      end
+      for (int o = 0; o < GROUP_WORDS; o++) gen_error[ring][o] = '0;
       ring_mode[ring] = MODE_ZERO;
       ring_shift[ring] = -1000000;
       mbx_sent[ring] = -1;
