@@ -178,7 +178,7 @@ Proofs
 ------
 
 The proofs are in ``tests/formal`` and are not run in CI.
-From the project root, ``sh tests/formal/run.sh [folder]`` runs all three with smtbmc and Z3 in about 15 seconds and leaves the logs in the folder (a new temporary folder by default).
+From the project root, ``sh tests/formal/run.sh [folder]`` runs all four with smtbmc and Z3 in about 20 seconds (the fourth, local_read, is described at the end) and leaves the logs in the folder (a new temporary folder by default).
 Each proof is a k-induction of depth 20 with a cover task, and each cover was reached.
 Each proof was seen to fail on a broken input.
 
@@ -299,3 +299,92 @@ Not checked
   With seed 13 in Verilator it never cut the capture, because the pclk edge that launches the write moves 20 ns at once when it wraps past the start word, and the landing skipped the cycle.
   In the present form, over seeds 11 to 19, the capture was cut from start word 310 in the four-state simulator and from 312 or 314 in Verilator, of 304 to 320.
   The run fails with "check did not run" if none of the 45 attempts cuts it.
+
+Port B read of the local input
+------------------------------
+
+In eco2's draw the mutant that removes the reset of u_local_in.b_read_q survived, and run ``local`` does not see it (Bench seeds, Line reset in local traffic).
+b_read_q is b_read one cycle later.
+It enables a read on port B of the local input buffer at b_address_q and holds off a pending write on that port::
+
+  local_in.sv:118  assign write_b = pending_valid && port_a_busy && !b_read_q;
+  local_in.sv:142  .b_enable(b_read_q || write_b),
+  local_in.sv:144  .b_address(b_read_q ? b_address_q : pending_address),
+
+b_address_q and pending_valid keep their resets.
+The mutant therefore differs only while rst_n is low and in the first cycle after it, when a stale b_read_q reads entry 0 and no word is pending.
+With the assignment of line 92 deleted, b_read_q holds its value through the reset (form hold).
+In the sign-off's form it loads b_read in every cycle (form load).
+
+Transmitter B is the only reader of b_data, which it takes as local_data.
+local_in registers local_read as b_read_q, the buffer reads in the next cycle and sram_2p registers the word, so the word is on b_data three cycles after local_read.
+insert_word loads b_data in every cycle outside a mailbox window, but the select stage takes it only with add_lead[0], which is local_read four cycles late::
+
+  ring_tx.sv:291  local_read <= add_now;
+  ring_tx.sv:293  add_lead <= {local_read, add_lead[3:1]};
+  ring_tx.sv:323  insert_word <= window_lead[1] ? {mbx_data[31] || first_lead[1], mbx_data[30:0]} : local_data;
+  ring_tx.sv:390  if ((add_lead[0] || window_lead[0]) && payload_area) begin
+
+b_data is therefore used only three cycles after local_read, and add_lead is reset, so a read cut by a line reset is never used.
+The stale read of the mutant follows no local_read, and its word reaches b_data in a cycle that the transmitter ignores.
+
+Proof ``local_read`` holds local_in beside a mutant copy that its script writes from rtl/local_in.sv with sed, and both take the same free inputs.
+The first cycle is in reset, and every flop of local_in starts free, b_read_q of the mutant included.
+b_read is left free during reset as well, although the top holds it low there.
+sram_2p is read from the RTL, and the kit macro under it, which the prover cannot read, is modelled in the proof.
+Each copy of the model keeps only the word at a free address that stays constant, so the word compared stands for every word.
+A read of any other word returns a free word that both copies share, which is sound because the proof also asserts that both copies read the same word whenever both read a port.
+A read of the word that the other port writes in the same cycle, and a word written by both ports at once, take free words too, the same in both copies.
+
+The proof asserts that loc_in_ready, a_data, underrun, underrun_words and the buffer word are equal in every cycle.
+b_data must be equal in every cycle with b_read high three cycles before and rst_n high in all four cycles.
+The auxiliary invariants hold the other flops of local_in equal, b_read_q equal to the last b_read from the second cycle out of reset on, pending_valid clear in the first cycle out of reset, and the port B read register of the macro equal ahead of a word that is used.
+The cover task reaches a line reset after traffic in which the two copies enable port B differently, and a later cycle in which b_data differs although the two had agreed on a used word.
+``run.sh`` stops if one of the four lines of local_in.sv that sed edits changes, if tx_b_local_data gains a reader in the top, or if one of the four lines of ring_tx.sv above changes.
+
+With ``local_read`` added, ``run.sh`` ran all four proofs in 18 seconds on four cores, and every task ended in PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - task
+     - outcome
+     - time (s)
+   * - ``prove_hold``
+     - k-induction of depth 20 passed, inductive in one step
+     - 4
+   * - ``prove_load``
+     - k-induction of depth 20 passed, inductive in one step
+     - 3
+   * - ``cover_hold``
+     - both covers reached, at steps 4 and 7
+     - 1
+   * - ``cover_load``
+     - both covers reached, at steps 4 and 7
+     - 1
+
+A first model held all 512 words in both copies.
+It passed for form hold at depth 4 in 25 minutes, but the solver time grew steeply with the words held (22 seconds with 128), so the proof keeps the one word.
+
+Each broken input below was run as a scratch copy of the proof with form hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - broken input
+     - outcome
+   * - b_data compared in every cycle, port B read registers equal at power-up
+     - bounded check fails on b_data at step 2, after the stale read of entry 0
+   * - b_data compared two cycles after b_read
+     - bounded check fails on b_data at step 3
+   * - copy that drops the reset of a_read_q, auxiliary invariants removed
+     - bounded check fails on a_data at step 2
+   * - copy that drops the reset of pending_valid, auxiliary invariants removed
+     - bounded check fails on the buffer word at step 1
+   * - sed pattern that matches no line, so that the copy equals local_in
+     - cover task fails with both covers unreached
+
+The model of the macro restates the kit's behavioural model for the ports that sram_2p drives, without BIST, and was compared with it by reading, not in simulation.
+A collision seen by both copies in the same cycle is taken to give the same word in both.
