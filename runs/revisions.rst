@@ -121,3 +121,12 @@ Both ended in SIGNOFF PASS with 31 checks passed (levels and faults not applicab
 
 Sign-off's added cells include the delay cells of the hold stage (2 and 1).
 In eco2's draw the mutant that removes the reset of u_local_in.b_read_q survived, which the base's and eco1's draws set aside; the bench does not see that register's reset.
+
+On the base of release 1.0
+--------------------------
+
+The figures above come from the revisions made on the base of signoff-full5.
+Release 1.0 made both again with the unchanged scripts on the base rebuilt with sign-off's Liberty and the deskew fix (P-4), in run release-1.0 (``runs/release_1_0.rst``).
+By sign-off's count eco1 adds 23 cells and removes 2, and eco2 adds 78 and removes 26, with no base cell moved or resized.
+eco2's patch gave the base net ``u_regs.u_bank._0010_`` two new loads, 9 against the fanout limit of 8, which failed electrical in an earlier attempt; the eco stage now puts such a net's new loads behind a buffer of their own (``eco_fanout_0``), and its seven base loads keep their wires.
+Each revision's supply shapes equal the base's on every layer (``make supply-check``), and its frozen table also holds TopMetal1 and TopVia1.
