@@ -95,3 +95,51 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 76 cells added, 24 removed
+   * - `release_1_0 <release_1_0.rst>`_ (attempt at 22b2577)
+     - clean checkout, make signoff, stopped: rebuilt and frozen fail on both revisions (stale frozen-table exceptions)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `release_1_0 <release_1_0.rst>`_ (attempt at 417a69c)
+     - clean checkout, make signoff, stopped: electrical fails on eco2 (fanout 9 of a patched base net)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `release_1_0 <release_1_0.rst>`_ (attempt at 564fcfd)
+     - clean checkout, make signoff, stopped: gatesim fails on base and eco2 (bench state not cleared), eco1's run killed for lack of memory
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - DRC not finished
+     - not recorded
+   * - `release_1_0 <release_1_0.rst>`_ (release-1.0, base)
+     - clean checkout at 0522588, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.911 (slow, func)
+     - 0.000
+     - +0.034 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,631,618 (939,308 of cells)
+   * - `release_1_0 <release_1_0.rst>`_ (release-1.0, eco1)
+     - clean checkout at 0522588, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.911 (slow, func)
+     - 0.000
+     - +0.034 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,631,790 (939,480 of cells); 23 cells added, 2 removed
+   * - `release_1_0 <release_1_0.rst>`_ (release-1.0, eco2)
+     - clean checkout at 0522588, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.912 (slow, func)
+     - 0.000
+     - +0.034 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,632,186 (939,876 of cells); 78 cells added, 26 removed
