@@ -53,6 +53,9 @@ Timing views
 ------------
 
 ``make handoff`` writes the views of the routed and filled block to ``build/chiloe_fmx/handoff/``, with a ``MANIFEST.txt`` that says how each was made and a ``SHA256SUMS``.
+``make signoff`` rebuilds them, the revisions' views too, from a clean checkout and judges all three databases.
+At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 1 h 41 min on 15 cores in run release-1.0, of which synthesis to the base's hand-off views took about 3 minutes, each revision's build about 2 more beside the base's sign-off run, and the rest was sign-off, with DRC the longest part.
+The three sign-off runs need most of 48 GB together while they are in DRC, so nothing else heavy should run beside them.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +77,8 @@ Timing views
      - ``chiloe_fmx.v``, ``chiloe_fmx_power.v``
      - the second with supply connections and fill cells, for LVS
    * - parasitics
-     - ``chiloe_fmx_slow.spef``, ``chiloe_fmx_fast.spef``
-     - extracted from the routed wires
+     - ``chiloe_fmx_slow.spef``, ``chiloe_fmx_typ.spef``, ``chiloe_fmx_fast.spef``
+     - extracted from the routed wires, one file a corner
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - the constraints of each mode as read on the routed block
@@ -84,8 +87,11 @@ The timing models are written from the functional constraints without their inpu
 They hold no on-chip variation derate, and the chip must apply 5% early and late derates to the block's arcs, as the block's constraints do.
 Shift mode has no model.
 
-Both SPEF files hold the same extraction at nominal RC, because the platform has one extraction model.
-Sign-off extracts the block again with maximum RC at the slow corner and minimum RC at the fast one, and its slack can differ slightly from timing on these files.
+The platform has one extraction model at nominal RC.
+The three SPEF files hold that extraction with its capacitance scaled by 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast one, as sign-off scales its own.
+Each timing model is written on the SPEF of its own corner, and ``MANIFEST.txt`` names the extraction and the Liberty files of each.
+The cells are timed with the platform's Liberty, the revision that sign-off reads, and the SRAMs with the kit's.
+Sign-off extracts the block again with its own rule file, and its slack can differ slightly from timing on these files.
 The SPEF has no entry for the 220 SRAM data outputs that drive nothing (A_DOUT of the deskew and codeword buffers, and 14 bits each of slot tables b0 and b1), and an annotation report lists them as unannotated.
 
 ``func.sdc`` and ``shift.sdc`` time the block alone, on ``chiloe_fmx.v`` and the SPEF.
@@ -94,6 +100,14 @@ They give each port budget against the clock pin of the register nearest the mea
 Revisions
 ---------
 
-Each revision (eco1, eco2) has its own database, GDS, netlists, SPEF, timing models and SDC, built by make REVISION=eco1 handoff (or eco2) into build/eco1/handoff.
-Its outline, pins and pin order are those of the base, which its sign-off holds frozen, so the pin order file of the base serves both.
-A revision's cell count, equivalence and timing results are in runs/revisions.rst.
+Two revisions of the block are built beside the base, each from the base's final database with its outline, pins, pin order, clock tree and power grid unchanged.
+Revision eco1 replaces the merge rule (Interface specification, Merge rule of revision eco1), and revision eco2 adds the sticky uncorrectable flags at register 0x030 (Interface specification, Uncorrectable flags of revision eco2).
+Each one is a change to the base alone: eco2 keeps the base's merge rule, and eco1 has no flags register.
+
+The chip takes exactly one of the three databases.
+eco1 is the choice once the console maker approves the new merge rule, and eco2 is the one for the stepping in which rack firmware reads the flags.
+A chip that needs both changes needs a third revision built from both patches, which has not been made or signed off.
+The pin order, the abstract's outline and pin shapes, and the integration rules of this chapter hold for all three, so the chip's floorplan and grid do not depend on the choice.
+
+``make REVISION=eco1 handoff`` (or ``eco2``) writes a revision's views into ``build/eco1/handoff`` (or ``build/eco2/handoff``), the same set as the base's: GDS, abstract LEF, timing models at the slow, typical and fast corners on the SPEF of each, the netlist and the netlist with supply pins, three SPEF files and the SDC of both modes, with ``MANIFEST.txt`` and ``SHA256SUMS``.
+A revision's cell count, equivalence and timing results are in ``runs/revisions.rst``, and the figures of the release run in ``runs/release_1_0.rst``.
