@@ -88,3 +88,8 @@ max = 320
 figure = "die_area_um2"
 min = 5397300
 max = 5397400
+
+# workload power at the typical corner, recovered from 95.0 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 80
