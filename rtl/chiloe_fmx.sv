@@ -147,6 +147,7 @@ module chiloe_fmx
 
   slot_table u_slot_table (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .sweep_active(sweep_active),
     .sweep_address(sweep_address),
@@ -200,6 +201,7 @@ module chiloe_fmx
     .OFFSET_NEGATE(1'b0)
   ) u_tx_a (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .locked(a_locked),
@@ -238,6 +240,7 @@ module chiloe_fmx
     .OFFSET_NEGATE(1'b1)
   ) u_tx_b (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .locked(b_locked),
@@ -278,6 +281,7 @@ module chiloe_fmx
 
   local_in u_local_in (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),
@@ -324,6 +328,7 @@ module chiloe_fmx
 
   deskew_merge u_deskew (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .a_locked(a_locked),
@@ -374,6 +379,7 @@ module chiloe_fmx
 
   equalizer u_equalizer (
     .clk(clk_line),
+    .scan_mode(scan_mode),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),

@@ -2,6 +2,7 @@ module deskew_merge
   import chiloe_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        a_locked,
@@ -494,8 +495,11 @@ module deskew_merge
 
   assign buffer_read = timeline_live && (timeline_offset < 8'(DATA_WORDS));
 
-  sram_2p u_buffer_a0 (
+  sram_2p #(
+    .A_READS(1'b0)
+  ) u_buffer_a0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(a_write_enable && !a_write_address[9]),
     .a_write(1'b1),
     .a_address(a_write_address[8:0]),
@@ -508,8 +512,11 @@ module deskew_merge
     .b_read_data(a_low_data)
   );
 
-  sram_2p u_buffer_a1 (
+  sram_2p #(
+    .A_READS(1'b0)
+  ) u_buffer_a1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(a_write_enable && a_write_address[9]),
     .a_write(1'b1),
     .a_address(a_write_address[8:0]),
@@ -522,8 +529,11 @@ module deskew_merge
     .b_read_data(a_high_data)
   );
 
-  sram_2p u_buffer_b0 (
+  sram_2p #(
+    .A_READS(1'b0)
+  ) u_buffer_b0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(b_write_enable && !b_write_address[9]),
     .a_write(1'b1),
     .a_address(b_write_address[8:0]),
@@ -536,8 +546,11 @@ module deskew_merge
     .b_read_data(b_low_data)
   );
 
-  sram_2p u_buffer_b1 (
+  sram_2p #(
+    .A_READS(1'b0)
+  ) u_buffer_b1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(b_write_enable && b_write_address[9]),
     .a_write(1'b1),
     .a_address(b_write_address[8:0]),

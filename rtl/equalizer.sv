@@ -2,6 +2,7 @@ module equalizer
   import chiloe_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        sweep_active,
@@ -181,6 +182,7 @@ module equalizer
 
   sram_1p u_bank_0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .address(bank_address[0]),
@@ -190,6 +192,7 @@ module equalizer
 
   sram_1p u_bank_1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .address(bank_address[1]),
@@ -199,6 +202,7 @@ module equalizer
 
   sram_1p u_bank_2 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .address(bank_address[2]),
@@ -208,6 +212,7 @@ module equalizer
 
   sram_1p u_bank_3 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .address(bank_address[3]),

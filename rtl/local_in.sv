@@ -1,5 +1,6 @@
 module local_in (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        sweep_active,
@@ -134,6 +135,7 @@ module local_in (
 
   sram_2p u_buffer (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(sweep_active || a_read_q || write_a),
     .a_write(sweep_active || write_a),
     .a_address(sweep_active ? sweep_address : (a_read_q ? a_address_q : pending_address)),

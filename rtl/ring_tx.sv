@@ -4,6 +4,7 @@ module ring_tx
   parameter bit OFFSET_NEGATE = 1'b0
 ) (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        locked,

@@ -103,8 +103,11 @@ module rx_decoder
     end
   end
 
-  sram_2p u_codeword_buffer (
+  sram_2p #(
+    .A_READS(1'b0)
+  ) u_codeword_buffer (
     .clk(clk),
+    .scan_mode(scan_mode),
     .a_enable(1'b1),
     .a_write(1'b1),
     .a_address(write_address),

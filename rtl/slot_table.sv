@@ -1,5 +1,6 @@
 module slot_table (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        sweep_active,
   input  logic [8:0]  sweep_address,
@@ -102,6 +103,7 @@ module slot_table (
 
   sram_1p u_table_a0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(sweep_active || (copy_a_access && !copy_a_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_a_address[8:0]),
@@ -111,6 +113,7 @@ module slot_table (
 
   sram_1p u_table_a1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(sweep_active || (copy_a_access && copy_a_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_a_address[8:0]),
@@ -120,6 +123,7 @@ module slot_table (
 
   sram_1p u_table_b0 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(sweep_active || (copy_b_access && !copy_b_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_b_address[8:0]),
@@ -129,6 +133,7 @@ module slot_table (
 
   sram_1p u_table_b1 (
     .clk(clk),
+    .scan_mode(scan_mode),
     .enable(sweep_active || (copy_b_access && copy_b_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_b_address[8:0]),

@@ -1,5 +1,6 @@
 module sram_1p (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -30,7 +31,22 @@ module sram_1p (
   );
 
   // the read data arrives late in the cycle, so it is registered at the pin edge with no logic ahead
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= enable && !write;
+  end
+
+  // dout changes only on a read, so the register loads only in the cycle after one
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .test_enable(scan_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_dout;
   end
 

@@ -1,5 +1,9 @@
-module sram_2p (
+module sram_2p #(
+  parameter bit A_READS = 1'b1,
+  parameter bit B_READS = 1'b1
+) (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [8:0]  a_address,
@@ -53,9 +57,38 @@ module sram_2p (
   );
 
   // read data registered at the pin edge, as in sram_1p
-  always_ff @(posedge clk) begin
-    a_read_data <= a_dout;
-    b_read_data <= b_dout;
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic        reads;
+    logic        read_q;
+    logic        read_clk;
+    logic [31:0] dout;
+    logic [31:0] data;
+
+    assign reads = port ? (b_enable && !b_write) : (a_enable && !a_write);
+    assign dout = port ? b_dout : a_dout;
+
+    if (port ? B_READS : A_READS) begin : g_read
+      always_ff @(posedge clk) begin
+        read_q <= reads;
+      end
+
+      // dout changes only on a read, so the register loads only in the cycle after one
+      clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_q),
+        .test_enable(scan_mode),
+        .gated_clk(read_clk)
+      );
+
+      always_ff @(posedge read_clk) begin
+        data <= dout;
+      end
+    end else begin : g_write_only
+      assign data = '0;
+    end
   end
+
+  assign a_read_data = g_port[0].data;
+  assign b_read_data = g_port[1].data;
 
 endmodule

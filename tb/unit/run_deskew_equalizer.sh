@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/unit/deskew_equalizer}
 seed=${2:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 mkdir -p "$build"
 cd "$build"
@@ -15,6 +16,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   --x-initial unique --x-assign unique \
   --top-module deskew_equalizer_tb --Mdir obj \
   "$root/rtl/chiloe_pkg.sv" \
+  "$root/rtl/clock_gate.sv" \
   "$root/rtl/sram_1p.sv" \
   "$root/rtl/sram_2p.sv" \
   "$root/rtl/line_init.sv" \
@@ -28,6 +30,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$cells/sg13g2_udp.v" \
+  -v "$cells/sg13g2_stdcell.v" \
   > verilate.log 2>&1 || { tail -40 verilate.log; exit 1; }
 
 # path differences of 0, 4 us (461 cycles) and 8.9 us (1,025 cycles) each way, and both sides of the 1,047-cycle limit

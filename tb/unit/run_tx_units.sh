@@ -11,14 +11,18 @@ if [ ${#benches[@]} -eq 0 ]; then
 fi
 
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=(
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$cells/sg13g2_udp.v"
+  -v "$cells/sg13g2_stdcell.v"
 )
 sources=(
   "$root/rtl/chiloe_pkg.sv"
+  "$root/rtl/clock_gate.sv"
   "$root/rtl/sram_1p.sv"
   "$root/rtl/sram_2p.sv"
   "$root/rtl/tx_encoder.sv"
