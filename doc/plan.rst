@@ -220,7 +220,7 @@ Clocking
 In scan shift both clocks run at 40 ns.
 clk_line is one balanced tree.
 The PHY port registers of both rings (64 per ring) must agree within 0.6 ns, with at most 3.0 ns of insertion delay at every corner, and the macro clock pins must not arrive later than the registers that capture their data.
-Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1 for the large enabled banks (syndrome holding registers, error tables, mailboxes), with scan_mode on the test enable.
+Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1, with scan_mode on the test enable, for every register group that holds its value in most cycles (see Power).
 
 Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
 The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
@@ -306,6 +306,89 @@ TopMetal2 belongs to the chip, and the block draws nothing on it.
 VDDARRAY joins VDD.
 The chip feeds the block where its TopMetal2 grid crosses the TopMetal1 straps, taken as every 200 um along each strap, and the static drop must stay within 3% on each rail at the workload's power with those crossings as the sources.
 Because the drop of the chip's own grid adds to the block's, the block aims at about 1% of that budget.
+
+Power
+-----
+
+The block draws 95.0 mW on the workload at the typical corner in release 1.0 (run release-1.0), against a goal of at most 80 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - class
+     - mW
+     - where
+   * - macros
+     - 39.0
+     - codeword buffers 9.19 each, deskew buffers 3.16 to 3.22 each, local input buffer 1.36, slot tables 0.96 to 1.54 each, equalizer banks 0.33 to 0.44 each
+   * - sequential
+     - 36.2
+     - 5,794 flops on free-running clk_line leaves 33.8, 2,112 flops behind clock gates 2.4
+   * - clock tree
+     - 12.3
+     - 1,759 buffers and 42 clock gates
+   * - combinational
+     - 7.5
+     -
+
+A flop on a free-running leaf draws about 4.4 uW on its clock pin alone, even when its value never changes, and about 2,550 such flops hold their value in almost every cycle of the workload.
+A D input that toggles costs about 55 fJ a transition even while the flop's clock is stopped, so the syndrome holding registers, gated since release 1.0, still draw 3.1 uW a flop because the accumulator's next value toggles their inputs every cycle.
+A clock gate costs about 1.7 uW, so it pays for a group of eight or more flops that load in a small fraction of cycles.
+A port access of a 512 x 32 macro costs 42.3 pJ for a write and 36.0 pJ for a read, and an idle port almost nothing, so each access saved in every cycle is worth 4.1 to 4.9 mW.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group that holds its value in most cycles is clocked through its own clock gate, the clock_gate wrapper with scan_mode on the test enable, so that every gate is open in scan mode and every chain shifts.
+The gate's enable is the load condition that the logic already computes, including every synchronous clear, line reset, sweep and APB write that can change the group.
+The load condition also stays inside the register's own process, so that its input holds its output while the group is idle.
+With the enable equal to the load condition, or wider, a gated group takes exactly the values of the free-running one, and a gate enable stuck at one costs power only.
+The gate's enable is timed at the slow corner against the gate's own clock pin, which leads the group's flops by the subtree below the gate.
+The tree builder places one subtree below each gate, so a stopped group stops its leaf buffers as well.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+A port is enabled only in a cycle whose data is used.
+The wrappers register a port's read data only in the cycle after a read, since the macro's output changes on a read alone, and a write-only port has no read-data register.
+The merge reads both rings' deskew buffers only for the words that both are needed for, and for the rest of each group only the ring that merge_select has chosen.
+The codeword buffer skips the parity words, which the transmitter's encoder replaces.
+
+Changes and savings
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - change
+     - estimate, mW
+     - measured
+   * - read-data registers of the SRAM wrappers gated on a read
+     - 1.0
+     -
+   * - syndrome holding registers hold their input
+     - 1.6
+     -
+   * - decoder correctors, key solvers and root searches gated by unit activity
+     - 3.0
+     -
+   * - deskew status, lead and frame registers, equalizer and local input registers gated
+     - 1.5
+     -
+   * - register file counters and access registers, slot table and transmitter registers gated
+     - 3.0
+     -
+   * - merge reads only the chosen ring for most of each group
+     - 3.5
+     -
+   * - codeword buffer skips parity words
+     - 0.6
+     -
+   * - clock tree below the new gates
+     - 2.0
+     -
 
 Scan
 ----
