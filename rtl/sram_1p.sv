@@ -38,7 +38,7 @@ module sram_1p (
     read_q <= enable && !write;
   end
 
-  // dout changes only on a read, so the register loads only in the cycle after one
+  // The macro's output changes on a read alone, so the register loads only in the cycle after a read.
   clock_gate u_read_gate (
     .clk(clk),
     .enable(read_q),

@@ -57,38 +57,49 @@ module sram_2p #(
   );
 
   // read data registered at the pin edge, as in sram_1p
-  for (genvar port = 0; port < 2; port++) begin : g_port
-    logic        reads;
-    logic        read_q;
-    logic        read_clk;
-    logic [31:0] dout;
-    logic [31:0] data;
+  // The macro's output changes on a read alone, so each register loads only in the cycle after a read.
+  if (A_READS) begin : g_a_read
+    logic read_q;
+    logic read_clk;
 
-    assign reads = port ? (b_enable && !b_write) : (a_enable && !a_write);
-    assign dout = port ? b_dout : a_dout;
-
-    if (port ? B_READS : A_READS) begin : g_read
-      always_ff @(posedge clk) begin
-        read_q <= reads;
-      end
-
-      // dout changes only on a read, so the register loads only in the cycle after one
-      clock_gate u_read_gate (
-        .clk(clk),
-        .enable(read_q),
-        .test_enable(scan_mode),
-        .gated_clk(read_clk)
-      );
-
-      always_ff @(posedge read_clk) begin
-        data <= dout;
-      end
-    end else begin : g_write_only
-      assign data = '0;
+    always_ff @(posedge clk) begin
+      read_q <= a_enable && !a_write;
     end
+
+    clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_q),
+      .test_enable(scan_mode),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      a_read_data <= a_dout;
+    end
+  end else begin : g_a_write_only
+    assign a_read_data = '0;
   end
 
-  assign a_read_data = g_port[0].data;
-  assign b_read_data = g_port[1].data;
+  if (B_READS) begin : g_b_read
+    logic read_q;
+    logic read_clk;
+
+    always_ff @(posedge clk) begin
+      read_q <= b_enable && !b_write;
+    end
+
+    clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_q),
+      .test_enable(scan_mode),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      b_read_data <= b_dout;
+    end
+  end else begin : g_b_write_only
+    assign b_read_data = '0;
+  end
 
 endmodule
