@@ -136,17 +136,30 @@ proc net_loads {net} {
     return $loads
 }
 
-# net that drives a buffer of the tree, or NULL above its root
+# net that drives a buffer or clock gate of the tree, or NULL above its root
 proc net_above {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set cell [[$driver getMaster] getName]
+            if {[string match sg13g2_buf_* $cell]} {
                 return [[$driver findITerm A] getNet]
+            }
+            if {[string match sg13g2_slgcp_* $cell]} {
+                return [[$driver findITerm CLK] getNet]
             }
         }
     }
     return NULL
+}
+
+proc gated_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # nets of the tree above the leaves of an SRAM pin's read registers, level by level, each level nearest first
@@ -177,6 +190,11 @@ proc levels_above_readers {iterm} {
             lappend above [list [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] $parent]
         }
         set above [lsort -integer -index 0 $above]
+        # The read registers sit behind their port's clock gate, and the macro must never be clocked from
+        # below it, so the levels below the gate are dropped.
+        if {[llength [lmap net $nets {expr {[gated_net $net] ? $net : [continue]}}]] > 0} {
+            set levels {}
+        }
         lappend levels [lmap item $above {lindex $item 1}]
         set nets [lindex $levels end]
     }
