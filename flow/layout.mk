@@ -109,3 +109,23 @@ hold-endpoints-%: $(BUILD)/finish/$(DESIGN).odb
 hold-endpoints: hold-endpoints-func hold-endpoints-shift
 
 .PHONY: hold-endpoints
+
+# where the power of a sign-off run goes, with the register and SRAM activity of its RTL in the bench
+# POWER_RUN is the design's folder of a sign-off run; POWER_COMMIT, when set, is the commit whose RTL and bench it
+# was built from, which is simulated from a copy so that later changes in the work tree do not enter.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_COMMIT ?=
+POWER_DIR ?= build/power-record
+POWER_SOURCE := $(if $(POWER_COMMIT),$(POWER_DIR)/source,.)
+
+power-record:
+	rm -rf $(POWER_DIR)/source
+	mkdir -p $(POWER_DIR)
+	$(if $(POWER_COMMIT),mkdir -p $(POWER_DIR)/source && git archive $(POWER_COMMIT) rtl tb design.json | tar -x -C $(POWER_DIR)/source)
+	$(PYTHON) scripts/power_record.py $(POWER_RUN) --out $(POWER_DIR)/power.rst --groups $(POWER_DIR)/groups.tsv
+	$(PYTHON) scripts/register_activity.py --design $(POWER_SOURCE)/design.json --groups $(POWER_DIR)/groups.tsv \
+	  --run '$(SEED_SIM_RUN)' --out $(POWER_DIR)/bench --tables $(POWER_DIR)/activity.rst --jobs 3
+	cat $(POWER_DIR)/power.rst $(POWER_DIR)/activity.rst > $(POWER_DIR)/tables.rst
+	@echo "tables in $(POWER_DIR)/tables.rst"
+
+.PHONY: power-record
