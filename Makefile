@@ -208,6 +208,18 @@ supply-check: $(BUILD)/finish/supply_checked
 
 .PHONY: seed-regression supply-check
 
+# every bench run on the rtl of release 1.0 and on this rtl, every output port compared at every clock edge
+REFERENCE_COMMIT ?= 0522588
+EQUAL_DIR := build/equal_outputs
+EQUAL_JOBS ?= 8
+equal-outputs:
+	rm -rf $(EQUAL_DIR)/reference && mkdir -p $(EQUAL_DIR)/reference
+	git archive $(REFERENCE_COMMIT) rtl tb design.json | tar -x -C $(EQUAL_DIR)/reference
+	$(PYTHON) scripts/compare_outputs.py --reference $(EQUAL_DIR)/reference --candidate . --out $(EQUAL_DIR)/runs \
+	  --jobs $(EQUAL_JOBS) --run '$(SEED_SIM_RUN)' $(if $(EQUAL_ONLY),--only $(EQUAL_ONLY))
+
+.PHONY: equal-outputs
+
 # the chip's supply feeds as sign-off power sources; the committed copy is held to this one by the rebuilt check
 $(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/floorplan/supply_feeds.csv $@
