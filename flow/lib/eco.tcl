@@ -186,8 +186,35 @@ proc place_new_cells {cells} {
     }
 }
 
+# clock gates between a clock pin and the root of its tree, nearest first
+proc clock_gates_above {iterm} {
+    set gates {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        switch -glob [[$driver getMaster] getName] {
+            sg13g2_*gcp_* {
+                lappend gates [$driver getName]
+                set net [[$driver findITerm CLK] getNet]
+            }
+            sg13g2_buf_* {set net [[$driver findITerm A] getNet]}
+            default {break}
+        }
+    }
+    return $gates
+}
+
 # A new register joins the nearest leaf of the tree with room that already clocks registers of its own module,
-# or else registers of the same clock. No buffer is added.
+# or else registers of the same clock. No buffer is added. A leaf behind a clock gate counts only for registers
+# behind the same gates, so that a new free-running register never lands on a gated leaf.
 proc join_clock_leaf {inst fanout} {
     set name [$inst getName]
     set prefix [string range $name 0 [string last . [lindex [split $name \$] 0]]]
@@ -201,10 +228,11 @@ proc join_clock_leaf {inst fanout} {
         error "eco: no register of $prefix to take a clock leaf from"
     }
     set source [clock_source [[lindex $siblings 0] findITerm CLK]]
+    set gating [clock_gates_above [[lindex $siblings 0] findITerm CLK]]
     set leaves {}
     foreach sibling $siblings {
         set net [[$sibling findITerm CLK] getNet]
-        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0 && [clock_gates_above [$sibling findITerm CLK]] eq $gating} {
             lappend leaves $net
         }
     }
@@ -217,7 +245,8 @@ proc join_clock_leaf {inst fanout} {
             }
             set iterm [$other findITerm CLK]
             set net [$iterm getNet]
-            if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0 && [clock_source $iterm] eq $source} {
+            if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0 && [clock_source $iterm] eq $source
+                    && [clock_gates_above $iterm] eq $gating} {
                 lappend leaves $net
             }
         }
