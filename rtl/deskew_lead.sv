@@ -2,6 +2,7 @@ module deskew_lead
   import chiloe_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_mode,
   input  logic               rst_n,
   input  logic               sample,
   input  logic [15:0]        ahead_frame,
@@ -37,7 +38,17 @@ module deskew_lead
     end
   end
 
-  always_ff @(posedge clk) begin
+  // difference and lead, loaded once a group
+  logic measure_clk;
+
+  clock_gate u_measure_gate (
+    .clk(clk),
+    .enable(sample || pending),
+    .test_enable(scan_mode),
+    .gated_clk(measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
     if (sample) begin
       frame_same <= (frame_difference == 16'd0);
       frame_next <= (frame_difference == 16'd1);
@@ -49,7 +60,7 @@ module deskew_lead
 
   assign payload_wide = {payload_difference[12], payload_difference};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge measure_clk) begin
     if (pending) begin
       if (frame_same) begin
         lead <= payload_wide;

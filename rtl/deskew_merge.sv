@@ -104,6 +104,7 @@ module deskew_merge
     .READ_DISTANCE(READ_DISTANCE)
   ) u_ring_a (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(a_locked),
@@ -134,6 +135,7 @@ module deskew_merge
     .READ_DISTANCE(READ_DISTANCE)
   ) u_ring_b (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(b_locked),
@@ -197,6 +199,7 @@ module deskew_merge
 
   deskew_lead u_lead_a (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .sample(b_lead_sample && a_running),
     .ahead_frame(a_position_frame),
@@ -209,6 +212,7 @@ module deskew_merge
 
   deskew_lead u_lead_b (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .sample(a_lead_sample && b_running),
     .ahead_frame(b_position_frame),
@@ -221,6 +225,7 @@ module deskew_merge
 
   deskew_lead u_distance_a (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .sample(group_sample && a_running),
     .ahead_frame(a_position_frame),
@@ -233,6 +238,7 @@ module deskew_merge
 
   deskew_lead u_distance_b (
     .clk(clk),
+    .scan_mode(scan_mode),
     .rst_n(rst_n),
     .sample(group_sample && b_running),
     .ahead_frame(b_position_frame),
@@ -450,34 +456,84 @@ module deskew_merge
   assign next_base = next_frame[5:0] + {next_frame[1:0], 4'b0000};
   assign next_live = (next_state == TIMELINE_RUN);
 
+  // timeline frame and payload count
+  logic frame_step;
+  logic payload_step;
+  logic timeline_frame_clk;
+  logic timeline_payload_clk;
+
+  assign frame_step = timeline_start || frame_end;
+  assign payload_step = frame_step || (timeline_live && (timeline_offset < 8'(DATA_WORDS)));
+
+  clock_gate u_timeline_frame_gate (
+    .clk(clk),
+    .enable(frame_step),
+    .test_enable(scan_mode),
+    .gated_clk(timeline_frame_clk)
+  );
+
+  clock_gate u_timeline_payload_gate (
+    .clk(clk),
+    .enable(payload_step),
+    .test_enable(scan_mode),
+    .gated_clk(timeline_payload_clk)
+  );
+
+  always_ff @(posedge timeline_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeline_frame <= 16'd0;
+    end else if (frame_step) begin
+      timeline_frame <= next_frame;
+    end
+  end
+
+  always_ff @(posedge timeline_payload_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeline_payload <= 12'd0;
+    end else if (payload_step) begin
+      timeline_payload <= next_payload;
+    end
+  end
+
+  // A stop clears the equalizer for 512 cycles, so no restart may land in that sweep.
+  logic holdoff_run;
+  logic holdoff_clk;
+
+  assign holdoff_run = timeline_stop || (holdoff != 10'd0);
+
+  clock_gate u_holdoff_gate (
+    .clk(clk),
+    .enable(holdoff_run),
+    .test_enable(scan_mode),
+    .gated_clk(holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= 10'd0;
+    end else if (timeline_stop) begin
+      holdoff <= 10'(2 * SWEEP_CYCLES - 1);
+    end else if (holdoff != 10'd0) begin
+      holdoff <= holdoff - 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeline_state <= TIMELINE_IDLE;
-      timeline_frame <= 16'd0;
       timeline_group <= 4'd0;
       timeline_offset <= 8'd0;
-      timeline_payload <= 12'd0;
       timeline_address <= 10'd0;
       pause_for_b <= 1'b0;
-      holdoff <= 10'd0;
       table_read <= 1'b0;
       table_address <= 10'd0;
     end else begin
       timeline_state <= next_state;
-      timeline_frame <= next_frame;
       timeline_group <= next_group;
       timeline_offset <= next_offset;
-      timeline_payload <= next_payload;
       timeline_address <= {next_base + next_payload[9:4], next_payload[3:0]};
       if (step_a || step_b) begin
         pause_for_b <= step_b;
-      end
-
-      // a stop clears the equalizer for 512 cycles, so no restart may land in that sweep
-      if (timeline_stop) begin
-        holdoff <= 10'(2 * SWEEP_CYCLES - 1);
-      end else if (holdoff != 10'd0) begin
-        holdoff <= holdoff - 10'd1;
       end
 
       // copy A serves the merge in phase 0 cycles
@@ -488,12 +544,23 @@ module deskew_merge
 
   // deskew buffers, written per ring on port A and read at one address on port B
   logic        buffer_read;
+  logic        read_both;
+  logic        choose_b;
+  logic        read_a;
+  logic        read_b;
   logic [31:0] a_low_data;
   logic [31:0] a_high_data;
   logic [31:0] b_low_data;
   logic [31:0] b_high_data;
 
   assign buffer_read = timeline_live && (timeline_offset < 8'(DATA_WORDS));
+
+  // Each group is read from both rings at offsets 0 to 3 and from the chosen ring alone after that.
+  // choose_b takes the group's choice while offset 0 is in stage 3, so it holds it from offset 4 on,
+  // and only the chosen ring's word enters merged_word.
+  assign read_both = (timeline_offset < 8'd4);
+  assign read_a = buffer_read && (read_both || !choose_b);
+  assign read_b = buffer_read && (read_both || choose_b);
 
   sram_2p #(
     .A_READS(1'b0)
@@ -505,7 +572,7 @@ module deskew_merge
     .a_address(a_write_address[8:0]),
     .a_write_data(a_write_data),
     .a_read_data(),
-    .b_enable(buffer_read && !timeline_address[9]),
+    .b_enable(read_a && !timeline_address[9]),
     .b_write(1'b0),
     .b_address(timeline_address[8:0]),
     .b_write_data(32'd0),
@@ -522,7 +589,7 @@ module deskew_merge
     .a_address(a_write_address[8:0]),
     .a_write_data(a_write_data),
     .a_read_data(),
-    .b_enable(buffer_read && timeline_address[9]),
+    .b_enable(read_a && timeline_address[9]),
     .b_write(1'b0),
     .b_address(timeline_address[8:0]),
     .b_write_data(32'd0),
@@ -539,7 +606,7 @@ module deskew_merge
     .a_address(b_write_address[8:0]),
     .a_write_data(b_write_data),
     .a_read_data(),
-    .b_enable(buffer_read && !timeline_address[9]),
+    .b_enable(read_b && !timeline_address[9]),
     .b_write(1'b0),
     .b_address(timeline_address[8:0]),
     .b_write_data(32'd0),
@@ -556,7 +623,7 @@ module deskew_merge
     .a_address(b_write_address[8:0]),
     .a_write_data(b_write_data),
     .a_read_data(),
-    .b_enable(buffer_read && timeline_address[9]),
+    .b_enable(read_b && timeline_address[9]),
     .b_write(1'b0),
     .b_address(timeline_address[8:0]),
     .b_write_data(32'd0),
@@ -565,6 +632,8 @@ module deskew_merge
 
   // read pipeline, stage 1 is the macro access and stage 2 the wrapper register
   logic       read_1;
+  logic       read_a_1;
+  logic       read_b_1;
   logic       half_1;
   logic       group_start_1;
   logic       frame_start_1;
@@ -576,6 +645,8 @@ module deskew_merge
   logic       on_1;
 
   logic       read_2;
+  logic       read_a_2;
+  logic       read_b_2;
   logic       half_2;
   logic       group_start_2;
   logic       frame_start_2;
@@ -600,6 +671,10 @@ module deskew_merge
       read_1 <= 1'b0;
       read_2 <= 1'b0;
       read_3 <= 1'b0;
+      read_a_1 <= 1'b0;
+      read_a_2 <= 1'b0;
+      read_b_1 <= 1'b0;
+      read_b_2 <= 1'b0;
       on_1 <= 1'b0;
       on_2 <= 1'b0;
       on_3 <= 1'b0;
@@ -607,6 +682,10 @@ module deskew_merge
       read_1 <= buffer_read;
       read_2 <= read_1;
       read_3 <= read_2;
+      read_a_1 <= read_a;
+      read_a_2 <= read_a_1;
+      read_b_1 <= read_b;
+      read_b_2 <= read_b_1;
       on_1 <= (timeline_state != TIMELINE_IDLE);
       on_2 <= on_1;
       on_3 <= on_2;
@@ -647,10 +726,48 @@ module deskew_merge
   logic [31:0] table_pair;
   logic [15:0] entry;
 
-  always_ff @(posedge clk) begin
-    a_word_3 <= half_2 ? a_high_data : a_low_data;
-    b_word_3 <= half_2 ? b_high_data : b_low_data;
-    if (read_2 && audio_2 && !odd_2) begin
+  logic a_word_clk;
+  logic b_word_clk;
+  logic pair_load;
+  logic pair_clk;
+
+  clock_gate u_a_word_gate (
+    .clk(clk),
+    .enable(read_a_2),
+    .test_enable(scan_mode),
+    .gated_clk(a_word_clk)
+  );
+
+  clock_gate u_b_word_gate (
+    .clk(clk),
+    .enable(read_b_2),
+    .test_enable(scan_mode),
+    .gated_clk(b_word_clk)
+  );
+
+  always_ff @(posedge a_word_clk) begin
+    if (read_a_2) begin
+      a_word_3 <= half_2 ? a_high_data : a_low_data;
+    end
+  end
+
+  always_ff @(posedge b_word_clk) begin
+    if (read_b_2) begin
+      b_word_3 <= half_2 ? b_high_data : b_low_data;
+    end
+  end
+
+  assign pair_load = read_2 && audio_2 && !odd_2;
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load),
+    .test_enable(scan_mode),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_load) begin
       table_pair <= table_data;
     end
   end
@@ -664,7 +781,6 @@ module deskew_merge
   logic select_b;
   logic select_ok;
   logic group_select;
-  logic choose_b;
   logic chosen_ok;
   logic chosen_any;
   logic current_b;
@@ -733,7 +849,6 @@ module deskew_merge
       ctrl_valid <= 1'b0;
       ctrl_ok <= 1'b0;
       merge_frame_start <= 1'b0;
-      merge_frame <= 16'd0;
       merge_active <= 1'b0;
       overflow <= 1'b0;
       timeline_move <= 1'b0;
@@ -742,22 +857,54 @@ module deskew_merge
       ctrl_valid <= read_3 && control_3;
       ctrl_ok <= current_any && current_ok;
       merge_frame_start <= read_3 && frame_start_3;
-
-      // the timeline is three words further on, still in the same frame
-      if (read_3 && frame_start_3) begin
-        merge_frame <= timeline_frame;
-      end
       merge_active <= on_3;
       overflow <= overflow_a || overflow_b;
       timeline_move <= timeline_resume;
     end
   end
 
-  always_ff @(posedge clk) begin
-    eq_channel <= entry[7:0];
-    eq_delay <= entry[10:8];
-    ctrl_index <= index_3;
-    merged_word <= current_b ? b_word_3 : a_word_3;
+  // the timeline is three words further on, still in the same frame
+  logic merge_frame_load;
+  logic merge_frame_clk;
+
+  assign merge_frame_load = read_3 && frame_start_3;
+
+  clock_gate u_merge_frame_gate (
+    .clk(clk),
+    .enable(merge_frame_load),
+    .test_enable(scan_mode),
+    .gated_clk(merge_frame_clk)
+  );
+
+  always_ff @(posedge merge_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_frame <= 16'd0;
+    end else if (merge_frame_load) begin
+      merge_frame <= timeline_frame;
+    end
+  end
+
+  // Only dropped slots and control words are taken downstream. The word holds in between, which
+  // also keeps the data inputs of the receive mailbox still.
+  logic word_used;
+  logic word_clk;
+
+  assign word_used = read_3 && (control_3 || (audio_3 && entry[SLOT_DROP_BIT]));
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_used),
+    .test_enable(scan_mode),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (word_used) begin
+      eq_channel <= entry[7:0];
+      eq_delay <= entry[10:8];
+      ctrl_index <= index_3;
+      merged_word <= current_b ? b_word_3 : a_word_3;
+    end
   end
 
   assign eq_data = merged_word;

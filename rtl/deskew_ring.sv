@@ -5,6 +5,7 @@ module deskew_ring
 )
 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        locked,
@@ -89,7 +90,6 @@ module deskew_ring
       offset <= 8'd0;
       group <= 4'd0;
       payload <= 12'd0;
-      frame <= 16'd0;
       write_enable <= 1'b0;
     end else begin
       framed <= accept;
@@ -97,9 +97,26 @@ module deskew_ring
         offset <= next_offset;
         group <= next_group;
         payload <= next_payload;
-        frame <= next_frame;
       end
       write_enable <= accept && (next_offset < 8'(DATA_WORDS));
+    end
+  end
+
+  // frame counter, taken at word 0 only
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(accept_first),
+    .test_enable(scan_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 16'd0;
+    end else if (accept_first) begin
+      frame <= next_frame;
     end
   end
 
@@ -153,7 +170,17 @@ module deskew_ring
   assign status_write_index = {frame[1:0], 1'b0} + group[2:0];
   assign status_write = framed && (offset == 8'(IDLE_OFFSET));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clear while unframed only needs a clock while an entry is still marked present.
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_write || (!framed && (status_present != 8'd0))),
+    .test_enable(scan_mode),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_present <= 8'd0;
     end else if (!framed) begin
@@ -163,7 +190,7 @@ module deskew_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (status_write) begin
       status_entry[status_write_index] <= {frame_left_out, cor_count, count_lanes(cor_lane_fail)};
     end

@@ -52,10 +52,22 @@ module equalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_channel <= write_channel;
-    in_delay <= write_delay;
-    in_data <= write_data;
+  // merged word, read only with in_write
+  logic in_clk;
+
+  clock_gate u_in_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(scan_mode),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    if (write) begin
+      in_channel <= write_channel;
+      in_delay <= write_delay;
+      in_data <= write_data;
+    end
   end
 
   // target slot, a delay of 7 is taken as 6
@@ -104,7 +116,16 @@ module equalizer
   assign clear_now = sweep_active || clearing;
   assign clear_address = sweep_active ? sweep_address : clear_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(stop_now || clearing),
+    .test_enable(scan_mode),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b0;
       clear_count <= 9'd0;
@@ -230,8 +251,6 @@ module equalizer
       zero_slot <= 3'd0;
       zero_channel <= 8'd0;
       clean_active <= 1'b0;
-      clean_slot <= 3'd0;
-      clean_channel <= 8'd0;
       read_valid_1 <= 1'b0;
       returned <= 1'b0;
       held <= 1'b0;
@@ -263,13 +282,8 @@ module equalizer
         clean_active <= 1'b0;
       end else if (switch_now) begin
         clean_active <= !read_channel[8];
-        clean_slot <= reader_slot;
-        clean_channel <= read_channel[7:0];
-      end else if (clean_go) begin
-        clean_channel <= clean_channel + 8'd1;
-        if (clean_channel == 8'(CHANNELS - 1)) begin
-          clean_active <= 1'b0;
-        end
+      end else if (clean_go && (clean_channel == 8'(CHANNELS - 1))) begin
+        clean_active <= 1'b0;
       end
 
       read_valid_1 <= read_go;
@@ -278,16 +292,36 @@ module equalizer
     end
   end
 
+  // cleanup position
+  logic clean_clk;
+
+  clock_gate u_clean_gate (
+    .clk(clk),
+    .enable(switch_now || clean_go),
+    .test_enable(scan_mode),
+    .gated_clk(clean_clk)
+  );
+
+  always_ff @(posedge clean_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clean_slot <= 3'd0;
+      clean_channel <= 8'd0;
+    end else if (switch_now) begin
+      clean_slot <= reader_slot;
+      clean_channel <= read_channel[7:0];
+    end else if (clean_go && !stop_now) begin
+      clean_channel <= clean_channel + 8'd1;
+    end
+  end
+
   // output port, an offered word holds until it is taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loc_out_valid <= 1'b0;
-      loc_out_channel <= 8'd0;
       load_channel <= 9'd0;
     end else begin
       if (load) begin
         loc_out_valid <= 1'b1;
-        loc_out_channel <= load_channel[7:0];
       end else if (loc_out_ready || !line_ready) begin
         loc_out_valid <= 1'b0;
       end
@@ -300,22 +334,53 @@ module equalizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // offered word
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loc_out_channel <= 8'd0;
+    end else if (load) begin
+      loc_out_channel <= load_channel[7:0];
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
     if (load) begin
       loc_out_data <= bank_read_data[reader_slot[2:1]];
     end
   end
 
   // words of the old frame not sent
+  logic drop_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop <= 1'b0;
-      drop_words <= 9'd0;
     end else begin
       drop <= switch_now && (load_channel != 9'(CHANNELS));
-      if (switch_now) begin
-        drop_words <= 9'(CHANNELS) - load_channel;
-      end
+    end
+  end
+
+  clock_gate u_drop_gate (
+    .clk(clk),
+    .enable(switch_now),
+    .test_enable(scan_mode),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_words <= 9'd0;
+    end else if (switch_now) begin
+      drop_words <= 9'(CHANNELS) - load_channel;
     end
   end
 

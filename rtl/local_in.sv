@@ -60,7 +60,6 @@ module local_in (
       window_counted <= 1'b0;
       window_count <= 9'd0;
       underrun <= 1'b0;
-      underrun_words <= 9'd0;
     end else begin
       a_parity <= a_parity_next;
       b_parity <= b_parity_next;
@@ -73,9 +72,24 @@ module local_in (
         window_count <= count_final;
       end
       underrun <= window_close && window_counted && line_ready;
-      if (window_close) begin
-        underrun_words <= 9'd256 - count_final;
-      end
+    end
+  end
+
+  // words missing from the closed window
+  logic underrun_clk;
+
+  clock_gate u_underrun_gate (
+    .clk(clk),
+    .enable(window_close),
+    .test_enable(scan_mode),
+    .gated_clk(underrun_clk)
+  );
+
+  always_ff @(posedge underrun_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      underrun_words <= 9'd0;
+    end else if (window_close) begin
+      underrun_words <= 9'd256 - count_final;
     end
   end
 
@@ -119,17 +133,32 @@ module local_in (
   assign write_b = pending_valid && port_a_busy && !b_read_q;
 
   // an accepted word always finds a free port in the cycle it was accepted, so the old one is gone
+  logic pending_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+    end else if (accept) begin
+      pending_valid <= 1'b1;
+    end else if (write_a || write_b) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_address <= 9'd0;
       pending_data <= '0;
     end else if (accept) begin
-      pending_valid <= 1'b1;
       pending_address <= {window_half, loc_in_channel};
       pending_data <= loc_in_data;
-    end else if (write_a || write_b) begin
-      pending_valid <= 1'b0;
     end
   end
 
