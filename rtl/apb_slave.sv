@@ -1,6 +1,7 @@
 module apb_slave (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -57,31 +58,79 @@ module apb_slave (
     end
   end
 
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+
+  // an access is taken from its setup phase, or from its access phase when the
+  // setup phase fell into the last cycles of reset
+  logic take;
+  logic hold_clk;
+
+  assign take = (state == IDLE) && apb_psel && !transfer_done && line_known;
+
+  clock_gate u_hold_gate (
+    .clk(pclk),
+    .enable(take || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_address <= 11'd0;
+      hold_write <= 1'b0;
+      hold_data <= 32'd0;
+    end else if (take) begin
+      hold_address <= apb_paddr[12:2];
+      hold_write <= apb_pwrite;
+      hold_data <= apb_pwdata;
+    end
+  end
+
+  // read data, zero on every error reply
+  logic reply_load;
+  logic reply_clk;
+
+  always_comb begin
+    case (state)
+      IDLE: reply_load = take && !line_alive;
+      WAIT_FREE: reply_load = !line_alive;
+      WAIT_ACK: reply_load = !line_alive || acknowledge;
+      SETTLE: reply_load = !acknowledge;
+      default: reply_load = 1'b0;
+    endcase
+  end
+
+  clock_gate u_reply_gate (
+    .clk(pclk),
+    .enable(reply_load || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_prdata <= 32'd0;
+    end else if (reply_load) begin
+      apb_prdata <= ((state == WAIT_ACK) && line_alive) ? line_read_data : 32'd0;
+    end
+  end
+
   // access sequence
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       settle_count <= 2'd0;
       request <= 1'b0;
-      hold_address <= 11'd0;
-      hold_write <= 1'b0;
-      hold_data <= 32'd0;
-      apb_prdata <= 32'd0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       case (state)
-        // an access is taken from its setup phase, or from its access phase when the
-        // setup phase fell into the last cycles of reset
         IDLE: begin
-          if (apb_psel && !transfer_done && line_known) begin
-            hold_address <= apb_paddr[12:2];
-            hold_write <= apb_pwrite;
-            hold_data <= apb_pwdata;
+          if (take) begin
             if (!line_alive) begin
-              apb_prdata <= 32'd0;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
             end else if (acknowledge) begin
@@ -95,7 +144,6 @@ module apb_slave (
 
         WAIT_FREE: begin
           if (!line_alive) begin
-            apb_prdata <= 32'd0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= IDLE;
@@ -108,12 +156,10 @@ module apb_slave (
         WAIT_ACK: begin
           if (!line_alive) begin
             request <= 1'b0;
-            apb_prdata <= 32'd0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= IDLE;
           end else if (acknowledge) begin
-            apb_prdata <= line_read_data;
             settle_count <= 2'd0;
             state <= SETTLE;
           end
@@ -125,7 +171,6 @@ module apb_slave (
         SETTLE: begin
           if (!acknowledge) begin
             request <= 1'b0;
-            apb_prdata <= 32'd0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
             state <= IDLE;

@@ -33,6 +33,8 @@ module mailbox_rx (
   logic        last_word;
   logic        start;
   logic        word_write;
+  logic [31:0] write_word;
+  logic        message_done;
 
   // window position of the current control word
   assign window_length = (length > 5'd16) ? 5'd16 : length;
@@ -42,6 +44,11 @@ module mailbox_rx (
   assign last_word = (offset[7:0] == {3'd0, window_length} - 8'd1) || (ctrl_index == 8'd255);
   assign start = first_word && ctrl_data[31] && !full;
   assign word_write = start || (ctrl_valid && capturing && !first_word && in_window);
+  assign message_done = first_word ? (start && last_word && ctrl_ok) : (capturing && merge_active && ctrl_valid && in_window && last_word && window_ok && ctrl_ok);
+
+  // The word inputs are forced to zero outside a mailbox write, because ctrl_data moves in most cycles and
+  // would otherwise toggle the D pins of all 512 word flops.
+  assign write_word = word_write ? ctrl_data : 32'd0;
 
   // one clock gate per word, in place of a hold mux on every flop
   for (genvar w = 0; w < 16; w++) begin : g_word
@@ -59,7 +66,7 @@ module mailbox_rx (
       if (!rst_n) begin
         word <= 32'd0;
       end else begin
-        word <= ctrl_data;
+        word <= write_word;
       end
     end
 
@@ -68,13 +75,33 @@ module mailbox_rx (
 
   assign read_data = words[read_index];
 
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+
+  // frame of the last message
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(message_done || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 16'd0;
+    end else if (message_done) begin
+      frame <= merge_frame;
+    end
+  end
+
   // capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capturing <= 1'b0;
       window_ok <= 1'b0;
       full <= 1'b0;
-      frame <= 16'd0;
       received <= 1'b0;
       lost <= 1'b0;
     end else begin
@@ -91,7 +118,6 @@ module mailbox_rx (
         end else if (start && last_word) begin
           if (ctrl_ok) begin
             full <= 1'b1;
-            frame <= merge_frame;
             received <= 1'b1;
           end else begin
             lost <= 1'b1;
@@ -107,7 +133,6 @@ module mailbox_rx (
             capturing <= 1'b0;
             if (window_ok && ctrl_ok) begin
               full <= 1'b1;
-              frame <= merge_frame;
               received <= 1'b1;
             end else begin
               lost <= 1'b1;

@@ -64,10 +64,33 @@ module mailbox_tx (
   assign frame_difference = tx_a_frame - tx_b_frame;
   assign later_frame = frame_difference[15] ? tx_b_frame : tx_a_frame;
 
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+
+  // armed frame
+  logic arm_now;
+  logic frame_clk;
+
+  assign arm_now = !armed && arm && enabled;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(arm_now || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 16'd0;
+    end else if (arm_now) begin
+      frame <= later_frame + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      frame <= 16'd0;
       sent_a <= 1'b0;
       sent_b <= 1'b0;
       sent <= 1'b0;
@@ -83,9 +106,8 @@ module mailbox_tx (
           sent_a <= sent_a || tx_a_sent;
           sent_b <= sent_b || tx_b_sent;
         end
-      end else if (arm && enabled) begin
+      end else if (arm_now) begin
         armed <= 1'b1;
-        frame <= later_frame + 16'd1;
       end
     end
   end

@@ -92,6 +92,7 @@ module register_file (
   apb_slave u_apb (
     .pclk(pclk),
     .rst_n(apb_rst_n),
+    .scan_mode(scan_mode),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -169,6 +170,7 @@ module register_file (
   regs_access u_access (
     .clk(clk),
     .rst_n(line_rst_n),
+    .scan_mode(scan_mode),
     .line_ready(line_ready),
     .request(request_synced),
     .apb_alive(apb_alive_synced),
@@ -260,6 +262,7 @@ module register_file (
   regs_counters u_counters (
     .clk(clk),
     .rst_n(line_rst_n),
+    .scan_mode(scan_mode),
     .clear(counter_clear),
     .a_locked(a_locked),
     .b_locked(b_locked),

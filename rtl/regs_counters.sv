@@ -1,6 +1,7 @@
 module regs_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // one clear per counter register, in address order from CORRECTED_A
   input  logic [8:0]  clear,
@@ -55,8 +56,21 @@ module regs_counters (
     end
   end
 
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+
   // group status from the merge
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic status_a_clk;
+  logic status_b_clk;
+
+  clock_gate u_status_a_gate (
+    .clk(clk),
+    .enable(status_a_valid || clear[0] || clear[2] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(status_a_clk)
+  );
+
+  always_ff @(posedge status_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_a <= 32'd0;
       uncorrectable_a <= 32'd0;
@@ -74,7 +88,14 @@ module regs_counters (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_status_b_gate (
+    .clk(clk),
+    .enable(status_b_valid || clear[1] || clear[3] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(status_b_clk)
+  );
+
+  always_ff @(posedge status_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_b <= 32'd0;
       uncorrectable_b <= 32'd0;
@@ -92,55 +113,113 @@ module regs_counters (
     end
   end
 
-  // paired 16-bit event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // paired 16-bit event counters, each register on its own gate
+  logic header_event;
+  logic deskew_event;
+  logic stream_event;
+  logic mailbox_event;
+  logic lock_clk;
+  logic header_clk;
+  logic deskew_clk;
+  logic stream_clk;
+  logic mailbox_clk;
+
+  assign header_event = a_header_mismatch || b_header_mismatch;
+  assign deskew_event = deskew_overflow || timeline_move;
+  assign stream_event = eq_drop || local_underrun;
+  assign mailbox_event = message_received || message_lost;
+
+  clock_gate u_lock_gate (
+    .clk(clk),
+    .enable(lock_changed || clear[4] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(lock_clk)
+  );
+
+  always_ff @(posedge lock_clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_changes <= 32'd0;
+    end else if (clear[4]) begin
+      lock_changes <= 32'd0;
+    end else if (lock_changed) begin
+      lock_changes[15:0] <= lock_changes[15:0] + 16'(a_lock_edge);
+      lock_changes[31:16] <= lock_changes[31:16] + 16'(b_lock_edge);
+    end
+  end
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_event || clear[5] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_mismatch <= 32'd0;
+    end else if (clear[5]) begin
+      header_mismatch <= 32'd0;
+    end else if (header_event) begin
+      header_mismatch[15:0] <= header_mismatch[15:0] + 16'(a_header_mismatch);
+      header_mismatch[31:16] <= header_mismatch[31:16] + 16'(b_header_mismatch);
+    end
+  end
+
+  clock_gate u_deskew_gate (
+    .clk(clk),
+    .enable(deskew_event || clear[6] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(deskew_clk)
+  );
+
+  always_ff @(posedge deskew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deskew_events <= 32'd0;
+    end else if (clear[6]) begin
+      deskew_events <= 32'd0;
+    end else if (deskew_event) begin
+      deskew_events[15:0] <= deskew_events[15:0] + 16'(deskew_overflow);
+      deskew_events[31:16] <= deskew_events[31:16] + 16'(timeline_move);
+    end
+  end
+
+  clock_gate u_stream_gate (
+    .clk(clk),
+    .enable(stream_event || clear[7] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_events <= 32'd0;
+    end else if (clear[7]) begin
+      stream_events <= 32'd0;
     end else begin
-      if (clear[4]) begin
-        lock_changes <= 32'd0;
-      end else begin
-        lock_changes[15:0] <= lock_changes[15:0] + 16'(a_lock_edge);
-        lock_changes[31:16] <= lock_changes[31:16] + 16'(b_lock_edge);
+      if (eq_drop) begin
+        stream_events[15:0] <= stream_events[15:0] + 16'(eq_drop_words);
       end
-      if (clear[5]) begin
-        header_mismatch <= 32'd0;
-      end else begin
-        header_mismatch[15:0] <= header_mismatch[15:0] + 16'(a_header_mismatch);
-        header_mismatch[31:16] <= header_mismatch[31:16] + 16'(b_header_mismatch);
+      if (local_underrun) begin
+        stream_events[31:16] <= stream_events[31:16] + 16'(local_underrun_words);
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_mailbox_gate (
+    .clk(clk),
+    .enable(mailbox_event || clear[8] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(mailbox_clk)
+  );
+
+  always_ff @(posedge mailbox_clk or negedge rst_n) begin
     if (!rst_n) begin
-      deskew_events <= 32'd0;
-      stream_events <= 32'd0;
       mailbox_events <= 32'd0;
-    end else begin
-      if (clear[6]) begin
-        deskew_events <= 32'd0;
-      end else begin
-        deskew_events[15:0] <= deskew_events[15:0] + 16'(deskew_overflow);
-        deskew_events[31:16] <= deskew_events[31:16] + 16'(timeline_move);
-      end
-      if (clear[7]) begin
-        stream_events <= 32'd0;
-      end else begin
-        if (eq_drop) begin
-          stream_events[15:0] <= stream_events[15:0] + 16'(eq_drop_words);
-        end
-        if (local_underrun) begin
-          stream_events[31:16] <= stream_events[31:16] + 16'(local_underrun_words);
-        end
-      end
-      if (clear[8]) begin
-        mailbox_events <= 32'd0;
-      end else begin
-        mailbox_events[15:0] <= mailbox_events[15:0] + 16'(message_received);
-        mailbox_events[31:16] <= mailbox_events[31:16] + 16'(message_lost);
-      end
+    end else if (clear[8]) begin
+      mailbox_events <= 32'd0;
+    end else if (mailbox_event) begin
+      mailbox_events[15:0] <= mailbox_events[15:0] + 16'(message_received);
+      mailbox_events[31:16] <= mailbox_events[31:16] + 16'(message_lost);
     end
   end
 

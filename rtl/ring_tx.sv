@@ -104,7 +104,6 @@ module ring_tx
       peer_elapsed <= 12'd0;
       peer_forwarding_last <= 1'b0;
       peer_steady <= 1'b0;
-      offset <= 12'd0;
     end else begin
       if (peer_frame_start) begin
         peer_elapsed <= 12'd1;
@@ -113,11 +112,27 @@ module ring_tx
       end
       peer_forwarding_last <= peer_forwarding;
       peer_steady <= steady_now;
-      if (offset_write) begin
-        offset <= offset_write_data;
-      end else if (measure) begin
-        offset <= measured_offset[11:0];
-      end
+    end
+  end
+
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+  logic offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_write || measure || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 12'd0;
+    end else if (offset_write) begin
+      offset <= offset_write_data;
+    end else if (measure) begin
+      offset <= measured_offset[11:0];
     end
   end
 
@@ -163,30 +178,48 @@ module ring_tx
       read_offset <= 8'(GROUP_WORDS - 1);
       read_group <= 4'(GROUPS - 1);
       read_payload <= 12'(PAYLOAD_WORDS - 1);
+    end else if (realign) begin
+      read_offset <= 8'(READ_LEAD);
+      read_group <= 4'd0;
+      read_payload <= 12'(READ_LEAD);
+    end else if (start_pulse) begin
+      read_offset <= 8'd0;
+      read_group <= 4'd0;
+      read_payload <= 12'd0;
+    end else begin
+      read_offset <= next_offset;
+      read_group <= next_group;
+      read_payload <= next_payload;
+    end
+  end
+
+  // frame_start also needs the cycle after a start to fall
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(realign || start_pulse || frame_start || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame <= 16'hFFFF;
       frame_start <= 1'b0;
       start_at_zero <= 1'b0;
       forwarding <= 1'b0;
     end else if (realign) begin
-      read_offset <= 8'(READ_LEAD);
-      read_group <= 4'd0;
-      read_payload <= 12'(READ_LEAD);
       frame <= cor_frame;
       frame_start <= 1'b1;
       start_at_zero <= 1'b0;
       forwarding <= 1'b1;
     end else if (start_pulse) begin
-      read_offset <= 8'd0;
-      read_group <= 4'd0;
-      read_payload <= 12'd0;
       frame <= start_frame;
       frame_start <= 1'b1;
       start_at_zero <= 1'b1;
       forwarding <= forwarding && locked && line_ready;
     end else begin
-      read_offset <= next_offset;
-      read_group <= next_group;
-      read_payload <= next_payload;
       frame_start <= 1'b0;
     end
   end
@@ -251,17 +284,40 @@ module ring_tx
       odd_lead <= '0;
       half_lead <= '0;
       request_lead <= '0;
-      window_lead <= '0;
-      first_lead <= '0;
-      sent_lead <= '0;
     end else begin
       audio_lead <= {read_audio, audio_lead[10:6]};
       odd_lead <= {read_slot[0], odd_lead[10:6]};
       half_lead <= {frame[0], half_lead[10:6]};
       request_lead <= {table_read, request_lead[9:7]};
+    end
+  end
+
+  // The mailbox flags shift only while one of them is set, and mbx_index loads only under window_lead[2].
+  logic window_shift;
+  logic window_clk;
+
+  assign window_shift = read_window || read_sent || (|window_lead) || (|first_lead) || (|sent_lead);
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_shift || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_lead <= '0;
+      first_lead <= '0;
+      sent_lead <= '0;
+      mbx_index <= 4'd0;
+    end else begin
       window_lead <= {read_window, window_lead[10:1]};
       first_lead <= {read_first, first_lead[10:2]};
       sent_lead <= {read_sent, sent_lead[10:2]};
+      if (window_lead[2]) begin
+        mbx_index <= first_lead[2] ? 4'd0 : mbx_index + 4'd1;
+      end
     end
   end
 
@@ -277,18 +333,34 @@ module ring_tx
   assign entry_channel = odd_lead[5] ? pair_channel[1] : pair_channel[0];
   assign add_now = audio_lead[5] && entry_add;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = audio_lead[6] && !odd_lead[6];
+
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_add <= 2'b00;
       pair_channel <= '0;
+    end else if (pair_load) begin
+      pair_add <= (request_lead[6] || request_lead[7]) ? {table_data[16 + SLOT_ADD_BIT], table_data[SLOT_ADD_BIT]} : 2'b00;
+      pair_channel <= {table_data[23:16], table_data[7:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       local_read <= 1'b0;
       local_address <= 9'd0;
       add_lead <= '0;
     end else begin
-      if (audio_lead[6] && !odd_lead[6]) begin
-        pair_add <= (request_lead[6] || request_lead[7]) ? {table_data[16 + SLOT_ADD_BIT], table_data[SLOT_ADD_BIT]} : 2'b00;
-        pair_channel <= {table_data[23:16], table_data[7:0]};
-      end
       local_read <= add_now;
       local_address <= {half_lead[5], entry_channel};
       add_lead <= {local_read, add_lead[3:1]};
@@ -311,16 +383,32 @@ module ring_tx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbx_index <= 4'd0;
       mbx_sent <= 1'b0;
       mbx_done <= 1'b0;
-      insert_word <= '0;
     end else begin
-      if (window_lead[2]) begin
-        mbx_index <= first_lead[2] ? 4'd0 : mbx_index + 4'd1;
-      end
       mbx_sent <= mbx_sent_next;
       mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);
+    end
+  end
+
+  // The select stage takes insert_word only in the cycle after add_lead[1] or window_lead[1], so it loads
+  // only then and holds a stale word in between.
+  logic insert_load;
+  logic insert_clk;
+
+  assign insert_load = add_lead[1] || window_lead[1];
+
+  clock_gate u_insert_gate (
+    .clk(clk),
+    .enable(insert_load || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(insert_clk)
+  );
+
+  always_ff @(posedge insert_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_word <= '0;
+    end else if (insert_load) begin
       insert_word <= window_lead[1] ? {mbx_data[31] || first_lead[1], mbx_data[30:0]} : local_data;
     end
   end
@@ -348,18 +436,31 @@ module ring_tx
   logic [3:0]           select_group;
   logic                 select_forwarding;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic start_delay_clk;
+
+  clock_gate u_start_delay_gate (
+    .clk(clk),
+    .enable(realign || start_pulse || (|start_delay) || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(start_delay_clk)
+  );
+
+  always_ff @(posedge start_delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= '0;
+    end else if (realign) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[READ_LEAD-2:0], start_pulse};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       select_offset <= 8'(GROUP_WORDS - 1 - READ_LEAD);
       select_group <= 4'(GROUPS - 1);
       select_forwarding <= 1'b0;
     end else begin
-      if (realign) begin
-        start_delay <= '0;
-      end else begin
-        start_delay <= {start_delay[READ_LEAD-2:0], start_pulse};
-      end
       if (cor_start || start_delay[READ_LEAD-1]) begin
         select_offset <= 8'd0;
         select_group <= 4'd0;

@@ -44,23 +44,46 @@ module slot_table (
   assign write_land = write_pending && !sweep_active && !a_read && !b_read && !m_read;
   assign read_go = read_pending && !sweep_active && !a_read && !m_read && !write_land;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
+
+  // the buffered request
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(host_write || host_read || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
-      read_pending <= 1'b0;
       pending_address <= 10'd0;
       pending_data <= '0;
     end else begin
       if (host_write) begin
-        write_pending <= 1'b1;
         pending_address <= host_address;
         pending_data <= host_write_data;
+      end
+      if (host_read) begin
+        pending_address <= host_address;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      if (host_write) begin
+        write_pending <= 1'b1;
       end else if (write_land) begin
         write_pending <= 1'b0;
       end
       if (host_read) begin
         read_pending <= 1'b1;
-        pending_address <= host_address;
       end else if (read_go) begin
         read_pending <= 1'b0;
       end
@@ -161,11 +184,7 @@ module slot_table (
       m_half <= 2'd0;
       host_return <= 2'd0;
       host_half <= 2'd0;
-      a_data <= '0;
-      b_data <= '0;
-      m_data <= '0;
       host_read_valid <= 1'b0;
-      host_read_data <= '0;
     end else begin
       a_return <= {a_return[0], a_read && !sweep_active};
       a_half <= {a_half[0], a_address[9]};
@@ -175,19 +194,73 @@ module slot_table (
       m_half <= {m_half[0], m_address[9]};
       host_return <= {host_return[0], read_go};
       host_half <= {host_half[0], pending_address[9]};
-      if (a_return[1]) begin
-        a_data <= a_half[1] ? a1_data : a0_data;
-      end
-      if (b_return[1]) begin
-        b_data <= b_half[1] ? b1_data : b0_data;
-      end
-      if (m_return[1]) begin
-        m_data <= m_half[1] ? a1_data : a0_data;
-      end
       host_read_valid <= host_return[1];
-      if (host_return[1]) begin
-        host_read_data <= host_half[1] ? a1_data : a0_data;
-      end
+    end
+  end
+
+  // holding registers, one gate per reader
+  logic a_hold_clk;
+  logic b_hold_clk;
+  logic m_hold_clk;
+  logic host_hold_clk;
+
+  clock_gate u_a_hold_gate (
+    .clk(clk),
+    .enable(a_return[1] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(a_hold_clk)
+  );
+
+  always_ff @(posedge a_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_data <= '0;
+    end else if (a_return[1]) begin
+      a_data <= a_half[1] ? a1_data : a0_data;
+    end
+  end
+
+  clock_gate u_b_hold_gate (
+    .clk(clk),
+    .enable(b_return[1] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(b_hold_clk)
+  );
+
+  always_ff @(posedge b_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_data <= '0;
+    end else if (b_return[1]) begin
+      b_data <= b_half[1] ? b1_data : b0_data;
+    end
+  end
+
+  clock_gate u_m_hold_gate (
+    .clk(clk),
+    .enable(m_return[1] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(m_hold_clk)
+  );
+
+  always_ff @(posedge m_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_data <= '0;
+    end else if (m_return[1]) begin
+      m_data <= m_half[1] ? a1_data : a0_data;
+    end
+  end
+
+  clock_gate u_host_hold_gate (
+    .clk(clk),
+    .enable(host_return[1] || !rst_n),
+    .test_enable(scan_mode),
+    .gated_clk(host_hold_clk)
+  );
+
+  always_ff @(posedge host_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_read_data <= '0;
+    end else if (host_return[1]) begin
+      host_read_data <= host_half[1] ? a1_data : a0_data;
     end
   end
 
