@@ -15,3 +15,6 @@ SIM_RUN = poppy sim
 SEED_SIM_RUN = $(SIM_RUN) -f {files} $(XCHECK_MODELS) -nospecify --top {top} --threads 1 --build-threads 1 {plusargs}
 include tools/scan.mk
 include tools/xcheck.mk
+# one bench run with a value-change dump of the whole design, arrays included: files, top, plusargs, dump
+DUMP_SIM_RUN = $(SIM_RUN) $(1) $(XCHECK_MODELS) -nospecify --top $(2) --threads $(THREADS) --build-threads $(THREADS) \
+  $(3) +vcd_arrays -vcd $(4)
