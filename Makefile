@@ -29,7 +29,7 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 # sources
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/lib/*.tcl))
+FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/chiloe_fmx/*.tsv flow/lib/*.tcl))
 # the base stages never read the revisions' layout scripts
 ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl
 FLOW_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS))
@@ -206,7 +206,39 @@ $(BUILD)/finish/supply_checked: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/fini
 
 supply-check: $(BUILD)/finish/supply_checked
 
-.PHONY: seed-regression supply-check
+# the block keeps the outline, pins and pin order of release 1.0, whose floorplan builds from that commit in its
+# own folder and is kept for later checks
+RELEASE := 0522588
+RELEASE_DIR := build/release-1.0
+RELEASE_FLOORPLAN := $(RELEASE_DIR)/$(BASE_BUILD)/floorplan/$(DESIGN).def
+
+$(RELEASE_DIR)/Makefile:
+	rm -rf $(RELEASE_DIR).partial
+	mkdir -p $(RELEASE_DIR).partial/build
+	git archive $(RELEASE) | tar -x -C $(RELEASE_DIR).partial
+	rm -rf $(RELEASE_DIR)
+	mv $(RELEASE_DIR).partial $(RELEASE_DIR)
+
+$(RELEASE_FLOORPLAN): | $(RELEASE_DIR)/Makefile
+	env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_DIR) --no-print-directory THREADS=$(THREADS) PYTHON=$(PYTHON) \
+	  $(BASE_BUILD)/floorplan/$(DESIGN).odb > $(RELEASE_DIR)/floorplan.log 2>&1 \
+	  || (tail -20 $(RELEASE_DIR)/floorplan.log; exit 1)
+
+$(BASE_BUILD)/floorplan/pins_checked: $(BASE_BUILD)/floorplan/$(DESIGN).odb $(RELEASE_FLOORPLAN) scripts/compare_pins.py
+	rm -f $@
+	$(PYTHON) scripts/compare_pins.py $(RELEASE_FLOORPLAN) $(BASE_BUILD)/floorplan/$(DESIGN).def \
+	  > $(BASE_BUILD)/floorplan/pins.log 2>&1; status=$$?; cat $(BASE_BUILD)/floorplan/pins.log; exit $$status
+	touch $@
+
+pin-check: $(BASE_BUILD)/floorplan/pins_checked
+
+# east and north pins at release 1.0's places, which the floorplan holds them to
+frozen-pins: $(RELEASE_FLOORPLAN)
+	{ echo "# written by make frozen-pins from the floorplan of release 1.0 (commit $(RELEASE))"; \
+	  awk -F'\t' 'NR == 1 {print "pin\tlayer\tx_um\ty_um"} $$1 == "east" || $$1 == "north" {print $$2 "\t" $$3 "\t" $$4 "\t" $$5}' \
+	    $(RELEASE_DIR)/$(BASE_BUILD)/floorplan/pin_order.txt; } > flow/$(DESIGN)/frozen_pins.tsv
+
+.PHONY: seed-regression supply-check pin-check frozen-pins
 
 # every bench run on the rtl of release 1.0 and on this rtl, every output port compared at every clock edge
 REFERENCE_COMMIT ?= 0522588
@@ -226,9 +258,55 @@ $(BUILD)/floorplan/power_sources.toml: $(BUILD)/floorplan/$(DESIGN).odb scripts/
 
 power-sources: $(BUILD)/floorplan/power_sources.toml
 
+# workload power of the placed block at the typical corner, with the activity of the workload run; ESTIMATE_SOURCE
+# and ESTIMATE_BUILD point it at another checkout and its build, as power-estimate-release does for release 1.0
+ESTIMATE_SOURCE ?= .
+ESTIMATE_BUILD ?= $(BUILD)
+ESTIMATE_DIR = $(ESTIMATE_BUILD)/power
+ESTIMATE_SCOPE := chiloe_fmx_tb.dut
+ESTIMATE_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ESTIMATE_SOURCE)/design.json")); \
+  print(" ".join("$(ESTIMATE_SOURCE)/" + name for name in d["files"] + d["bench"]["files"]))' 2>/dev/null)
+ESTIMATE_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ESTIMATE_SOURCE)/design.json"))["bench"]["top"])' \
+  2>/dev/null)
+ESTIMATE_PLUSARGS = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ESTIMATE_SOURCE)/design.json")); \
+  print(*[run for run in d["bench"]["plusargs"] if run.split()[0] == "+test=workload"])' 2>/dev/null)
+
+$(ESTIMATE_DIR)/activity.tsv: $(ESTIMATE_SOURCE)/design.json $(ESTIMATE_FILES) scripts/vcd_activity.py
+	@test -n "$(ESTIMATE_FILES)" -a -n "$(ESTIMATE_PLUSARGS)" \
+	  || (echo "no bench or workload run in $(ESTIMATE_SOURCE)/design.json"; exit 1)
+	mkdir -p $(ESTIMATE_DIR)
+	$(call DUMP_SIM_RUN,$(ESTIMATE_FILES),$(ESTIMATE_TOP),$(ESTIMATE_PLUSARGS),$(ESTIMATE_DIR)/workload.vcd) \
+	  > $(ESTIMATE_DIR)/workload.log 2>&1 || (tail -20 $(ESTIMATE_DIR)/workload.log; exit 1)
+	grep -qx "BENCH PASS" $(ESTIMATE_DIR)/workload.log || (tail -20 $(ESTIMATE_DIR)/workload.log; exit 1)
+	$(PYTHON) scripts/vcd_activity.py $(ESTIMATE_DIR)/workload.vcd --scope $(ESTIMATE_SCOPE) --out $@
+	rm -f $(ESTIMATE_DIR)/workload.vcd
+
+# placement by default; ESTIMATE_STAGE=cts adds the clock tree
+ESTIMATE_STAGE ?= place
+ESTIMATE_DB = $(ESTIMATE_BUILD)/$(ESTIMATE_STAGE)/$(DESIGN).odb
+$(ESTIMATE_DIR)/$(ESTIMATE_STAGE).rpt: $(ESTIMATE_DB) $(ESTIMATE_DIR)/activity.tsv scripts/power_estimate.tcl
+	LAYOUT_NETLIST=none LAYOUT_SDC=$(ESTIMATE_SOURCE)/constraints/func.sdc LAYOUT_RESULTS=$(ESTIMATE_BUILD) \
+	  POWER_DB=$< POWER_SDC=$(ESTIMATE_SOURCE)/constraints/func.sdc POWER_ACTIVITY=$(ESTIMATE_DIR)/activity.tsv \
+	  POWER_REGISTERS=$(ESTIMATE_BUILD)/synth/registers.tsv POWER_REPORT=$@ $(PNR_RUN) scripts/power_estimate.tcl \
+	  > $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log 2>&1 || (tail -20 $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log; exit 1)
+
+power-estimate: $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).rpt
+	@grep -h "^power:" $(ESTIMATE_DIR)/$(ESTIMATE_STAGE).log
+	@cat $<
+
+# release 1.0's layout, built in the folder of pin-check
+power-estimate-release: $(RELEASE_DIR)/Makefile
+	env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_DIR) --no-print-directory THREADS=$(THREADS) PYTHON=$(PYTHON) \
+	  $(BASE_BUILD)/$(ESTIMATE_STAGE)/$(DESIGN).odb > $(RELEASE_DIR)/$(ESTIMATE_STAGE).log 2>&1 \
+	  || (tail -20 $(RELEASE_DIR)/$(ESTIMATE_STAGE).log; exit 1)
+	$(MAKE) --no-print-directory power-estimate ESTIMATE_SOURCE=$(RELEASE_DIR) ESTIMATE_BUILD=$(RELEASE_DIR)/$(BASE_BUILD) \
+	  ESTIMATE_STAGE=$(ESTIMATE_STAGE)
+
+.PHONY: power-estimate power-estimate-release
+
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)

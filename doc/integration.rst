@@ -24,6 +24,7 @@ Signal pins are on Metal3 and Metal4, on the edges the plan gives.
      - apb_*, pclk, presetn and scan_* beside the channel between the deskew pairs
 
 The pin order with each pin's layer and position is written by the floorplan stage to ``build/chiloe_fmx/floorplan/pin_order.txt``.
+The pins and their order are those of release 1.0, and the east and north pins, which the pin placer chose for that release, are held at its places since. ``make pin-check`` compares every pin of the floorplan with the floorplan of release 1.0 built from its commit.
 
 Power
 -----

@@ -141,31 +141,52 @@ place_pin -pin_name clk_line -layer $pin_layer_horizontal_edge -location [list $
 place_pin -pin_name rst_line_n -layer $pin_layer_horizontal_edge \
     -location [list [expr {$centre + $ring_pin_pitch}] 0] -force_to_die_boundary
 
-# local stream pins, north, between the equalizer banks
-proc macro_box {name} {
-    set box [[[block] findInst $name] getBBox]
-    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+# host and local pins
+# The pin placer chooses these places from the netlist's connections, so an RTL change can move them. The
+# outline's pins are held at release 1.0's places from frozen_pins, and the placer runs only while they are not.
+if {$pins_frozen} {
+    set table [open $frozen_pins]
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+            continue
+        }
+        lassign [split $line \t] name layer x y
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    close $table
+    foreach bterm [[block] getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} {
+            error "floorplan: pin [$bterm getName] has no place in $frozen_pins"
+        }
+    }
+} else {
+    # local stream pins, north, between the equalizer banks
+    proc macro_box {name} {
+        set box [[[block] findInst $name] getBBox]
+        return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+    set west_bank [macro_box u_equalizer.u_bank_1.u_mem]
+    set east_bank [macro_box u_equalizer.u_bank_2.u_mem]
+    set local_from [expr {[lindex $west_bank 2] + $pin_edge_margin}]
+    set local_to [expr {[lindex $east_bank 0] - $pin_edge_margin}]
+    set_io_pin_constraint -pin_names [get_ports loc_*] -region top:$local_from-$local_to
+
+    # apb, scan and their clock and reset, east, beside the channel between the deskew pairs
+    set lower_pair [macro_box u_deskew.u_buffer_b1.u_mem]
+    set upper_pair [macro_box u_deskew.u_buffer_b0.u_mem]
+    set host_from [expr {[lindex $lower_pair 3] + $pin_edge_margin}]
+    set host_to [expr {[lindex $upper_pair 1] - $pin_edge_margin}]
+    set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_*}] -region right:$host_from-$host_to
+
+    # buses stay in bit order
+    foreach bus {loc_in_data loc_in_channel loc_out_data loc_out_channel apb_paddr apb_pwdata apb_prdata
+                 scan_in scan_out} {
+        set names [lsort -dictionary [lmap port [get_ports $bus*] {get_name $port}]]
+        set_io_pin_constraint -pin_names $names -group -order
+    }
+
+    place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge
 }
-set west_bank [macro_box u_equalizer.u_bank_1.u_mem]
-set east_bank [macro_box u_equalizer.u_bank_2.u_mem]
-set local_from [expr {[lindex $west_bank 2] + $pin_edge_margin}]
-set local_to [expr {[lindex $east_bank 0] - $pin_edge_margin}]
-set_io_pin_constraint -pin_names [get_ports loc_*] -region top:$local_from-$local_to
-
-# apb, scan and their clock and reset, east, beside the channel between the deskew pairs
-set lower_pair [macro_box u_deskew.u_buffer_b1.u_mem]
-set upper_pair [macro_box u_deskew.u_buffer_b0.u_mem]
-set host_from [expr {[lindex $lower_pair 3] + $pin_edge_margin}]
-set host_to [expr {[lindex $upper_pair 1] - $pin_edge_margin}]
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_*}] -region right:$host_from-$host_to
-
-# buses stay in bit order
-foreach bus {loc_in_data loc_in_channel loc_out_data loc_out_channel apb_paddr apb_pwdata apb_prdata scan_in scan_out} {
-    set names [lsort -dictionary [lmap port [get_ports $bus*] {get_name $port}]]
-    set_io_pin_constraint -pin_names $names -group -order
-}
-
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge
 
 # scan flops
 puts "floorplan: [swap_scan_flops] flops swapped for their scan twins"

@@ -66,6 +66,9 @@ set ring_pin_pitch 18.24
 set ring_rx_start 60
 set ring_tx_start 700
 set pin_edge_margin 20
+# the pins that the pin placer put on the east and north edges for release 1.0, held there since
+set pins_frozen 1
+set frozen_pins $flow_dir/frozen_pins.tsv
 
 # routing
 set signal_layers Metal2-Metal5

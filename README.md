@@ -71,6 +71,11 @@ make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of
 make REVISION=eco1 eco-source    # the patched sources of a revision (eco1 or eco2), then
 make REVISION=eco1 handoff       # its gate-level patch, eco stage on the base's database and hand-off views
 make seed-regression   # every bench run of the base and both revisions over seeds 1 to 30
+make pin-check   # every pin of the floorplan, and the pin order on each edge, against release 1.0's floorplan, which
+                 # is built from commit 0522588 in build/release-1.0
+make power-estimate            # workload power of the placed base at the typical corner, by class, from the
+                               # activity of the workload run; ESTIMATE_STAGE=cts takes the clock tree in
+make power-estimate-release    # the same on release 1.0's layout in build/release-1.0
 make signoff     # every stage of the base and both revisions, the three sign-off runs side by side, the project's
                  # own checks and the seed regression; SIGNOFF_JOBS (5) sets the jobs of each sign-off run
 ```
@@ -92,7 +97,7 @@ Build results go to `build/`, which may be a link to a cache folder; a revision 
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, hold, finish, and the revisions' eco stage |
 | `tools/` | everything that names the team's tools: the make include, synthesis script, equivalence job and hooks |
 | `signoff/` | the sign-off configurations of the base and the revisions, the locked limits, the supply feed points and the revisions' frozen-table exceptions (a pending list stands here only while a check misses) |
-| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, clock targets, GDS, hold paths, supply shapes and scan shift, cell counts by class and unit |
+| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, pins, clock targets, GDS, hold paths, supply shapes and scan shift, cell counts by class and unit, the workload's activity and power estimate |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something, with report excerpts in `runs/reports/` |
-| `tests/` | model tests, the gate-level patch's and the supply comparison's tests, proofs of the redundant mutants and the cases written by the project |
+| `tests/` | model tests, the tests of the gate-level patch, the supply and pin comparisons, the report excerpts and the activity reader, proofs of the redundant mutants and the cases written by the project |
