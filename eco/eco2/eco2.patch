@@ -1,7 +1,7 @@
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-25 19:25:19.000000000 +0000
-+++ b/rtl/register_file.sv	2026-12-25 19:47:39.130761628 +0000
-@@ -242,6 +242,10 @@
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
+@@ -244,6 +244,10 @@
      .deskew_events(deskew_events),
      .stream_events(stream_events),
      .mailbox_events(mailbox_events),
