@@ -259,3 +259,65 @@ Model tests and the unit bench named with a revision come with that revision's p
      - serious
      - None in the RTL: the all-zero word is a codeword, and the ring leaves the merge at the next frame's missing sync, as the specification says. The words of that frame after the cut are lost under either rule; the specification's eco1 subsection says so.
      - none
+
+Power changes of release 1.1
+----------------------------
+
+The power chapter of the specification had one review reading with no part in the changes, given the requirements and that chapter, with release 1.0's RTL to work the cases against.
+It found PW-1 to PW-9; the wrappers' change was already in the RTL and was read as it stands.
+make equal-outputs runs every bench run on release 1.0's RTL and on release 1.1's and compares every output port at every clock edge, unknown bits included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW-1
+     - The revision's stage puts a new register on the nearest leaf of its module's registers, and its walk to the clock source passes clock gates. If regs_bank's registers were gated, eco2's sticky flag could land on a leaf that opens only on APB writes, and a failed group with no write in that cycle would leave the flag at zero.
+     - serious
+     - A new register joins only a leaf behind the same clock gates as its module's registers, and regs_bank, which the revisions patch, keeps its free-running clock.
+     - eco2's sign-off (its bench on the final netlist, test=errors, with the flags)
+   * - PW-2
+     - The merge's choice for a group is registered while the group's first word is in stage 3, and a ring can leave the merge up to that cycle. Reading only the chosen ring from offset 3 would take word 3 from the old choice when ring A fails a lane in the next group.
+     - medium
+     - Offsets 0 to 3 of every group are read from both rings and later offsets from the ring in the choose_b register alone, so eco1's rule, inside merge_select, needs no change.
+     - make equal-outputs (test=errors, test=poison, test=ringloss); eco1's bench (test=merge_rule)
+   * - PW-3
+     - The estimates add to 16.2 mW, 1.2 mW under the goal, while the merge's saving is at most 2.7 mW at the workload's read rate, and each gate costs 1.7 uW.
+     - medium
+     - The savings are measured on the routed block by sign-off's power check after each change, and the chapter gives the measured figures.
+     - the power check of each step's run (Power chapter table)
+   * - PW-4
+     - With scan_mode on the test enable every gate is open in capture too, so a stuck-at fault on logic that feeds only a gate's enable escapes a scan test.
+     - medium
+     - None: the architecture puts scan_mode on the test enable, which keeps capture cycles equal to shift for every chain. The enables of the clock gates are therefore not covered by a scan test, which the integration notes say.
+     - none
+   * - PW-5
+     - Keeping the load condition as a hold mux in front of a gated register would put logic between an SRAM and its read register, which the read path's 1.0 ns does not allow, and adds 512 muxes to the syndrome holding registers.
+     - medium
+     - The hold stands where the register's input toggles while the gate is closed. The wrappers' read-data registers, the mailbox words and the error tables take an input that is steady while their gate is closed, and keep none.
+     - equivalence of the final netlist; make equal-outputs
+   * - PW-6
+     - Registers that step every cycle with no load condition (key solver, root search, corrector terms, paired counters) take other values in idle cycles once gated by their unit's activity, so the new RTL's registers differ from release 1.0's.
+     - medium
+     - A gated register may differ inside the block only where no output reads it. Every output port is compared with release 1.0's at every clock edge in all eleven bench runs.
+     - make equal-outputs
+   * - PW-7
+     - Read literally, "a port is enabled only in a cycle whose data is used" lets the equalizer's write-back of zeros be dropped, and a channel dropped and then undropped would play its old word eight frames later.
+     - minor
+     - The rule holds for reads. Every write stays: the sweep, the write-back of zeros, the clearing after a stop and the APB writes of the slot table.
+     - make equal-outputs (test=table)
+   * - PW-8
+     - Synthesis had already removed the read-data registers of write-only ports, so the wrappers' change saves nothing there, and the codeword buffer's port B, read every cycle, gains nothing from its gate.
+     - minor
+     - The chapter says so; the saving comes from the single-port and deskew read ports.
+     - power check
+   * - PW-9
+     - The 3.0 mW estimated for the decoders needs about 40% of lane groups in the workload to carry no error, which the chapter does not state.
+     - minor
+     - The decoders' saving is measured, not estimated.
+     - power check
