@@ -69,6 +69,7 @@ module rx_decoder
   rx_schedule u_schedule (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .group_last(group_last),
     .solver_run(solver_run),
     .slot(slot),
@@ -136,6 +137,7 @@ module rx_decoder
     ) u_solver (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_mode(scan_mode),
       .syndromes(syndromes),
       .solver_run(solver_run),
       .slot(slot),
@@ -182,6 +184,7 @@ module rx_decoder
     rx_lane_corrector u_corrector (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_mode(scan_mode),
       .load(readout_load),
       .lane_fail(lane_fail[lane]),
       .lambda(lambda[lane]),
@@ -194,6 +197,7 @@ module rx_decoder
   rx_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_mode(scan_mode),
     .read_data(read_data),
     .mask(mask),
     .output_start(output_start),

@@ -1,5 +1,6 @@
 module rx_key_solver (
   input  logic            clk,
+  input  logic            scan_mode,
   input  logic            active,
   input  logic [3:0]      phase,
   input  logic [7:0]      first_syndrome,
@@ -81,7 +82,17 @@ module rx_key_solver (
 
   assign length_change = (discrepancy != 8'h00) && ({length, 1'b0} <= 5'(phase));
 
-  always_ff @(posedge clk) begin
+  // iteration registers, clocked in phases 0 to 7 of a lane slot
+  logic update_clk;
+
+  clock_gate u_update_gate (
+    .clk(clk),
+    .enable(load || iterate),
+    .test_enable(scan_mode),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (load) begin
       lambda <= {24'h000000, first_syndrome, 8'h01};
       lambda_before <= 32'h00000001;
@@ -103,19 +114,30 @@ module rx_key_solver (
     end
   end
 
-  // syndrome window, S_r first
+  // Syndrome window, S_r first. Phase 0 fills the window again and omega is taken in
+  // phase 11, so the window and omega_low hold outside the lane slots.
   logic [2:0][7:0] omega_low;
+  logic            window_clk;
 
-  always_ff @(posedge clk) begin
-    window[0] <= next_syndrome;
-    if (phase == 4'd0) begin
-      window[4:1] <= {24'h000000, first_syndrome};
-    end else if (phase == 4'd7) begin
-      window[4:1] <= '0;
-    end else begin
-      window[4:1] <= window[3:0];
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(active),
+    .test_enable(scan_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (active) begin
+      window[0] <= next_syndrome;
+      if (phase == 4'd0) begin
+        window[4:1] <= {24'h000000, first_syndrome};
+      end else if (phase == 4'd7) begin
+        window[4:1] <= '0;
+      end else begin
+        window[4:1] <= window[3:0];
+      end
+      omega_low <= {discrepancy, omega_low[2:1]};
     end
-    omega_low <= {discrepancy, omega_low[2:1]};
   end
 
   assign omega = {discrepancy, omega_low};

@@ -1,6 +1,7 @@
 module rx_lane_corrector (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
   input  logic            load,
   input  logic            lane_fail,
   input  logic [4:0][7:0] lambda,
@@ -33,7 +34,21 @@ module rx_lane_corrector (
     );
   end
 
-  always_ff @(posedge clk) begin
+  // A zero term steps to zero, so the terms of a lane without errors hold until the
+  // next load and their clock can stop.
+  logic stepping;
+  logic term_clk;
+
+  assign stepping = (locator_term[4:1] != '0) || (evaluator_term[3:1] != '0);
+
+  clock_gate u_term_gate (
+    .clk(clk),
+    .enable(load || stepping),
+    .test_enable(scan_mode),
+    .gated_clk(term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     if (load) begin
       locator_term <= lambda;
       evaluator_term <= omega;
@@ -66,22 +81,37 @@ module rx_lane_corrector (
     .inverse(odd_inverse)
   );
 
+  logic       root_next;
   logic       root;
   logic [7:0] root_inverse;
   logic [7:0] root_evaluator;
   logic [7:0] error_value;
+  logic       result_clk;
+
+  assign root_next = correcting && (locator_value == 8'h00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root <= 1'b0;
     end else begin
-      root <= correcting && (locator_value == 8'h00);
+      root <= root_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    root_inverse <= odd_inverse;
-    root_evaluator <= evaluator_value;
+  // error value operands and mask, clocked only around a root
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(root_next || root || (mask != 8'h00)),
+    .test_enable(scan_mode),
+    .gated_clk(result_clk)
+  );
+
+  // the operands load only for a root, the one case in which the mask takes their product
+  always_ff @(posedge result_clk) begin
+    if (root_next) begin
+      root_inverse <= odd_inverse;
+      root_evaluator <= evaluator_value;
+    end
   end
 
   gf_mul u_error_value (
@@ -90,7 +120,7 @@ module rx_lane_corrector (
     .product(error_value)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= '0;
     end else begin

@@ -18,6 +18,16 @@ module rx_locator_table
   output logic [3:0][2:0]                        lane_count
 );
 
+  // lane status, clocked only when a search ends
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(|status_valid),
+    .test_enable(scan_mode),
+    .gated_clk(status_clk)
+  );
+
   // lane k is always served by slice k mod KES_PER_RING
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     localparam int SLICE = lane % KES_PER_RING;
@@ -43,7 +53,7 @@ module rx_locator_table
       stored_omega <= table_omega[SLICE];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge status_clk or negedge rst_n) begin
       if (!rst_n) begin
         fail <= 1'b0;
         count <= '0;

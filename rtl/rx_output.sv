@@ -3,6 +3,7 @@ module rx_output
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
   input  logic [31:0]     read_data,
   input  logic [3:0][7:0] mask,
   input  logic            output_start,
@@ -47,16 +48,30 @@ module rx_output
       cor_data <= '0;
       cor_word <= '0;
       locked <= 1'b0;
-      cor_lane_fail <= '0;
-      cor_count <= '0;
     end else begin
       cor_data <= read_data ^ mask;
       cor_word <= next_word;
       locked <= next_locked;
-      if (output_start) begin
-        cor_lane_fail <= lane_fail;
-        cor_count <= group_count;
-      end
+    end
+  end
+
+  // group status
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(output_start),
+    .test_enable(scan_mode),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cor_lane_fail <= '0;
+      cor_count <= '0;
+    end else if (output_start) begin
+      cor_lane_fail <= lane_fail;
+      cor_count <= group_count;
     end
   end
 
@@ -77,14 +92,22 @@ module rx_output
   assign header_check = (cor_word == 12'd1) && locked && (cor_lane_fail == 4'd0);
   assign next_loaded = next_locked && (loaded || (frame_start && reload));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counter and header registers, clocked at header word 1 and at frame starts
+  logic flywheel_clk;
+
+  clock_gate u_flywheel_gate (
+    .clk(clk),
+    .enable(frame_start || (cor_word == 12'd1)),
+    .test_enable(scan_mode),
+    .gated_clk(flywheel_clk)
+  );
+
+  always_ff @(posedge flywheel_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_seen <= 1'b0;
       header_next <= '0;
       reload <= 1'b0;
-      loaded <= 1'b0;
       cor_frame <= '0;
-      header_mismatch <= 1'b0;
     end else begin
       if (cor_word == 12'd1) begin
         header_seen <= header_check;
@@ -97,6 +120,14 @@ module rx_output
         cor_frame <= reload ? header_next : cor_frame + 16'd1;
         reload <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+      header_mismatch <= 1'b0;
+    end else begin
       loaded <= next_loaded;
       header_mismatch <= header_check && loaded && (header != cor_frame);
     end

@@ -1,6 +1,7 @@
 module rx_root_search (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
   input  logic            load,
   input  logic [4:0][7:0] lambda,
   input  logic [3:0]      length,
@@ -32,16 +33,26 @@ module rx_root_search (
     );
   end
 
-  always_ff @(posedge clk) begin
+  // search registers, clocked from the load to the last block
+  logic search_clk;
+
+  clock_gate u_search_gate (
+    .clk(clk),
+    .enable(load || busy),
+    .test_enable(scan_mode),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (load) begin
       constant_term <= lambda[0];
       term <= lambda[4:1];
-    end else begin
+    end else if (busy) begin
       term <= advanced;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       block <= '0;
@@ -87,8 +98,11 @@ module rx_root_search (
   logic [3:0]         roots_length;
   logic [1:0]         roots_lane;
 
-  always_ff @(posedge clk) begin
-    roots <= root;
+  // roots are counted only in the cycle after a block, so they load only while busy
+  always_ff @(posedge search_clk) begin
+    if (busy) begin
+      roots <= root;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@ module rx_schedule
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       group_last,
   output logic       solver_run,
   output logic [2:0] slot,
@@ -19,8 +20,16 @@ module rx_schedule
 
   logic       running;
   logic [6:0] timer;
+  logic       timer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_timer_gate (
+    .clk(clk),
+    .enable(group_last || running),
+    .test_enable(scan_mode),
+    .gated_clk(timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       timer <= '0;

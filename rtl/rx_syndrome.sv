@@ -43,8 +43,11 @@ module rx_syndrome (
     .gated_clk(holding_clk)
   );
 
+  // the hold keeps D at Q between loads, since the accumulator moves every cycle
   always_ff @(posedge holding_clk) begin
-    syndromes <= next_accumulator;
+    if (group_last) begin
+      syndromes <= next_accumulator;
+    end
   end
 
 endmodule
