@@ -1615,6 +1615,10 @@ def analyse(context):
                                         sink_table(context.reference, reference_simulation, ignored))
             if not mismatch:
                 break
+            if not ports:
+                # with every cut removed the base and its reference are two builds of different sources
+                raise PatchError('the base netlist and its reference disagree with no port cut: ' +
+                                 ', '.join(describe_sink(key) for key in list(mismatch)[:5]))
             wrong = [key for key, port in ports.items() if port.found == 'signature'] or list(ports)
         for key in wrong:
             disagreeing.append(ports.pop(key))
