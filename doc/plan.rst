@@ -341,54 +341,72 @@ Clock gating
 ~~~~~~~~~~~~
 
 A register group that holds its value in most cycles is clocked through its own clock gate, the clock_gate wrapper with scan_mode on the test enable, so that every gate is open in scan mode and every chain shifts.
-The gate's enable is the load condition that the logic already computes, including every synchronous clear, line reset, sweep and APB write that can change the group.
-The load condition also stays inside the register's own process, so that its input holds its output while the group is idle.
-With the enable equal to the load condition, or wider, a gated group takes exactly the values of the free-running one, and a gate enable stuck at one costs power only.
+The gate's enable is the load condition that the logic already computes, including every synchronous clear, line reset, sweep and APB write that can change the group, and the unit's reset, so that a register under a reset held from power-up is reset in simulation too.
+Where a register's input toggles while its gate is closed, the load condition also stays inside the register's own process, so that the input holds the output.
+The syndrome holding registers are such a case.
+The wrappers' read-data registers, the mailbox words and the error tables take an input that is steady while their gate is closed and keep no hold, since a mux between an SRAM and its read register would not fit the read path.
+With the enable equal to the load condition, or wider, a gated register takes the values of the free-running one.
+Registers that stepped every cycle with no load condition, such as the key solver's window and the correctors' terms, are gated by their unit's activity and may hold other values in idle cycles, where no output reads them.
+A gate enable stuck at one costs power only.
 The gate's enable is timed at the slow corner against the gate's own clock pin, which leads the group's flops by the subtree below the gate.
 The tree builder places one subtree below each gate, so a stopped group stops its leaf buffers as well.
+SRAM clock pins always hang on free-running nets above the gate of their read registers.
 
 SRAM accesses
 ~~~~~~~~~~~~~
 
-A port is enabled only in a cycle whose data is used.
-The wrappers register a port's read data only in the cycle after a read, since the macro's output changes on a read alone, and a write-only port has no read-data register.
-The merge reads both rings' deskew buffers only for the words that both are needed for, and for the rest of each group only the ring that merge_select has chosen.
-The codeword buffer skips the parity words, which the transmitter's encoder replaces.
+A read port is enabled only in a cycle whose data is used, and every write stays, the sweep, the equalizer's write-back of zeros and its clearing after a stop included.
+The wrappers register a port's read data only in the cycle after a read, since the macro's output changes on a read alone.
+The merge reads both rings' deskew buffers at offsets 0 to 3 of every group, and from offset 4 only the ring held in choose_b, which takes the group's choice from merge_select while offset 0 is in stage 3.
+The codeword buffers still write and read every word, the parity words included, because the decoder's unit testbench checks the corrected parity words.
 
 Changes and savings
 ~~~~~~~~~~~~~~~~~~~
 
+Each step was measured by sign-off's power check on the routed base built with it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 50 15 15
 
    * - change
-     - estimate, mW
-     - measured
+     - power, mW
+     - saving, mW
+   * - release 1.0
+     - 95.04
+     -
    * - read-data registers of the SRAM wrappers gated on a read
-     - 1.0
-     -
-   * - syndrome holding registers hold their input
-     - 1.6
-     -
-   * - decoder correctors, key solvers and root searches gated by unit activity
-     - 3.0
-     -
-   * - deskew status, lead and frame registers, equalizer and local input registers gated
-     - 1.5
-     -
-   * - register file counters and access registers, slot table and transmitter registers gated
-     - 3.0
-     -
-   * - merge reads only the chosen ring for most of each group
-     - 3.5
-     -
-   * - codeword buffer skips parity words
-     - 0.6
-     -
-   * - clock tree below the new gates
-     - 2.0
-     -
+     - 92.95
+     - 2.09
+   * - deskew, equalizer and local input registers gated; merge reads the chosen ring after offset 3
+     - 85.57
+     - 7.38
+   * - register file, slot table and transmitter registers gated; mailbox word inputs held at zero outside a write
+     - 80.63
+     - 4.94
+   * - decoder correctors, key solvers, root searches and output registers gated; syndrome holding registers hold their input
+     - 74.36
+     - 6.27
+
+.. list-table:: Budget of release 1.1 at the last step
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - class
+     - mW
+     - where
+   * - macros
+     - 36.49
+     - codeword buffers unchanged at 9.2 each; the deskew buffers' reads fell by about half
+   * - sequential
+     - 20.36
+     - about 4,050 of 7,950 flops behind clock gates
+   * - clock tree
+     - 8.87
+     - the free-running part of the tree draws most of it
+   * - combinational
+     - 8.63
+     - up from 7.54, mainly the decoders' hold muxes
 
 Scan
 ----
