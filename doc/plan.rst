@@ -400,10 +400,10 @@ Each step was measured by sign-off's power check on the routed base built with i
      - codeword buffers unchanged at 9.2 each; the deskew buffers' reads fell by about half
    * - sequential
      - 20.36
-     - about 4,050 of 7,950 flops behind clock gates
+     - 5,473 of the 7,833 clk_line flops behind 139 clock gates
    * - clock tree
      - 8.87
-     - the free-running part of the tree draws most of it
+     - 2,075 buffers, of which the 603 on free-running nets draw most of it
    * - combinational
      - 8.63
      - up from 7.54, mainly the decoders' hold muxes
