@@ -306,7 +306,7 @@ power-estimate-release: $(RELEASE_DIR)/Makefile
 
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)
@@ -346,7 +346,7 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
   $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
-  $(BUILD)/finish/supply_checked
+  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:

@@ -43,6 +43,16 @@ $(BUILD)/finish/clock_targets_met: $(BUILD)/finish/clock_targets.sha
 
 clock-targets: $(BUILD)/finish/clock_targets_met
 
+# the tree's shape, and no SRAM clock pin behind a clock gate
+$(BUILD)/finish/clock_tree.txt: $(BUILD)/finish/$(DESIGN).odb scripts/clock_tree_stats.py
+	$(PYTHON) scripts/clock_tree_stats.py $(BUILD)/finish/$(DESIGN).def > $@.partial || (cat $@.partial; exit 1)
+	mv $@.partial $@
+	cat $@
+
+clock-tree: $(BUILD)/finish/clock_tree.txt
+
+signoff: $(BUILD)/finish/clock_tree.txt
+
 # the block draws nothing on TopMetal2, which belongs to the chip
 $(BUILD)/finish/gds_checked: $(BUILD)/finish/$(DESIGN).gds scripts/check_gds.py
 	$(KLAYOUT_PYTHON) scripts/check_gds.py $<
@@ -52,7 +62,7 @@ gds-check: $(BUILD)/finish/gds_checked
 
 signoff: $(BUILD)/finish/clock_targets_met $(BUILD)/finish/gds_checked
 
-.PHONY: clock-targets gds-check
+.PHONY: clock-targets gds-check clock-tree
 
 # hand-off views of the routed block
 # The stages never read the hand-off script, so it stays out of their stamps, and a change to it rebuilds no layout.
