@@ -18,6 +18,10 @@ set cells_before [lmap inst [[block] getInsts] {$inst getName}]
 set masters_before [dict create {*}[concat {*}[lmap inst [[block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]]
 remove_fillers
 global_route -start_incremental
+
+# Slew and load are repaired once more on the routed extraction too, since detours through the decoders' crowded
+# rows left a few nets over the limits that the estimates of global routing kept.
+repair_design
 repair_timing -hold -hold_margin $routed_hold_margin -skip_size_down
 
 # cells that the repair added or resized, and the nets on their pins
