@@ -388,3 +388,24 @@ Each broken input below was run as a scratch copy of the proof with form hold.
 
 The model of the macro restates the kit's behavioural model for the ports that sram_2p drives, without BIST, and was compared with it by reading, not in simulation.
 A collision seen by both copies in the same cycle is taken to give the same word in both.
+
+Release 1.1
+-----------
+
+The power changes of release 1.1 added clock gates and new lines to most units, so the sign-off's draw of 50 mutants changed.
+A whole sign-off of the base at commit 329897e (run release-1.1-check, before the hold stage's slew repair) gave::
+
+  PASS  mutants      2 of 2 items passed, 1358 s
+          note: survivor 4 (all): rtl/ring_tx.sv:469: bit 2 of a constant inverted in 'select_group == 4'(GROUPS - 1)', ...
+          note: control: set aside by rule, without proof, and redrawn: 90. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: survivor 102 (control): rtl/ring_tx.sv:390: u_tx_b.mbx_sent_next stuck at 0 in 'mbx_done || mbx_sent_next', ...
+          note: survivor 109 (control): rtl/apb_slave.sv:40: 'apb_psel && apb_penable' stuck at 1, ...
+          note: survivor 111 (control): rtl/regs_counters.sv:157: u_regs.u_counters.header_mismatch is never reset
+
+Survivors 4, 102 and 109 are release 1.0's 3, 100 and 105 at their new line numbers, and their proofs in tests/formal still stand for the unchanged logic.
+No gate enable stuck at one was drawn, and none survived.
+
+Survivor 111 is new to the draw and is not a power-only mutant.
+Without its reset, HEADER_MISMATCH would read its power-up value after a reset until the first clearing write.
+The bench clears HEADER_MISMATCH over APB before each check of it, so no run reads it between a reset and that write.
+The bench is locked while power is recovered, so the better test, a read of every counter in the first access after each reset, is not written in this job, and the mutant stays listed here; the mutant check passes its bars with it (29 of 30 and 17 of 20 in that run).
