@@ -262,14 +262,16 @@ power-sources: $(BUILD)/floorplan/power_sources.toml
 # and ESTIMATE_BUILD point it at another checkout and its build, as power-estimate-release does for release 1.0
 ESTIMATE_SOURCE ?= .
 ESTIMATE_BUILD ?= $(BUILD)
-ESTIMATE_DIR = $(ESTIMATE_BUILD)/power
+# the bench run whose activity is taken, the workload unless ESTIMATE_TEST names another
+ESTIMATE_TEST ?= workload
+ESTIMATE_DIR = $(ESTIMATE_BUILD)/power$(if $(filter-out workload,$(ESTIMATE_TEST)),-$(ESTIMATE_TEST))
 ESTIMATE_SCOPE := chiloe_fmx_tb.dut
 ESTIMATE_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ESTIMATE_SOURCE)/design.json")); \
   print(" ".join("$(ESTIMATE_SOURCE)/" + name for name in d["files"] + d["bench"]["files"]))' 2>/dev/null)
 ESTIMATE_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(ESTIMATE_SOURCE)/design.json"))["bench"]["top"])' \
   2>/dev/null)
 ESTIMATE_PLUSARGS = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(ESTIMATE_SOURCE)/design.json")); \
-  print(*[run for run in d["bench"]["plusargs"] if run.split()[0] == "+test=workload"])' 2>/dev/null)
+  print(*[run for run in d["bench"]["plusargs"] if run.split()[0] == "+test=$(ESTIMATE_TEST)"])' 2>/dev/null)
 
 $(ESTIMATE_DIR)/activity.tsv: $(ESTIMATE_SOURCE)/design.json $(ESTIMATE_FILES) scripts/vcd_activity.py
 	@test -n "$(ESTIMATE_FILES)" -a -n "$(ESTIMATE_PLUSARGS)" \
@@ -300,7 +302,7 @@ power-estimate-release: $(RELEASE_DIR)/Makefile
 	  $(BASE_BUILD)/$(ESTIMATE_STAGE)/$(DESIGN).odb > $(RELEASE_DIR)/$(ESTIMATE_STAGE).log 2>&1 \
 	  || (tail -20 $(RELEASE_DIR)/$(ESTIMATE_STAGE).log; exit 1)
 	$(MAKE) --no-print-directory power-estimate ESTIMATE_SOURCE=$(RELEASE_DIR) ESTIMATE_BUILD=$(RELEASE_DIR)/$(BASE_BUILD) \
-	  ESTIMATE_STAGE=$(ESTIMATE_STAGE)
+	  ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_TEST=$(ESTIMATE_TEST)
 
 .PHONY: power-estimate power-estimate-release
 
