@@ -27,6 +27,8 @@ The run's summary lines:
 Only about 12 of the run's 17 frames carry payload on each ring.
 The first frames pass in reset, lock and idle frames, so every access rate below is lower than in steady forwarding.
 
+For information, the flow's own power report after the clock-tree stage on release 1.0's layout (``make power-estimate-release ESTIMATE_STAGE=cts``) gave 98.4 mW on the workload and 99.1 mW on the errors run (``ESTIMATE_TEST=errors``), about 3 mW above sign-off, since it has no routed wires; ``runs/power_steps.rst`` compares it with release 1.1.
+
 Where the power goes
 --------------------
 

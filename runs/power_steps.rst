@@ -67,3 +67,26 @@ Margins of 15% on slew and 20% on load for the repair on global routes made it w
 The hold stage now repairs slew and load on the routed block's own extraction before it repairs hold, and routes the changed nets again: 38 cells added or resized, no electrical violation left, setup slack +0.421 ns and hold +0.073 ns in the flow's timing of the finished block (commit 418778f).
 The same run's other checks, bench, gatesim, rtl, equiv, slack, clocks, power, ir, coverage, mutants and lvs among them, passed.
 Its DRC had found nothing in seven of its nine decks when that layout was replaced.
+
+The errors run
+--------------
+
+Sign-off's power check reads the workload alone.
+For information, the flow's own power report after the clock-tree stage (``make power-estimate ESTIMATE_STAGE=cts``, with ``ESTIMATE_TEST=errors`` for the errors run, ``+test=errors +seed=2``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - workload, mW
+     - errors run, mW
+   * - release 1.0 (commit 0522588)
+     - 98.4
+     - 99.1
+   * - release 1.1 base (commit 418778f, the layout of the release)
+     - 82.1
+     - 82.1
+
+The estimate after the clock-tree stage has no routed wires and reads about 3 mW above sign-off on release 1.0 (95.0 mW) and about 8 mW above it on release 1.1.
+The errors run drives more corrections than the workload, and in release 1.1 the extra corrector and solver activity is offset by fewer deskew reads in its error-free frames.
