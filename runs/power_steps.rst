@@ -89,4 +89,4 @@ For information, the flow's own power report after the clock-tree stage (``make 
      - 82.1
 
 The estimate after the clock-tree stage has no routed wires and reads about 3 mW above sign-off on release 1.0 (95.0 mW) and about 8 mW above it on release 1.1.
-The errors run drives more corrections than the workload, and in release 1.1 the extra corrector and solver activity is offset by fewer deskew reads in its error-free frames.
+On release 1.1 the two runs give the same total, split differently: macros 38.4 mW in the errors run against 36.5 mW in the workload, combinational 16.6 against 18.3 mW.
