@@ -127,6 +127,10 @@ def simulate(template, files, top, registers, macros, dut, entry, folder):
     return dump
 
 
+# register groups whose RTL is wider than the layout's flops; their load counts every RTL bit
+WIDER = set()
+
+
 def read_dump(path, registers, macros):
     """Cycles, cycles with a load per group, and per SRAM port the edges with an access, a write and a read."""
     owner = {}
@@ -141,8 +145,11 @@ def read_dump(path, registers, macros):
                 elif name.startswith("group_"):
                     _, index, part = name.split("_")
                     member, bits = registers[int(index)][1][int(part)]
-                    if int(words[2]) != bits:
+                    # synthesis drops bits that are constant or never read, so the RTL may be wider, never narrower
+                    if int(words[2]) < bits:
                         raise Failure(f"{path}: {member} has {words[2]} bits in the RTL and {bits} flops in the layout")
+                    if int(words[2]) > bits:
+                        WIDER.add(member)
                     owner[words[3]] = ("group", int(index))
                 elif name.startswith("sram_"):
                     _, index, port, signal = name.split("_")
@@ -259,6 +266,9 @@ def main():
                     + [f"{results[entry][1][index] / results[entry][0]:.3f}" for entry in entries])
     text.append(list_table("Share of cycles in which a register group loads a new value", ["group", "flops"] + names,
                            rows, [44, 8] + [12] * len(names)))
+    if WIDER:
+        text.append("Wider in the RTL than in the layout, where synthesis dropped constant or unread bits, so that a"
+                    " load counts a change in any RTL bit: " + ", ".join(f"``{name}``" for name in sorted(WIDER)) + ".\n")
     rows = []
     for index, (instance, master, ports) in enumerate(macros):
         for port in ports:
