@@ -32,13 +32,13 @@ Power
 The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
 The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it.
 The chip must connect its grid to every TopMetal1 strap of the block at least every 200 um along the strap (TopVia2 arrays on the crossings), 272 feed points on VDD and 262 on VSS, as signoff/power_sources.toml lists them.
-The block's static drop, 0.12% on VDD and 0.16% on VSS of 1.08 V at 94.7 mW (run signoff-full5), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
+The block's static drop, 0.16% on VDD and 0.20% on VSS of 1.20 V at the typical corner at 74.36 mW on the workload (run release-1.1), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
 
 Clocks and resets
 -----------------
 
 clk_line (8.68 ns) and pclk (20 ns) are asynchronous to each other and enter at the south center and on the east edge.
-The block's trees are built and frozen; the chip sees clk_line with about 1.8 ns of insertion delay at the slow corner.
+The block's trees are built and frozen; the chip sees clk_line with 2.358 ns of insertion delay at the slow corner and 1.222 ns at the fast corner (run release-1.1).
 The port budgets of the ring, local and APB interfaces count from the mean clock arrival at the port registers, so the chip balances its clock to the block's clock pin plus that insertion.
 rst_line_n and presetn are asserted asynchronously and must be held low for at least 100 ns.
 
@@ -55,7 +55,7 @@ Timing views
 
 ``make handoff`` writes the views of the routed and filled block to ``build/chiloe_fmx/handoff/``, with a ``MANIFEST.txt`` that says how each was made and a ``SHA256SUMS``.
 ``make signoff`` rebuilds them, the revisions' views too, from a clean checkout and judges all three databases.
-At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 1 h 41 min on 15 cores in run release-1.0, of which synthesis to the base's hand-off views took about 3 minutes, each revision's build about 2 more beside the base's sign-off run, and the rest was sign-off, with DRC the longest part.
+At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 1 h 36 min on 15 cores in run release-1.1, of which synthesis to the base's hand-off views took about 4 minutes, each revision's build a few more beside the base's sign-off run, and the rest was sign-off, with DRC the longest part.
 The three sign-off runs need most of 48 GB together while they are in DRC, so nothing else heavy should run beside them.
 
 .. list-table::
@@ -98,6 +98,19 @@ The SPEF has no entry for the 220 SRAM data outputs that drive nothing (A_DOUT o
 ``func.sdc`` and ``shift.sdc`` time the block alone, on ``chiloe_fmx.v`` and the SPEF.
 They give each port budget against the clock pin of the register nearest the mean arrival and do not apply at chip level, where the timing model stands in for the block.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 lowers the workload's power from 95.0 mW to 74.36 mW (base), 74.34 mW (eco1) and 74.39 mW (eco2) at the typical corner, with the same function, outline, pins, pin layers, pin positions and pin order as release 1.0, so the chip's floorplan, grid and pin connections stay as they are.
+For the chip the changes are these:
+
+* Timing models: new views for all three databases, from the new layouts. The port budgets are unchanged, and every port still times against the mean clock arrival at its port registers.
+* Insertion delay: clk_line's insertion rises from 2.015 ns to 2.358 ns at the slow corner and from 0.970 ns to 1.222 ns at the fast corner, since about 70% of the registers now sit behind clock gates, each with its own subtree. The deepest sinks are gated registers. The PHY port registers, from whose mean arrival the port budgets count, are clocked 1.722 to 1.971 ns after the clock pin at the slow corner (release 1.0: 1.681 to 1.924 ns), with a spread of 0.249 ns slow and 0.133 ns fast, so the chip's clock balance moves by about 0.04 ns.
+* Power and drop: the block's power on the workload falls by about a fifth. Its worst static drop rises from 0.108% to 0.16% on VDD and from 0.138% to 0.20% on VSS, in the rows just below the codeword buffers, where the decoders now hold more cells; it stays well inside the 3% of the specification.
+* Scan: the eight chains and the shift protocol are those of release 1.0, and they hold 7,926 registers in place of 7,906 (the wrappers' and the merge's read strobes); every clock gate is open while scan_mode is high.
+
+The block's interface, registers, reset behaviour and every output at every clock edge of the bench's runs are those of release 1.0 (``make equal-outputs``).
+
 Revisions
 ---------
 
@@ -111,4 +124,4 @@ A chip that needs both changes needs a third revision built from both patches, w
 The pin order, the abstract's outline and pin shapes, and the integration rules of this chapter hold for all three, so the chip's floorplan and grid do not depend on the choice.
 
 ``make REVISION=eco1 handoff`` (or ``eco2``) writes a revision's views into ``build/eco1/handoff`` (or ``build/eco2/handoff``), the same set as the base's: GDS, abstract LEF, timing models at the slow, typical and fast corners on the SPEF of each, the netlist and the netlist with supply pins, three SPEF files and the SDC of both modes, with ``MANIFEST.txt`` and ``SHA256SUMS``.
-A revision's cell count, equivalence and timing results are in ``runs/revisions.rst``, and the figures of the release run in ``runs/release_1_0.rst``.
+A revision's cell count, equivalence and timing results are in ``runs/revisions.rst``, and the figures of the release runs in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.

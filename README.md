@@ -2,63 +2,66 @@
 
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant RS(240,232) rings that run in opposite directions, deskews and merges them, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
-It is one flat block in IHP SG13G2 at 115.2 MHz (clk_line) with an APB3 register file on pclk, 50,600 placed cells and 15 SRAM macros of 512 x 32 bits.
+It is one flat block in IHP SG13G2 at 115.2 MHz (clk_line) with an APB3 register file on pclk, 54,451 placed cells and 15 SRAM macros of 512 x 32 bits.
 Two revisions ship beside the base: eco1 changes the merge rule, eco2 adds sticky uncorrectable-codeword flags at register 0x030.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed base layout of release 1.0 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
+The picture shows the routed base layout of release 1.1 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 The specification's floorplan chapter has a picture of the placed cells coloured by unit (`doc/placement_units.png`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0522588.
-One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.0, the flow at 4 threads and each sign-off run at 4 jobs) rebuilt the base and both revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1 and eco2, and the project's own checks and the seed regression passed.
+Release 1.1 is commit 1f4ef88.
+It keeps release 1.0's function, outline, pins and pin order and draws 74.36 mW on the workload in place of 95.0 mW, through clock gates on the register groups that hold their value in most cycles, read-data registers of the SRAM wrappers loaded only after a read, and a merge that reads only the chosen ring's deskew buffer for most of each group (the specification's Power chapter, `runs/power_steps.rst`).
+One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.1, the flow at 4 threads and each sign-off run at 4 jobs) rebuilt the base and both revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1 and eco2, and the project's own checks and the seed regression passed.
 `signoff run --release` then passed on each of the three configurations.
-The run, its verdicts and excerpts are recorded in `runs/release_1_0.rst`.
+The run, its verdicts, excerpts and a comparison with release 1.0 are in `runs/release_1_1.rst`.
 
-The RTL is frozen, and a change needs a reason from a report, a review or a failing test; since the previous sign-off one fix went in, named with its failing test (P-4, a second overflow wait after idle frames).
-The outline is the frozen 2,628.96 x 2,022.30 um core in a 2,649.12 x 2,037.42 um die (5.397 mm2), which the locked limits hold as a goal.
-The project's own checks pass on all three layouts: clock targets in both modes, no TopMetal2 shape, the scan shift through every chain of the final netlist, the four-state run, equivalence of each final netlist with its RTL, hold on the base's ten worst endpoints, the revisions' supply shapes against the base's, and the seed regression.
+Release 1.0 (commit 0522588, `runs/release_1_0.rst`) stays the commit to build for its views.
+Every output port of the block equals release 1.0's at every clock edge in all eleven bench runs (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
 Nothing stands in `signoff/pending`.
-Each revision starts from the base's final database and no base cell moves: eco1 adds 23 cells and removes 2, eco2 adds 78 (two flag registers on existing clock leaves and scan chain 0, and one fanout buffer) and removes 26 (sign-off's counts, hold cells included).
-Commits after release 1.0 add its records, this README, the integration notes, a proof in `tests/formal/` and `runs/signoff.csv` as the release run wrote it with `--record`; none changes the RTL, the bench, the constraints or the flow.
 
 | target | limit | base | eco1 | eco2 | source |
 |---|---|---|---|---|---|
-| clk_line setup, slow / fast (func) | >= 0 ns | +0.911 / +2.393 ns | +0.911 / +2.393 ns | +0.912 / +2.393 ns | sign-off slack |
-| hold, fast corner, func / shift | >= 0 ns | +0.034 / +0.034 ns | +0.034 / +0.034 ns | +0.034 / +0.034 ns | sign-off slack |
-| shift setup at 40 ns, slow | >= 0 ns | +18.736 ns | +18.736 ns | +18.736 ns | sign-off slack |
-| PHY port-register spread, slow / fast | <= 0.6 ns | 0.244 / 0.132 ns | 0.244 / 0.132 ns | 0.244 / 0.132 ns | `make clock-targets` |
-| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.015 / 0.970 ns | 2.015 / 0.970 ns | 2.015 / 0.970 ns | `make clock-targets` |
-| static IR drop per rail, VDD / VSS | <= 3% | 0.108% / 0.138% | 0.108% / 0.138% | 0.108% / 0.138% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
+| power on the workload, typical corner | <= 80 mW | 74.36 mW | 74.34 mW | 74.39 mW | sign-off power (release 1.0: 95.0 / 95.0 / 95.1) |
+| clk_line setup, slow / fast (func) | >= 0 ns | +0.497 / +2.402 ns | +0.497 / +2.402 ns | +0.497 / +2.402 ns | sign-off slack |
+| hold, fast corner, func / shift | >= 0 ns | +0.008 / +0.008 ns | +0.008 / +0.008 ns | +0.009 / +0.009 ns | sign-off slack |
+| shift setup at 40 ns, slow | >= 0 ns | +18.768 ns | +18.768 ns | +18.768 ns | sign-off slack |
+| PHY port-register spread, slow / fast | <= 0.6 ns | 0.249 / 0.133 ns | 0.249 / 0.133 ns | 0.249 / 0.133 ns | `make clock-targets` |
+| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.358 / 1.222 ns | 2.358 / 1.222 ns | 2.359 / 1.222 ns | `make clock-targets` |
+| static IR drop per rail, VDD / VSS | <= 3% | 0.16% / 0.20% | 0.16% / 0.20% | 0.16% / 0.20% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
 | one frame per 2,400 cycles per ring | <= 2,400 cycles | 2400 | 2400 | 2400 | bench, workload run |
 | hop latency, fixed | <= 320 cycles | 310 | 310 | 310 | bench, every run |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | die area (outline goal) | 5,397,300 to 5,397,400 um2 | 5,397,370 | 5,397,370 | 5,397,370 | sign-off goals |
-| placed standard cells | estimate about 31,000 | 50,600 | 50,621 | 50,652 | sign-off placement |
-| cells added / moved / resized / removed by the revision | added + moved <= 200 | - | 23 / 0 / 0 / 2 | 78 / 0 / 0 / 26 | sign-off frozen |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 80.0% | sign-off mutants |
-| coverage, lines / branches | >= 90% | 98.0% / 97.0% | 98.0% / 97.0% | 98.1% / 97.0% | sign-off coverage |
+| pins, layers, positions and order | those of release 1.0 | equal | equal | equal | `make pin-check`; the revisions keep the base's pins (sign-off frozen) |
+| placed standard cells | estimate about 31,000 | 54,451 | 54,471 | 54,503 | sign-off placement |
+| cells added / moved / resized / removed by the revision | added + moved <= 200 | - | 22 / 0 / 0 / 2 | 76 / 0 / 0 / 24 | sign-off frozen |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 85.0% | 96.7% / 85.0% | 96.7% / 85.0% | sign-off mutants |
+| coverage, lines / branches | >= 90% | 98.3% / 91.2% | 98.3% / 91.2% | 98.3% / 91.2% | sign-off coverage |
 | bench runs over seeds 1 to 30 | every seed passes | 330 of 330 | 360 of 360 | 330 of 330 | `make seed-regression` |
-| power on the workload | none set | 95.0 mW | 95.0 mW | 95.1 mW | sign-off power |
 
-Every figure comes from run release-1.0, `make signoff` at commit 0522588 (`runs/release_1_0.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run.
+Every figure comes from run release-1.1, `make signoff` at commit 1f4ef88 (`runs/release_1_1.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run; release 1.0's figures are in `runs/release_1_0.rst`.
 The SRAMs have slow, typical and fast Liberty views in the kit, so no figure rests on a typical-only or abstract SRAM view.
 
 ## Open
 
 These are known and not closed; the design review and the records in `runs/` give each one in full.
 
-* The block holds 50,600 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells and the register file holds 1,024 mailbox flops (`runs/cell_budget.rst`, the specification's cell count).
+* The block holds 54,451 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells, the register file holds 1,024 mailbox flops, and release 1.1's hold muxes and clock gates added about 2,800 synthesized cells (`runs/cell_budget.rst`, the specification's cell count).
+* The clock gates take scan_mode on their test enable, as the architecture asks, so every gate is open in capture too and a fault on logic that feeds only a gate's enable is not covered by a scan test (PW-4).
+* Mutant 111 of release 1.1's draw, the reset of the HEADER_MISMATCH counter removed, survives: the locked bench clears that counter before each check of it, and the better test waits for the bench to be unlocked (`runs/mutant_survivors.rst`). The control-mutant figure of eco2 depends on the machine's load through one proof's time limit (`runs/eco2_control_mutants.rst`).
+* The codeword buffers still write and read the parity words, because the decoder's unit bench checks the corrected parity words; skipping them would save about 0.6 mW.
+* A few clock-gated groups spread over several hundred micrometres (the syndrome holding registers, the error tables, a root search), so their gate cannot sit by every flop; the median gate is 17 um from the centre of its registers.
 * Under eco1, a mailbox window that spans two groups can take its words from both rings, so with two senders in one frame the captured message mixes them and firmware keeps one sender per frame (E1-1). A ring cut to zeros in mid-frame wins the rest of that frame's groups under eco1 (E1-11), which no bench run drives.
-* The removed reset of `u_local_in.b_read_q`, a survivor of eco2's mutant draw, changes no port: test=local now drives a line reset in mid-traffic of the local input and checks the first adds after it, and the mutant still passes, because its only effect is one read of entry 0 that nothing takes. A proof in `tests/formal/local_read` shows that it changes no output of local_in where its data are used (`runs/mutant_survivors.rst`).
+* The removed reset of `u_local_in.b_read_q` changes no port; a proof in `tests/formal/local_read` shows it (`runs/mutant_survivors.rst`).
 * The counter wrap of eco2 (E2-12) is checked in the register file's unit bench, since the top-level bench may not reach inside the design to preload a counter. The read that meets a set (E2-3) assumes that a read crosses the APB interface in the same cycles as a write, which holds in the RTL and is not visible at the ports.
 * The bench predicts the mailbox with the base merge rule, so under eco1 a window group that miscorrects on one ring could be expected from the wrong ring; no seed of the regression met that case. No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
 * The register file's unit bench reports four "pready outside an access phase" failures in the four-state simulator, with and without eco2; its own script runs it in Verilator, where it passes.
 * A poisoned codeword that meets one or two more symbol errors on the next link is decoded as valid in about 3% of cases, the code's own miscorrection rate (P-3).
 * The flow extracts with the platform's rule file and sign-off with the kit's: on the same Liberty, sign-off reads the worst hold paths up to about 0.05 ns tighter than the flow's scaled extraction.
-* `make signoff` needs most of 48 GB while its three sign-off runs are in DRC; in an attempt before the release run the kernel killed eco1's sign-off run for lack of memory while CI ran beside it (`runs/release_1_0.rst`).
+* `make signoff` needs most of 48 GB while its three sign-off runs are in DRC; nothing heavy should run beside it.
 
 ## Using the repository
 
@@ -76,6 +79,10 @@ make pin-check   # every pin of the floorplan, and the pin order on each edge, a
 make power-estimate            # workload power of the placed base at the typical corner, by class, from the
                                # activity of the workload run; ESTIMATE_STAGE=cts takes the clock tree in
 make power-estimate-release    # the same on release 1.0's layout in build/release-1.0
+make power-record POWER_RUN=build/signoff/chiloe_fmx   # power by class, unit, register group and macro of a
+                                                       # sign-off run, with the load rates of the register groups
+make equal-outputs   # every bench run on release 1.0's RTL and on this one, every output port at every clock edge
+make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
 make signoff     # every stage of the base and both revisions, the three sign-off runs side by side, the project's
                  # own checks and the seed regression; SIGNOFF_JOBS (5) sets the jobs of each sign-off run
 ```
@@ -83,7 +90,7 @@ make signoff     # every stage of the base and both revisions, the three sign-of
 `.ci/run` installs what it needs and calls `make ci`, which prints a closing line `N passed, N failed`.
 The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1` or `build/eco2`.
-`make signoff` takes about 1 3/4 hours on 15 cores and needs most of 48 GB while the three sign-off runs are in DRC (run release-1.0, `runs/release_1_0.rst`).
+`make signoff` takes about 1 1/2 hours on 15 cores and needs most of 48 GB while the three sign-off runs are in DRC (run release-1.1, `runs/release_1_1.rst`).
 
 ## Layout of the repository
 
