@@ -34,3 +34,5 @@ The record of that run is not on this machine, so the replacing mutant is not na
 So the control-mutant figure of eco2 depends on the machine's load while sign-off runs, through the time limit of one proof.
 Both outcomes are above the bar of 70%, and mutant 93 is listed with the survivors in runs/mutant_survivors.rst.
 The release records give the figure of their own run.
+
+Run release-1.1 (commit 1f4ef88), with the RTL of release 1.1, gave 85.0% for eco2 and for the base and eco1 alike, in both its parts.
