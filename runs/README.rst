@@ -143,3 +143,59 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,632,186 (939,876 of cells); 78 cells added, 26 removed
+   * - `power_release_1_0 <power_release_1_0.rst>`_ (release-1.0)
+     - power record of release 1.0: by class, unit, register group and macro, with load rates
+     - +0.911 (slow, func)
+     - 0.000
+     - +0.034 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,631,618 (939,308 of cells)
+   * - `power_steps <power_steps.rst>`_ (power-step-1 to power-step-4)
+     - routed base after each power change, sign-off power check alone: 92.95, 85.57, 80.63, 74.36 mW
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `power_steps <power_steps.rst>`_ (release-1.1-check, 329897e)
+     - whole sign-off of the base, stopped after every check but DRC had ended: electrical failed (2 slew, 4 load), fixed in the hold stage
+     - +0.421 (flow, slow)
+     - 0.000
+     - +0.073 (flow, fast)
+     - 0
+     - 0 (router), LVS clean, DRC not finished
+     - not recorded
+   * - `clock_tree <clock_tree.rst>`_ (signoff-full5, release-1.0, release 1.1 base)
+     - clk_line tree levels, buffers and insertion: 8 levels 1.628 ns, 10 levels 2.015 ns, 10 levels 2.358 ns
+     - see the runs
+     - see the runs
+     - see the runs
+     - 0
+     - see the runs
+     - see the runs
+   * - `release_1_1 <release_1_1.rst>`_ (release-1.1, base)
+     - clean checkout at 1f4ef88, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.497 (slow, func)
+     - 0.000
+     - +0.008 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,675,561 (983,251 of cells)
+   * - `release_1_1 <release_1_1.rst>`_ (release-1.1, eco1)
+     - clean checkout at 1f4ef88, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.497 (slow, func)
+     - 0.000
+     - +0.008 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,675,726 (983,416 of cells); 22 cells added, 2 removed
+   * - `release_1_1 <release_1_1.rst>`_ (release-1.1, eco2)
+     - clean checkout at 1f4ef88, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.497 (slow, func)
+     - 0.000
+     - +0.009 (fast)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,676,138 (983,828 of cells); 76 cells added, 24 removed
