@@ -3,7 +3,7 @@ Chiloe-FMX design specification
 
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant rings that run in opposite directions, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
-It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with 50,600 placed cells in release 1.0 and 15 SRAM macros of 512 x 32 bits.
+It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with 54,451 placed cells in release 1.1 (50,600 in release 1.0) and 15 SRAM macros of 512 x 32 bits.
 The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test, and the revisions are patches on a copy.
 What is seen at the ports and registers is specified in the Interface chapter; this chapter gives the structure, the budgets and the physical plan.
 
@@ -108,6 +108,7 @@ Cell count
 The requirement estimates about 31,000 placed cells.
 Synthesis gives 38,512 standard cells (2,052 of them buffers that the layout removes), and the routed base holds 51,390, with the size parameter at its smallest (KES_PER_RING = 1).
 The table below counts the base of signoff-full5. The base of release 1.0, timed with sign-off's Liberty and with the deskew fix P-4, has 38,584 synthesized and 50,600 placed cells with the same 7,906 registers (run release-1.0), and it was not counted by unit.
+Release 1.1 adds 97 clock gates, the decoders' hold muxes and the gates' enable logic, for 41,681 synthesized and 54,451 placed cells with 7,926 registers (run release-1.1).
 Each cell is counted to the unit of the registers that it feeds (scripts/unit_picture.py); the clock, reset and scan-enable trees and the port buffers stand apart.
 
 .. list-table::
