@@ -31,6 +31,10 @@ foreach region [[block] getRegions] {
 # before, some 6,000 of them, where the repair after placement needs far fewer.
 global_placement -skip_initial_place -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# spare cells, on the places that global placement left
+source $flow_dir/spares.tcl
+insert_spares $spare_plan
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -47,7 +51,8 @@ check_placement -verbose
 
 # The pin-side registers were held during placement and are free again for the clock tree and repair.
 foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]
+            && ![string match spare_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

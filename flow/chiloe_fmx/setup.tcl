@@ -94,6 +94,10 @@ set tree_fanout 8
 set tree_leaf_cell sg13g2_buf_4
 set tree_trunk_cell sg13g2_buf_8
 
+# spare cells
+set spare_plan $flow_dir/spare_plan.tsv
+set spare_tie_cell sg13g2_tielo
+
 # scan
 set scan_chain_count 8
 set scan_flops {
