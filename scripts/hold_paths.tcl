@@ -1,5 +1,5 @@
 # Hold at the fast corner on named endpoints of a routed block, with the clock arrival at each end of the path.
-# The endpoints are the ten worst of a sign-off run's timing table (HOLD_TABLE), a list (HOLD_ENDPOINTS), or else
+# The endpoints are the ten (or HOLD_COUNT) worst of a sign-off run's timing table (HOLD_TABLE), a list (HOLD_ENDPOINTS), or else
 # the ten worst by this timer.
 source [file join [file dirname [info script]] .. flow chiloe_fmx setup.tcl]
 
@@ -23,7 +23,8 @@ if {[info exists ::env(HOLD_TABLE)]} {
         }
     }
     close $in
-    foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    set count [expr {[info exists ::env(HOLD_COUNT)] ? $::env(HOLD_COUNT) : 10}]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
         lappend endpoints [lindex $row 1]
         set judged([lindex $row 1]) [lindex $row 0]
     }

@@ -32,6 +32,9 @@ foreach corner $corners {
     }
 }
 set rc_script $platform/setRC.tcl
+# The platform's technology LEF gives a resistance for Cont alone, so extraction took the vias as shorts, and the
+# clock arrived earlier at SRAMs and ports' registers than sign-off reads it. These are sign-off's ohms per cut.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set corner_capacitance_scale(slow) 1.12
 set corner_capacitance_scale(fast) 0.88
 # the clocks' hold uncertainty in the constraints, which the SRAMs' repair margin replaces for a while

@@ -291,7 +291,7 @@ proc raise_late_macro_clocks {detached fanout margin} {
 # Hold repair with a small margin at register inputs and a larger one at SRAM inputs, whose hold reads worse at
 # sign-off than on the flow's wires. The SRAMs' extra margin stands as hold uncertainty on their clock pins for
 # the repair alone.
-proc repair_hold_margins {register_margin sram_margin clock_hold_uncertainty} {
+proc repair_hold_margins {register_margin sram_margin clock_hold_uncertainty args} {
     set sram_clock_pins {}
     foreach inst [[block] getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -305,13 +305,16 @@ proc repair_hold_margins {register_margin sram_margin clock_hold_uncertainty} {
     }
     set extra [expr {$clock_hold_uncertainty + $sram_margin - $register_margin}]
     set_clock_uncertainty -hold $extra $sram_clock_pins
-    repair_timing -hold -hold_margin $register_margin
+    repair_timing -hold -hold_margin $register_margin {*}$args
     unset_clock_uncertainty -hold $sram_clock_pins
 }
 
 # Sign-off extracts the slow corner with 1.12 times the capacitance and the fast one with 0.88 times, which the
 # estimates do not foretell. Each corner reads the block's own extraction, scaled so in the SPEF's unit.
 proc write_corner_spefs {prefix} {
+    foreach {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $prefix.spef
     foreach corner $::corners {
