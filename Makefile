@@ -31,7 +31,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/chiloe_fmx/*.tsv flow/lib/*.tcl))
 # the base stages never read the revisions' layout scripts
-ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/lib/eco.tcl
+ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_timing.tcl flow/lib/eco.tcl
 FLOW_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS))
 
 # each stage reruns only when its stamp, a hash of what it reads, changes.
@@ -347,7 +347,7 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
-  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/patch/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
+  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
   $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

@@ -1,6 +1,6 @@
 # A revision (eco1, eco2) starts from the base's final database. Its sources are the base's with the patches in
 # eco/REVISION/ applied to a copy, its netlist is synthesized from that copy, and its layout is the eco stage:
-# the base database with the gate-level patch, new cells placed and only their nets routed again.
+# the base database with the gate-level patch on spare cells, and only the changed nets routed again.
 REVISION_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
 ECO_PATCH_SCRIPT := scripts/eco_patch.py
 
@@ -22,11 +22,7 @@ $(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha
 	  --tcl $@ --report $(BUILD)/patch/report.txt --verilog $(BUILD)/patch/patched.v \
 	  > $(BUILD)/patch/patch.log 2>&1 || (tail -30 $(BUILD)/patch/patch.log; exit 1)
 
-# the cells that the patch removes and the registers that it adds, as exceptions of the frozen table
-$(BUILD)/patch/frozen.toml: $(BUILD)/patch/patch.tcl scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $< --revision $(REVISION) > $@
-
-patch: $(BUILD)/patch/patch.tcl $(BUILD)/patch/frozen.toml
+patch: $(BUILD)/patch/patch.tcl
 
 # the eco stage writes the revision's route stage, which the base's hold and finish stages then take
 $(BUILD)/route/inputs.sha: $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb FORCE
@@ -41,6 +37,25 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	test -f $(BUILD)/route/$(DESIGN).def
 
 route: $(BUILD)/route/$(DESIGN).odb
+
+# the spare flops that join the clock tree, as exceptions of the frozen table
+$(BUILD)/route/frozen.toml: $(BUILD)/route/$(DESIGN).odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(BUILD)/route/spares_used.tsv --revision $(REVISION) > $@
+
+# masks and nets that the revision changes
+$(BUILD)/finish/mask_changes.txt: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/finish/$(DESIGN).odb scripts/mask_changes.py
+	$(PYTHON) scripts/mask_changes.py $(BASE_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
+	  --nets $(BUILD)/finish/rerouted_nets.txt > $@.partial || (cat $@.partial; exit 1)
+	mv $@.partial $@
+	cat $@
+
+mask-changes: $(BUILD)/finish/mask_changes.txt
+
+.PHONY: mask-changes
+
+# no cell is added after the change, so the hold stage only times the block
+SCRIPT_hold := flow/$(DESIGN)/eco_timing.tcl
+FLOW_SCRIPTS += $(ECO_SCRIPTS)
 
 # the revision's chains and final netlist
 SCAN_CHAINS := $(BUILD)/route/scan_chains.tsv

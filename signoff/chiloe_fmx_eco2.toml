@@ -7,19 +7,19 @@ synth = "build/eco2/synth/chiloe_fmx.v"
 def = "build/eco2/finish/chiloe_fmx.def"
 gds = "build/eco2/finish/chiloe_fmx.gds"
 
-# the revision is a change on the base's final layout
+# the revision is a change in the metal layers of the base's final layout
 [frozen]
 start = "build/chiloe_fmx/finish/chiloe_fmx.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# the grid alone lies on TopMetal1 and its vias; the Metal5 straps are compared by make's supply check
-layers = ["TopMetal1", "TopVia1"]
-reason = "the base cells that the gate-level patch removes and the new registers that join the clock tree, listed in the generated exceptions file"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+# the change reroutes nets on Metal1 to Metal5 and their vias; the Metal5 straps are compared by make's supply check
+layers = ["TopVia1", "TopMetal1"]
+reason = "the spare flops that take the revision's new registers join clock leaves of the base, as listed in the generated exceptions file"
 
 # the revision's own targets
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 200
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 0
 
 # modes
 [[mode]]
@@ -95,7 +95,7 @@ reason = "registers are word-aligned, and the interface specification ignores ad
 committed = "signoff/power_sources.toml"
 built = "build/chiloe_fmx/floorplan/power_sources.toml"
 
-# the exceptions of the frozen table, generated from the gate-level patch
+# the exceptions of the frozen table, generated from the spares that the eco stage used
 [[rebuilt]]
 committed = "signoff/chiloe_fmx_eco2.frozen.toml"
-built = "build/eco2/patch/frozen.toml"
+built = "build/eco2/route/frozen.toml"

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root_dir/flow/lib/layout.tcl
 source $root_dir/flow/lib/eco.tcl
 
-# The revision starts from the base routed database, with the clock tree and the grid frozen.
+# The revision is a change in the metal layers of the routed base alone. Its new gates and registers are spares of
+# the base, the gates that it removes stay in place with their inputs tied, and only the nets whose pins changed
+# are routed again. No cell is added, moved or resized.
 set clock_tree_built 1
 set base_dir [file normalize $::env(ECO_BASE)]
 set_thread_count $thread_count
@@ -13,27 +15,139 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook parasitics
 set report_dir $results_dir/route
 file mkdir $report_dir
+set tie_loads 8
 
-# the patch: new cells and nets, moved pins, dead cells
 source [file normalize $::env(ECO_PATCH)]
 lassign [count_cells] base_cells
-remove_fillers
-set touched [apply_patch $eco_new_nets $eco_new_cells $eco_reconnect $eco_remove_cells]
-global_connect
+set touched {}
 
-# New registers become their scan twins.
-set new_registers [swap_new_registers $eco_new_registers]
+# new nets
+foreach name $eco_new_nets {
+    lappend touched [[odb::dbNet_create [block] [db_name $name]] getName]
+}
 
-set new_cells [lmap entry $eco_new_cells {find_inst [lindex $entry 0]}]
+# patch cells as spare cells, each on the free spare nearest its logic
+set pool [spare_pool]
+set free_before [dict map {master spares} $pool {llength $spares}]
+set cells {}
+foreach entry $eco_new_cells {
+    lassign $entry name master connections
+    lappend cells {*}[spare_cells $name $master $connections $pool]
+}
+foreach cell $cells {
+    foreach {pin net_name} [lindex $cell 2] {
+        if {[lindex $net_name 0] ne "clock" && [find_net $net_name] eq "NULL"} {
+            lappend touched [[odb::dbNet_create [block] [db_name $net_name]] getName]
+        }
+    }
+}
+lassign [assign_spares $cells $pool] assigned pool
+
+# wiring of the spares
+# A used spare leaves its tie nets. Its clock, reset and scan pins, for a flop, are joined below.
+set used {}
+set new_registers {}
+foreach cell $cells {
+    lassign $cell name master connections
+    set spare [dict get $assigned $name]
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && ![is_supply $iterm]} {
+            set tie [untie $iterm]
+            if {$tie ne ""} {
+                lappend touched [$tie getName]
+            }
+        }
+    }
+    foreach {pin net_name} $connections {
+        if {[lindex $net_name 0] eq "clock"} {
+            continue
+        }
+        set net [find_net $net_name]
+        if {$net eq "NULL"} {
+            error "eco: $name/$pin wants the net $net_name, which the base lacks"
+        }
+        [$spare findITerm $pin] connect $net
+        lappend touched [$net getName]
+    }
+    if {[is_flop $spare]} {
+        lappend new_registers [list $spare $name]
+    }
+    lappend used [list $name $master [$spare getName] [[$spare getMaster] getName]]
+}
+
+# moved pins
+foreach entry $eco_reconnect {
+    lassign $entry inst_name pin net_name
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name to reconnect"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend touched [$old getName]
+    }
+    set net [find_net $net_name]
+    if {$net eq "NULL"} {
+        error "eco: $inst_name/$pin wants the net $net_name, which the base lacks"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched [$net getName]
+}
+
+# dead gates
+# Each stays in place with its output open and its inputs on the nearest tie net with room.
+foreach name $eco_remove_cells {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to leave dead"
+    }
+    lassign [inst_center $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [is_supply $iterm]} {
+            continue
+        }
+        lappend touched [$net getName]
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+            set tie [nearest_tie $x $y $tie_loads]
+            if {$tie eq ""} {
+                error "eco: no tie net with room for $name"
+            }
+            $tie setDoNotTouch 0
+            $iterm connect $tie
+            lappend touched [$tie getName]
+        }
+    }
+}
+
+# nets that lost every pin go
+set kept {}
+foreach name [lsort -unique $touched] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    } else {
+        lappend kept $name
+    }
+}
+set touched $kept
 
 # fanout
 # A base net that the patch gives new loads can pass the cells' fanout limit of 8. Its new loads then move behind
-# a buffer of their own, so that the base loads keep their wires and timing.
+# a spare buffer, so that the base loads keep their wires and timing.
 set fanout_limit 8
-set fanout_buffers 0
+set fanout_buffers {}
+set new_cells [dict values $assigned]
 foreach name [lsort -unique $touched] {
     set net [[block] findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || [string match spare_*_tie_* $name]} {
         continue
     }
     set loads 0
@@ -58,54 +172,74 @@ foreach name [lsort -unique $touched] {
     if {$loads - [llength $new_loads] + 1 > $fanout_limit} {
         error "eco: net $name has $loads loads, and its base loads alone pass the limit behind a buffer"
     }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_2] eco_fanout_$fanout_buffers]
-    set buffered [odb::dbNet_create [block] eco_fanout_net_$fanout_buffers]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_loads {
+        lassign [inst_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $new_loads]
+    set buffer [nearest_spare $pool sg13g2_buf_4 [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {$buffer eq ""} {
+        error "eco: no free spare buffer for net $name"
+    }
+    dict set pool sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $pool sg13g2_buf_4] $buffer]
+    $buffer setDoNotTouch 0
+    lappend touched [[untie [$buffer findITerm A]] getName]
+    set buffered [odb::dbNet_create [block] eco_fanout_net_[llength $fanout_buffers]]
     foreach iterm $new_loads {
         $iterm disconnect
         $iterm connect $buffered
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    puts "eco: net $name has $loads loads, [llength $new_loads] of them new, which move behind [$buffer getName]"
-    lappend new_cells $buffer
+    puts "eco: net $name has $loads loads, $count of them new, which move behind [$buffer getName]"
+    lappend fanout_buffers $buffer
+    lappend used [list fanout_$name sg13g2_buf_4 [$buffer getName] sg13g2_buf_4]
     lappend touched [$buffered getName]
-    incr fanout_buffers
 }
-global_connect
-
-# placement
-# New cells start at the middle of the cells that they connect to and are legalized with every base cell held,
-# so that only they move. The merge and register-file region was placed with room for them.
-place_new_cells $new_cells
-hold_base_cells $new_cells
-detailed_placement
-check_placement -verbose
-release_base_cells
 
 # clock and reset
-# A new register takes a leaf of the tree that already clocks registers of its module, so no clock buffer is added,
-# and a leaf of its reset tree.
-foreach inst $new_registers {
-    lappend touched [[join_clock_leaf $inst $tree_fanout] getName]
+# A spare flop that takes a new register joins a leaf of the tree that already clocks registers of that register's
+# module, and a leaf of its reset tree, so no clock or reset buffer is added.
+foreach entry $new_registers {
+    lassign $entry inst name
+    lappend touched [[join_clock_leaf $inst $tree_fanout $name] getName]
     lappend touched {*}[join_reset_leaf $inst $tree_fanout]
+    puts "eco: register $name on [$inst getName], clock leaf [[[$inst findITerm CLK] getNet] getName]"
 }
 
 # scan
-# Each new register goes into the chain behind its nearest register of the same clock, and the revision's chains
-# are written out for the shift simulation.
+# Each such flop goes into the chain behind its nearest register of the same clock, and the revision's chains are
+# written out for the shift simulation and the hand-off.
 set chains [read_scan_chains $::env(ECO_CHAINS_IN)]
-foreach inst $new_registers {
+foreach entry $new_registers {
+    set inst [lindex $entry 0]
     lassign [insert_into_chain $inst $chains] chains nets
     lappend touched {*}$nets
 }
 write_chain_table $::env(ECO_CHAINS_OUT) $chains
+
+# used spare gates and the tie nets stay held, as in the base
+foreach entry $used {
+    set spare [[block] findInst [lindex $entry 2]]
+    if {![is_flop $spare]} {
+        $spare setDoNotTouch 1
+    }
+}
+foreach net [[block] getNets] {
+    if {[string match spare_*_tie_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # timing on estimated wires, ahead of routing
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/setup_placed.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $report_dir/hold_placed.rpt
 
-# incremental routing of the touched nets
+# routing of the touched nets
 # Every net whose pins changed loses its wires, so that the router connects it anew; the rest keep theirs.
 set touched [lsort -unique $touched]
 global_route -start_incremental
@@ -123,10 +257,6 @@ detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 set_thread_count $thread_count
 set router_markers [count_markers $report_dir/drc.rpt]
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
-
-# fill, as in the base
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement -verbose
 lassign [count_cells] routed_cells fill_cells
 
@@ -134,16 +264,31 @@ save_stage route
 write_corner_spefs $report_dir/routed
 
 # what changed, against the base
+set out [open $report_dir/spares_used.tsv w]
+puts $out "patch_cell\tpatch_master\tspare\tspare_master"
+foreach entry $used {
+    puts $out [join $entry \t]
+}
+close $out
+set by_master [dict create]
+foreach entry $used {
+    dict incr by_master [lindex $entry 3]
+}
 set out [open $report_dir/changes.txt w]
 puts $out "base_cells $base_cells"
 puts $out "final_cells $routed_cells"
-puts $out "new_cells [llength $eco_new_cells]"
-puts $out "removed_cells [llength $eco_remove_cells]"
+puts $out "patch_cells [llength $eco_new_cells]"
+puts $out "spares_used [llength $used]"
+dict for {master count} $by_master {
+    puts $out "spares_used_$master $count of [dict get $free_before $master]"
+}
+puts $out "dead_cells [llength $eco_remove_cells]"
 puts $out "reconnected_pins [llength $eco_reconnect]"
 puts $out "new_registers [llength $new_registers]"
-puts $out "fanout_buffers $fanout_buffers"
+puts $out "fanout_buffers [llength $fanout_buffers]"
 puts $out "touched_nets [llength $touched]"
 close $out
 
-stage_summary route [list cells_routed $routed_cells cells_fill $fill_cells new_cells [llength $eco_new_cells] \
-    removed_cells [llength $eco_remove_cells] antennas_routed $antennas router_markers $router_markers]
+stage_summary route [list cells_routed $routed_cells cells_fill $fill_cells patch_cells [llength $eco_new_cells] \
+    spares_used [llength $used] dead_cells [llength $eco_remove_cells] antennas_routed $antennas \
+    router_markers $router_markers]

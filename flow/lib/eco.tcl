@@ -215,8 +215,10 @@ proc clock_gates_above {iterm} {
 # A new register joins the nearest leaf of the tree with room that already clocks registers of its own module,
 # or else registers of the same clock. No buffer is added. A leaf behind a clock gate counts only for registers
 # behind the same gates, so that a new free-running register never lands on a gated leaf.
-proc join_clock_leaf {inst fanout} {
-    set name [$inst getName]
+proc join_clock_leaf {inst fanout {name ""}} {
+    if {$name eq ""} {
+        set name [$inst getName]
+    }
     set prefix [string range $name 0 [string last . [lindex [split $name \$] 0]]]
     set siblings {}
     foreach other [[block] getInsts] {
@@ -400,4 +402,211 @@ proc join_reset_leaf {inst fanout} {
     $iterm disconnect
     $iterm connect $chosen
     return [list [$root getName] [$chosen getName]]
+}
+
+# spares
+# Cells that the spare set lacks are built of cells that it holds. In each entry, n0 is a new net, and the other
+# names are the pins of the cell that is replaced.
+set spare_equivalents {
+    sg13g2_and2_1   {{sg13g2_nand2_1 {A A B B Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_and3_1   {{sg13g2_nand3_1 {A A B B C C Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_and4_1   {{sg13g2_nand4_1 {A A B B C C D D Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_or2_1    {{sg13g2_nor2_1 {A A B B Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_or3_1    {{sg13g2_nor3_1 {A A B B C C Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_or4_1    {{sg13g2_nor4_1 {A A B B C C D D Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_nand2b_1 {{sg13g2_inv_1 {A A_N Y n0}} {sg13g2_nand2_1 {A n0 B B Y Y}}}
+    sg13g2_nand3b_1 {{sg13g2_inv_1 {A A_N Y n0}} {sg13g2_nand3_1 {A n0 B B C C Y Y}}}
+    sg13g2_nor2b_1  {{sg13g2_inv_1 {A B_N Y n0}} {sg13g2_nor2_1 {A A B n0 Y Y}}}
+    sg13g2_a21o_1   {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1 Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_o21a_1   {{sg13g2_o21ai_1 {A1 A1 A2 A2 B1 B1 Y n0}} {sg13g2_inv_1 {A n0 Y X}}}
+    sg13g2_buf_1    {{sg13g2_buf_4 {A A X X}}}
+    sg13g2_buf_2    {{sg13g2_buf_4 {A A X X}}}
+    sg13g2_dfrbpq_1 {{sg13g2_sdfrbpq_1 {CLK CLK D D RESET_B RESET_B Q Q}}}
+}
+
+# the free spares by cell: every spare gate or flop whose inputs all lie on tie nets
+proc spare_pool {} {
+    set pool [dict create]
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [string match *_tielo_* $name]} {
+            continue
+        }
+        dict lappend pool [[$inst getMaster] getName] $inst
+    }
+    return $pool
+}
+
+# a patch cell as cells of the spare set: a list of {name master connections}
+proc spare_cells {name master connections pool} {
+    if {[dict exists $pool $master]} {
+        return [list [list $name $master $connections]]
+    }
+    set weaker [regsub {_[0-9]+$} $master _1]
+    if {$weaker ne $master} {
+        return [spare_cells $name $weaker $connections $pool]
+    }
+    if {![dict exists $::spare_equivalents $master]} {
+        error "eco: no spare cell or equivalent for $name ($master)"
+    }
+    array set pin_net $connections
+    set pin_net(n0) ${name}_n0
+    set cells {}
+    set parts [dict get $::spare_equivalents $master]
+    set index 0
+    foreach part $parts {
+        lassign $part part_master pins
+        set part_connections {}
+        foreach {pin source} $pins {
+            if {[info exists pin_net($source)]} {
+                lappend part_connections $pin $pin_net($source)
+            }
+        }
+        set part_name [expr {[llength $parts] == 1 ? $name : "${name}_$index"}]
+        lappend cells {*}[spare_cells $part_name $part_master $part_connections $pool]
+        incr index
+    }
+    return $cells
+}
+
+# the mean place of the base cells, ports and placed new cells on a cell's nets, leaving out nets of more than
+# 16 pins; net_cells names the new cells on each net, and assigned their spares so far
+proc target_place {name connections net_cells assigned} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach {pin net_name} $connections {
+        if {[lindex $net_name 0] eq "clock"} {
+            continue
+        }
+        set net [find_net $net_name]
+        if {$net ne "NULL" && [llength [$net getITerms]] <= 16} {
+            foreach iterm [$net getITerms] {
+                lassign [inst_center [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [pin_center $bterm] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {![dict exists $net_cells $net_name]} {
+            continue
+        }
+        foreach other [dict get $net_cells $net_name] {
+            if {$other ne $name && [dict exists $assigned $other]} {
+                lassign [inst_center [dict get $assigned $other]] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc nearest_spare {pool master x y} {
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $pool $master] {
+        lassign [inst_center $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Each cell takes the free spare of its cell nearest the mean place of what it connects to. Cells that connect only
+# to other new cells wait for those; two more passes move each cell to a nearer free spare once all are placed.
+proc assign_spares {cells pool} {
+    set net_cells [dict create]
+    foreach cell $cells {
+        lassign $cell name master connections
+        foreach {pin net_name} $connections {
+            dict lappend net_cells $net_name $name
+        }
+    }
+    set assigned [dict create]
+    for {set round 0} {$round < 8 && [dict size $assigned] < [llength $cells]} {incr round} {
+        foreach cell $cells {
+            lassign $cell name master connections
+            if {[dict exists $assigned $name]} {
+                continue
+            }
+            set target [target_place $name $connections $net_cells $assigned]
+            if {$target eq ""} {
+                continue
+            }
+            set spare [nearest_spare $pool $master {*}$target]
+            if {$spare eq ""} {
+                error "eco: no free spare $master left for $name"
+            }
+            dict set pool $master [lsearch -all -inline -not -exact [dict get $pool $master] $spare]
+            dict set assigned $name $spare
+        }
+    }
+    if {[dict size $assigned] < [llength $cells]} {
+        error "eco: [expr {[llength $cells] - [dict size $assigned]}] cells have no placed neighbour to start from"
+    }
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach cell $cells {
+            lassign $cell name master connections
+            set spare [dict get $assigned $name]
+            lassign [target_place $name $connections $net_cells $assigned] x y
+            set better [nearest_spare $pool $master $x $y]
+            if {$better eq ""} {
+                continue
+            }
+            lassign [inst_center $spare] spare_x spare_y
+            lassign [inst_center $better] better_x better_y
+            if {abs($better_x - $x) + abs($better_y - $y) < abs($spare_x - $x) + abs($spare_y - $y)} {
+                dict set pool $master [concat [lsearch -all -inline -not -exact [dict get $pool $master] $better] $spare]
+                dict set assigned $name $better
+            }
+        }
+    }
+    return [list $assigned $pool]
+}
+
+# a tied input leaves its tie net; returns the tie net
+proc untie {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    $net setDoNotTouch 0
+    $iterm disconnect
+    return $net
+}
+
+# the tie net with room nearest a place
+proc nearest_tie {x y limit} {
+    set best ""
+    set best_distance 0
+    foreach net [[block] getNets] {
+        if {![string match spare_*_tie_* [$net getName]] || [llength [$net getITerms]] > $limit} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [inst_center [$iterm getInst]] tie_x tie_y
+                set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
 }
