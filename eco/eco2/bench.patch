@@ -465,7 +465,7 @@
    localparam logic [12:0] CORRECTED_A = 13'h040;
    localparam logic [12:0] CORRECTED_B = 13'h044;
    localparam logic [12:0] UNCORRECTABLE_A = 13'h048;
-@@ -640,8 +640,8 @@
+@@ -648,8 +648,8 @@
      write_register(MBX_WINDOW, 32'h0000_0A20);
      expect_register(MBX_WINDOW, 32'h0000_0A20, "MBX_WINDOW");
      expect_register(MBX_CONTROL, 32'd0, "MBX_CONTROL reads zero");
@@ -476,7 +476,7 @@
      for (int i = 0; i < 8; i++) begin
        logic [12:0] unmapped [8];
        unmapped = '{13'h020, 13'h02C, 13'h034, 13'h064, 13'h0FC, 13'h180, 13'h1FC, 13'hFFC};
-@@ -710,6 +710,66 @@
+@@ -718,6 +718,66 @@
      expect_register(CORRECTED_B, 32'(count_b), "CORRECTED_B");
      expect_register(UNCORRECTABLE_A, 32'(failed_a), "UNCORRECTABLE_A");
      expect_register(UNCORRECTABLE_B, 32'(failed_b), "UNCORRECTABLE_B");

@@ -319,18 +319,28 @@ module register_file_tb;
     int          cycles;
   } result_t;
 
-  bit at_edge = 1'b0;
+  // An access starts at once only in the time step in which the master left the bus just after a
+  // pclk rise. A later start waits for the next rise, so that psel never changes in the step of a rise.
+  realtime edge_time = -1.0;
+
+  function automatic bit pclk_rising_now();
+    realtime phase;
+    phase = $realtime - 2.0 * PCLK_HALF * $floor($realtime / (2.0 * PCLK_HALF));
+    return phase > PCLK_HALF - 0.0005 && phase < PCLK_HALF + 0.0005;
+  endfunction
 
   task automatic apb_access(input bit write, input logic [12:0] address, input logic [31:0] data, output result_t result);
     result.data = 32'd0;
     result.error = 1'b0;
     result.cut = 1'b0;
     result.cycles = 2;
-    if (!at_edge) begin
+    if ($realtime != edge_time) begin
       @(posedge pclk);
       #1;
     end
-    at_edge = 1'b0;
+    if (pclk_rising_now()) begin
+      monitor_fail("setup phase starts in the time step of a pclk rise");
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -366,13 +376,13 @@ module register_file_tb;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    at_edge = 1'b1;
+    edge_time = $realtime;
   endtask
 
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge pclk);
     #1;
-    at_edge = 1'b1;
+    edge_time = $realtime;
   endtask
 
   task automatic write_register(input logic [12:0] address, input logic [31:0] data);
@@ -543,7 +553,6 @@ module register_file_tb;
     if (result.cut) begin
       apb_trials_cut++;
     end
-    at_edge = 1'b0;
     apb_access(1'b0, ID, 32'd0, result);
     check(!result.error && !result.cut && result.data == ID_VALUE,
           $sformatf("kind %0d, apb reset after %.1f ns: first access after reset reads %h", kind, delay, result.data));
@@ -574,7 +583,6 @@ module register_file_tb;
         rst_line_n = 1'b1;
       end
     join
-    at_edge = 1'b0;
     apb_access(1'b0, ID, 32'd0, result);
     check(!result.cut && (result.error || result.data == ID_VALUE), "first access after both resets");
     wait_line_ready();
@@ -615,7 +623,7 @@ module register_file_tb;
     @(posedge pclk);
     #1;
     rst_line_n = 1'b1;
-    at_edge = 1'b1;
+    edge_time = $realtime;
     apb_access(1'b0, ID, 32'd0, result);
     check(result.error, "access in the first cycle after the line reset gets pslverr");
     #2000;
@@ -1045,7 +1053,6 @@ module register_file_tb;
       end
     join
     check(result.cut, "table read cut by the apb reset");
-    at_edge = 1'b0;
     apb_access(1'b0, ID, 32'd0, result);
     check(!result.error && result.data == ID_VALUE, $sformatf("access after the cut table read reads %h", result.data));
     read_cycles = 6;
