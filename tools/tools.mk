@@ -13,6 +13,9 @@ EQUIV_SCRIPT = tools/equivalence.py
 SIM_RUN = poppy sim
 # one bench run of the seed regression, with its build also held to one thread
 SEED_SIM_RUN = $(SIM_RUN) -f {files} $(XCHECK_MODELS) -nospecify --top {top} --threads 1 --build-threads 1 {plusargs}
+# one unit bench run: file list, top, seed
+UNIT_SIM_RUN = $(SIM_RUN) -f {files} --timescale 1ns/1ps -nospecify --top {top} --seed {seed} --threads $(THREADS) \
+  --build-threads $(THREADS)
 include tools/scan.mk
 include tools/xcheck.mk
 # one bench run with a value-change dump of the whole design, arrays included: files, top, plusargs, dump
