@@ -182,6 +182,17 @@ revision-benches:
 	  || exit 1; \
 	done
 
+# the register file's unit bench in Verilator and in the four-state simulator; with REVISION, on the revision's copy
+UNIT_SEED ?= 1
+UNIT_DIR := $(CURDIR)/$(BUILD)/unit
+register-file-unit:
+ifneq ($(REVISION),)
+	mkdir -p $(BUILD) && $(MAKE) --no-print-directory REVISION=$(REVISION) eco-source
+endif
+	sh $(if $(REVISION),$(BUILD)/src/)tb/unit/run_register_file.sh $(UNIT_DIR)/register_file $(UNIT_SEED)
+	sh $(if $(REVISION),$(BUILD)/src/)tb/unit/run_register_file.sh $(UNIT_DIR)/register_file_four_state $(UNIT_SEED) \
+	  '$(UNIT_SIM_RUN)'
+
 # every bench run of the base and of each revision over many seeds, side by side
 SEEDS ?= 1-30
 SEED_JOBS ?= 12
@@ -238,7 +249,7 @@ frozen-pins: $(RELEASE_FLOORPLAN)
 	  awk -F'\t' 'NR == 1 {print "pin\tlayer\tx_um\ty_um"} $$1 == "east" || $$1 == "north" {print $$2 "\t" $$3 "\t" $$4 "\t" $$5}' \
 	    $(RELEASE_DIR)/$(BASE_BUILD)/floorplan/pin_order.txt; } > flow/$(DESIGN)/frozen_pins.tsv
 
-.PHONY: seed-regression supply-check pin-check frozen-pins
+.PHONY: seed-regression supply-check pin-check frozen-pins register-file-unit
 
 # every bench run on the rtl of release 1.0 and on this rtl, every output port compared at every clock edge
 REFERENCE_COMMIT ?= 0522588
