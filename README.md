@@ -58,7 +58,6 @@ These are known and not closed; the design review and the records in `runs/` giv
 * The removed reset of `u_local_in.b_read_q` changes no port; a proof in `tests/formal/local_read` shows it (`runs/mutant_survivors.rst`).
 * The counter wrap of eco2 (E2-12) is checked in the register file's unit bench, since the top-level bench may not reach inside the design to preload a counter. The read that meets a set (E2-3) assumes that a read crosses the APB interface in the same cycles as a write, which holds in the RTL and is not visible at the ports.
 * The bench predicts the mailbox with the base merge rule, so under eco1 a window group that miscorrects on one ring could be expected from the wrong ring; no seed of the regression met that case. No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
-* The register file's unit bench reports four "pready outside an access phase" failures in the four-state simulator, with and without eco2; its own script runs it in Verilator, where it passes.
 * A poisoned codeword that meets one or two more symbol errors on the next link is decoded as valid in about 3% of cases, the code's own miscorrection rate (P-3).
 * The flow extracts with the platform's rule file and sign-off with the kit's: on the same Liberty, sign-off reads the worst hold paths up to about 0.05 ns tighter than the flow's scaled extraction.
 * `make signoff` needs most of 48 GB while its three sign-off runs are in DRC; nothing heavy should run beside it.
@@ -83,6 +82,8 @@ make power-record POWER_RUN=build/signoff/chiloe_fmx   # power by class, unit, r
                                                        # sign-off run, with the load rates of the register groups
 make equal-outputs   # every bench run on release 1.0's RTL and on this one, every output port at every clock edge
 make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
+make register-file-unit   # the register file's unit bench in Verilator and in the four-state simulator, at UNIT_SEED;
+                          # with REVISION=eco2 on the revision's patched copy (runs/register_file_four_state.rst)
 make signoff     # every stage of the base and both revisions, the three sign-off runs side by side, the project's
                  # own checks and the seed regression; SIGNOFF_JOBS (5) sets the jobs of each sign-off run
 ```
