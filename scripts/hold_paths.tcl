@@ -57,6 +57,9 @@ set missed 0
 foreach endpoint $endpoints {
     set pin [get_pins -quiet $endpoint]
     if {$pin eq ""} {
+        set pin [get_ports -quiet $endpoint]
+    }
+    if {$pin eq ""} {
         puts "HOLD ERROR: $mode endpoint $endpoint is not in the layout"
         incr missed
         continue
