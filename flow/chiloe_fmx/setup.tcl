@@ -77,8 +77,6 @@ set frozen_pins $flow_dir/frozen_pins.tsv
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
-# a revision's nets, which keeps the base's Metal5 and Via4
-set eco_signal_layers Metal2-Metal5
 
 # power grid
 set rail_width 0.44
