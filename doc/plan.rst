@@ -296,6 +296,95 @@ Local input stays around its buffer at the south center, far from its stream pin
 Deskew and merge keeps about two fifths of its cells in rows along the macro faces in the two channels, and the rest sits west of the center between the deskew pairs, with the register file filling the center east of it.
 The equalizer lines the south face of the north macros and gathers in the gap between them, and the slot-table controller lines the north face of the slot-table macros.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a change of function can be made in the metal and via masks alone.
+Both revisions were sized for this from their gate-level patches of release 1.1, and both are now made on the spares.
+
+.. list-table:: Cells that each patch adds, and the spares they take
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - revision
+     - cells added by the patch (release 1.1)
+     - region
+     - spares taken
+   * - eco1
+     - 21: inv_1 7, o21ai_1 5, a22oi_1 4, nand2b_1 2, nand2_1 1, nand3_1 1, a221oi_1 1
+     - merge, x 1,020 to 1,126 um, y 1,088 to 1,229 um
+     - 23
+   * - eco2
+     - 72: a22oi_1 18, inv_1 12, inv_2 2, and2_1 6, and4_1 5, nand2_1 5, or3_1 4, or3_2 1, nand3_1 4, or2_1 3, nand2b_1 2, nor2_1 2, or4_1 1, or4_2 1, nor2b_1 1, nor3_1 1, nor4_1 1, a21oi_2 1, dfrbpq_1 2, and one fanout buffer
+     - register file and its read path, x 1,167 to 1,671 um, y 839 to 1,293 um, fed by the decoders' failure counts
+     - 97
+
+A cell that the set lacks is built from cells it holds: an AND or OR gate is its NAND or NOR gate and an inverter, a gate with an inverted input takes an inverter ahead of it, a stronger drive takes the drive 1 cell, a register takes a spare scan flop, and a fanout buffer is a spare buf_4.
+After this mapping eco1 takes inv_1 9, o21ai_1 5, a22oi_1 4, nand2_1 3, nand3_1 1 and a221oi_1 1, and eco2 takes inv_1 38, a22oi_1 18, nand2_1 13, nor2_1 6, nor3_1 6, nand4_1 5, nand3_1 4, nor4_1 3, a21oi_1 1, buf_4 1 and sdfrbpq_1 2.
+Because a chip may take both changes and a third of the same kind, the region of the revisions must hold eco1 and eco2 together and eco2 once more: 85 inverters, 40 a22oi, 29 nand2, 12 nor2, 12 nor3, 10 nand4, 9 nand3, 6 nor4, 5 o21ai, 2 a21oi, 1 a221oi, 2 buffers and 4 flops.
+
+The spares stand in clusters on a lattice of 108 x 113.4 um (225 sites by 30 rows), with its first point 54 x 56.7 um inside the core's lower left corner.
+A general cluster stands at every second point in each direction over the core, and a dense cluster at every point inside the region of the revisions, x 960 to 1,728 um and y 756 to 1,360 um.
+A point whose cluster would overlap a macro or its 10 um halo, or leave the core, holds none; otherwise the cluster takes the free sites nearest its point within 27 x 28.35 um.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - cell
+     - general
+     - dense
+   * - inv_1
+     - 2
+     - 4
+   * - nand2_1, nor2_1
+     - 1 each
+     - 2 each
+   * - nand3_1, nand4_1, nor3_1, nor4_1, a21oi_1, a221oi_1
+     - 1 each
+     - 1 each
+   * - a22oi_1, o21ai_1
+     - 1 each
+     - 3 each
+   * - xor2_1, xnor2_1, mux2_1
+     - 1 each
+     - 1 each
+   * - buf_4, dlygate4sd3_1
+     - 1 each
+     - 2 each
+   * - sdfrbpq_1
+     - 1
+     - 1
+   * - tielo
+     - 7
+     - 10
+   * - width of the wider row, two rows high
+     - 41.28 um
+     - 57.12 um
+
+The base holds 99 clusters, 65 general and 34 dense, with 2,122 spare cells and 795 tie cells (run of the base at commit 219838b, make spare-check).
+The 34 dense clusters give 136 inverters, 102 a22oi and o21ai, 68 nand2, nor2, buffers and delay cells, and 34 of each other cell and of flops, which covers the need above.
+Elsewhere a change finds a general cluster within 108 um in x and 113 um in y.
+A first trial with the general cluster at every point of the region (uncommitted, plan of commit 25e7a57) put eco1's chain of eight gates into eight clusters about 110 um apart, and its merge path missed setup by 0.64 ns; with three a22oi and o21ai gates and four inverters to a dense cluster, eco1's 23 spares come from three neighbouring clusters and eco2's 97 from 18, and both revisions keep the base's worst setup path.
+
+The spares are 33,828 um2 of cells (0.64% of the core), 2,917 cells with the ties, and leak about 0.4 uW at the typical corner.
+Their inputs are tied low, so they never switch and add no dynamic power.
+
+Each input of a spare gate or flop is tied low on a tie cell of its own cluster, at most eight inputs to a tie cell, which is the cells' fanout limit, and its output is left open.
+A spare flop has clock, reset, data and both scan pins tied low, so it is held in reset and never clocked, and it is on no clock leaf and no scan chain.
+Gates and tie cells are dont_touch and held FIRM, so that repair never resizes or removes them; the flops are held FIRM but not dont_touch, since a dont_touch flop stops the tree builder.
+The clusters are placed by flow/chiloe_fmx/spares.tcl in the place stage, after global placement and before repair and legalization, on sites that it finds from the rows, the macros and the cells already held.
+scripts/check_spares.py holds the placed spares to the plan in flow/chiloe_fmx/spare_plan.tsv: clusters at every free point and none elsewhere, cells by type, origin within reach, ties and open outputs.
+It runs on the placed and the final DEF before sign-off, and CI runs it on the committed table runs/reports/spares_placed.tsv.
+
+A revision is made on the routed base by the eco stage.
+Each gate of its gate-level patch goes to the free spare of its cell, or of the cells that build it, nearest the mean place of the cells it connects to, and a second pass moves each to a nearer free spare once all are placed.
+The spare leaves its tie nets and takes the patch's nets.
+A gate that the patch removes stays in place with its output open and its inputs moved to the nearest tie net with room.
+A spare flop that takes a new register joins the nearest clock leaf with room that clocks registers of the same module behind the same clock gates, the nearest leaf of its reset tree, and the scan chain behind its nearest register of the same clock, all by metal.
+Only the nets whose pins changed lose their wires and are routed again.
+The block has no metal fill, only filler cells, which are base layers and stay as they are.
+
 Power grid
 ----------
 
@@ -420,7 +509,7 @@ No chain ends on a synchronizer's first stage.
 Revisions
 ---------
 
-Two functional changes follow the base, each on the base routed database with the clock tree and grid frozen, adding or moving at most 200 cells.
+Two functional changes follow the base, each a change of the metal and via masks of the base's routed layout on its spare cells, with no cell added, moved, resized or removed and the clock tree and grid frozen.
 eco1 takes each group from the ring whose group decoded with fewer corrected symbols over its four lanes, ranks a failed group below any decoded one and keeps the last choice on a tie or when both rings failed, with the change held inside merge_select.
 eco2 adds a sticky uncorrectable-codeword flag per ring at register 0x030 (UNCORRECTABLE_FLAGS), set by every failed group that the ring counters take, also when a clearing write of the counter loses its count, and cleared by writing one, with its two registers and their logic held inside regs_bank.
 Both start from the base, so either can ship without the other.
