@@ -359,7 +359,7 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
   $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
-  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt
+  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(BUILD)/finish/mask_changes.txt
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
