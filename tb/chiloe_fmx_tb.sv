@@ -2486,6 +2486,25 @@ module chiloe_fmx_tb;
     reg_expect(REG_UNCORRECTABLE_B, 32'(failed_b), '1, "UNCORRECTABLE_B");
   endtask
 
+  function automatic string counter_name(input int index);
+    case (index)
+      0: return "CORRECTED_A";
+      1: return "CORRECTED_B";
+      2: return "UNCORRECTABLE_A";
+      3: return "UNCORRECTABLE_B";
+      4: return "LOCK_CHANGES";
+      5: return "HEADER_MISMATCH";
+      6: return "DESKEW_EVENTS";
+      7: return "STREAM_EVENTS";
+      default: return "MBX_EVENTS";
+    endcase
+  endfunction
+
+  // the nine counter registers, in address order from CORRECTED_A
+  task automatic counters_expect_zero(input string name);
+    for (int i = 0; i < 9; i++) reg_expect(REG_CORRECTED_A + 13'(4 * i), '0, '1, {counter_name(i), " ", name});
+  endtask
+
   // accesses during the sweep fail, and the first one served must read the ID
   task automatic first_access(input string name);
     logic [31:0] data;
@@ -3173,6 +3192,7 @@ module chiloe_fmx_tb;
     bit error;
     bit done;
     int cut_cycles;
+    int frame_number;
 
     // random start, then both resets at their minimum length
     configure_rings(320);
@@ -3205,12 +3225,46 @@ module chiloe_fmx_tb;
     reg_write(REG_TX_OFFSET, 32'h00000010);
     wait_frames(3);
 
-    // line reset alone in mid-traffic
+    // every counter counts from a clearing write up to the line reset
+    for (int i = 0; i < 9; i++) reg_write(REG_CORRECTED_A + 13'(4 * i), '0);
+    frame_number = current_frame(RING_A) + 1;
+    force_errors(RING_A, frame_number, 4, 0, 3, 1'b0);
+    force_errors(RING_A, frame_number, 6, 0, 6, 1'b0);
+    force_errors(RING_A, frame_number, 6, 1, 6, 1'b0);
+    force_errors(RING_B, frame_number + 1, 3, 2, 2, 1'b0);
+    force_errors(RING_B, frame_number + 1, 5, 2, 6, 1'b0);
+    force_errors(RING_B, frame_number + 1, 5, 3, 6, 1'b0);
+    header_delta_frame[RING_A] = frame_number;
+    header_delta[RING_A] = 5;
+    header_delta_frame[RING_B] = frame_number + 1;
+    header_delta[RING_B] = -3;
+    reg_write(REG_MBX_WINDOW, 32'h0000040A);
+    up_window_base = 10;
+    up_window_length = 4;
+    message_frames[message_count] = frame_number + 1;
+    message_count++;
+    neighbour_mode = NEIGHBOUR_SHORT;
+    neighbour_short = 200;
+    wait_frames(3);
+    neighbour_mode = NEIGHBOUR_FAST;
+
+    // ring B, the later ring, cut and back 280 cycles later, so the timeline steps back for it
+    wait_ring_word(RING_B, 1000);
+    ring_cut(RING_B, MODE_NOISE);
+    wait_frames(6);
+    ring_shift[RING_B] = ring_shift[RING_A] - 600;
+    ring_restore(RING_B, 1'b0);
+    wait_frames(8);
+    for (int i = 0; i < 9; i++) begin
+      reg_read(REG_CORRECTED_A + 13'(4 * i), data);
+      require(data !== 'x && data != '0, {counter_name(i), " counted before the line reset"});
+    end
+
+    // line reset alone in mid-traffic, and every counter read first after it
     line_reset_pulse(100.0);
     first_access("first access after the line reset");
+    counters_expect_zero("after the line reset");
     reg_expect(REG_TX_OFFSET, '0, 32'hFFF, "TX_OFFSET after the line reset");
-    reg_expect(REG_CORRECTED_A, '0, '1, "CORRECTED_A after the line reset");
-    reg_expect(REG_LOCK_CHANGES, '0, '1, "LOCK_CHANGES after the line reset");
     reg_expect(REG_MBX_FRAME, '0, '1, "MBX_FRAME after the line reset");
     reg_expect(REG_MBX_WINDOW, '0, '1, "MBX_WINDOW after the line reset");
     reg_expect(REG_SLOT_TABLE, '0, '1, "SLOT_TABLE after the line reset");

@@ -392,7 +392,7 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2653,7 +2828,7 @@
+@@ -2672,7 +2847,7 @@
        program_channels(phase % 7);
        wait_forwarding(8);
        // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
@@ -401,7 +401,7 @@
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2661,6 +2836,8 @@
+@@ -2680,6 +2855,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -410,7 +410,7 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2826,7 +3003,11 @@
+@@ -2845,7 +3022,11 @@
      logic [31:0] words [16];
      int frame;
      int base;
@@ -422,7 +422,7 @@
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2914,7 +3095,34 @@
+@@ -2933,7 +3114,34 @@
      require(mailbox_predict(base, full, received, lost, held, words), "window of a first group failed on both rings decoded by the bench");
      if (received > captured) $display("window of frame %0d captured, its first group miscorrected on one ring", base);
      mailbox_expect(full, held, words, received, lost, "the first window group failed on both rings");
@@ -457,7 +457,7 @@
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -3030,6 +3238,7 @@
+@@ -3049,6 +3257,7 @@
      wait_frames(17);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
      reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
@@ -465,7 +465,7 @@
      reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
      require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
      status_steady("ring B back");
-@@ -3345,6 +3554,77 @@
+@@ -3399,6 +3608,77 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -543,7 +543,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -3381,7 +3661,10 @@
+@@ -3442,7 +3722,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -555,7 +555,7 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -3447,6 +3730,7 @@
+@@ -3508,6 +3791,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -563,7 +563,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -3463,6 +3747,7 @@
+@@ -3524,6 +3808,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);

@@ -324,8 +324,8 @@
 +    reg_expect(REG_UNCORRECTABLE_FLAGS, 32'h0, '1, "UNCORRECTABLE_FLAGS after clearing ring A");
    endtask
  
-   // accesses during the sweep fail, and the first one served must read the ID
-@@ -2505,7 +2805,7 @@
+   function automatic string counter_name(input int index);
+@@ -2524,7 +2824,7 @@
      reg_expect(REG_ID, CHIP_ID, '1, "ID");
      reg_write(REG_ID, 32'hFFFFFFFF);
      reg_expect(REG_ID, CHIP_ID, '1, "ID after a write");
@@ -334,7 +334,7 @@
      reg_expect(13'h0FC, '0, '1, "unmapped 0x0FC");
      reg_write(13'h0F0, 32'hDEADBEEF);
      reg_expect(13'h0F0, '0, '1, "unmapped 0x0F0 after a write");
-@@ -2580,6 +2880,24 @@
+@@ -2599,6 +2899,24 @@
                             total_failed[RING_A] - failed[RING_A], total_failed[RING_B] - failed[RING_B]);
      reg_expect(REG_HEADER_MISMATCH, '0, '1, "HEADER_MISMATCH after errors outside group 0");
  
@@ -359,7 +359,7 @@
      // group 0 of single frames, one ring at a time, and a group failing on both rings
      counters_clear();
      for (int ring = 0; ring < 2; ring++) begin
-@@ -2617,6 +2935,9 @@
+@@ -2636,6 +2954,9 @@
      require(outcome == "failed" || outcome == "miscorrected", {"group 0 lane 1 failed or miscorrected on ring B with its header hit, ", outcome});
      if (outcome == "miscorrected") $display("group 0 lane 1 of ring B frame %0d miscorrected", base + 2);
      header_mismatch_expect(headers, "HEADER_MISMATCH after headers hit inside failed or miscorrected groups");
@@ -369,7 +369,7 @@
  
      // a decoded header that disagrees with the flywheel
      counters_clear();
-@@ -2641,6 +2962,8 @@
+@@ -2660,6 +2981,8 @@
      status_steady("after errors");
      require(poison_lanes_checked[RING_A] > 0 && poison_lanes_checked[RING_B] > 0, "poisoned lanes on both rings");
      require(streams_checked >= 12 && channels_nonzero > 1500, "local output streams");
@@ -378,7 +378,7 @@
    endtask
  
    task automatic run_skew();
-@@ -2697,6 +3020,7 @@
+@@ -2716,6 +3039,7 @@
      status_steady("ring B lost");
      offset_expect();
      lock_changes_expect();
@@ -386,7 +386,7 @@
      reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS lock changed");
      if (apb_irq !== 1'b1) mismatch("apb_irq low with the lock change enabled and set");
      reg_write(REG_IRQ_STATUS, 32'h2);
-@@ -2711,6 +3035,7 @@
+@@ -2730,6 +3054,7 @@
  
      // reference ring A lost, 8.9 us behind B
      restart_with_skew(-1025, 600.0);
@@ -394,7 +394,7 @@
      program_channels(-1);
      wait_forwarding(8);
      wait_stream_known(6);
-@@ -2719,6 +3044,7 @@
+@@ -2738,6 +3063,7 @@
      wait_frames(7);
      status_steady("ring A lost");
      offset_expect();
@@ -402,15 +402,15 @@
  
      // ring A carries valid idle frames, ring B the audio
      ring_restore(RING_A, 1'b1);
-@@ -3173,6 +3499,7 @@
-     bit error;
+@@ -3193,6 +3519,7 @@
      bit done;
      int cut_cycles;
+     int frame_number;
 +    int base;
  
      // random start, then both resets at their minimum length
      configure_rings(320);
-@@ -3203,7 +3530,13 @@
+@@ -3223,7 +3550,13 @@
      program_channels(2);
      reg_write(REG_IRQ_ENABLE, 32'h2);
      reg_write(REG_TX_OFFSET, 32'h00000010);
@@ -422,9 +422,9 @@
      wait_frames(3);
 +    reg_expect(REG_UNCORRECTABLE_FLAGS, 32'h3, '1, "UNCORRECTABLE_FLAGS before the line reset");
  
-     // line reset alone in mid-traffic
-     line_reset_pulse(100.0);
-@@ -3214,7 +3547,13 @@
+     // every counter counts from a clearing write up to the line reset
+     for (int i = 0; i < 9; i++) reg_write(REG_CORRECTED_A + 13'(4 * i), '0);
+@@ -3268,7 +3601,13 @@
      reg_expect(REG_MBX_FRAME, '0, '1, "MBX_FRAME after the line reset");
      reg_expect(REG_MBX_WINDOW, '0, '1, "MBX_WINDOW after the line reset");
      reg_expect(REG_SLOT_TABLE, '0, '1, "SLOT_TABLE after the line reset");
@@ -438,7 +438,7 @@
      wait_frames(3);
  
      // apb reset alone in mid-traffic, the line domain keeps its registers
-@@ -3223,6 +3562,7 @@
+@@ -3277,6 +3616,7 @@
      apb_reset_pulse(100.0);
      reg_expect(REG_TX_MAILBOX, 32'hCAFE0001, '1, "first access after the apb reset");
      reg_expect(REG_SLOT_TABLE + 13'(4 * 8), table_now[16] | (32'(table_now[17]) << 16), '1, "SLOT_TABLE after the apb reset");
@@ -446,7 +446,7 @@
      wait_frames(2);
  
      // both together, and each released first
-@@ -3343,6 +3683,7 @@
+@@ -3397,6 +3737,7 @@
      wait_frames(6);
      require(poison_lanes_checked[RING_A] == total_failed[RING_A] && poison_lanes_checked[RING_B] == total_failed[RING_B], "poisoned parity on every lane that failed");
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
