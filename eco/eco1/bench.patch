@@ -1,14 +1,15 @@
 --- a/tb/chiloe_fmx_tb.sv
 +++ b/tb/chiloe_fmx_tb.sv
-@@ -134,6 +134,7 @@
+@@ -134,6 +134,8 @@
    int streams_unchecked;
    int channels_checked;
    int channels_nonzero;
 +  int channels_from [2];
++  int zero_channels;
    int offsets_checked;
    int locals_accepted;
    int apb_accesses;
-@@ -203,6 +204,7 @@
+@@ -203,6 +205,7 @@
    logic [31:0] rx_correction [2][HISTORY][FRAME_WORDS];
    int rx_tag [2][HISTORY];
    logic [3:0] rx_fail [2][HISTORY][GROUPS];
@@ -16,15 +17,18 @@
  
    int frame_tag [2][KEPT];
    int frame_mode [2][KEPT];
-@@ -249,6 +251,7 @@
+@@ -249,6 +252,10 @@
    logic [31:0] header_flip_mask [2];
    int message_frames [32];
    int message_count = 0;
 +  int unmarked_frame [2] = '{-1, -1};
++  int second_sender [2] = '{-1, -1};
++  int zero_frame = -1;
++  int zero_ring;
    int up_window_base = 0;
    int up_window_length = 0;
  
-@@ -300,6 +303,18 @@
+@@ -300,6 +307,18 @@
      forced_count++;
    endfunction
  
@@ -43,7 +47,7 @@
    function automatic int error_count(input int ring, input int frame_number, input int group, input int lane, output bit parity_only);
      logic [31:0] h;
      int draw;
-@@ -373,6 +388,7 @@
+@@ -373,6 +392,7 @@
    function automatic logic [31:0] frame_content(input int ring, input int frame_number, input int p);
      bit idle;
      logic [15:0] counter;
@@ -51,18 +55,19 @@
      int c;
      idle = frame_idle[ring][frame_number % KEPT];
      counter = counter_of(frame_number);
-@@ -386,7 +402,9 @@
+@@ -386,7 +406,10 @@
      if (p < CONTROL_FIRST) return audio_word(ring, frame_number, p - AUDIO_FIRST);
      c = p - CONTROL_FIRST;
      if (message_frame(frame_number) && c >= up_window_base && c < up_window_base + up_window_length) begin
 -      return message_word(frame_number, c - up_window_base);
 +      word = message_word(frame_number, c - up_window_base);
++      if (second_sender[ring] == frame_number) word = message_word(frame_number + 65536, c - up_window_base);
 +      if (c == up_window_base && unmarked_frame[ring] == frame_number) word[31] = 1'b0;
 +      return word;
      end
      return control_word(ring, frame_number, c);
    endfunction
-@@ -449,6 +467,7 @@
+@@ -449,6 +472,7 @@
              rx_correction[ring][slot][f][8 * lane +: 8] = rx_correction[ring][slot][f][8 * lane +: 8] ^ result.value[k];
            end
            total_corrected[ring] += longint'(result.count);
@@ -70,7 +75,7 @@
          end
        end
      end
-@@ -516,7 +535,10 @@
+@@ -516,7 +540,10 @@
      slot = frame_number % HISTORY;
      kept = frame_number % KEPT;
      rx_tag[ring][slot] = frame_number;
@@ -82,7 +87,7 @@
      frame_tag[ring][kept] = frame_number;
      frame_mode[ring][kept] = ring_mode[ring];
      frame_idle[ring][kept] = ring_idle[ring] && ring_mode[ring] == MODE_GOOD;
-@@ -855,6 +877,118 @@
+@@ -855,6 +882,118 @@
      return EITHER;
    endfunction
  
@@ -201,7 +206,7 @@
    // runs at each frame start of ring A and settles the frame two back, whose lock states are final by then
    function automatic void frame_tick(input int frame_number);
      int m;
-@@ -919,6 +1053,7 @@
+@@ -919,6 +1058,7 @@
      timeline_tag[kept] = m;
      timeline_history_valid[kept] = timeline_valid;
      timeline_history[kept] = timeline_delay;
@@ -209,7 +214,7 @@
    endfunction
  
    // slot table shadow
-@@ -1673,39 +1808,38 @@
+@@ -1673,39 +1813,38 @@
    int stream_frame;
    int drops_counted;
    logic [31:0] expected_value [CHANNELS];
@@ -272,7 +277,7 @@
    endfunction
  
    function automatic int expected_stream(input int n);
-@@ -1719,12 +1853,15 @@
+@@ -1719,12 +1858,15 @@
      logic [15:0] entry_old;
      logic [15:0] entry_new;
      logic [31:0] word;
@@ -288,7 +293,7 @@
      int distinctive;
  
      // merge state of the source frames, and whether the equalizer was cleared since
-@@ -1736,12 +1873,15 @@
+@@ -1736,12 +1878,15 @@
          if (state[k] == NO) frame_kind[d] = 0;
          else if (state[k] == EITHER && frame_kind[d] != 0) frame_kind[d] = 2;
        end
@@ -306,7 +311,7 @@
        expected_unsure[i] = 1'b0;
        best[i] = -1;
        open[i] = -1;
-@@ -1761,10 +1901,14 @@
+@@ -1761,10 +1906,14 @@
          key = longint'(m) * AUDIO_SLOTS + s;
          kind = frame_kind[delay];
          if (kind == 0) continue;
@@ -322,7 +327,7 @@
          end
          if (kind == 2 && key > open[c]) open[c] = key;
        end
-@@ -1782,9 +1926,12 @@
+@@ -1782,9 +1931,12 @@
      count = 0;
      void'(expected_stream(n));
      for (int c = 0; c < CHANNELS; c++) begin
@@ -337,7 +342,7 @@
        end
      end
      return count;
-@@ -1805,6 +1952,8 @@
+@@ -1805,6 +1957,8 @@
      int closest;
      int fewest;
      int count;
@@ -346,7 +351,7 @@
      if (line_held() || out_begin < line_release_cycle + RESET_SETTLE) begin
        stream_known = 1'b0;
        return;
-@@ -1849,12 +1998,31 @@
+@@ -1849,12 +2003,32 @@
          mismatch($sformatf("loc_out stream of frame %04h followed frame %04h", counter_of(chosen), counter_of(stream_frame)));
        end
      end
@@ -375,10 +380,11 @@
          channels_checked++;
          if (expected_value[c] != '0) channels_nonzero++;
 +        if (expected_value[c] != '0 && expected_ring[c] >= 0) channels_from[expected_ring[c]]++;
++        if (chosen == zero_frame + 1 && expected_value[c] == '0 && expected_ring[c] == zero_ring) zero_channels++;
        end
      end
      if (distinctive > 0 || stream_known) begin
-@@ -2273,6 +2441,13 @@
+@@ -2273,6 +2447,13 @@
      if (!stream_known) mismatch("loc_out streams could not be matched to merged frames");
    endtask
  
@@ -392,7 +398,7 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2672,7 +2847,7 @@
+@@ -2672,7 +2853,7 @@
        program_channels(phase % 7);
        wait_forwarding(8);
        // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
@@ -401,7 +407,7 @@
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2680,6 +2855,8 @@
+@@ -2680,6 +2861,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -410,19 +416,76 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2845,7 +3022,11 @@
+@@ -2792,26 +2975,49 @@
+     require(streams_checked >= 20, "local output streams");
+   endtask
+ 
+-  // Receive mailbox after the marked window of frame m, with both rings in the merge under the base
+-  // rule. A window group sent with five or more errors can miscorrect on a ring, and is then taken
+-  // from that ring as decoded.
++  // Receive mailbox after the marked window of frame m, with both rings taking part. Each window word
++  // comes from the ring that the merge rule takes for its group, so the mark comes from the ring of
++  // the first group, and a failed group counts only on that ring. Where the rule leaves the ring open
++  // the two rings must agree on the word and on the failure, or nothing is predicted.
+   function automatic bit mailbox_predict(input int m, inout bit full, inout int received, inout int lost, inout int held, inout logic [31:0] held_words [16]);
+     int slot;
+     int p;
++    int f;
+     int group;
++    int next;
+     int ring;
++    int set;
++    int taken;
++    int merge;
++    int offer [2];
++    bit together;
+     bit failed;
+     logic [31:0] words [16];
+     slot = m % HISTORY;
+     failed = 1'b0;
+     for (int i = 0; i < 16; i++) words[i] = '0;
+     if (rx_tag[RING_A][slot] != m || rx_tag[RING_B][slot] != m) return 1'b0;
++    merge = merge_state(m);
++    for (int r = 0; r < 2; r++) offer[r] = offer_state(r, m);
++    together = offer[RING_A] == offer[RING_B] && in_step(m);
++    set = choice_entry(m);
++    next = 0;
++    taken = CHOICE_NONE;
+     for (int i = 0; i < window_length; i++) begin
+       p = CONTROL_FIRST + window_base + i;
++      f = word_of(p);
+       group = p / DATA_WORDS;
+-      ring = rx_fail[RING_A][slot][group] != '0 ? RING_B : RING_A;
+-      if (rx_fail[RING_A][slot][group] != '0 && rx_fail[RING_B][slot][group] != '0) failed = 1'b1;
+-      words[i] = rx_word[ring][slot][word_of(p)] ^ rx_correction[ring][slot][word_of(p)];
++      for (; next <= group; next++) set = choice_step(m, next, set, offer[RING_A], offer[RING_B], merge, together, taken);
++      if (taken == CHOICE_A || taken == CHOICE_B) begin
++        ring = taken == CHOICE_B ? RING_B : RING_A;
++      end else if (taken == (CHOICE_A | CHOICE_B) && (rx_word[RING_A][slot][f] ^ rx_correction[RING_A][slot][f]) == (rx_word[RING_B][slot][f] ^ rx_correction[RING_B][slot][f])
++                   && (rx_fail[RING_A][slot][group] != '0) == (rx_fail[RING_B][slot][group] != '0)) begin
++        ring = RING_A;
++      end else begin
++        return 1'b0;
++      end
++      if (rx_fail[ring][slot][group] != '0) failed = 1'b1;
++      words[i] = rx_word[ring][slot][f] ^ rx_correction[ring][slot][f];
+     end
+     if (!words[0][31]) return 1'b1;
+     if (full || failed) begin
+@@ -2845,7 +3051,12 @@
      logic [31:0] words [16];
      int frame;
      int base;
 +    int slot;
 +    int mark_word;
++    bit mixed;
      power_up(1025, 16'h2000);
 +    // drops show at loc_out which ring each group was taken from, since the message words are the same on both
 +    program_channels(-1);
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2933,7 +3114,34 @@
+@@ -2933,7 +3144,58 @@
      require(mailbox_predict(base, full, received, lost, held, words), "window of a first group failed on both rings decoded by the bench");
      if (received > captured) $display("window of frame %0d captured, its first group miscorrected on one ring", base);
      mailbox_expect(full, held, words, received, lost, "the first window group failed on both rings");
@@ -452,12 +515,36 @@
 +      status_expect(32'h0, 32'h80, $sformatf("receive mailbox empty after a window failed on both rings, last choice %s", trial == 0 ? "A" : "B"));
 +      reg_expect(REG_MBX_EVENTS, 32'h00010000, '1, $sformatf("MBX_EVENTS after a window failed on both rings, marked on A, last choice %s", trial == 0 ? "A" : "B"));
 +    end
++
++    // two senders in one frame, ring A carrying the second message
++    // Group 8 is taken from ring A and group 9 from ring B on their counts, and the mailbox then holds
++    // words 0 to 3 of one message and words 4 to 7 of the other.
++    reg_write(REG_MBX_CONTROL, 32'h2);
++    reg_write(REG_MBX_EVENTS, '0);
++    base = current_frame(RING_A) + 2;
++    message_frames[message_count] = base;
++    message_count++;
++    second_sender[RING_A] = base;
++    force_group(RING_B, base, 8, 2);
++    force_group(RING_A, base, 9, 2);
++    wait_frames(4);
++    full = 1'b0;
++    received = 0;
++    lost = 0;
++    require(mailbox_predict(base, full, received, lost, held, words) && full, "window of two senders captured");
++    mixed = 1'b1;
++    for (int i = 0; i < 8; i++) begin
++      if (words[i] != message_word(i < 4 ? base + 65536 : base, i)) mixed = 1'b0;
++    end
++    require(mixed, "words 0 to 3 from ring A's message and 4 to 7 from ring B's");
++    mailbox_expect(full, held, words, received, lost, "a window over groups 8 and 9 from two senders");
++    reg_write(REG_MBX_CONTROL, 32'h2);
      require(messages_sent >= 24, "messages on both rings");
 +    require(channels_nonzero > 5000, "local output streams");
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -3049,6 +3257,7 @@
+@@ -3049,6 +3311,7 @@
      wait_frames(17);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
      reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
@@ -465,7 +552,7 @@
      reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
      require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
      status_steady("ring B back");
-@@ -3399,6 +3608,77 @@
+@@ -3399,6 +3662,95 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -524,6 +611,24 @@
 +    wait_stream_checked(base + 1, 6);
 +    status_steady("ring A rejoined");
 +
++    // ring B cut to zeros in group 3
++    // Its zero groups after the cut win over ring A's corrected groups and reach loc_out as zero words.
++    // Ring B leaves the merge at the next frame, which has no sync.
++    base = current_frame(RING_A) + 2;
++    for (int g = 3; g < GROUPS; g++) force_group(RING_A, base, g, 1);
++    zero_frame = base;
++    zero_ring = RING_B;
++    zero_channels = 0;
++    while (!(current_frame(RING_B) == base && current_word(RING_B) == 800)) @(posedge clk_line);
++    ring_cut(RING_B, MODE_ZERO);
++    wait_frames(2);
++    status_expect(32'h30, 32'h70, "ring B out of the merge in the frame after its cut");
++    wait_stream_checked(base + 2, 6);
++    require(zero_channels >= 130, "zero words of ring B's cut frame taken at loc_out");
++    ring_restore(RING_B, 1'b0);
++    wait_frames(8);
++    status_steady("ring B back after its cut");
++
 +    // the last choice is ring B at the line reset and ring A after it
 +    base = current_frame(RING_A) + 2;
 +    force_group(RING_A, base, 8, 1);
@@ -543,7 +648,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -3442,7 +3722,10 @@
+@@ -3442,7 +3794,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -555,7 +660,7 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -3508,6 +3791,7 @@
+@@ -3508,6 +3863,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -563,11 +668,11 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -3524,6 +3808,7 @@
+@@ -3524,6 +3880,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);
-+    $display("  merge: %0d channels checked from ring A, %0d from ring B", channels_from[RING_A], channels_from[RING_B]);
++    $display("  merge: %0d channels checked from ring A, %0d from ring B, %0d zero words of a cut ring", channels_from[RING_A], channels_from[RING_B], zero_channels);
      $display("  apb: %0d accesses, %0d register checks; %0d frame offsets, %0d messages sent on a ring, %0d received; %0d decodes",
               apb_accesses, registers_checked, offsets_checked, messages_sent, messages_received, decodes);
      if (hop_latency_max >= 0) $display("  hop latency %0d to %0d cycles over the forwarded frames", hop_latency_min, hop_latency_max);
