@@ -240,15 +240,30 @@ frozen-pins: $(RELEASE_FLOORPLAN)
 
 .PHONY: seed-regression supply-check pin-check frozen-pins
 
-# every bench run on the rtl of release 1.0 and on this rtl, every output port compared at every clock edge
-REFERENCE_COMMIT ?= 0522588
+# every bench run of the base and of each revision on the rtl of release 1.1 and on this rtl, every output port
+# compared at every clock edge. Both sides run this bench, and a revision's rtl patch is applied to each side's base.
+REFERENCE_COMMIT ?= 1f4ef88
 EQUAL_DIR := build/equal_outputs
+EQUAL_REFERENCE := $(EQUAL_DIR)/reference
 EQUAL_JOBS ?= 8
+COMPARE_OUTPUTS = $(PYTHON) scripts/compare_outputs.py --reference $(EQUAL_REFERENCE) --candidate . --jobs $(EQUAL_JOBS) \
+  --run '$(SEED_SIM_RUN)' $(if $(EQUAL_ONLY),--only $(EQUAL_ONLY))
+
 equal-outputs:
-	rm -rf $(EQUAL_DIR)/reference && mkdir -p $(EQUAL_DIR)/reference
-	git archive $(REFERENCE_COMMIT) rtl tb design.json | tar -x -C $(EQUAL_DIR)/reference
-	$(PYTHON) scripts/compare_outputs.py --reference $(EQUAL_DIR)/reference --candidate . --out $(EQUAL_DIR)/runs \
-	  --jobs $(EQUAL_JOBS) --run '$(SEED_SIM_RUN)' $(if $(EQUAL_ONLY),--only $(EQUAL_ONLY))
+	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_REFERENCE)
+	git archive $(REFERENCE_COMMIT) rtl tb model tests/model tests/cases design.json eco | tar -x -C $(EQUAL_REFERENCE)
+	for revision in $(REVISIONS); do \
+	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
+	  (cd $(EQUAL_REFERENCE) && $(PYTHON) $(CURDIR)/scripts/eco_source.py --patch eco/$$revision/$$revision.patch --out $$revision/src) \
+	    > $(EQUAL_DIR)/$$revision.source.log 2>&1 || { cat $(EQUAL_DIR)/$$revision.source.log; exit 1; }; \
+	done
+	status=0; \
+	$(COMPARE_OUTPUTS) --name $(DESIGN) --out $(EQUAL_DIR)/runs/$(DESIGN) || status=1; \
+	for revision in $(REVISIONS); do \
+	  $(COMPARE_OUTPUTS) --name $$revision --reference-design $(EQUAL_REFERENCE)/$$revision/src/design.json \
+	    --candidate-design build/$$revision/src/design.json --out $(EQUAL_DIR)/runs/$$revision || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: equal-outputs
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Run the top-level bench on two copies of the RTL and compare every output port at every clock edge.
 
-The bench and its seeds are the same for both, so any difference in a trace is a difference in function.
+Both copies run the candidate's bench with the same seeds, so any difference in a trace is a difference in function.
 """
 
 import argparse
@@ -21,11 +21,13 @@ class Failure(Exception):
 
 
 def read_design(path, root):
+    """The RTL files, the bench files, the bench top and its runs, with the paths taken from root."""
     try:
         with open(path) as handle:
             design = json.load(handle)
-        files = [os.path.join(root, name) for name in design["files"] + design["bench"]["files"]]
-        return files, design["bench"]["top"], design["bench"]["plusargs"]
+        rtl = [os.path.join(root, name) for name in design["files"]]
+        bench = [os.path.join(root, name) for name in design["bench"]["files"]]
+        return rtl, bench, design["bench"]["top"], design["bench"]["plusargs"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Failure(f"cannot read {path}: {error}") from None
 
@@ -68,22 +70,26 @@ def compare(reference, candidate):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="root of the reference copy, with its design.json")
-    parser.add_argument("--candidate", required=True, help="root of the copy under test, with its design.json")
+    parser.add_argument("--reference", required=True, help="root of the reference copy, whose design.json gives its RTL")
+    parser.add_argument("--candidate", required=True, help="root of the copy under test, whose design.json gives its RTL and the bench")
+    parser.add_argument("--reference-design", help="the reference's design.json, paths relative to its root; default ROOT/design.json")
+    parser.add_argument("--candidate-design", help="the candidate's design.json, paths relative to its root; default ROOT/design.json")
+    parser.add_argument("--name", default="", help="printed with the verdict, such as the revision")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--run", default=os.environ.get("SEED_SIM_RUN"),
                         help="simulator command with {files}, {top} and {plusargs}; default $SEED_SIM_RUN")
     parser.add_argument("--only", default="", help="comma-separated +test= names to run, default all")
     args = parser.parse_args()
+    label = f" ({args.name})" if args.name else ""
     try:
         if not args.run:
             raise Failure("no simulator command: give --run or set SEED_SIM_RUN")
-        reference = read_design(os.path.join(args.reference, "design.json"), args.reference)
-        candidate = read_design(os.path.join(args.candidate, "design.json"), args.candidate)
-        if reference[1:] != candidate[1:]:
-            raise Failure("the two copies have different bench tops or runs")
-        runs = reference[2]
+        reference = read_design(args.reference_design or os.path.join(args.reference, "design.json"), args.reference)
+        candidate = read_design(args.candidate_design or os.path.join(args.candidate, "design.json"), args.candidate)
+        # the reference runs the candidate's bench, so a changed bench is compared on the old RTL too
+        bench_files, top, runs = candidate[1:]
+        sides = (("reference", reference[0] + bench_files), ("candidate", candidate[0] + bench_files))
         if args.only:
             wanted = set(args.only.split(","))
             runs = [run for run in runs if re.search(r"\+test=(\w+)", run).group(1) in wanted]
@@ -92,7 +98,7 @@ def main():
         jobs = []
         for run in runs:
             name = re.sub(r"[^\w]+", "_", run).strip("_")
-            for side, (files, top, _) in (("reference", reference), ("candidate", candidate)):
+            for side, files in sides:
                 folder = os.path.abspath(os.path.join(args.out, name, side))
                 jobs.append((name, side, files, top, run.split(), folder, os.path.join(folder, "ports.trace")))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -113,12 +119,12 @@ def main():
             else:
                 print(f"EQUAL  {run}: {lines} clock edges")
     except (Failure, subprocess.TimeoutExpired, OSError) as error:
-        print(f"OUTPUT COMPARISON FAILED: {error}")
+        print(f"OUTPUT COMPARISON FAILED{label}: {error}")
         return 1
     if differing:
-        print(f"OUTPUT COMPARISON FAILED: {differing} of {len(runs)} runs differ")
+        print(f"OUTPUT COMPARISON FAILED{label}: {differing} of {len(runs)} runs differ")
         return 1
-    print(f"OUTPUTS EQUAL: {len(runs)} runs")
+    print(f"OUTPUTS EQUAL{label}: {len(runs)} runs")
     return 0
 
 
