@@ -138,7 +138,7 @@ Model tests and the unit bench named with a revision come with that revision's p
      - Nodes X and Y send in the same frame, and at node N ring A carries Y's message and ring B X's. A window over groups 8 and 9 is taken from A in group 8 and from B in group 9 on their counts, so the mailbox holds a message that no node sent.
      - serious
      - None in the RTL. The choice per group is the customer's rule, and holding one ring for a window needs the window's position, which merge_select does not see, while eco1 is held inside it within 200 cells. The specification states that each word comes from the ring of its group and that two senders in one frame collide under either rule, so firmware keeps to one sender per frame.
-     - test=mailbox for one sender and a window over groups 8 and 9 (base rule), none for two senders
+     - test=mailbox for one sender and a window over groups 8 and 9 (base rule); eco1 bench test=mailbox for two senders in one frame (group 8 taken from ring A and group 9 from ring B on their counts, and the mailbox holds words 0 to 3 of ring A's message and 4 to 7 of ring B's)
    * - E1-2
      - Ring A leads B by 1,100 words and is left out with one overflow, then B's fiber is cut. No rule says whether A takes over.
      - serious
@@ -258,14 +258,14 @@ Model tests and the unit bench named with a revision come with that revision's p
      - Found while writing the eco1 bench: a ring cut to zeros in mid-frame keeps the sync found for that frame, and its all-zero groups decode with no correction, so under eco1 they are taken over the other ring's groups with corrections for the rest of that frame. Under the base rule the same holds for ring A only.
      - serious
      - None in the RTL: the all-zero word is a codeword, and the ring leaves the merge at the next frame's missing sync, as the specification says. The words of that frame after the cut are lost under either rule; the specification's eco1 subsection says so.
-     - none
+     - eco1 bench test=merge_rule (ring B cut to zeros in group 3 while ring A has one correction in each later group: the words of groups 4 to 8 reach loc_out as zero, and STATUS shows ring B out of the merge in the next frame)
 
 Power changes of release 1.1
 ----------------------------
 
 The power chapter of the specification had one review reading with no part in the changes, given the requirements and that chapter, with release 1.0's RTL to work the cases against.
 It found PW-1 to PW-9; the wrappers' change was already in the RTL and was read as it stands.
-make equal-outputs runs every bench run on release 1.0's RTL and on release 1.1's and compares every output port at every clock edge, unknown bits included.
+For release 1.1, make equal-outputs ran every bench run on release 1.0's RTL and on release 1.1's and compared every output port at every clock edge, unknown bits included.
 
 .. list-table::
    :header-rows: 1

@@ -409,3 +409,33 @@ Survivor 111 is new to the draw and is not a power-only mutant.
 Without its reset, HEADER_MISMATCH would read its power-up value after a reset until the first clearing write.
 The bench clears HEADER_MISMATCH over APB before each check of it, so no run reads it between a reset and that write.
 The bench is locked while power is recovered, so the better test, a read of every counter in the first access after each reset, is not written in this job, and the mutant stays listed here; the mutant check passes its bars with it (29 of 30 and 17 of 20 in that run).
+
+Release 1.2
+-----------
+
+Run ``resets`` now checks every counter across its line reset in mid-traffic.
+It clears the nine counter registers over APB and then makes each of them count: corrected and failed lanes and a header counter off the flywheel on both rings, a marked window that is captured, one frame with 200 local inputs in place of 256, and ring B cut for six frames and returned 280 cycles later, which moves the timeline once.
+Each counter must read nonzero before the reset, and the nine reads that follow the first access served after it must return zero.
+The clearing write gives every counter a known value before it counts, so a register that keeps its value through the reset holds a known count in the four-state simulator too, where a register without reset starts unknown.
+
+Mutant 111 was applied by hand to a scratch copy of the RTL, with the assignment in the reset branch of header_mismatch deleted.
+Both simulators fail run ``resets`` with seed 8 at the first read of HEADER_MISMATCH::
+
+  MISMATCH cycle 91424 (793557.4 ns): HEADER_MISMATCH after the line reset reads 00010001, expected 00000000 under mask ffffffff
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - four-state simulator
+     - Verilator
+   * - as committed
+     - passes
+     - passes
+   * - mutant 111
+     - fails, 1 mismatch
+     - fails, 1 mismatch
+
+The run takes 176,868 cycles in place of 135,751, and it passed with seeds 1 to 5 in the base and in both revisions.
+The mutant check of sign-off was not run again, so the verdict of its own draw on mutant 111 is not recorded here.

@@ -1,8 +1,8 @@
-Revision benches: review readings E1-8, E1-9, E2-3 and E2-12
-============================================================
+Revision benches: review readings E1-1, E1-8, E1-9, E1-11, E2-3 and E2-12
+==========================================================================
 
 The bench of a revision is the base bench with the revision's bench patch (eco/eco1/bench.patch, eco/eco2/bench.patch) applied after the revision's own patch.
-Four findings of the revision readings in the design review had no check.
+Six findings of the revision readings in the design review had no check.
 Each now has one in the bench of its revision, and each was seen to fail on a bad input.
 
 .. list-table::
@@ -19,11 +19,21 @@ Each now has one in the bench of its revision, and each was seen to fail on a ba
      - mailbox
      - A message frame whose first window word carries the mark on ring A alone. Group 8 (control words 20 to 23) fails on both rings, and group 7 has one correction on ring B in the first trial and on ring A in the second.
      - MBX_EVENTS reads 0x00010000 after both trials, and the receive mailbox stays empty
+   * - E1-1
+     - eco1
+     - mailbox
+     - Two senders in one frame, with ring A carrying a second message in the window over control words 20 to 27. Group 8 has two corrections on ring B and group 9 two on ring A.
+     - the mailbox holds words 0 to 3 of ring A's message and words 4 to 7 of ring B's, with MBX_FRAME and MBX_EVENTS as for one received message
    * - E1-9
      - eco1
      - alone
      - Ring B alone loses lock at the sync after a frame whose marked window covers control words 241 to 255, so the merge stops after word 249 of the window.
      - the lost half of MBX_EVENTS reads 1, the mailbox stays empty, and MBX_FRAME and the received half are unchanged
+   * - E1-11
+     - eco1
+     - merge_rule
+     - Ring B cut to zeros at word 800 of a frame, in group 3, while ring A has one correction in each of groups 3 to 9.
+     - the 142 channels dropped from groups 4 to 8 of that frame read zero at loc_out, and STATUS shows ring B out of the merge in the next frame
    * - E2-3
      - eco2
      - errors
@@ -44,6 +54,35 @@ One correction in group 7 on ring B leaves the last choice on ring A, so the win
 One correction on ring A leaves it on ring B, whose mark is clear, so nothing is counted.
 The bench requires from its own decoder that groups 7 and 8 decoded as planned and that the marks differ, and the stream check at loc_out sees which ring each of the two groups was taken from.
 Before the trials the mailbox is released and MBX_EVENTS is cleared, so the trials are judged on their own.
+
+Mailbox under eco1's rule (E1-1)
+--------------------------------
+
+The bench predicted the receive mailbox of eco1 with the base rule, taking a window group from ring B only when it failed on ring A.
+It now takes each window word from the ring that eco1's rule takes for its group, the same choice that its stream check uses at loc_out, so the mark comes from the ring of the first group and a group counts as failed only on the ring taken.
+Where the rule leaves the ring open, because the last choice is not known, both rings must carry the same word with the same failure, or the window is not predicted and the run fails with "check did not run".
+
+The window of run ``mailbox`` lies over groups 8 (control words 20 to 23) and 9 (24 to 27).
+In the new trial ring A carries another message than ring B in that frame, as it does at a node between two senders.
+Ring B has two corrections in group 8 and ring A two in group 9, so group 8 comes from ring A and group 9 from ring B whatever the last choice.
+The bench requires its own prediction to hold ring A's words 0 to 3 and ring B's words 4 to 7, and then reads the mailbox.
+The review row keeps firmware to one sender per frame, and the trial checks what the Interface states for two.
+
+Cut to zeros in mid-frame (E1-11)
+---------------------------------
+
+Run ``merge_rule`` drops slot 8k + 1 into channel k with no delay, so loc_out shows the ring taken for every group that holds audio.
+Ring B is cut to zeros at word 800, in group 3, after it has rejoined the merge.
+Its group 3 fails, and its zero groups 4 to 9 decode with no correction, while ring A has one correction in each of groups 3 to 9.
+Under eco1 the zero groups win, so the 142 channels dropped from groups 4 to 8 carry zero in the next merge frame.
+The bench counts those channels as checked and requires at least 130 of them.
+Two frames after the cut STATUS must read 0x30 under mask 0x70, with ring B out of the merge, since its next frame has no sync.
+Ring B is then restored and rejoins before the line reset step of the run.
+
+Both trials are placed in existing runs.
+eco1's design.json already holds twelve runs, the most that the design check of sign-off allows (``bench/runs: 14 runs (at most 12)`` when two are added).
+Run ``mailbox`` grew from 146,357 to 156,288 cycles and run ``merge_rule`` from 118,992 to 147,777.
+With seeds 1 to 5 both runs passed, together with every other run of the three benches (170 simulations in the four-state simulator), and each seed counted the 142 zero words.
 
 Merge stop inside a window (E1-9)
 ---------------------------------
@@ -112,6 +151,7 @@ Seen to fail
 ------------
 
 Each bad input was a scratch copy of the revision's RTL with a fault, or of its bench with a wrong setting, run with the run's seed of design.json (the unit bench with seed 1).
+The base rule also fails the earlier stream checks of both runs, so for the E1-1 and E1-11 rows the scratch bench printed every mismatch in place of the first 30.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +169,18 @@ Each bad input was a scratch copy of the revision's RTL with a fault, or of its 
    * - E1-8, setup
      - bench leaves ring B's mark set, or plans two corrections in group 7
      - ``check did not run: mark set on ring A alone``, ``check did not run: group 7 decoded with one correction on ring B and group 8 failed on both rings``
+   * - E1-1
+     - merge_select with the base rule, in a copy of eco1's RTL
+     - ``RX_MAILBOX after a window over groups 8 and 9 from two senders reads 2e49d0ab, expected 1ba48b01`` (words 4 to 7)
+   * - E1-1
+     - bench that predicts the mailbox with the base rule, on eco1's RTL
+     - ``check did not run: words 0 to 3 from ring A's message and 4 to 7 from ring B's``, then the same four words
+   * - E1-11, words
+     - merge_select with the base rule, in a copy of eco1's RTL
+     - ``loc_out frame 3a26 channel 114: seen 409ac5fd, expected 00000000``, then ``check did not run: zero words of ring B's cut frame taken at loc_out``
+   * - E1-11, status
+     - deskew_ring takes every frame as having its sync, in a copy of eco1's RTL
+     - ``STATUS ring B out of the merge in the frame after its cut reads 0000007f, expected 00000030 under mask 00000070``
    * - E1-9
      - mailbox_rx stops a capture on a merge stop without counting it lost
      - ``MBX_EVENTS lost count after the merge stopped inside the window reads 00000000, expected 00010000 under mask ffff0000``
