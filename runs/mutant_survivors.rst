@@ -414,8 +414,9 @@ Release 1.2
 -----------
 
 Run ``resets`` now checks every counter across its line reset in mid-traffic.
-It clears the nine counter registers over APB and then makes each of them count: corrected and failed lanes and a header counter off the flywheel on both rings, a marked window that is captured, one frame with 200 local inputs in place of 256, and ring B cut for six frames and returned 280 cycles later, which moves the timeline once.
+It clears the nine counter registers over APB and then makes each of them count: corrected and failed lanes and a header counter off the flywheel on both rings, a marked window that is captured, one frame with 200 local inputs in place of 256, and ring B cut for six frames and returned 280 cycles later, which changes its lock twice and moves the timeline once.
 Each counter must read nonzero before the reset, and the nine reads that follow the first access served after it must return zero.
+A scratch bench without the cut of ring B fails with ``check did not run: LOCK_CHANGES counted before the line reset`` and the same for DESKEW_EVENTS.
 The clearing write gives every counter a known value before it counts, so a register that keeps its value through the reset holds a known count in the four-state simulator too, where a register without reset starts unknown.
 
 Mutant 111 was applied by hand to a scratch copy of the RTL, with the assignment in the reset branch of header_mismatch deleted.
@@ -438,4 +439,27 @@ Both simulators fail run ``resets`` with seed 8 at the first read of HEADER_MISM
      - fails, 1 mismatch
 
 The run takes 176,868 cycles in place of 135,751, and it passed with seeds 1 to 5 in the base and in both revisions.
-The mutant check of sign-off was not run again, so the verdict of its own draw on mutant 111 is not recorded here.
+The mutant check of sign-off was run again on the base (``--only mutants``, 4 jobs, 507 s).
+Its survivors are release 1.1's 4, 102 and 109, and mutant 111 is caught by run ``test=resets,seed=8``::
+
+  PASS  mutants      2 of 2 items passed, 507 s
+          note: survivor 4 (all): rtl/ring_tx.sv:469: bit 2 of a constant inverted in 'select_group == 4'(GROUPS - 1)', ...
+          note: control: set aside by rule, without proof, and redrawn: 90. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+          note: survivor 102 (control): rtl/ring_tx.sv:390: u_tx_b.mbx_sent_next stuck at 0 in 'mbx_done || mbx_sent_next', ...
+          note: survivor 109 (control): rtl/apb_slave.sv:40: 'apb_psel && apb_penable' stuck at 1, ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mutants caught
+     - release 1.1
+     - now
+   * - over all modules (bar 26 of 30)
+     - 29 of 30
+     - 29 of 30
+   * - in control logic (bar 14 of 20)
+     - 17 of 20
+     - 18 of 20, 2 proved equivalent and 1 set aside by the sign-off
+
+The revisions' mutant checks were not run.
