@@ -308,7 +308,7 @@ power-estimate-release: $(RELEASE_DIR)/Makefile
 
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)

@@ -1,0 +1,448 @@
+import pathlib
+import subprocess
+import sys
+
+SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "scripts" / "check_spares.py"
+
+# a core of 35 rows from (2, 3) um, 229 sites wide, with one macro over lattice point (2, 2)
+PLAN = """# test plan
+lattice\t40.0\t30.0\t10.0\t7.56
+general\t2
+dense\tmiddle\t40.0\t35.0\t60.0\t45.0
+keepout\t2.0
+reach\t4.0\t4.0
+cell\t0\tsg13g2_sdfrbpq_1\t1
+cell\t0\tsg13g2_tielo\t1
+cell\t1\tsg13g2_inv_1\t2
+cell\t1\tsg13g2_nand2_1\t1
+cell\t1\tsg13g2_tielo\t1
+tie_loads\t5
+"""
+
+CELLS = {
+    "sg13g2_tielo": (1.92, {"L_LO": "OUTPUT"}),
+    "sg13g2_inv_1": (1.44, {"A": "INPUT", "Y": "OUTPUT"}),
+    "sg13g2_nand2_1": (1.92, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+    "sg13g2_sdfrbpq_1": (16.8, {"CLK": "INPUT", "D": "INPUT", "RESET_B": "INPUT", "SCD": "INPUT", "SCE": "INPUT",
+                                "Q": "OUTPUT"}),
+}
+
+
+def lef():
+    text = ["VERSION 5.8 ;", "PROPERTYDEFINITIONS", "  MACRO CatenaDesignType STRING ;", "END PROPERTYDEFINITIONS",
+            "SITE CoreSite", "  CLASS CORE ;", "  SIZE 0.48 BY 3.78 ;", "END CoreSite"]
+    for cell, (width, pins) in CELLS.items():
+        text += [f"MACRO {cell}", "  CLASS CORE ;", f"  SIZE {width} BY 3.78 ;", "  SITE CoreSite ;"]
+        for pin, direction in list(pins.items()) + [("VDD", "INOUT"), ("VSS", "INOUT")]:
+            use = {"VDD": "POWER", "VSS": "GROUND"}.get(pin, "SIGNAL")
+            text += [f"  PIN {pin}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
+                     "      LAYER Metal1 ;", "        RECT 0.1 0.1 0.3 0.3 ;", "    END", f"  END {pin}"]
+        text += ["  PROPERTY CatenaDesignType \"deviceLevel\" ;", f"END {cell}"]
+    text += ["MACRO RM_TEST_MACRO", "  CLASS BLOCK ;", "  SIZE 30 BY 20 ;",
+             "  PIN A_CLK", "    DIRECTION INPUT ;", "    USE SIGNAL ;", "  END A_CLK",
+             "  OBS", "    LAYER Metal1 ;", "      RECT 0 0 30 20 ;", "  END", "END RM_TEST_MACRO", "END LIBRARY"]
+    return "\n".join(text) + "\n"
+
+
+POINTS = {(0, 0): (12000, 10560), (0, 2): (12000, 70560), (2, 0): (92000, 10560), (1, 1): (52000, 40560)}
+
+
+def cluster(components, nets, i, j, x, y):
+    prefix = f"spare_{i:02d}_{j:02d}_"
+    row_1 = y + 3780
+    components[prefix + "sdfrbpq_1_0"] = ("sg13g2_sdfrbpq_1", x, y, "N")
+    components[prefix + "tielo_0"] = ("sg13g2_tielo", x + 16800, y, "N")
+    components[prefix + "inv_1_0"] = ("sg13g2_inv_1", x, row_1, "FS")
+    components[prefix + "inv_1_1"] = ("sg13g2_inv_1", x + 1440, row_1, "FS")
+    components[prefix + "nand2_1_0"] = ("sg13g2_nand2_1", x + 2880, row_1, "FS")
+    components[prefix + "tielo_1"] = ("sg13g2_tielo", x + 4800, row_1, "FS")
+    nets[prefix + "tie_0"] = [(prefix + "tielo_0", "L_LO")] + [
+        (prefix + "sdfrbpq_1_0", pin) for pin in ("CLK", "D", "RESET_B", "SCD", "SCE")]
+    nets[prefix + "tie_1"] = [(prefix + "tielo_1", "L_LO"), (prefix + "inv_1_0", "A"), (prefix + "inv_1_1", "A"),
+                              (prefix + "nand2_1_0", "A"), (prefix + "nand2_1_0", "B")]
+
+
+def layout():
+    components = {"u_ram": ("RM_TEST_MACRO", 95000, 62000, "N"), "u_logic": ("sg13g2_inv_1", 60000, 20120, "N")}
+    nets = {"clk": [("PIN", "clk"), ("u_ram", "A_CLK")], "n1": [("u_logic", "Y")]}
+    for (i, j), (x, y) in POINTS.items():
+        cluster(components, nets, i, j, x + 480, y)
+    return components, nets
+
+
+def render(components, nets):
+    rows = [f"ROW ROW_{index} CoreSite 2000 {3000 + index * 3780} {'N' if index % 2 == 0 else 'FS'} "
+            f"DO 229 BY 1 STEP 480 0 ;" for index in range(35)]
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN tiny ;",
+            "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 114000 138000 ) ;"] + rows
+    text += ["PINS 1 ;", "    - clk + NET clk + DIRECTION INPUT + USE SIGNAL", "      + PORT",
+             "        + LAYER Metal2 ( -100 -100 ) ( 100 100 )", "        + PLACED ( 0 20000 ) N ;", "END PINS"]
+    text.append(f"COMPONENTS {len(components)} ;")
+    for name, (cell, x, y, orient) in components.items():
+        status = "FIXED" if cell.startswith("RM_") else "PLACED"
+        text.append(f"    - {name} {cell} + SOURCE TIMING + {status} ( {x} {y} ) {orient} ;")
+    text += ["END COMPONENTS", "SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER", "      + ROUTED Metal1 320 "
+             "+ SHAPE FOLLOWPIN ( 2000 3000 ) ( 111920 3000 ) ;", "END SPECIALNETS"]
+    text.append(f"NETS {len(nets)} ;")
+    for name, pins in nets.items():
+        connections = " ".join(f"( {inst} {pin} )" for inst, pin in pins)
+        text.append(f"    - {name} {connections} + USE SIGNAL")
+        text.append("      + ROUTED Metal2 ( 1000 2000 ) ( * 3000 ) via1_2_6280_440_1_4_410_410")
+        text.append("      NEW Metal3 ( 1000 3000 ) ( 2000 * ) ;")
+    text += ["END NETS", "END DESIGN"]
+    return "\n".join(text) + "\n"
+
+
+def run(tmp_path, *arguments, plan=PLAN):
+    (tmp_path / "plan.tsv").write_text(plan)
+    (tmp_path / "cells.lef").write_text(lef())
+    result = subprocess.run([sys.executable, str(SCRIPT), "--plan", str(tmp_path / "plan.tsv"),
+                             "--lef", str(tmp_path / "cells.lef"), *arguments], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def check_def(tmp_path, text, *arguments, plan=PLAN):
+    path = tmp_path / "tiny.def"
+    path.write_text(text)
+    return run(tmp_path, "--def", str(path), *arguments, plan=plan)
+
+
+def fail_lines(output):
+    return [line for line in output.splitlines() if line.startswith("FAIL")]
+
+
+def test_good_layout_passes(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()))
+    assert status == 0, output
+    assert output.startswith("PASS")
+    assert "4 clusters of 24 cells at 7 points of the plan, 3 of them blocked" in output
+    assert "8 tie nets with up to 5 loads" in output
+
+
+def test_cluster_at_blocked_point_passes(tmp_path):
+    components, nets = layout()
+    cluster(components, nets, 0, 4, 12480, 127740)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 0, output
+    assert "(1 filled all the same)" in output
+
+
+def test_moved_cluster_fails(tmp_path):
+    components, nets = layout()
+    for name in [name for name in components if name.startswith("spare_01_01_")]:
+        cell, x, y, orient = components[name]
+        components[name] = (cell, x + 10000, y, orient)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == ("FAIL cluster 01_01: origin (62.48, 40.56) um is (10.48, 0.00) um from its point, "
+                                     "beyond the reach of (4.00, 4.00) um")
+
+
+def test_overlapping_clusters_fail(tmp_path):
+    components, nets = layout()
+    for name in [name for name in components if name.startswith("spare_01_01_")]:
+        cell, x, y, orient = components[name]
+        components[name] = (cell, x - 40000 + 9600, y - 30000, orient)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL cluster 00_00 and cluster 01_01 overlap" in output
+
+
+def test_missing_cluster_fails(tmp_path):
+    components, nets = layout()
+    for name in [name for name in components if name.startswith("spare_00_02_")]:
+        del components[name]
+    for name in [name for name in nets if name.startswith("spare_00_02_")]:
+        del nets[name]
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL cluster 00_02: missing at its point (12.00, 70.56) um"
+    assert len(fail_lines(output)) == 2
+
+
+def test_extra_cluster_fails(tmp_path):
+    components, nets = layout()
+    cluster(components, nets, 1, 0, 52480, 10560)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL cluster 01_00: not a point of the plan, its 6 cells are extra"
+
+
+def test_extra_cell_fails(tmp_path):
+    components, nets = layout()
+    components["spare_00_00_inv_1_2"] = ("sg13g2_inv_1", 12480 + 6720, 14340, "FS")
+    nets["spare_00_00_tie_0"].append(("spare_00_00_inv_1_2", "A"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL cluster 00_00: 3 sg13g2_inv_1, the plan gives 2" in output
+    assert "FAIL spare_00_00_tie_0: 6 input pins, more than 5" in output
+    assert "FAIL 9 sg13g2_inv_1 in all, the plan gives 8 for 4 clusters" in output
+
+
+def test_missing_cell_fails(tmp_path):
+    components, nets = layout()
+    del components["spare_02_00_nand2_1_0"]
+    nets["spare_02_00_tie_1"] = [pin for pin in nets["spare_02_00_tie_1"] if pin[0] != "spare_02_00_nand2_1_0"]
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL cluster 02_00: 0 sg13g2_nand2_1, the plan gives 1" in output
+
+
+def test_misnumbered_cell_fails(tmp_path):
+    components, nets = layout()
+    components["spare_02_00_inv_1_2"] = components.pop("spare_02_00_inv_1_1")
+    nets["spare_02_00_tie_1"] = [("spare_02_00_inv_1_2" if inst == "spare_02_00_inv_1_1" else inst, pin)
+                                 for inst, pin in nets["spare_02_00_tie_1"]]
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL cluster 02_00: its inv_1 cells are numbered [0, 2], not from 0 up"
+
+
+def test_name_of_other_cell_fails(tmp_path):
+    components, nets = layout()
+    cell, x, y, orient = components["spare_00_00_inv_1_1"]
+    components["spare_00_00_inv_1_1"] = ("sg13g2_nand2_1", x, y, orient)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL spare_00_00_inv_1_1: the name says sg13g2_inv_1, the instance is a sg13g2_nand2_1" in output
+
+
+def test_untied_input_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_00_00_tie_1"].remove(("spare_00_00_nand2_1_0", "B"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output) == ["FAIL spare_00_00_nand2_1_0/B: input not tied",
+                                  "FAIL spares of " + str(tmp_path / "tiny.def") + ": 1 failures; 4 clusters of 24 "
+                                  "cells at 7 points of the plan, 3 of them blocked (0 filled all the same), "
+                                  "8 tie nets with up to 5 loads"]
+
+
+def test_input_on_other_cluster_tie_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_00_00_tie_1"].remove(("spare_00_00_nand2_1_0", "B"))
+    nets["spare_00_02_tie_1"].append(("spare_00_00_nand2_1_0", "B"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL spare_00_00_nand2_1_0/B: input on spare_00_02_tie_1, not a tie net of its own cluster" in output
+
+
+def test_input_on_logic_net_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_00_00_tie_1"].remove(("spare_00_00_inv_1_0", "A"))
+    nets["n1"].append(("spare_00_00_inv_1_0", "A"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL spare_00_00_inv_1_0/A: input on n1, not a tie net of its own cluster" in output
+
+
+def test_connected_output_fails(tmp_path):
+    components, nets = layout()
+    nets["n1"].append(("spare_01_01_inv_1_1", "Y"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL spare_01_01_inv_1_1/Y: output connected to n1"
+
+
+def test_output_on_tie_net_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_01_01_tie_1"].append(("spare_01_01_inv_1_1", "Y"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL spare_01_01_inv_1_1/Y: output connected to spare_01_01_tie_1" in output
+    assert "FAIL spare_01_01_tie_1: driven by spare_01_01_inv_1_1/Y, spare_01_01_tielo_1/L_LO" in output
+
+
+def test_tie_net_over_its_loads_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_02_00_tie_1"].remove(("spare_02_00_inv_1_0", "A"))
+    nets["spare_02_00_tie_0"].append(("spare_02_00_inv_1_0", "A"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL spare_02_00_tie_0: 6 input pins, more than 5"
+
+
+def test_tie_net_with_logic_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_02_00_tie_0"].append(("u_logic", "A"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL spare_02_00_tie_0: also connects u_logic/A"
+
+
+def test_tie_on_wrong_net_fails(tmp_path):
+    components, nets = layout()
+    nets["spare_02_00_tie_0"][0] = ("spare_02_00_tielo_1", "L_LO")
+    nets["spare_02_00_tie_1"][0] = ("spare_02_00_tielo_0", "L_LO")
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "FAIL spare_02_00_tielo_0/L_LO: drives spare_02_00_tie_1, not spare_02_00_tie_0" in output
+
+
+def test_unreadable_def_line_fails(tmp_path):
+    text = render(*layout()).replace("( 12480 10560 ) N", "( 12480 ten ) N")
+    status, output = check_def(tmp_path, text)
+    assert status == 1, output
+    assert "did not complete" in output
+    assert "unreadable component - spare_00_00_sdfrbpq_1_0" in output
+
+
+def test_unreadable_plan_line_fails(tmp_path):
+    plan = PLAN.replace("sg13g2_nand2_1\t1", "sg13g2_nand2_1\tone")
+    status, output = check_def(tmp_path, render(*layout()), plan=plan)
+    assert status == 1, output
+    assert "plan.tsv:10: unreadable line" in output
+
+
+def test_unknown_plan_key_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "halo\t3.0\n")
+    assert status == 1, output
+    assert "unreadable line 'halo\\t3.0'" in output
+
+
+def test_plan_without_reach_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN.replace("reach\t4.0\t4.0\n", ""))
+    assert status == 1, output
+    assert "has no reach line" in output
+
+
+def test_unknown_plan_cell_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\t1\tsg13g2_nor2_1\t1\n")
+    assert status == 1, output
+    assert "the plan names sg13g2_nor2_1, which the layout's library does not hold" in output
+
+
+def test_empty_def_fails(tmp_path):
+    status, output = check_def(tmp_path, "")
+    assert status == 1, output
+    assert output.startswith("FAIL") and "tiny.def is empty" in output
+
+
+def test_empty_plan_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan="")
+    assert status == 1, output
+    assert "plan.tsv is empty" in output
+
+
+def test_def_without_spares_fails(tmp_path):
+    components, nets = layout()
+    components = {name: value for name, value in components.items() if not name.startswith("spare_")}
+    nets = {name: value for name, value in nets.items() if not name.startswith("spare_")}
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "the layout holds no spare cells" in output
+
+
+def test_def_without_nets_fails(tmp_path):
+    text = render(*layout())
+    text = text[:text.index("NETS ")] + "END DESIGN\n"
+    status, output = check_def(tmp_path, text)
+    assert status == 1, output
+    assert "has no NETS section" in output
+
+
+def test_cut_def_fails(tmp_path):
+    text = render(*layout())
+    status, output = check_def(tmp_path, text[:text.index("END NETS")])
+    assert status == 1, output
+    assert "ends inside NETS" in output
+
+
+def test_unknown_master_fails(tmp_path):
+    components, nets = layout()
+    components["u_other"] = ("sg13g2_xor2_1", 70000, 20120, "N")
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert "no LEF holds sg13g2_xor2_1" in output
+
+
+# table
+
+def write_table(tmp_path, components=None, nets=None):
+    if components is None:
+        components, nets = layout()
+    table = tmp_path / "spares.tsv"
+    status, output = check_def(tmp_path, render(components, nets), "--write", str(table))
+    return status, output, table
+
+
+def test_table_of_good_layout_passes(tmp_path):
+    status, output, table = write_table(tmp_path)
+    assert status == 0, output
+    text = table.read_text()
+    assert text.startswith(f"# written by scripts/check_spares.py from {tmp_path / 'tiny.def'}\n")
+    assert "macro\tu_ram\tRM_TEST_MACRO\t95000\t62000\t125000\t82000\n" in text
+    assert ("spare\tspare_00_00_nand2_1_0\tsg13g2_nand2_1\t15360\t14340\tFS\tA=spare_00_00_tie_1\t"
+            "B=spare_00_00_tie_1\tY=-\n") in text
+    assert "net\tspare_00_00_tie_0\t6\n" in text
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 0, output
+    assert "4 clusters of 24 cells at 7 points of the plan" in output
+
+
+def test_table_of_bad_layout_fails_alike(tmp_path):
+    components, nets = layout()
+    nets["n1"].append(("spare_01_01_inv_1_1", "Y"))
+    nets["spare_02_00_tie_0"].append(("u_logic", "A"))
+    status, from_def, table = write_table(tmp_path, components, nets)
+    assert status == 1
+    status, from_table = run(tmp_path, "--table", str(table))
+    assert status == 1, from_table
+    assert fail_lines(from_table)[:-1] == fail_lines(from_def)[:-1]
+    assert "FAIL spare_02_00_tie_0: also connects u_logic/A" in from_table
+
+
+def test_table_with_untied_input_fails(tmp_path):
+    _, _, table = write_table(tmp_path)
+    table.write_text(table.read_text().replace("A=spare_01_01_tie_1\tB=spare_01_01_tie_1", "A=-\tB=spare_01_01_tie_1"))
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 1, output
+    assert "FAIL spare_01_01_nand2_1_0/A: input not tied" in output
+
+
+def test_unreadable_table_line_fails(tmp_path):
+    _, _, table = write_table(tmp_path)
+    table.write_text(table.read_text().replace("\t15360\t14340\tFS", "\t15360\t14340 FS"))
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 1, output
+    assert "did not complete" in output and "unreadable line 'spare\\tspare_00_00_nand2_1_0" in output
+
+
+def test_table_without_core_fails(tmp_path):
+    _, _, table = write_table(tmp_path)
+    table.write_text("".join(line for line in table.read_text().splitlines(True) if not line.startswith("core")))
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 1, output
+    assert "has no core line" in output
+
+
+def test_empty_table_fails(tmp_path):
+    table = tmp_path / "spares.tsv"
+    table.write_text("")
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 1, output
+    assert "spares.tsv is empty" in output
+
+
+def test_table_of_comments_only_fails(tmp_path):
+    table = tmp_path / "spares.tsv"
+    table.write_text("# written by scripts/check_spares.py from nothing\n")
+    status, output = run(tmp_path, "--table", str(table))
+    assert status == 1, output
+    assert "has no units line" in output
+
+
+def test_missing_table_fails(tmp_path):
+    status, output = run(tmp_path, "--table", str(tmp_path / "absent.tsv"))
+    assert status == 1, output
+    assert "cannot read" in output and "absent.tsv" in output
+
+
+def test_scattered_cluster_fails(tmp_path):
+    components, nets = layout()
+    cell, x, y, orient = components["spare_01_01_nand2_1_0"]
+    components["spare_01_01_nand2_1_0"] = (cell, x + 20000, y, orient)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == ("FAIL cluster 01_01: spreads over 24.80 by 7.56 um, more than the plan's "
+                                     "18.72 by 7.56 um")
