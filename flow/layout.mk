@@ -139,3 +139,41 @@ power-record:
 	@echo "tables in $(POWER_DIR)/tables.rst"
 
 .PHONY: power-record
+
+# spare cells of the base against the plan, after placement and in the final layout
+SPARE_PLAN := flow/$(DESIGN)/spare_plan.tsv
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+SPARE_TABLE := runs/reports/spares_placed.tsv
+
+ifeq ($(REVISION),)
+$(BUILD)/place/spares.sha $(BUILD)/finish/spares.sha: $(BUILD)/%/spares.sha: $(BUILD)/%/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*/$(DESIGN).def scripts/check_spares.py $(SPARE_PLAN) --setting "$(LAYOUT_LEFS)"
+
+$(BUILD)/place/spares_checked: $(BUILD)/place/spares.sha
+	rm -f $@
+	$(SPARE_CHECK) --def $(BUILD)/place/$(DESIGN).def --write $(BUILD)/place/spares.tsv \
+	  > $(BUILD)/place/spares.log 2>&1; status=$$?; cat $(BUILD)/place/spares.log; exit $$status
+	touch $@
+
+$(BUILD)/finish/spares_checked: $(BUILD)/finish/spares.sha
+	rm -f $@
+	$(SPARE_CHECK) --def $(BUILD)/finish/$(DESIGN).def \
+	  > $(BUILD)/finish/spares.log 2>&1; status=$$?; cat $(BUILD)/finish/spares.log; exit $$status
+	touch $@
+
+spare-check: $(BUILD)/place/spares_checked $(BUILD)/finish/spares_checked
+
+signoff: $(BUILD)/place/spares_checked $(BUILD)/finish/spares_checked
+
+# the placed table is committed from a real build, and CI checks that copy
+spare-table: $(BUILD)/place/spares_checked
+	cp $(BUILD)/place/spares.tsv $(SPARE_TABLE)
+else
+spare-check spare-table:
+	@echo "the spare cells belong to the base layout, run make $@ without REVISION"; exit 1
+endif
+
+spare-table-check:
+	$(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --table $(SPARE_TABLE)
+
+.PHONY: spare-check spare-table spare-table-check
