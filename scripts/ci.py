@@ -12,6 +12,7 @@ import time
 
 STEPS = [
     ("reference model and gate-level patch tests", "model-tests", []),
+    ("spare cells of the committed placement table", "spare-table-check", []),
     ("sign-off lock, design, bench, mutants and coverage", "signoff-quick", []),
     ("revision patches and their benches", "revision-benches", []),
     ("four-state run of the testbench", "xcheck", []),
