@@ -18,8 +18,9 @@ TURNED = {"E", "W", "FE", "FW"}
 STATUSES = {"PLACED", "FIXED", "COVER"}
 SKIPPED = {"VIAS", "PINS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "FILLS", "NONDEFAULTRULES",
            "PROPERTYDEFINITIONS", "STYLES", "SLOTS", "PINPROPERTIES", "SCANCHAINS"}
-PLAN_FIELDS = {"lattice": 4, "general": 1, "dense": 5, "keepout": 1, "reach": 2, "cell": 3, "tie_loads": 1}
+PLAN_FIELDS = {"lattice": 4, "general": 1, "dense": 5, "keepout": 1, "reach": 2, "cell": 4, "tie_loads": 1}
 PLAN_REQUIRED = ("lattice", "general", "keepout", "reach", "cell", "tie_loads")
+KINDS = ("general", "dense")
 
 
 class Failure(Exception):
@@ -53,12 +54,12 @@ def read_plan(path):
                 if key == "dense":
                     plan["dense"].append((words[1], *[float(word) for word in words[2:]]))
                 elif key == "cell":
-                    row, count = int(words[1]), int(words[3])
-                    if row < 0 or count < 1:
+                    kind, row, cell, count = words[1], int(words[2]), words[3], int(words[4])
+                    if kind not in KINDS or row < 0 or count < 1:
                         raise ValueError
-                    if any(cell == words[2] and row == other for other, cell, _ in plan["cell"]):
-                        raise Failure(f"{path}:{number}: {words[2]} is listed twice in row {row}")
-                    plan["cell"].append((row, words[2], count))
+                    if (kind, row, cell) in [entry[:3] for entry in plan["cell"]]:
+                        raise Failure(f"{path}:{number}: {cell} is listed twice in row {row} of a {kind} cluster")
+                    plan["cell"].append((kind, row, cell, count))
                 elif key in plan:
                     raise Failure(f"{path}:{number}: a second {key} line")
                 elif key in ("general", "tie_loads"):
@@ -74,8 +75,14 @@ def read_plan(path):
     for key in PLAN_REQUIRED:
         if key not in plan or plan[key] == []:
             raise Failure(f"{path} has no {key} line")
-    if not any(cell == TIE_CELL for _, cell, _ in plan["cell"]):
-        raise Failure(f"{path} gives the clusters no {TIE_CELL}")
+    for kind in KINDS:
+        cells = [cell for other, _, cell, _ in plan["cell"] if other == kind]
+        if kind == "dense" and not plan["dense"]:
+            continue
+        if not cells:
+            raise Failure(f"{path} gives the {kind} clusters no cells")
+        if TIE_CELL not in cells:
+            raise Failure(f"{path} gives the {kind} clusters no {TIE_CELL}")
     return plan
 
 
@@ -445,35 +452,43 @@ def check(plan, design):
     core = design["core"]
     masters = design["masters"]
 
-    unknown = [cell for _, cell, _ in plan["cell"] if cell not in masters]
+    unknown = sorted({entry[2] for entry in plan["cell"] if entry[2] not in masters})
     if unknown:
         raise Failure(f"the plan names {', '.join(unknown)}, which the layout's library does not hold")
     if not design["spares"]:
         raise Failure("the layout holds no spare cells")
 
-    wanted = collections.Counter()
-    row_widths = collections.Counter()
-    for row, cell, count in plan["cell"]:
-        wanted[cell] += count
-        row_widths[row] += count * masters[cell]["width"]
-    width = max(row_widths.values())
-    height = (max(row_widths) + 1) * design["row_height"]
+    # cells and box of each kind
+    wanted = {kind: collections.Counter() for kind in KINDS}
+    sizes = {}
+    for kind in KINDS:
+        row_widths = collections.Counter()
+        for other, row, cell, count in plan["cell"]:
+            if other == kind:
+                wanted[kind][cell] += count
+                row_widths[row] += count * masters[cell]["width"]
+        if row_widths:
+            sizes[kind] = (max(row_widths.values()), (max(row_widths) + 1) * design["row_height"])
 
-    # lattice points of the plan, and those that a macro halo or the core edge blocks
+    # lattice points by kind, and those where a box of that kind meets a macro halo or the core edge
     pitch_x, pitch_y, offset_x, offset_y = plan["lattice"]
     grown = [(x0 - dbu(plan["keepout"]), y0 - dbu(plan["keepout"]), x1 + dbu(plan["keepout"]),
               y1 + dbu(plan["keepout"])) for _, _, x0, y0, x1, y1 in design["macros"]]
     points = {}
+    kinds = {}
     blocked = set()
     i = 0
     while core[0] + dbu(offset_x + i * pitch_x) < core[2]:
         j = 0
         while core[1] + dbu(offset_y + j * pitch_y) < core[3]:
             x, y = core[0] + dbu(offset_x + i * pitch_x), core[1] + dbu(offset_y + j * pitch_y)
-            general = i % plan["general"] == 0 and j % plan["general"] == 0
-            dense = any(dbu(x0) <= x <= dbu(x1) and dbu(y0) <= y <= dbu(y1) for _, x0, y0, x1, y1 in plan["dense"])
-            if general or dense:
+            if any(dbu(x0) <= x <= dbu(x1) and dbu(y0) <= y <= dbu(y1) for _, x0, y0, x1, y1 in plan["dense"]):
+                kinds[(i, j)] = "dense"
+            elif i % plan["general"] == 0 and j % plan["general"] == 0:
+                kinds[(i, j)] = "general"
+            if (i, j) in kinds:
                 points[(i, j)] = (x, y)
+                width, height = sizes[kinds[(i, j)]]
                 box = (x, y, x + width, y + height)
                 inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
                 if not inside or any(overlap(box, halo) for halo in grown):
@@ -500,17 +515,23 @@ def check(plan, design):
 
     for point in sorted(set(points) - blocked - set(clusters)):
         x, y = points[point]
-        failures.append(f"{label(point)}: missing at its point ({um(x)}, {um(y)}) um")
+        failures.append(f"{label(point)}: {kinds[point]} cluster missing at its point ({um(x)}, {um(y)}) um")
     for point in sorted(set(clusters) - set(points)):
         failures.append(f"{label(point)}: not a point of the plan, its {len(clusters[point])} cells are extra")
 
     # each cluster's cells and origin
     boxes = {}
     for point, cells in sorted(clusters.items()):
+        kind = kinds.get(point)
         found = collections.Counter(spare["cell"] for spare in cells.values())
-        for cell in sorted(set(found) | set(wanted)):
-            if found[cell] != wanted[cell]:
-                failures.append(f"{label(point)}: {found[cell]} {cell}, the plan gives {wanted[cell]}")
+        others = [other for other in KINDS if other != kind and found == wanted[other]]
+        if kind and others and found != wanted[kind]:
+            failures.append(f"{label(point)}: holds a {others[0]} cluster, its point takes a {kind} one")
+        elif kind:
+            for cell in sorted(set(found) | set(wanted[kind])):
+                if found[cell] != wanted[kind][cell]:
+                    failures.append(f"{label(point)}: {found[cell]} {cell}, "
+                                    f"the plan gives {wanted[kind][cell]} to a {kind} cluster")
         numbers = collections.defaultdict(set)
         for name in cells:
             match = SPARE_NAME.match(name)
@@ -528,15 +549,17 @@ def check(plan, design):
         box = (min(c[0] for c in corners), min(c[1] for c in corners),
                max(c[2] for c in corners), max(c[3] for c in corners))
         boxes[point] = box
+        if kind is None:
+            continue
+        width, height = sizes[kind]
         if box[2] - box[0] > width or box[3] - box[1] > height:
             failures.append(f"{label(point)}: spreads over {um(box[2] - box[0])} by {um(box[3] - box[1])} um, "
-                            f"more than the plan's {um(width)} by {um(height)} um")
-        if point in points:
-            x, y = points[point]
-            if abs(box[0] - x) > dbu(plan["reach"][0]) or abs(box[1] - y) > dbu(plan["reach"][1]):
-                failures.append(f"{label(point)}: origin ({um(box[0])}, {um(box[1])}) um is "
-                                f"({um(box[0] - x)}, {um(box[1] - y)}) um from its point, beyond the reach of "
-                                f"({plan['reach'][0]:.2f}, {plan['reach'][1]:.2f}) um")
+                            f"more than the {um(width)} by {um(height)} um of a {kind} cluster")
+        x, y = points[point]
+        if abs(box[0] - x) > dbu(plan["reach"][0]) or abs(box[1] - y) > dbu(plan["reach"][1]):
+            failures.append(f"{label(point)}: origin ({um(box[0])}, {um(box[1])}) um is "
+                            f"({um(box[0] - x)}, {um(box[1] - y)}) um from its point, beyond the reach of "
+                            f"({plan['reach'][0]:.2f}, {plan['reach'][1]:.2f}) um")
 
     ordered = sorted(boxes.items(), key=lambda item: item[1][0])
     for index, (point, box) in enumerate(ordered):
@@ -590,15 +613,21 @@ def check(plan, design):
             failures.append(f"{net}: {len(loads[net])} input pins, more than {plan['tie_loads']}")
 
     # totals against the plan
-    filled = [point for point in clusters if point in points]
+    filled = collections.Counter(kinds[point] for point in clusters if point in points)
+    expected = collections.Counter()
+    for kind in KINDS:
+        for cell, count in wanted[kind].items():
+            expected[cell] += count * filled[kind]
     found = collections.Counter(spare["cell"] for cells in clusters.values() for spare in cells.values())
-    for cell in sorted(set(found) | set(wanted)):
-        if found[cell] != wanted[cell] * len(filled):
-            failures.append(f"{found[cell]} {cell} in all, the plan gives {wanted[cell] * len(filled)} "
-                            f"for {len(filled)} clusters")
+    for cell in sorted(set(found) | set(expected)):
+        if found[cell] != expected[cell]:
+            failures.append(f"{found[cell]} {cell} in all, the plan gives {expected[cell]} "
+                            f"for {filled['general']} general and {filled['dense']} dense clusters")
     summary = {
-        "clusters": len(clusters),
-        "cells": sum(found.values()),
+        "general": filled["general"],
+        "dense": filled["dense"],
+        "extra": len(set(clusters) - set(points)),
+        "cells": found,
         "points": len(points),
         "blocked": len(blocked),
         "filled": len(blocked & set(clusters)),
@@ -626,7 +655,7 @@ def main():
         plan = read_plan(args.plan)
         if args.def_file:
             masters, sites = read_lefs(args.lef or default_lefs())
-            design = read_def(args.def_file, masters, sites, [cell for _, cell, _ in plan["cell"]])
+            design = read_def(args.def_file, masters, sites, [entry[2] for entry in plan["cell"]])
             if args.write:
                 write_table(design, args.write, args.def_file)
         else:
@@ -638,8 +667,11 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
-    counts = (f"{summary['clusters']} clusters of {summary['cells']} cells at {summary['points']} points of the plan, "
-              f"{summary['blocked']} of them blocked ({summary['filled']} filled all the same), "
+    cells = ", ".join(f"{count} {cell}" for cell, count in sorted(summary["cells"].items()))
+    counts = (f"{summary['general']} general and {summary['dense']} dense clusters"
+              + (f", {summary['extra']} extra," if summary["extra"] else "")
+              + f" at {summary['points']} points of the plan, {summary['blocked']} of them blocked "
+              f"({summary['filled']} filled all the same), {sum(summary['cells'].values())} cells ({cells}), "
               f"{summary['ties']} tie nets with up to {summary['worst']} loads")
     if failures:
         print(f"FAIL spares of {subject}: {len(failures)} failures; {counts}")

@@ -4,18 +4,24 @@ import sys
 
 SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "scripts" / "check_spares.py"
 
-# a core of 35 rows from (2, 3) um, 229 sites wide, with one macro over lattice point (2, 2)
+# a core of 35 rows from (2, 3) um, 229 sites wide, with one macro over lattice point (2, 2); the dense region
+# holds points (0, 1), (0, 2), (1, 1) and (1, 2), and its clusters are 24.48 um wide against 18.72 um
 PLAN = """# test plan
 lattice\t40.0\t30.0\t10.0\t7.56
 general\t2
-dense\tmiddle\t40.0\t35.0\t60.0\t45.0
+dense\tleft\t5.0\t35.0\t60.0\t75.0
 keepout\t2.0
 reach\t4.0\t4.0
-cell\t0\tsg13g2_sdfrbpq_1\t1
-cell\t0\tsg13g2_tielo\t1
-cell\t1\tsg13g2_inv_1\t2
-cell\t1\tsg13g2_nand2_1\t1
-cell\t1\tsg13g2_tielo\t1
+cell\tgeneral\t0\tsg13g2_sdfrbpq_1\t1
+cell\tgeneral\t0\tsg13g2_tielo\t1
+cell\tgeneral\t1\tsg13g2_inv_1\t2
+cell\tgeneral\t1\tsg13g2_nand2_1\t1
+cell\tgeneral\t1\tsg13g2_tielo\t1
+cell\tdense\t0\tsg13g2_sdfrbpq_1\t1
+cell\tdense\t0\tsg13g2_nand2_1\t2
+cell\tdense\t0\tsg13g2_tielo\t2
+cell\tdense\t1\tsg13g2_inv_1\t3
+cell\tdense\t1\tsg13g2_tielo\t1
 tie_loads\t5
 """
 
@@ -44,7 +50,8 @@ def lef():
     return "\n".join(text) + "\n"
 
 
-POINTS = {(0, 0): (12000, 10560), (0, 2): (12000, 70560), (2, 0): (92000, 10560), (1, 1): (52000, 40560)}
+GENERAL = {(0, 0): (12000, 10560), (2, 0): (92000, 10560)}
+DENSE = {(0, 1): (12000, 40560), (0, 2): (12000, 70560), (1, 1): (52000, 40560), (1, 2): (52000, 70560)}
 
 
 def cluster(components, nets, i, j, x, y):
@@ -62,12 +69,40 @@ def cluster(components, nets, i, j, x, y):
                               (prefix + "nand2_1_0", "A"), (prefix + "nand2_1_0", "B")]
 
 
+def dense_cluster(components, nets, i, j, x, y):
+    prefix = f"spare_{i:02d}_{j:02d}_"
+    row_1 = y + 3780
+    components[prefix + "sdfrbpq_1_0"] = ("sg13g2_sdfrbpq_1", x, y, "N")
+    components[prefix + "nand2_1_0"] = ("sg13g2_nand2_1", x + 16800, y, "N")
+    components[prefix + "nand2_1_1"] = ("sg13g2_nand2_1", x + 18720, y, "N")
+    components[prefix + "tielo_0"] = ("sg13g2_tielo", x + 20640, y, "N")
+    components[prefix + "tielo_1"] = ("sg13g2_tielo", x + 22560, y, "N")
+    for number in range(3):
+        components[prefix + f"inv_1_{number}"] = ("sg13g2_inv_1", x + number * 1440, row_1, "FS")
+    components[prefix + "tielo_2"] = ("sg13g2_tielo", x + 4320, row_1, "FS")
+    nets[prefix + "tie_0"] = [(prefix + "tielo_0", "L_LO")] + [
+        (prefix + "sdfrbpq_1_0", pin) for pin in ("CLK", "D", "RESET_B", "SCD", "SCE")]
+    nets[prefix + "tie_1"] = [(prefix + "tielo_1", "L_LO")] + [
+        (prefix + f"nand2_1_{number}", pin) for number in range(2) for pin in ("A", "B")]
+    nets[prefix + "tie_2"] = [(prefix + "tielo_2", "L_LO")] + [(prefix + f"inv_1_{number}", "A") for number in range(3)]
+
+
 def layout():
     components = {"u_ram": ("RM_TEST_MACRO", 95000, 62000, "N"), "u_logic": ("sg13g2_inv_1", 60000, 20120, "N")}
     nets = {"clk": [("PIN", "clk"), ("u_ram", "A_CLK")], "n1": [("u_logic", "Y")]}
-    for (i, j), (x, y) in POINTS.items():
+    for (i, j), (x, y) in GENERAL.items():
         cluster(components, nets, i, j, x + 480, y)
+    for (i, j), (x, y) in DENSE.items():
+        dense_cluster(components, nets, i, j, x + 480, y)
     return components, nets
+
+
+def remove_cluster(components, nets, i, j):
+    prefix = f"spare_{i:02d}_{j:02d}_"
+    for name in [name for name in components if name.startswith(prefix)]:
+        del components[name]
+    for name in [name for name in nets if name.startswith(prefix)]:
+        del nets[name]
 
 
 def render(components, nets):
@@ -111,12 +146,15 @@ def fail_lines(output):
     return [line for line in output.splitlines() if line.startswith("FAIL")]
 
 
+SUMMARY = ("2 general and 4 dense clusters at 9 points of the plan, 3 of them blocked (0 filled all the same), "
+           "48 cells (16 sg13g2_inv_1, 10 sg13g2_nand2_1, 6 sg13g2_sdfrbpq_1, 16 sg13g2_tielo), "
+           "16 tie nets with up to 5 loads")
+
+
 def test_good_layout_passes(tmp_path):
     status, output = check_def(tmp_path, render(*layout()))
     assert status == 0, output
-    assert output.startswith("PASS")
-    assert "4 clusters of 24 cells at 7 points of the plan, 3 of them blocked" in output
-    assert "8 tie nets with up to 5 loads" in output
+    assert output == f"PASS spares of {tmp_path / 'tiny.def'}: {SUMMARY}\n"
 
 
 def test_cluster_at_blocked_point_passes(tmp_path):
@@ -150,13 +188,10 @@ def test_overlapping_clusters_fail(tmp_path):
 
 def test_missing_cluster_fails(tmp_path):
     components, nets = layout()
-    for name in [name for name in components if name.startswith("spare_00_02_")]:
-        del components[name]
-    for name in [name for name in nets if name.startswith("spare_00_02_")]:
-        del nets[name]
+    remove_cluster(components, nets, 0, 2)
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
-    assert fail_lines(output)[0] == "FAIL cluster 00_02: missing at its point (12.00, 70.56) um"
+    assert fail_lines(output)[0] == "FAIL cluster 00_02: dense cluster missing at its point (12.00, 70.56) um"
     assert len(fail_lines(output)) == 2
 
 
@@ -166,6 +201,56 @@ def test_extra_cluster_fails(tmp_path):
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
     assert fail_lines(output)[0] == "FAIL cluster 01_00: not a point of the plan, its 6 cells are extra"
+    assert "2 general and 4 dense clusters, 1 extra, at 9 points of the plan" in fail_lines(output)[-1]
+
+
+# kinds
+
+def test_general_cluster_at_dense_point_fails(tmp_path):
+    components, nets = layout()
+    remove_cluster(components, nets, 0, 2)
+    cluster(components, nets, 0, 2, 12480, 70560)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[:4] == [
+        "FAIL cluster 00_02: holds a general cluster, its point takes a dense one",
+        "FAIL 15 sg13g2_inv_1 in all, the plan gives 16 for 2 general and 4 dense clusters",
+        "FAIL 9 sg13g2_nand2_1 in all, the plan gives 10 for 2 general and 4 dense clusters",
+        "FAIL 15 sg13g2_tielo in all, the plan gives 16 for 2 general and 4 dense clusters"]
+    assert len(fail_lines(output)) == 5
+
+
+def test_dense_cluster_at_general_point_fails(tmp_path):
+    components, nets = layout()
+    remove_cluster(components, nets, 0, 0)
+    dense_cluster(components, nets, 0, 0, 12480, 10560)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL cluster 00_00: holds a dense cluster, its point takes a general one"
+
+
+def test_dense_cluster_short_of_a_cell_fails(tmp_path):
+    components, nets = layout()
+    del components["spare_01_02_inv_1_2"]
+    nets["spare_01_02_tie_2"].remove(("spare_01_02_inv_1_2", "A"))
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[:2] == [
+        "FAIL cluster 01_02: 2 sg13g2_inv_1, the plan gives 3 to a dense cluster",
+        "FAIL 15 sg13g2_inv_1 in all, the plan gives 16 for 2 general and 4 dense clusters"]
+
+
+def test_point_blocked_by_dense_box_passes(tmp_path):
+    # a general cluster fits at (2, 0) but a dense one would leave the core
+    components, nets = layout()
+    remove_cluster(components, nets, 2, 0)
+    plan = PLAN.replace("keepout", "dense\tright\t85.0\t5.0\t100.0\t15.0\nkeepout")
+    status, output = check_def(tmp_path, render(components, nets), plan=plan)
+    assert status == 0, output
+    assert "1 general and 4 dense clusters at 9 points of the plan, 4 of them blocked" in output
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == "FAIL cluster 02_00: general cluster missing at its point (92.00, 10.56) um"
 
 
 def test_extra_cell_fails(tmp_path):
@@ -174,9 +259,9 @@ def test_extra_cell_fails(tmp_path):
     nets["spare_00_00_tie_0"].append(("spare_00_00_inv_1_2", "A"))
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
-    assert "FAIL cluster 00_00: 3 sg13g2_inv_1, the plan gives 2" in output
+    assert "FAIL cluster 00_00: 3 sg13g2_inv_1, the plan gives 2 to a general cluster" in output
     assert "FAIL spare_00_00_tie_0: 6 input pins, more than 5" in output
-    assert "FAIL 9 sg13g2_inv_1 in all, the plan gives 8 for 4 clusters" in output
+    assert "FAIL 17 sg13g2_inv_1 in all, the plan gives 16 for 2 general and 4 dense clusters" in output
 
 
 def test_missing_cell_fails(tmp_path):
@@ -185,7 +270,7 @@ def test_missing_cell_fails(tmp_path):
     nets["spare_02_00_tie_1"] = [pin for pin in nets["spare_02_00_tie_1"] if pin[0] != "spare_02_00_nand2_1_0"]
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
-    assert "FAIL cluster 02_00: 0 sg13g2_nand2_1, the plan gives 1" in output
+    assert "FAIL cluster 02_00: 0 sg13g2_nand2_1, the plan gives 1 to a general cluster" in output
 
 
 def test_misnumbered_cell_fails(tmp_path):
@@ -213,9 +298,7 @@ def test_untied_input_fails(tmp_path):
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
     assert fail_lines(output) == ["FAIL spare_00_00_nand2_1_0/B: input not tied",
-                                  "FAIL spares of " + str(tmp_path / "tiny.def") + ": 1 failures; 4 clusters of 24 "
-                                  "cells at 7 points of the plan, 3 of them blocked (0 filled all the same), "
-                                  "8 tie nets with up to 5 loads"]
+                                  f"FAIL spares of {tmp_path / 'tiny.def'}: 1 failures; {SUMMARY}"]
 
 
 def test_input_on_other_cluster_tie_fails(tmp_path):
@@ -307,9 +390,53 @@ def test_plan_without_reach_fails(tmp_path):
 
 
 def test_unknown_plan_cell_fails(tmp_path):
-    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\t1\tsg13g2_nor2_1\t1\n")
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\tdense\t1\tsg13g2_nor2_1\t1\n")
     assert status == 1, output
     assert "the plan names sg13g2_nor2_1, which the layout's library does not hold" in output
+
+
+def test_unknown_cluster_kind_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\tsparse\t1\tsg13g2_inv_1\t1\n")
+    assert status == 1, output
+    assert "plan.tsv:18: unreadable line 'cell\\tsparse\\t1\\tsg13g2_inv_1\\t1'" in output
+
+
+def test_old_cell_line_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\t1\tsg13g2_inv_1\t1\n")
+    assert status == 1, output
+    assert "plan.tsv:18: unreadable line 'cell\\t1\\tsg13g2_inv_1\\t1'" in output
+
+
+def test_plan_cell_listed_twice_fails(tmp_path):
+    status, output = check_def(tmp_path, render(*layout()), plan=PLAN + "cell\tdense\t1\tsg13g2_inv_1\t1\n")
+    assert status == 1, output
+    assert "plan.tsv:18: sg13g2_inv_1 is listed twice in row 1 of a dense cluster" in output
+
+
+def test_dense_region_without_dense_cells_fails(tmp_path):
+    plan = "".join(line for line in PLAN.splitlines(True) if not line.startswith("cell\tdense"))
+    status, output = check_def(tmp_path, render(*layout()), plan=plan)
+    assert status == 1, output
+    assert "plan.tsv gives the dense clusters no cells" in output
+
+
+def test_dense_cells_without_tie_fails(tmp_path):
+    plan = "".join(line for line in PLAN.splitlines(True) if not line.startswith("cell\tdense\t0\tsg13g2_tielo"))
+    plan = plan.replace("cell\tdense\t1\tsg13g2_tielo", "cell\tdense\t1\tsg13g2_nand2_1")
+    status, output = check_def(tmp_path, render(*layout()), plan=plan)
+    assert status == 1, output
+    assert "plan.tsv gives the dense clusters no sg13g2_tielo" in output
+
+
+def test_plan_without_dense_region_passes_general_clusters(tmp_path):
+    components, nets = layout()
+    for i, j in DENSE:
+        remove_cluster(components, nets, i, j)
+    cluster(components, nets, 0, 2, 12480, 70560)
+    plan = "".join(line for line in PLAN.splitlines(True) if not line.startswith(("dense", "cell\tdense")))
+    status, output = check_def(tmp_path, render(components, nets), plan=plan)
+    assert status == 0, output
+    assert "3 general and 0 dense clusters at 6 points of the plan, 3 of them blocked" in output
 
 
 def test_empty_def_fails(tmp_path):
@@ -377,7 +504,7 @@ def test_table_of_good_layout_passes(tmp_path):
     assert "net\tspare_00_00_tie_0\t6\n" in text
     status, output = run(tmp_path, "--table", str(table))
     assert status == 0, output
-    assert "4 clusters of 24 cells at 7 points of the plan" in output
+    assert output == f"PASS spares of {table}: {SUMMARY}\n"
 
 
 def test_table_of_bad_layout_fails_alike(tmp_path):
@@ -438,11 +565,22 @@ def test_missing_table_fails(tmp_path):
     assert "cannot read" in output and "absent.tsv" in output
 
 
-def test_scattered_cluster_fails(tmp_path):
+def test_scattered_dense_cluster_fails(tmp_path):
     components, nets = layout()
     cell, x, y, orient = components["spare_01_01_nand2_1_0"]
     components["spare_01_01_nand2_1_0"] = (cell, x + 20000, y, orient)
     status, output = check_def(tmp_path, render(components, nets))
     assert status == 1, output
-    assert fail_lines(output)[0] == ("FAIL cluster 01_01: spreads over 24.80 by 7.56 um, more than the plan's "
-                                     "18.72 by 7.56 um")
+    assert fail_lines(output)[0] == ("FAIL cluster 01_01: spreads over 38.72 by 7.56 um, more than the 24.48 by "
+                                     "7.56 um of a dense cluster")
+
+
+def test_scattered_general_cluster_fails(tmp_path):
+    # 19.92 um fits a dense cluster, not a general one
+    components, nets = layout()
+    cell, x, y, orient = components["spare_00_00_tielo_1"]
+    components["spare_00_00_tielo_1"] = (cell, 12480 + 18000, y, orient)
+    status, output = check_def(tmp_path, render(components, nets))
+    assert status == 1, output
+    assert fail_lines(output)[0] == ("FAIL cluster 00_00: spreads over 19.92 by 7.56 um, more than the 18.72 by "
+                                     "7.56 um of a general cluster")
