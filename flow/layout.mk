@@ -163,17 +163,21 @@ $(BUILD)/finish/spares_checked: $(BUILD)/finish/spares.sha
 
 spare-check: $(BUILD)/place/spares_checked $(BUILD)/finish/spares_checked
 
-signoff: $(BUILD)/place/spares_checked $(BUILD)/finish/spares_checked
+signoff: $(BUILD)/place/spares_checked $(BUILD)/finish/spares_checked spare-table-current
+
+# the committed table that CI checks is the one that this build wrote
+spare-table-current: $(BUILD)/place/spares_checked
+	cmp -s $(BUILD)/place/spares.tsv $(SPARE_TABLE) || (echo "FAIL $(SPARE_TABLE) is not the table of this build; make spare-table writes it"; exit 1)
 
 # the placed table is committed from a real build, and CI checks that copy
 spare-table: $(BUILD)/place/spares_checked
 	cp $(BUILD)/place/spares.tsv $(SPARE_TABLE)
 else
-spare-check spare-table:
+spare-check spare-table spare-table-current:
 	@echo "the spare cells belong to the base layout, run make $@ without REVISION"; exit 1
 endif
 
 spare-table-check:
 	$(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --table $(SPARE_TABLE)
 
-.PHONY: spare-check spare-table spare-table-check
+.PHONY: spare-check spare-table spare-table-check spare-table-current
