@@ -72,7 +72,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_SCRIPT := flow/$(DESIGN)/handoff.tcl
 
-$(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN).gds $(HANDOFF_SCRIPT) $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN).gds $(HANDOFF_SCRIPT) $(FLOW_SCRIPTS) $(CONSTRAINTS) \
+  $(SCAN_CHAINS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=layout $(PNR_RUN) $(HANDOFF_SCRIPT) > $(HANDOFF)/logs/layout.log 2>&1 \
@@ -85,6 +86,8 @@ $(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN)
 	  $(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_CORNER=$$corner $(PNR_RUN) $(HANDOFF_SCRIPT) \
 	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 || (tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1); \
 	done
+	cp $(SCAN_CHAINS) $(HANDOFF)/$(DESIGN)_scan_chains.tsv
+	$(if $(REVISION),cp $(BUILD)/route/spares_used.tsv $(HANDOFF)/$(DESIGN)_spares_used.tsv)
 	cd $(HANDOFF) && sha256sum $(DESIGN)* *.sdc > SHA256SUMS
 
 handoff: $(HANDOFF)/MANIFEST.txt

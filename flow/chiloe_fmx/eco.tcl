@@ -71,7 +71,13 @@ foreach cell $cells {
         lappend touched [$net getName]
     }
     if {[is_flop $spare]} {
-        lappend new_registers [list $spare $name]
+        set clock ""
+        foreach {pin net_name} $connections {
+            if {[lindex $net_name 0] eq "clock"} {
+                set clock [lindex $net_name 1]
+            }
+        }
+        lappend new_registers [list $spare $name $clock]
     }
     lappend used [list $name $master [$spare getName] [[$spare getMaster] getName]]
 }
@@ -204,8 +210,8 @@ foreach name [lsort -unique $touched] {
 # A spare flop that takes a new register joins a leaf of the tree that already clocks registers of that register's
 # module, and a leaf of its reset tree, so no clock or reset buffer is added.
 foreach entry $new_registers {
-    lassign $entry inst name
-    lappend touched [[join_clock_leaf $inst $tree_fanout $name] getName]
+    lassign $entry inst name clock
+    lappend touched [[join_clock_leaf $inst $tree_fanout $name $clock] getName]
     lappend touched {*}[join_reset_leaf $inst $tree_fanout]
     puts "eco: register $name on [$inst getName], clock leaf [[[$inst findITerm CLK] getNet] getName]"
 }

@@ -215,19 +215,20 @@ proc clock_gates_above {iterm} {
 # A new register joins the nearest leaf of the tree with room that already clocks registers of its own module,
 # or else registers of the same clock. No buffer is added. A leaf behind a clock gate counts only for registers
 # behind the same gates, so that a new free-running register never lands on a gated leaf.
-proc join_clock_leaf {inst fanout {name ""}} {
+proc join_clock_leaf {inst fanout {name ""} {clock ""}} {
     if {$name eq ""} {
         set name [$inst getName]
     }
     set prefix [string range $name 0 [string last . [lindex [split $name \$] 0]]]
     set siblings {}
     foreach other [[block] getInsts] {
-        if {$other ne $inst && [string match "$prefix*" [$other getName]] && [is_flop $other]} {
+        if {$other ne $inst && [string match "$prefix*" [$other getName]] && [is_flop $other]
+                && ($clock eq "" || [clock_source [$other findITerm CLK]] eq $clock)} {
             lappend siblings $other
         }
     }
     if {[llength $siblings] == 0} {
-        error "eco: no register of $prefix to take a clock leaf from"
+        error "eco: no register of $prefix on clock $clock to take a clock leaf from"
     }
     set source [clock_source [[lindex $siblings 0] findITerm CLK]]
     set gating [clock_gates_above [[lindex $siblings 0] findITerm CLK]]
@@ -358,13 +359,44 @@ proc insert_into_chain {inst chains} {
     [$successor findITerm SCD] disconnect
     [$successor findITerm SCD] connect $output
     [$inst findITerm SCD] connect $scan_data
-    [$inst findITerm SCE] connect [[$member findITerm SCE] getNet]
+    set scan_enable [join_scan_enable_leaf $inst $::tree_fanout]
 
     set chain [lindex $chains $chain_index]
     set chain [linsert $chain [expr {$position + 1}] [list [plain_name [$inst getName]] [[$inst getMaster] getName] $source]]
     lset chains $chain_index $chain
     puts "eco: [plain_name [$inst getName]] enters chain $chain_index after [plain_name [$member getName]], [format %.1f [microns $best_distance]] um away"
-    return [list $chains [list [$scan_data getName] [$output getName] [[[$member findITerm SCE] getNet] getName]]]
+    return [list $chains [list [$scan_data getName] [$output getName] $scan_enable]]
+}
+
+# nets below a root, through buffers, that reach a pin of a register directly
+proc tree_leaves {root pin} {
+    set leaves {}
+    set level [list $root]
+    for {set depth 0} {$depth < 32 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach net $level {
+            set leaf 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set cell [$load getInst]
+                if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                    set output [[$cell findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                } elseif {[[$load getMTerm] getName] eq $pin && [is_flop $cell]} {
+                    set leaf 1
+                }
+            }
+            if {$leaf} {
+                lappend leaves $net
+            }
+        }
+        set level $next
+    }
+    return $leaves
 }
 
 # A new register's reset comes from the patch as the net that its reset tree starts from; it moves to the nearest
@@ -373,35 +405,32 @@ proc join_reset_leaf {inst fanout} {
     set iterm [$inst findITerm RESET_B]
     set root [$iterm getNet]
     if {$root eq "NULL"} {
-        return ""
+        error "eco: [$inst getName] has no reset net from the patch"
     }
-    set leaves {}
-    set level [list $root]
-    while {[llength $level] > 0} {
-        set next {}
-        foreach net $level {
-            foreach load [$net getITerms] {
-                set driver [$load getInst]
-                if {[string match reset_tree_* [$driver getName]] && [$load isInputSignal]} {
-                    set output [[$driver findITerm X] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                }
-            }
-            if {$net ne $root} {
-                lappend leaves $net
-            }
-        }
-        set level $next
-    }
+    set leaves [lsearch -all -inline -not -exact [tree_leaves $root RESET_B] $root]
     set chosen [nearest_leaf_with_room $inst $leaves $fanout]
     if {$chosen eq "NULL"} {
-        return ""
+        error "eco: no leaf of the reset tree below [$root getName] has room for [$inst getName]"
     }
     $iterm disconnect
     $iterm connect $chosen
+    puts "eco: [$inst getName] takes reset leaf [$chosen getName]"
     return [list [$root getName] [$chosen getName]]
+}
+
+# the nearest leaf of the scan-enable tree with room
+proc join_scan_enable_leaf {inst fanout} {
+    set iterm [$inst findITerm SCE]
+    set leaves [tree_leaves [[block] findNet scan_en] SCE]
+    set chosen [nearest_leaf_with_room $inst $leaves $fanout]
+    if {$chosen eq "NULL"} {
+        error "eco: no leaf of the scan-enable tree has room for [$inst getName]"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $chosen
+    return [$chosen getName]
 }
 
 # spares
@@ -424,7 +453,7 @@ set spare_equivalents {
     sg13g2_dfrbpq_1 {{sg13g2_sdfrbpq_1 {CLK CLK D D RESET_B RESET_B Q Q}}}
 }
 
-# the free spares by cell: every spare gate or flop whose inputs all lie on tie nets
+# the free spares by cell: every spare gate or flop whose inputs all lie on tie nets and whose outputs are open
 proc spare_pool {} {
     set pool [dict create]
     foreach inst [[block] getInsts] {
@@ -432,7 +461,19 @@ proc spare_pool {} {
         if {![string match spare_* $name] || [string match *_tielo_* $name]} {
             continue
         }
-        dict lappend pool [[$inst getMaster] getName] $inst
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[is_supply $iterm]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] ? $net ne "NULL" : $net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            dict lappend pool [[$inst getMaster] getName] $inst
+        }
     }
     return $pool
 }
