@@ -428,8 +428,16 @@ def main():
                              f"no chain ends on a synchronizer's first stage ({len(broken)} faults)")
     for text in broken[:8]:
         print(f"      {text}")
-    result.check(scan_cells <= listed and len(scan_cells) == len(flops),
-                 f"{len(scan_cells)} scan flops of {len(flops)} registers, {len(scan_cells - listed)} off the chains")
+    # spare flops stay off the chains and the scan-enable tree, every input tied, until a revision takes them
+    spares = {inst for inst in scan_cells if inst.startswith("spare_")}
+    untied = sorted(inst for inst in spares
+                    if any(not (net_of.get((inst, term)) or "").startswith("spare_") for term in ("D", "SCD", "SCE", "CLK", "RESET_B")))
+    result.check(not untied and not spares & listed,
+                 f"{len(spares)} spare flops off the chains with every input on a spare tie net "
+                 f"({len(untied)} not tied, {len(spares & listed)} on a chain)")
+    working = scan_cells - spares
+    result.check(working <= listed and len(scan_cells) == len(flops),
+                 f"{len(working)} scan flops of {len(flops) - len(spares)} registers, {len(working - listed)} off the chains")
 
     # scan enable tree
     fanout = int(number(settings, "tree_fanout"))
@@ -446,8 +454,8 @@ def main():
                 reached += 1
             elif master_of.get(inst, "").startswith("sg13g2_buf"):
                 pending.append(net_of.get((inst, "X")))
-    result.check(reached == len(scan_cells) and widest <= fanout,
-                 f"scan_en reaches {reached} of {len(scan_cells)} scan flops through buffers, "
+    result.check(reached == len(working) and widest <= fanout,
+                 f"scan_en reaches {reached} of {len(working)} scan flops through buffers, "
                  f"at most {widest} loads a net")
 
     # room for the revisions

@@ -45,6 +45,8 @@ foreach line [split $setup "\n"] {
         set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
         if {!$loads || [llength [find_timing_paths -from $port -path_delay max]]} continue
     }
+    # a spare flop's clock is tied low until a revision joins it to a leaf
+    if {[string match "unclocked register*" $kind] && [regexp {^spare_\d+_\d+_sdfrbpq_1_\d+/CLK$} $name]} continue
     puts $untimed "$kind: $name"
 }
 close $untimed
