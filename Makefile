@@ -31,7 +31,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_SCRIPTS := $(sort $(wildcard flow/chiloe_fmx/*.tcl flow/chiloe_fmx/*.tsv flow/lib/*.tcl))
 # the base stages never read the revisions' layout scripts
-ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_timing.tcl flow/lib/eco.tcl
+ECO_SCRIPTS := flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_route.tcl flow/$(DESIGN)/eco_timing.tcl flow/lib/eco.tcl
 FLOW_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(FLOW_SCRIPTS))
 
 # each stage reruns only when its stamp, a hash of what it reads, changes.

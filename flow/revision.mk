@@ -27,13 +27,23 @@ patch: $(BUILD)/patch/patch.tcl
 # the eco stage writes the revision's route stage, which the base's hold and finish stages then take
 $(BUILD)/route/inputs.sha: $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/stitch/scan_chains.tsv \
-	  $(FLOW_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) --setting "$(PNR_RUN) flow/$(DESIGN)/eco.tcl"
+	  $(FLOW_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) scripts/hold_wires.py --setting "$(PNR_RUN) flow/$(DESIGN)/eco.tcl"
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	rm -rf $(BUILD)/route/*.def $(BUILD)/route/*.odb
 	mkdir -p $(BUILD)/route
 	$(LAYOUT_ENV) ECO_BASE=$(BASE_BUILD) ECO_PATCH=$(BUILD)/patch/patch.tcl \
 	  ECO_CHAINS_IN=$(BASE_BUILD)/stitch/scan_chains.tsv ECO_CHAINS_OUT=$(BUILD)/route/scan_chains.tsv \
 	  $(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD)/route/eco.log 2>&1 || (tail -40 $(BUILD)/route/eco.log; exit 1)
+	$(PYTHON) scripts/hold_wires.py hold $(BUILD)/route/patched.def --nets $(BUILD)/route/touched_nets.txt \
+	  --free $(BUILD)/route/changed_pins.txt $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	  --changed-out $(BUILD)/route/routed_nets.txt --out $(BUILD)/route/held.def
+	$(LAYOUT_ENV) ECO_ROUTE_STEP=route $(PNR_RUN) flow/$(DESIGN)/eco_route.tcl > $(BUILD)/route/eco_route.log 2>&1 \
+	  || (tail -40 $(BUILD)/route/eco_route.log; exit 1)
+	$(PYTHON) scripts/hold_wires.py splice $(BUILD)/route/patched.def --routed $(BUILD)/route/routed_held.def \
+	  --nets $(BUILD)/route/routed_nets.txt --out $(BUILD)/route/spliced.def
+	$(LAYOUT_ENV) ECO_ROUTE_STEP=finish $(PNR_RUN) flow/$(DESIGN)/eco_route.tcl > $(BUILD)/route/eco_finish.log 2>&1 \
+	  || (tail -40 $(BUILD)/route/eco_finish.log; exit 1)
 	test -f $(BUILD)/route/$(DESIGN).def
 
 route: $(BUILD)/route/$(DESIGN).odb

@@ -3,8 +3,8 @@ source $root_dir/flow/lib/layout.tcl
 source $root_dir/flow/lib/eco.tcl
 
 # The revision is a change in the metal layers of the routed base alone. Its new gates and registers are spares of
-# the base, the gates that it removes stay in place with their inputs tied, and only the nets whose pins changed
-# are routed again. No cell is added, moved or resized.
+# the base, and the gates that it removes stay in place with their inputs tied. No cell is added, moved or resized.
+# This script patches the database; eco_route.tcl routes the nets whose pins changed.
 set clock_tree_built 1
 set base_dir [file normalize $::env(ECO_BASE)]
 set_thread_count $thread_count
@@ -245,29 +245,42 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report_dir/setup_placed.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $report_dir/hold_placed.rpt
 
-# routing of the touched nets
-# Every net whose pins changed loses its wires, so that the router connects it anew; the rest keep theirs.
+# the patched database, with the touched nets unrouted, for routing with every other wire held
 set touched [lsort -unique $touched]
-global_route -start_incremental
 foreach name $touched {
     set net [[block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-set detail_route_threads 8
-set_thread_count $detail_route_threads
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-set_thread_count $thread_count
-set router_markers [count_markers $report_dir/drc.rpt]
-set antennas [check_antennas -report_file $report_dir/antenna.rpt]
-check_placement -verbose
-lassign [count_cells] routed_cells fill_cells
-
-save_stage route
-write_corner_spefs $report_dir/routed
+set out [open $report_dir/touched_nets.txt w]
+foreach name $touched {
+    if {[[block] findNet $name] ne "NULL"} {
+        puts $out $name
+    }
+}
+close $out
+set changed_cells [concat [lmap entry $used {lindex $entry 2}] $eco_remove_cells]
+foreach name $touched {
+    if {[string match spare_*_tie_* $name]} {
+        lappend changed_cells [regsub {_tie_(\d+)$} $name {_tielo_\1}]
+    }
+}
+# the signal pins of the changed cells, widened by a track's clearance, which held wires must leave free
+set clearance [dbu 0.2]
+set out [open $report_dir/changed_pins.txt w]
+foreach name [lsort -unique $changed_cells] {
+    foreach iterm [[find_inst $name] getITerms] {
+        if {[is_supply $iterm]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        puts $out "[expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}]\
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]"
+    }
+}
+close $out
+write_def $report_dir/patched.def
 
 # what changed, against the base
 set out [open $report_dir/spares_used.tsv w]
@@ -282,7 +295,6 @@ foreach entry $used {
 }
 set out [open $report_dir/changes.txt w]
 puts $out "base_cells $base_cells"
-puts $out "final_cells $routed_cells"
 puts $out "patch_cells [llength $eco_new_cells]"
 puts $out "spares_used [llength $used]"
 dict for {master count} $by_master {
@@ -295,6 +307,3 @@ puts $out "fanout_buffers [llength $fanout_buffers]"
 puts $out "touched_nets [llength $touched]"
 close $out
 
-stage_summary route [list cells_routed $routed_cells cells_fill $fill_cells patch_cells [llength $eco_new_cells] \
-    spares_used [llength $used] dead_cells [llength $eco_remove_cells] antennas_routed $antennas \
-    router_markers $router_markers]
