@@ -321,3 +321,89 @@ For release 1.1, make equal-outputs ran every bench run on release 1.0's RTL and
      - minor
      - The decoders' saving is measured, not estimated.
      - power check
+
+Spare cells and metal-only revisions of release 1.2
+---------------------------------------------------
+
+The specification's Spare cells chapter, the spare and eco stages and the revisions' frozen tables had one review reading with no part in the change, with the placed and routed base and both revisions to work the cases against.
+It found SP-1 to SP-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - eco2's new registers take their reset from _01896_, the line-reset scan mux that feeds every clk_line reset through repair buffers. The walk to a leaf passed only cells named reset_tree_*, found none, and left both spare flops on the mux output without a message, which cost 0.10 ns on the block's worst recovery path.
+     - serious
+     - The walk passes any buffer down to the nets that reach reset pins, takes the nearest with room, logs it and stops the stage when none has room.
+     - eco.log of each revision names the leaf; sign-off slack (recovery) of eco2
+   * - SP-2
+     - A revision made on another revision's layout would take spares that the first already uses, since the pool took every spare_* cell, and would unhook their nets.
+     - serious
+     - The pool takes only spares whose inputs are all on tie nets and whose outputs are open. A revision with both changes has not been built, and the chapter no longer implies that one exists.
+     - none for a layered revision (listed as open)
+   * - SP-3
+     - The spare layouts had not been signed off in full when the review was made.
+     - serious
+     - Sign-off of the base and both revisions in the release run.
+     - run release-1.2
+   * - SP-4
+     - The clock leaf of a new register was taken from the first register of its module, whatever its clock; in u_regs that could be a pclk register.
+     - moderate
+     - The leaf comes from registers of the module on the clock that the patch gives. The patch carries no clock gate, so a gated new register would still take the gating of the first such register.
+     - sign-off equiv (clocks) of each revision
+   * - SP-5
+     - The scan enable of a new register joined its chain neighbour's scan-enable net without a look at its load, which took two nets of eco2 to nine loads, over the fanout limit of 8.
+     - moderate
+     - The scan enable takes the nearest leaf of the scan-enable tree with room.
+     - sign-off electrical of eco2; eco.log
+   * - SP-6
+     - 37 of 108 general points hold no cluster, because the halo test takes the cluster's box at the point only, and about 12% of the registers lie more than 108 by 113.4 um from a cluster; the worst is 553 um away.
+     - moderate
+     - None in this release. The chapter now gives the coverage as measured; points along the macro faces would fill the gaps.
+     - none (listed as open)
+   * - SP-7
+     - The set has no clock gate, no tie-high cell and one XOR, XNOR and multiplexer a cluster, and a gate whose spares have run out stops the stage instead of being built from others.
+     - moderate
+     - None in this release; both revisions need none of these. A constant one can be taken from an inverter on a tie cell.
+     - none (listed as open)
+   * - SP-8
+     - The router reroutes nets whose pins did not change, clock leaves among them, so the clock tree is frozen in its cells and places only.
+     - moderate
+     - The changed nets are routed from a layout in which every other net is special wiring, so that only they and the nets that pass over a changed cell are routed again.
+     - make mask-changes and sign-off frozen (nets_rerouted) of each revision
+   * - SP-9
+     - The revisions' hold stage only times the block, and nothing puts a spare delay cell on a hold miss.
+     - moderate
+     - None in this release: both revisions meet hold with no repair.
+     - sign-off slack and make hold-paths of each revision
+   * - SP-10
+     - Records and the chapter named results older than the layouts and a check that stood on another branch.
+     - minor
+     - The check is merged and the records are written from the release run.
+     - run release-1.2
+   * - SP-11
+     - The Scan chapter gave 988 registers a chain; the base has seven of 991 and one of 990, and eco2's chain 4 has 993. Unused spares should be tied faults for the pattern generator.
+     - minor
+     - The chapter gives the counts and says that the tester takes each revision's own chain table, which the hand-off now holds.
+     - make scan-sim-final of each revision
+   * - SP-12
+     - A spare can be far from a source that already has a nearer buffered copy (eco2 loads u_rx_a.u_output.locked over about 480 um), and stronger drives are mapped to drive 1 with no later repair.
+     - minor
+     - None: slew, load and setup pass with margin.
+     - sign-off electrical and slack of each revision
+   * - SP-13
+     - A register held by a spare flop carries the spare's name, so tools that look for the register by name miss it.
+     - minor
+     - The hand-off of each revision holds chiloe_fmx_spares_used.tsv, which names the spare of every patch cell.
+     - make REVISION=eco2 handoff
+   * - SP-14
+     - Every revision changes Metal1 to Metal5 and Via1 to Via4; the frozen tables hold only TopVia1 and TopMetal1, and the Metal5 straps are left to make's supply check.
+     - minor
+     - None: the changed nets' own Metal5 wires change with them. The supply check holds every supply shape.
+     - make supply-check of each revision

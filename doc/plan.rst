@@ -364,7 +364,7 @@ A point whose cluster would overlap a macro or its 10 um halo, or leave the core
 
 The base holds 99 clusters, 65 general and 34 dense, with 2,122 spare cells and 795 tie cells (run of the base at commit 219838b, make spare-check).
 The 34 dense clusters give 136 inverters, 102 a22oi and o21ai, 68 nand2, nor2, buffers and delay cells, and 34 of each other cell and of flops, which covers the need above.
-Elsewhere a change finds a general cluster within 108 um in x and 113 um in y.
+Elsewhere the general clusters are sparser than their lattice: 38 points fall on a macro or its halo and hold none, and about 12% of the registers lie more than 108 um in x or 113.4 um in y from a cluster (measured in the review reading, SP-6), in the equalizer band along the north edge and the decoders' south band most of all.
 A first trial with the general cluster at every point of the region (uncommitted, plan of commit 25e7a57) put eco1's chain of eight gates into eight clusters about 110 um apart, and its merge path missed setup by 0.64 ns; with three a22oi and o21ai gates and four inverters to a dense cluster, eco1's 23 spares come from three neighbouring clusters and eco2's 97 from 18, and both revisions keep the base's worst setup path.
 
 The spares are 33,828 um2 of cells (0.64% of the core), 2,917 cells with the ties, and leak about 0.4 uW at the typical corner.
@@ -381,8 +381,8 @@ A revision is made on the routed base by the eco stage.
 Each gate of its gate-level patch goes to the free spare of its cell, or of the cells that build it, nearest the mean place of the cells it connects to, and a second pass moves each to a nearer free spare once all are placed.
 The spare leaves its tie nets and takes the patch's nets.
 A gate that the patch removes stays in place with its output open and its inputs moved to the nearest tie net with room.
-A spare flop that takes a new register joins the nearest clock leaf with room that clocks registers of the same module behind the same clock gates, the nearest leaf of its reset tree, and the scan chain behind its nearest register of the same clock, all by metal.
-Only the nets whose pins changed lose their wires and are routed again.
+A spare flop that takes a new register joins the nearest clock leaf with room that clocks registers of the same module on the same clock behind the same clock gates, the nearest leaf with room of the reset tree below the patch's reset net, the nearest scan-enable leaf with room, and the scan chain behind its nearest register of the same clock, all by metal.
+The nets whose pins changed lose their wires and are routed again from a layout in which every other net is special wiring, so that the router can move no other wire; a net whose wires pass over a changed cell is routed again with them, so that the cell's pins can be reached.
 The block has no metal fill, only filler cells, which are base layers and stay as they are.
 
 Power grid
@@ -502,7 +502,9 @@ Scan
 ----
 
 Every register is a scan flop on one of eight chains from scan_in[7:0] to scan_out[7:0], shifted at 25 MHz with scan_en and scan_mode high.
-The chains are stitched by location after the first global placement and hold 988 registers each.
+The chains are stitched by location after the first global placement; in the base seven hold 991 entries and chain 7 holds 990 with its lockup latch, and a revision's spare flops lengthen the chains that they join (eco2's chain 4 holds 993).
+The tester takes each layout's own chain table, which its hand-off holds as chiloe_fmx_scan_chains.tsv.
+The unused spares are outside every chain, with inputs tied and outputs open, and count as tied faults.
 Chain 7 ends with the pclk registers behind a lockup latch (sg13g2_dllrq_1), open while clk_line is low.
 No chain ends on a synchronizer's first stage.
 
