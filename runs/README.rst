@@ -199,3 +199,27 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,676,138 (983,828 of cells); 76 cells added, 24 removed
+   * - `hold_margin <hold_margin.rst>`_ (spare-base-1, 219838b)
+     - the spare base in a scratch folder, whole sign-off run; every check passed but record, whose figures moved from release 1.1's
+     - +0.583 (slow, func)
+     - 0.000
+     - +0.070 (fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,711,733 (1,019,422 of cells)
+   * - `hold_margin <hold_margin.rst>`_ (hold-1.1-setting, 38865ee)
+     - the spare base with release 1.1's hold repair, sign-off's power and slack only
+     - +0.583 (slow, func)
+     - 0.000
+     - +0.021 (fast)
+     - not read
+     - not run
+     - not read
+   * - `metal_only <metal_only.rst>`_ (eco-held, f82885d)
+     - both revisions with the held routing, sign-off's routing, antenna, electrical, slack, parasitics and frozen checks; DRC and LVS stopped unfinished to leave memory to the release run
+     - +0.485 (eco1), +0.582 (eco2), slow, func
+     - 0.000
+     - +0.070 (eco1), +0.067 (eco2), fast, shift
+     - 0
+     - 0 (router); DRC and LVS in run release-1.2
+     - see the release
