@@ -32,13 +32,13 @@ Power
 The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
 The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it.
 The chip must connect its grid to every TopMetal1 strap of the block at least every 200 um along the strap (TopVia2 arrays on the crossings), 272 feed points on VDD and 262 on VSS, as signoff/power_sources.toml lists them.
-The block's static drop, 0.16% on VDD and 0.20% on VSS of 1.20 V at the typical corner at 74.36 mW on the workload (run release-1.1), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
+The block's static drop, 0.16% on VDD and 0.23% on VSS of 1.20 V at the typical corner at 75.06 mW on the workload (run release-1.2), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
 
 Clocks and resets
 -----------------
 
 clk_line (8.68 ns) and pclk (20 ns) are asynchronous to each other and enter at the south center and on the east edge.
-The block's trees are built and frozen; the chip sees clk_line with 2.358 ns of insertion delay at the slow corner and 1.222 ns at the fast corner (run release-1.1).
+The block's trees are built and frozen; the chip sees clk_line with 2.264 ns of insertion delay at the slow corner and 1.063 ns at the fast corner in the base (run release-1.2), and at most 0.011 ns more in a revision.
 The port budgets of the ring, local and APB interfaces count from the mean clock arrival at the port registers, so the chip balances its clock to the block's clock pin plus that insertion.
 rst_line_n and presetn are asserted asynchronously and must be held low for at least 100 ns.
 
@@ -55,7 +55,7 @@ Timing views
 
 ``make handoff`` writes the views of the routed and filled block to ``build/chiloe_fmx/handoff/``, with a ``MANIFEST.txt`` that says how each was made and a ``SHA256SUMS``.
 ``make signoff`` rebuilds them, the revisions' views too, from a clean checkout and judges all three databases.
-At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 1 h 36 min on 15 cores in run release-1.1, of which synthesis to the base's hand-off views took about 4 minutes, each revision's build a few more beside the base's sign-off run, and the rest was sign-off, with DRC the longest part.
+At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 2 h 9 min on 15 cores in run release-1.2, of which synthesis to the base's hand-off views took about 4 minutes, each revision's build a few more beside the base's sign-off run, and the rest was sign-off, with eco1's mutant check the last to end.
 The three sign-off runs need most of 48 GB together while they are in DRC, so nothing else heavy should run beside them.
 
 .. list-table::
@@ -92,7 +92,7 @@ The platform has one extraction model at nominal RC.
 The three SPEF files hold that extraction with its capacitance scaled by 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast one, as sign-off scales its own.
 Each timing model is written on the SPEF of its own corner, and ``MANIFEST.txt`` names the extraction and the Liberty files of each.
 The cells are timed with the platform's Liberty, the revision that sign-off reads, and the SRAMs with the kit's.
-Sign-off extracts the block again with its own rule file, and its slack can differ slightly from timing on these files.
+Sign-off extracts the block again with the same rule file and the same resistance per via cut, and its slack can still differ slightly from timing on these files.
 The SPEF has no entry for the 220 SRAM data outputs that drive nothing (A_DOUT of the deskew and codeword buffers, and 14 bits each of slot tables b0 and b1), and an annotation report lists them as unannotated.
 
 ``func.sdc`` and ``shift.sdc`` time the block alone, on ``chiloe_fmx.v`` and the SPEF.
@@ -111,16 +111,31 @@ For the chip the changes are these:
 
 The block's interface, registers, reset behaviour and every output at every clock edge of the bench's runs are those of release 1.0 (``make equal-outputs``).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 keeps release 1.1's function, outline, pins, pin layers, pin positions and pin order, and adds spare cells to the base so that eco1 and eco2 are changes of the metal and via masks alone.
+For the chip the changes are these:
+
+* Spare cells: 99 clusters with 2,122 spare cells and 795 tie cells, on a lattice over the core, denser over the merge and the register file (the specification's Spare cells chapter). Their inputs are tied low and their outputs open, so they draw leakage alone, about 0.4 uW.
+* Hold margin: the flow's extraction now takes the via resistances that sign-off's does, and the hold stage keeps 0.03 ns at registers and SRAMs and 0.055 ns behind the ring inputs, so sign-off reads at least +0.02 ns of hold in every mode, at a cost of about 500 delay cells and 0.1 mW (``runs/hold_margin.rst``).
+* Timing models and the other views are new for all three databases, since the base's placement changed. The port budgets are unchanged.
+* The hand-off now holds the scan chain table (``chiloe_fmx_scan_chains.tsv``), which the tester takes for each database, and for a revision the table of the spares that hold its cells (``chiloe_fmx_spares_used.tsv``), since a register that a spare flop holds carries the spare's name.
+
 Revisions
 ---------
 
-Two revisions of the block are built beside the base, each from the base's final database with its outline, pins, pin order, clock tree and power grid unchanged.
+Two revisions of the block are built beside the base, each a change of the base's metal and via masks on its spare cells, with no cell added, moved, resized or removed and the outline, pins, pin order, clock tree cells and power grid unchanged.
 Revision eco1 replaces the merge rule (Interface specification, Merge rule of revision eco1), and revision eco2 adds the sticky uncorrectable flags at register 0x030 (Interface specification, Uncorrectable flags of revision eco2).
 Each one is a change to the base alone: eco2 keeps the base's merge rule, and eco1 has no flags register.
 
+A metal-only revision leaves every base layer of the base's masks as it is: Activ, GatPoly, Cont, the implants and the other front-end layers, and TopVia1 and TopMetal1.
+Both revisions change Metal1 to Metal5 and Via1 to Via4, nine masks, so a chip whose base masks are made takes either revision with those nine masks alone (``runs/metal_only.rst``).
+Of the views, the GDS, the netlists, the SPEF, the timing models, the SDC as read on the routed block and, for eco2, the scan chain table change; the abstract LEF, whose obstructions cover Metal1 to Metal5 over the whole block, holds the same pins and obstructions as the base's, with the supply pins written in another order in eco2's file.
+
 The chip takes exactly one of the three databases.
 eco1 is the choice once the console maker approves the new merge rule, and eco2 is the one for the stepping in which rack firmware reads the flags.
-A chip that needs both changes needs a third revision built from both patches, which has not been made or signed off.
+A chip that needs both changes needs a third revision built from both patches, which has not been made or signed off; the spares of the region hold both patches and a third change of the same kind, and the two revisions use spares of different clusters.
 The pin order, the abstract's outline and pin shapes, and the integration rules of this chapter hold for all three, so the chip's floorplan and grid do not depend on the choice.
 
 ``make REVISION=eco1 handoff`` (or ``eco2``) writes a revision's views into ``build/eco1/handoff`` (or ``build/eco2/handoff``), the same set as the base's: GDS, abstract LEF, timing models at the slow, typical and fast corners on the SPEF of each, the netlist and the netlist with supply pins, three SPEF files and the SDC of both modes, with ``MANIFEST.txt`` and ``SHA256SUMS``.

@@ -3,7 +3,7 @@ Chiloe-FMX design specification
 
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant rings that run in opposite directions, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
-It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with 54,451 placed cells in release 1.1 (50,600 in release 1.0) and 15 SRAM macros of 512 x 32 bits.
+It is one flat block in IHP SG13G2, clocked by clk_line at 115.2 MHz, with 57,546 placed cells in release 1.2, 2,917 of them spare and tie cells (54,451 in release 1.1, 50,600 in release 1.0), and 15 SRAM macros of 512 x 32 bits.
 The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test, and the revisions are patches on a copy.
 What is seen at the ports and registers is specified in the Interface chapter; this chapter gives the structure, the budgets and the physical plan.
 
@@ -109,6 +109,7 @@ The requirement estimates about 31,000 placed cells.
 Synthesis gives 38,512 standard cells (2,052 of them buffers that the layout removes), and the routed base holds 51,390, with the size parameter at its smallest (KES_PER_RING = 1).
 The table below counts the base of signoff-full5. The base of release 1.0, timed with sign-off's Liberty and with the deskew fix P-4, has 38,584 synthesized and 50,600 placed cells with the same 7,906 registers (run release-1.0), and it was not counted by unit.
 Release 1.1 adds 97 clock gates, the decoders' hold muxes and the gates' enable logic, for 41,681 synthesized and 54,451 placed cells with 7,926 registers (run release-1.1).
+Release 1.2 keeps the synthesized netlist and adds 2,122 spare cells and 795 tie cells; with the hold target's 503 delay cells (run hold-1.1-setting against spare-base-1) and less repair elsewhere on the new placement, the block holds 57,546 placed cells, 3,095 more than release 1.1 (run release-1.2).
 Each cell is counted to the unit of the registers that it feeds (scripts/unit_picture.py); the clock, reset and scan-enable trees and the port buffers stand apart.
 
 .. list-table::
@@ -247,7 +248,7 @@ The synthesized netlist at RTL freeze adds 0.700 mm2 of standard cells, so 2.392
 At 1.3 to 1 that is a core of 2,628.96 x 2,022.30 um, rounded up to the placement site and row.
 With a margin of 10.08 um at the sides and 7.56 um at the top and bottom the die is 2,649.12 x 2,037.42 um, or 5.397 mm2.
 This outline is frozen; the layout scripts take it as a fixed figure, and both revisions keep it.
-After scan insertion, the buffer trees, the clock trees and timing repair the placed utilization is 49.8%.
+After scan insertion, the buffer trees, the clock trees, timing repair and the spares the placed utilization is 51.0% (run release-1.2).
 
 Every macro is placed in R0 or MX, so that its Metal4 straps run upright and its pins face the logic it serves.
 Ring A is on the west half and ring B mirrors it on the east half.

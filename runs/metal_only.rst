@@ -28,8 +28,8 @@ Three ways were tried on the same spare base and patches.
      - not run
      - no: lowering the top layer on a routed database meets the old routing guides
    * - every other net held as special wiring in a session of its own, and only nets that pass over a changed cell's pins freed (commit of this record)
-     - 52 changed, 15 freed, 69 rerouted
-     - 259 changed, 54 freed, 332 rerouted
+     - 52 changed, 15 freed, 69 rerouted with the dead gates' 2 output nets
+     - 259 changed, 54 freed, 332 rerouted with the dead gates' 24 output nets
      - yes
 
 The held session reads the patched DEF with every unchanged net moved to special wiring of the same shapes (scripts/hold_wires.py), so that the router can neither rip up nor move them, routes the rest, and the new wiring of those nets is spliced back into the patched DEF.

@@ -2,50 +2,50 @@ name,figure,value
 chiloe_fmx,bench_cycles,41158
 chiloe_fmx,bench_frame_cycles,2400
 chiloe_fmx,bench_hop_latency_cycles,310
-chiloe_fmx,cell_area_um2,983251
+chiloe_fmx,cell_area_um2,1.01942e+06
 chiloe_fmx,core_area_um2,5.31655e+06
 chiloe_fmx,die_area_um2,5.39737e+06
-chiloe_fmx,excepted_endpoints,8226
+chiloe_fmx,excepted_endpoints,8224
 chiloe_fmx,exceptions,14
-chiloe_fmx,hold_slack_ns,0.007831
+chiloe_fmx,hold_slack_ns,0.070016
 chiloe_fmx,max_delays_ns,48.68
 chiloe_fmx,period_ns,8.68
-chiloe_fmx,power_mw,74.3576
-chiloe_fmx,setup_slack_ns,0.497346
+chiloe_fmx,power_mw,75.0648
+chiloe_fmx,setup_slack_ns,0.583304
 chiloe_fmx,synth_cells,41681
-chiloe_fmx,timed_endpoints,41535
-chiloe_fmx,wire_length_um,5.25226e+06
+chiloe_fmx,timed_endpoints,41534
+chiloe_fmx,wire_length_um,5.28819e+06
 chiloe_fmx_eco1,bench_cycles,41158
 chiloe_fmx_eco1,bench_frame_cycles,2400
 chiloe_fmx_eco1,bench_hop_latency_cycles,310
-chiloe_fmx_eco1,cell_area_um2,983416
+chiloe_fmx_eco1,cell_area_um2,1.01942e+06
 chiloe_fmx_eco1,core_area_um2,5.31655e+06
 chiloe_fmx_eco1,die_area_um2,5.39737e+06
-chiloe_fmx_eco1,eco_cells,22
-chiloe_fmx_eco1,excepted_endpoints,8226
+chiloe_fmx_eco1,eco_cells,0
+chiloe_fmx_eco1,excepted_endpoints,8224
 chiloe_fmx_eco1,exceptions,14
-chiloe_fmx_eco1,hold_slack_ns,0.007839
+chiloe_fmx_eco1,hold_slack_ns,0.07001
 chiloe_fmx_eco1,max_delays_ns,48.68
 chiloe_fmx_eco1,period_ns,8.68
-chiloe_fmx_eco1,power_mw,74.3366
-chiloe_fmx_eco1,setup_slack_ns,0.497346
+chiloe_fmx_eco1,power_mw,75.0442
+chiloe_fmx_eco1,setup_slack_ns,0.485227
 chiloe_fmx_eco1,synth_cells,41705
-chiloe_fmx_eco1,timed_endpoints,41535
-chiloe_fmx_eco1,wire_length_um,5.25375e+06
+chiloe_fmx_eco1,timed_endpoints,41534
+chiloe_fmx_eco1,wire_length_um,5.29038e+06
 chiloe_fmx_eco2,bench_cycles,41199
 chiloe_fmx_eco2,bench_frame_cycles,2400
 chiloe_fmx_eco2,bench_hop_latency_cycles,310
-chiloe_fmx_eco2,cell_area_um2,983828
+chiloe_fmx_eco2,cell_area_um2,1.01942e+06
 chiloe_fmx_eco2,core_area_um2,5.31655e+06
 chiloe_fmx_eco2,die_area_um2,5.39737e+06
-chiloe_fmx_eco2,eco_cells,76
-chiloe_fmx_eco2,excepted_endpoints,8230
+chiloe_fmx_eco2,eco_cells,0
+chiloe_fmx_eco2,excepted_endpoints,8228
 chiloe_fmx_eco2,exceptions,14
-chiloe_fmx_eco2,hold_slack_ns,0.009321
+chiloe_fmx_eco2,hold_slack_ns,0.066923
 chiloe_fmx_eco2,max_delays_ns,48.68
 chiloe_fmx_eco2,period_ns,8.68
-chiloe_fmx_eco2,power_mw,74.3922
-chiloe_fmx_eco2,setup_slack_ns,0.497345
+chiloe_fmx_eco2,power_mw,75.1086
+chiloe_fmx_eco2,setup_slack_ns,0.581516
 chiloe_fmx_eco2,synth_cells,41822
-chiloe_fmx_eco2,timed_endpoints,41547
-chiloe_fmx_eco2,wire_length_um,5.26508e+06
+chiloe_fmx_eco2,timed_endpoints,41546
+chiloe_fmx_eco2,wire_length_um,5.30786e+06

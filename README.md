@@ -2,64 +2,74 @@
 
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant RS(240,232) rings that run in opposite directions, deskews and merges them, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
-It is one flat block in IHP SG13G2 at 115.2 MHz (clk_line) with an APB3 register file on pclk, 54,451 placed cells and 15 SRAM macros of 512 x 32 bits.
-Two revisions ship beside the base: eco1 changes the merge rule, eco2 adds sticky uncorrectable-codeword flags at register 0x030.
+It is one flat block in IHP SG13G2 at 115.2 MHz (clk_line) with an APB3 register file on pclk, 57,546 placed cells, 2,917 of them spare and tie cells, and 15 SRAM macros of 512 x 32 bits.
+Two revisions ship beside the base as changes of its metal and via masks alone: eco1 changes the merge rule, eco2 adds sticky uncorrectable-codeword flags at register 0x030.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed base layout of release 1.1 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
+The picture shows the routed base layout of release 1.2 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 The specification's floorplan chapter has a picture of the placed cells coloured by unit (`doc/placement_units.png`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 1f4ef88.
-It keeps release 1.0's function, outline, pins and pin order and draws 74.36 mW on the workload in place of 95.0 mW, through clock gates on the register groups that hold their value in most cycles, read-data registers of the SRAM wrappers loaded only after a read, and a merge that reads only the chosen ring's deskew buffer for most of each group (the specification's Power chapter, `runs/power_steps.rst`).
-One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.1, the flow at 4 threads and each sign-off run at 4 jobs) rebuilt the base and both revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1 and eco2, and the project's own checks and the seed regression passed.
+Release 1.2 is commit 6aecc9d.
+It keeps release 1.1's function, outline, pins and pin order, puts 99 clusters of spare cells into the base (the specification's Spare cells chapter) and makes eco1 and eco2 again as metal-only changes on them: neither adds, moves, resizes or removes a base cell, so Activ, GatPoly, Cont, the implants and the other base layers stay as the base's masks have them (`runs/metal_only.rst`).
+The flow's extraction now takes sign-off's resistance per via cut, and the hold stage repairs to the measured difference from sign-off's reading, so sign-off keeps at least +0.02 ns of hold in every mode (`runs/hold_margin.rst`).
+One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.2, the flow at 4 threads and each sign-off run at 4 jobs) rebuilt the base and both revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1 and eco2, and the project's own checks and the seed regression passed.
 `signoff run --release` then passed on each of the three configurations.
-The run, its verdicts, excerpts and a comparison with release 1.0 are in `runs/release_1_1.rst`.
+The run, its verdicts, excerpts and a comparison with release 1.1 are in `runs/release_1_2.rst`.
 
-Release 1.0 (commit 0522588, `runs/release_1_0.rst`) stays the commit to build for its views.
-Every output port of the block equals release 1.0's at every clock edge in all eleven bench runs (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
+Release 1.1 (commit 1f4ef88, `runs/release_1_1.rst`) and release 1.0 (commit 0522588, `runs/release_1_0.rst`) stay the commits to build for their views.
+Every output port of the base and both revisions equals release 1.1's at every clock edge in all 34 bench runs, the new ones included (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
 Nothing stands in `signoff/pending`.
 
 | target | limit | base | eco1 | eco2 | source |
 |---|---|---|---|---|---|
-| power on the workload, typical corner | <= 80 mW | 74.36 mW | 74.34 mW | 74.39 mW | sign-off power (release 1.0: 95.0 / 95.0 / 95.1) |
-| clk_line setup, slow / fast (func) | >= 0 ns | +0.497 / +2.402 ns | +0.497 / +2.402 ns | +0.497 / +2.402 ns | sign-off slack |
-| hold, fast corner, func / shift | >= 0 ns | +0.008 / +0.008 ns | +0.008 / +0.008 ns | +0.009 / +0.009 ns | sign-off slack |
-| shift setup at 40 ns, slow | >= 0 ns | +18.768 ns | +18.768 ns | +18.768 ns | sign-off slack |
-| PHY port-register spread, slow / fast | <= 0.6 ns | 0.249 / 0.133 ns | 0.249 / 0.133 ns | 0.249 / 0.133 ns | `make clock-targets` |
-| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.358 / 1.222 ns | 2.358 / 1.222 ns | 2.359 / 1.222 ns | `make clock-targets` |
-| static IR drop per rail, VDD / VSS | <= 3% | 0.16% / 0.20% | 0.16% / 0.20% | 0.16% / 0.20% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
+| power on the workload, typical corner | <= 80 mW | 75.06 mW | 75.04 mW | 75.11 mW | sign-off power (release 1.1: 74.36 / 74.34 / 74.39) |
+| clk_line setup, slow / fast (func) | >= 0 ns | +0.583 / +2.294 ns | +0.485 / +2.294 ns | +0.582 / +2.294 ns | sign-off slack |
+| hold, fast corner, func / shift | >= +0.02 ns | +0.099 / +0.070 ns | +0.099 / +0.070 ns | +0.098 / +0.067 ns | sign-off slack |
+| shift setup at 40 ns, slow | >= 0 ns | +18.870 ns | +18.869 ns | +18.868 ns | sign-off slack |
+| PHY port-register spread, slow / fast | <= 0.6 ns | 0.290 / 0.145 ns | 0.290 / 0.145 ns | 0.286 / 0.143 ns | `make clock-targets` |
+| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.264 / 1.063 ns | 2.264 / 1.063 ns | 2.275 / 1.068 ns | `make clock-targets` |
+| static IR drop per rail, VDD / VSS | <= 3% | 0.16% / 0.23% | 0.16% / 0.23% | 0.16% / 0.23% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
 | one frame per 2,400 cycles per ring | <= 2,400 cycles | 2400 | 2400 | 2400 | bench, workload run |
 | hop latency, fixed | <= 320 cycles | 310 | 310 | 310 | bench, every run |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | die area (outline goal) | 5,397,300 to 5,397,400 um2 | 5,397,370 | 5,397,370 | 5,397,370 | sign-off goals |
 | pins, layers, positions and order | those of release 1.0 | equal | equal | equal | `make pin-check`; the revisions keep the base's pins (sign-off frozen) |
-| placed standard cells | estimate about 31,000 | 54,451 | 54,471 | 54,503 | sign-off placement |
-| cells added / moved / resized / removed by the revision | added + moved <= 200 | - | 22 / 0 / 0 / 2 | 76 / 0 / 0 / 24 | sign-off frozen |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 85.0% | 96.7% / 85.0% | 96.7% / 85.0% | sign-off mutants |
-| coverage, lines / branches | >= 90% | 98.3% / 91.2% | 98.3% / 91.2% | 98.3% / 91.2% | sign-off coverage |
+| placed standard cells | estimate about 31,000 | 57,546, 2,917 of them spare and tie cells | 57,546 | 57,546 | sign-off placement |
+| cells added / moved / resized / removed by the revision | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | sign-off frozen, goal eco_cells |
+| spares used by the revision | - | - | 23 | 97, 2 of them flops | eco stage (`runs/metal_only.rst`) |
+| masks changed by the revision | metal and via only | - | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 | sign-off frozen (base_layers, TopVia1, TopMetal1), `make mask-changes` |
+| nets rerouted by the revision | - | - | 69 | 332 | sign-off frozen |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 80.0% | sign-off mutants |
+| coverage, lines / branches | >= 90% | 98.4% / 91.3% | 98.4% / 91.3% | 98.4% / 91.4% | sign-off coverage |
 | bench runs over seeds 1 to 30 | every seed passes | 330 of 330 | 360 of 360 | 330 of 330 | `make seed-regression` |
 
-Every figure comes from run release-1.1, `make signoff` at commit 1f4ef88 (`runs/release_1_1.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run; release 1.0's figures are in `runs/release_1_0.rst`.
+Every figure comes from run release-1.2, `make signoff` at commit 6aecc9d (`runs/release_1_2.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run; release 1.1's figures are in `runs/release_1_1.rst`.
 The SRAMs have slow, typical and fast Liberty views in the kit, so no figure rests on a typical-only or abstract SRAM view.
 
 ## Open
 
 These are known and not closed; the design review and the records in `runs/` give each one in full.
 
-* The block holds 54,451 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells, the register file holds 1,024 mailbox flops, and release 1.1's hold muxes and clock gates added about 2,800 synthesized cells (`runs/cell_budget.rst`, the specification's cell count).
+* The block holds 57,546 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells, the register file holds 1,024 mailbox flops, release 1.1's hold muxes and clock gates added about 2,800 synthesized cells, and release 1.2 adds 2,917 spare and tie cells and the hold target's delay cells, 3,095 placed cells in all (`runs/cell_budget.rst`, `runs/hold_margin.rst`, the specification's cell count and Spare cells chapter).
+* No revision has been made on another revision's layout. The spare pool now takes only free spares, and the region holds both patches, but a chip that needs eco1 and eco2 together needs a third revision that has not been built or signed off (SP-2).
+* 38 lattice points of the spare plan fall on a macro or its halo and hold no cluster, so about 12% of the registers, mostly in the equalizer band and the decoders' south band, lie more than one lattice pitch from a spare (SP-6).
+* The spare set has no clock gate and no tie-high cell, one XOR, XNOR and multiplexer a cluster, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; both revisions meet hold without one (SP-9).
+* A new register's clock leaf is taken from its module's registers on the patch's clock; the patch carries no clock gate, so a gated new register would take the gating of the first such register (SP-4).
+* Each revision changes Metal1 to Metal5 and Via1 to Via4. Metal5 changes because a changed net's own Metal5 wires go with it. Besides the changed nets, the eco stage routes again the nets that come within 0.2 um of a changed cell's pins (15 for eco1, 54 for eco2), so that those pins can be reached.
+* The flow's extraction reads the registers behind the ring inputs about 0.03 ns looser than sign-off's, which the cut resistances do not explain; the hold stage keeps that difference as extra margin there.
 * The clock gates take scan_mode on their test enable, as the architecture asks, so every gate is open in capture too and a fault on logic that feeds only a gate's enable is not covered by a scan test (PW-4).
-* Mutant 111 of release 1.1's draw, the reset of the HEADER_MISMATCH counter removed, survives: the locked bench clears that counter before each check of it, and the better test waits for the bench to be unlocked (`runs/mutant_survivors.rst`). The control-mutant figure of eco2 depends on the machine's load through one proof's time limit (`runs/eco2_control_mutants.rst`).
+* The control-mutant figure of eco2 depends on the machine's load through one proof's time limit (`runs/eco2_control_mutants.rst`).
 * The codeword buffers still write and read the parity words, because the decoder's unit bench checks the corrected parity words; skipping them would save about 0.6 mW.
 * A few clock-gated groups spread over several hundred micrometres (the syndrome holding registers, the error tables, a root search), so their gate cannot sit by every flop; the median gate is 17 um from the centre of its registers.
-* Under eco1, a mailbox window that spans two groups can take its words from both rings, so with two senders in one frame the captured message mixes them and firmware keeps one sender per frame (E1-1). A ring cut to zeros in mid-frame wins the rest of that frame's groups under eco1 (E1-11), which no bench run drives.
+* Under eco1 a mailbox window that spans two groups takes its words from the ring of each group, so with two senders in one frame the captured message mixes them, and firmware keeps one sender per frame (E1-1); a ring cut to zeros in mid-frame wins the rest of that frame's groups (E1-11). Both are now driven by eco1's runs mailbox and merge_rule, which check the specified behaviour.
 * The removed reset of `u_local_in.b_read_q` changes no port; a proof in `tests/formal/local_read` shows it (`runs/mutant_survivors.rst`).
 * The counter wrap of eco2 (E2-12) is checked in the register file's unit bench, since the top-level bench may not reach inside the design to preload a counter. The read that meets a set (E2-3) assumes that a read crosses the APB interface in the same cycles as a write, which holds in the RTL and is not visible at the ports.
-* The bench predicts the mailbox with the base merge rule, so under eco1 a window group that miscorrects on one ring could be expected from the wrong ring; no seed of the regression met that case. No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
+* No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
+* The register file's unit bench runs in both simulators only through `make register-file-unit`, which is not a CI step, and the other unit benches were not run in the four-state simulator.
 * A poisoned codeword that meets one or two more symbol errors on the next link is decoded as valid in about 3% of cases, the code's own miscorrection rate (P-3).
-* The flow extracts with the platform's rule file and sign-off with the kit's: on the same Liberty, sign-off reads the worst hold paths up to about 0.05 ns tighter than the flow's scaled extraction.
 * `make signoff` needs most of 48 GB while its three sign-off runs are in DRC; nothing heavy should run beside it.
 
 ## Using the repository
@@ -71,7 +81,9 @@ make ci          # what CI runs: model tests, sign-off of lock, design, bench, m
 make gds         # synthesis to the merged GDS of the base
 make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the routed base
 make REVISION=eco1 eco-source    # the patched sources of a revision (eco1 or eco2), then
-make REVISION=eco1 handoff       # its gate-level patch, eco stage on the base's database and hand-off views
+make REVISION=eco1 handoff       # its gate-level patch, metal-only eco stage on the base's spares and hand-off views
+make REVISION=eco1 mask-changes  # the layers and nets that the revision changes against the base
+make spare-check # the base's placed and final spares against the spare plan
 make seed-regression   # every bench run of the base and both revisions over seeds 1 to 30
 make pin-check   # every pin of the floorplan, and the pin order on each edge, against release 1.0's floorplan, which
                  # is built from commit 0522588 in build/release-1.0
@@ -80,7 +92,8 @@ make power-estimate            # workload power of the placed base at the typica
 make power-estimate-release    # the same on release 1.0's layout in build/release-1.0
 make power-record POWER_RUN=build/signoff/chiloe_fmx   # power by class, unit, register group and macro of a
                                                        # sign-off run, with the load rates of the register groups
-make equal-outputs   # every bench run on release 1.0's RTL and on this one, every output port at every clock edge
+make equal-outputs   # every bench run of the base and both revisions on release 1.1's RTL and on this one, every output
+                     # port at every clock edge
 make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
 make register-file-unit   # the register file's unit bench in Verilator and in the four-state simulator, at UNIT_SEED;
                           # with REVISION=eco2 on the revision's patched copy (runs/register_file_four_state.rst)
@@ -91,7 +104,7 @@ make signoff     # every stage of the base and both revisions, the three sign-of
 `.ci/run` installs what it needs and calls `make ci`, which prints a closing line `N passed, N failed`.
 The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1` or `build/eco2`.
-`make signoff` takes about 1 1/2 hours on 15 cores and needs most of 48 GB while the three sign-off runs are in DRC (run release-1.1, `runs/release_1_1.rst`).
+`make signoff` takes about 2 hours on 15 cores and needs most of 48 GB while the three sign-off runs are in DRC (run release-1.2, `runs/release_1_2.rst`).
 
 ## Layout of the repository
 
