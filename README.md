@@ -115,10 +115,10 @@ Build results go to `build/`, which may be a link to a cache folder; a revision 
 | `model/` | the frame-level reference model, a next-state function, with its tests in `tests/model/` |
 | `eco/` | each revision's RTL, model and bench changes as patches on the base |
 | `constraints/` | SDC by mode (func, shift), by clock and by interface |
-| `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement, clock, routing, hold, finish, and the revisions' eco stage |
+| `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement with the spare cells and their plan, clock, routing, hold, finish, and the revisions' metal-only eco stage with its held routing |
 | `tools/` | everything that names the team's tools: the make include, synthesis script, equivalence job and hooks |
 | `signoff/` | the sign-off configurations of the base and the revisions, the locked limits, the supply feed points and the revisions' frozen-table exceptions (a pending list stands here only while a check misses) |
-| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, pins, clock targets, GDS, hold paths, supply shapes and scan shift, cell counts by class and unit, the workload's activity and power estimate |
+| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, pins, spares, clock targets, GDS, hold paths, supply shapes and scan shift, the held-wire DEF steps and the mask-change report, cell counts by class and unit, the workload's activity and power estimate |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something, with report excerpts in `runs/reports/` |
 | `tests/` | model tests, the tests of the gate-level patch, the supply and pin comparisons, the report excerpts and the activity reader, proofs of the redundant mutants and the cases written by the project |
