@@ -223,3 +223,27 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router); DRC and LVS in run release-1.2
      - see the release
+   * - `release_1_2 <release_1_2.rst>`_ (release-1.2, base)
+     - clean checkout at 6aecc9d, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.583 (slow, func)
+     - 0.000
+     - +0.070 (fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,711,733 (1,019,422 of cells, with 2,917 spare and tie cells)
+   * - `release_1_2 <release_1_2.rst>`_ (release-1.2, eco1)
+     - clean checkout at 6aecc9d, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.485 (slow, func)
+     - 0.000
+     - +0.070 (fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,711,733; no cell added, moved or removed, 23 spares used, 69 nets rerouted
+   * - `release_1_2 <release_1_2.rst>`_ (release-1.2, eco2)
+     - clean checkout at 6aecc9d, make signoff, SIGNOFF PASS, then signoff run --release
+     - +0.582 (slow, func)
+     - 0.000
+     - +0.067 (fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2,711,733; no cell added, moved or removed, 97 spares used, 332 nets rerouted

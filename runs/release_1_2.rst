@@ -6,16 +6,21 @@ It was built and judged by one run of ``make signoff SIGNOFF_ARGS=--record SIGNO
 The flow ran at its pinned thread count of 4, the eco stage's router at 8, the three sign-off runs side by side with 4 jobs each, and the seed regression beside them with 4 simulations at a time.
 The run took 2 h 9 min from the checkout to the last verdict (2026-12-26T17:51:19Z to 2026-12-26T19:59:53Z), of which the base's synthesis to hand-off views took about 4 minutes; the rest was sign-off.
 ``signoff run --release`` then ran on each configuration in the same checkout with 5 jobs and its own output folder (``build/release/NAME``): the base's and eco2's from 19:20, as soon as their parts of ``make signoff`` had ended, and eco1's from 19:44 with 4 jobs, before eco1's part had ended, beside the end of ``make signoff``.
-The base's took 36 minutes, eco2's 36 minutes and eco1's @ECO1TIME@.
+The base's took 36 minutes, eco2's 36 minutes and eco1's 64 minutes, to 20:48:38Z.
 
 Verdicts
 --------
 
 ::
 
-@VERDICTS@
+  make signoff:      SIGNOFF PASS chiloe_fmx: 30 passed; not applicable: frozen, levels, faults, record
+  make signoff:      SIGNOFF PASS chiloe_fmx_eco1: 31 passed; not applicable: levels, faults, record
+  make signoff:      SIGNOFF PASS chiloe_fmx_eco2: 31 passed; not applicable: levels, faults, record
+  signoff --release: SIGNOFF PASS chiloe_fmx: 31 passed; not applicable: frozen, levels, faults
+  signoff --release: SIGNOFF PASS chiloe_fmx_eco1: 32 passed; not applicable: levels, faults
+  signoff --release: SIGNOFF PASS chiloe_fmx_eco2: 32 passed; not applicable: levels, faults
 
-``make signoff`` also ran the project's own checks, and each passed: the spare check on the placed and the final base and the committed spare table against the build's, clock targets in both modes, the clock tree's shape, no TopMetal2 shape in the GDS, the scan shift through every chain of each final netlist, the four-state run, equivalence of each final netlist with its RTL, hold on the base's ten worst endpoints, the supply shapes of each revision against the base's, each revision's mask changes and the seed regression (1,020 of 1,020 simulations passed in 3,776 s).
+``make signoff`` also ran the project's own checks, and each passed: the spare check on the placed and the final base and the committed spare table against the build's, clock targets in both modes, the clock tree's shape, no TopMetal2 shape in the GDS, the scan shift through every chain of each final netlist, the four-state run, equivalence of each final netlist with its RTL, hold on the base's ten worst endpoints, the supply shapes of each revision against the base's and the seed regression, and it wrote each revision's mask changes (1,020 of 1,020 simulations passed in 3,776 s).
 In the same checkout after the run, ``make pin-check`` passed (every pin, layer, position and the order on each edge equal to release 1.0's floorplan built from 0522588: 130 south, 103 east, 84 north).
 The run wrote its figures to ``runs/signoff.csv`` with ``--record``, which the release runs compared against; the file was committed after the run.
 Beside the run, ``make equal-outputs`` in the work tree at commit 8a7e492, whose RTL, bench and patches of the top-level bench are those of 6aecc9d, gave every output port of the base and both revisions equal to release 1.1's at every clock edge in all 34 bench runs (11, 12 and 11).
