@@ -9,8 +9,9 @@ PYTHON ?= python3
 THREADS ?= 4
 # per sign-off run; make signoff runs three side by side
 SIGNOFF_JOBS ?= 5
-# the partial sign-off runs of CI, one at a time
+# CI's partial sign-off run of the base, and of each revision, all side by side
 CHECK_JOBS ?= 12
+REVISION_JOBS ?= 4
 # for example --record, after a change that moves the main figures
 SIGNOFF_ARGS ?=
 PDK_ROOT ?= /opt/pdk
@@ -44,7 +45,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches revisions model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -173,14 +174,25 @@ HOLD_SOURCE ?= HOLD_TABLE=$(SIGNOFF_RUN)/timing/$*/fast_1p32V_m40C/sta.tsv
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(CHECK_JOBS)
 
-# each revision's patches apply to the base, and its bench passes on its rtl
+# each revision's patches apply to the base, and its bench passes on its rtl. The revisions run side by side, each
+# with its own source copy, sign-off folder and log, and the logs follow in order once all have ended.
 revision-benches:
+	status=0; pids=; \
 	for revision in $(REVISIONS); do \
-	  mkdir -p build/$$revision && \
-	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
-	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision -j $(CHECK_JOBS) \
-	  || exit 1; \
-	done
+	  { mkdir -p build/$$revision && \
+	    $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
+	    signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision \
+	      -j $(REVISION_JOBS); } > build/$$revision.bench.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	for revision in $(REVISIONS); do \
+	  if wait $$1; then result=passed; else result=failed; status=1; fi; shift; \
+	  echo "== $$revision: $$result"; cat build/$$revision.bench.log; \
+	done; \
+	exit $$status
+
+revisions:
+	@echo $(REVISIONS)
 
 # the register file's unit bench in Verilator and in the four-state simulator; with REVISION, on the revision's copy
 UNIT_SEED ?= 1

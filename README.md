@@ -77,7 +77,8 @@ These are known and not closed; the design review and the records in `runs/` giv
 ```
 make ci          # what CI runs: model tests, sign-off of lock, design, bench, mutants and coverage, the revisions'
                  # patches and benches, the four-state run, the flow to placement with its checks, equivalence,
-                 # scan shift, early sign-off and the floorplan and scan targets
+                 # scan shift, early sign-off and the floorplan and scan targets, in lanes side by side on at most
+                 # 15 threads (runs/ci_time.rst)
 make gds         # synthesis to the merged GDS of the base
 make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the routed base
 make REVISION=eco1 eco-source    # the patched sources of a revision (eco1 or eco2), then
