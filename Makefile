@@ -1,8 +1,8 @@
 DESIGN := chiloe_fmx
 BASE_BUILD := build/$(DESIGN)
-# a late change (eco1, eco2) builds in its own folder from a patched copy of the sources
+# a late change (eco1, eco2, eco3) builds in its own folder from a patched copy of the sources
 REVISION ?=
-REVISIONS := eco1 eco2
+REVISIONS := eco1 eco2 eco3
 BUILD := $(if $(REVISION),build/$(REVISION),$(BASE_BUILD))
 DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
@@ -44,7 +44,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -253,7 +253,8 @@ frozen-pins: $(RELEASE_FLOORPLAN)
 
 # every bench run of the base and of each revision on the rtl of release 1.1 and on this rtl, every output port
 # compared at every clock edge. Both sides run this bench, and a revision's rtl patch is applied to each side's base.
-REFERENCE_COMMIT ?= 1f4ef88
+REFERENCE_COMMIT ?= 6aecc9d
+REFERENCE_REVISIONS ?= eco1 eco2
 EQUAL_DIR := build/equal_outputs
 EQUAL_REFERENCE := $(EQUAL_DIR)/reference
 EQUAL_JOBS ?= 8
@@ -263,14 +264,14 @@ COMPARE_OUTPUTS = $(PYTHON) scripts/compare_outputs.py --reference $(EQUAL_REFER
 equal-outputs:
 	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_REFERENCE)
 	git archive $(REFERENCE_COMMIT) rtl tb model tests/model tests/cases design.json eco | tar -x -C $(EQUAL_REFERENCE)
-	for revision in $(REVISIONS); do \
+	for revision in $(REFERENCE_REVISIONS); do \
 	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
 	  (cd $(EQUAL_REFERENCE) && $(PYTHON) $(CURDIR)/scripts/eco_source.py --patch eco/$$revision/$$revision.patch --out $$revision/src) \
 	    > $(EQUAL_DIR)/$$revision.source.log 2>&1 || { cat $(EQUAL_DIR)/$$revision.source.log; exit 1; }; \
 	done
 	status=0; \
 	$(COMPARE_OUTPUTS) --name $(DESIGN) --out $(EQUAL_DIR)/runs/$(DESIGN) || status=1; \
-	for revision in $(REVISIONS); do \
+	for revision in $(REFERENCE_REVISIONS); do \
 	  $(COMPARE_OUTPUTS) --name $$revision --reference-design $(EQUAL_REFERENCE)/$$revision/src/design.json \
 	    --candidate-design build/$$revision/src/design.json --out $(EQUAL_DIR)/runs/$$revision || status=1; \
 	done; \
@@ -346,9 +347,10 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-# the base and both revisions are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside
-# them; a revision builds on the base's final database while the base is judged. Each run's output goes to
-# build/signoff-logs.
+# the base and the revisions are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside
+# them. A revision builds on the base's final database while the base is judged, and eco3, which starts from eco2's
+# final database, once eco2's layout is built. Each run's output goes to build/signoff-logs, with the machine's
+# memory in use over the whole run.
 SIGNOFF_SEED_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff-logs
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
@@ -357,24 +359,33 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision eco-source > $(SIGNOFF_LOGS)/$$revision.source.log 2>&1 || exit 1; \
 	done
+	$(PYTHON) scripts/memory_use.py --out $(SIGNOFF_LOGS)/memory.tsv & monitor=$$!; \
 	status=0; \
 	(signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths) \
 	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & pids=$$!; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision > $(SIGNOFF_LOGS)/$$revision.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	$(MAKE) --no-print-directory REVISION=eco1 signoff-revision > $(SIGNOFF_LOGS)/eco1.log 2>&1 & pids="$$pids $$!"; \
+	($(MAKE) --no-print-directory REVISION=eco2 revision-layout > $(SIGNOFF_LOGS)/eco2.log 2>&1 || exit 1; \
+	 $(MAKE) --no-print-directory REVISION=eco2 signoff-revision >> $(SIGNOFF_LOGS)/eco2.log 2>&1 & eco2=$$!; \
+	 $(MAKE) --no-print-directory REVISION=eco3 signoff-revision > $(SIGNOFF_LOGS)/eco3.log 2>&1; eco3=$$?; \
+	 wait $$eco2 && exit $$eco3) & pids="$$pids $$!"; \
 	$(SEED_REGRESSION) --jobs $(SIGNOFF_SEED_JOBS) > $(SIGNOFF_LOGS)/seeds.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	kill $$monitor; wait $$monitor; \
 	cat $(SIGNOFF_LOGS)/seeds.log; \
+	$(PYTHON) scripts/memory_use.py --summary $(SIGNOFF_LOGS)/memory.tsv; \
 	for name in $(DESIGN) $(REVISIONS); do \
 	  echo "$$name: $$(grep -h -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(SIGNOFF_LOGS)/$$name.log || echo 'no verdict, see $(SIGNOFF_LOGS)/'$$name.log)"; \
 	done; \
 	exit $$status
 
+# a revision's layout and what its sign-off reads of it
+revision-layout: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/handoff/MANIFEST.txt $(BUILD)/route/frozen.toml
+
 # a revision's sign-off; its sources must have been copied by eco-source first
 signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
   $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
-  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(BUILD)/finish/mask_changes.txt
+  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(MASK_CHANGES) \
+  $(if $(START_$(REVISION)),$(BUILD)/route/spares_left.txt)
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:

@@ -87,7 +87,7 @@ $(HANDOFF)/MANIFEST.txt: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN)
 	    > $(HANDOFF)/logs/model_$$corner.log 2>&1 || (tail -20 $(HANDOFF)/logs/model_$$corner.log; exit 1); \
 	done
 	cp $(SCAN_CHAINS) $(HANDOFF)/$(DESIGN)_scan_chains.tsv
-	$(if $(REVISION),cp $(BUILD)/route/spares_used.tsv $(HANDOFF)/$(DESIGN)_spares_used.tsv)
+	$(if $(REVISION),cp $(BUILD)/route/spares_map.tsv $(HANDOFF)/$(DESIGN)_spares_used.tsv)
 	cd $(HANDOFF) && sha256sum $(DESIGN)* *.sdc > SHA256SUMS
 
 handoff: $(HANDOFF)/MANIFEST.txt

@@ -1,23 +1,35 @@
 # A revision (eco1, eco2) starts from the base's final database. Its sources are the base's with the patches in
 # eco/REVISION/ applied to a copy, its netlist is synthesized from that copy, and its layout is the eco stage:
 # the base database with the gate-level patch on spare cells, and only the changed nets routed again.
-REVISION_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
+# eco3 is the stepping that follows eco2: it starts from eco2's final database, and its sources take eco2's patches
+# and then eco1's, with eco/eco3/ holding only the hunks that do not apply one after the other.
+STEPPING_eco3 := eco2 eco1
+START_eco3 := eco2
+REVISION_STEPS := $(or $(STEPPING_$(REVISION)),$(REVISION))
+REVISION_PATCHES := $(foreach step,$(REVISION_STEPS),eco/$(step)/$(step).patch \
+  $(filter-out eco/$(step)/$(step).patch,$(sort $(wildcard eco/$(step)/*.patch))))
+COMPOSE_PATCHES := $(if $(STEPPING_$(REVISION)),$(sort $(wildcard eco/$(REVISION)/*.patch)))
+START_BUILD := $(if $(START_$(REVISION)),build/$(START_$(REVISION)),$(BASE_BUILD))
+# the spares that the starting layout already uses, by earlier revisions
+START_SPARES := $(if $(START_$(REVISION)),$(START_BUILD)/route/spares_map.tsv)
 ECO_PATCH_SCRIPT := scripts/eco_patch.py
 
 # sources; a separate make call, since the copy's design.json names the files of every later rule
 eco-source:
-	$(PYTHON) scripts/eco_source.py $(foreach file,eco/$(REVISION)/$(REVISION).patch $(filter-out eco/$(REVISION)/$(REVISION).patch,$(REVISION_PATCHES)),--patch $(file)) \
-	  --out $(BUILD)/src > $(BUILD).source.log 2>&1 || (cat $(BUILD).source.log; exit 1)
+	$(PYTHON) scripts/eco_source.py $(foreach file,$(REVISION_PATCHES),--patch $(file)) \
+	  $(foreach file,$(COMPOSE_PATCHES),--compose $(file)) --out $(BUILD)/src > $(BUILD).source.log 2>&1 \
+	  || (cat $(BUILD).source.log; exit 1)
 
-# gate-level patch: the base's final netlist against the revision's synthesis, with the base's own synthesis for
-# the points that the revision replaces
-$(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/handoff/MANIFEST.txt FORCE
-	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN)_hier.v $(BASE_BUILD)/synth/$(DESIGN)_hier.v $(BASE_BUILD)/handoff/$(DESIGN).v \
-	  $(ECO_PATCH_SCRIPT) --setting "$(REVISION) $(SLOW_LIBS)"
+# gate-level patch: the starting layout's final netlist against the revision's synthesis, with the starting
+# layout's own synthesis for the points that the revision replaces
+$(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(START_BUILD)/handoff/MANIFEST.txt FORCE
+	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN)_hier.v $(START_BUILD)/synth/$(DESIGN)_hier.v $(START_BUILD)/handoff/$(DESIGN).v \
+	  $(START_SPARES) $(ECO_PATCH_SCRIPT) --setting "$(REVISION) $(SLOW_LIBS)"
 
 $(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha
 	mkdir -p $(BUILD)/patch
-	$(PYTHON) $(ECO_PATCH_SCRIPT) --base $(BASE_BUILD)/handoff/$(DESIGN).v --reference $(BASE_BUILD)/synth/$(DESIGN)_hier.v \
+	$(PYTHON) $(ECO_PATCH_SCRIPT) --base $(START_BUILD)/handoff/$(DESIGN).v --reference $(START_BUILD)/synth/$(DESIGN)_hier.v \
+	  $(if $(START_SPARES),--register-map $(START_SPARES)) \
 	  --changed $(BUILD)/synth/$(DESIGN)_hier.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --prefix $(REVISION) \
 	  --tcl $@ --report $(BUILD)/patch/report.txt --verilog $(BUILD)/patch/patched.v \
 	  > $(BUILD)/patch/patch.log 2>&1 || (tail -30 $(BUILD)/patch/patch.log; exit 1)
@@ -25,15 +37,16 @@ $(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha
 patch: $(BUILD)/patch/patch.tcl
 
 # the eco stage writes the revision's route stage, which the base's hold and finish stages then take
-$(BUILD)/route/inputs.sha: $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(BUILD)/patch/patch.tcl $(BASE_BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/stitch/scan_chains.tsv \
+START_CHAINS := $(if $(START_$(REVISION)),$(START_BUILD)/route/scan_chains.tsv,$(BASE_BUILD)/stitch/scan_chains.tsv)
+$(BUILD)/route/inputs.sha: $(BUILD)/patch/patch.tcl $(START_BUILD)/finish/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(BUILD)/patch/patch.tcl $(START_BUILD)/finish/$(DESIGN).odb $(START_CHAINS) $(START_SPARES) \
 	  $(FLOW_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) scripts/hold_wires.py --setting "$(PNR_RUN) flow/$(DESIGN)/eco.tcl"
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	rm -rf $(BUILD)/route/*.def $(BUILD)/route/*.odb
 	mkdir -p $(BUILD)/route
-	$(LAYOUT_ENV) ECO_BASE=$(BASE_BUILD) ECO_PATCH=$(BUILD)/patch/patch.tcl \
-	  ECO_CHAINS_IN=$(BASE_BUILD)/stitch/scan_chains.tsv ECO_CHAINS_OUT=$(BUILD)/route/scan_chains.tsv \
+	$(LAYOUT_ENV) ECO_BASE=$(START_BUILD) ECO_PATCH=$(BUILD)/patch/patch.tcl ECO_TAKEN=$(START_SPARES) \
+	  ECO_CHAINS_IN=$(START_CHAINS) ECO_CHAINS_OUT=$(BUILD)/route/scan_chains.tsv \
 	  $(PNR_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD)/route/eco.log 2>&1 || (tail -40 $(BUILD)/route/eco.log; exit 1)
 	$(PYTHON) scripts/hold_wires.py hold $(BUILD)/route/patched.def --nets $(BUILD)/route/touched_nets.txt \
 	  --free $(BUILD)/route/changed_pins.txt $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
@@ -50,17 +63,34 @@ route: $(BUILD)/route/$(DESIGN).odb
 
 # the spare flops that join the clock tree, as exceptions of the frozen table
 $(BUILD)/route/frozen.toml: $(BUILD)/route/$(DESIGN).odb scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $(BUILD)/route/spares_used.tsv --revision $(REVISION) > $@
+	$(PYTHON) scripts/eco_frozen.py $(BUILD)/route/spares_used.tsv --revision $(REVISION) \
+	  $(if $(START_$(REVISION)),--start "$(START_$(REVISION))'s layout") > $@
 
-# masks and nets that the revision changes
+# masks and nets that the revision changes, against the base and, for a later stepping, against its start
 $(BUILD)/finish/mask_changes.txt: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/finish/$(DESIGN).odb scripts/mask_changes.py
 	$(PYTHON) scripts/mask_changes.py $(BASE_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
 	  --nets $(BUILD)/finish/rerouted_nets.txt > $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
 	cat $@
 
-mask-changes: $(BUILD)/finish/mask_changes.txt
+$(BUILD)/finish/mask_changes_start.txt: $(BUILD)/finish/$(DESIGN).odb $(START_BUILD)/finish/$(DESIGN).odb scripts/mask_changes.py
+	$(PYTHON) scripts/mask_changes.py $(START_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
+	  --nets $(BUILD)/finish/rerouted_nets_start.txt > $@.partial || (cat $@.partial; exit 1)
+	mv $@.partial $@
+	cat $@
 
+MASK_CHANGES := $(BUILD)/finish/mask_changes.txt $(if $(START_$(REVISION)),$(BUILD)/finish/mask_changes_start.txt)
+mask-changes: $(MASK_CHANGES)
+
+# the spares that a change like eco2 would find after this revision, by cell and region
+$(BUILD)/route/spares_left.txt: $(BUILD)/route/$(DESIGN).odb scripts/spares_left.py
+	$(PYTHON) scripts/spares_left.py $(BUILD)/route/spares_left.tsv --plan $(SPARE_PLAN) --need build/eco2/route/spares_used.tsv > $@.partial || (cat $@.partial; exit 1)
+	mv $@.partial $@
+	cat $@
+
+spares-left: $(BUILD)/route/spares_left.txt
+
+.PHONY: spares-left
 .PHONY: mask-changes
 
 # no cell is added after the change, so the hold stage only times the block

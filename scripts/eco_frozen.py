@@ -11,6 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("spares_used", help="the eco stage's spares_used.tsv")
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--start", default="the base", help="the layout that the revision starts from")
     args = parser.parse_args()
     try:
         with open(args.spares_used) as handle:
@@ -24,7 +25,7 @@ def main():
     print("[frozen]")
     print("except = [")
     for spare, register in flops:
-        print(f'    "{spare}",  # spare flop for {register}, joins a clock leaf of the base')
+        print(f'    "{spare}",  # spare flop for {register}, joins a clock leaf of {args.start}')
     print("]")
 
 

@@ -1831,6 +1831,7 @@ def run(options):
     context.options = options
     context.library = library = load_library(options.liberty)
     context.base = base = read_netlist(options.base, library, options.top)
+    context.renamed = rename_registers(base, options.register_map) if options.register_map else {}
     context.reference = reference = read_netlist(options.reference, library, options.top)
     context.changed = changed = read_netlist(options.changed, library, options.top)
     context.width = width = max(64, (options.patterns + 63) // 64 * 64)
@@ -1882,6 +1883,39 @@ def run(options):
     timings.append(('patch and verification', time.time() - started))
     report['timings'] = timings
     return patch, verification, report, context
+
+
+def rename_registers(netlist, path):
+    # a register that an earlier revision put on a spare flop takes its patch name again, so that it pairs with
+    # the register of the same name in the synthesized netlists
+    renamed = {}
+    with open(path) as handle:
+        rows = [line.rstrip('\n').split('\t') for line in handle]
+    if not rows or rows[0][:4] != ['patch_cell', 'patch_master', 'spare', 'spare_master']:
+        raise PatchError(f'{path}: not a table of used spares')
+    for row in rows[1:]:
+        patch_cell, _, spare, _ = row[:4]
+        cell = netlist.cells.get(spare)
+        if cell is None:
+            raise PatchError(f'{path}: spare {spare} is not in {netlist.source}')
+        if cell.library.kind != 'register':
+            continue
+        if patch_cell in netlist.cells:
+            raise PatchError(f'{path}: {patch_cell} is already a cell of {netlist.source}')
+        del netlist.cells[spare]
+        netlist.cells[patch_cell] = Cell(patch_cell, cell.master, cell.pins, cell.library)
+        renamed[patch_cell] = spare
+    netlist.cache = None
+    netlist.keys = None
+    return renamed
+
+
+def restore_names(patch, netlist, renamed):
+    patch.reconnects = [(renamed.get(cell, cell), pin, net) for cell, pin, net in patch.reconnects]
+    patch.removed = [renamed.get(name, name) for name in patch.removed]
+    if netlist is not None:
+        netlist.cells = {renamed.get(name, name): Cell(renamed.get(name, name), cell.master, cell.pins, cell.library)
+                         for name, cell in netlist.cells.items()}
 
 
 # output
@@ -2104,6 +2138,7 @@ def main(arguments=None):
     parser.add_argument('--liberty', action='append', help='liberty file, repeatable (default: the slow corner '
                         'of the standard cells and both SRAMs)')
     parser.add_argument('--prefix', default='eco', help='prefix of new cell and net names')
+    parser.add_argument('--register-map', help="the starting layout's table of used spares, when it is a revision")
     parser.add_argument('--tcl', help='patch as Tcl lists for the layout script')
     parser.add_argument('--report', help='text report')
     parser.add_argument('--verilog', help='patched base as flat Verilog')
@@ -2136,6 +2171,8 @@ def main(arguments=None):
                                      for cell, _, _ in patch.reconnects]
     if options.report:
         write_report(options.report, options, patch, verification, report, context)
+    if context.renamed:
+        restore_names(patch, verification.get('patched'), context.renamed)
     summary = (f'{len(patch.cells)} new cells ({len(patch.registers)} registers), {len(patch.removed)} removed, '
                f'{len(patch.reconnects)} pins reconnected')
     if not passed(verification):

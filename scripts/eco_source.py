@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the base sources, apply a revision's patch and point the copy's design.json at the copy."""
+"""Copy the base sources, apply a revision's patches and point the copy's design.json at the copy."""
 import argparse
 import json
 import pathlib
@@ -10,9 +10,30 @@ import sys
 COPIED = ["rtl", "tb", "model", "tests/model", "tests/cases", "design.json"]
 
 
+def apply(patch_file, out):
+    with open(patch_file) as patch:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", str(out)], stdin=patch, capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    return result
+
+
+def hunks(reject):
+    """The added lines of each hunk of a unified-diff reject file."""
+    found = []
+    for line in reject.read_text().splitlines():
+        if line.startswith("@@"):
+            found.append([])
+        elif found and line.startswith("+") and not line.startswith("+++"):
+            found[-1].append(line[1:])
+    return [lines for lines in found if lines]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", action="append", required=True, help="applied in the order given")
+    parser.add_argument("--compose", action="append", default=[],
+                        help="applied last; carries the hunks that the patches leave rejected one after the other")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,15 +51,34 @@ def main():
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, target)
 
-    # a patch that does not apply cleanly stops the build
+    # every hunk must match its context exactly; a patch that leaves a hunk out stops the build unless a
+    # composing patch carries that hunk
+    rejected = {}
     for patch_file in args.patch:
-        with open(patch_file) as patch:
-            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
-                                    stdin=patch, capture_output=True, text=True)
-        sys.stdout.write(result.stdout)
-        if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
+        result = apply(patch_file, out)
+        rejects = sorted(out.rglob("*.rej"))
+        if result.returncode != 0 and not (rejects and args.compose):
             sys.stderr.write(result.stderr)
-            sys.exit(f"eco_source: {patch_file} does not apply to the base")
+            sys.exit(f"eco_source: {patch_file} does not apply")
+        for reject in rejects:
+            relative = reject.relative_to(out).as_posix()[:-4]
+            rejected.setdefault(relative, []).extend((patch_file, lines) for lines in hunks(reject))
+            print(f"eco_source: {patch_file} leaves {len(hunks(reject))} hunk(s) of {relative} to the composing patch")
+            reject.unlink()
+    for patch_file in args.compose:
+        result = apply(patch_file, out)
+        if result.returncode != 0 or list(out.rglob("*.rej")):
+            sys.stderr.write(result.stderr)
+            sys.exit(f"eco_source: {patch_file} does not apply")
+
+    # the composed copy holds every rejected hunk's added lines, in order
+    for relative, items in rejected.items():
+        text = (out / relative).read_text()
+        for patch_file, lines in items:
+            if "\n".join(lines) not in text:
+                sys.exit(f"eco_source: a hunk of {patch_file} for {relative} is in no composing patch")
+    if list(out.rglob("*.orig")):
+        sys.exit("eco_source: patch left .orig files")
 
     # the copy's lists name the copy's files, relative to the project root as sign-off reads them
     design_file = out / "design.json"

@@ -43,6 +43,10 @@ foreach cell $cells {
 }
 lassign [assign_spares $cells $pool] assigned pool
 
+# A revision on another revision's layout may take only the spares that the earlier ones left.
+set taken [read_taken_spares [expr {[info exists ::env(ECO_TAKEN)] ? $::env(ECO_TAKEN) : ""}]]
+refuse_taken [dict values $assigned] $taken
+
 # wiring of the spares
 # A used spare leaves its tie nets. Its clock, reset and scan pins, for a flop, are joined below.
 set used {}
@@ -190,6 +194,7 @@ foreach name [lsort -unique $touched] {
     if {$buffer eq ""} {
         error "eco: no free spare buffer for net $name"
     }
+    refuse_taken [list $buffer] $taken
     dict set pool sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $pool sg13g2_buf_4] $buffer]
     $buffer setDoNotTouch 0
     lappend touched [[untie [$buffer findITerm A]] getName]
@@ -289,6 +294,28 @@ foreach entry $used {
     puts $out [join $entry \t]
 }
 close $out
+# every spare of the layout that a revision uses, the starting layout's first
+set out [open $report_dir/spares_map.tsv w]
+puts $out "patch_cell\tpatch_master\tspare\tspare_master"
+dict for {spare row} $taken {
+    puts $out [join $row \t]
+}
+foreach entry $used {
+    puts $out [join $entry \t]
+}
+close $out
+
+# the spares left for a later change
+set out [open $report_dir/spares_left.tsv w]
+puts $out "spare\tspare_master\tx_um\ty_um"
+dict for {master spares} $pool {
+    foreach spare $spares {
+        lassign [inst_center $spare] x y
+        puts $out "[$spare getName]\t$master\t[format %.2f [expr {double($x) / [dbu 1]}]]\t[format %.2f [expr {double($y) / [dbu 1]}]]"
+    }
+}
+close $out
+
 set by_master [dict create]
 foreach entry $used {
     dict incr by_master [lindex $entry 3]

@@ -619,6 +619,39 @@ proc assign_spares {cells pool} {
     return [list $assigned $pool]
 }
 
+# the starting layout's table of used spares, by spare: a dict of its rows
+proc read_taken_spares {file_name} {
+    set taken [dict create]
+    if {$file_name eq ""} {
+        return $taken
+    }
+    set in [open $file_name]
+    gets $in header
+    if {$header ne "patch_cell\tpatch_master\tspare\tspare_master"} {
+        error "eco: $file_name is not a table of used spares"
+    }
+    while {[gets $in line] >= 0} {
+        set row [split $line \t]
+        set spare [lindex $row 2]
+        if {[[block] findInst $spare] eq "NULL"} {
+            error "eco: $file_name names $spare, which the starting layout lacks"
+        }
+        dict set taken $spare $row
+    }
+    close $in
+    return $taken
+}
+
+# stops the stage on a spare that the starting layout already uses
+proc refuse_taken {spares taken} {
+    foreach spare $spares {
+        set name [$spare getName]
+        if {[dict exists $taken $name]} {
+            error "eco: $name is already used by the starting layout, for [lindex [dict get $taken $name] 0]"
+        }
+    }
+}
+
 # a tied input leaves its tie net; returns the tie net
 proc untie {iterm} {
     set net [$iterm getNet]
