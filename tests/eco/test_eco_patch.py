@@ -126,3 +126,40 @@ def test_cell_limit_fails_after_writing(tmp_path):
     assert result.returncode == 1
     assert 'more than 2 new cells' in result.stderr
     assert len(read_patch(outputs['tcl'])['cells']) == 3
+
+
+def test_register_on_a_spare_pairs_through_the_map(tmp_path):
+    # an earlier revision put seen on a spare flop; a later patch on its layout finds it by the spare map alone
+    result, outputs = run_patch(tmp_path, 'changed_register.v')
+    assert result.returncode == 0, result.stderr
+    spare = 'spare_00_00_sdfrbpq_1_0'
+    text = open(outputs['verilog']).read()
+    assert ' seen$_DFF_PN0_ (' in text
+    layout = tmp_path / 'layout.v'
+    layout.write_text(text.replace(' seen$_DFF_PN0_ (', f' {spare} ('))
+    spare_map = tmp_path / 'spares_map.tsv'
+    spare_map.write_text('patch_cell\tpatch_master\tspare\tspare_master\n'
+                         f'seen$_DFF_PN0_\tsg13g2_dfrbpq_1\t{spare}\tsg13g2_sdfrbpq_1\n')
+
+    unmapped = tmp_path / 'unmapped'
+    unmapped.mkdir()
+    result, _ = run_patch(unmapped, 'changed_register.v', base=str(layout), reference='changed_register.v')
+    assert result.returncode == 1
+    assert 'disagree' in result.stderr
+
+    mapped = tmp_path / 'mapped'
+    mapped.mkdir()
+    result, second = run_patch(mapped, 'changed_register.v', '--register-map', str(spare_map), base=str(layout),
+                               reference='changed_register.v')
+    assert result.returncode == 0, result.stderr
+    assert read_patch(second['tcl'])['cells'] == {}
+    assert spare in open(second['verilog']).read()
+
+
+def test_register_map_naming_a_missing_spare_fails(tmp_path):
+    spare_map = tmp_path / 'spares_map.tsv'
+    spare_map.write_text('patch_cell\tpatch_master\tspare\tspare_master\n'
+                         'seen$_DFF_PN0_\tsg13g2_dfrbpq_1\tspare_09_09_sdfrbpq_1_0\tsg13g2_sdfrbpq_1\n')
+    result, _ = run_patch(tmp_path, 'changed_port.v', '--register-map', str(spare_map))
+    assert result.returncode == 1
+    assert 'is not in' in result.stderr
