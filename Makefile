@@ -7,7 +7,7 @@ BUILD := $(if $(REVISION),build/$(REVISION),$(BASE_BUILD))
 DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
 THREADS ?= 4
-# per sign-off run; make signoff runs three side by side
+# per sign-off run; make signoff runs four side by side
 SIGNOFF_JOBS ?= 5
 # the partial sign-off runs of CI, one at a time
 CHECK_JOBS ?= 12
@@ -251,7 +251,7 @@ frozen-pins: $(RELEASE_FLOORPLAN)
 
 .PHONY: seed-regression supply-check pin-check frozen-pins register-file-unit
 
-# every bench run of the base and of each revision on the rtl of release 1.1 and on this rtl, every output port
+# every bench run of the base and of each revision on the rtl of release 1.2 and on this rtl, every output port
 # compared at every clock edge. Both sides run this bench, and a revision's rtl patch is applied to each side's base.
 REFERENCE_COMMIT ?= 6aecc9d
 REFERENCE_REVISIONS ?= eco1 eco2

@@ -20,6 +20,24 @@ eco-source:
 	  $(foreach file,$(COMPOSE_PATCHES),--compose $(file)) --out $(BUILD)/src > $(BUILD).source.log 2>&1 \
 	  || (cat $(BUILD).source.log; exit 1)
 
+# A later stepping's start must be the final layout of its start's current sources. Its build is brought up to
+# date here; its copied sources are only compared, since a sign-off of the start may be reading them.
+ifneq ($(START_$(REVISION)),)
+start-layout:
+	rm -rf $(BUILD)/start-source
+	$(PYTHON) scripts/eco_source.py $(foreach step,$(START_$(REVISION)),$(foreach file,eco/$(step)/$(step).patch \
+	  $(filter-out eco/$(step)/$(step).patch,$(sort $(wildcard eco/$(step)/*.patch))),--patch $(file))) \
+	  --out $(BUILD)/start-source/src > $(BUILD)/start-source.log 2>&1 || (cat $(BUILD)/start-source.log; exit 1)
+	sed 's#$(BUILD)/start-source/src/#$(START_BUILD)/src/#g' $(BUILD)/start-source/src/design.json > $(BUILD)/start-source/design.json
+	mv $(BUILD)/start-source/design.json $(BUILD)/start-source/src/design.json
+	diff -r -q -x __pycache__ $(BUILD)/start-source/src $(START_BUILD)/src \
+	  || (echo "$(START_BUILD)/src is older than eco/: run make REVISION=$(START_$(REVISION)) eco-source"; exit 1)
+	$(MAKE) --no-print-directory REVISION=$(START_$(REVISION)) revision-layout
+
+$(BUILD)/patch/inputs.sha: start-layout
+.PHONY: start-layout
+endif
+
 # gate-level patch: the starting layout's final netlist against the revision's synthesis, with the starting
 # layout's own synthesis for the points that the revision replaces
 $(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(START_BUILD)/handoff/MANIFEST.txt FORCE
@@ -75,7 +93,7 @@ $(BUILD)/finish/mask_changes.txt: $(BUILD)/finish/$(DESIGN).odb $(BASE_BUILD)/fi
 
 $(BUILD)/finish/mask_changes_start.txt: $(BUILD)/finish/$(DESIGN).odb $(START_BUILD)/finish/$(DESIGN).odb scripts/mask_changes.py
 	$(PYTHON) scripts/mask_changes.py $(START_BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).def \
-	  --nets $(BUILD)/finish/rerouted_nets_start.txt > $@.partial || (cat $@.partial; exit 1)
+	  --nets $(BUILD)/finish/rerouted_nets_start.txt --start-name "$(START_$(REVISION))'s layout" > $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
 	cat $@
 
@@ -83,8 +101,9 @@ MASK_CHANGES := $(BUILD)/finish/mask_changes.txt $(if $(START_$(REVISION)),$(BUI
 mask-changes: $(MASK_CHANGES)
 
 # the spares that a change like eco2 would find after this revision, by cell and region
-$(BUILD)/route/spares_left.txt: $(BUILD)/route/$(DESIGN).odb scripts/spares_left.py
-	$(PYTHON) scripts/spares_left.py $(BUILD)/route/spares_left.tsv --plan $(SPARE_PLAN) --need build/eco2/route/spares_used.tsv > $@.partial || (cat $@.partial; exit 1)
+SPARE_NEED := build/eco2/route/spares_used.tsv
+$(BUILD)/route/spares_left.txt: $(BUILD)/route/$(DESIGN).odb scripts/spares_left.py $(SPARE_PLAN) $(SPARE_NEED)
+	$(PYTHON) scripts/spares_left.py $(BUILD)/route/spares_left.tsv --plan $(SPARE_PLAN) --need $(SPARE_NEED) > $@.partial || (cat $@.partial; exit 1)
 	mv $@.partial $@
 	cat $@
 

@@ -15,18 +15,27 @@ def apply(patch_file, out):
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
                                  "-d", str(out)], stdin=patch, capture_output=True, text=True)
     sys.stdout.write(result.stdout)
+    # a hunk for a missing file is only skipped, with no reject file
+    if "ignored" in result.stdout or "No file to patch" in result.stdout:
+        sys.exit(f"eco_source: {patch_file} names a file that the copy lacks")
     return result
 
 
-def hunks(reject):
-    """The added lines of each hunk of a unified-diff reject file."""
+def hunks(text):
+    """Each hunk of a unified diff as its lines, tagged ' ', '-' or '+'."""
     found = []
-    for line in reject.read_text().splitlines():
+    for line in text.splitlines():
         if line.startswith("@@"):
             found.append([])
-        elif found and line.startswith("+") and not line.startswith("+++"):
-            found[-1].append(line[1:])
-    return [lines for lines in found if lines]
+        elif found and line[:1] in (" ", "-", "+") and not line.startswith(("--- ", "+++ ")):
+            found[-1].append((line[:1], line[1:]))
+        elif found and line == "":
+            found[-1].append((" ", ""))
+    return [hunk for hunk in found if hunk]
+
+
+def changes(hunk):
+    return [item for item in hunk if item[0] != " "]
 
 
 def main():
@@ -52,8 +61,8 @@ def main():
             shutil.copy2(source, target)
 
     # every hunk must match its context exactly; a patch that leaves a hunk out stops the build unless a
-    # composing patch carries that hunk
-    rejected = {}
+    # composing patch carries exactly that hunk
+    rejected = []
     for patch_file in args.patch:
         result = apply(patch_file, out)
         rejects = sorted(out.rglob("*.rej"))
@@ -62,21 +71,25 @@ def main():
             sys.exit(f"eco_source: {patch_file} does not apply")
         for reject in rejects:
             relative = reject.relative_to(out).as_posix()[:-4]
-            rejected.setdefault(relative, []).extend((patch_file, lines) for lines in hunks(reject))
-            print(f"eco_source: {patch_file} leaves {len(hunks(reject))} hunk(s) of {relative} to the composing patch")
+            found = hunks(reject.read_text())
+            rejected.extend((patch_file, relative, hunk) for hunk in found)
+            print(f"eco_source: {patch_file} leaves {len(found)} hunk(s) of {relative} to the composing patch")
             reject.unlink()
+    # each composing hunk makes exactly the changes of a rejected hunk, only on other context, and each rejected
+    # hunk has its composing hunk
+    composed = []
     for patch_file in args.compose:
+        for hunk in hunks(pathlib.Path(patch_file).read_text()):
+            if not any(changes(hunk) == changes(item) for _, _, item in rejected):
+                sys.exit(f"eco_source: {patch_file} carries a hunk that no patch left out")
+            composed.append(changes(hunk))
         result = apply(patch_file, out)
         if result.returncode != 0 or list(out.rglob("*.rej")):
             sys.stderr.write(result.stderr)
             sys.exit(f"eco_source: {patch_file} does not apply")
-
-    # the composed copy holds every rejected hunk's added lines, in order
-    for relative, items in rejected.items():
-        text = (out / relative).read_text()
-        for patch_file, lines in items:
-            if "\n".join(lines) not in text:
-                sys.exit(f"eco_source: a hunk of {patch_file} for {relative} is in no composing patch")
+    for patch_file, relative, hunk in rejected:
+        if changes(hunk) not in composed:
+            sys.exit(f"eco_source: a hunk of {patch_file} for {relative} is in no composing patch")
     if list(out.rglob("*.orig")):
         sys.exit("eco_source: patch left .orig files")
 

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revision")
     parser.add_argument("--nets", help="write the rerouted nets to this file")
+    parser.add_argument("--start-name", default="the base", help="what the first DEF is, for the report")
     args = parser.parse_args()
     try:
         base_cells, base_nets = read_def(args.base)
@@ -110,7 +111,7 @@ def main():
     moved = [name for name in base_cells if name in cells and cells[name] != base_cells[name]]
     added = sorted(set(cells) - set(base_cells))
     removed = sorted(set(base_cells) - set(cells))
-    print(f"cells: {len(base_cells)} in the base, {len(added)} added, {len(removed)} removed, "
+    print(f"cells: {len(base_cells)} in {args.start_name}, {len(added)} added, {len(removed)} removed, "
           f"{len(moved)} moved or changed")
 
     changed_layers = collections.Counter()

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The machine's memory in use (total less available) every few seconds, until stopped, and its peak."""
 import argparse
+import os
 import signal
 import sys
 import time
@@ -42,10 +43,13 @@ def main():
     if not args.out:
         sys.exit("memory_use: --out or --summary")
     signal.signal(signal.SIGTERM, lambda *_: sys.exit(0))
+    signal.signal(signal.SIGINT, lambda *_: sys.exit(0))
+    parent = os.getppid()
     start = time.monotonic()
     with open(args.out, "w") as handle:
         handle.write("seconds\tin_use_gib\ttotal_gib\n")
-        while True:
+        # an interrupted make leaves the sampler to init, and it stops with its parent
+        while os.getppid() == parent:
             used, total = in_use_gib()
             handle.write(f"{time.monotonic() - start:.0f}\t{used:.2f}\t{total:.2f}\n")
             handle.flush()

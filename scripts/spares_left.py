@@ -83,7 +83,8 @@ def main():
     print(f"{'total':22} {sum(n for (_, kind), n in counts.items() if kind == 'dense'):12} "
           f"{sum(n for (_, kind), n in counts.items() if kind == 'general'):14} {sum(need.values()):17}")
     if short:
-        print(f"the dense region lacks {', '.join(short)} for the change once more")
+        print(f"FAIL the dense region lacks {', '.join(short)} for the change once more")
+        sys.exit(1)
     else:
         print("the dense region still holds the change once more")
 

@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root_dir/flow/lib/layout.tcl
 source $root_dir/flow/lib/eco.tcl
 
-# The revision is a change in the metal layers of the routed base alone. Its new gates and registers are spares of
-# the base, and the gates that it removes stay in place with their inputs tied. No cell is added, moved or resized.
+# The revision is a change in the metal layers of the layout it starts from, the routed base or an earlier revision.
+# Its new gates and registers are that layout's free spares, and the gates that it removes stay in place with their
+# inputs tied. No cell is added, moved or resized.
 # This script patches the database; eco_route.tcl routes the nets whose pins changed.
 set clock_tree_built 1
 set base_dir [file normalize $::env(ECO_BASE)]

@@ -8,10 +8,10 @@ SCRIPT = os.path.join(ROOT, 'scripts', 'eco_source.py')
 BASE = 'begin\none\ntwo\nthree\nfour\nfive\nsix\nseven\nend\n'
 
 
-def tree(folder):
+def tree(folder, text=BASE):
     for name in ('rtl', 'tb', 'model', 'tests/model', 'tests/cases'):
         (folder / name).mkdir(parents=True)
-    (folder / 'tb' / 'bench.sv').write_text(BASE)
+    (folder / 'tb' / 'bench.sv').write_text(text)
     (folder / 'design.json').write_text('{"files": [], "bench": {"files": ["tb/bench.sv"]}}\n')
 
 
@@ -65,11 +65,38 @@ def test_a_composing_patch_carries_the_rejected_hunk(tmp_path):
     assert not list((tmp_path / 'out').rglob('*.rej'))
 
 
-def test_a_composing_patch_without_the_hunk_fails(tmp_path):
+def test_a_composing_patch_with_another_change_fails(tmp_path):
     tree(tmp_path)
     first, second, _, _ = two_patches(tmp_path)
-    other = patch(tmp_path, 'other.patch', BASE.replace('five\n', 'five, changed\n'),
-                  BASE.replace('five\n', 'five, changed\n').replace('seven\n', 'seven\nelse\n'))
+    changed = BASE.replace('five\n', 'five, changed\n')
+    other = patch(tmp_path, 'other.patch', changed, changed.replace('seven\n', 'seven\nelse\n'))
     result = source(tmp_path, '--patch', first, '--patch', second, '--compose', other)
     assert result.returncode != 0
-    assert 'in no composing patch' in result.stderr
+    assert 'carries a hunk that no patch left out' in result.stderr
+
+
+def test_a_rejected_deletion_needs_its_composing_hunk(tmp_path):
+    # the second patch deletes line 11, next to the first one's change, and adds a line far from it
+    long = ''.join(f'line {number}\n' for number in range(1, 21))
+    tree(tmp_path, long)
+    changed = long.replace('line 10\n', 'line 10, changed\n')
+    first = patch(tmp_path, 'first.patch', long, changed)
+    second = patch(tmp_path, 'second.patch', long, long.replace('line 11\n', '').replace('line 1\n', 'line 1\nstart\n'))
+    started = changed.replace('line 1\n', 'line 1\nstart\n')
+    result = source(tmp_path, '--patch', first, '--patch', second)
+    assert result.returncode != 0
+    assert 'does not apply' in result.stderr
+    deletion = patch(tmp_path, 'deletion.patch', started, started.replace('line 11\n', ''))
+    result = source(tmp_path, '--patch', first, '--patch', second, '--compose', deletion)
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / 'out' / 'tb' / 'bench.sv').read_text() == started.replace('line 11\n', '')
+
+
+def test_a_hunk_for_a_missing_file_fails(tmp_path):
+    tree(tmp_path)
+    first, second, compose, _ = two_patches(tmp_path)
+    missing = tmp_path / 'missing.patch'
+    missing.write_text(open(second).read() + open(second).read().replace('tb/bench.sv', 'tb/absent.sv'))
+    result = source(tmp_path, '--patch', first, '--patch', str(missing), '--compose', compose)
+    assert result.returncode != 0
+    assert 'names a file that the copy lacks' in result.stderr
