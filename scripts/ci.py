@@ -14,6 +14,7 @@ import time
 
 # job counts of the make calls, pinned so that runs repeat
 JOBS = {"THREADS": 4, "CHECK_JOBS": 5, "REVISION_JOBS": 2}
+# the machine's cores, which the lanes share
 CORES = 15
 
 STEPS = [

@@ -1,0 +1,145 @@
+CI time
+=======
+
+``make ci`` runs its fourteen steps in three lanes side by side.
+The steps of one lane run one after another, a step whose prerequisite failed is not started and counts as failed, and every step keeps its own log in ``build/ci/``.
+Each line of the summary is printed when its step ends, with the step's time and the time since CI started, and ``N passed, M failed`` stays the last line.
+Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make call, so that runs repeat and the lanes together never take more than the machine's 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - lane
+     - steps, in order
+     - job count
+     - threads
+   * - flow
+     - model-tests, spare-table-check, xcheck, synth, floorplan, stitch, place, place-checks, equiv, scan-sim, early, targets
+     - ``THREADS=4``
+     - 4
+   * - quick
+     - signoff-quick
+     - ``CHECK_JOBS=5``
+     - 5
+   * - revisions
+     - revision-benches, with one partial sign-off run of each revision side by side
+     - ``REVISION_JOBS=2`` a revision
+     - 6 (eco1, eco2, eco3)
+
+The three lanes take 15 threads with three revisions.
+``scripts/ci.py`` reads the revision list from ``make revisions`` and stops before any step is started when the lanes would need more than 15 threads, as a fourth revision at 2 jobs would (17), so a job count must be lowered when a revision is added.
+
+No two lanes write the same folder or file.
+The flow lane writes ``build/chiloe_fmx``, ``build/tb/xcheck`` and ``build/signoff-early``, and the quick lane ``build/signoff-ci``.
+Each revision writes its own source copy (``build/eco1/src``), its ``build/eco1.source.log``, its log ``build/eco1.bench.log`` and its sign-off folder ``build/signoff-ci-eco1``.
+eco3's copy is made from the committed patches of eco2 and eco1 and does not read ``build/eco2/src``.
+The log of revision-benches holds each revision's own log in order, headed by its result (``== eco1: passed``).
+
+Choice of the job counts
+------------------------
+
+The bench check of every sign-off run waits for one C++ compile of the Verilator model.
+Its largest file (``Vbench___024root__6.cpp``) is 53 MB for the base and eco2 and 121 MB for eco1 and eco3, and one compiler process takes it alone, with up to 4.5 GB of memory.
+Sign-off gives one bench build at most 4 cores, so a revision's run gains little above 2 jobs, and eco1 and eco3 take as long as their largest file.
+The mutants of signoff-quick are the only part that speeds up with more jobs, so the quick lane takes the cores that the flow and the revisions leave.
+Alone, with other runs at a load of about 5, ``make signoff-quick CHECK_JOBS=5`` took 592 s, its bench 258 s (run quick-j5).
+
+Times
+-----
+
+Run ci-sequential is the last clean run of ``.ci/run`` before this change, with the steps one after another.
+Runs ci-lanes-1 (commit 1d89772, eco1 and eco2) and ci-lanes-2 (commit d921531, with eco3) were each started in a fresh clone under ``/work`` with a plain ``build/`` folder, as ``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``.
+Both ended with ``14 passed, 0 failed`` and exit 0.
+Times are in seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - ci-sequential
+     - ci-lanes-1
+     - ci-lanes-2
+   * - model-tests
+     - 18
+     - 22
+     - 26
+   * - spare-table-check
+     - 0
+     - 0
+     - 0
+   * - xcheck
+     - 2
+     - 2
+     - 2
+   * - synth
+     - 17
+     - 15
+     - 17
+   * - floorplan
+     - 2
+     - 2
+     - 2
+   * - stitch
+     - 7
+     - 5
+     - 8
+   * - place
+     - 72
+     - 69
+     - 89
+   * - place-checks
+     - 4
+     - 4
+     - 4
+   * - equiv
+     - 43
+     - 44
+     - 52
+   * - scan-sim
+     - 6
+     - 8
+     - 7
+   * - early
+     - 92
+     - 131
+     - 109
+   * - targets
+     - 3
+     - 4
+     - 3
+   * - signoff-quick
+     - 413 at 12 jobs
+     - 818
+     - 819
+   * - revision-benches
+     - 741, eco1 then eco2 at 12 jobs
+     - 777
+     - 759
+   * - whole ``.ci/run``
+     - 1,425 (23 min 45 s)
+     - 822 (13 min 42 s)
+     - 823 (13 min 43 s)
+
+In ci-lanes-2 the flow lane ended at 319 s, eco2's bench at 408 s, eco3's at 747 s and eco1's at 758 s, and signoff-quick at 819 s with its bench at 478 s and its mutants at 818 s.
+The critical path is signoff-quick, with eco1's and eco3's bench compile less than a minute behind it.
+eco3 adds one revision run of eco1's size beside the others, so it added 2 threads and no time.
+The base's mutant figures in ci-lanes-2 were 96.7% of all mutants and 90.0% of the control mutants.
+
+Load during the runs
+--------------------
+
+Other runs were going on the machine during every measurement.
+The load average was 10.2 when ci-lanes-1 started and 9.6 when ci-lanes-2 started, and during the runs the one-minute load was between 10 and 27 (mean 19 and 18), against at most 15 threads of CI.
+The other work was partial and whole sign-off runs of the revisions (mutant proofs, DRC, static timing), a seed regression of eco3, a layout hand-off at 4 threads and GDS comparisons.
+Memory in use peaked at 29.5 GB.
+Under this load the Verilator compiles and the mutants took about 1.5 to 2 times as long as alone, eco1's bench compile 10 min 48 s in ci-lanes-2, and eco1's bench runs took 47 s in all, which sign-off notes as slow.
+The two wall times are therefore upper bounds for an idle machine.
+The load of run ci-sequential was not recorded.
+
+Not measured
+------------
+
+No run was made on an idle machine, so the idle wall time of the lanes is not known.
+A failing step was tried only with a stand-in for make (a failed synth left its eight dependents unstarted and counted as failed, and a failed revision-benches failed CI) and with two made-up revisions, which failed revision-benches with both revisions' logs and results.
