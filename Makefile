@@ -7,7 +7,7 @@ BUILD := $(if $(REVISION),build/$(REVISION),$(BASE_BUILD))
 DESIGN_JSON := $(if $(REVISION),$(BUILD)/src/design.json,design.json)
 PYTHON ?= python3
 THREADS ?= 4
-# per sign-off run; make signoff runs four side by side
+# per sign-off run; make signoff runs three side by side, and eco3's after eco2's
 SIGNOFF_JOBS ?= 5
 # the partial sign-off runs of CI, one at a time
 CHECK_JOBS ?= 12
@@ -347,10 +347,11 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-# the base and the revisions are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside
-# them. A revision builds on the base's final database while the base is judged, and eco3, which starts from eco2's
-# final database, once eco2's layout is built. Each run's output goes to build/signoff-logs, with the machine's
-# memory in use over the whole run.
+# the base, eco1 and eco2 are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside them.
+# A revision builds on the base's final database while the base is judged. eco3 starts from eco2's final database,
+# so its layout is built once eco2's is, and it is judged after eco2, since a fourth sign-off run at once would need
+# more memory than the machine holds (each run's own process holds about 7 GB). Each run's output goes to
+# build/signoff-logs, with the machine's memory in use over the whole run.
 SIGNOFF_SEED_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff-logs
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
@@ -365,9 +366,11 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & pids=$$!; \
 	$(MAKE) --no-print-directory REVISION=eco1 signoff-revision > $(SIGNOFF_LOGS)/eco1.log 2>&1 & pids="$$pids $$!"; \
 	($(MAKE) --no-print-directory REVISION=eco2 revision-layout > $(SIGNOFF_LOGS)/eco2.log 2>&1 || exit 1; \
-	 $(MAKE) --no-print-directory REVISION=eco2 signoff-revision >> $(SIGNOFF_LOGS)/eco2.log 2>&1 & eco2=$$!; \
-	 $(MAKE) --no-print-directory REVISION=eco3 signoff-revision > $(SIGNOFF_LOGS)/eco3.log 2>&1; eco3=$$?; \
-	 wait $$eco2 && exit $$eco3) & pids="$$pids $$!"; \
+	 $(MAKE) --no-print-directory REVISION=eco3 revision-layout > $(SIGNOFF_LOGS)/eco3.log 2>&1 & layout=$$!; \
+	 $(MAKE) --no-print-directory REVISION=eco2 signoff-revision >> $(SIGNOFF_LOGS)/eco2.log 2>&1; eco2=$$?; \
+	 wait $$layout || exit 1; \
+	 $(MAKE) --no-print-directory REVISION=eco3 signoff-revision >> $(SIGNOFF_LOGS)/eco3.log 2>&1 || exit 1; \
+	 exit $$eco2) & pids="$$pids $$!"; \
 	$(SEED_REGRESSION) --jobs $(SIGNOFF_SEED_JOBS) > $(SIGNOFF_LOGS)/seeds.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	kill $$monitor; wait $$monitor; \

@@ -301,7 +301,7 @@ Spare cells
 -----------
 
 The base carries spare cells so that a change of function can be made in the metal and via masks alone.
-Both revisions were sized for this from their gate-level patches of release 1.1, and both are now made on the spares.
+Both revisions were sized for this from their gate-level patches of release 1.1, and both are now made on the spares, as is eco3, which carries both changes on eco2's layout.
 
 .. list-table:: Cells that each patch adds, and the spares they take
    :header-rows: 1
@@ -385,6 +385,12 @@ A gate that the patch removes stays in place with its output open and its inputs
 A spare flop that takes a new register joins the nearest clock leaf with room that clocks registers of the same module on the same clock behind the same clock gates, the nearest leaf with room of the reset tree below the patch's reset net, the nearest scan-enable leaf with room, and the scan chain behind its nearest register of the same clock, all by metal.
 The nets whose pins changed lose their wires and are routed again from a layout in which every other net is special wiring, so that the router can move no other wire; a net whose wires pass over a changed cell is routed again with them, so that the cell's pins can be reached.
 The block has no metal fill, only filler cells, which are base layers and stay as they are.
+
+A later stepping is made the same way on an earlier revision's final layout.
+eco3 starts from eco2's: the patch is taken against eco2's final netlist, in which eco2's new registers carry their spares' names, so eco2's table of used spares gives them their register names back for the comparison.
+The pool then holds only spares that eco2 left free, and the stage stops on any spare that eco2's table names.
+eco3 takes 31 spares (inv_1 12, o21ai_1 5, nand2_1 5, nor2_1 4, a22oi_1 2, a21oi_1 2, nand3_1 1), 8 more than eco1 on the base, because its synthesis maps the merge rule into cells that the set builds from two spares each.
+After eco3 the region of the revisions still holds a third change like eco2 (``make REVISION=eco3 spares-left``, ``runs/eco3.rst``).
 
 Power grid
 ----------
