@@ -247,8 +247,8 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,711,733; no cell added, moved or removed, 97 spares used, 332 nets rerouted
-   * - `ci_time <ci_time.rst>`_ (ci-lanes-2, d921531)
-     - clean checkout, ``.ci/run`` with its steps in three lanes, 14 passed in 823 s under other runs' load
+   * - `ci_time <ci_time.rst>`_ (ci-lanes-3, d784442)
+     - clean checkout, ``.ci/run`` with its steps in three lanes, 14 passed in 737 s under other runs' load
      - not read
      - not read
      - not read

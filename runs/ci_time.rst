@@ -43,29 +43,32 @@ The bench check of every sign-off run waits for one C++ compile of the Verilator
 Its largest file (``Vbench___024root__6.cpp``) is 53 MB for the base and eco2 and 121 MB for eco1 and eco3, and one compiler process takes it alone, with up to 4.5 GB of memory.
 Sign-off gives one bench build at most 4 cores, so a revision's run gains little above 2 jobs, and eco1 and eco3 take as long as their largest file.
 The mutants of signoff-quick are the only part that speeds up with more jobs, so the quick lane takes the cores that the flow and the revisions leave.
-Alone, with other runs at a load of about 5, ``make signoff-quick CHECK_JOBS=5`` took 592 s, its bench 258 s (run quick-j5).
+Without the other lanes, and with other runs at a load of about 5, ``make signoff-quick CHECK_JOBS=5`` took 592 s, its bench 258 s (run quick-j5, commit 923841f).
 
 Times
 -----
 
 Run ci-sequential is the last clean run of ``.ci/run`` before this change, with the steps one after another.
-Runs ci-lanes-1 (commit 1d89772, eco1 and eco2) and ci-lanes-2 (commit d921531, with eco3) were each started in a fresh clone under ``/work`` with a plain ``build/`` folder, as ``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``.
-Both ended with ``14 passed, 0 failed`` and exit 0.
+Runs ci-lanes-1 (commit 1d89772, eco1 and eco2), ci-lanes-2 (commit d921531, with eco3) and ci-lanes-3 (commit d784442, which adds a change of ``make signoff`` that CI does not run) were each started in a fresh clone under ``/work`` with a plain ``build/`` folder, as ``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``.
+All three ended with ``14 passed, 0 failed`` and exit 0.
 Times are in seconds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
    * - step
      - ci-sequential
      - ci-lanes-1
      - ci-lanes-2
+     - ci-lanes-3
    * - model-tests
      - 18
      - 22
      - 26
+     - 19
    * - spare-table-check
+     - 0
      - 0
      - 0
      - 0
@@ -73,23 +76,29 @@ Times are in seconds.
      - 2
      - 2
      - 2
+     - 1
    * - synth
      - 17
      - 15
      - 17
+     - 10
    * - floorplan
      - 2
      - 2
      - 2
+     - 1
    * - stitch
      - 7
      - 5
      - 8
+     - 4
    * - place
      - 72
      - 69
      - 89
+     - 66
    * - place-checks
+     - 4
      - 4
      - 4
      - 4
@@ -97,45 +106,54 @@ Times are in seconds.
      - 43
      - 44
      - 52
+     - 45
    * - scan-sim
      - 6
      - 8
+     - 7
      - 7
    * - early
      - 92
      - 131
      - 109
+     - 106
    * - targets
      - 3
      - 4
      - 3
+     - 2
    * - signoff-quick
      - 413 at 12 jobs
      - 818
      - 819
+     - 733
    * - revision-benches
      - 741, eco1 then eco2 at 12 jobs
      - 777
      - 759
+     - 685
    * - whole ``.ci/run``
      - 1,425 (23 min 45 s)
      - 822 (13 min 42 s)
      - 823 (13 min 43 s)
+     - 737 (12 min 17 s)
 
-In ci-lanes-2 the flow lane ended at 319 s, eco2's bench at 408 s, eco3's at 747 s and eco1's at 758 s, and signoff-quick at 819 s with its bench at 478 s and its mutants at 818 s.
-The critical path is signoff-quick, with eco1's and eco3's bench compile less than a minute behind it.
+In ci-lanes-3 the flow lane ended at 265 s, eco2's bench at 322 s, eco1's at 654 s and eco3's at 683 s, and signoff-quick at 733 s with its bench at 410 s and its mutants at 732 s.
+In ci-lanes-2 the same ends came at 319, 408, 758, 747 and 819 s.
+The critical path is signoff-quick, with eco1's and eco3's bench compiles less than a minute behind it.
 eco3 adds one revision run of eco1's size beside the others, so it added 2 threads and no time.
-The base's mutant figures in ci-lanes-2 were 96.7% of all mutants and 90.0% of the control mutants.
+The base's mutant figures in ci-lanes-2 and ci-lanes-3 were 96.7% of all mutants and 90.0% of the control mutants.
 
 Load during the runs
 --------------------
 
 Other runs were going on the machine during every measurement.
-The load average was 10.2 when ci-lanes-1 started and 9.6 when ci-lanes-2 started, and during the runs the one-minute load was between 10 and 27 (mean 19 and 18), against at most 15 threads of CI.
+The load average was 10.2, 9.6 and 9.6 when ci-lanes-1, ci-lanes-2 and ci-lanes-3 started, and during the runs the one-minute load was between 10 and 27 (means 19, 18 and 15), against at most 15 threads of CI.
 The other work was partial and whole sign-off runs of the revisions (mutant proofs, DRC, static timing), a seed regression of eco3, a layout hand-off at 4 threads and GDS comparisons.
-Memory in use peaked at 29.5 GB.
-Under this load the Verilator compiles and the mutants took about 1.5 to 2 times as long as alone, eco1's bench compile 10 min 48 s in ci-lanes-2, and eco1's bench runs took 47 s in all, which sign-off notes as slow.
-The two wall times are therefore upper bounds for an idle machine.
+Memory in use peaked at 31.7 GB (ci-lanes-3).
+Under this load eco1's bench compile took 9 min 24 s (ci-lanes-3) and 10 min 48 s (ci-lanes-2), against 6 min 13 s in the build of an earlier sequential CI run, and eco1's bench runs took 47 s in all in ci-lanes-2, which sign-off notes as slow.
+The mutants of signoff-quick took 313 s and 336 s after its coverage, about as long as in run quick-j5.
+The wall times are therefore upper bounds for an idle machine.
 The load of run ci-sequential was not recorded.
 
 Not measured
