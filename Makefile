@@ -263,7 +263,7 @@ COMPARE_OUTPUTS = $(PYTHON) scripts/compare_outputs.py --reference $(EQUAL_REFER
 
 equal-outputs:
 	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_REFERENCE)
-	git archive $(REFERENCE_COMMIT) rtl tb model tests/model tests/cases design.json eco | tar -x -C $(EQUAL_REFERENCE)
+	git archive $(REFERENCE_COMMIT) rtl tb model tests/model tests/cases design.json eco scripts/model_vectors.py | tar -x -C $(EQUAL_REFERENCE)
 	for revision in $(REFERENCE_REVISIONS); do \
 	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
 	  (cd $(EQUAL_REFERENCE) && $(PYTHON) $(CURDIR)/scripts/eco_source.py --patch eco/$$revision/$$revision.patch --out $$revision/src) \

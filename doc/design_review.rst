@@ -407,3 +407,63 @@ It found SP-1 to SP-14.
      - minor
      - None: the changed nets' own Metal5 wires change with them. The supply check holds every supply shape.
      - make supply-check of each revision
+
+The stepping eco3 of release 1.3
+--------------------------------
+
+eco3 carries eco2's change and then eco1's on eco2's final layout, which changes how the eco stage and make signoff are used.
+The sources, the patch and eco stages, the frozen table and the sign-off schedule had one review reading with no part in the change, with the built base, eco1, eco2 and eco3 and release 1.2's build to work the cases against.
+It found C3-1 to C3-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C3-1
+     - The composing-patch check only looked for a rejected hunk's added lines in the copy. A rejected hunk that only deletes, one whose text stood elsewhere in the file, and a hunk for a missing file all passed, and a composing patch could carry changes that no patch left out.
+     - moderate
+     - Each hunk of a composing patch must make exactly the changes of a rejected hunk, every rejected hunk must have one, and a hunk for a missing file stops the copy.
+     - tests/eco/test_eco_source.py
+   * - C3-2
+     - eco3's patch read eco2's build as plain files, so with eco2's patch edited and only eco3 rebuilt, the patch was taken against an old eco2 and still verified.
+     - minor
+     - eco3's patch stage first compares eco2's copied sources with a fresh copy and stops if they differ, and then brings eco2's layout up to date.
+     - a run by hand with one line added to eco2's copied regs_bank.sv, which stopped the stage
+   * - C3-3
+     - make signoff ran four sign-off runs at once, each with a process of about 7 GB, where three had already needed most of the machine's 48 GB.
+     - moderate
+     - eco3 is judged after eco2, with its layout built beside eco2's sign-off, so three sign-off runs share the machine at any time; the run records its memory peak.
+     - run release-1.3 (memory.tsv)
+   * - C3-4
+     - The memory sampler kept running after an interrupted make signoff.
+     - minor
+     - It stops with the shell that started it.
+     - a run by hand whose shell exited at once
+   * - C3-5
+     - If a later stepping left a spare-held cell of an earlier one dead, that spare would be free by its pins while the map still named it, so the next stepping would stop on it.
+     - minor
+     - None in this release; no stepping removes a spare-held cell. The stage stops with the refusal message in that case.
+     - a run by hand with a spare planted in eco2's map, which stopped the stage (listed as open)
+   * - C3-6
+     - The report of spares left never failed and did not follow changes of the plan or of eco2's take.
+     - minor
+     - It fails when the region lacks a change like eco2, and takes both as prerequisites.
+     - tests/spares/test_spares_left.py
+   * - C3-7
+     - Comments, the README and the mask report named release 1.1 as the reference and the base as every start.
+     - minor
+     - The text names release 1.2 and the layout each report starts from.
+     - make REVISION=eco3 mask-changes
+   * - C3-8
+     - The shared scripts changed, so eco1 and eco2 are built again, and nothing showed that they came out as in release 1.2.
+     - moderate
+     - make release-compare builds release 1.2 and compares the base's, eco1's and eco2's GDS layer by layer and their spares, rerouted nets and mask changes.
+     - make release-compare in run release-1.3
+
+The reading also worked through eco3's merge path, which is 0.37 ns slower than eco1's on the base: eco3's synthesis maps the merge rule into or2, a21o, nor2b and nand2b cells, which the spare set builds from two cells each, so the path passes ten spare gates instead of six.
+It meets setup with +0.118 ns at sign-off without repair (run eco3-trial), and is listed with the open items.

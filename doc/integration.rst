@@ -125,18 +125,48 @@ For the chip the changes are these:
 Revisions
 ---------
 
-Two revisions of the block are built beside the base, each a change of the base's metal and via masks on its spare cells, with no cell added, moved, resized or removed and the outline, pins, pin order, clock tree cells and power grid unchanged.
+Three revisions of the block are built beside the base, each a change of metal and via masks on spare cells, with no cell added, moved, resized or removed and the outline, pins, pin order, clock tree cells and power grid unchanged.
 Revision eco1 replaces the merge rule (Interface specification, Merge rule of revision eco1), and revision eco2 adds the sticky uncorrectable flags at register 0x030 (Interface specification, Uncorrectable flags of revision eco2).
-Each one is a change to the base alone: eco2 keeps the base's merge rule, and eco1 has no flags register.
+eco1 and eco2 are each a change to the base alone: eco2 keeps the base's merge rule, and eco1 has no flags register.
+Revision eco3 holds both changes, eco2's and then eco1's, and is made on eco2's final layout, not on the base's.
 
-A metal-only revision leaves every base layer of the base's masks as it is: Activ, GatPoly, Cont, the implants and the other front-end layers, and TopVia1 and TopMetal1.
-Both revisions change Metal1 to Metal5 and Via1 to Via4, nine masks, so a chip whose base masks are made takes either revision with those nine masks alone (``runs/metal_only.rst``).
-Of the views, the GDS, the netlists, the SPEF, the timing models, the SDC as read on the routed block and, for eco2, the scan chain table change; the abstract LEF, whose obstructions cover Metal1 to Metal5 over the whole block, holds the same pins and obstructions as the base's, with the supply pins written in another order in eco2's file.
+The steppings follow one another as the masks are made:
 
-The chip takes exactly one of the three databases.
-eco1 is the choice once the console maker approves the new merge rule, and eco2 is the one for the stepping in which rack firmware reads the flags.
-A chip that needs both changes needs a third revision built from both patches, which has not been made or signed off; the spares of the region hold both patches and a third change of the same kind, and the two revisions use spares of different clusters.
-The pin order, the abstract's outline and pin shapes, and the integration rules of this chapter hold for all three, so the chip's floorplan and grid do not depend on the choice.
+.. list-table:: Steppings and their masks
+   :header-rows: 1
+   :widths: 14 26 20 40
 
-``make REVISION=eco1 handoff`` (or ``eco2``) writes a revision's views into ``build/eco1/handoff`` (or ``build/eco2/handoff``), the same set as the base's: GDS, abstract LEF, timing models at the slow, typical and fast corners on the SPEF of each, the netlist and the netlist with supply pins, three SPEF files and the SDC of both modes, with ``MANIFEST.txt`` and ``SHA256SUMS``.
-A revision's cell count, equivalence and timing results are in ``runs/revisions.rst``, and the figures of the release runs in ``runs/release_1_0.rst`` and ``runs/release_1_1.rst``.
+   * - stepping
+     - function
+     - made on
+     - masks made new
+   * - base
+     - release 1.1's function
+     - -
+     - every mask
+   * - eco2
+     - base and sticky uncorrectable flags
+     - base
+     - Metal1 to Metal5 and Via1 to Via4, nine masks
+   * - eco3
+     - eco2 and the merge rule of eco1
+     - eco2
+     - Metal1 to Metal5 and Via1 to Via4 again, nine masks against eco2's; every other mask is the base's
+   * - eco1
+     - base and the merge rule of eco1
+     - base
+     - Metal1 to Metal5 and Via1 to Via4; kept for a chip that takes the merge rule without the flags
+
+A metal-only revision leaves every base layer of the masks it starts from as it is: Activ, GatPoly, Cont, the implants and the other front-end layers, and TopVia1 and TopMetal1.
+So a chip whose base masks are made takes eco2 with nine masks, and eco3 then takes nine more masks, made from eco2's (``runs/metal_only.rst``, ``runs/eco3.rst``).
+eco3 takes only spares that eco2 left free, so every cell of eco2's layout keeps its function, and eco3 reroutes none of the nets that eco2 rerouted.
+Of the views, the GDS, the netlists, the SPEF, the timing models, the SDC as read on the routed block and, for eco2 and eco3, the scan chain table change; the abstract LEF, whose obstructions cover Metal1 to Metal5 over the whole block, holds the same pins and obstructions as the base's, with the supply pins written in another order in some files.
+
+The chip takes exactly one of the four databases.
+eco2 is the stepping in which rack firmware reads the flags, and eco3 the one after it, once the console maker approves the new merge rule.
+eco1 stays for a chip that takes the merge rule alone on the base.
+The pin order, the abstract's outline and pin shapes, and the integration rules of this chapter hold for all four, so the chip's floorplan and grid do not depend on the choice.
+
+``make REVISION=eco1 handoff`` (or ``eco2``, ``eco3``) writes a revision's views into ``build/eco1/handoff`` (or ``build/eco2/handoff``, ``build/eco3/handoff``), the same set as the base's: GDS, abstract LEF, timing models at the slow, typical and fast corners on the SPEF of each, the netlist and the netlist with supply pins, three SPEF files and the SDC of both modes, the scan chain table and the table of the spares that hold the revision's cells, with ``MANIFEST.txt`` and ``SHA256SUMS``.
+eco3's spare table lists eco2's spares first and then its own, since its layout holds both.
+A revision's cell count, equivalence and timing results are in ``runs/revisions.rst`` and ``runs/eco3.rst``, and the figures of the release runs in ``runs/release_1_2.rst`` and ``runs/release_1_3.rst``.

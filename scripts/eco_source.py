@@ -7,7 +7,8 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "tb", "model", "tests/model", "tests/cases", "design.json"]
+# the model tests also read the vector writer
+COPIED = ["rtl", "tb", "model", "tests/model", "tests/cases", "design.json", "scripts/model_vectors.py"]
 
 
 def apply(patch_file, out):
