@@ -161,3 +161,4 @@ Not measured
 
 No run was made on an idle machine, so the idle wall time of the lanes is not known.
 A failing step was tried only with a stand-in for make (a failed synth left its eight dependents unstarted and counted as failed, and a failed revision-benches failed CI) and with two made-up revisions, which failed revision-benches with both revisions' logs and results.
+The branch took ca402cb after ci-lanes-3, which copies one more script into each revision's sources. The three copies were made side by side once, but CI was not timed again.
