@@ -174,13 +174,15 @@ HOLD_SOURCE ?= HOLD_TABLE=$(SIGNOFF_RUN)/timing/$*/fast_1p32V_m40C/sta.tsv
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(CHECK_JOBS)
 
-# each revision's patches apply to the base, and its bench passes on its rtl. The revisions run side by side, each
-# with its own source copy, sign-off folder and log, and the logs follow in order once all have ended.
+# each revision's patches apply to the base, its model tests pass on its copy, and its bench passes on its rtl.
+# The revisions run side by side, each with its own source copy, sign-off folder and log, and the logs follow in
+# order once all have ended.
 revision-benches:
 	status=0; pids=; \
 	for revision in $(REVISIONS); do \
 	  { mkdir -p build/$$revision && \
 	    $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
+	    (cd build/$$revision/src && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model) && \
 	    signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench --out build/signoff-ci-$$revision \
 	      -j $(REVISION_JOBS); } > build/$$revision.bench.log 2>&1 & pids="$$pids $$!"; \
 	done; \
