@@ -332,9 +332,61 @@ power-estimate-release: $(RELEASE_DIR)/Makefile
 
 .PHONY: power-estimate power-estimate-release
 
+# the base and the revisions of release 1.2 stay as that release has them, layer for layer and figure for figure.
+# Its layouts build from that commit in their own folder, unless COMPARE_REFERENCE names a finished build of it.
+COMPARE_COMMIT := 6aecc9d
+COMPARE_DIR := build/release-1.2
+COMPARE_REFERENCE ?= $(COMPARE_DIR)/build
+# the revisions that release 1.2 holds; later ones have nothing to be compared with
+COMPARE_REVISIONS := eco1 eco2
+COMPARE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) -C $(COMPARE_DIR) --no-print-directory THREADS=$(THREADS) \
+  PYTHON=$(PYTHON)
+
+$(COMPARE_DIR)/Makefile:
+	rm -rf $(COMPARE_DIR).partial
+	mkdir -p $(COMPARE_DIR).partial/build
+	git archive $(COMPARE_COMMIT) | tar -x -C $(COMPARE_DIR).partial
+	rm -rf $(COMPARE_DIR)
+	mv $(COMPARE_DIR).partial $(COMPARE_DIR)
+
+release-layouts: | $(COMPARE_DIR)/Makefile
+	$(COMPARE_MAKE) $(BASE_BUILD)/finish/$(DESIGN).gds $(BASE_BUILD)/handoff/MANIFEST.txt \
+	  > $(COMPARE_DIR)/$(DESIGN).log 2>&1 || (tail -20 $(COMPARE_DIR)/$(DESIGN).log; exit 1)
+	for revision in $(COMPARE_REVISIONS); do \
+	  mkdir -p $(COMPARE_DIR)/build/$$revision && \
+	  { $(COMPARE_MAKE) REVISION=$$revision eco-source && \
+	    $(COMPARE_MAKE) REVISION=$$revision build/$$revision/finish/$(DESIGN).gds mask-changes; } \
+	  > $(COMPARE_DIR)/$$revision.log 2>&1 || { tail -20 $(COMPARE_DIR)/$$revision.log; exit 1; }; \
+	done
+
+# this work tree's layouts, each rebuilt where its stamps say so
+compare-layouts: $(BASE_BUILD)/finish/$(DESIGN).gds $(BASE_BUILD)/handoff/MANIFEST.txt
+	for revision in $(COMPARE_REVISIONS); do \
+	  mkdir -p build/$$revision && \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-source && \
+	  $(MAKE) --no-print-directory REVISION=$$revision build/$$revision/finish/$(DESIGN).gds mask-changes || exit 1; \
+	done
+
+release-compare: compare-layouts $(if $(filter $(COMPARE_DIR)/build,$(COMPARE_REFERENCE)),release-layouts)
+	status=0; \
+	$(KLAYOUT_PYTHON) scripts/compare_gds.py $(COMPARE_REFERENCE)/$(DESIGN)/finish/$(DESIGN).gds \
+	  $(BASE_BUILD)/finish/$(DESIGN).gds --name "$(DESIGN) GDS" --threads $(THREADS) || status=1; \
+	for revision in $(COMPARE_REVISIONS); do \
+	  $(KLAYOUT_PYTHON) scripts/compare_gds.py $(COMPARE_REFERENCE)/$$revision/finish/$(DESIGN).gds \
+	    build/$$revision/finish/$(DESIGN).gds --name "$$revision GDS" --threads $(THREADS) || status=1; \
+	  $(PYTHON) scripts/compare_revision.py $(COMPARE_REFERENCE)/$$revision build/$$revision --name $$revision \
+	    || status=1; \
+	done; \
+	verdict=$$(test $$status -eq 0 && echo PASS || echo FAIL); \
+	echo "release-compare: $$verdict against $(COMPARE_REFERENCE), release 1.2 at commit $(COMPARE_COMMIT)"; \
+	exit $$status
+
+.PHONY: release-layouts compare-layouts release-compare
+
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares \
+	  tests/gds
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)

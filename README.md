@@ -92,6 +92,9 @@ make power-estimate            # workload power of the placed base at the typica
 make power-estimate-release    # the same on release 1.0's layout in build/release-1.0
 make power-record POWER_RUN=build/signoff/chiloe_fmx   # power by class, unit, register group and macro of a
                                                        # sign-off run, with the load rates of the register groups
+make release-compare   # the base's, eco1's and eco2's GDS on every layer, and each revision's spares, rerouted nets
+                       # and mask changes, against release 1.2 built from commit 6aecc9d in build/release-1.2;
+                       # COMPARE_REFERENCE=DIR takes a finished build of that release instead
 make equal-outputs   # every bench run of the base and both revisions on release 1.1's RTL and on this one, every output
                      # port at every clock edge
 make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
