@@ -247,3 +247,11 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 2,711,733; no cell added, moved or removed, 97 spares used, 332 nets rerouted
+   * - `release_compare <release_compare.rst>`_ (f2d0179)
+     - base, eco1 and eco2 rebuilt, GDS and revision figures against release 1.2, prebuilt and rebuilt from 6aecc9d, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not run
+     - not measured; every layer's XOR with release 1.2 empty
