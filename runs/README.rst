@@ -255,3 +255,11 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not read
+   * - `release_compare <release_compare.rst>`_ (f2d0179)
+     - base, eco1 and eco2 rebuilt, GDS and revision figures against release 1.2, prebuilt and rebuilt from 6aecc9d, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not run
+     - not measured; every layer's XOR with release 1.2 empty
