@@ -177,3 +177,18 @@ The bench cannot catch an equivalent mutant, and the proof's limit is fixed by s
 Until sign-off's proof limits follow ``patience``, eco2's figure is 80% or 85% by the machine's load (90% if the proof of 90 ever ended too), every one above the bar of 70%, and each release record gives the figure of its own run.
 The proof times come from the processor time of each prover, read from the system while the runs went on, and from running the models of those runs again by hand, because sign-off deletes each model after its proof.
 Load is the one-minute load average of the 15-core machine, with other work of the project running beside the runs.
+
+The project's own proof
+-----------------------
+
+Since sign-off's proof cannot be given more time, ``tests/formal/framer_sync`` proves mutant 94 equivalent with the time it needs.
+It builds the mutant from rtl/rx_framer.sv by script (bit 0 of sync_count cleared where verification falls back to search), runs it beside the original on the same inputs from reset, and proves by induction that every output of the framer is equal in every cycle.
+Its auxiliary invariants say that the copies differ in sync_count alone, and only in the search state, which no output reads.
+The proof ends in under a second with smtbmc and Z3, and its cover shows the fallback taken with the copies' counts apart.
+With the mutation moved to the count's increment instead, which does change the lock, the induction fails (a run by hand), so the proof is seen to fail on a mutant that is not equivalent.
+The proof does not change sign-off's figure, which stays as the table above gives it for each run, and is listed with the open items.
+
+Running ``sh tests/formal/run.sh`` for this record showed that the older proofs no longer elaborated: release 1.1 put clock gates into apb_slave, ring_tx and local_in, whose cell the proofs lacked.
+tests/formal/clock_gate.sv now models the gate for them, with the proofs in multiclock mode at twice their depth.
+select_wrap and mailbox_sent pass again.
+apb_ready and local_read fail in their base case, since their checks were written for one clock without gates and were not reworked; run.sh lists them as failed and exits 1, and both stand as misses with the open items.

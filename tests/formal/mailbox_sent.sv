@@ -1,13 +1,3 @@
-// the mailbox's word registers sit behind clock gates, which play no part here
-(* blackbox *)
-module clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic test_enable,
-  output logic gated_clk
-);
-endmodule
-
 module mailbox_sent_check #(
   parameter bit MUTANT_B = 1'b1
 ) (

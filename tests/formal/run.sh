@@ -21,7 +21,18 @@ grep -qF "add_lead <= {local_read, add_lead[3:1]};" rtl/ring_tx.sv
 grep -qF "insert_word <= window_lead[1] ? {mbx_data[31] || first_lead[1], mbx_data[30:0]} : local_data;" rtl/ring_tx.sv
 grep -qF "if ((add_lead[0] || window_lead[0]) && payload_area) begin" rtl/ring_tx.sv
 
-for proof in apb_ready select_wrap mailbox_sent local_read; do
-  sby -f tests/formal/$proof.sby --prefix "$work/$proof"
+# the framer proof edits the verification branch of rx_framer.sv into its mutant
+grep -qxF "module rx_framer" rtl/rx_framer.sv
+test "$(grep -cxF "              state <= STATE_SEARCH;" rtl/rx_framer.sv)" -eq 2
+grep -qxF "            end else if (sync_count == 2'd2) begin" rtl/rx_framer.sv
+
+failed=
+for proof in apb_ready select_wrap mailbox_sent local_read framer_sync; do
+  sby -f tests/formal/$proof.sby --prefix "$work/$proof" > "$work/$proof.log" 2>&1 || failed="$failed $proof"
+  tail -1 "$work/$proof.log"
 done
+if [ -n "$failed" ]; then
+  echo "proofs failed:$failed, logs in $work"
+  exit 1
+fi
 echo "proofs passed, logs in $work"
