@@ -9,8 +9,9 @@ BASE = 'begin\none\ntwo\nthree\nfour\nfive\nsix\nseven\nend\n'
 
 
 def tree(folder, text=BASE):
-    for name in ('rtl', 'tb', 'model', 'tests/model', 'tests/cases'):
+    for name in ('rtl', 'tb', 'model', 'tests/model', 'tests/cases', 'scripts'):
         (folder / name).mkdir(parents=True)
+    (folder / 'scripts' / 'model_vectors.py').write_text('')
     (folder / 'tb' / 'bench.sv').write_text(text)
     (folder / 'design.json').write_text('{"files": [], "bench": {"files": ["tb/bench.sv"]}}\n')
 
