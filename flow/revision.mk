@@ -100,6 +100,26 @@ $(BUILD)/finish/mask_changes_start.txt: $(BUILD)/finish/$(DESIGN).odb $(START_BU
 MASK_CHANGES := $(BUILD)/finish/mask_changes.txt $(if $(START_$(REVISION)),$(BUILD)/finish/mask_changes_start.txt)
 mask-changes: $(MASK_CHANGES)
 
+# the masks themselves: the revision's GDS against its start's and the base's, layer by layer. Only the routing
+# and via layers may differ (Metal1 to Metal5, Via1 to Via4 by their GDS numbers).
+ROUTING_GDS_LAYERS := 8/0 10/0 30/0 50/0 67/0 19/0 29/0 49/0 66/0
+$(BUILD)/finish/mask_layers.txt: $(BUILD)/finish/$(DESIGN).gds $(START_BUILD)/finish/$(DESIGN).gds $(BASE_BUILD)/finish/$(DESIGN).gds \
+  scripts/compare_gds.py
+	rm -f $@
+	for start in $(sort $(START_BUILD) $(BASE_BUILD)); do \
+	  $(KLAYOUT_PYTHON) scripts/compare_gds.py $$start/finish/$(DESIGN).gds $(BUILD)/finish/$(DESIGN).gds \
+	    --name "$(REVISION) against $$start" --threads $(THREADS) > $@.$$(basename $$start); \
+	  tail -1 $@.$$(basename $$start) | grep -qE ": (PASS|FAIL, [0-9]+ differences)" || { cat $@.$$(basename $$start); exit 1; }; \
+	  awk -v start=$$start -v allowed="$(ROUTING_GDS_LAYERS)" 'BEGIN {split(allowed, list, " "); for (i in list) ok[list[i]] = 1} \
+	    $$1 ~ /^[0-9]+\/[0-9]+$$/ && ($$4 + 0 > 0 || $$7 + 0 > 0) {changed = changed " " $$1; if (!($$1 in ok)) bad = bad " " $$1} \
+	    END {print "against " start ": changed" (changed == "" ? " none" : changed); if (bad != "") {print "FAIL base layers changed:" bad; exit 1}}' \
+	    $@.$$(basename $$start) >> $@ || { cat $@; rm -f $@; exit 1; }; \
+	done
+	cat $@
+
+mask-layers: $(BUILD)/finish/mask_layers.txt
+.PHONY: mask-layers
+
 # the spares that a change like eco2 would find after this revision, by cell and region
 SPARE_NEED := build/eco2/route/spares_used.tsv
 $(BUILD)/route/spares_left.txt: $(BUILD)/route/$(DESIGN).odb scripts/spares_left.py $(SPARE_PLAN) $(SPARE_NEED)

@@ -3,24 +3,24 @@
 Chiloe-FMX is the fiber-ring channel multiplexer of the stage-rack interface chip.
 It decodes two redundant RS(240,232) rings that run in opposite directions, deskews and merges them, forwards each ring to the next node with the local channels added, and delivers the dropped channels to the converter-port neighbor at a common fixed latency.
 It is one flat block in IHP SG13G2 at 115.2 MHz (clk_line) with an APB3 register file on pclk, 57,546 placed cells, 2,917 of them spare and tie cells, and 15 SRAM macros of 512 x 32 bits.
-Two revisions ship beside the base as changes of its metal and via masks alone: eco1 changes the merge rule, eco2 adds sticky uncorrectable-codeword flags at register 0x030.
+Three revisions ship beside the base as changes of metal and via masks alone: eco1 changes the merge rule, eco2 adds sticky uncorrectable-codeword flags at register 0x030, and eco3, the stepping after eco2, carries both changes on eco2's layout.
 
 ![Routed block](doc/layout.png)
 
 The picture shows the routed base layout of release 1.2 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 The specification's floorplan chapter has a picture of the placed cells coloured by unit (`doc/placement_units.png`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 6aecc9d.
-It keeps release 1.1's function, outline, pins and pin order, puts 99 clusters of spare cells into the base (the specification's Spare cells chapter) and makes eco1 and eco2 again as metal-only changes on them: neither adds, moves, resizes or removes a base cell, so Activ, GatPoly, Cont, the implants and the other base layers stay as the base's masks have them (`runs/metal_only.rst`).
-The flow's extraction now takes sign-off's resistance per via cut, and the hold stage repairs to the measured difference from sign-off's reading, so sign-off keeps at least +0.02 ns of hold in every mode (`runs/hold_margin.rst`).
-One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.2, the flow at 4 threads and each sign-off run at 4 jobs) rebuilt the base and both revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1 and eco2, and the project's own checks and the seed regression passed.
-`signoff run --release` then passed on each of the three configurations.
-The run, its verdicts, excerpts and a comparison with release 1.1 are in `runs/release_1_2.rst`.
+Release 1.3 is commit RELEASE_COMMIT.
+It adds eco3, made on eco2's final layout with the spares that eco2 left free: eco2's patches and then eco1's give its sources, its gate-level patch is eco1's change taken against eco2's function, and its eco stage reroutes 81 nets of eco2's layout and no net that eco2 rerouted (`runs/eco3.rst`).
+eco3 adds, moves, resizes and removes no cell of eco2's layout, and its GDS differs from eco2's on eight masks only, Via1 to Via4 and Metal2 to Metal5 (`make REVISION=eco3 mask-layers`).
+The base, eco1 and eco2 are as release 1.2 has them: their GDS equal release 1.2's on every layer, and the revisions' spares, rerouted nets and mask reports are the same (`make release-compare`, `runs/release_compare.rst`).
+RELEASE_RUN_SENTENCE
+The run, its verdicts, excerpts and eco3 beside eco1 and eco2 are in `runs/release_1_3.rst`.
 
-Release 1.1 (commit 1f4ef88, `runs/release_1_1.rst`) and release 1.0 (commit 0522588, `runs/release_1_0.rst`) stay the commits to build for their views.
-Every output port of the base and both revisions equals release 1.1's at every clock edge in all 34 bench runs, the new ones included (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
+Release 1.2 (commit 6aecc9d, `runs/release_1_2.rst`), release 1.1 (commit 1f4ef88, `runs/release_1_1.rst`) and release 1.0 (commit 0522588, `runs/release_1_0.rst`) stay the commits to build for their views.
+Every output port of the base, eco1 and eco2 equals release 1.2's at every clock edge in all 34 bench runs (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
 Nothing stands in `signoff/pending`.
 
 | target | limit | base | eco1 | eco2 | source |
