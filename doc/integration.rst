@@ -147,18 +147,19 @@ The steppings follow one another as the masks are made:
    * - eco2
      - base and sticky uncorrectable flags
      - base
-     - Metal1 to Metal5 and Via1 to Via4, nine masks
+     - Via1 to Via4 and Metal2 to Metal5, eight masks
    * - eco3
      - eco2 and the merge rule of eco1
      - eco2
-     - Metal1 to Metal5 and Via1 to Via4 again, nine masks against eco2's; every other mask is the base's
+     - Via1 to Via4 and Metal2 to Metal5 again, eight masks against eco2's; every other mask is eco2's and so the base's
    * - eco1
      - base and the merge rule of eco1
      - base
-     - Metal1 to Metal5 and Via1 to Via4; kept for a chip that takes the merge rule without the flags
+     - Via1 to Via4 and Metal2 to Metal5; kept for a chip that takes the merge rule without the flags
 
 A metal-only revision leaves every base layer of the masks it starts from as it is: Activ, GatPoly, Cont, the implants and the other front-end layers, and TopVia1 and TopMetal1.
-So a chip whose base masks are made takes eco2 with nine masks, and eco3 then takes nine more masks, made from eco2's (``runs/metal_only.rst``, ``runs/eco3.rst``).
+So a chip whose base masks are made takes eco2 with eight masks, and eco3 then takes eight more, made from eco2's (``make REVISION=eco3 mask-layers``, ``runs/release_compare.rst``, ``runs/eco3.rst``).
+The router changes some Metal1 wiring of the changed nets too, but only inside Metal1 that the cells already draw, so the Metal1 mask stays as it is; the GDS of every revision equals the base's and its start's on Metal1.
 eco3 takes only spares that eco2 left free, so every cell of eco2's layout keeps its function, and eco3 reroutes none of the nets that eco2 rerouted.
 Of the views, the GDS, the netlists, the SPEF, the timing models, the SDC as read on the routed block and, for eco2 and eco3, the scan chain table change; the abstract LEF, whose obstructions cover Metal1 to Metal5 over the whole block, holds the same pins and obstructions as the base's, with the supply pins written in another order in some files.
 

@@ -61,11 +61,14 @@ The held routing is eco2's: 65 nets touched by the patch and 15 nets that pass w
    * - cells added, moved, resized, removed
      - 0, 0, 0, 0
      - 0, 0, 0, 0
-   * - masks changed
+   * - wiring changed in the DEF
      - Metal1 to Metal5, Via1 to Via4
      - Metal1 to Metal5, Via1 to Via4
+   * - masks changed in the GDS
+     - Via1 to Via4, Metal2 to Metal5
+     - Via1 to Via4, Metal2 to Metal5
    * - masks unchanged
-     - TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer
+     - Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer
      - the same
    * - nets rerouted
      - 81: 80 routed, one of them as before, and the 2 dead gates' output nets
@@ -74,6 +77,8 @@ The held routing is eco2's: 65 nets touched by the patch and 15 nets that pass w
      - 12
      - 88
 
+The DEF's wiring counts come from ``make REVISION=eco3 mask-changes`` and the masks from ``make REVISION=eco3 mask-layers``, which XORs the GDS with eco2's and the base's on every layer and fails if any layer but the routing and via layers differs (seen to fail on a copy of its table with Activ changed).
+The router changes Metal1 wiring on 74 nets, but only inside Metal1 that the cells draw, so the Metal1 mask is unchanged, as it is for eco1 and eco2 (``runs/release_compare.rst``).
 eco3 reroutes none of the 332 nets that eco2 rerouted.
 It adds no register, so its frozen table against eco2's final DEF excepts no cell; eco2's two spare flops are part of that start and are held with the rest of its clock tree.
 
