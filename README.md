@@ -7,7 +7,7 @@ Three revisions ship beside the base as changes of metal and via masks alone: ec
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed base layout of release 1.2 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
+The picture shows the routed base layout of releases 1.2 and 1.3, which is the same (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 The specification's floorplan chapter has a picture of the placed cells coloured by unit (`doc/placement_units.png`).
 
 ## Release 1.3
@@ -54,23 +54,25 @@ The SRAMs have slow, typical and fast Liberty views in the kit, so no figure res
 These are known and not closed; the design review and the records in `runs/` give each one in full.
 
 * The block holds 57,546 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells, the register file holds 1,024 mailbox flops, release 1.1's hold muxes and clock gates added about 2,800 synthesized cells, and release 1.2 adds 2,917 spare and tie cells and the hold target's delay cells, 3,095 placed cells in all (`runs/cell_budget.rst`, `runs/hold_margin.rst`, the specification's cell count and Spare cells chapter).
-* No revision has been made on another revision's layout. The spare pool now takes only free spares, and the region holds both patches, but a chip that needs eco1 and eco2 together needs a third revision that has not been built or signed off (SP-2).
+* eco3's merge path meets setup with +0.118 ns at sign-off (run eco3-trial), against +0.485 ns for eco1 on the base: eco3's synthesis maps the merge rule into cells that the spare set builds from two spares each, so the path passes ten spare gates instead of six (`runs/eco3.rst`).
+* A later stepping that left a spare-held cell of an earlier one dead would find that spare free by its pins but named in the map, and its eco stage would stop (C3-5); no stepping does so today.
 * 38 lattice points of the spare plan fall on a macro or its halo and hold no cluster, so about 12% of the registers, mostly in the equalizer band and the decoders' south band, lie more than one lattice pitch from a spare (SP-6).
 * The spare set has no clock gate and no tie-high cell, one XOR, XNOR and multiplexer a cluster, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; both revisions meet hold without one (SP-9).
 * A new register's clock leaf is taken from its module's registers on the patch's clock; the patch carries no clock gate, so a gated new register would take the gating of the first such register (SP-4).
-* Each revision changes Metal1 to Metal5 and Via1 to Via4. Metal5 changes because a changed net's own Metal5 wires go with it. Besides the changed nets, the eco stage routes again the nets that come within 0.2 um of a changed cell's pins (15 for eco1, 54 for eco2), so that those pins can be reached.
-* The flow's extraction reads the registers behind the ring inputs about 0.03 ns looser than sign-off's, which the cut resistances do not explain; the hold stage keeps that difference as extra margin there.
+* Each revision makes eight masks new, Via1 to Via4 and Metal2 to Metal5. Metal5 changes because a changed net's own Metal5 wires go with it. Besides the changed nets, the eco stage routes again the nets that come within 0.2 um of a changed cell's pins (15 for eco1, 54 for eco2, 15 for eco3), so that those pins can be reached.
+* The difference of about 0.03 ns at the registers behind the ring inputs is not the extraction's: the ring inputs' delay counts from the register nearest the mean clock arrival, which the flow picks before it reads parasitics and sign-off after, and on release 1.2's base the two picks read within 0.0075 ns (`runs/extraction_ring_inputs.rst`). Reading the parasitics first in the hold and finish stages would move the base's layout, so it waits for a release that may change the base; the hold stage keeps its extra margin there.
 * The clock gates take scan_mode on their test enable, as the architecture asks, so every gate is open in capture too and a fault on logic that feeds only a gate's enable is not covered by a scan test (PW-4).
-* The control-mutant figure of eco2 depends on the machine's load through one proof's time limit (`runs/eco2_control_mutants.rst`).
+* The control-mutant figure of eco2 is 80% or 85% by the machine's load. Its mutant 94 is equivalent, so no test can kill it, and sign-off's proof of it needs 17 to 21 s of processor time against a fixed limit of 18 s that `patience` does not scale, which is sign-off's own limit and not the project's to change. The project's proof `tests/formal/framer_sync` shows the mutant equivalent with the time it needs (`runs/eco2_control_mutants.rst`).
+* Of the older proofs in `tests/formal`, apb_ready and local_read fail in their base case since release 1.1 put clock gates into the units they check; select_wrap and mailbox_sent pass again with a model of the gate. `sh tests/formal/run.sh` lists the two as failed, and they are not run in CI.
 * The codeword buffers still write and read the parity words, because the decoder's unit bench checks the corrected parity words; skipping them would save about 0.6 mW.
 * A few clock-gated groups spread over several hundred micrometres (the syndrome holding registers, the error tables, a root search), so their gate cannot sit by every flop; the median gate is 17 um from the centre of its registers.
 * Under eco1 a mailbox window that spans two groups takes its words from the ring of each group, so with two senders in one frame the captured message mixes them, and firmware keeps one sender per frame (E1-1); a ring cut to zeros in mid-frame wins the rest of that frame's groups (E1-11). Both are now driven by eco1's runs mailbox and merge_rule, which check the specified behaviour.
-* The removed reset of `u_local_in.b_read_q` changes no port; a proof in `tests/formal/local_read` shows it (`runs/mutant_survivors.rst`).
+* The removed reset of `u_local_in.b_read_q` changes no port; the proof in `tests/formal/local_read` that showed it in release 1.0 fails since release 1.1's clock gates, as above (`runs/mutant_survivors.rst`).
 * The counter wrap of eco2 (E2-12) is checked in the register file's unit bench, since the top-level bench may not reach inside the design to preload a counter. The read that meets a set (E2-3) assumes that a read crosses the APB interface in the same cycles as a write, which holds in the RTL and is not visible at the ports.
 * No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
 * The register file's unit bench runs in both simulators only through `make register-file-unit`, which is not a CI step, and the other unit benches were not run in the four-state simulator.
 * A poisoned codeword that meets one or two more symbol errors on the next link is decoded as valid in about 3% of cases, the code's own miscorrection rate (P-3).
-* `make signoff` needs most of 48 GB while its three sign-off runs are in DRC; nothing heavy should run beside it.
+* `make signoff` runs three sign-off runs at a time and judges eco3 after eco2, since each run's own process holds about 7 GB; MEMORY_SENTENCE Nothing heavy should run beside it.
 
 ## Using the repository
 
@@ -81,11 +83,15 @@ make ci          # what CI runs: model tests, sign-off of lock, design, bench, m
                  # 15 threads (runs/ci_time.rst)
 make gds         # synthesis to the merged GDS of the base
 make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the routed base
-make REVISION=eco1 eco-source    # the patched sources of a revision (eco1 or eco2), then
-make REVISION=eco1 handoff       # its gate-level patch, metal-only eco stage on the base's spares and hand-off views
-make REVISION=eco1 mask-changes  # the layers and nets that the revision changes against the base
+make REVISION=eco1 eco-source    # the patched sources of a revision (eco1, eco2 or eco3), then
+make REVISION=eco1 handoff       # its gate-level patch, metal-only eco stage on the spares and hand-off views; eco3
+                                 # starts from eco2's layout, which it brings up to date first
+make REVISION=eco1 mask-changes  # the wiring and nets that the revision changes against the base (and eco3 against eco2)
+make REVISION=eco3 mask-layers   # the GDS against its start's and the base's on every layer; only metal and via may differ
+make REVISION=eco3 spares-left   # the spares left after eco3 against a change like eco2
+make release-compare             # the base, eco1 and eco2 against release 1.2, built from 6aecc9d in build/release-1.2
 make spare-check # the base's placed and final spares against the spare plan
-make seed-regression   # every bench run of the base and both revisions over seeds 1 to 30
+make seed-regression   # every bench run of the base and the three revisions over seeds 1 to 30
 make pin-check   # every pin of the floorplan, and the pin order on each edge, against release 1.0's floorplan, which
                  # is built from commit 0522588 in build/release-1.0
 make power-estimate            # workload power of the placed base at the typical corner, by class, from the
@@ -96,19 +102,20 @@ make power-record POWER_RUN=build/signoff/chiloe_fmx   # power by class, unit, r
 make release-compare   # the base's, eco1's and eco2's GDS on every layer, and each revision's spares, rerouted nets
                        # and mask changes, against release 1.2 built from commit 6aecc9d in build/release-1.2;
                        # COMPARE_REFERENCE=DIR takes a finished build of that release instead
-make equal-outputs   # every bench run of the base and both revisions on release 1.1's RTL and on this one, every output
+make equal-outputs   # every bench run of the base, eco1 and eco2 on release 1.2's RTL and on this one, every output
                      # port at every clock edge
 make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
 make register-file-unit   # the register file's unit bench in Verilator and in the four-state simulator, at UNIT_SEED;
                           # with REVISION=eco2 on the revision's patched copy (runs/register_file_four_state.rst)
-make signoff     # every stage of the base and both revisions, the three sign-off runs side by side, the project's
-                 # own checks and the seed regression; SIGNOFF_JOBS (5) sets the jobs of each sign-off run
+make signoff     # every stage of the base and the three revisions, three sign-off runs side by side and eco3's after
+                 # eco2's, the project's own checks and the seed regression; SIGNOFF_JOBS (5) sets the jobs of each
+                 # sign-off run
 ```
 
 `.ci/run` installs what it needs and calls `make ci`, which prints a closing line `N passed, N failed`.
 The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
-Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1` or `build/eco2`.
-`make signoff` takes about 2 hours on 15 cores and needs most of 48 GB while the three sign-off runs are in DRC (run release-1.2, `runs/release_1_2.rst`).
+Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1`, `build/eco2` or `build/eco3`.
+SIGNOFF_TIME_SENTENCE
 
 ## Layout of the repository
 
