@@ -263,3 +263,27 @@ Area is the cell area including the SRAM macros.
      - not measured
      - not run
      - not measured; every layer's XOR with release 1.2 empty
+   * - `eco3 <eco3.rst>`_ (eco3-trial, ccac221)
+     - eco3 on eco2's final layout, sign-off of every check; only record failed, since the run had no --record
+     - +0.118 (slow, func)
+     - 0.000
+     - +0.067 (fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 1,019,400 cells; no cell added, moved or removed against eco2, 31 spares used, 81 nets rerouted
+   * - `eco3 <eco3.rst>`_ (eco3-seeds, ccac221)
+     - every bench run of eco3 over seeds 1 to 30, 360 of 360 passed in 1,831 s at 3 simulations at a time
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - `extraction_ring_inputs <extraction_ring_inputs.rst>`_
+     - the base of release 1.2 timed with the flow's and sign-off's parasitics and both read orders
+     - not read
+     - not read
+     - +0.1135 at u_rx_b.rx_port[8] (fast, func)
+     - not routed
+     - not routed
+     - not read
