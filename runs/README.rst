@@ -270,7 +270,7 @@ Area is the cell area including the SRAM macros.
      - +0.067 (fast, shift)
      - 0
      - 0 (router), DRC and LVS clean
-     - 1,019,400 cells; no cell added, moved or removed against eco2, 31 spares used, 81 nets rerouted
+     - 2,711,733; no cell added, moved or removed against eco2, 31 spares used, 81 nets rerouted
    * - `eco3 <eco3.rst>`_ (eco3-seeds, ccac221)
      - every bench run of eco3 over seeds 1 to 30, 360 of 360 passed in 1,831 s at 3 simulations at a time
      - not timed
