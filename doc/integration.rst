@@ -122,6 +122,16 @@ For the chip the changes are these:
 * Timing models and the other views are new for all three databases, since the base's placement changed. The port budgets are unchanged.
 * The hand-off now holds the scan chain table (``chiloe_fmx_scan_chains.tsv``), which the tester takes for each database, and for a revision the table of the spares that hold its cells (``chiloe_fmx_spares_used.tsv``), since a register that a spare flop holds carries the spare's name.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the stepping eco3 and leaves the base, eco1 and eco2 as release 1.2 has them, so their views, masks and timing models stay valid: every layer of their GDS equals release 1.2's (``make release-compare``).
+For the chip the changes are these:
+
+* eco3 is eco2's layout with eco1's merge rule added in Via1 to Via4 and Metal2 to Metal5, on 31 spares that eco2 left free. Its outline, pins, pin order, clock tree cells and power grid are eco2's, which are the base's.
+* eco3's views are new: GDS, netlists, SPEF, timing models, SDC, and a spare table that lists eco2's spares and then eco3's. Its scan chain table is eco2's, since eco3 adds no register.
+* Every revision's masks are counted from the GDS now. The router's Metal1 changes lie inside Metal1 that the cells draw, so each revision makes eight masks new, not nine.
+
 Revisions
 ---------
 
