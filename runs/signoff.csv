@@ -49,3 +49,20 @@ chiloe_fmx_eco2,setup_slack_ns,0.581516
 chiloe_fmx_eco2,synth_cells,41822
 chiloe_fmx_eco2,timed_endpoints,41546
 chiloe_fmx_eco2,wire_length_um,5.30786e+06
+chiloe_fmx_eco3,bench_cycles,41199
+chiloe_fmx_eco3,bench_frame_cycles,2400
+chiloe_fmx_eco3,bench_hop_latency_cycles,310
+chiloe_fmx_eco3,cell_area_um2,1.01942e+06
+chiloe_fmx_eco3,core_area_um2,5.31655e+06
+chiloe_fmx_eco3,die_area_um2,5.39737e+06
+chiloe_fmx_eco3,eco_cells,0
+chiloe_fmx_eco3,excepted_endpoints,8228
+chiloe_fmx_eco3,exceptions,14
+chiloe_fmx_eco3,hold_slack_ns,0.066919
+chiloe_fmx_eco3,max_delays_ns,48.68
+chiloe_fmx_eco3,period_ns,8.68
+chiloe_fmx_eco3,power_mw,75.0894
+chiloe_fmx_eco3,setup_slack_ns,0.118388
+chiloe_fmx_eco3,synth_cells,41657
+chiloe_fmx_eco3,timed_endpoints,41546
+chiloe_fmx_eco3,wire_length_um,5.3111e+06

@@ -12,41 +12,43 @@ The specification's floorplan chapter has a picture of the placed cells coloured
 
 ## Release 1.3
 
-Release 1.3 is commit RELEASE_COMMIT.
+Release 1.3 is commit f2f2b2f.
 It adds eco3, made on eco2's final layout with the spares that eco2 left free: eco2's patches and then eco1's give its sources, its gate-level patch is eco1's change taken against eco2's function, and its eco stage reroutes 81 nets of eco2's layout and no net that eco2 rerouted (`runs/eco3.rst`).
 eco3 adds, moves, resizes and removes no cell of eco2's layout, and its GDS differs from eco2's on eight masks only, Via1 to Via4 and Metal2 to Metal5 (`make REVISION=eco3 mask-layers`).
 The base, eco1 and eco2 are as release 1.2 has them: their GDS equal release 1.2's on every layer, and the revisions' spares, rerouted nets and mask reports are the same (`make release-compare`, `runs/release_compare.rst`).
-RELEASE_RUN_SENTENCE
+One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.3, the flow at 4 threads, each sign-off run at 4 jobs, eco3's after eco2's) rebuilt the base and the three revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1, eco2 and eco3, and the project's own checks and the seed regression passed.
+`signoff run --release` then passed on the base, eco1 and eco2; eco3's was still running when this was first committed.
 The run, its verdicts, excerpts and eco3 beside eco1 and eco2 are in `runs/release_1_3.rst`.
 
 Release 1.2 (commit 6aecc9d, `runs/release_1_2.rst`), release 1.1 (commit 1f4ef88, `runs/release_1_1.rst`) and release 1.0 (commit 0522588, `runs/release_1_0.rst`) stay the commits to build for their views.
 Every output port of the base, eco1 and eco2 equals release 1.2's at every clock edge in all 34 bench runs (`make equal-outputs`), and the pins, their layers, positions and order equal release 1.0's floorplan (`make pin-check`).
 Nothing stands in `signoff/pending`.
 
-| target | limit | base | eco1 | eco2 | source |
-|---|---|---|---|---|---|
-| power on the workload, typical corner | <= 80 mW | 75.06 mW | 75.04 mW | 75.11 mW | sign-off power (release 1.1: 74.36 / 74.34 / 74.39) |
-| clk_line setup, slow / fast (func) | >= 0 ns | +0.583 / +2.294 ns | +0.485 / +2.294 ns | +0.582 / +2.294 ns | sign-off slack |
-| hold, fast corner, func / shift | >= +0.02 ns | +0.099 / +0.070 ns | +0.099 / +0.070 ns | +0.098 / +0.067 ns | sign-off slack |
-| shift setup at 40 ns, slow | >= 0 ns | +18.870 ns | +18.869 ns | +18.868 ns | sign-off slack |
-| PHY port-register spread, slow / fast | <= 0.6 ns | 0.290 / 0.145 ns | 0.290 / 0.145 ns | 0.286 / 0.143 ns | `make clock-targets` |
-| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.264 / 1.063 ns | 2.264 / 1.063 ns | 2.275 / 1.068 ns | `make clock-targets` |
-| static IR drop per rail, VDD / VSS | <= 3% | 0.16% / 0.23% | 0.16% / 0.23% | 0.16% / 0.23% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
-| one frame per 2,400 cycles per ring | <= 2,400 cycles | 2400 | 2400 | 2400 | bench, workload run |
-| hop latency, fixed | <= 320 cycles | 310 | 310 | 310 | bench, every run |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| die area (outline goal) | 5,397,300 to 5,397,400 um2 | 5,397,370 | 5,397,370 | 5,397,370 | sign-off goals |
-| pins, layers, positions and order | those of release 1.0 | equal | equal | equal | `make pin-check`; the revisions keep the base's pins (sign-off frozen) |
-| placed standard cells | estimate about 31,000 | 57,546, 2,917 of them spare and tie cells | 57,546 | 57,546 | sign-off placement |
-| cells added / moved / resized / removed by the revision | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | sign-off frozen, goal eco_cells |
-| spares used by the revision | - | - | 23 | 97, 2 of them flops | eco stage (`runs/metal_only.rst`) |
-| masks changed by the revision | metal and via only | - | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 | sign-off frozen (base_layers, TopVia1, TopMetal1), `make mask-changes` |
-| nets rerouted by the revision | - | - | 69 | 332 | sign-off frozen |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 80.0% | sign-off mutants |
-| coverage, lines / branches | >= 90% | 98.4% / 91.3% | 98.4% / 91.3% | 98.4% / 91.4% | sign-off coverage |
-| bench runs over seeds 1 to 30 | every seed passes | 330 of 330 | 360 of 360 | 330 of 330 | `make seed-regression` |
+| target | limit | base | eco1 | eco2 | eco3 | source |
+|---|---|---|---|---|---|---|
+| power on the workload, typical corner | <= 80 mW | 75.06 mW | 75.04 mW | 75.11 mW | 75.09 mW | sign-off power |
+| clk_line setup, slow / fast (func) | >= 0 ns | +0.583 / +2.294 ns | +0.485 / +2.294 ns | +0.582 / +2.294 ns | +0.118 / +2.294 ns | sign-off slack |
+| hold, fast corner, func / shift | >= +0.02 ns | +0.099 / +0.070 ns | +0.099 / +0.070 ns | +0.098 / +0.067 ns | +0.096 / +0.067 ns | sign-off slack |
+| shift setup at 40 ns, slow | >= 0 ns | +18.869 ns | +18.869 ns | +18.868 ns | +18.868 ns | sign-off slack |
+| PHY port-register spread, slow / fast | <= 0.6 ns | 0.290 / 0.145 ns | 0.290 / 0.145 ns | 0.286 / 0.143 ns | 0.286 / 0.143 ns | `make clock-targets` |
+| clk_line insertion delay, slow / fast | <= 3.0 ns | 2.264 / 1.063 ns | 2.264 / 1.063 ns | 2.275 / 1.068 ns | 2.275 / 1.068 ns | `make clock-targets` |
+| static IR drop per rail, VDD / VSS | <= 3% | 0.16% / 0.23% | 0.16% / 0.23% | 0.16% / 0.23% | 0.16% / 0.23% | sign-off ir, chip feeds every 200 um on the TopMetal1 straps |
+| one frame per 2,400 cycles per ring | <= 2,400 cycles | 2400 | 2400 | 2400 | 2400 | bench, workload run |
+| hop latency, fixed | <= 320 cycles | 310 | 310 | 310 | 310 | bench, every run |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| die area (outline goal) | 5,397,300 to 5,397,400 um2 | 5,397,370 | 5,397,370 | 5,397,370 | 5,397,370 | sign-off goals |
+| pins, layers, positions and order | those of release 1.0 | equal | equal | equal | equal | `make pin-check`; the revisions keep the base's pins (sign-off frozen) |
+| placed standard cells | estimate about 31,000 | 57,546, 2,917 of them spare and tie cells | 57,546 | 57,546 | 57,546 | sign-off placement |
+| made on | - | - | the base | the base | eco2 | the revision's start |
+| cells added / moved / resized / removed against its start | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | sign-off frozen, goal eco_cells |
+| spares used by the revision | - | - | 23 | 97, 2 of them flops | 31 | eco stage (`runs/metal_only.rst`, `runs/eco3.rst`) |
+| masks changed against its start | metal and via only | - | Via1 to Via4, Metal2 to Metal5 | Via1 to Via4, Metal2 to Metal5 | Via1 to Via4, Metal2 to Metal5 | GDS on every layer (`make release-compare`, `make REVISION=eco3 mask-layers`), sign-off frozen |
+| nets rerouted against its start | - | - | 69 | 332 | 81 | sign-off frozen |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 80.0% | 96.7% / 85.0% | sign-off mutants |
+| coverage, lines / branches | >= 90% | 98.4% / 91.3% | 98.4% / 91.3% | 98.4% / 91.4% | 98.4% / 91.4% | sign-off coverage |
+| bench runs over seeds 1 to 30 | every seed passes | 330 of 330 | 360 of 360 | 330 of 330 | 360 of 360 | `make seed-regression` |
 
-Every figure comes from run release-1.2, `make signoff` at commit 6aecc9d (`runs/release_1_2.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run; release 1.1's figures are in `runs/release_1_1.rst`.
+Every figure comes from run release-1.3, `make signoff` at commit f2f2b2f (`runs/release_1_3.rst`), the clock targets from `make clock-targets` and the seed counts from `make seed-regression` in the same run. The base's, eco1's and eco2's figures equal release 1.2's, since their layouts are the same; release 1.2's record is `runs/release_1_2.rst`.
 The SRAMs have slow, typical and fast Liberty views in the kit, so no figure rests on a typical-only or abstract SRAM view.
 
 ## Open
@@ -72,7 +74,7 @@ These are known and not closed; the design review and the records in `runs/` giv
 * No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
 * The register file's unit bench runs in both simulators only through `make register-file-unit`, which is not a CI step, and the other unit benches were not run in the four-state simulator.
 * A poisoned codeword that meets one or two more symbol errors on the next link is decoded as valid in about 3% of cases, the code's own miscorrection rate (P-3).
-* `make signoff` runs three sign-off runs at a time and judges eco3 after eco2, since each run's own process holds about 7 GB; MEMORY_SENTENCE Nothing heavy should run beside it.
+* `make signoff` runs three sign-off runs at a time and judges eco3 after eco2, since each run's own process holds about 7 GB; with three of them in DRC at once, memory in use reached 46.9 GiB of 47.2 in run release-1.3, and a 12 GB swap file added as a guard held 2.3 GB at most. Nothing heavy should run beside it.
 
 ## Using the repository
 
@@ -115,7 +117,7 @@ make signoff     # every stage of the base and the three revisions, three sign-o
 `.ci/run` installs what it needs and calls `make ci`, which prints a closing line `N passed, N failed`.
 The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1`, `build/eco2` or `build/eco3`.
-SIGNOFF_TIME_SENTENCE
+`make signoff` took 3 h 30 min on 15 cores (run release-1.3, `runs/release_1_3.rst`).
 
 ## Layout of the repository
 
