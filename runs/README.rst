@@ -287,3 +287,11 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not read
+   * - `release_1_3 <release_1_3.rst>`_ (release-1.3, f2f2b2f)
+     - clean checkout, make signoff of four levels, SIGNOFF PASS for the base, eco1, eco2 and eco3, then signoff run --release on each
+     - +0.118 (eco3, slow, func)
+     - 0.000
+     - +0.067 (eco2 and eco3, fast, shift)
+     - 0
+     - 0 (router), DRC and LVS clean on all four
+     - 2,711,733 (each level); eco3 against eco2: no cell added, moved or removed, 31 spares used, 81 nets rerouted
