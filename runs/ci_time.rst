@@ -161,4 +161,5 @@ Not measured
 
 No run was made on an idle machine, so the idle wall time of the lanes is not known.
 A failing step was tried only with a stand-in for make (a failed synth left its eight dependents unstarted and counted as failed, and a failed revision-benches failed CI) and with two made-up revisions, which failed revision-benches with both revisions' logs and results.
-The branch took ca402cb after ci-lanes-3, which copies one more script into each revision's sources. The three copies were made side by side once, but CI was not timed again.
+The branch took ca402cb after ci-lanes-3, which copies one more script into each revision's sources, and 9732eed then ran each revision's model tests in its lane.
+CI was timed again in two clean checkouts with an empty HOME while run release-1.3 went on beside them: b402e67 took 11 min 14 s (13 passed, 1 failed, the composing-patch tests, whose small tree lacked the copied script; fixed in f2f2b2f), and 7151610 took 13 min 30 s with 14 passed and 0 failed, beside two sign-off runs and a layout build.
