@@ -54,7 +54,7 @@ Timing views
 ------------
 
 ``make handoff`` writes the views of the routed and filled block to ``build/chiloe_fmx/handoff/``, with a ``MANIFEST.txt`` that says how each was made and a ``SHA256SUMS``.
-``make signoff`` rebuilds them, the revisions' views too, from a clean checkout and judges all three databases.
+``make signoff`` rebuilds them, the revisions' views too, from a clean checkout and judges all four databases.
 At the pinned thread count of 4 for the flow and 4 jobs for each of the three sign-off runs side by side, it took 2 h 9 min on 15 cores in run release-1.2, of which synthesis to the base's hand-off views took about 4 minutes, each revision's build a few more beside the base's sign-off run, and the rest was sign-off, with eco1's mutant check the last to end.
 The three sign-off runs need most of 48 GB together while they are in DRC, so nothing else heavy should run beside them.
 

@@ -59,7 +59,7 @@ These are known and not closed; the design review and the records in `runs/` giv
 * eco3's merge path meets setup with +0.118 ns at sign-off (run eco3-trial), against +0.485 ns for eco1 on the base: eco3's synthesis maps the merge rule into cells that the spare set builds from two spares each, so the path passes ten spare gates instead of six (`runs/eco3.rst`).
 * A later stepping that left a spare-held cell of an earlier one dead would find that spare free by its pins but named in the map, and its eco stage would stop (C3-5); no stepping does so today.
 * 38 lattice points of the spare plan fall on a macro or its halo and hold no cluster, so about 12% of the registers, mostly in the equalizer band and the decoders' south band, lie more than one lattice pitch from a spare (SP-6).
-* The spare set has no clock gate and no tie-high cell, one XOR, XNOR and multiplexer a cluster, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; both revisions meet hold without one (SP-9).
+* The spare set has no clock gate and no tie-high cell, one XOR, XNOR and multiplexer a cluster, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; all three revisions meet hold without one (SP-9).
 * A new register's clock leaf is taken from its module's registers on the patch's clock; the patch carries no clock gate, so a gated new register would take the gating of the first such register (SP-4).
 * Each revision makes eight masks new, Via1 to Via4 and Metal2 to Metal5. Metal5 changes because a changed net's own Metal5 wires go with it. Besides the changed nets, the eco stage routes again the nets that come within 0.2 um of a changed cell's pins (15 for eco1, 54 for eco2, 15 for eco3), so that those pins can be reached.
 * The difference of about 0.03 ns at the registers behind the ring inputs is not the extraction's: the ring inputs' delay counts from the register nearest the mean clock arrival, which the flow picks before it reads parasitics and sign-off after, and on release 1.2's base the two picks read within 0.0075 ns (`runs/extraction_ring_inputs.rst`). Reading the parasitics first in the hold and finish stages would move the base's layout, so it waits for a release that may change the base; the hold stage keeps its extra margin there.
