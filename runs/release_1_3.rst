@@ -28,7 +28,16 @@ Verdicts
 
 ``make signoff`` also ran the project's own checks, and each passed: the spare check on the placed and the final base and the committed spare table against the build's, clock targets in both modes, the clock tree's shape, no TopMetal2 shape in the GDS, the scan shift through every chain of each final netlist, the four-state run, equivalence of each final netlist with its RTL, hold on the base's ten worst endpoints, the supply shapes of each revision against the base's, the spares left after eco3, and the seed regression (1,380 of 1,380 simulations passed), and it wrote each revision's mask changes.
 The run wrote its figures to ``runs/signoff.csv`` with ``--record``, which the release runs compared against; the file was committed after the run.
-``make release-compare`` in the same checkout, which builds release 1.2 from 6aecc9d and compares the base, eco1 and eco2 with it, was still running when this record was first committed.
+After the run, ``make release-compare THREADS=4`` in the same checkout built release 1.2 from 6aecc9d in its own folder and passed in 25 min 16 s: the base's, eco1's and eco2's GDS equal release 1.2's on all 34 layers with the texts, and eco1's and eco2's spares used (23 and 97), rerouted nets (69 and 332) and mask-change reports are the same sets and text.
+
+::
+
+  chiloe_fmx GDS: PASS, 34 layers, XOR empty and texts equal on every one
+  eco1 GDS: PASS, 34 layers, XOR empty and texts equal on every one
+  eco2 GDS: PASS, 34 layers, XOR empty and texts equal on every one
+  release-compare: PASS against build/release-1.2/build, release 1.2 at commit 6aecc9d
+
+eco3's final DEF in this checkout is byte for byte the one of the work tree's build, on which ``make REVISION=eco3 mask-layers`` (commit f22735b) found Via1 to Via4 and Metal2 to Metal5 changed against eco2's GDS and the base's, and no other layer.
 Beside the run, ``make equal-outputs`` in the work tree at commit ca402cb, whose RTL, bench and patches are those of f2f2b2f, gave every output port of the base, eco1 and eco2 equal to release 1.2's at every clock edge in all 34 bench runs (11, 12 and 11).
 Short excerpts of eco3's reports are in ``runs/reports/release_1_3_excerpts.txt`` and the check lines of all eight runs in ``runs/reports/release_1_3_verdicts.txt``.
 
