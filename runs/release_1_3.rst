@@ -10,7 +10,7 @@ Memory in use peaked at 46.9 GiB of 47.2 GiB, 45 minutes into the run, when the 
 A 12 GB swap file was added 46 minutes into the run as a guard against the kernel's memory limit; it held 2.3 GB at its most (read by hand at 00:24) and about 20 MB for the rest of the run.
 So three sign-off runs in DRC at once need about the machine's whole memory, and the fourth, eco3's, runs only after eco2's.
 
-``signoff run --release`` then ran on each configuration in the same checkout with 4 jobs and its own output folder (``build/release/NAME``), each once its part of ``make signoff`` had ended and eco3's had started, with at most three sign-off runs at a time: the base's from 00:53 (43 min), eco2's from 01:19 (41 min), eco1's from 01:37 (84 min) and eco3's from 02:57, once the partial sign-off runs of a CI run beside it had ended (still running when this record was first committed).
+``signoff run --release`` then ran on each configuration in the same checkout with 4 jobs and its own output folder (``build/release/NAME``), each once its part of ``make signoff`` had ended and eco3's had started, with at most three sign-off runs at a time: the base's from 00:53 (43 min), eco2's from 01:19 (41 min), eco1's from 01:37 (84 min) and eco3's from 02:57, once the partial sign-off runs of a CI run beside it had ended (91 min, to 04:27:57Z).
 
 Verdicts
 --------
@@ -24,7 +24,7 @@ Verdicts
   signoff --release: SIGNOFF PASS chiloe_fmx: 31 passed; not applicable: frozen, levels, faults
   signoff --release: SIGNOFF PASS chiloe_fmx_eco1: 32 passed; not applicable: levels, faults
   signoff --release: SIGNOFF PASS chiloe_fmx_eco2: 32 passed; not applicable: levels, faults
-  signoff --release: chiloe_fmx_eco3 still running when this record was first committed
+  signoff --release: SIGNOFF PASS chiloe_fmx_eco3: 32 passed; not applicable: levels, faults
 
 ``make signoff`` also ran the project's own checks, and each passed: the spare check on the placed and the final base and the committed spare table against the build's, clock targets in both modes, the clock tree's shape, no TopMetal2 shape in the GDS, the scan shift through every chain of each final netlist, the four-state run, equivalence of each final netlist with its RTL, hold on the base's ten worst endpoints, the supply shapes of each revision against the base's, the spares left after eco3, and the seed regression (1,380 of 1,380 simulations passed), and it wrote each revision's mask changes.
 The run wrote its figures to ``runs/signoff.csv`` with ``--record``, which the release runs compared against; the file was committed after the run.

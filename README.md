@@ -17,7 +17,7 @@ It adds eco3, made on eco2's final layout with the spares that eco2 left free: e
 eco3 adds, moves, resizes and removes no cell of eco2's layout, and its GDS differs from eco2's on eight masks only, Via1 to Via4 and Metal2 to Metal5 (`make REVISION=eco3 mask-layers`).
 The base, eco1 and eco2 are as release 1.2 has them: their GDS equal release 1.2's on every layer, and the revisions' spares, rerouted nets and mask reports are the same (`make release-compare`, `runs/release_compare.rst`).
 One run of `make signoff` from a clean checkout of that commit with an empty build folder (run release-1.3, the flow at 4 threads, each sign-off run at 4 jobs, eco3's after eco2's) rebuilt the base and the three revisions from RTL to GDS and gave **SIGNOFF PASS** for the base, eco1, eco2 and eco3, and the project's own checks and the seed regression passed.
-`signoff run --release` then passed on the base, eco1 and eco2; eco3's was still running when this was first committed.
+`signoff run --release` then passed on each of the four configurations.
 The run, its verdicts, excerpts and eco3 beside eco1 and eco2 are in `runs/release_1_3.rst`.
 
 Release 1.2 (commit 6aecc9d, `runs/release_1_2.rst`), release 1.1 (commit 1f4ef88, `runs/release_1_1.rst`) and release 1.0 (commit 0522588, `runs/release_1_0.rst`) stay the commits to build for their views.
