@@ -1,7 +1,7 @@
 module apb_slave (
   input  logic        pclk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -71,7 +71,7 @@ module apb_slave (
   clock_gate u_hold_gate (
     .clk(pclk),
     .enable(take || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
@@ -104,7 +104,7 @@ module apb_slave (
   clock_gate u_reply_gate (
     .clk(pclk),
     .enable(reply_load || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(reply_clk)
   );
 

@@ -97,7 +97,7 @@ module chiloe_fmx
   rx_decoder u_rx_a (
     .clk(clk_line),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rx_data(ring_a_rx_data),
     .locked(a_locked),
     .cor_valid(a_valid),
@@ -113,7 +113,7 @@ module chiloe_fmx
   rx_decoder u_rx_b (
     .clk(clk_line),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rx_data(ring_b_rx_data),
     .locked(b_locked),
     .cor_valid(b_valid),
@@ -147,7 +147,7 @@ module chiloe_fmx
 
   slot_table u_slot_table (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .sweep_active(sweep_active),
     .sweep_address(sweep_address),
@@ -201,7 +201,7 @@ module chiloe_fmx
     .OFFSET_NEGATE(1'b0)
   ) u_tx_a (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .locked(a_locked),
@@ -240,7 +240,7 @@ module chiloe_fmx
     .OFFSET_NEGATE(1'b1)
   ) u_tx_b (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .locked(b_locked),
@@ -281,7 +281,7 @@ module chiloe_fmx
 
   local_in u_local_in (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),
@@ -328,7 +328,7 @@ module chiloe_fmx
 
   deskew_merge u_deskew (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .a_locked(a_locked),
@@ -379,7 +379,7 @@ module chiloe_fmx
 
   equalizer u_equalizer (
     .clk(clk_line),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(line_rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),
@@ -406,7 +406,7 @@ module chiloe_fmx
     .clk(clk_line),
     .line_rst_n(line_rst_n),
     .line_ready(line_ready),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

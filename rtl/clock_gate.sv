@@ -1,3 +1,5 @@
+// The kit's latch-based clock gate. Every wrapper takes scan_en on its test enable, so the gate passes the clock
+// during shift and follows its functional enable in capture: a gated register holds when its enable is low.
 module clock_gate (
   input  logic clk,
   input  logic enable,

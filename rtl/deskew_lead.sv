@@ -2,7 +2,7 @@ module deskew_lead
   import chiloe_pkg::*;
 (
   input  logic               clk,
-  input  logic               scan_mode,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               sample,
   input  logic [15:0]        ahead_frame,
@@ -44,7 +44,7 @@ module deskew_lead
   clock_gate u_measure_gate (
     .clk(clk),
     .enable(sample || pending),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(measure_clk)
   );
 

@@ -2,7 +2,7 @@ module deskew_merge
   import chiloe_pkg::*;
 (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        a_locked,
@@ -104,7 +104,7 @@ module deskew_merge
     .READ_DISTANCE(READ_DISTANCE)
   ) u_ring_a (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(a_locked),
@@ -135,7 +135,7 @@ module deskew_merge
     .READ_DISTANCE(READ_DISTANCE)
   ) u_ring_b (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(b_locked),
@@ -199,7 +199,7 @@ module deskew_merge
 
   deskew_lead u_lead_a (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .sample(b_lead_sample && a_running),
     .ahead_frame(a_position_frame),
@@ -212,7 +212,7 @@ module deskew_merge
 
   deskew_lead u_lead_b (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .sample(a_lead_sample && b_running),
     .ahead_frame(b_position_frame),
@@ -225,7 +225,7 @@ module deskew_merge
 
   deskew_lead u_distance_a (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .sample(group_sample && a_running),
     .ahead_frame(a_position_frame),
@@ -238,7 +238,7 @@ module deskew_merge
 
   deskew_lead u_distance_b (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .sample(group_sample && b_running),
     .ahead_frame(b_position_frame),
@@ -468,14 +468,14 @@ module deskew_merge
   clock_gate u_timeline_frame_gate (
     .clk(clk),
     .enable(frame_step),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(timeline_frame_clk)
   );
 
   clock_gate u_timeline_payload_gate (
     .clk(clk),
     .enable(payload_step),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(timeline_payload_clk)
   );
 
@@ -504,7 +504,7 @@ module deskew_merge
   clock_gate u_holdoff_gate (
     .clk(clk),
     .enable(holdoff_run),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(holdoff_clk)
   );
 
@@ -566,7 +566,7 @@ module deskew_merge
     .A_READS(1'b0)
   ) u_buffer_a0 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(a_write_enable && !a_write_address[9]),
     .a_write(1'b1),
     .a_address(a_write_address[8:0]),
@@ -583,7 +583,7 @@ module deskew_merge
     .A_READS(1'b0)
   ) u_buffer_a1 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(a_write_enable && a_write_address[9]),
     .a_write(1'b1),
     .a_address(a_write_address[8:0]),
@@ -600,7 +600,7 @@ module deskew_merge
     .A_READS(1'b0)
   ) u_buffer_b0 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(b_write_enable && !b_write_address[9]),
     .a_write(1'b1),
     .a_address(b_write_address[8:0]),
@@ -617,7 +617,7 @@ module deskew_merge
     .A_READS(1'b0)
   ) u_buffer_b1 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(b_write_enable && b_write_address[9]),
     .a_write(1'b1),
     .a_address(b_write_address[8:0]),
@@ -734,14 +734,14 @@ module deskew_merge
   clock_gate u_a_word_gate (
     .clk(clk),
     .enable(read_a_2),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(a_word_clk)
   );
 
   clock_gate u_b_word_gate (
     .clk(clk),
     .enable(read_b_2),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(b_word_clk)
   );
 
@@ -762,7 +762,7 @@ module deskew_merge
   clock_gate u_pair_gate (
     .clk(clk),
     .enable(pair_load),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
 
@@ -872,7 +872,7 @@ module deskew_merge
   clock_gate u_merge_frame_gate (
     .clk(clk),
     .enable(merge_frame_load),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(merge_frame_clk)
   );
 
@@ -894,7 +894,7 @@ module deskew_merge
   clock_gate u_word_gate (
     .clk(clk),
     .enable(word_used),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(word_clk)
   );
 

@@ -5,7 +5,7 @@ module deskew_ring
 )
 (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        locked,
@@ -108,7 +108,7 @@ module deskew_ring
   clock_gate u_frame_gate (
     .clk(clk),
     .enable(accept_first),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(frame_clk)
   );
 
@@ -176,7 +176,7 @@ module deskew_ring
   clock_gate u_status_gate (
     .clk(clk),
     .enable(status_write || (!framed && (status_present != 8'd0))),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(status_clk)
   );
 

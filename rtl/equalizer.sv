@@ -2,7 +2,7 @@ module equalizer
   import chiloe_pkg::*;
 (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        sweep_active,
@@ -58,7 +58,7 @@ module equalizer
   clock_gate u_in_gate (
     .clk(clk),
     .enable(write),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(in_clk)
   );
 
@@ -121,7 +121,7 @@ module equalizer
   clock_gate u_clear_gate (
     .clk(clk),
     .enable(stop_now || clearing),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(clear_clk)
   );
 
@@ -203,7 +203,7 @@ module equalizer
 
   sram_1p u_bank_0 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .address(bank_address[0]),
@@ -213,7 +213,7 @@ module equalizer
 
   sram_1p u_bank_1 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .address(bank_address[1]),
@@ -223,7 +223,7 @@ module equalizer
 
   sram_1p u_bank_2 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .address(bank_address[2]),
@@ -233,7 +233,7 @@ module equalizer
 
   sram_1p u_bank_3 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .address(bank_address[3]),
@@ -298,7 +298,7 @@ module equalizer
   clock_gate u_clean_gate (
     .clk(clk),
     .enable(switch_now || clean_go),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(clean_clk)
   );
 
@@ -340,7 +340,7 @@ module equalizer
   clock_gate u_out_gate (
     .clk(clk),
     .enable(load),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
@@ -372,7 +372,7 @@ module equalizer
   clock_gate u_drop_gate (
     .clk(clk),
     .enable(switch_now),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(drop_clk)
   );
 

@@ -1,6 +1,6 @@
 module local_in (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        sweep_active,
@@ -81,7 +81,7 @@ module local_in (
   clock_gate u_underrun_gate (
     .clk(clk),
     .enable(window_close),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(underrun_clk)
   );
 
@@ -148,7 +148,7 @@ module local_in (
   clock_gate u_pending_gate (
     .clk(clk),
     .enable(accept),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
 
@@ -164,7 +164,7 @@ module local_in (
 
   sram_2p u_buffer (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(sweep_active || a_read_q || write_a),
     .a_write(sweep_active || write_a),
     .a_address(sweep_active ? sweep_address : (a_read_q ? a_address_q : pending_address)),

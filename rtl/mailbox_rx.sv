@@ -1,7 +1,7 @@
 module mailbox_rx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // window and register port
   input  logic [7:0]  base,
@@ -58,7 +58,7 @@ module mailbox_rx (
     clock_gate u_gate (
       .clk(clk),
       .enable(word_write && (offset[3:0] == 4'(w))),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk(word_clk)
     );
 
@@ -84,7 +84,7 @@ module mailbox_rx (
   clock_gate u_frame_gate (
     .clk(clk),
     .enable(message_done || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(frame_clk)
   );
 

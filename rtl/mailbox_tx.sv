@@ -1,7 +1,7 @@
 module mailbox_tx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // register port
   input  logic        write,
@@ -40,7 +40,7 @@ module mailbox_tx (
     clock_gate u_gate (
       .clk(clk),
       .enable(write && !armed && (write_index == 4'(w))),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk(word_clk)
     );
 
@@ -76,7 +76,7 @@ module mailbox_tx (
   clock_gate u_frame_gate (
     .clk(clk),
     .enable(arm_now || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(frame_clk)
   );
 

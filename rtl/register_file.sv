@@ -4,7 +4,7 @@ module register_file (
   input  logic        clk,
   input  logic        line_rst_n,
   input  logic        line_ready,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // apb3
   input  logic        apb_psel,
@@ -92,7 +92,7 @@ module register_file (
   apb_slave u_apb (
     .pclk(pclk),
     .rst_n(apb_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -170,7 +170,7 @@ module register_file (
   regs_access u_access (
     .clk(clk),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .line_ready(line_ready),
     .request(request_synced),
     .apb_alive(apb_alive_synced),
@@ -262,7 +262,7 @@ module register_file (
   regs_counters u_counters (
     .clk(clk),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .clear(counter_clear),
     .a_locked(a_locked),
     .b_locked(b_locked),
@@ -298,7 +298,7 @@ module register_file (
   mailbox_tx u_tx_mailbox (
     .clk(clk),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .write(tx_mailbox_write),
     .write_index(access_address[3:0]),
     .write_data(access_data),
@@ -322,7 +322,7 @@ module register_file (
   mailbox_rx u_rx_mailbox (
     .clk(clk),
     .rst_n(line_rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .base(mbx_base),
     .length(mbx_length),
     .release_mailbox(rx_mailbox_release),

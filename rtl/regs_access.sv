@@ -1,7 +1,7 @@
 module regs_access (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        line_ready,
 
   // handshake with the apb domain
@@ -57,7 +57,7 @@ module regs_access (
   clock_gate u_access_gate (
     .clk(clk),
     .enable(access_start || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(access_clk)
   );
 
@@ -79,7 +79,7 @@ module regs_access (
   clock_gate u_read_gate (
     .clk(clk),
     .enable((state == EXECUTE) || ((state == TABLE_WAIT) && host_table_read_valid) || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 

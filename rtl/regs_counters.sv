@@ -1,7 +1,7 @@
 module regs_counters (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // one clear per counter register, in address order from CORRECTED_A
   input  logic [8:0]  clear,
@@ -66,7 +66,7 @@ module regs_counters (
   clock_gate u_status_a_gate (
     .clk(clk),
     .enable(status_a_valid || clear[0] || clear[2] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(status_a_clk)
   );
 
@@ -91,7 +91,7 @@ module regs_counters (
   clock_gate u_status_b_gate (
     .clk(clk),
     .enable(status_b_valid || clear[1] || clear[3] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(status_b_clk)
   );
 
@@ -132,7 +132,7 @@ module regs_counters (
   clock_gate u_lock_gate (
     .clk(clk),
     .enable(lock_changed || clear[4] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(lock_clk)
   );
 
@@ -150,7 +150,7 @@ module regs_counters (
   clock_gate u_header_gate (
     .clk(clk),
     .enable(header_event || clear[5] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(header_clk)
   );
 
@@ -168,7 +168,7 @@ module regs_counters (
   clock_gate u_deskew_gate (
     .clk(clk),
     .enable(deskew_event || clear[6] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(deskew_clk)
   );
 
@@ -186,7 +186,7 @@ module regs_counters (
   clock_gate u_stream_gate (
     .clk(clk),
     .enable(stream_event || clear[7] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(stream_clk)
   );
 
@@ -208,7 +208,7 @@ module regs_counters (
   clock_gate u_mailbox_gate (
     .clk(clk),
     .enable(mailbox_event || clear[8] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(mailbox_clk)
   );
 

@@ -4,7 +4,7 @@ module ring_tx
   parameter bit OFFSET_NEGATE = 1'b0
 ) (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_ready,
   input  logic        locked,
@@ -122,7 +122,7 @@ module ring_tx
   clock_gate u_offset_gate (
     .clk(clk),
     .enable(offset_write || measure || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(offset_clk)
   );
 
@@ -199,7 +199,7 @@ module ring_tx
   clock_gate u_frame_gate (
     .clk(clk),
     .enable(realign || start_pulse || frame_start || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(frame_clk)
   );
 
@@ -301,7 +301,7 @@ module ring_tx
   clock_gate u_window_gate (
     .clk(clk),
     .enable(window_shift || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(window_clk)
   );
 
@@ -341,7 +341,7 @@ module ring_tx
   clock_gate u_pair_gate (
     .clk(clk),
     .enable(pair_load || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
 
@@ -401,7 +401,7 @@ module ring_tx
   clock_gate u_insert_gate (
     .clk(clk),
     .enable(insert_load || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(insert_clk)
   );
 
@@ -441,7 +441,7 @@ module ring_tx
   clock_gate u_start_delay_gate (
     .clk(clk),
     .enable(realign || start_pulse || (|start_delay) || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(start_delay_clk)
   );
 

@@ -3,7 +3,7 @@ module rx_decoder
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic [31:0] rx_data,
   output logic        locked,
   output logic        cor_valid,
@@ -50,7 +50,7 @@ module rx_decoder
 
   rx_syndrome u_syndrome (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .word(line_word),
     .group_first(group_first),
     .group_last(group_last),
@@ -69,7 +69,7 @@ module rx_decoder
   rx_schedule u_schedule (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .group_last(group_last),
     .solver_run(solver_run),
     .slot(slot),
@@ -108,7 +108,7 @@ module rx_decoder
     .A_READS(1'b0)
   ) u_codeword_buffer (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .a_enable(1'b1),
     .a_write(1'b1),
     .a_address(write_address),
@@ -137,7 +137,7 @@ module rx_decoder
     ) u_solver (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_mode(scan_mode),
+      .scan_en(scan_en),
       .syndromes(syndromes),
       .solver_run(solver_run),
       .slot(slot),
@@ -162,7 +162,7 @@ module rx_decoder
   rx_locator_table u_locator_table (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .table_write(table_write),
     .table_lane(table_lane),
     .table_lambda(table_lambda),
@@ -184,7 +184,7 @@ module rx_decoder
     rx_lane_corrector u_corrector (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_mode(scan_mode),
+      .scan_en(scan_en),
       .load(readout_load),
       .lane_fail(lane_fail[lane]),
       .lambda(lambda[lane]),
@@ -197,7 +197,7 @@ module rx_decoder
   rx_output u_output (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .read_data(read_data),
     .mask(mask),
     .output_start(output_start),

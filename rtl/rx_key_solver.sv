@@ -1,6 +1,6 @@
 module rx_key_solver (
   input  logic            clk,
-  input  logic            scan_mode,
+  input  logic            scan_en,
   input  logic            active,
   input  logic [3:0]      phase,
   input  logic [7:0]      first_syndrome,
@@ -88,7 +88,7 @@ module rx_key_solver (
   clock_gate u_update_gate (
     .clk(clk),
     .enable(load || iterate),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(update_clk)
   );
 
@@ -122,7 +122,7 @@ module rx_key_solver (
   clock_gate u_window_gate (
     .clk(clk),
     .enable(active),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(window_clk)
   );
 

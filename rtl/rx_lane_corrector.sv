@@ -1,7 +1,7 @@
 module rx_lane_corrector (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_mode,
+  input  logic            scan_en,
   input  logic            load,
   input  logic            lane_fail,
   input  logic [4:0][7:0] lambda,
@@ -44,7 +44,7 @@ module rx_lane_corrector (
   clock_gate u_term_gate (
     .clk(clk),
     .enable(load || stepping),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(term_clk)
   );
 
@@ -102,7 +102,7 @@ module rx_lane_corrector (
   clock_gate u_result_gate (
     .clk(clk),
     .enable(root_next || root || (mask != 8'h00)),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(result_clk)
   );
 

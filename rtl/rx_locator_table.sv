@@ -3,7 +3,7 @@ module rx_locator_table
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic                                   scan_mode,
+  input  logic                                   scan_en,
   input  logic [KES_PER_RING-1:0]                table_write,
   input  logic [KES_PER_RING-1:0][1:0]           table_lane,
   input  logic [KES_PER_RING-1:0][4:0][7:0]      table_lambda,
@@ -24,7 +24,7 @@ module rx_locator_table
   clock_gate u_status_gate (
     .clk(clk),
     .enable(|status_valid),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(status_clk)
   );
 
@@ -44,7 +44,7 @@ module rx_locator_table
     clock_gate u_gate (
       .clk(clk),
       .enable(write),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
 

@@ -3,7 +3,7 @@ module rx_output
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_mode,
+  input  logic            scan_en,
   input  logic [31:0]     read_data,
   input  logic [3:0][7:0] mask,
   input  logic            output_start,
@@ -61,7 +61,7 @@ module rx_output
   clock_gate u_status_gate (
     .clk(clk),
     .enable(output_start),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(status_clk)
   );
 
@@ -98,7 +98,7 @@ module rx_output
   clock_gate u_flywheel_gate (
     .clk(clk),
     .enable(frame_start || (cor_word == 12'd1)),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(flywheel_clk)
   );
 

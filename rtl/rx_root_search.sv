@@ -1,7 +1,7 @@
 module rx_root_search (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_mode,
+  input  logic            scan_en,
   input  logic            load,
   input  logic [4:0][7:0] lambda,
   input  logic [3:0]      length,
@@ -39,7 +39,7 @@ module rx_root_search (
   clock_gate u_search_gate (
     .clk(clk),
     .enable(load || busy),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(search_clk)
   );
 

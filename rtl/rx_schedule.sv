@@ -3,7 +3,7 @@ module rx_schedule
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_mode,
+  input  logic       scan_en,
   input  logic       group_last,
   output logic       solver_run,
   output logic [2:0] slot,
@@ -25,7 +25,7 @@ module rx_schedule
   clock_gate u_timer_gate (
     .clk(clk),
     .enable(group_last || running),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(timer_clk)
   );
 

@@ -5,7 +5,7 @@ module rx_solver
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
   input  logic [3:0][7:0][7:0] syndromes,
   input  logic                 solver_run,
   input  logic [2:0]           slot,
@@ -38,7 +38,7 @@ module rx_solver
 
   rx_key_solver u_key_solver (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .active(active),
     .phase(phase),
     .first_syndrome(syndromes[lane][0]),
@@ -83,7 +83,7 @@ module rx_solver
   rx_root_search u_root_search (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .load(active && (phase == 4'd8)),
     .lambda(lambda_scaled),
     .length(length),

@@ -1,6 +1,6 @@
 module rx_syndrome (
   input  logic                 clk,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
   input  logic [31:0]          word,
   input  logic                 group_first,
   input  logic                 group_last,
@@ -39,7 +39,7 @@ module rx_syndrome (
   clock_gate u_holding_gate (
     .clk(clk),
     .enable(group_last),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(holding_clk)
   );
 

@@ -1,6 +1,6 @@
 module slot_table (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        sweep_active,
   input  logic [8:0]  sweep_address,
@@ -53,7 +53,7 @@ module slot_table (
   clock_gate u_pending_gate (
     .clk(clk),
     .enable(host_write || host_read || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
 
@@ -126,7 +126,7 @@ module slot_table (
 
   sram_1p u_table_a0 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(sweep_active || (copy_a_access && !copy_a_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_a_address[8:0]),
@@ -136,7 +136,7 @@ module slot_table (
 
   sram_1p u_table_a1 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(sweep_active || (copy_a_access && copy_a_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_a_address[8:0]),
@@ -146,7 +146,7 @@ module slot_table (
 
   sram_1p u_table_b0 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(sweep_active || (copy_b_access && !copy_b_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_b_address[8:0]),
@@ -156,7 +156,7 @@ module slot_table (
 
   sram_1p u_table_b1 (
     .clk(clk),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .enable(sweep_active || (copy_b_access && copy_b_address[9])),
     .write(sweep_active || write_land),
     .address(sweep_active ? sweep_address : copy_b_address[8:0]),
@@ -207,7 +207,7 @@ module slot_table (
   clock_gate u_a_hold_gate (
     .clk(clk),
     .enable(a_return[1] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(a_hold_clk)
   );
 
@@ -222,7 +222,7 @@ module slot_table (
   clock_gate u_b_hold_gate (
     .clk(clk),
     .enable(b_return[1] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(b_hold_clk)
   );
 
@@ -237,7 +237,7 @@ module slot_table (
   clock_gate u_m_hold_gate (
     .clk(clk),
     .enable(m_return[1] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(m_hold_clk)
   );
 
@@ -252,7 +252,7 @@ module slot_table (
   clock_gate u_host_hold_gate (
     .clk(clk),
     .enable(host_return[1] || !rst_n),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(host_hold_clk)
   );
 

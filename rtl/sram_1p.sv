@@ -1,6 +1,6 @@
 module sram_1p (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -42,7 +42,7 @@ module sram_1p (
   clock_gate u_read_gate (
     .clk(clk),
     .enable(read_q),
-    .test_enable(scan_mode),
+    .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 

@@ -3,7 +3,7 @@ module sram_2p #(
   parameter bit B_READS = 1'b1
 ) (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [8:0]  a_address,
@@ -69,7 +69,7 @@ module sram_2p #(
     clock_gate u_read_gate (
       .clk(clk),
       .enable(read_q),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk(read_clk)
     );
 
@@ -91,7 +91,7 @@ module sram_2p #(
     clock_gate u_read_gate (
       .clk(clk),
       .enable(read_q),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk(read_clk)
     );
 

@@ -189,7 +189,7 @@ module deskew_equalizer_tb;
 
   deskew_merge u_deskew (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .a_locked(ring_locked[0]),
@@ -243,7 +243,7 @@ module deskew_equalizer_tb;
 
   equalizer u_equalizer (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),

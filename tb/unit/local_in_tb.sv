@@ -1,7 +1,7 @@
 module local_in_tb;
 
   logic        clk = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n = 1'b0;
   logic        line_ready = 1'b0;
   logic        sweep_active = 1'b0;

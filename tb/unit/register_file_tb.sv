@@ -35,7 +35,7 @@ module register_file_tb;
   logic clk_line = 1'b0;
   logic presetn = 1'b1;
   logic rst_line_n = 1'b1;
-  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #(PCLK_HALF) pclk = ~pclk;
 
@@ -118,14 +118,14 @@ module register_file_tb;
   reset_sync u_line_reset_sync (
     .clk(clk_line),
     .rst_n(rst_line_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_sync_n(line_rst_n)
   );
 
   reset_sync u_apb_reset_sync (
     .clk(pclk),
     .rst_n(presetn),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rst_sync_n(apb_rst_n)
   );
 
@@ -157,7 +157,7 @@ module register_file_tb;
     .clk(clk_line),
     .line_rst_n(line_rst_n),
     .line_ready(line_ready),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

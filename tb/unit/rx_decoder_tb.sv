@@ -11,7 +11,7 @@ module rx_decoder_tb;
 
   logic        clk;
   logic        rst_n;
-  logic        scan_mode;
+  logic        scan_en;
   logic [31:0] rx_data;
   logic        locked;
   logic        cor_valid;
@@ -26,7 +26,7 @@ module rx_decoder_tb;
   rx_decoder dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .rx_data(rx_data),
     .locked(locked),
     .cor_valid(cor_valid),
@@ -747,7 +747,7 @@ module rx_decoder_tb;
       miscorrected_by_errors[i] = 0;
     end
 
-    scan_mode = 1'b0;
+    scan_en = 1'b0;
     rx_data = '0;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);

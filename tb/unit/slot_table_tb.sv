@@ -1,7 +1,7 @@
 module slot_table_tb;
 
   logic        clk = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rst_n = 1'b0;
   logic        sweep_active = 1'b0;
   logic [8:0]  sweep_address = 9'd0;

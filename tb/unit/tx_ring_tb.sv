@@ -61,7 +61,7 @@ module tx_ring_tb;
 
   ring_tx #(.OFFSET_NEGATE(1'b0)) u_tx_a (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(locked[0]),
@@ -98,7 +98,7 @@ module tx_ring_tb;
 
   ring_tx #(.OFFSET_NEGATE(1'b1)) u_tx_b (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .locked(locked[1]),
@@ -145,7 +145,7 @@ module tx_ring_tb;
 
   slot_table u_slot_table (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .sweep_active(sweep_active),
     .sweep_address(sweep_address),
@@ -178,7 +178,7 @@ module tx_ring_tb;
 
   local_in u_local_in (
     .clk(clk),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),

@@ -127,7 +127,7 @@ module mailbox_sent_check #(
   mailbox_tx u_mailbox (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .write(write),
     .write_index(address),
     .write_data(write_data),
@@ -176,7 +176,7 @@ module mailbox_sent_check #(
   mailbox_tx u_mutant_mailbox (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(1'b0),
+    .scan_en(1'b0),
     .write(write),
     .write_index(address),
     .write_data(write_data),
