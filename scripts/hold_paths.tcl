@@ -7,8 +7,8 @@ set corners {fast}
 read_libraries
 read_db [file normalize $::env(HOLD_DB)]
 set clock_tree_built 1
-read_sdc [file normalize $::env(HOLD_SDC)]
 read_spef -corner fast [file normalize $::env(HOLD_SPEF)]
+read_sdc [file normalize $::env(HOLD_SDC)]
 set mode [file rootname [file tail $::env(HOLD_SDC)]]
 
 # endpoints

@@ -14,8 +14,7 @@ if {[info exists ::env(RING_STAGE)]} {
     set ::env(LAYOUT_THREADS) 1
     source $root/flow/chiloe_fmx/setup.tcl
     source $root/flow/lib/layout.tcl
-    open_stage $::env(RING_STAGE)
-    read_corner_spefs [file normalize $::env(RING_SPEF)]
+    open_stage $::env(RING_STAGE) [file normalize $::env(RING_SPEF)]
     set corner_option {-corner fast}
 } else {
     # libraries, as sign-off reads them at its fast corner

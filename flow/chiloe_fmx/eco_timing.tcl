@@ -3,10 +3,9 @@ source $root_dir/flow/lib/layout.tcl
 
 # A metal-only revision adds no cell, so its routed block is timed here and repaired only with spare cells.
 set clock_tree_built 1
-open_stage route
+open_stage route $results_dir/route/routed
 set report_dir $results_dir/hold
 file mkdir $report_dir
-read_corner_spefs $results_dir/route/routed
 set hold_after [worst_slack -min -corner fast]
 set setup_after [worst_slack -max -corner slow]
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $report_dir/hold_fast.rpt

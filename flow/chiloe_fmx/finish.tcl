@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root_dir/flow/lib/layout.tcl
 
 set clock_tree_built 1
-open_stage hold
+open_database hold
 set report_dir $results_dir/finish
 file mkdir $report_dir
 
@@ -18,6 +18,7 @@ save_stage finish
 # The timer takes extracted parasitics only from a SPEF file.
 write_corner_spefs $report_dir/$design
 read_corner_spefs $report_dir/$design
+read_constraints
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 20 -format full_clock_expanded \
         > $report_dir/setup_$corner.rpt

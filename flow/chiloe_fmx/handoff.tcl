@@ -61,7 +61,7 @@ if {$view eq "layout"} {
 
 # constraints of the mode that LAYOUT_SDC names, as read on the routed block
 if {$view eq "sdc"} {
-    open_stage finish
+    open_stage finish $results_dir/finish/$design
     set mode [file rootname [file tail $sdc_file]]
     write_sdc -digits 6 $handoff_dir/$mode.sdc
     list_view $mode.sdc "constraints/$mode.sdc as read on the routed block with the tree built, at the slow and fast corners"
@@ -75,9 +75,10 @@ if {$view eq "model"} {
     set corner $::env(HANDOFF_CORNER)
     set corners [list $corner]
     proc ::sta::set_driving_cell {args} {}
-    open_stage finish
     set spef_file ${design}_$corner.spef
+    open_database finish
     read_spef $handoff_dir/$spef_file
+    read_constraints
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
     set libraries [lmap file $lib_files($corner) {file rootname [file tail $file]}]
     list_view ${design}_$corner.lib "timing model from [file tail $sdc_file] without driving cells, on the extraction $spef_file and [join $libraries {, }]"

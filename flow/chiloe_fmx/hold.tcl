@@ -6,10 +6,9 @@ source $root_dir/flow/lib/placement.tcl
 # corner. The routed block is repaired once more on its own extraction, scaled as sign-off scales it; the delay
 # cells are legalized with every other cell held, and only their nets are routed again.
 set clock_tree_built 1
-open_stage route
+open_stage route $results_dir/route/routed
 set report_dir $results_dir/hold
 file mkdir $report_dir
-read_corner_spefs $results_dir/route/routed
 set hold_before [worst_slack -min -corner fast]
 set setup_before [worst_slack -max -corner slow]
 

@@ -19,12 +19,21 @@ proc read_constraints {} {
     set_dont_use $::dont_use_cells
 }
 
-proc open_stage {stage} {
+proc open_database {stage} {
     set_thread_count $::thread_count
     read_libraries
     read_db $::results_dir/$stage/$::design.odb
-    read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# A routed stage reads its extraction ahead of the constraints, since the port delays take their reference
+# register from the clock arrivals when the constraints are read, and sign-off reads its parasitics first.
+proc open_stage {stage {spef_prefix ""}} {
+    open_database $stage
+    if {$spef_prefix ne ""} {
+        read_corner_spefs $spef_prefix
+    }
+    read_constraints
 }
 
 proc save_stage {stage} {
