@@ -400,7 +400,7 @@ release-compare: compare-layouts $(if $(filter $(COMPARE_DIR)/build,$(COMPARE_RE
 
 # reference model
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares \
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares tests/memory \
 	  tests/gds
 
 early: $(BUILD)/place/$(DESIGN).odb
@@ -413,13 +413,16 @@ targets: $(BUILD)/place/$(DESIGN).odb
 ci:
 	$(PYTHON) scripts/ci.py
 
-# the base, eco1 and eco2 are judged side by side, each with SIGNOFF_JOBS, and the seed regression runs beside them.
-# A revision builds on the base's final database while the base is judged. eco3 starts from eco2's final database,
-# so its layout is built once eco2's is, and it is judged after eco2, since a fourth sign-off run at once would need
-# more memory than the machine holds (each run's own process holds about 7 GB). Each run's output goes to
-# build/signoff-logs, with the machine's memory in use over the whole run.
-SIGNOFF_SEED_JOBS ?= 6
+# The four levels are judged two at a time, in two slots, since three sign-off runs in DRC at once took the
+# machine's whole memory. The first slot judges the base and then eco2; the second builds the revisions' layouts
+# in their order (eco3 starts from eco2's) and then judges eco1 and eco3. eco2's sign-off waits for the layouts,
+# so that no layout is built by two make calls at once. The seed regression runs beside both. Each run's output
+# goes to build/signoff-logs, with the machine's memory in use over the whole run, which must stay within
+# MEMORY_LIMIT_GIB.
+SIGNOFF_SEED_JOBS ?= 3
+MEMORY_LIMIT_GIB ?= 42
 SIGNOFF_LOGS := build/signoff-logs
+REVISION_MAKE = $(MAKE) --no-print-directory REVISION=$(1) $(2) >> $(SIGNOFF_LOGS)/$(1).log 2>&1
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -428,20 +431,24 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 	done
 	$(PYTHON) scripts/memory_use.py --out $(SIGNOFF_LOGS)/memory.tsv & monitor=$$!; \
 	status=0; \
-	(signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths) \
-	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & pids=$$!; \
-	$(MAKE) --no-print-directory REVISION=eco1 signoff-revision > $(SIGNOFF_LOGS)/eco1.log 2>&1 & pids="$$pids $$!"; \
-	($(MAKE) --no-print-directory REVISION=eco2 revision-layout > $(SIGNOFF_LOGS)/eco2.log 2>&1 || exit 1; \
-	 $(MAKE) --no-print-directory REVISION=eco3 revision-layout > $(SIGNOFF_LOGS)/eco3.log 2>&1 & layout=$$!; \
-	 $(MAKE) --no-print-directory REVISION=eco2 signoff-revision >> $(SIGNOFF_LOGS)/eco2.log 2>&1; eco2=$$?; \
-	 wait $$layout || exit 1; \
-	 $(MAKE) --no-print-directory REVISION=eco3 signoff-revision >> $(SIGNOFF_LOGS)/eco3.log 2>&1 || exit 1; \
-	 exit $$eco2) & pids="$$pids $$!"; \
+	((signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1; base=$$?; \
+	 while [ ! -e $(SIGNOFF_LOGS)/layouts.done ]; do sleep 20; done; \
+	 grep -qx passed $(SIGNOFF_LOGS)/layouts.done || exit 1; \
+	 $(call REVISION_MAKE,eco2,signoff-revision) || exit 1; \
+	 exit $$base) & pids=$$!; \
+	($(call REVISION_MAKE,eco1,revision-layout) && $(call REVISION_MAKE,eco2,revision-layout) && \
+	 $(call REVISION_MAKE,eco3,revision-layout); layouts=$$?; \
+	 if [ $$layouts -eq 0 ]; then echo passed; else echo failed; fi > $(SIGNOFF_LOGS)/layouts.done; \
+	 test $$layouts -eq 0 || exit 1; \
+	 $(call REVISION_MAKE,eco1,signoff-revision); eco1=$$?; \
+	 $(call REVISION_MAKE,eco3,signoff-revision) || exit 1; \
+	 exit $$eco1) & pids="$$pids $$!"; \
 	$(SEED_REGRESSION) --jobs $(SIGNOFF_SEED_JOBS) > $(SIGNOFF_LOGS)/seeds.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	kill $$monitor; wait $$monitor; \
 	cat $(SIGNOFF_LOGS)/seeds.log; \
-	$(PYTHON) scripts/memory_use.py --summary $(SIGNOFF_LOGS)/memory.tsv; \
+	$(PYTHON) scripts/memory_use.py --summary $(SIGNOFF_LOGS)/memory.tsv --limit $(MEMORY_LIMIT_GIB) || status=1; \
 	for name in $(DESIGN) $(REVISIONS); do \
 	  echo "$$name: $$(grep -h -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' $(SIGNOFF_LOGS)/$$name.log || echo 'no verdict, see $(SIGNOFF_LOGS)/'$$name.log)"; \
 	done; \

@@ -16,7 +16,7 @@ def in_use_gib():
     return (fields["MemTotal"] - fields["MemAvailable"]) / 2**20, fields["MemTotal"] / 2**20
 
 
-def summary(path):
+def summary(path, limit=None):
     try:
         with open(path) as handle:
             rows = [line.split("\t") for line in handle.read().splitlines()[1:]]
@@ -29,16 +29,22 @@ def summary(path):
     total = float(rows[0][2])
     print(f"memory: peak {peak:.1f} GiB in use of {total:.1f} GiB, {seconds / 60:.0f} min after the start, "
           f"over {samples[-1][0] / 60:.0f} min ({len(samples)} samples)")
+    if limit is not None and peak > limit:
+        print(f"memory: FAIL, the peak is over the limit of {limit:.1f} GiB")
+        sys.exit(1)
+    if limit is not None:
+        print(f"memory: within the limit of {limit:.1f} GiB")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", help="write samples here until stopped")
     parser.add_argument("--summary", help="print the peak of a sample file")
+    parser.add_argument("--limit", type=float, help="with --summary, fail on a peak above this many GiB")
     parser.add_argument("--interval", type=float, default=5.0)
     args = parser.parse_args()
     if args.summary:
-        summary(args.summary)
+        summary(args.summary, args.limit)
         return
     if not args.out:
         sys.exit("memory_use: --out or --summary")
