@@ -22,9 +22,9 @@ The base's hand-off views must be built before a revision, because the revision'
    * - command
      - time
      - reference
-   * - ``make THREADS=4 release-compare COMPARE_REFERENCE=/var/cache/chiloe-release12``
+   * - ``make THREADS=4 release-compare COMPARE_REFERENCE=RELEASE_BUILD``
      - 9 min 15 s
-     - the build of a clean checkout of 6aecc9d made for the release 1.2 record
+     - the build of a clean checkout of 6aecc9d made for the release 1.2 record (RELEASE_BUILD, that checkout's build folder)
    * - ``make THREADS=4 release-compare``
      - 19 min 14 s
      - 6aecc9d, whose three layouts the target built in 9 min 30 s of that time

@@ -13,7 +13,7 @@ start = "build/eco2/finish/chiloe_fmx.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 # the change reroutes nets on Metal1 to Metal5 and their vias; the Metal5 straps are compared by make's supply check
 layers = ["TopVia1", "TopMetal1"]
-reason = "the spare flops that take the revision's new registers join clock leaves of eco2's layout, as listed in the generated exceptions file"
+reason = "eco3 adds no register, so its generated exceptions file lists no cell; a spare flop that a later patch took would join a clock leaf of eco2's layout and be listed there"
 
 # the revision's own targets
 [[goal]]
