@@ -50,6 +50,11 @@ Both clocks shift at 40 ns.
 Chain 7 ends with the pclk registers behind a lockup latch.
 scan_mode must be low and scan_en low in functional operation.
 
+The clock gates take scan_en on their test enable (from release 1.4).
+While scan_en is high every gate is open.
+In a capture cycle, with scan_mode high and scan_en low, each gate follows its functional enable, so a register behind a gate whose enable is low holds its shifted value and the test controller sees that value shifted out.
+Patterns must be generated from the final netlist with the clock gates' enable logic, not with the gates taken as open.
+
 Timing views
 ------------
 

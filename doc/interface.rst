@@ -112,11 +112,11 @@ Ports
    * - scan_en
      - in
      - 1
-     - scan shift enable; held low in functional operation
+     - scan shift enable, also the clock gates' test enable; held low in functional operation
    * - scan_mode
      - in
      - 1
-     - scan mode; held low in functional operation
+     - scan mode, which selects the reset pins in place of the reset synchronizers; held low in functional operation
    * - scan_in
      - in
      - 8
@@ -527,5 +527,6 @@ After presetn is released, an access waits with apb_pready low for a few pclk cy
 Scan
 ----
 
-With scan_mode high, every internal reset is taken from its reset pin in place of its synchronizer, and the clock gates are open.
-With scan_en high, every register shifts on one of eight chains from scan_in[k] to scan_out[k], at 25 MHz on both clocks.
+With scan_mode high, every internal reset is taken from its reset pin in place of its synchronizer.
+With scan_en high, every clock gate is open and every register shifts on one of eight chains from scan_in[k] to scan_out[k], at 25 MHz on both clocks.
+With scan_mode high and scan_en low (capture), each clock gate follows its functional enable: a register behind a gate whose enable is low holds its value, and every other register takes its D input.

@@ -222,7 +222,7 @@ Clocking
 In scan shift both clocks run at 40 ns.
 clk_line is one balanced tree.
 The PHY port registers of both rings (64 per ring) must agree within 0.6 ns, with at most 3.0 ns of insertion delay at every corner, and the macro clock pins must not arrive later than the registers that capture their data.
-Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1, with scan_mode on the test enable, for every register group that holds its value in most cycles (see Power).
+Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1, with scan_en on the test enable, for every register group that holds its value in most cycles (see Power).
 
 Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
 The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
@@ -437,7 +437,7 @@ A port access of a 512 x 32 macro costs 42.3 pJ for a write and 36.0 pJ for a re
 Clock gating
 ~~~~~~~~~~~~
 
-A register group that holds its value in most cycles is clocked through its own clock gate, the clock_gate wrapper with scan_mode on the test enable, so that every gate is open in scan mode and every chain shifts.
+A register group that holds its value in most cycles is clocked through its own clock gate, the clock_gate wrapper with scan_en on the test enable, so that every gate is open while the chains shift and follows its own enable in a capture cycle.
 The gate's enable is the load condition that the logic already computes, including every synchronous clear, line reset, sweep and APB write that can change the group, and the unit's reset, so that a register under a reset held from power-up is reset in simulation too.
 Where a register's input toggles while its gate is closed, the load condition also stays inside the register's own process, so that the input holds the output.
 The syndrome holding registers are such a case.
@@ -514,6 +514,11 @@ The tester takes each layout's own chain table, which its hand-off holds as chil
 The unused spares are outside every chain, with inputs tied and outputs open, and count as tied faults.
 Chain 7 ends with the pclk registers behind a lockup latch (sg13g2_dllrq_1), open while clk_line is low.
 No chain ends on a synchronizer's first stage.
+
+In a capture cycle (scan_mode high, scan_en low) each clock gate follows its functional enable, since its test enable is scan_en.
+A register behind a gate whose enable is low keeps its shifted value, and every other register takes its D input, so the logic that feeds a gate's enable is observed through the registers behind it.
+scan_mode selects only the reset bypass of the two reset synchronizers.
+No SRAM clock is gated, and the SRAM wrappers gate only their read-data registers.
 
 Revisions
 ---------
