@@ -431,7 +431,8 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 	done
 	$(PYTHON) scripts/memory_use.py --out $(SIGNOFF_LOGS)/memory.tsv & monitor=$$!; \
 	status=0; \
-	((signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths) \
+	((signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) && $(MAKE) --no-print-directory hold-paths \
+	   && $(MAKE) --no-print-directory ring-input-hold) \
 	  > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1; base=$$?; \
 	 while [ ! -e $(SIGNOFF_LOGS)/layouts.done ]; do sleep 20; done; \
 	 grep -qx passed $(SIGNOFF_LOGS)/layouts.done || exit 1; \

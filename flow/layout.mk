@@ -184,3 +184,20 @@ spare-table-check:
 	$(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) --table $(SPARE_TABLE)
 
 .PHONY: spare-check spare-table spare-table-check spare-table-current
+
+# hold of the registers behind the ring and local stream inputs, as the finish stage reads it, against a sign-off
+# run's table; the two must agree within RING_LIMIT, since both take the input delay's reference after extraction
+RING_DIR := $(BUILD)/finish/ring_inputs
+RING_TABLE = $(SIGNOFF_RUN)/timing/func/fast_1p32V_m40C/sta.tsv
+RING_LIMIT ?= 0.005
+ring-input-hold: $(BUILD)/finish/$(DESIGN).odb
+	@test -f $(RING_TABLE) || (echo "no sign-off timing table $(RING_TABLE)"; exit 1)
+	mkdir -p $(RING_DIR)
+	$(PYTHON) scripts/ring_input_offset.py --signoff $(RING_TABLE) --pins $(RING_DIR)/pins.txt
+	RING_STAGE=finish RING_DB=$(BUILD) RING_SPEF=$(BUILD)/finish/$(DESIGN) RING_SDC=constraints/func.sdc \
+	  RING_PINS=$(RING_DIR)/pins.txt $(PNR_RUN) scripts/ring_input_hold.tcl > $(RING_DIR)/flow.log 2>&1 \
+	  || (tail -20 $(RING_DIR)/flow.log; exit 1)
+	$(PYTHON) scripts/ring_input_offset.py --signoff $(RING_TABLE) --flow $(RING_DIR)/flow.log --limit $(RING_LIMIT) \
+	  > $(RING_DIR)/offset.txt; status=$$?; cat $(RING_DIR)/offset.txt; exit $$status
+
+.PHONY: ring-input-hold
