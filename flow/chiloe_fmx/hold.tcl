@@ -12,43 +12,12 @@ file mkdir $report_dir
 set hold_before [worst_slack -min -corner fast]
 set setup_before [worst_slack -max -corner slow]
 
-# With the cut resistances that the extraction now takes, sign-off read the 300 worst hold endpoints of each mode
-# of release 1.1 within 0.005 ns of this extraction, but for the registers behind the ring inputs, which it read
-# up to 0.033 ns tighter. The margins are that difference and the 0.02 ns that sign-off is to keep; the ring input
-# registers' extra margin stands as hold uncertainty on their clock pins for the repair alone.
+# With the cut resistances that the extraction now takes, and the constraints read after it, sign-off reads the
+# worst hold endpoints within 0.005 ns of this extraction, the registers behind the ring inputs too. The margins
+# are that difference and the 0.02 ns that sign-off is to keep.
 set routed_register_margin 0.03
 set routed_sram_margin 0.03
-set routed_port_margin 0.055
-set port_clock_pins {}
-foreach bterm [[block] getBTerms] {
-    if {![string match ring_*_rx_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
-    }
-    # through the port buffer and any delay cells to the first register
-    set level [list [$bterm getNet]]
-    for {set depth 0} {$depth < 16 && [llength $level] > 0} {incr depth} {
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-                    lappend port_clock_pins [get_pins [$inst getName]/CLK]
-                } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set level $next
-    }
-}
-puts "hold: [llength $port_clock_pins] registers behind the ring inputs"
+
 set cells_before [lmap inst [[block] getInsts] {$inst getName}]
 set masters_before [dict create {*}[concat {*}[lmap inst [[block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]]
 remove_fillers
@@ -57,9 +26,7 @@ global_route -start_incremental
 # Slew and load are repaired once more on the routed extraction too, since detours through the decoders' crowded
 # rows left a few nets over the limits that the estimates of global routing kept.
 repair_design
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $routed_port_margin - $routed_register_margin}] $port_clock_pins
 repair_hold_margins $routed_register_margin $routed_sram_margin $hold_uncertainty -skip_size_down
-unset_clock_uncertainty -hold $port_clock_pins
 
 # cells that the repair added or resized, and the nets on their pins
 set changed {}
