@@ -189,7 +189,7 @@ def macro_model(name, libraries):
     return None
 
 
-def clock_gate_model(name, libraries):
+def clock_gate_pins(name, libraries):
     for path in libraries:
         body = liberty_cell(open(path).read(), name)
         if body is None:
@@ -203,19 +203,41 @@ def clock_gate_model(name, libraries):
                     roles[role] = pin
         if not {"clock", "enable", "out"} <= roles.keys():
             return None
-        enables = roles["enable"] + (f" | {roles['test']}" if "test" in roles else "")
-        pins = [roles["out"], roles["clock"], roles["enable"]] + ([roles["test"]] if "test" in roles else [])
-        lines = [f"module {name}({', '.join(pins)});", f"  output {roles['out']};"]
-        lines += [f"  input {pin};" for pin in pins[1:]]
-        lines += [
-            "  reg enabled;",
-            "  always @*",
-            f"    if (!{roles['clock']}) enabled = {enables};",
-            f"  assign {roles['out']} = {roles['clock']} & enabled;",
-            "endmodule",
-        ]
-        return "\n".join(lines)
+        return roles
     return None
+
+
+def clock_gate_model(name, libraries):
+    roles = clock_gate_pins(name, libraries)
+    if roles is None:
+        return None
+    enables = roles["enable"] + (f" | {roles['test']}" if "test" in roles else "")
+    pins = [roles["out"], roles["clock"], roles["enable"]] + ([roles["test"]] if "test" in roles else [])
+    lines = [f"module {name}({', '.join(pins)});", f"  output {roles['out']};"]
+    lines += [f"  input {pin};" for pin in pins[1:]]
+    lines += [
+        "  reg enabled;",
+        "  always @*",
+        f"    if (!{roles['clock']}) enabled = {enables};",
+        f"  assign {roles['out']} = {roles['clock']} & enabled;",
+        "endmodule",
+    ]
+    return "\n".join(lines)
+
+
+def write_extra_models(instances, kinds, liberty, macro_liberty, path):
+    # models for what the cell models leave out
+    extra = []
+    for cell in sorted({cell for cell, _ in instances.values()}):
+        if cell in kinds:
+            continue
+        model = macro_model(cell, macro_liberty) or clock_gate_model(cell, liberty)
+        if model is None:
+            raise Failure(f"no model for cell {cell}")
+        extra.append(model)
+        kinds[cell] = "other"
+    with open(path, "w") as stream:
+        stream.write("\n\n".join(extra) + "\n")
 
 
 # stream
@@ -359,20 +381,8 @@ def run(args):
     ports, instances = read_netlist(args.netlist, args.top)
     kinds = read_models(args.models)
 
-    # models for what the cell models leave out
-    extra = []
-    used = sorted({cell for cell, _ in instances.values()})
-    for cell in used:
-        if cell in kinds:
-            continue
-        model = macro_model(cell, args.macro_liberty) or clock_gate_model(cell, args.liberty)
-        if model is None:
-            raise Failure(f"no model for cell {cell}")
-        extra.append(model)
-        kinds[cell] = "other"
     extra_path = os.path.join(args.out, "extra_cells.v")
-    with open(extra_path, "w") as stream:
-        stream.write("\n\n".join(extra) + "\n")
+    write_extra_models(instances, kinds, args.liberty, args.macro_liberty, extra_path)
 
     # registers of each chain, as the netlist has them
     lengths = {}
