@@ -45,7 +45,8 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches revisions model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final \
+  scan-capture scan-capture-final early signoff-quick revision-benches revisions model-tests power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -164,6 +165,20 @@ scan-sim: $(SCAN_NETLIST)
 # the same on the final netlist of the routed block
 scan-sim-final: $(BUILD)/handoff/MANIFEST.txt
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/handoff/$(DESIGN).v SCAN_DIR=$(BUILD)/scan-final
+
+# one capture clock between shifts, every clock gate seen closed and open, on the placed and on the final netlist
+CAPTURE_DIR ?= $(BUILD)/capture
+SCAN_SOLVER ?= z3 -smt2
+
+scan-capture: $(SCAN_NETLIST)
+	mkdir -p $(CAPTURE_DIR)
+	$(call CELL_MODELS,$(SCAN_CELL_LIB),$(CAPTURE_DIR)/cells.v) > $(CAPTURE_DIR)/models.log 2>&1 || (cat $(CAPTURE_DIR)/models.log; exit 1)
+	$(PYTHON) scripts/scan_capture.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(CAPTURE_DIR)/cells.v \
+	  --liberty $(SCAN_CELL_LIB) $(foreach lib,$(SCAN_MACRO_LIBS),--macro-liberty $(lib)) --out $(CAPTURE_DIR) \
+	  --run '$(SCAN_SIM_RUN)' --solver '$(SCAN_SOLVER)' --jobs $(THREADS)
+
+scan-capture-final: $(BUILD)/handoff/MANIFEST.txt
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/handoff/$(DESIGN).v CAPTURE_DIR=$(BUILD)/capture-final
 
 # sign-off
 # the whole run's folder, whose parasitics and timing tables the hold-path report reads
@@ -398,10 +413,10 @@ release-compare: compare-layouts $(if $(filter $(COMPARE_DIR)/build,$(COMPARE_RE
 
 .PHONY: release-layouts compare-layouts release-compare
 
-# reference model
+# reference model and script tests; those of the capture check run a small netlist in the simulator
 model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares \
-	  tests/gds
+	SCAN_SIM_RUN='$(SCAN_SIM_RUN)' SCAN_SOLVER='$(SCAN_SOLVER)' $(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco \
+	  tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares tests/gds tests/scan_capture
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)
@@ -420,7 +435,8 @@ ci:
 # build/signoff-logs, with the machine's memory in use over the whole run.
 SIGNOFF_SEED_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff-logs
-signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final xcheck
+signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final \
+  scan-capture-final xcheck
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	for revision in $(REVISIONS); do \
@@ -451,9 +467,9 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 revision-layout: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/handoff/MANIFEST.txt $(BUILD)/route/frozen.toml
 
 # a revision's sign-off; its sources must have been copied by eco-source first
-signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final xcheck $(BUILD)/finish/clock_targets_met \
-  $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml $(BASE_BUILD)/floorplan/power_sources.toml \
-  $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(MASK_CHANGES) \
+signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final scan-capture-final xcheck \
+  $(BUILD)/finish/clock_targets_met $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml \
+  $(BASE_BUILD)/floorplan/power_sources.toml $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(MASK_CHANGES) \
   $(if $(START_$(REVISION)),$(BUILD)/route/spares_left.txt)
 	signoff run signoff/$(DESIGN)_$(REVISION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

@@ -30,6 +30,7 @@ STEPS = [
     ("flow", "placed-design checks", "place-checks", ["place"]),
     ("flow", "equivalence of the placed netlist", "equiv", ["place"]),
     ("flow", "scan shift through every chain", "scan-sim", ["place"]),
+    ("flow", "scan capture through every clock gate", "scan-capture", ["place"]),
     ("flow", "early sign-off", "early", ["place"]),
     ("flow", "floorplan and scan targets", "targets", ["place"]),
 ]
