@@ -439,9 +439,10 @@ def main():
     result.check(working <= listed and len(scan_cells) == len(flops),
                  f"{len(working)} scan flops of {len(flops) - len(spares)} registers, {len(working - listed)} off the chains")
 
-    # scan enable tree
+    # scan enable tree, to the working flops and to the test enable of every clock gate
     fanout = int(number(settings, "tree_fanout"))
-    reached = 0
+    gates = {name for name, master in master_of.items() if master.startswith("sg13g2_slgcp")}
+    reached = set()
     widest = 0
     pending = [net_of.get(("PIN", "scan_en"))]
     while pending:
@@ -451,12 +452,13 @@ def main():
         widest = max(widest, len(loads))
         for inst, term in loads:
             if term == "SCE":
-                reached += 1
+                reached.add(inst)
             elif master_of.get(inst, "").startswith("sg13g2_buf"):
                 pending.append(net_of.get((inst, "X")))
-    result.check(reached == len(working) and widest <= fanout,
-                 f"scan_en reaches {reached} of {len(working)} scan flops through buffers, "
-                 f"at most {widest} loads a net")
+    stray = reached - working - gates
+    result.check(reached == working | gates and widest <= fanout,
+                 f"scan_en reaches {len(reached & working)} of {len(working)} scan flops and {len(reached & gates)} of "
+                 f"{len(gates)} clock gates through buffers, {len(stray)} other loads, at most {widest} loads a net")
 
     # room for the revisions
     # Cells are binned by their centres, and the busiest bins of the merge and register-file region are held
