@@ -295,3 +295,11 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean on all four
      - 2,711,733 (each level); eco3 against eco2: no cell added, moved or removed, 31 spares used, 81 nets rerouted
+   * - `scan_capture <scan_capture.rst>`_ (capture-place, capture-final, capture-scan-mode, a3c7932)
+     - placed and final netlist of the base, one capture clock between shifts: 0 registers wrong, 56 of 141 clock gates seen closed and open, 85 proved unable to show a closed state; 48,048 wrong with the gates on scan_mode
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

@@ -1,7 +1,7 @@
 CI time
 =======
 
-``make ci`` runs its fourteen steps in three lanes side by side.
+``make ci`` runs its fifteen steps in three lanes side by side.
 The steps of one lane run one after another, a step whose prerequisite failed is not started and counts as failed, and every step keeps its own log in ``build/ci/``.
 Each line of the summary is printed when its step ends, with the step's time and the time since CI started, and ``N passed, M failed`` stays the last line.
 Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make call, so that runs repeat and the lanes together never take more than the machine's 15 cores.
@@ -15,7 +15,7 @@ Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make ca
      - job count
      - threads
    * - flow
-     - model-tests, spare-table-check, xcheck, synth, floorplan, stitch, place, place-checks, equiv, scan-sim, early, targets
+     - model-tests, spare-table-check, xcheck, synth, floorplan, stitch, place, place-checks, equiv, scan-sim, scan-capture, early, targets
      - ``THREADS=4``
      - 4
    * - quick
@@ -163,3 +163,7 @@ No run was made on an idle machine, so the idle wall time of the lanes is not kn
 A failing step was tried only with a stand-in for make (a failed synth left its eight dependents unstarted and counted as failed, and a failed revision-benches failed CI) and with two made-up revisions, which failed revision-benches with both revisions' logs and results.
 The branch took ca402cb after ci-lanes-3, which copies one more script into each revision's sources, and 9732eed then ran each revision's model tests in its lane.
 CI was timed again in two clean checkouts with an empty HOME while run release-1.3 went on beside them: b402e67 took 11 min 14 s (13 passed, 1 failed, the composing-patch tests, whose small tree lacked the copied script; fixed in f2f2b2f), and 7151610 took 13 min 30 s with 14 passed and 0 failed, beside two sign-off runs and a layout build.
+The scan capture check was added after place as the fifteenth step.
+Its flow lane alone, run by ``scripts/ci.py``'s own lane code in a clean clone of 76d00bd with an empty HOME and the CI job counts (run capture-ci), passed its 13 steps and ended at 202 s, with scan-capture taking 18 s and model-tests 21 s with the check's tests.
+The quick and revision lanes were not run beside it, because they take 11 more threads, so the whole of ``.ci/run`` was not timed after the change.
+The flow lane ended at 265 s in ci-lanes-3 against signoff-quick at 733 s, so 18 s more in the flow lane leaves the critical path, and the whole run of about 12 to 14 minutes, unchanged.

@@ -81,8 +81,8 @@ These are known and not closed; the design review and the records in `runs/` giv
 ```
 make ci          # what CI runs: model tests, sign-off of lock, design, bench, mutants and coverage, the revisions'
                  # patches and benches, the four-state run, the flow to placement with its checks, equivalence,
-                 # scan shift, early sign-off and the floorplan and scan targets, in lanes side by side on at most
-                 # 15 threads (runs/ci_time.rst)
+                 # scan shift and capture, early sign-off and the floorplan and scan targets, in lanes side by side
+                 # on at most 15 threads (runs/ci_time.rst)
 make gds         # synthesis to the merged GDS of the base
 make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the routed base
 make REVISION=eco1 eco-source    # the patched sources of a revision (eco1, eco2 or eco3), then
@@ -107,6 +107,9 @@ make release-compare   # the base's, eco1's and eco2's GDS on every layer, and e
 make equal-outputs   # every bench run of the base, eco1 and eco2 on release 1.2's RTL and on this one, every output
                      # port at every clock edge
 make clock-tree      # levels, buffers and gates of the routed clk_line tree; fails on an SRAM behind a gate
+make scan-capture    # one capture clock between shifts on the placed netlist: a register behind a closed gate keeps
+                     # its bit, every other takes its D, and each gate is seen closed and open or proved unable to
+                     # show it (runs/scan_capture.rst); scan-capture-final does the same on the final netlist
 make register-file-unit   # the register file's unit bench in Verilator and in the four-state simulator, at UNIT_SEED;
                           # with REVISION=eco2 on the revision's patched copy (runs/register_file_four_state.rst)
 make signoff     # every stage of the base and the three revisions, three sign-off runs side by side and eco3's after
@@ -115,7 +118,7 @@ make signoff     # every stage of the base and the three revisions, three sign-o
 ```
 
 `.ci/run` installs what it needs and calls `make ci`, which prints a closing line `N passed, N failed`.
-The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
+The tools the project needs are the installed `signoff` command, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, KLayout, Verilator, the Z3 solver and the IHP SG13G2 kit under `$PDK_ROOT`.
 Build results go to `build/`, which may be a link to a cache folder; a revision builds in `build/eco1`, `build/eco2` or `build/eco3`.
 `make signoff` took 3 h 30 min on 15 cores (run release-1.3, `runs/release_1_3.rst`).
 
@@ -131,7 +134,7 @@ Build results go to `build/`, which may be a link to a cache folder; a revision 
 | `flow/` | the layout scripts: setup, floorplan, power grid, scan, placement with the spare cells and their plan, clock, routing, hold, finish, and the revisions' metal-only eco stage with its held routing |
 | `tools/` | everything that names the team's tools: the make include, synthesis script, equivalence job and hooks |
 | `signoff/` | the sign-off configurations of the base and the revisions, the locked limits, the supply feed points and the revisions' frozen-table exceptions (a pending list stands here only while a check misses) |
-| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, pins, spares, clock targets, GDS, hold paths, supply shapes and scan shift, the held-wire DEF steps and the mask-change report, cell counts by class and unit, the workload's activity and power estimate |
+| `scripts/` | Python and Tcl scripts: stage stamps, the gate-level patch, the seed regression, checks of the floorplan, pins, spares, clock targets, GDS, hold paths, supply shapes, scan shift and capture, the held-wire DEF steps and the mask-change report, cell counts by class and unit, the workload's activity and power estimate |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something, with report excerpts in `runs/reports/` |
-| `tests/` | model tests, the tests of the gate-level patch, the supply and pin comparisons, the report excerpts and the activity reader, proofs of the redundant mutants and the cases written by the project |
+| `tests/` | model tests, the tests of the gate-level patch, the supply and pin comparisons, the report excerpts and the activity reader, proofs of the redundant mutants, the scan capture check's small netlist and the cases written by the project |
