@@ -564,8 +564,9 @@ def testbench(args, design, count, paths):
             continue
         lines.append(f"        $display(\"q %0d {position} %b\", pattern, q_{position}_seen);")
         for clock_index in range(len(clocks)):
-            lines.append(f"        $display(\"d %0d {position} {clock_index} %b\", pattern, d_{position}_{clock_index}_seen);")
-            lines.append(f"        $display(\"r %0d {position} {clock_index} %b\", pattern, r_{position}_{clock_index}_seen);")
+            for name in ("d", "r"):
+                lines.append(f"        $display(\"{name} %0d {position} {clock_index} %b\", pattern, "
+                             f"{name}_{position}_{clock_index}_seen);")
     lines += [
         f"        {args.scan_enable} = 1'b1;",
         "      end",
