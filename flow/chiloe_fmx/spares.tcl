@@ -58,6 +58,85 @@ proc row_at {y x0 x1} {
     return ""
 }
 
+# the origin on the site grid nearest x y at which a box stands on two rows clear of the obstacles, or ""
+# Ties go to the origin nearer in y, then the lower, then the left one, as scripts/check_spares.py takes them.
+proc nearest_legal_origin {x y width height obstacles core_x0} {
+    set site [dbu $::site_width]
+    set row [dbu $::row_height]
+    set segments [dict create]
+    foreach core_row [[block] getRows] {
+        set box [$core_row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set best ""
+    foreach bottom [lsort -integer [dict keys $segments]] {
+        set top [expr {$bottom + $row}]
+        if {![dict exists $segments $top]} {
+            continue
+        }
+        set ranges {}
+        foreach lower [dict get $segments $bottom] {
+            foreach upper [dict get $segments $top] {
+                set from [expr {max([lindex $lower 0], [lindex $upper 0])}]
+                set to [expr {min([lindex $lower 1], [lindex $upper 1]) - $width}]
+                if {$from <= $to} {
+                    lappend ranges [list $from $to]
+                }
+            }
+        }
+
+        # less the left edges that would put the box on an obstacle across the band
+        foreach obstacle $obstacles {
+            lassign $obstacle x0 y0 x1 y1
+            if {$y0 >= $bottom + $height || $y1 <= $bottom} {
+                continue
+            }
+            set kept {}
+            foreach range $ranges {
+                lassign $range from to
+                if {$to <= $x0 - $width || $from >= $x1} {
+                    lappend kept $range
+                    continue
+                }
+                if {$from <= $x0 - $width} {
+                    lappend kept [list $from [expr {$x0 - $width}]]
+                }
+                if {$to >= $x1} {
+                    lappend kept [list $x1 $to]
+                }
+            }
+            set ranges $kept
+        }
+
+        foreach range $ranges {
+            lassign $range from to
+            set first [expr {-((-($from - $core_x0)) / $site)}]
+            set last [expr {($to - $core_x0) / $site}]
+            if {$first > $last} {
+                continue
+            }
+            set left [expr {$core_x0 + max($first, min($last, ($x - $core_x0) / $site)) * $site}]
+            set candidate [list [expr {abs($left - $x) + abs($bottom - $y)}] [expr {abs($bottom - $y)}] $bottom $left]
+            if {$best eq "" || [ranks_before $candidate $best]} {
+                set best $candidate
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [list [lindex $best 3] [lindex $best 2]]
+}
+
+proc ranks_before {a b} {
+    foreach first $a second $b {
+        if {$first != $second} {
+            return [expr {$first < $second}]
+        }
+    }
+    return 0
+}
+
 proc insert_spares {plan_file} {
     set plan [read_spare_plan $plan_file]
     set database [ord::get_db]
@@ -95,7 +174,7 @@ proc insert_spares {plan_file} {
     }
     set height [expr {2 * $row}]
 
-    # core, macros with their halo, and the cells already held
+    # core, macros with their halo, placement blockages, and the cells already held
     set core_x0 0
     set core_y0 0
     set core_x1 0
@@ -113,16 +192,20 @@ proc insert_spares {plan_file} {
         set core_y1 [expr {max($core_y1, [$box yMax])}]
     }
     set keepout [dbu [dict get $plan keepout]]
-    set macros {}
+    set obstacles {}
     set held {}
     foreach inst [[block] getInsts] {
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            lappend macros [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+            lappend obstacles [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
                 [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
         } elseif {[$inst getPlacementStatus] in {FIRM LOCKED}} {
             lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
+    }
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 
     # lattice points of the plan
@@ -165,8 +248,11 @@ proc insert_spares {plan_file} {
     set offsets [lsort -integer -index 0 $offsets]
     set tie_loads [dict get $plan tie_loads]
     set tie_master [$database findMaster $::spare_tie_cell]
-    set clusters 0
-    set skipped 0
+
+    # A point whose cluster would meet a macro's halo, a blockage or the core's edge moves to the nearest origin
+    # clear of them. The moved clusters are placed last, so that every other cluster keeps the sites it had.
+    set kept {}
+    set moved {}
     foreach point $points {
         lassign $point i j x y kind
         set name [format "spare_%02d_%02d" $i $j]
@@ -174,11 +260,25 @@ proc insert_spares {plan_file} {
         set nominal_x [expr {$core_x0 + round(double($x - $core_x0) / $site) * $site}]
         set nominal_y [expr {$core_y0 + round(double($y - $core_y0) / $row) * $row}]
         set nominal [list $nominal_x $nominal_y [expr {$nominal_x + $width}] [expr {$nominal_y + $height}]]
-        if {![box_free $nominal $macros] || $nominal_x + $width > $core_x1 || $nominal_y + $height > $core_y1} {
-            puts "spares: $name skipped, its point lies on a macro's halo or the core's edge"
-            incr skipped
+        if {[box_free $nominal $obstacles] && $nominal_x + $width <= $core_x1 && $nominal_y + $height <= $core_y1} {
+            lappend kept [list $name $kind $nominal_x $nominal_y]
             continue
         }
+        set origin [nearest_legal_origin $nominal_x $nominal_y $width $height $obstacles $core_x0]
+        if {$origin eq ""} {
+            error "spares: no legal origin for $name on the rows"
+        }
+        lassign $origin moved_x moved_y
+        lappend moved [list $name $kind $moved_x $moved_y]
+        puts [format "spares: %s moved to (%.2f, %.2f) um, %.2f um in x and %.2f um in y from its point" $name \
+            [microns $moved_x] [microns $moved_y] [microns [expr {$moved_x - $nominal_x}]] \
+            [microns [expr {$moved_y - $nominal_y}]]]
+    }
+
+    set clusters 0
+    foreach entry [concat $kept $moved] {
+        lassign $entry name kind nominal_x nominal_y
+        set width [dict get $widths $kind]
         set origin ""
         foreach offset $offsets {
             lassign $offset distance dx dy
@@ -188,7 +288,7 @@ proc insert_spares {plan_file} {
             if {$left < $core_x0 || $bottom < $core_y0 || $left + $width > $core_x1 || $bottom + $height > $core_y1} {
                 continue
             }
-            if {![box_free $box $macros] || ![box_free $box $held]} {
+            if {![box_free $box $obstacles] || ![box_free $box $held]} {
                 continue
             }
             if {[row_at $bottom $left [expr {$left + $width}]] eq ""
@@ -260,6 +360,6 @@ proc insert_spares {plan_file} {
         incr clusters
     }
     global_connect
-    puts "spares: $clusters clusters placed, $skipped lattice points skipped"
+    puts "spares: $clusters clusters placed, [llength $moved] of them moved from their lattice points"
     return $clusters
 }
