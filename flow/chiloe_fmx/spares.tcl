@@ -1,7 +1,8 @@
 # spare cells
 # Clusters of spare cells sit on the lattice of the spare plan, so that a later revision can be made in the metal
 # layers alone. They are placed after global placement on sites found by query, held FIRM, and their inputs are
-# tied low. Gates and ties are dont_touch; the flops are not, since a dont_touch flop stops the tree builder.
+# tied low. Gates, clock gates and ties are dont_touch; the flops are not, since a dont_touch flop stops the tree
+# builder. A spare clock gate has its clock pin on a tie net, so it is no part of any tree.
 
 proc read_spare_plan {file_name} {
     set plan [dict create dense {} cells {}]
