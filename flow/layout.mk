@@ -143,7 +143,8 @@ power-record:
 
 .PHONY: power-record
 
-# spare cells of the base against the plan, after placement and in the final layout
+# spare cells of the base against the plan, after placement and in the final layout; the placed check also counts
+# the registers more than one lattice pitch from every cluster origin
 SPARE_PLAN := flow/$(DESIGN)/spare_plan.tsv
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(SPARE_PLAN) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 SPARE_TABLE := runs/reports/spares_placed.tsv
@@ -154,7 +155,7 @@ $(BUILD)/place/spares.sha $(BUILD)/finish/spares.sha: $(BUILD)/%/spares.sha: $(B
 
 $(BUILD)/place/spares_checked: $(BUILD)/place/spares.sha
 	rm -f $@
-	$(SPARE_CHECK) --def $(BUILD)/place/$(DESIGN).def --write $(BUILD)/place/spares.tsv \
+	$(SPARE_CHECK) --def $(BUILD)/place/$(DESIGN).def --write $(BUILD)/place/spares.tsv --coverage \
 	  > $(BUILD)/place/spares.log 2>&1; status=$$?; cat $(BUILD)/place/spares.log; exit $$status
 	touch $@
 

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import glob
+import math
 import os
 import re
 import sys
@@ -13,10 +14,11 @@ TIE_CELL = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 SPARE_NAME = re.compile(r"spare_(\d{2})_(\d{2})_(.+)_(\d+)$")
 TIE_NET = re.compile(r"spare_(\d{2})_(\d{2})_tie_(\d+)$")
+REGISTER = re.compile(r"sg13g2_s?df")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
 STATUSES = {"PLACED", "FIXED", "COVER"}
-SKIPPED = {"VIAS", "PINS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "FILLS", "NONDEFAULTRULES",
+SKIPPED = {"VIAS", "PINS", "SPECIALNETS", "REGIONS", "GROUPS", "FILLS", "NONDEFAULTRULES",
            "PROPERTYDEFINITIONS", "STYLES", "SLOTS", "PINPROPERTIES", "SCANCHAINS"}
 PLAN_FIELDS = {"lattice": 4, "general": 1, "dense": 5, "keepout": 1, "reach": 2, "cell": 4, "tie_loads": 1}
 PLAN_REQUIRED = ("lattice", "general", "keepout", "reach", "cell", "tie_loads")
@@ -241,11 +243,34 @@ def read_net(path, number, tokens):
     return tokens[1], pins
 
 
+def read_blockage(path, number, tokens):
+    """The box of a placement blockage, or None for a blockage of a layer."""
+    if tokens[:1] != ["-"] or len(tokens) < 2:
+        raise Failure(f"{path}:{number}: unreadable blockage {' '.join(tokens[:12])}")
+    if tokens[1] != "PLACEMENT":
+        return None
+    if "POLYGON" in tokens or "RECT" not in tokens:
+        raise Failure(f"{path}:{number}: a placement blockage that is not a rectangle")
+    boxes = []
+    for index, word in enumerate(tokens):
+        if word != "RECT":
+            continue
+        try:
+            if tokens[index + 1] != "(" or tokens[index + 4:index + 6] != [")", "("] or tokens[index + 8] != ")":
+                raise ValueError
+            x0, y0, x1, y1 = (int(tokens[index + offset]) for offset in (2, 3, 6, 7))
+        except (IndexError, ValueError):
+            raise Failure(f"{path}:{number}: unreadable blockage {' '.join(tokens[:12])}") from None
+        boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return boxes
+
+
 def read_def(path, masters, sites, plan_cells):
     units = None
     rows = []
     components = []
     nets = {}
+    blockages = []
     seen = set()
     finished = False
     with open_text(path) as handle:
@@ -272,6 +297,9 @@ def read_def(path, masters, sites, plan_cells):
                 seen.add(key)
                 for start, tokens in statements(lines, path, key):
                     components.append((start, *read_component(path, start, tokens)))
+            elif key == "BLOCKAGES":
+                for start, tokens in statements(lines, path, key):
+                    blockages.extend(read_blockage(path, start, tokens) or [])
             elif key == "NETS":
                 seen.add(key)
                 for start, tokens in statements(lines, path, key, cut=True):
@@ -293,27 +321,32 @@ def read_def(path, masters, sites, plan_cells):
     if not rows:
         raise Failure(f"{path} has no ROW")
 
-    # core box and row height from the rows
+    # core box, row height and row segments from the rows
     heights = set()
-    x1 = y1 = None
+    widths = set()
+    segments = []
     for site, x, y, across, step in rows:
         if site not in sites:
             raise Failure(f"{path}: site {site} of the rows is in none of the LEFs")
         width, height = (round(size * units) for size in sites[site])
         heights.add(height)
-        right = x + (across - 1) * step + width
-        x1 = right if x1 is None else max(x1, right)
-        y1 = y + height if y1 is None else max(y1, y + height)
-    if len(heights) != 1:
-        raise Failure(f"{path}: rows of several heights")
+        widths.add(width)
+        segments.append((x, y, x + (across - 1) * step + width))
+    if len(heights) != 1 or len(widths) != 1:
+        raise Failure(f"{path}: rows of several sizes of site")
     design = {
         "units": units,
-        "core": (min(row[1] for row in rows), min(row[2] for row in rows), x1, y1),
+        "core": (min(row[0] for row in segments), min(row[1] for row in segments),
+                 max(row[2] for row in segments), max(row[1] for row in segments) + min(heights)),
         "row_height": heights.pop(),
+        "site_width": widths.pop(),
+        "rows": sorted(set(segments), key=lambda row: (row[1], row[0])),
+        "blockages": sorted(blockages),
         "macros": [],
         "masters": {},
         "spares": {},
         "nets": {},
+        "registers": [],
     }
 
     def size(master, orient):
@@ -340,6 +373,8 @@ def read_def(path, masters, sites, plan_cells):
                 raise Failure(f"{path}:{number}: macro {name} is not placed")
             width, height = size(master, place[2])
             design["macros"].append((name, master, place[0], place[1], place[0] + width, place[1] + height))
+        elif REGISTER.match(master) and place is not None:
+            design["registers"].append((name, place[0], place[1]))
     for cell in sorted({spare["cell"] for spare in design["spares"].values()} | set(plan_cells)):
         if cell in masters:
             width, height = size(cell, "N")
@@ -367,7 +402,12 @@ def write_table(design, path, source):
     lines = [f"# written by scripts/check_spares.py from {source}",
              f"units\t{design['units']}",
              "core\t" + "\t".join(str(value) for value in design["core"]),
-             f"row_height\t{design['row_height']}"]
+             f"row_height\t{design['row_height']}",
+             f"site_width\t{design['site_width']}"]
+    for row in design["rows"]:
+        lines.append("row\t" + "\t".join(str(value) for value in row))
+    for blockage in design["blockages"]:
+        lines.append("blockage\t" + "\t".join(str(value) for value in blockage))
     for macro in sorted(design["macros"]):
         lines.append("macro\t" + "\t".join(str(value) for value in macro))
     for cell, master in sorted(design["masters"].items()):
@@ -388,7 +428,7 @@ def write_table(design, path, source):
 
 
 def read_table(path):
-    design = {"macros": [], "masters": {}, "spares": {}, "nets": {}}
+    design = {"macros": [], "masters": {}, "spares": {}, "nets": {}, "rows": [], "blockages": []}
     with open_text(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
@@ -396,7 +436,7 @@ def read_table(path):
             fields = line.rstrip("\n").split("\t")
             key = fields[0]
             try:
-                if key in ("units", "row_height") and len(fields) == 2:
+                if key in ("units", "row_height", "site_width") and len(fields) == 2:
                     if key in design:
                         raise Failure(f"{path}:{number}: a second {key} line")
                     design[key] = int(fields[1])
@@ -404,6 +444,10 @@ def read_table(path):
                     if key in design:
                         raise Failure(f"{path}:{number}: a second core line")
                     design["core"] = tuple(int(value) for value in fields[1:])
+                elif key == "row" and len(fields) == 4:
+                    design["rows"].append(tuple(int(value) for value in fields[1:]))
+                elif key == "blockage" and len(fields) == 5:
+                    design["blockages"].append(tuple(int(value) for value in fields[1:]))
                 elif key == "macro" and len(fields) == 7:
                     design["macros"].append((fields[1], fields[2], *[int(value) for value in fields[3:]]))
                 elif key == "master" and len(fields) >= 4:
@@ -424,9 +468,10 @@ def read_table(path):
                     raise ValueError
             except ValueError:
                 raise Failure(f"{path}:{number}: unreadable line {line.strip()!r}") from None
-    for key in ("units", "core", "row_height"):
-        if key not in design:
-            raise Failure(f"{path} has no {key} line")
+    for key, line in (("units", "units"), ("core", "core"), ("row_height", "row_height"),
+                      ("site_width", "site_width"), ("rows", "row")):
+        if not design.get(key):
+            raise Failure(f"{path} has no {line} line")
     for name, spare in design["spares"].items():
         master = design["masters"].get(spare["cell"])
         if master is None:
@@ -440,6 +485,51 @@ def read_table(path):
 
 def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def nearest_legal_origin(design, x, y, width, height, obstacles):
+    """The origin on the site grid nearest (x, y) at which a box stands on two rows clear of the obstacles, as
+    flow/chiloe_fmx/spares.tcl finds it: ties go to the origin nearer in y, then the lower, then the left one."""
+    site = design["site_width"]
+    core_x0 = design["core"][0]
+    segments = collections.defaultdict(list)
+    for x0, bottom, x1 in design["rows"]:
+        segments[bottom].append((x0, x1))
+    best = None
+    for bottom in sorted(segments):
+        top = bottom + design["row_height"]
+        if top not in segments:
+            continue
+        ranges = [(max(low[0], high[0]), min(low[1], high[1]) - width)
+                  for low in segments[bottom] for high in segments[top]]
+        ranges = [(start, end) for start, end in ranges if start <= end]
+        for x0, y0, x1, y1 in obstacles:
+            if y0 >= bottom + height or y1 <= bottom:
+                continue
+            kept = []
+            for start, end in ranges:
+                if end <= x0 - width or start >= x1:
+                    kept.append((start, end))
+                    continue
+                if start <= x0 - width:
+                    kept.append((start, x0 - width))
+                if end >= x1:
+                    kept.append((x1, end))
+            ranges = kept
+        for start, end in ranges:
+            first = -((core_x0 - start) // site)
+            last = (end - core_x0) // site
+            if first > last:
+                continue
+            left = core_x0 + max(first, min(last, (x - core_x0) // site)) * site
+            candidate = (abs(left - x) + abs(bottom - y), abs(bottom - y), bottom, left)
+            if best is None or candidate < best:
+                best = candidate
+    return None if best is None else (best[3], best[2])
+
+
+def on_grid(value, origin, step):
+    return origin + math.floor((value - origin) / step + 0.5) * step
 
 
 def check(plan, design):
@@ -470,13 +560,17 @@ def check(plan, design):
         if row_widths:
             sizes[kind] = (max(row_widths.values()), (max(row_widths) + 1) * design["row_height"])
 
-    # lattice points by kind, and those where a box of that kind meets a macro halo or the core edge
+    # lattice points by kind; a point whose box, on the site grid, meets a macro's halo, a blockage or the core's
+    # edge moves to the nearest legal origin
     pitch_x, pitch_y, offset_x, offset_y = plan["lattice"]
     grown = [(x0 - dbu(plan["keepout"]), y0 - dbu(plan["keepout"]), x1 + dbu(plan["keepout"]),
               y1 + dbu(plan["keepout"])) for _, _, x0, y0, x1, y1 in design["macros"]]
+    obstacles = grown + list(design["blockages"])
+    obstacle_names = [f"the halo of macro {macro[0]}" for macro in design["macros"]] + [
+        f"the blockage at ({x0 / units:.2f}, {y0 / units:.2f}) um" for x0, y0, _, _ in design["blockages"]]
     points = {}
     kinds = {}
-    blocked = set()
+    moved = {}
     i = 0
     while core[0] + dbu(offset_x + i * pitch_x) < core[2]:
         j = 0
@@ -489,10 +583,11 @@ def check(plan, design):
             if (i, j) in kinds:
                 points[(i, j)] = (x, y)
                 width, height = sizes[kinds[(i, j)]]
-                box = (x, y, x + width, y + height)
-                inside = core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]
-                if not inside or any(overlap(box, halo) for halo in grown):
-                    blocked.add((i, j))
+                left = on_grid(x, core[0], design["site_width"])
+                bottom = on_grid(y, core[1], design["row_height"])
+                box = (left, bottom, left + width, bottom + height)
+                if box[2] > core[2] or box[3] > core[3] or any(overlap(box, other) for other in obstacles):
+                    moved[(i, j)] = nearest_legal_origin(design, left, bottom, width, height, obstacles)
             j += 1
         i += 1
 
@@ -513,9 +608,16 @@ def check(plan, design):
     def label(point):
         return f"cluster {point[0]:02d}_{point[1]:02d}"
 
-    for point in sorted(set(points) - blocked - set(clusters)):
-        x, y = points[point]
-        failures.append(f"{label(point)}: {kinds[point]} cluster missing at its point ({um(x)}, {um(y)}) um")
+    unplaceable = {point for point, origin in moved.items() if origin is None}
+    for point in sorted(unplaceable):
+        failures.append(f"{label(point)}: no legal origin on the rows for its {kinds[point]} cluster")
+    for point in sorted(set(points) - set(clusters) - unplaceable):
+        if point in moved:
+            x, y = moved[point]
+            failures.append(f"{label(point)}: {kinds[point]} cluster missing at its moved point ({um(x)}, {um(y)}) um")
+        else:
+            x, y = points[point]
+            failures.append(f"{label(point)}: {kinds[point]} cluster missing at its point ({um(x)}, {um(y)}) um")
     for point in sorted(set(clusters) - set(points)):
         failures.append(f"{label(point)}: not a point of the plan, its {len(clusters[point])} cells are extra")
 
@@ -555,11 +657,16 @@ def check(plan, design):
         if box[2] - box[0] > width or box[3] - box[1] > height:
             failures.append(f"{label(point)}: spreads over {um(box[2] - box[0])} by {um(box[3] - box[1])} um, "
                             f"more than the {um(width)} by {um(height)} um of a {kind} cluster")
-        x, y = points[point]
+        for other, name in zip(obstacles, obstacle_names):
+            if overlap(box, other):
+                failures.append(f"{label(point)}: overlaps {name}")
+        if point in unplaceable:
+            continue
+        x, y = moved.get(point, points[point])
         if abs(box[0] - x) > dbu(plan["reach"][0]) or abs(box[1] - y) > dbu(plan["reach"][1]):
             failures.append(f"{label(point)}: origin ({um(box[0])}, {um(box[1])}) um is "
-                            f"({um(box[0] - x)}, {um(box[1] - y)}) um from its point, beyond the reach of "
-                            f"({plan['reach'][0]:.2f}, {plan['reach'][1]:.2f}) um")
+                            f"({um(box[0] - x)}, {um(box[1] - y)}) um from its {'moved ' if point in moved else ''}"
+                            f"point, beyond the reach of ({plan['reach'][0]:.2f}, {plan['reach'][1]:.2f}) um")
 
     ordered = sorted(boxes.items(), key=lambda item: item[1][0])
     for index, (point, box) in enumerate(ordered):
@@ -629,12 +736,21 @@ def check(plan, design):
         "extra": len(set(clusters) - set(points)),
         "cells": found,
         "points": len(points),
-        "blocked": len(blocked),
-        "filled": len(blocked & set(clusters)),
+        "moved": len(moved),
+        "boxes": boxes,
         "ties": len(tie_nets),
         "worst": max((len(loads[net]) for net in tie_nets), default=0),
     }
     return failures, summary
+
+
+def coverage(plan, design, boxes):
+    """Registers whose origin lies more than one lattice pitch in x or in y from every cluster's origin."""
+    pitch_x, pitch_y = (round(value * design["units"]) for value in plan["lattice"][:2])
+    origins = sorted((box[0], box[1]) for box in boxes.values())
+    far = sum(1 for _, x, y in design["registers"]
+              if not any(abs(x - origin_x) <= pitch_x and abs(y - origin_y) <= pitch_y for origin_x, origin_y in origins))
+    return far, len(design["registers"])
 
 
 def main():
@@ -646,9 +762,11 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF with the sites, cells and macros of the DEF; "
                         "the platform's cells and the kit's SRAMs by default")
     parser.add_argument("--write", help="write what was read from the DEF to this table")
+    parser.add_argument("--coverage", action="store_true",
+                        help="also count the registers more than one lattice pitch from every cluster origin")
     args = parser.parse_args()
-    if args.write and not args.def_file:
-        parser.error("--write needs --def")
+    if (args.write or args.coverage) and not args.def_file:
+        parser.error("--write and --coverage need --def")
 
     subject = args.def_file or args.table
     try:
@@ -667,11 +785,18 @@ def main():
 
     for failure in failures:
         print(f"FAIL {failure}")
+    if args.coverage:
+        far, registers = coverage(plan, design, summary["boxes"])
+        if not registers:
+            print(f"FAIL spare check of {subject} did not complete: the layout holds no registers")
+            return 1
+        print(f"COVER {far} of {registers} registers ({100.0 * far / registers:.2f}%) lie more than "
+              f"{plan['lattice'][0]:.2f} um in x or {plan['lattice'][1]:.2f} um in y from every cluster origin")
     cells = ", ".join(f"{count} {cell}" for cell, count in sorted(summary["cells"].items()))
     counts = (f"{summary['general']} general and {summary['dense']} dense clusters"
               + (f", {summary['extra']} extra," if summary["extra"] else "")
-              + f" at {summary['points']} points of the plan, {summary['blocked']} of them blocked "
-              f"({summary['filled']} filled all the same), {sum(summary['cells'].values())} cells ({cells}), "
+              + f" at {summary['points']} points of the plan, {summary['moved']} of them moved, "
+              f"{sum(summary['cells'].values())} cells ({cells}), "
               f"{summary['ties']} tie nets with up to {summary['worst']} loads")
     if failures:
         print(f"FAIL spares of {subject}: {len(failures)} failures; {counts}")
