@@ -324,9 +324,33 @@ A cell that the set lacks is built from cells it holds: an AND or OR gate is its
 After this mapping eco1 takes inv_1 9, o21ai_1 5, a22oi_1 4, nand2_1 3, nand3_1 1 and a221oi_1 1, and eco2 takes inv_1 38, a22oi_1 18, nand2_1 13, nor2_1 6, nor3_1 6, nand4_1 5, nand3_1 4, nor4_1 3, a21oi_1 1, buf_4 1 and sdfrbpq_1 2.
 Because a chip may take both changes and a third of the same kind, the region of the revisions must hold eco1 and eco2 together and eco2 once more: 85 inverters, 40 a22oi, 29 nand2, 12 nor2, 12 nor3, 10 nand4, 9 nand3, 6 nor4, 5 o21ai, 2 a21oi, 1 a221oi, 2 buffers and 4 flops.
 
+Neither patch takes an XOR, XNOR or multiplexer, as synthesized or after the mapping, and neither does eco3's, so the two changes and a third like eco2 need none of them in the region.
+The dense clusters therefore hold none, and their room goes to a clock gate and a tie-high cell.
+The general clusters keep one of each, since no change has yet been made outside the region to size them by.
+The general points nearest the region lie within one lattice pitch of its edge, so a change in the region that needs such a gate takes it from there.
+
+A clock gate is needed only by a change that adds a group of registers with an enable of its own, and such a group takes one gate.
+A register added to a group that a clock gate of the base already drives needs no new gate.
+Neither eco1, which adds no register, nor eco2, whose two flags are loaded on every clock, takes a gate, and a third change like eco2 would take one at most.
+Because the gate drives its registers on a clock wire of its own, it must stand beside them.
+Every cluster of either kind therefore holds one clock gate next to its one spare flop, and a group on the flops of several clusters takes the gate of one of them.
+Note that the gate-level patch stops on a register behind a clock gate that the base lacks, and no change can take a spare gate until the patch wires one.
+
+A tie-high cell is needed where a change holds an input at 1, such as an enable or a select.
+The gate-level patch then adds a tie-high cell of its own, which the eco stage takes from the spares, and one tie-high cell drives up to eight inputs, as a tie-low cell does.
+Before these spares, such a patch stopped the eco stage, since the set held no tie-high cell and none can be built from other spares.
+eco1 and eco2 hold no input at 1, and every cluster holds the least it can, one.
+
 The spares stand in clusters on a lattice of 108 x 113.4 um (225 sites by 30 rows), with its first point 54 x 56.7 um inside the core's lower left corner.
 A general cluster stands at every second point in each direction over the core, and a dense cluster at every point inside the region of the revisions, x 960 to 1,728 um and y 756 to 1,360 um.
-A point whose cluster would overlap a macro or its 10 um halo, or leave the core, holds none; otherwise the cluster takes the free sites nearest its point within 27 x 28.35 um.
+A cluster takes the free sites nearest its point within 27 x 28.35 um.
+
+A point whose cluster would overlap a macro or its 10 um halo, overlap a placement blockage or leave the core is moved to the nearest legal origin.
+That is the origin on the site grid and on a row, nearest the point by the sum of the distances in x and y, at which the cluster stands on two rows clear of every halo and blockage.
+Of two origins equally near, the one nearer in y is taken, then the lower and then the one further west.
+The cluster then takes the free sites nearest the moved point within the same reach as any other.
+Clusters of moved points are placed after all others, so that the others keep the sites they had before.
+The cluster keeps the name of its lattice point.
 
 .. list-table:: Cells of one cluster
    :header-rows: 1
@@ -349,37 +373,80 @@ A point whose cluster would overlap a macro or its 10 um halo, or leave the core
      - 3 each
    * - xor2_1, xnor2_1, mux2_1
      - 1 each
-     - 1 each
+     - none
    * - buf_4, dlygate4sd3_1
      - 1 each
      - 2 each
    * - sdfrbpq_1
      - 1
      - 1
+   * - slgcp_1 (clock gate)
+     - 1
+     - 1
+   * - tiehi
+     - 1
+     - 1
    * - tielo
      - 7
      - 10
    * - width of the wider row, two rows high
-     - 41.28 um
-     - 57.12 um
+     - 45.12 um
+     - 54.72 um
 
-The base holds 99 clusters, 65 general and 34 dense, with 2,122 spare cells and 795 tie cells (run of the base at commit 219838b, make spare-check).
-The 34 dense clusters give 136 inverters, 102 a22oi and o21ai, 68 nand2, nor2, buffers and delay cells, and 34 of each other cell and of flops, which covers the need above.
-Elsewhere the general clusters are sparser than their lattice: 38 points fall on a macro or its halo and hold none, and about 12% of the registers lie more than 108 um in x or 113.4 um in y from a cluster (measured in the review reading, SP-6), in the equalizer band along the north edge and the decoders' south band most of all.
-A first trial with the general cluster at every point of the region (uncommitted, plan of commit 25e7a57) put eco1's chain of eight gates into eight clusters about 110 um apart, and its merge path missed setup by 0.64 ns; with three a22oi and o21ai gates and four inverters to a dense cluster, eco1's 23 spares come from three neighbouring clusters and eco2's 97 from 18, and both revisions keep the base's worst setup path.
+The base holds 137 clusters, 102 general and 35 dense, 39 of them at moved points, with 2,985 spare cells and 1,064 tie-low cells (base built at commit 417b9f9, make spare-check of commit 004d392).
+The 35 dense clusters give 140 inverters, 105 a22oi and o21ai, 70 nand2, nor2, buffers and delay cells, and 35 of each other cell, of flops, of clock gates and of tie-high cells, which covers the need above.
+38 of the moved points lie on a macro's halo along the faces of the macro bands, one of them the dense point 15_07 beside the slot-table macro at the east edge of the region.
+The 39th, 08_04, is moved by 1.92 um, because the general cluster, wider than before, would reach the halo of the local input buffer.
+Every other cluster stands where it stood in the base of commit 8729353.
+The moves run from 1.92 um to 120.96 um, and 20 of the moved clusters sit one or two rows from their moved point, where cells held before them took its sites.
 
-The spares are 33,828 um2 of cells (0.64% of the core), 2,917 cells with the ties, and leak about 0.4 uW at the typical corner.
+A register counts as far from the spares when its origin lies more than one lattice pitch from the origin of every cluster, 108 um in x or 113.4 um in y, where the origin of a cluster is the lower left corner of the box of its cells.
+The registers are the flops of the design, the spare flops left out.
+The placed spare check counts them (``make spare-check``).
+
+.. list-table:: Registers far from the spares, in the placed base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - commit 8729353
+     - commit 417b9f9
+   * - clusters, general and dense
+     - 99 (65, 34)
+     - 137 (102, 35)
+   * - lattice points without a cluster
+     - 38
+     - none
+   * - registers far from the spares
+     - 867 of 7,926 (10.94%)
+     - 115 of 7,926 (1.45%)
+
+Both figures come from the base built at each commit, the first by the check of commit 004d392 run by hand on that placed DEF with the plan of commit 8729353.
+Before the move, most far registers lay beside the decoders' codeword buffers, in the deskew band and in the equalizer band along the north edge.
+78 of the 115 left lie east of x = 2,550 um in the south band, beyond the last general column of the lattice, and the move does not reach them.
+
+A first trial with the general cluster at every point of the region (uncommitted, plan of commit 25e7a57) put eco1's chain of eight gates into eight clusters about 110 um apart, and its merge path missed setup by 0.64 ns.
+With three a22oi and o21ai gates and four inverters to a dense cluster, eco1's 23 spares came from three neighbouring clusters and eco2's 97 from 18 in release 1.2, and both revisions kept the base's worst setup path.
+
+The spares are 48,959 um2 of cells (0.92% of the core), 4,049 cells with the ties, and leak about 0.6 uW at the typical corner, the sum of the cells' leakage in the typical Liberty.
 Their inputs are tied low, so they never switch and add no dynamic power.
 
-Each input of a spare gate or flop is tied low on a tie cell of its own cluster, at most eight inputs to a tie cell, which is the cells' fanout limit, and its output is left open.
+Each input of a spare gate, clock gate or flop is tied low on a tie cell of its own cluster, at most eight inputs to a tie cell, which is the cells' fanout limit, and its output is left open.
+A tie-high spare has no input, and its output is open as well.
 A spare flop has clock, reset, data and both scan pins tied low, so it is held in reset and never clocked, and it is on no clock leaf and no scan chain.
-Gates and tie cells are dont_touch and held FIRM, so that repair never resizes or removes them; the flops are held FIRM but not dont_touch, since a dont_touch flop stops the tree builder.
-The clusters are placed by flow/chiloe_fmx/spares.tcl in the place stage, after global placement and before repair and legalization, on sites that it finds from the rows, the macros and the cells already held.
-scripts/check_spares.py holds the placed spares to the plan in flow/chiloe_fmx/spare_plan.tsv: clusters at every free point and none elsewhere, cells by type, origin within reach, ties and open outputs.
-It runs on the placed and the final DEF before sign-off, and CI runs it on the committed table runs/reports/spares_placed.tsv.
+A spare clock gate has its clock, enable and test enable tied low, so its gated clock stays low.
+The tree builder never reaches it, since its clock pin is on no clock net, and the trees of the base hold the same 141 clock gates with the spare gates as without them (scripts/clock_tree_stats.py on the final DEF of each build).
+The scan chains are stitched before the spares are placed and take flops alone.
+Gates, clock gates and tie cells are dont_touch and held FIRM, so that repair never resizes or removes them.
+The flops are held FIRM but not dont_touch, since a dont_touch flop stops the tree builder.
+The clusters are placed by flow/chiloe_fmx/spares.tcl in the place stage, after global placement and before repair and legalization, on sites that it finds from the rows, the macros, the placement blockages and the cells already held.
+scripts/check_spares.py holds the placed spares to the plan in flow/chiloe_fmx/spare_plan.tsv: a cluster at every point or moved point and none elsewhere, cells by type, origin within reach, no cluster on a halo or blockage, ties and open outputs.
+It finds a moved point from the rows, macros and blockages of the DEF in the same way as the place stage finds it from the database.
+It runs on the placed and the final DEF before sign-off, and CI runs it on the committed table runs/reports/spares_placed.tsv, which ``make spare-table`` writes from the placed DEF of a base build.
 
 A revision is made on the routed base by the eco stage.
 Each gate of its gate-level patch goes to the free spare of its cell, or of the cells that build it, nearest the mean place of the cells it connects to, and a second pass moves each to a nearer free spare once all are placed.
+A spare is free while its inputs all lie on tie nets and its outputs are open, which holds for the clock gates and tie-high cells too, so a tie-high cell of a patch takes the nearest spare one.
 The spare leaves its tie nets and takes the patch's nets.
 A gate that the patch removes stays in place with its output open and its inputs moved to the nearest tie net with room.
 A spare flop that takes a new register joins the nearest clock leaf with room that clocks registers of the same module on the same clock behind the same clock gates, the nearest leaf with room of the reset tree below the patch's reset net, the nearest scan-enable leaf with room, and the scan chain behind its nearest register of the same clock, all by metal.
