@@ -295,3 +295,27 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean on all four
      - 2,711,733 (each level); eco3 against eco2: no cell added, moved or removed, 31 spares used, 81 nets rerouted
+   * - `spare_lattice <spare_lattice.rst>`_ (spares-before, 8729353)
+     - the base to GDS, spare and pin checks, then eco1's eco and finish stages; flow timing, no sign-off
+     - +0.477 (base), -1.995 (eco1), slow
+     - 0.000 (base), -55.634 (eco1)
+     - +0.096 (fast)
+     - not read
+     - 0 (router)
+     - 2,705,654 (33,828 of spares)
+   * - `spare_lattice <spare_lattice.rst>`_ (spares-after, 417b9f9)
+     - the base to GDS, spare and pin checks, then eco1's eco and finish stages; flow timing, no sign-off
+     - +0.687 (base), -1.746 (eco1), slow
+     - 0.000 (base), -50.328 (eco1)
+     - +0.091 (fast)
+     - not read
+     - 0 (router)
+     - 2,729,051 (48,960 of spares)
+   * - `spare_lattice <spare_lattice.rst>`_ (release-1.3-tip, 9219c69)
+     - the base to GDS and eco1's eco and finish stages, to date eco1's setup miss; flow timing, no sign-off
+     - +0.425 (eco1, slow)
+     - 0.000
+     - +0.099 (eco1, fast)
+     - not read
+     - 0 (router)
+     - not read
