@@ -58,8 +58,9 @@ These are known and not closed; the design review and the records in `runs/` giv
 * The block holds 57,546 placed cells against the requirement's estimate of about 31,000: the two decoders are over half of the synthesized cells, the register file holds 1,024 mailbox flops, release 1.1's hold muxes and clock gates added about 2,800 synthesized cells, and release 1.2 adds 2,917 spare and tie cells and the hold target's delay cells, 3,095 placed cells in all (`runs/cell_budget.rst`, `runs/hold_margin.rst`, the specification's cell count and Spare cells chapter).
 * eco3's merge path meets setup with +0.118 ns at sign-off (run eco3-trial), against +0.485 ns for eco1 on the base: eco3's synthesis maps the merge rule into cells that the spare set builds from two spares each, so the path passes ten spare gates instead of six (`runs/eco3.rst`).
 * A later stepping that left a spare-held cell of an earlier one dead would find that spare free by its pins but named in the map, and its eco stage would stop (C3-5); no stepping does so today.
-* 38 lattice points of the spare plan fall on a macro or its halo and hold no cluster, so about 12% of the registers, mostly in the equalizer band and the decoders' south band, lie more than one lattice pitch from a spare (SP-6).
-* The spare set has no clock gate and no tie-high cell, one XOR, XNOR and multiplexer a cluster, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; all three revisions meet hold without one (SP-9).
+* Lattice points whose cluster would meet a macro's halo now hold a cluster at the nearest legal origin, and the share of registers more than one lattice pitch from every cluster fell from 10.94% to 1.45%; 78 of the 115 left lie at the east end of the south band, beyond the last general column (SP-6, `runs/spare_lattice.rst`).
+* Every cluster holds a spare clock gate and a tie-high cell, but the gate-level patch stops on a register behind a clock gate that the base lacks, so no change can take a spare clock gate yet, and a gate whose spares run out stops the eco stage instead of being built from other spares (SP-7). The revisions' hold stage only times the block and has no repair with spare delay cells; all three revisions meet hold without one (SP-9).
+* In the flow at commit 8729353 and after it, eco1's merge path misses setup at the slow corner (-1.995 ns before the spare changes, -1.746 ns with them), where the same flow at 9219c69 gives +0.425 ns: eco1's patch against the new base's netlist takes 22 cells and 24 spares, and its path passes seven spare gates (`runs/spare_lattice.rst`). eco2 and eco3 were not run on the new base.
 * A new register's clock leaf is taken from its module's registers on the patch's clock; the patch carries no clock gate, so a gated new register would take the gating of the first such register (SP-4).
 * Each revision makes eight masks new, Via1 to Via4 and Metal2 to Metal5. Metal5 changes because a changed net's own Metal5 wires go with it. Besides the changed nets, the eco stage routes again the nets that come within 0.2 um of a changed cell's pins (15 for eco1, 54 for eco2, 15 for eco3), so that those pins can be reached.
 * The difference of about 0.03 ns at the registers behind the ring inputs is not the extraction's: the ring inputs' delay counts from the register nearest the mean clock arrival, which the flow picks before it reads parasitics and sign-off after, and on release 1.2's base the two picks read within 0.0075 ns (`runs/extraction_ring_inputs.rst`). Reading the parasitics first in the hold and finish stages would move the base's layout, so it waits for a release that may change the base; the hold stage keeps its extra margin there.
