@@ -27,6 +27,28 @@ foreach name $eco_new_nets {
     lappend touched [[odb::dbNet_create [block] [db_name $name]] getName]
 }
 
+# moved pins
+# The base pins move to their new nets first, so that the spares are placed near the readers too.
+foreach entry $eco_reconnect {
+    lassign $entry inst_name pin net_name
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name to reconnect"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend touched [$old getName]
+    }
+    set net [find_net $net_name]
+    if {$net eq "NULL"} {
+        error "eco: $inst_name/$pin wants the net $net_name, which the base lacks"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched [$net getName]
+}
+
 # patch cells as spare cells, each on the free spare nearest its logic
 set pool [spare_pool]
 set free_before [dict map {master spares} $pool {llength $spares}]
@@ -85,27 +107,6 @@ foreach cell $cells {
         lappend new_registers [list $spare $name $clock]
     }
     lappend used [list $name $master [$spare getName] [[$spare getMaster] getName]]
-}
-
-# moved pins
-foreach entry $eco_reconnect {
-    lassign $entry inst_name pin net_name
-    set inst [find_inst $inst_name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $inst_name to reconnect"
-    }
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        lappend touched [$old getName]
-    }
-    set net [find_net $net_name]
-    if {$net eq "NULL"} {
-        error "eco: $inst_name/$pin wants the net $net_name, which the base lacks"
-    }
-    $iterm disconnect
-    $iterm connect $net
-    lappend touched [$net getName]
 }
 
 # dead gates
@@ -209,6 +210,78 @@ foreach name [lsort -unique $touched] {
     puts "eco: net $name has $loads loads, $count of them new, which move behind [$buffer getName]"
     lappend fanout_buffers $buffer
     lappend used [list fanout_$name sg13g2_buf_4 [$buffer getName] sg13g2_buf_4]
+    lappend touched [$buffered getName]
+}
+
+# long nets
+# A drive-1 spare gate, or a base gate whose new loads sit far away, drives a long wire slowly: on the routed base
+# eco1's merge path lost up to 1.3 ns a gate so. Where a changed net reaches a load more than long_net_um from its
+# driver, the free spare buffer nearest the driver takes those loads (all loads of a spare's net, only the new
+# loads of a base cell's net), if it lies within buffer_reach_um of the driver.
+set long_net_um 100
+set buffer_reach_um 40
+set used_spares [lmap entry $used {lindex $entry 2}]
+set long_buffers {}
+foreach name [lsort -unique $touched] {
+    set net [find_net $name]
+    if {$net eq "NULL" || [lsearch {POWER GROUND CLOCK RESET} [$net getSigType]] >= 0 || [llength [$net getITerms]] > 16} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0 || [is_flop [$driver getInst]] && [string match spare_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set from_spare [expr {[lsearch -exact $used_spares $driver_name] >= 0}]
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    set far 0
+    set moving {}
+    foreach iterm $loads {
+        set load_name [[$iterm getInst] getName]
+        if {!$from_spare && [lsearch -exact $used_spares $load_name] < 0} {
+            continue
+        }
+        lappend moving $iterm
+        lassign [inst_center [$iterm getInst]] x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far <= $long_net_um * 1000 || ![llength $moving]} {
+        continue
+    }
+    # a buffer far from the driver only moves the long wire ahead of itself
+    set buffer [nearest_spare $pool sg13g2_buf_4 $driver_x $driver_y]
+    if {$buffer eq ""} {
+        continue
+    }
+    lassign [inst_center $buffer] buffer_x buffer_y
+    if {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y) > $buffer_reach_um * 1000} {
+        continue
+    }
+    refuse_taken [list $buffer] $taken
+    dict set pool sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $pool sg13g2_buf_4] $buffer]
+    $buffer setDoNotTouch 0
+    lappend touched [[untie [$buffer findITerm A]] getName]
+    set buffered [odb::dbNet_create [block] eco_long_net_[llength $long_buffers]]
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    puts "eco: net $name reaches [format %.0f [expr {$far / 1000.0}]] um from $driver_name, [llength $moving] loads move behind [$buffer getName]"
+    lappend long_buffers $buffer
+    lappend used [list long_$name sg13g2_buf_4 [$buffer getName] sg13g2_buf_4]
     lappend touched [$buffered getName]
 }
 

@@ -567,8 +567,258 @@ proc nearest_spare {pool master x y} {
     return $best
 }
 
-# Each cell takes the free spare of its cell nearest the mean place of what it connects to. Cells that connect only
-# to other new cells wait for those; two more passes move each cell to a nearer free spare once all are placed.
+# Patch cells that share a net form one group, which is placed around one point, the mean place of the base cells
+# and ports that the whole group connects to. Each cell takes the free spare of its cell nearest that point, so a
+# chain of spare gates stays in the nearest clusters instead of zigzagging between them, which cost eco1 up to
+# 1.2 ns a gate on the routed base. Nets of more than 16 pins, such as resets, are left out of the mean.
+proc patch_groups {cells net_cells} {
+    set group [dict create]
+    foreach cell $cells {
+        set name [lindex $cell 0]
+        dict set group $name $name
+    }
+    dict for {net_name names} $net_cells {
+        set first [lindex $names 0]
+        foreach other [lrange $names 1 end] {
+            set root_first [group_root $group $first]
+            set root_other [group_root $group $other]
+            if {$root_first ne $root_other} {
+                dict set group $root_other $root_first
+            }
+        }
+    }
+    set groups [dict create]
+    foreach cell $cells {
+        dict lappend groups [group_root $group [lindex $cell 0]] $cell
+    }
+    return [dict values $groups]
+}
+
+proc group_root {group name} {
+    while {[dict get $group $name] ne $name} {
+        set name [dict get $group $name]
+    }
+    return $name
+}
+
+proc group_place {cells} {
+    set empty [dict create]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach cell $cells {
+        lassign $cell name master connections
+        set place [target_place $name $connections $empty $empty]
+        if {$place ne ""} {
+            lassign $place x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# the cluster of a spare, from its name spare_COLUMN_ROW_CELL_INDEX
+proc spare_cluster {inst} {
+    return [join [lrange [split [$inst getName] _] 1 2] _]
+}
+
+# A cell's level is one more than the highest level of the patch cells that drive its inputs.
+proc patch_levels {cells} {
+    set driver [dict create]
+    foreach cell $cells {
+        lassign $cell name master connections
+        foreach {pin net_name} $connections {
+            if {[regexp {^(X|Y|Q)$} $pin]} {
+                dict set driver $net_name $name
+            }
+        }
+    }
+    set level [dict create]
+    foreach cell $cells {
+        dict set level [lindex $cell 0] 0
+    }
+    for {set round 0} {$round < [llength $cells]} {incr round} {
+        set changed 0
+        foreach cell $cells {
+            lassign $cell name master connections
+            foreach {pin net_name} $connections {
+                if {[regexp {^(X|Y|Q)$} $pin] || ![dict exists $driver $net_name]} {
+                    continue
+                }
+                set above [expr {[dict get $level [dict get $driver $net_name]] + 1}]
+                if {$above > [dict get $level $name]} {
+                    dict set level $name $above
+                    set changed 1
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $level
+}
+
+# fixed pins of a net: the base cells and ports on it, as {driver sinks}, leaving out nets of more than 16 pins
+proc fixed_points {net_name} {
+    set driver ""
+    set sinks {}
+    set net [find_net $net_name]
+    foreach iterm [$net getITerms] {
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [inst_center [$iterm getInst]]
+        } else {
+            lappend sinks [inst_center [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver [pin_center $bterm]
+        } else {
+            lappend sinks [pin_center $bterm]
+        }
+    }
+    return [list $driver $sinks]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The wire from each net's driver to each of its loads, summed over a cell's nets, with the cell at a given place
+# and the other patch cells at their spares. Unlike a net's half perimeter, this tells where along a net its
+# driver sits.
+proc nets_length {name x y nets fixed net_cells place} {
+    set length 0
+    foreach net_name $nets {
+        lassign [dict get $fixed $net_name] driver sinks
+        foreach {other pin} [dict get $net_cells $net_name] {
+            set point [expr {$other eq $name ? [list $x $y] : [dict get $place $other]}]
+            if {[regexp {^(X|Y|Q)$} $pin]} {
+                set driver $point
+            } else {
+                lappend sinks $point
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        foreach sink $sinks {
+            incr length [distance $driver $sink]
+        }
+    }
+    return $length
+}
+
+# Each cell moves to the free spare of its cell, or swaps with another patch cell of the same cell, where the half
+# perimeters of the nets they touch add up to less, over a few passes.
+proc shorten_patch_wires {cells assigned pool} {
+    set net_cells [dict create]
+    foreach cell $cells {
+        lassign $cell name master connections
+        foreach {pin net_name} $connections {
+            dict lappend net_cells $net_name $name $pin
+        }
+    }
+    set fixed [dict create]
+    set nets_of [dict create]
+    set master_of [dict create]
+    foreach cell $cells {
+        lassign $cell name master connections
+        dict set master_of $name $master
+        set nets {}
+        foreach {pin net_name} $connections {
+            if {[lindex $net_name 0] eq "clock"} {
+                continue
+            }
+            if {![dict exists $fixed $net_name]} {
+                set net [find_net $net_name]
+                if {$net ne "NULL" && [llength [$net getITerms]] > 16} {
+                    dict set fixed $net_name skip
+                } else {
+                    dict set fixed $net_name [fixed_points $net_name]
+                }
+            }
+            if {[dict get $fixed $net_name] ne "skip" && [lsearch -exact $nets $net_name] < 0} {
+                lappend nets $net_name
+            }
+        }
+        dict set nets_of $name $nets
+    }
+    set place [dict create]
+    dict for {name spare} $assigned {
+        dict set place $name [inst_center $spare]
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moves 0
+        foreach cell $cells {
+            set name [lindex $cell 0]
+            set master [dict get $master_of $name]
+            set nets [dict get $nets_of $name]
+            lassign [dict get $place $name] x y
+            set best_gain 0
+            set best ""
+            foreach spare [dict get $pool $master] {
+                lassign [inst_center $spare] spare_x spare_y
+                if {abs($spare_x - $x) + abs($spare_y - $y) > 400000} {
+                    continue
+                }
+                set gain [expr {[nets_length $name $x $y $nets $fixed $net_cells $place] - \
+                    [nets_length $name $spare_x $spare_y $nets $fixed $net_cells $place]}]
+                if {$gain > $best_gain} {
+                    set best_gain $gain
+                    set best [list move $spare]
+                }
+            }
+            foreach other [dict keys $assigned] {
+                if {$other eq $name || [dict get $master_of $other] ne $master} {
+                    continue
+                }
+                lassign [dict get $place $other] other_x other_y
+                set other_nets [dict get $nets_of $other]
+                set before [expr {[nets_length $name $x $y $nets $fixed $net_cells $place] + \
+                    [nets_length $other $other_x $other_y $other_nets $fixed $net_cells $place]}]
+                set swapped [dict replace $place $name [list $other_x $other_y] $other [list $x $y]]
+                set after [expr {[nets_length $name $other_x $other_y $nets $fixed $net_cells $swapped] + \
+                    [nets_length $other $x $y $other_nets $fixed $net_cells $swapped]}]
+                if {$before - $after > $best_gain} {
+                    set best_gain [expr {$before - $after}]
+                    set best [list swap $other]
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            lassign $best kind target
+            set spare [dict get $assigned $name]
+            if {$kind eq "move"} {
+                dict set pool $master [concat [lsearch -all -inline -not -exact [dict get $pool $master] $target] $spare]
+                dict set assigned $name $target
+                dict set place $name [inst_center $target]
+            } else {
+                dict set assigned $name [dict get $assigned $target]
+                dict set assigned $target $spare
+                dict set place $name [inst_center [dict get $assigned $name]]
+                dict set place $target [inst_center $spare]
+            }
+            incr moves
+        }
+        puts "eco: wire pass $pass moved $moves cells"
+        if {$moves == 0} {
+            break
+        }
+    }
+    return [list $assigned $pool]
+}
+
 proc assign_spares {cells pool} {
     set net_cells [dict create]
     foreach cell $cells {
@@ -578,45 +828,54 @@ proc assign_spares {cells pool} {
         }
     }
     set assigned [dict create]
-    for {set round 0} {$round < 8 && [dict size $assigned] < [llength $cells]} {incr round} {
-        foreach cell $cells {
-            lassign $cell name master connections
-            if {[dict exists $assigned $name]} {
-                continue
+    foreach group [patch_groups $cells $net_cells] {
+        set target [group_place $group]
+        if {$target eq ""} {
+            error "eco: [llength $group] cells connect to no placed cell or port"
+        }
+        lassign $target x y
+        puts "eco: group of [llength $group] cells around [format %.1f [expr {$x / 1000.0}]] [format %.1f [expr {$y / 1000.0}]] um"
+
+        # clusters by the distance of their nearest spare from the group's place
+        set distance [dict create]
+        dict for {master spares} $pool {
+            foreach inst $spares {
+                lassign [inst_center $inst] spare_x spare_y
+                set cluster [spare_cluster $inst]
+                set away [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                if {![dict exists $distance $cluster] || $away < [dict get $distance $cluster]} {
+                    dict set distance $cluster $away
+                }
             }
-            set target [target_place $name $connections $net_cells $assigned]
-            if {$target eq ""} {
-                continue
-            }
-            set spare [nearest_spare $pool $master {*}$target]
-            if {$spare eq ""} {
+        }
+        set ranked [lmap pair [lsort -integer -index 1 [lmap {cluster away} $distance {list $cluster $away}]] {lindex $pair 0}]
+
+        # cells from the group's inputs to its outputs, each in the nearest cluster that still holds its cell, so
+        # that a path through the group leaves a cluster once instead of passing back and forth
+        set level [patch_levels $group]
+        set ordered [lsort -integer -index 1 [lmap cell $group {list $cell [dict get $level [lindex $cell 0]]}]]
+        foreach entry $ordered {
+            lassign [lindex $entry 0] name master connections
+            if {![dict exists $pool $master] || ![llength [dict get $pool $master]]} {
                 error "eco: no free spare $master left for $name"
+            }
+            set spare ""
+            foreach cluster $ranked {
+                foreach inst [dict get $pool $master] {
+                    if {[spare_cluster $inst] eq $cluster} {
+                        set spare $inst
+                        break
+                    }
+                }
+                if {$spare ne ""} {
+                    break
+                }
             }
             dict set pool $master [lsearch -all -inline -not -exact [dict get $pool $master] $spare]
             dict set assigned $name $spare
         }
     }
-    if {[dict size $assigned] < [llength $cells]} {
-        error "eco: [expr {[llength $cells] - [dict size $assigned]}] cells have no placed neighbour to start from"
-    }
-    for {set pass 0} {$pass < 2} {incr pass} {
-        foreach cell $cells {
-            lassign $cell name master connections
-            set spare [dict get $assigned $name]
-            lassign [target_place $name $connections $net_cells $assigned] x y
-            set better [nearest_spare $pool $master $x $y]
-            if {$better eq ""} {
-                continue
-            }
-            lassign [inst_center $spare] spare_x spare_y
-            lassign [inst_center $better] better_x better_y
-            if {abs($better_x - $x) + abs($better_y - $y) < abs($spare_x - $x) + abs($spare_y - $y)} {
-                dict set pool $master [concat [lsearch -all -inline -not -exact [dict get $pool $master] $better] $spare]
-                dict set assigned $name $better
-            }
-        }
-    }
-    return [list $assigned $pool]
+    return [shorten_patch_wires $cells $assigned $pool]
 }
 
 # the starting layout's table of used spares, by spare: a dict of its rows
