@@ -46,7 +46,8 @@ TARGET_CHECK ?= flow/check_targets.py
 -include flow/layout.mk
 
 .PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final \
-  scan-capture scan-capture-final early signoff-quick revision-benches revisions model-tests power-sources targets ci signoff clean FORCE
+  scan-capture scan-capture-final scan-enable-timing early signoff-quick revision-benches revisions model-tests power-sources \
+  targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -179,6 +180,13 @@ scan-capture: $(SCAN_NETLIST)
 
 scan-capture-final: $(BUILD)/handoff/MANIFEST.txt
 	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(BUILD)/handoff/$(DESIGN).v CAPTURE_DIR=$(BUILD)/capture-final
+
+# scan_en edges at the clock gates' test enables and the flops' scan enables of the routed block, which the shift
+# mode holds high
+scan-enable-timing: $(BUILD)/finish/$(DESIGN).odb
+	LAYOUT_NETLIST=none LAYOUT_SDC=constraints/shift.sdc LAYOUT_RESULTS=$(BUILD) LAYOUT_THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/scan_enable_timing.tcl > $(BUILD)/finish/scan_enable_timing.log 2>&1; status=$$?; \
+	  grep -h "^SCAN" $(BUILD)/finish/scan_enable_timing.log; exit $$status
 
 # sign-off
 # the whole run's folder, whose parasitics and timing tables the hold-path report reads

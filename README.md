@@ -111,6 +111,8 @@ make clock-tree      # levels, buffers and gates of the routed clk_line tree; fa
 make scan-capture    # one capture clock between shifts on the placed netlist: a register behind a closed gate keeps
                      # its bit, every other takes its D, and each gate is seen closed and open or proved unable to
                      # show it (runs/scan_capture.rst); scan-capture-final does the same on the final netlist
+make scan-enable-timing   # scan_en's edges at the clock gates' test enables and the flops' scan enables of the
+                          # routed block, free in shift within the 10 ns scan port budget, at both corners
 make register-file-unit   # the register file's unit bench in Verilator and in the four-state simulator, at UNIT_SEED;
                           # with REVISION=eco2 on the revision's patched copy (runs/register_file_four_state.rst)
 make signoff     # every stage of the base and the three revisions, three sign-off runs side by side and eco3's after
