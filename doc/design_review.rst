@@ -294,8 +294,8 @@ For release 1.1, make equal-outputs ran every bench run on release 1.0's RTL and
    * - PW-4
      - With scan_mode on the test enable every gate is open in capture too, so a stuck-at fault on logic that feeds only a gate's enable escapes a scan test.
      - medium
-     - None: the architecture puts scan_mode on the test enable, which keeps capture cycles equal to shift for every chain. The enables of the clock gates are therefore not covered by a scan test, which the integration notes say.
-     - none
+     - Release 1.4 puts scan_en on the test enable, so every gate passes the clock while the chains shift and follows its functional enable in capture. That change had a review reading of its own (CG-1 to CG-7).
+     - make scan-capture and scan-capture-final (56 gates seen closed and open, 85 proved unable to show a closed state, CG-2), make scan-enable-timing (CG-5)
    * - PW-5
      - Keeping the load condition as a hold mux in front of a gated register would put logic between an SRAM and its read register, which the read path's 1.0 ns does not allow, and adds 512 muxes to the syndrome holding registers.
      - medium
@@ -467,3 +467,71 @@ It found C3-1 to C3-8.
 
 The reading also worked through eco3's merge path, which is 0.37 ns slower than eco1's on the base: eco3's synthesis maps the merge rule into or2, a21o, nor2b and nand2b cells, which the spare set builds from two cells each, so the path passes ten spare gates instead of six.
 It meets setup with +0.118 ns at sign-off without repair (run eco3-trial), and is listed with the open items.
+
+Clock gates in capture, release 1.4
+-----------------------------------
+
+Release 1.4 puts scan_en on the test enable of the 141 clock gates, so every gate passes the clock while the chains shift and follows its functional enable in a capture cycle, and scan_mode reaches only the bypass muxes of the two reset synchronizers.
+The RTL change, the constraints, the layout scripts, the checks, the benches and the documents had one review reading with no part in the change, with the base built at commit 9e27f26 (placed, routed and final netlist) to work the cases against.
+It found CG-1 to CG-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The floorplan and scan target check holds the scan-enable tree to every sg13g2_slgcp_1 in the DEF, and the base now carries 137 spare clock gates with their pins tied. On the placed base ``make targets`` fails with ``scan_en reaches 7926 of 7926 scan flops and 141 of 278 clock gates``, so the CI step of the floorplan and scan targets fails.
+     - serious
+     - In scripts/check_floorplan.py, leave the spare gates (names spare_*) out of the gates that the tree must reach, and hold their test enables to spare tie nets as the spare flops are held. A copy with that change passes on the same DEF (141 of 141 gates).
+     - make targets
+   * - CG-2
+     - The scan capture check traces the clock pin of every gate to a clock port, and stops at the first spare gate with ``clock net spare_00_00_tie_6 is driven by spare_00_00_tielo_6 (sg13g2_tielo), no buffer, inverter or clock gate``. make scan-capture fails on the placed base before any pattern (0 passed, 1 failed), and with it the CI step after placement and sign-off's scan-capture-final.
+     - serious
+     - In clock_structure of scripts/scan_capture.py, skip the unused spare gates, whose clock, enable and test enable are tied low and whose output is open. A copy with that change passes on the same netlist with the figures of run capture-place (42 passed, 56 of 141 gates covered, 85 proved).
+     - make scan-capture, make scan-capture-final
+   * - CG-3
+     - The register file's unit bench connects ``.scan_en`` to both reset_sync instances, whose port is still scan_mode, and Verilator stops on PINNOTFOUND at lines 121 and 128 of tb/unit/register_file_tb.sv. make register-file-unit runs no test, and eco2's copy, whose patch leaves those lines alone, fails the same way, so E2-2, E2-5, E2-7, E2-9 and E2-10 lose the bench that covers them.
+     - moderate
+     - In tb/unit/register_file_tb.sv, declare ``logic scan_mode = 1'b0;`` beside scan_en and connect ``.scan_mode(scan_mode)`` on u_line_reset_sync and u_apb_reset_sync. u_regs keeps ``.scan_en(scan_en)``.
+     - make register-file-unit, also with REVISION=eco2
+   * - CG-4
+     - No document gives the phase of pclk against clk_line in shift and capture, or a time for scan_en. The shift constraints raise both clocks together, while the shift and capture simulations run pclk 10 ns behind clk_line. With pclk 10 ns behind and scan_en changing within its 10 ns budget after clk_line's edge, scan_en reaches the test enables of u_regs.u_apb.u_hold_gate and u_reply_gate 1.25 ns (fast) to 13.43 ns (slow) after that edge, across their clock edge at 10.14 to 10.33 ns. An edge ahead of it closes both gates and turns the 94 pclk registers to capture at pclk's last shift edge, and one at it clips hold_clk or reply_clk (-3.244 ns against the gate's setup at the slow corner).
+     - moderate
+     - The Scan section of the integration notes states that both clocks rise together in shift and capture, and that scan_en changes 0 to 10 ns after that edge, as the shift constraints and make scan-enable-timing take it. A tester that must delay pclk changes scan_en only after the later edge.
+     - make scan-enable-timing for clocks in phase, none for a delayed pclk
+   * - CG-5
+     - No sign-off mode times the edges of scan_en, since the functional mode holds it low and the shift mode high. Every gated clock depends on the setup and hold of its test enable, which the base meets with 0.518 ns of hold at the fast corner, and nothing would report a later layout or a revision's new scan-enable loads that lost it.
+     - minor
+     - make scan-enable-timing frees scan_en in shift within the scan port budget of both clocks and times every test enable and working scan enable of the routed block at both corners. make signoff and make signoff-revision should take it as a prerequisite, beside scan-capture-final.
+     - make scan-enable-timing, which the base at 9e27f26 passes and release 1.3's base fails with all 141 test enables off scan_en, as does a budget of 37 ns with 59 gates failing by up to 1.818 ns
+   * - CG-6
+     - The comment over --hold-low in scripts/eco_patch.py says that scan_mode stays free because it selects the clock gates' test enable. The test enable is now scan_en, which the patch holds low, so the patch's verification sees every gate on its functional enable and never in shift.
+     - minor
+     - The comment says that scan_mode stays free for the reset bypass, and that scan_en, held low, is also the test enable of every gate, so a patch that adds a clock gate needs the eco stage to join its test enable to the scan-enable tree, as it joins a new flop's scan enable.
+     - none (comment)
+   * - CG-7
+     - The README's open items still say that the clock gates take scan_mode on their test enable, as the architecture asks, so that a fault on logic that feeds only an enable is not covered (PW-4). The architecture asks for scan_en, and the capture check covers 56 gates and proves the other 85 unable to show a closed state.
+     - minor
+     - The item gives what the capture check leaves open, that the closed state of the 85 self-holding gates cannot be seen in a capture, so an enable of theirs stuck at one escapes scan patterns.
+     - none (document)
+
+The reading found nothing in these cases, on the base built at 9e27f26.
+At the last shift edge and at the capture edge scan_en meets the 141 test enables with +25.182 ns of setup (slow) and +0.518 ns of hold (fast, u_equalizer.u_bank_2.u_read_gate), and the 7,926 scan enables with +25.142 ns and +0.289 ns (make scan-enable-timing).
+Its latest edge reaches a gate 15.22 ns after the clock edge, while the gate's clock stays high until at least 20.1 ns, so the gate's latch is closed when the edge arrives and takes it only while GCLK is low. No edge falls into a latch's setup and hold window, and no gated pulse is clipped or added.
+The scan-enable tree has at most 8 loads a net and up to seven buffers below the port, with 0.870 ns of slew at the worst test enable and 1.458 ns at the worst scan enable against a limit of 2.507 ns, and no slew, load or fanout violation on the tree.
+All 141 test enables are on it, on 110 leaf nets, 109 of which also drive flops, and the eco stage's leaf search finds the 1,104 leaf nets with flops, 181 of them with room, and never offers the one net with gates alone.
+Chain 7's lockup latch is clocked by the gated clock of u_equalizer.u_bank_3's read registers, so in a capture with read_q low it stays open and passes read_data[31]'s held bit, which u_regs.u_apb.hold_data[21] takes at the first shift edge. With the hold checks between the two clocks put back, the latch meets +20.787 ns of hold to hold_data[21] and read_data[31] +0.288 ns to the latch.
+The enables of 30 gates (28 on rst_line_n, 2 on presetn) include their unit's reset and so follow the reset pin through the bypass mux in scan mode. With a reset pin driven 0 to 10 ns after its clock in capture they meet +20.891 ns of setup and +0.846 ns of hold, and a reset asserted in capture clears the registers behind them through their reset pins whatever the gate does.
+Every other reset pin of a flop is tied, comes from one of the two bypass muxes or, at the synchronizers' own stages, from the pin, and no enable or test enable has a path from any of the 704 SRAM outputs, so no gate enable is unknown in capture.
+The 22 SRAM clock pins hang on free-running clk_line nets, as make clock-tree counts them on the final DEF, and the wrappers gate only their read-data registers.
+Equivalence of the placed netlist with scan_en held low passes, and fails at the 141 gates on a placed netlist written before the change, so holding scan_en low hides no gate left on scan_mode.
+The other unit benches pass (deskew and equalizer, tx_encoder, slot_table, local_in, tx_ring), and of the older proofs select_wrap, mailbox_sent and framer_sync pass while apb_ready and local_read fail as listed.
+
+The reading did not work eco1's setup miss on its merge path since the change (-1.746 ns on the base with the spare changes), which the record of the spare clusters at blocked points gives and leaves open, nor eco2 and eco3 on the new base.
+A capture at speed, which no document asks for, and tb/unit/rx_decoder_tb.sv, which has no run script, were not tried.
+The reset, lockup and delayed-pclk figures come from constraints written for this reading and not committed.
