@@ -447,7 +447,7 @@ MEMORY_LIMIT_GIB ?= 42
 SIGNOFF_LOGS := build/signoff-logs
 REVISION_MAKE = $(MAKE) --no-print-directory REVISION=$(1) $(2) >> $(SIGNOFF_LOGS)/$(1).log 2>&1
 signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/power_sources.toml scan-sim-final \
-  scan-capture-final xcheck
+  scan-capture-final scan-enable-timing xcheck
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	for revision in $(REVISIONS); do \
@@ -483,7 +483,8 @@ signoff: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed $(BUILD)/floorplan/
 revision-layout: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/handoff/MANIFEST.txt $(BUILD)/route/frozen.toml
 
 # a revision's sign-off; its sources must have been copied by eco-source first
-signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final scan-capture-final xcheck \
+signoff-revision: $(BUILD)/finish/$(DESIGN).gds $(BUILD)/equiv/passed scan-sim-final scan-capture-final scan-enable-timing \
+  xcheck \
   $(BUILD)/finish/clock_targets_met $(BUILD)/finish/gds_checked hold-paths $(BUILD)/route/frozen.toml \
   $(BASE_BUILD)/floorplan/power_sources.toml $(BUILD)/finish/supply_checked $(BUILD)/finish/clock_tree.txt $(MASK_CHANGES) \
   $(if $(START_$(REVISION)),$(BUILD)/route/spares_left.txt)

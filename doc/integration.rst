@@ -54,6 +54,8 @@ The clock gates take scan_en on their test enable (from release 1.4).
 While scan_en is high every gate is open.
 In a capture cycle, with scan_mode high and scan_en low, each gate follows its functional enable, so a register behind a gate whose enable is low holds its shifted value and the test controller sees that value shifted out.
 Patterns must be generated from the final netlist with the clock gates' enable logic, not with the gates taken as open.
+In shift and capture both clocks rise together, and scan_en changes 0 to 10 ns after that edge, as the shift constraints and ``make scan-enable-timing`` take it.
+A tester that delays pclk must change scan_en only after pclk's edge, or the two pclk gates of the APB interface can clip a clock pulse.
 
 Timing views
 ------------

@@ -441,7 +441,9 @@ def main():
 
     # scan enable tree, to the working flops and to the test enable of every clock gate
     fanout = int(number(settings, "tree_fanout"))
-    gates = {name for name, master in master_of.items() if master.startswith("sg13g2_slgcp")}
+    # the spare clock gates are tied off and checked with the other spares
+    gates = {name for name, master in master_of.items()
+             if master.startswith("sg13g2_slgcp") and not name.startswith("spare_")}
     reached = set()
     widest = 0
     pending = [net_of.get(("PIN", "scan_en"))]

@@ -2147,8 +2147,9 @@ def main(arguments=None):
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--min-toggle', type=float, default=0.01,
                         help='share of patterns below which a net is never reused')
-    # scan_mode stays free: it selects the reset bypass and the clock gates' test enable in the rtl itself,
-    # and a reuse that only holds with scan_mode low would break the test-mode reset
+    # scan_mode stays free: it selects the reset bypass in the rtl itself, and a reuse that only holds with
+    # scan_mode low would break the test-mode reset. scan_en, the clock gates' test enable, is held low, which is
+    # the function that a capture cycle sees; in shift every register takes its scan input
     parser.add_argument('--hold-low', nargs='*', default=['scan_en'], help='inputs held at 0 (default scan_en)')
     parser.add_argument('--ignore-output', nargs='*', default=['scan_out'])
     parser.add_argument('--no-signature-lookup', dest='signature_lookup', action='store_false',

@@ -144,6 +144,9 @@ def clock_structure(chains, instances, kinds, models, gates, roots):
     for instance, (cell, pins) in sorted(instances.items()):
         if cell not in gates:
             continue
+        # an unused spare gate has its clock tied and its output open, and gates no register
+        if not pins.get(gates[cell]["out"], "").strip() and instance.startswith("spare_"):
+            continue
         root, _, inverted = trace_clock(pins.get(gates[cell]["clock"], "").strip(), instances, drivers,
                                         buffers, gates, roots)
         if inverted:

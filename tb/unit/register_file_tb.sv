@@ -36,6 +36,7 @@ module register_file_tb;
   logic presetn = 1'b1;
   logic rst_line_n = 1'b1;
   logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
 
   always #(PCLK_HALF) pclk = ~pclk;
 
@@ -118,14 +119,14 @@ module register_file_tb;
   reset_sync u_line_reset_sync (
     .clk(clk_line),
     .rst_n(rst_line_n),
-    .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .rst_sync_n(line_rst_n)
   );
 
   reset_sync u_apb_reset_sync (
     .clk(pclk),
     .rst_n(presetn),
-    .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .rst_sync_n(apb_rst_n)
   );
 
