@@ -181,9 +181,6 @@ foreach name [lsort -unique $touched] {
     if {$loads <= $fanout_limit || [llength $new_loads] == 0} {
         continue
     }
-    if {$loads - [llength $new_loads] + 1 > $fanout_limit} {
-        error "eco: net $name has $loads loads, and its base loads alone pass the limit behind a buffer"
-    }
     set sum_x 0
     set sum_y 0
     foreach iterm $new_loads {
@@ -192,6 +189,28 @@ foreach name [lsort -unique $touched] {
         incr sum_y $y
     }
     set count [llength $new_loads]
+
+    # A net whose base loads already fill the limit also moves its base loads nearest the new ones behind the
+    # buffer, as many as the buffer's own load on the driver takes.
+    set over [expr {$loads - $count + 1 - $fanout_limit}]
+    if {$over > 0} {
+        set center_x [expr {$sum_x / $count}]
+        set center_y [expr {$sum_y / $count}]
+        set base_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $new_loads $iterm] < 0} {
+                lassign [inst_center [$iterm getInst]] x y
+                lappend base_loads [list $iterm [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+            }
+        }
+        if {[llength $base_loads] < $over || $count + $over > $fanout_limit} {
+            error "eco: net $name has $loads loads, too many to share with one buffer"
+        }
+        foreach entry [lrange [lsort -integer -index 1 $base_loads] 0 [expr {$over - 1}]] {
+            lappend new_loads [lindex $entry 0]
+        }
+        puts "eco: net $name moves $over base loads behind its buffer too"
+    }
     set buffer [nearest_spare $pool sg13g2_buf_4 [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     if {$buffer eq ""} {
         error "eco: no free spare buffer for net $name"
