@@ -219,7 +219,7 @@ foreach name [lsort -unique $touched] {
     dict set pool sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $pool sg13g2_buf_4] $buffer]
     $buffer setDoNotTouch 0
     lappend touched [[untie [$buffer findITerm A]] getName]
-    set buffered [odb::dbNet_create [block] eco_fanout_net_[llength $fanout_buffers]]
+    set buffered [odb::dbNet_create [block] [free_net_name eco_fanout_net]]
     foreach iterm $new_loads {
         $iterm disconnect
         $iterm connect $buffered
@@ -291,7 +291,7 @@ foreach name [lsort -unique $touched] {
     dict set pool sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $pool sg13g2_buf_4] $buffer]
     $buffer setDoNotTouch 0
     lappend touched [[untie [$buffer findITerm A]] getName]
-    set buffered [odb::dbNet_create [block] eco_long_net_[llength $long_buffers]]
+    set buffered [odb::dbNet_create [block] [free_net_name eco_long_net]]
     foreach iterm $moving {
         $iterm disconnect
         $iterm connect $buffered

@@ -17,6 +17,15 @@ proc find_inst {name} {
     return $inst
 }
 
+# the first name PREFIX_N that no net has, since a later stepping's layout holds the earlier ones' nets
+proc free_net_name {prefix} {
+    set index 0
+    while {[[block] findNet ${prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    return ${prefix}_$index
+}
+
 proc find_net {name} {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
