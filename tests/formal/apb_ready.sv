@@ -1,5 +1,4 @@
 module apb_ready_check (
-  input logic        pclk,
   input logic        rst_n,
   input logic        apb_psel,
   input logic        apb_penable,
@@ -21,10 +20,16 @@ module apb_ready_check (
   logic [10:0] hold_address;
   logic        hold_write;
   logic [31:0] hold_data;
+  logic        pclk;
+
+  clock_source u_clock (
+    .clk(pclk)
+  );
 
   apb_slave u_apb (
     .pclk(pclk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -65,7 +70,8 @@ module apb_ready_check (
 
   // A reset of the slave may cut a transfer, since presetn resets the master too. A master
   // released ahead of the slave can be in its access phase when the slave leaves reset.
-  always_ff @(posedge pclk) begin
+  // The rules bind in every step, because a clocked assumption binds only the step before each edge.
+  always_comb begin
     if (!first && rst_n) begin
       if (was_setup || was_waiting) assume (apb_psel && apb_penable);
       if (!was_reset && !was_setup && !was_waiting) assume (!apb_penable);
