@@ -103,8 +103,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 endmodule
 
 module local_read_check (
-  input logic        clk,
-  input logic        rst_n,
+  input logic        rst_line_n,
   input logic        line_ready,
   input logic        sweep_active,
   input logic [8:0]  sweep_address,
@@ -137,9 +136,24 @@ module local_read_check (
   logic [31:0] mutant_b_data;
   logic        mutant_underrun;
   logic [8:0]  mutant_underrun_words;
+  logic        clk;
+  logic        rst_n;
+
+  clock_source u_clock (
+    .clk(clk)
+  );
+
+  // A line reset is asserted at any time and released at a clock edge, as the top's synchronizer does.
+  reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_line_n),
+    .scan_mode(1'b0),
+    .rst_sync_n(rst_n)
+  );
 
   local_in u_real (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),
@@ -164,6 +178,7 @@ module local_read_check (
 
   local_in_mutant u_mutant (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_n(rst_n),
     .line_ready(line_ready),
     .sweep_active(sweep_active),
@@ -195,13 +210,15 @@ module local_read_check (
   end
 
   // The buffer and its read registers are not reset, so both copies power up with the
-  // same contents. Every flop of local_in starts free, b_read_q of the mutant included.
+  // same contents, the enables of the read registers' clock gates included. Every flop of
+  // local_in starts free, b_read_q of the mutant included.
   always_comb begin
     if (first) begin
-      assume (!rst_n);
+      assume (!rst_line_n);
       assume (u_mutant.u_buffer.u_mem.probe_word == u_real.u_buffer.u_mem.probe_word);
       assume (u_mutant.u_buffer.u_mem.a_dout == u_real.u_buffer.u_mem.a_dout);
       assume (mutant_a_data == real_a_data);
+      assume (u_mutant.u_buffer.g_a_read.read_q == u_real.u_buffer.g_a_read.read_q);
     end else begin
       assume (probe_address == probe_held);
     end
