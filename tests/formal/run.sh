@@ -1,6 +1,11 @@
 #!/bin/sh
 set -e
 work=${1:-$(mktemp -d)}
+mkdir -p "$work"
+
+for tool in sby yosys yosys-smtbmc z3 timeout; do
+  command -v $tool > /dev/null || { echo "proofs need $tool, which is not installed"; exit 1; }
+done
 
 # the mailbox proof restates the sent stage of ring_tx.sv
 grep -qF "assign mbx_sent_next = mbx_armed && !mbx_done && (sent_lead[1] || mbx_drop);" rtl/ring_tx.sv
@@ -26,10 +31,23 @@ grep -qxF "module rx_framer" rtl/rx_framer.sv
 test "$(grep -cxF "              state <= STATE_SEARCH;" rtl/rx_framer.sv)" -eq 2
 grep -qxF "            end else if (sync_count == 2'd2) begin" rtl/rx_framer.sv
 
+# Each task runs in its own sby call, because sby 0.68 with -j can hang for good once a task fails while another
+# task waits for a job slot. A prove task runs its base case and induction side by side, so it takes two threads.
+jobs=${THREADS:-2}
+limit=${PROOF_TIMEOUT:-1200}
 failed=
 for proof in apb_ready select_wrap mailbox_sent local_read framer_sync; do
-  sby -f tests/formal/$proof.sby --prefix "$work/$proof" > "$work/$proof.log" 2>&1 || failed="$failed $proof"
-  tail -1 "$work/$proof.log"
+  tasks=$(sby --dumptasks tests/formal/$proof.sby)
+  [ -n "$tasks" ] || failed="$failed $proof"
+  for task in $tasks; do
+    log=$work/${proof}_$task.log
+    start=$(date +%s)
+    status=0
+    timeout "$limit" sby -j "$jobs" -f tests/formal/$proof.sby "$task" --prefix "$work/$proof" > "$log" 2>&1 || status=$?
+    [ $status -eq 0 ] || failed="$failed ${proof}_$task"
+    [ $status -ne 124 ] || echo "timed out after $limit s" >> "$log"
+    echo "$proof $task: $(tail -1 "$log") in $(($(date +%s) - start)) s"
+  done
 done
 if [ -n "$failed" ]; then
   echo "proofs failed:$failed, logs in $work"
