@@ -45,7 +45,7 @@ TARGET_CHECK ?= flow/check_targets.py
 
 -include flow/layout.mk
 
-.PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches revisions model-tests power-sources targets ci signoff clean FORCE
+.PHONY: all revision-layout synth floorplan stitch place cts route hold finish gds place-checks equiv scan-sim scan-sim-final early signoff-quick revision-benches revisions model-tests formal power-sources targets ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
@@ -402,6 +402,11 @@ release-compare: compare-layouts $(if $(filter $(COMPARE_DIR)/build,$(COMPARE_RE
 model-tests:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/eco tests/supply tests/pins tests/excerpts tests/power tests/clock_tree tests/spares \
 	  tests/gds
+
+# proofs of the redundant mutants; a prove task takes two threads
+formal:
+	rm -rf build/formal
+	THREADS=$(THREADS) sh tests/formal/run.sh build/formal
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff-early -j $(THREADS)

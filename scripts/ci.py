@@ -32,6 +32,7 @@ STEPS = [
     ("flow", "scan shift through every chain", "scan-sim", ["place"]),
     ("flow", "early sign-off", "early", ["place"]),
     ("flow", "floorplan and scan targets", "targets", ["place"]),
+    ("flow", "proofs of the redundant mutants", "formal", []),
 ]
 
 
