@@ -295,3 +295,11 @@ Area is the cell area including the SRAM macros.
      - 0
      - 0 (router), DRC and LVS clean on all four
      - 2,711,733 (each level); eco3 against eco2: no cell added, moved or removed, 31 spares used, 81 nets rerouted
+   * - `formal <formal.rst>`_ (formal-clean, 54a0e20)
+     - clean clone, make formal on two threads, the five proofs in tests/formal passed in 395 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read

@@ -1,7 +1,7 @@
 CI time
 =======
 
-``make ci`` runs its fourteen steps in three lanes side by side.
+``make ci`` runs its fifteen steps in three lanes side by side.
 The steps of one lane run one after another, a step whose prerequisite failed is not started and counts as failed, and every step keeps its own log in ``build/ci/``.
 Each line of the summary is printed when its step ends, with the step's time and the time since CI started, and ``N passed, M failed`` stays the last line.
 Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make call, so that runs repeat and the lanes together never take more than the machine's 15 cores.
@@ -15,7 +15,7 @@ Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make ca
      - job count
      - threads
    * - flow
-     - model-tests, spare-table-check, xcheck, synth, floorplan, stitch, place, place-checks, equiv, scan-sim, early, targets
+     - model-tests, spare-table-check, xcheck, synth, floorplan, stitch, place, place-checks, equiv, scan-sim, early, targets, formal
      - ``THREADS=4``
      - 4
    * - quick
@@ -31,7 +31,7 @@ The three lanes take 15 threads with three revisions.
 ``scripts/ci.py`` reads the revision list from ``make revisions`` and stops before any step is started when the lanes would need more than 15 threads, as a fourth revision at 2 jobs would (17), so a job count must be lowered when a revision is added.
 
 No two lanes write the same folder or file.
-The flow lane writes ``build/chiloe_fmx``, ``build/tb/xcheck`` and ``build/signoff-early``, and the quick lane ``build/signoff-ci``.
+The flow lane writes ``build/chiloe_fmx``, ``build/tb/xcheck``, ``build/signoff-early`` and ``build/formal``, and the quick lane ``build/signoff-ci``.
 Each revision writes its own source copy (``build/eco1/src``), its ``build/eco1.source.log``, its log ``build/eco1.bench.log`` and its sign-off folder ``build/signoff-ci-eco1``.
 eco3's copy is made from the committed patches of eco2 and eco1 and does not read ``build/eco2/src``.
 The log of revision-benches holds each revision's own log in order, headed by its result (``== eco1: passed``).
@@ -143,6 +143,14 @@ In ci-lanes-2 the same ends came at 319, 408, 758, 747 and 819 s.
 The critical path is signoff-quick, with eco1's and eco3's bench compiles less than a minute behind it.
 eco3 adds one revision run of eco1's size beside the others, so it added 2 threads and no time.
 The base's mutant figures in ci-lanes-2 and ci-lanes-3 were 96.7% of all mutants and 90.0% of the control mutants.
+
+The proofs
+----------
+
+``make formal`` was added to the end of the flow lane after these runs, since the lanes leave no threads for a fourth lane and the flow lane ends some 400 s before signoff-quick.
+Its proofs take 2 of the lane's 4 threads, so the thread budget is unchanged.
+Alone it took 395 s at a load of about 2 (run formal-clean, record Proofs under clock gates), which would end the flow lane at about 660 to 715 s, still before signoff-quick.
+No whole CI run with the step has been timed.
 
 Load during the runs
 --------------------

@@ -65,11 +65,11 @@ These are known and not closed; the design review and the records in `runs/` giv
 * The difference of about 0.03 ns at the registers behind the ring inputs is not the extraction's: the ring inputs' delay counts from the register nearest the mean clock arrival, which the flow picks before it reads parasitics and sign-off after, and on release 1.2's base the two picks read within 0.0075 ns (`runs/extraction_ring_inputs.rst`). Reading the parasitics first in the hold and finish stages would move the base's layout, so it waits for a release that may change the base; the hold stage keeps its extra margin there.
 * The clock gates take scan_mode on their test enable, as the architecture asks, so every gate is open in capture too and a fault on logic that feeds only a gate's enable is not covered by a scan test (PW-4).
 * The control-mutant figure of eco2 is 80% or 85% by the machine's load. Its mutant 94 is equivalent, so no test can kill it, and sign-off's proof of it needs 17 to 21 s of processor time against a fixed limit of 18 s that `patience` does not scale, which is sign-off's own limit and not the project's to change. The project's proof `tests/formal/framer_sync` shows the mutant equivalent with the time it needs (`runs/eco2_control_mutants.rst`).
-* Of the older proofs in `tests/formal`, apb_ready and local_read fail in their base case since release 1.1 put clock gates into the units they check; select_wrap and mailbox_sent pass again with a model of the gate. `sh tests/formal/run.sh` lists the two as failed, and they are not run in CI.
+* The proofs in `tests/formal` pass again and run in CI (`make formal`, about 6.5 minutes on two threads). select_wrap and mailbox_sent still take their clock as a free input and leave the transmitters' scan_en open, which allows more than the chip does, so their passes stand, but they spend about 330 s of that time in their base cases (run record Proofs under clock gates).
 * The codeword buffers still write and read the parity words, because the decoder's unit bench checks the corrected parity words; skipping them would save about 0.6 mW.
 * A few clock-gated groups spread over several hundred micrometres (the syndrome holding registers, the error tables, a root search), so their gate cannot sit by every flop; the median gate is 17 um from the centre of its registers.
 * Under eco1 a mailbox window that spans two groups takes its words from the ring of each group, so with two senders in one frame the captured message mixes them, and firmware keeps one sender per frame (E1-1); a ring cut to zeros in mid-frame wins the rest of that frame's groups (E1-11). Both are now driven by eco1's runs mailbox and merge_rule, which check the specified behaviour.
-* The removed reset of `u_local_in.b_read_q` changes no port; the proof in `tests/formal/local_read` that showed it in release 1.0 fails since release 1.1's clock gates, as above (`runs/mutant_survivors.rst`).
+* The removed reset of `u_local_in.b_read_q` changes no port, which `tests/formal/local_read` proves again with release 1.1's clock gates, the top's reset synchronizer and scan_en low (run records Mutant survivors and Proofs under clock gates).
 * The counter wrap of eco2 (E2-12) is checked in the register file's unit bench, since the top-level bench may not reach inside the design to preload a counter. The read that meets a set (E2-3) assumes that a read crosses the APB interface in the same cycles as a write, which holds in the RTL and is not visible at the ports.
 * No seed miscorrected a header's idle bit, so that path of the bench is unexercised, and which frame half takes a local input word accepted in the 16 cycles before an early frame start is not checked.
 * The register file's unit bench runs in both simulators only through `make register-file-unit`, which is not a CI step, and the other unit benches were not run in the four-state simulator.
@@ -81,8 +81,9 @@ These are known and not closed; the design review and the records in `runs/` giv
 ```
 make ci          # what CI runs: model tests, sign-off of lock, design, bench, mutants and coverage, the revisions'
                  # patches and benches, the four-state run, the flow to placement with its checks, equivalence,
-                 # scan shift, early sign-off and the floorplan and scan targets, in lanes side by side on at most
-                 # 15 threads (runs/ci_time.rst)
+                 # scan shift, early sign-off, the floorplan and scan targets and the proofs, in lanes side by side
+                 # on at most 15 threads (runs/ci_time.rst)
+make formal      # the proofs of the redundant mutants in tests/formal, logs in build/formal
 make gds         # synthesis to the merged GDS of the base
 make handoff     # GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the routed base
 make REVISION=eco1 eco-source    # the patched sources of a revision (eco1, eco2 or eco3), then
