@@ -325,4 +325,11 @@ Area is the cell area including the SRAM macros.
      - +0.099 (eco1, fast)
      - not read
      - 0 (router)
+   * - `formal <formal.rst>`_ (formal-clean, 54a0e20)
+     - clean clone, make formal on two threads, the five proofs in tests/formal passed in 395 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
      - not read

@@ -33,6 +33,7 @@ STEPS = [
     ("flow", "scan capture through every clock gate", "scan-capture", ["place"]),
     ("flow", "early sign-off", "early", ["place"]),
     ("flow", "floorplan and scan targets", "targets", ["place"]),
+    ("flow", "proofs of the redundant mutants", "formal", []),
 ]
 
 
