@@ -240,6 +240,7 @@ class LibraryCell:
         self.tie_value = None
         self.buffer_input = None
         self.inverter_input = None
+        self.max_fanout = None
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == 'input']
@@ -265,8 +266,13 @@ def load_library(paths):
                     types[group.args[0]] = (int(group.attributes['bit_from']), int(group.attributes['bit_to']))
                 except (KeyError, ValueError, IndexError):
                     pass
+            try:
+                max_fanout = int(float(library.attributes['default_max_fanout']))
+            except (KeyError, ValueError):
+                max_fanout = None
             for group in library.children('cell'):
                 cell = build_cell(group, types)
+                cell.max_fanout = max_fanout
                 cells[cell.name] = cell
     return cells
 
@@ -1166,6 +1172,7 @@ class Patcher:
         self.memo = {}
         self.reused = {}
         self.pending_registers = []
+        self.inverted = {}
         self.used_names = set(self.base.cells) | self.base.nets()
         self.minimum = max(1, int(self.options.min_toggle * self.changed_simulation.width))
         self.forced = dict(self.options.force_match or [])
@@ -1235,9 +1242,20 @@ class Patcher:
         def rank(net):
             source = self.base_driver.get(net)
             register = source is not None and source[0] is not None and cells[source[0]].library.kind == 'register'
-            return (not register, net != changed_net, self.depth.get(net, 0), net)
+            return (self.full(net), not register, net != changed_net, self.depth.get(net, 0), net)
 
         return min(candidates, key=rank)
+
+    def full(self, net):
+        # A net whose driver is at its fanout limit has no room even for the buffer that the eco stage puts ahead
+        # of new loads.
+        base = self.context.base
+        driver, readers, port_readers = base.index()
+        source = driver.get(net)
+        if source is None or source[0] is None or source[0] not in base.cells:
+            return False
+        limit = base.cells[source[0]].library.max_fanout
+        return limit is not None and len(readers.get(net, ())) + len(port_readers.get(net, ())) >= limit
 
     def complement_match(self, changed_net, value):
         return self.best_match(changed_net, self.changed_simulation.mask ^ value)
@@ -1287,7 +1305,7 @@ class Patcher:
             if pin in self.base.cells[base_name].library.directions:
                 found = self.base_pin_net(base_name, pin)
                 if found is not None:
-                    return found
+                    return self.with_room(net, found)
             value = self.changed_simulation.values[net]
             match = self.best_match(net, value)
             if match is not None:
@@ -1302,7 +1320,23 @@ class Patcher:
             return None
         if self.changed_simulation.toggles(net) < self.minimum:
             return None
-        return self.best_match(net, self.changed_simulation.values[net])
+        match = self.best_match(net, self.changed_simulation.values[net])
+        return match if match is None else self.with_room(net, match)
+
+    def with_room(self, changed_net, base_net):
+        # a net at its fanout limit gives way to another with its value or, through a new inverter, its complement
+        if not self.full(base_net):
+            return base_net
+        value = self.changed_simulation.values[changed_net]
+        match = self.best_match(changed_net, value)
+        if match is not None and not self.full(match):
+            return match
+        other = self.complement_match(changed_net, value)
+        if other is not None and not self.full(other):
+            if changed_net not in self.inverted:
+                self.inverted[changed_net] = self.invert(changed_net, other)
+            return self.inverted[changed_net]
+        return base_net
 
     def invert(self, changed_net, base_net):
         inverter = self.smallest('inverter')

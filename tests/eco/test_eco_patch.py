@@ -163,3 +163,42 @@ def test_register_map_naming_a_missing_spare_fails(tmp_path):
     result, _ = run_patch(tmp_path, 'changed_port.v', '--register-map', str(spare_map))
     assert result.returncode == 1
     assert 'is not in' in result.stderr
+
+
+
+def loaded_base(folder, loads, copy_loads=0):
+    # r1 and its copy on scan_out with extra inverters on them; the first on r1 gives its complement
+    text = open(os.path.join(CASES, 'base.v')).read()
+    readers = [('r1', index) for index in range(loads)] + [('scan_out', loads + index) for index in range(copy_loads)]
+    cells = ''.join(f' sg13g2_inv_1 u_load{index} (.Y(load{index}), .A({net}));\n' for net, index in readers)
+    wires = ''.join(f' wire load{index};\n' for _, index in readers)
+    text = text.replace(' wire r1;\n', ' wire r1;\n' + wires).replace('endmodule', cells + 'endmodule')
+    path = folder / f'base_{loads}_{copy_loads}.v'
+    path.write_text(text)
+    return str(path)
+
+
+def new_reader(folder, base):
+    result, outputs = run_patch(folder, 'changed_port.v', base=base)
+    assert result.returncode == 0, result.stderr
+    patch = read_patch(outputs['tcl'])
+    return patch['cells']['eco_u_pick._4_'][1]['B_N'], patch['cells']
+
+
+def test_net_with_room_is_read_as_it_is(tmp_path):
+    net, cells = new_reader(tmp_path, loaded_base(tmp_path, 5))
+    assert net == 'r1'
+    assert len(cells) == 3
+
+
+def test_net_at_its_fanout_limit_gives_way_to_a_copy(tmp_path):
+    # r1 has 8 loads, the liberty's default_max_fanout, so the new nor2b reads the buffered copy of r1
+    net, cells = new_reader(tmp_path, loaded_base(tmp_path, 6))
+    assert net == 'scan_out'
+    assert len(cells) == 3
+
+
+def test_net_and_copy_at_the_limit_give_way_to_an_inverted_complement(tmp_path):
+    net, cells = new_reader(tmp_path, loaded_base(tmp_path, 6, copy_loads=7))
+    assert cells['eco_inv_r1'] == ('sg13g2_inv_1', {'A': 'load0', 'Y': net})
+    assert len(cells) == 4
