@@ -19,7 +19,15 @@ foreach macro $::env(MACROS) {
 }
 
 # clock gates are instantiated by the rtl alone, and scan flops come from the layout
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set barred {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# more barred cells from a file, one a line, such as those that the spare set lacks for a revision's patch
+if {[info exists ::env(SYNTH_BARRED_CELLS)]} {
+    set handle [open $::env(SYNTH_BARRED_CELLS)]
+    lappend barred {*}[split [string trim [read $handle]]]
+    close $handle
+}
+set_dont_use $barred
 
 # The late changes sit in merge_select and regs_bank. Kept as their own hierarchy, built in place, they keep the
 # nets at their ports, so that a gate-level patch can find the points that it replaces.
