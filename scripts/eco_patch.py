@@ -1347,12 +1347,17 @@ class Patcher:
         self.reused[changed_net] = (base_net, 'inverted')
         return output
 
+    def allowed(self, cell):
+        spares = self.context.spare_cells
+        return not cell.dont_use and (spares is None or cell.kind != 'logic' or cell.name in spares)
+
     def smallest(self, kind):
         choices = [cell for cell in self.library.values()
-                   if cell.kind == 'logic' and not cell.dont_use
+                   if cell.kind == 'logic' and self.allowed(cell)
                    and (cell.inverter_input if kind == 'inverter' else cell.buffer_input)]
         if not choices:
-            raise PatchError(f'no {kind} in the liberty files')
+            raise PatchError(f'no {kind} in the liberty files' if self.context.spare_cells is None
+                             else f'no {kind} among the cells of the spare set')
         return min(choices, key=lambda cell: (cell.area, cell.name)).name
 
     def new_register(self, cell):
@@ -1864,6 +1869,7 @@ def run(options):
     context = Context()
     context.options = options
     context.library = library = load_library(options.liberty)
+    context.spare_cells = read_spare_cells(options.spare_plan, library) if options.spare_plan else None
     context.base = base = read_netlist(options.base, library, options.top)
     context.renamed = rename_registers(base, options.register_map) if options.register_map else {}
     context.reference = reference = read_netlist(options.reference, library, options.top)
@@ -1917,6 +1923,31 @@ def run(options):
     timings.append(('patch and verification', time.time() - started))
     report['timings'] = timings
     return patch, verification, report, context
+
+
+def read_spare_cells(path, library):
+    cells = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] != 'cell':
+                continue
+            if len(words) != 5:
+                raise PatchError(f'{path}:{number}: unreadable cell line {line.strip()!r}')
+            if words[3] not in library:
+                raise PatchError(f'{path}:{number}: {words[3]} is in no liberty file')
+            cells.add(words[3])
+    if not cells:
+        raise PatchError(f'{path}: no cell lines')
+    return cells
+
+
+def outside_spares(patch, spares):
+    # a register takes a spare flop whatever its cell, so only the gates must be of the set's cells
+    if spares is None:
+        return None
+    return Counter(cell.master for cell in patch.cells.values()
+                   if cell.library.kind == 'logic' and cell.master not in spares)
 
 
 def rename_registers(netlist, path):
@@ -2132,12 +2163,16 @@ def write_report(path, options, patch, verification, report, context):
     for key in verification['unseen']:
         lines.append(f'  {", ".join(ports[key].labels)} changed, but the base lacks this port and no sink of the '
                      f'base showed the change')
+    if report['outside_spares'] is not None:
+        lines.append('new gates of cells that the spare set lacks: ' + (', '.join(
+            f'{master} {count}' for master, count in sorted(report['outside_spares'].items())) or 'none'))
     lines.append(f'sinks differing after the patch: {len(verification["differing"])}')
     for key in verification['differing'][:20]:
         lines.append(f'  {describe_sink(key, ports)}')
     for key in verification['missing'][:20]:
         lines.append(f'  missing in the patched base: {describe_sink(key, ports)}')
-    lines.append(f'result: {"PASS" if passed(verification) else "FAIL"}')
+    good = passed(verification) and not report['outside_spares']
+    lines.append(f'result: {"PASS" if good else "FAIL"}')
     lines.append('')
     for step, seconds in report['timings']:
         lines.append(f'{step} done after {seconds:.1f} s')
@@ -2173,6 +2208,7 @@ def main(arguments=None):
                         'of the standard cells and both SRAMs)')
     parser.add_argument('--prefix', default='eco', help='prefix of new cell and net names')
     parser.add_argument('--register-map', help="the starting layout's table of used spares, when it is a revision")
+    parser.add_argument('--spare-plan', help='plan of the spare cells: each new gate must be of a cell that it lists')
     parser.add_argument('--tcl', help='patch as Tcl lists for the layout script')
     parser.add_argument('--report', help='text report')
     parser.add_argument('--verilog', help='patched base as flat Verilog')
@@ -2203,6 +2239,7 @@ def main(arguments=None):
     report['removed_masters'] = [base.cells[name].master for name in patch.removed]
     report['reconnected_masters'] = [base.cells[cell].master if cell in base.cells else 'output port'
                                      for cell, _, _ in patch.reconnects]
+    report['outside_spares'] = outside_spares(patch, context.spare_cells)
     if options.report:
         write_report(options.report, options, patch, verification, report, context)
     if context.renamed:
@@ -2226,6 +2263,15 @@ def main(arguments=None):
                 os.remove(path)
         print(f'eco_patch: FAIL: {len(problems)} sinks of the patched base differ from the changed netlist '
               f'({detail}); no patch written', file=sys.stderr)
+        return 1
+    if report['outside_spares']:
+        for path in (options.tcl, options.verilog):
+            if path and os.path.exists(path):
+                os.remove(path)
+        outside = report['outside_spares']
+        print(f'eco_patch: FAIL: {sum(outside.values())} new gates are of cells that the spare set lacks ('
+              + ', '.join(f'{master} {count}' for master, count in sorted(outside.items()))
+              + '); no patch written', file=sys.stderr)
         return 1
     if options.tcl:
         write_tcl(options.tcl, patch)

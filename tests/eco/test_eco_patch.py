@@ -202,3 +202,52 @@ def test_net_and_copy_at_the_limit_give_way_to_an_inverted_complement(tmp_path):
     net, cells = new_reader(tmp_path, loaded_base(tmp_path, 6, copy_loads=7))
     assert cells['eco_inv_r1'] == ('sg13g2_inv_1', {'A': 'load0', 'Y': net})
     assert len(cells) == 4
+
+
+def spare_plan(folder, cells):
+    path = folder / 'spare_plan.tsv'
+    path.write_text('# cells of each kind of cluster: kind, row within the cluster, cell, count\n'
+                    + ''.join(f'cell\tgeneral\t1\t{cell}\t1\n' for cell in cells))
+    return str(path)
+
+
+def test_patch_of_spare_cells_passes_the_plan(tmp_path):
+    plan = spare_plan(tmp_path, ['sg13g2_and2_1', 'sg13g2_nor2b_1', 'sg13g2_or2_1', 'sg13g2_inv_1'])
+    result, outputs = run_patch(tmp_path, 'changed_port.v', '--spare-plan', plan)
+    assert result.returncode == 0, result.stderr
+    assert len(read_patch(outputs['tcl'])['cells']) == 3
+    assert 'new gates of cells that the spare set lacks: none' in open(outputs['report']).read()
+
+
+def test_gate_that_the_plan_lacks_fails(tmp_path):
+    # the plan of the spare set holds no or2, which the changed rule needs
+    plan = spare_plan(tmp_path, ['sg13g2_and2_1', 'sg13g2_nor2b_1', 'sg13g2_inv_1'])
+    result, outputs = run_patch(tmp_path, 'changed_port.v', '--spare-plan', plan)
+    assert result.returncode == 1
+    assert '1 new gates are of cells that the spare set lacks (sg13g2_or2_1 1)' in result.stderr
+    assert not os.path.exists(outputs['tcl'])
+    assert not os.path.exists(outputs['verilog'])
+    report = open(outputs['report']).read()
+    assert 'new gates of cells that the spare set lacks: sg13g2_or2_1 1' in report
+    assert 'result: FAIL' in report
+
+
+def test_new_register_is_not_held_to_the_plan(tmp_path):
+    plan = spare_plan(tmp_path, ['sg13g2_and2_1', 'sg13g2_or2_1', 'sg13g2_inv_1'])
+    result, outputs = run_patch(tmp_path, 'changed_register.v', '--spare-plan', plan)
+    assert result.returncode == 0, result.stderr
+    assert read_patch(outputs['tcl'])['registers'] == ['seen$_DFF_PN0_']
+
+
+def test_inverter_of_the_patch_comes_from_the_plan(tmp_path):
+    plan = spare_plan(tmp_path, ['sg13g2_and2_1', 'sg13g2_nor2b_1', 'sg13g2_or2_1'])
+    result, _ = run_patch(tmp_path, 'changed_port.v', '--spare-plan', plan, base=loaded_base(tmp_path, 6, copy_loads=7))
+    assert result.returncode == 1
+    assert 'no inverter among the cells of the spare set' in result.stderr
+
+
+def test_plan_naming_an_unknown_cell_fails(tmp_path):
+    plan = spare_plan(tmp_path, ['sg13g2_and2_1', 'sg13g2_nor2b_1', 'sg13g2_or2_1', 'sg13g2_or2_9'])
+    result, _ = run_patch(tmp_path, 'changed_port.v', '--spare-plan', plan)
+    assert result.returncode == 1
+    assert 'sg13g2_or2_9 is in no liberty file' in result.stderr
