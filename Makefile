@@ -51,13 +51,14 @@ TARGET_CHECK ?= flow/check_targets.py
 all: $(BUILD)/place/checked $(BUILD)/equiv/passed
 
 # synthesis
+SYNTH_ENV = DESIGN=$(DESIGN) THREADS=$(THREADS) MACROS="$(MACROS)" SDC=constraints/func.sdc RTL_FILES="$(RTL_FILES)"
+
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) --setting "$(SYNTH_RUN) $(MACROS)"
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
-	DESIGN=$(DESIGN) SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) MACROS="$(MACROS)" SDC=constraints/func.sdc \
-	RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -40 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTH_ENV) SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -40 $(BUILD)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 synth: $(BUILD)/synth/$(DESIGN).v

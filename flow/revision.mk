@@ -38,17 +38,39 @@ $(BUILD)/patch/inputs.sha: start-layout
 .PHONY: start-layout
 endif
 
+# A revision named here takes its gate-level patch from a second synthesis of its sources, in which the gates that
+# the spare set lacks are barred, so that each new gate takes one spare of its own cell. Its own synthesis stays as
+# it is, since sign-off and the equivalence check compare the final netlist with that one.
+SPARE_SYNTHESIS := eco3
+SPARE_SYNTH := $(if $(filter $(REVISION),$(SPARE_SYNTHESIS)),$(BUILD)/spare_synth)
+PATCH_SYNTH := $(or $(SPARE_SYNTH),$(BUILD)/synth)
+
+$(BUILD)/spare_synth/barred_cells.txt: $(SPARE_PLAN) $(SLOW_LIBS) scripts/spare_cells.py $(ECO_PATCH_SCRIPT)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_cells.py --plan $(SPARE_PLAN) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) > $@.partial \
+	  || (rm -f $@.partial; exit 1)
+	mv $@.partial $@
+
+$(BUILD)/spare_synth/inputs.sha: $(BUILD)/spare_synth/barred_cells.txt FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $< --setting "$(SYNTH_RUN) $(MACROS)"
+
+$(BUILD)/spare_synth/$(DESIGN).v: $(BUILD)/spare_synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_BARRED_CELLS=$(@D)/barred_cells.txt $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $(@D)/synth.log
+
 # gate-level patch: the starting layout's final netlist against the revision's synthesis, with the starting
 # layout's own synthesis for the points that the revision replaces
-$(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(START_BUILD)/handoff/MANIFEST.txt FORCE
-	@$(STAMP) $@ $(BUILD)/synth/$(DESIGN)_hier.v $(START_BUILD)/synth/$(DESIGN)_hier.v $(START_BUILD)/handoff/$(DESIGN).v \
-	  $(START_SPARES) $(ECO_PATCH_SCRIPT) --setting "$(REVISION) $(SLOW_LIBS)"
+$(BUILD)/patch/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(PATCH_SYNTH)/$(DESIGN).v $(START_BUILD)/handoff/MANIFEST.txt FORCE
+	@$(STAMP) $@ $(PATCH_SYNTH)/$(DESIGN)_hier.v $(START_BUILD)/synth/$(DESIGN)_hier.v $(START_BUILD)/handoff/$(DESIGN).v \
+	  $(START_SPARES) $(ECO_PATCH_SCRIPT) $(if $(SPARE_SYNTH),$(SPARE_PLAN)) --setting "$(REVISION) $(SLOW_LIBS)"
 
 $(BUILD)/patch/patch.tcl: $(BUILD)/patch/inputs.sha
 	mkdir -p $(BUILD)/patch
 	$(PYTHON) $(ECO_PATCH_SCRIPT) --base $(START_BUILD)/handoff/$(DESIGN).v --reference $(START_BUILD)/synth/$(DESIGN)_hier.v \
-	  $(if $(START_SPARES),--register-map $(START_SPARES)) \
-	  --changed $(BUILD)/synth/$(DESIGN)_hier.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --prefix $(REVISION) \
+	  $(if $(START_SPARES),--register-map $(START_SPARES)) $(if $(SPARE_SYNTH),--spare-plan $(SPARE_PLAN)) \
+	  --changed $(PATCH_SYNTH)/$(DESIGN)_hier.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --prefix $(REVISION) \
 	  --tcl $@ --report $(BUILD)/patch/report.txt --verilog $(BUILD)/patch/patched.v \
 	  > $(BUILD)/patch/patch.log 2>&1 || (tail -30 $(BUILD)/patch/patch.log; exit 1)
 
