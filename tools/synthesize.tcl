@@ -43,6 +43,11 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# a factor on the estimated wires, for a revision's patch whose gates stand on spares far apart
+if {[info exists ::env(SYNTH_WIRE_FACTOR)]} {
+    set_layout_estimate -figures [list wires $::env(SYNTH_WIRE_FACTOR)]
+}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.rpt
