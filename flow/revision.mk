@@ -45,6 +45,11 @@ SPARE_SYNTHESIS := eco3
 SPARE_SYNTH := $(if $(filter $(REVISION),$(SPARE_SYNTHESIS)),$(BUILD)/spare_synth)
 PATCH_SYNTH := $(or $(SPARE_SYNTH),$(BUILD)/synth)
 
+# The patch's gates stand on spares of clusters up to a lattice pitch apart, so its synthesis takes wires three
+# times as long as those of placed logic. Of the settings tried on eco3 this gave the best merge path, on the
+# sources of release 1.3 and of 8729353 alike.
+SPARE_WIRE_FACTOR := 3
+
 $(BUILD)/spare_synth/barred_cells.txt: $(SPARE_PLAN) $(SLOW_LIBS) scripts/spare_cells.py $(ECO_PATCH_SCRIPT)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_cells.py --plan $(SPARE_PLAN) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) > $@.partial \
@@ -52,12 +57,12 @@ $(BUILD)/spare_synth/barred_cells.txt: $(SPARE_PLAN) $(SLOW_LIBS) scripts/spare_
 	mv $@.partial $@
 
 $(BUILD)/spare_synth/inputs.sha: $(BUILD)/spare_synth/barred_cells.txt FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $< --setting "$(SYNTH_RUN) $(MACROS)"
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $< --setting "$(SYNTH_RUN) $(MACROS) $(SPARE_WIRE_FACTOR)"
 
 $(BUILD)/spare_synth/$(DESIGN).v: $(BUILD)/spare_synth/inputs.sha
 	rm -rf $(@D)/stages
-	$(SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_BARRED_CELLS=$(@D)/barred_cells.txt $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
-	  || (tail -40 $(@D)/synth.log; exit 1)
+	$(SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_BARRED_CELLS=$(@D)/barred_cells.txt SYNTH_WIRE_FACTOR=$(SPARE_WIRE_FACTOR) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
 
 # gate-level patch: the starting layout's final netlist against the revision's synthesis, with the starting
