@@ -45,10 +45,11 @@ SPARE_SYNTHESIS := eco3
 SPARE_SYNTH := $(if $(filter $(REVISION),$(SPARE_SYNTHESIS)),$(BUILD)/spare_synth)
 PATCH_SYNTH := $(or $(SPARE_SYNTH),$(BUILD)/synth)
 
-# The patch's gates stand on spares of clusters up to a lattice pitch apart, so its synthesis takes wires three
-# times as long as those of placed logic. Of the settings tried on eco3 this gave the best merge path, on the
-# sources of release 1.3 and of 8729353 alike.
-SPARE_WIRE_FACTOR := 3
+# The patch's gates stand on spares of clusters up to a lattice pitch apart, so eco3's patch synthesis takes wires
+# three times as long as those of placed logic. Of the settings tried this gave eco3 the best merge path, on the
+# sources of release 1.3 and of 8729353 alike, but it nearly doubles a patch like eco2's, so it is set by revision.
+SPARE_WIRE_FACTOR_eco3 := 3
+SPARE_WIRE_FACTOR := $(SPARE_WIRE_FACTOR_$(REVISION))
 
 $(BUILD)/spare_synth/barred_cells.txt: $(SPARE_PLAN) $(SLOW_LIBS) scripts/spare_cells.py $(ECO_PATCH_SCRIPT)
 	mkdir -p $(@D)
@@ -61,8 +62,9 @@ $(BUILD)/spare_synth/inputs.sha: $(BUILD)/spare_synth/barred_cells.txt FORCE
 
 $(BUILD)/spare_synth/$(DESIGN).v: $(BUILD)/spare_synth/inputs.sha
 	rm -rf $(@D)/stages
-	$(SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_BARRED_CELLS=$(@D)/barred_cells.txt SYNTH_WIRE_FACTOR=$(SPARE_WIRE_FACTOR) \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -40 $(@D)/synth.log; exit 1)
+	$(SYNTH_ENV) SYNTH_DIR=$(@D) SYNTH_BARRED_CELLS=$(@D)/barred_cells.txt \
+	  $(if $(SPARE_WIRE_FACTOR),SYNTH_WIRE_FACTOR=$(SPARE_WIRE_FACTOR)) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $(@D)/synth.log
 
 # gate-level patch: the starting layout's final netlist against the revision's synthesis, with the starting
