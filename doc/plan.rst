@@ -389,7 +389,8 @@ The block has no metal fill, only filler cells, which are base layers and stay a
 A later stepping is made the same way on an earlier revision's final layout.
 eco3 starts from eco2's: the patch is taken against eco2's final netlist, in which eco2's new registers carry their spares' names, so eco2's table of used spares gives them their register names back for the comparison.
 The pool then holds only spares that eco2 left free, and the stage stops on any spare that eco2's table names.
-eco3 takes 31 spares (inv_1 12, o21ai_1 5, nand2_1 5, nor2_1 4, a22oi_1 2, a21oi_1 2, nand3_1 1), 8 more than eco1 on the base, because its synthesis maps the merge rule into cells that the set builds from two spares each.
+eco3's patch comes from a second synthesis of its sources in which the gates that the set lacks are barred, so each of its gates takes one spare of its own cell.
+On the sources of release 1.3 it takes 31 spares (inv_1 10, nor2_1 7, nand2_1 4, o21ai_1 3, a22oi_1 3, a21oi_1 3, nand3_1 1), as many as eco3's own synthesis took with its gates built from two spares each.
 After eco3 the region of the revisions still holds a third change like eco2 (``make REVISION=eco3 spares-left``, ``runs/eco3.rst``).
 
 Power grid

@@ -279,6 +279,22 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not read
+   * - `eco3_spare_synthesis <eco3_spare_synthesis.rst>`_ (spare-synth-1.3, 9219c69 with the change)
+     - eco3's patch from the spare set's gates on the sources of release 1.3, to the finish stage and sign-off's slack check
+     - +0.124 (sign-off), +0.046 (finish stage, slow)
+     - 0.000
+     - +0.099 (finish stage, fast)
+     - not read
+     - not run
+     - not measured; no cell added, moved or removed against eco2, 31 spares used
+   * - `eco3_spare_synthesis <eco3_spare_synthesis.rst>`_ (spare-synth-head, 8729353 with the change)
+     - the base, eco2 and eco3 to the finish stage, eco3's patch from the spare set's gates, equivalence passed
+     - -1.706 (finish stage, slow)
+     - -45.535
+     - +0.096 (finish stage, fast)
+     - not read
+     - not run
+     - not measured; 30 spares used
    * - `extraction_ring_inputs <extraction_ring_inputs.rst>`_
      - the base of release 1.2 timed with the flow's and sign-off's parasitics and both read orders
      - not read

@@ -42,6 +42,8 @@ Without the map the script stops at once: ``the base netlist and its reference d
 
 eco3's synthesis maps the merge rule into other cells than eco1's did (or2, a21o, nor2b and four nand2b), which the spare set builds from two cells each, so the worst path from ``u_deskew.status_slot_3[2]`` to ``u_deskew.merged_word[0]`` passes ten spare gates instead of six and is 0.37 ns slower.
 It still meets the clock with +0.118 ns at sign-off, without repair.
+The patch now comes from a second synthesis that may use only the spare set's gates.
+Its figures are in the record eco3's patch from the spare set's cells, which also shows that the merge path's margin follows where the eco stage puts the gates more than how many there are.
 
 eco stage
 ---------
