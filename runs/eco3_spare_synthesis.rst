@@ -34,7 +34,7 @@ The merge path is the worst path of clk_line that passes spare gates, read from 
      - 23 new, 2 dead, 3 pins reconnected
      - 31 new, 2 dead, 3 pins reconnected
    * - new cells the spare set lacks
-     - 8: nand2b_1 4, nor2b_1 2, or2_1, a21o_1
+     - 8: nand2b_1 4, nor2b_1 2, or2_1 1, a21o_1 1
      - none
    * - spares taken
      - 31: inv_1 12, o21ai_1 5, nand2_1 5, nor2_1 4, a22oi_1 2, a21oi_1 2, nand3_1 1
@@ -53,13 +53,22 @@ The merge path is the worst path of clk_line that passes spare gates, read from 
      - passed
 
 The spare synthesis removes every two-spare build, but the merge path keeps ten spare gates and gains only 0.006 ns at sign-off.
-Its spares lie in clusters 09_09 (13), 10_09 (11), 09_10 (4) and 10_10 (3), and the worst path now reads::
+Its spares lie in clusters 09_09 (13), 10_09 (11), 09_10 (4) and 10_10 (3), and sign-off's worst path (slow corner, func) reads, from the base's nand4 ahead of the patch::
 
-   0.41   5.33 ^ spare_09_09_inv_1_2/Y (sg13g2_inv_1)
-   0.35   5.68 v spare_10_09_nor2_1_1/Y (sg13g2_nor2_1)
-   ...
-   0.22   7.64 v spare_10_10_inv_1_3/Y (sg13g2_inv_1)
-          0.1244   slack (MET)
+   Fanout       Cap      Slew     Delay      Time   Description
+        2   51.5086    0.9483    0.8912    4.7569 v _64012_/Y (sg13g2_nand4_1)
+        2   33.3326    0.4102    0.5724    5.3293 ^ spare_09_09_inv_1_2/Y (sg13g2_inv_1)
+        2   27.5067    0.2249    0.3467    5.6760 v spare_10_09_nor2_1_1/Y (sg13g2_nor2_1)
+        1    3.2777    0.0713    0.1011    5.7771 ^ spare_10_09_inv_1_3/Y (sg13g2_inv_1)
+        1   22.4479    0.2256    0.2305    6.0076 v spare_10_09_nand2_1_1/Y (sg13g2_nand2_1)
+        1    4.6570    0.1400    0.2242    6.2318 ^ spare_09_09_o21ai_1_2/Y (sg13g2_o21ai_1)
+        2   24.2635    0.3243    0.2861    6.5178 v spare_09_09_nand2_1_0/Y (sg13g2_nand2_1)
+        1   21.4477    0.2176    0.2843    6.8021 ^ spare_09_09_nand2_1_1/Y (sg13g2_nand2_1)
+        1   26.3722    0.3071    0.3596    7.1617 v spare_09_10_a21oi_1_0/Y (sg13g2_a21oi_1)
+        1    6.5633    0.1798    0.2608    7.4225 ^ spare_10_10_a22oi_1_0/Y (sg13g2_a22oi_1)
+        3   24.7505    0.1554    0.2221    7.6446 v spare_10_10_inv_1_3/Y (sg13g2_inv_1)
+        1   18.2590    0.3119    0.3175    7.9621 ^ _57927_/Y (sg13g2_a22oi_1)
+                                           0.1244   slack (MET)
 
 Settings tried
 --------------
@@ -92,18 +101,21 @@ The spare synthesis was run on the same sources at four settings, each followed 
      - +0.046 ns (sign-off +0.124 ns)
 
 The number of spare gates does not order these margins.
-With the flow's own setting the path has eight spare gates but runs from cluster 09_09 to 10_09 and back, and its spare gates take up to 0.69 ns each, against at most 0.35 ns after the first in release 1.3.
+With the flow's own setting the path has eight spare gates but runs from cluster 09_09 to 10_09 and back, and at the finish stage its spare gates take up to 0.69 ns each, against at most 0.35 ns after the first in release 1.3.
 With effort high the base's nand4 ahead of the patch and the first spare behind it take 1.15 and 1.03 ns.
 The margin is therefore set mostly by where the eco stage's nearest-spare assignment puts the path's gates, which no synthesis setting controls.
-The wire factor suits the merge rule only: eco2's register-read patch grows under it from 80 to 135 cells, so it is set for eco3 alone.
+The wire factor does not suit every patch.
+Under it eco2's register-read patch grows from 80 to 135 cells, so it is set for eco3 alone.
 
 Sources of 8729353
 ------------------
 
 Run spare-synth-head built the same steps at commit 8729353 with this change (``make THREADS=4`` of the base and its hand-off, eco-source of eco2 and eco3, then eco2's and eco3's ``revision-layout``).
-At that commit the clock gates take scan_en, and the merge logic's layout differs from release 1.3: the merge paths of eco1 and eco3 miss setup at the finish stage, eco1's by 1.995 ns with its own patch.
+At that commit the clock gates take scan_en, and the merge logic's layout differs from release 1.3.
+The merge paths of eco1 and eco3 miss setup at the finish stage, eco1's by 1.995 ns with its own patch.
 eco2's eco stage first stopped with ``eco: net u_deskew.status_a_valid has 9 loads, and its base loads alone pass the limit behind a buffer``, because its patch read that register, which already drives 8 loads.
-The patch script now reads a net at its driver's fanout limit (the Liberty's default_max_fanout, 8) from a copy with room or through an inverter on its complement, so eco2's patch reads the flag through one inverter on _32001_ and builds (+0.101 ns at the finish stage); eco1's patch is unchanged.
+The patch script now reads a net at its driver's fanout limit (the Liberty's default_max_fanout, 8) from a copy with room or through an inverter on its complement, so eco2's patch reads the flag through one inverter on _32001_ and builds (+0.101 ns at the finish stage).
+eco1's patch is unchanged by that rule.
 
 .. list-table:: eco3 on eco2's layout at 8729353
    :header-rows: 1
