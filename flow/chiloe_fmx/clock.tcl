@@ -62,6 +62,9 @@ estimate_parasitics -placement
 # sram clock order
 # Routing moves the arrivals by a few tens of picoseconds, so each SRAM is clocked 50 ps ahead of its read registers.
 raise_late_macro_clocks $macro_clocks $tree_fanout 0.05
+# SRAM clock pins driven from under 500 um met their slew limit in the base's runs, and one from 626 um did not.
+buffer_far_macro_clocks $macro_clocks 500 sg13g2_buf_8
+estimate_parasitics -placement
 report_clock_latency > $report_dir/latency_tree.rpt
 report_clock_skew > $report_dir/skew_tree.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 > $report_dir/setup_tree.rpt

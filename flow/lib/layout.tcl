@@ -224,6 +224,44 @@ proc attach_macro_clocks {detached fanout} {
     }
 }
 
+# An SRAM clock pin whose net is driven from farther than the reach takes a clock buffer of its own beside it, as
+# the nets near it can be full: one such pin hung from a net driven 720 um away had 0.78 ns of clock slew against
+# its limit of 0.60 ns.
+proc buffer_far_macro_clocks {detached reach_um buffer_cell} {
+    set index 0
+    foreach iterm $detached {
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance ""
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver_box [[$candidate getInst] getBBox]
+                set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+            }
+        }
+        if {$distance eq "" || $distance <= $reach_um * 1000} {
+            continue
+        }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        insert_buffer -load_pins [get_pins $name] -buffer_cell $buffer_cell \
+            -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
+        # at the pin, from where legalization moves it to the nearest free site
+        set buffer NULL
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set buffer [$candidate getInst]
+            }
+        }
+        $buffer setLocation $pin_x $pin_y
+        puts "clock: $name was [format %.0f [expr {$distance / 1000.0}]] um from its driver and takes [$buffer getName]"
+        incr index
+    }
+}
+
 # arrival of the rising clk_line edge at a pin, midway between early and late
 proc clock_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
