@@ -223,6 +223,7 @@ In scan shift both clocks run at 40 ns.
 clk_line is one balanced tree.
 The PHY port registers of both rings (64 per ring) must agree within 0.6 ns, with at most 3.0 ns of insertion delay at every corner, and the macro clock pins must not arrive later than the registers that capture their data.
 Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1, with scan_en on the test enable, for every register group that holds its value in most cycles (see Power).
+The SRAM clock pins join the tree after it is built, on the net with room nearest a level above their read registers' leaves; a pin whose net is driven from more than 500 um away takes a clock buffer of its own beside it, since a pin 626 um from its driver had 0.78 ns of clock slew against the macro's limit of 0.60 ns.
 
 Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
 The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
@@ -445,7 +446,12 @@ It finds a moved point from the rows, macros and blockages of the DEF in the sam
 It runs on the placed and the final DEF before sign-off, and CI runs it on the committed table runs/reports/spares_placed.tsv, which ``make spare-table`` writes from the placed DEF of a base build.
 
 A revision is made on the routed base by the eco stage.
-Each gate of its gate-level patch goes to the free spare of its cell, or of the cells that build it, nearest the mean place of the cells it connects to, and a second pass moves each to a nearer free spare once all are placed.
+The base pins that the patch moves to new nets move first.
+The patch's gates that share a net form a group, which is placed around the mean place of the base cells and ports that it connects to, readers included.
+Its gates take the free spares of their cells, or of the cells that build them, cluster by cluster from the cluster nearest that place, in order from the group's inputs to its outputs, so that a path through the group leaves a cluster once.
+A last pass moves or swaps each gate where the wire from each driver to its loads is shorter.
+A changed net that reaches a load more than 100 um from its driver moves its far loads behind a free spare buf_4 within 40 um of the driver (all loads of a spare's net, the new loads of a base cell's net), since a drive-1 gate takes about 1 ns for 200 um of wire.
+A base net whose loads already fill the fanout limit of 8 moves its new loads, and if needed its nearest base loads, behind a spare buffer.
 A spare is free while its inputs all lie on tie nets and its outputs are open, which holds for the clock gates and tie-high cells too, so a tie-high cell of a patch takes the nearest spare one.
 The spare leaves its tie nets and takes the patch's nets.
 A gate that the patch removes stays in place with its output open and its inputs moved to the nearest tie net with room.
