@@ -223,7 +223,7 @@ In scan shift both clocks run at 40 ns.
 clk_line is one balanced tree.
 The PHY port registers of both rings (64 per ring) must agree within 0.6 ns, with at most 3.0 ns of insertion delay at every corner, and the macro clock pins must not arrive later than the registers that capture their data.
 Clock gates are instantiated through the clock_gate wrapper around sg13g2_slgcp_1, with scan_en on the test enable, for every register group that holds its value in most cycles (see Power).
-The SRAM clock pins join the tree after it is built, on the net with room nearest a level above their read registers' leaves; a pin whose net is driven from more than 500 um away takes a clock buffer of its own beside it, since a pin 626 um from its driver had 0.78 ns of clock slew against the macro's limit of 0.60 ns.
+The SRAM clock pins join the tree after it is built, on the nearest net with room one level or more above the leaves of their read registers; a pin whose net is driven from more than 500 um away takes a clock buffer of its own beside it, since a pin 626 um from its driver had 0.78 ns of clock slew against the macro's limit of 0.60 ns.
 
 Crossings between pclk and clk_line use two-stage synchronizers (sync_bit) for the request, the acknowledge, the line-ready indication, the interrupt level and each reset indication.
 The address, data and read data are held stable while the synchronized control signal that qualifies them is in flight, and are bounded in the constraints by one clk_line period with no hold check.
