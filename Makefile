@@ -289,10 +289,10 @@ frozen-pins: $(RELEASE_FLOORPLAN)
 
 .PHONY: seed-regression supply-check pin-check frozen-pins register-file-unit
 
-# every bench run of the base and of each revision on the rtl of release 1.2 and on this rtl, every output port
+# every bench run of the base and of each revision on the rtl of REFERENCE_COMMIT (release 1.3) and on this rtl, every output port
 # compared at every clock edge. Both sides run this bench, and a revision's rtl patch is applied to each side's base.
-REFERENCE_COMMIT ?= 6aecc9d
-REFERENCE_REVISIONS ?= eco1 eco2
+REFERENCE_COMMIT ?= f2f2b2f
+REFERENCE_REVISIONS ?= eco1 eco2 eco3
 EQUAL_DIR := build/equal_outputs
 EQUAL_REFERENCE := $(EQUAL_DIR)/reference
 EQUAL_JOBS ?= 8
@@ -304,7 +304,8 @@ equal-outputs:
 	git archive $(REFERENCE_COMMIT) rtl tb model tests/model tests/cases design.json eco scripts/model_vectors.py | tar -x -C $(EQUAL_REFERENCE)
 	for revision in $(REFERENCE_REVISIONS); do \
 	  mkdir -p build/$$revision && $(MAKE) --no-print-directory REVISION=$$revision eco-source || exit 1; \
-	  (cd $(EQUAL_REFERENCE) && $(PYTHON) $(CURDIR)/scripts/eco_source.py --patch eco/$$revision/$$revision.patch --out $$revision/src) \
+	  args=$$($(MAKE) --no-print-directory -s REVISION=$$revision eco-source-args) && \
+	  (cd $(EQUAL_REFERENCE) && $(PYTHON) $(CURDIR)/scripts/eco_source.py $$args --out $$revision/src) \
 	    > $(EQUAL_DIR)/$$revision.source.log 2>&1 || { cat $(EQUAL_DIR)/$$revision.source.log; exit 1; }; \
 	done
 	status=0; \

@@ -15,10 +15,16 @@ START_SPARES := $(if $(START_$(REVISION)),$(START_BUILD)/route/spares_map.tsv)
 ECO_PATCH_SCRIPT := scripts/eco_patch.py
 
 # sources; a separate make call, since the copy's design.json names the files of every later rule
+ECO_SOURCE_ARGS := $(foreach file,$(REVISION_PATCHES),--patch $(file)) $(foreach file,$(COMPOSE_PATCHES),--compose $(file))
 eco-source:
-	$(PYTHON) scripts/eco_source.py $(foreach file,$(REVISION_PATCHES),--patch $(file)) \
-	  $(foreach file,$(COMPOSE_PATCHES),--compose $(file)) --out $(BUILD)/src > $(BUILD).source.log 2>&1 \
+	$(PYTHON) scripts/eco_source.py $(ECO_SOURCE_ARGS) --out $(BUILD)/src > $(BUILD).source.log 2>&1 \
 	  || (cat $(BUILD).source.log; exit 1)
+
+# the patch arguments of eco-source, for a copy made elsewhere
+eco-source-args:
+	@echo $(ECO_SOURCE_ARGS)
+
+.PHONY: eco-source-args
 
 # A later stepping's start must be the final layout of its start's current sources. Its build is brought up to
 # date here; its copied sources are only compared, since a sign-off of the start may be reading them.
