@@ -349,3 +349,11 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not read
+   * - `eco_new_base <eco_new_base.rst>`_ (eco-new-base, work tree from 9e27f26 to b376473)
+     - the revisions' layouts on the new base, eco stage step by step; flow timing at the finish stage, no sign-off
+     - -1.797 to +0.048 (eco1), +0.091 (eco2), -2.125 (eco3), slow
+     - -0.041 (eco1 at ea27a0b), -40.460 (eco3)
+     - +0.087 to +0.093 (fast)
+     - not read
+     - 0 (router)
+     - not read
