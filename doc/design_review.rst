@@ -520,6 +520,8 @@ It found CG-1 to CG-7.
      - The item gives what the capture check leaves open, that the closed state of the 85 self-holding gates cannot be seen in a capture, so an enable of theirs stuck at one escapes scan patterns.
      - none (document)
 
+The fixes of CG-1 to CG-6 are in commit b376473, as each row proposes, and CG-7's in the README of commit bf05527; make targets, make scan-capture, make register-file-unit and make scan-enable-timing pass on the base after them.
+
 The reading found nothing in these cases, on the base built at 9e27f26.
 At the last shift edge and at the capture edge scan_en meets the 141 test enables with +25.182 ns of setup (slow) and +0.518 ns of hold (fast, u_equalizer.u_bank_2.u_read_gate), and the 7,926 scan enables with +25.142 ns and +0.289 ns (make scan-enable-timing).
 Its latest edge reaches a gate 15.22 ns after the clock edge, while the gate's clock stays high until at least 20.1 ns, so the gate's latch is closed when the edge arrives and takes it only while GCLK is low. No edge falls into a latch's setup and hold window, and no gated pulse is clipped or added.
