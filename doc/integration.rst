@@ -139,6 +139,19 @@ For the chip the changes are these:
 * eco3's views are new: GDS, netlists, SPEF, timing models, SDC, and a spare table that lists eco2's spares and then eco3's. Its scan chain table is eco2's, since eco3 adds no register.
 * Every revision's masks are counted from the GDS now. The router's Metal1 changes lie inside Metal1 that the cells draw, so each revision makes eight masks new, not nine.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes the base before its masks are made, and the three revisions are made again on it with the same patches.
+The outline, the pins, their layers, positions and order are release 1.0's (``make pin-check``), and every output port equals release 1.3's at every clock edge of every bench run of the base and the three revisions (``make equal-outputs`` against f2f2b2f, 46 runs).
+For the chip the changes are these:
+
+* Scan: the clock gates take scan_en on their test enable. Shift is unchanged; in a capture cycle a register behind a gate whose enable is low keeps its shifted value, so patterns must come from the final netlist with the gates' enable logic (see Scan).
+* Layout: every mask of the base is new, and so are every view of the base and of the revisions. The clock tree gives five SRAM clock pins a clock buffer of their own, and the spare clusters now stand at every lattice point, those on a macro's halo moved to the nearest legal place, each with a spare clock gate and a spare tie-high cell.
+* Timing models: the routed stages read their extraction before the constraints, as sign-off does, so the models' input delays count from the same mean-arrival register as sign-off's.
+
+This section is completed with the release's figures once release 1.4 is signed off.
+
 Revisions
 ---------
 
