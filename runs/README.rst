@@ -357,3 +357,11 @@ Area is the cell area including the SRAM macros.
      - not read
      - 0 (router)
      - not read
+   * - `ring_input_hold <ring_input_hold.rst>`_ (release-1.3 read again, dev-base-1 at b376473)
+     - the finish stage's hold at the 64 ring input registers against sign-off's: +0.0034 to +0.0075 ns off in release 1.3, -0.0028 to +0.0028 ns now
+     - not read
+     - not read
+     - +0.0986 (worst ring input register, sign-off)
+     - not read
+     - not read
+     - not read
