@@ -236,11 +236,16 @@ foreach name [lsort -unique $touched] {
 # A drive-1 spare gate, or a base gate whose new loads sit far away, drives a long wire slowly: on the routed base
 # eco1's merge path lost up to 1.3 ns a gate so. Where a changed net reaches a load more than long_net_um from its
 # driver, the free spare buffer nearest the driver takes those loads (all loads of a spare's net, only the new
-# loads of a base cell's net), if it lies within buffer_reach_um of the driver.
+# loads of a base cell's net). It must lie within buffer_reach_um of the driver, or else in the nearer half of the
+# way to the far load with a detour of at most a tenth of it. A dense cluster holds two buffers only, so the nets
+# take them in order of their slack on estimated wires, worst first, which the merge path's b-side bits lost to
+# the a side's when the nets went by name.
 set long_net_um 100
 set buffer_reach_um 40
 set used_spares [lmap entry $used {lindex $entry 2}]
 set long_buffers {}
+set long_nets {}
+estimate_parasitics -placement
 foreach name [lsort -unique $touched] {
     set net [find_net $name]
     if {$net eq "NULL" || [lsearch {POWER GROUND CLOCK RESET} [$net getSigType]] >= 0 || [llength [$net getITerms]] > 16} {
@@ -265,26 +270,52 @@ foreach name [lsort -unique $touched] {
     set from_spare [expr {[lsearch -exact $used_spares $driver_name] >= 0}]
     lassign [inst_center [$driver getInst]] driver_x driver_y
     set far 0
+    set far_point {}
     set moving {}
     foreach iterm $loads {
         set load_name [[$iterm getInst] getName]
         if {!$from_spare && [lsearch -exact $used_spares $load_name] < 0} {
             continue
         }
+        # a new register's reset and scan pins join their trees below
+        if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
         lappend moving $iterm
         lassign [inst_center [$iterm getInst]] x y
-        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+            set far [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set far_point [list $x $y]
+        }
     }
     if {$far <= $long_net_um * 1000 || ![llength $moving]} {
         continue
     }
-    # a buffer far from the driver only moves the long wire ahead of itself
-    set buffer [nearest_spare $pool sg13g2_buf_4 $driver_x $driver_y]
-    if {$buffer eq ""} {
-        continue
+    set slack [get_property [get_pins "$driver_name/[[$driver getMTerm] getName]"] slack_max]
+    if {![string is double -strict $slack]} {
+        set slack 1e9
     }
-    lassign [inst_center $buffer] buffer_x buffer_y
-    if {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y) > $buffer_reach_um * 1000} {
+    lappend long_nets [list $name $driver_name $driver_x $driver_y $far $far_point $moving $slack]
+}
+foreach entry [lsort -real -index 7 $long_nets] {
+    lassign $entry name driver_name driver_x driver_y far far_point moving
+    set net [find_net $name]
+    set buffer ""
+    set best 0
+    foreach spare [expr {[dict exists $pool sg13g2_buf_4] ? [dict get $pool sg13g2_buf_4] : {}}] {
+        lassign [inst_center $spare] buffer_x buffer_y
+        set away [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]
+        set detour [expr {$away + [distance [list $buffer_x $buffer_y] $far_point] - $far}]
+        if {$away > $buffer_reach_um * 1000 && ($away > $far / 2 || $detour > $far / 10)} {
+            continue
+        }
+        if {$buffer eq "" || $away < $best} {
+            set buffer $spare
+            set best $away
+        }
+    }
+    if {$buffer eq ""} {
+        puts "eco: net $name reaches [format %.0f [expr {$far / 1000.0}]] um from $driver_name, no free buffer near it"
         continue
     }
     refuse_taken [list $buffer] $taken
