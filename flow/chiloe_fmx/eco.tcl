@@ -11,12 +11,15 @@ set base_dir [file normalize $::env(ECO_BASE)]
 set_thread_count $thread_count
 read_libraries
 read_db $base_dir/finish/$design.odb
+read_corner_spefs $base_dir/finish/$design
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook parasitics
 set report_dir $results_dir/route
 file mkdir $report_dir
 set tie_loads 8
+set long_net_um 100
+set buffer_reach_um 40
 
 source [file normalize $::env(ECO_PATCH)]
 lassign [count_cells] base_cells
@@ -26,6 +29,26 @@ set touched {}
 foreach name $eco_new_nets {
     lappend touched [[odb::dbNet_create [block] [db_name $name]] getName]
 }
+
+# start layout's timing of the nets the patch reads and drives, before any pin moves
+set patch_nets {}
+foreach entry $eco_new_cells {
+    foreach {pin net_name} [lindex $entry 2] {
+        if {[lindex $net_name 0] ne "clock"} {
+            lappend patch_nets $net_name
+        }
+    }
+}
+foreach entry $eco_reconnect {
+    lassign $entry inst_name pin
+    set inst [find_inst $inst_name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend patch_nets [[[$inst findITerm $pin] getNet] getName]
+    }
+}
+set patch_timing [record_patch_timing $patch_nets]
+puts "eco: start timing of [llength $patch_nets] patch net pins, [dict size [lindex $patch_timing 0]] arrivals,\
+    [dict size [lindex $patch_timing 1]] required times"
 
 # moved pins
 # The base pins move to their new nets first, so that the spares are placed near the readers too.
@@ -64,7 +87,7 @@ foreach cell $cells {
         }
     }
 }
-lassign [assign_spares $cells $pool] assigned pool
+lassign [assign_spares $cells $pool $patch_timing] assigned pool
 
 # A revision on another revision's layout may take only the spares that the earlier ones left.
 set taken [read_taken_spares [expr {[info exists ::env(ECO_TAKEN)] ? $::env(ECO_TAKEN) : ""}]]
@@ -240,8 +263,6 @@ foreach name [lsort -unique $touched] {
 # way to the far load with a detour of at most a tenth of it. A dense cluster holds two buffers only, so the nets
 # take them in order of their slack on estimated wires, worst first, which the merge path's b-side bits lost to
 # the a side's when the nets went by name.
-set long_net_um 100
-set buffer_reach_um 40
 set used_spares [lmap entry $used {lindex $entry 2}]
 set long_buffers {}
 set long_nets {}

@@ -727,9 +727,292 @@ proc nets_length {name x y nets fixed net_cells place} {
     return $length
 }
 
-# Each cell moves to the free spare of its cell, or swaps with another patch cell of the same cell, where the half
-# perimeters of the nets they touch add up to less, over a few passes.
-proc shorten_patch_wires {cells assigned pool} {
+proc half_perimeter {points} {
+    set x_values [lmap point $points {lindex $point 0}]
+    set y_values [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] + \
+        [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+}
+
+# patch timing estimate
+# The start layout is timed on its own extraction before any pin moves, which gives the latest arrival at the
+# driver of each base net that the patch reads and the required time at each base pin that it drives. Neither
+# depends on the patch, so they hold after it too.
+proc pin_arrival {pin} {
+    set arrival [get_property $pin arrival_max]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        return 0.0
+    }
+    return $arrival
+}
+
+proc pin_required {pin} {
+    set required ""
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $slack]
+                || abs($arrival) > 1e6 || abs($slack) > 1e6} {
+            continue
+        }
+        if {$required eq "" || $arrival + $slack < $required} {
+            set required [expr {$arrival + $slack}]
+        }
+    }
+    return $required
+}
+
+proc iterm_key {iterm} {
+    return "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc record_patch_timing {net_names} {
+    set arrivals [dict create]
+    set requireds [dict create]
+    foreach name [lsort -unique $net_names] {
+        set net [find_net $name]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                dict set arrivals [$net getName] [pin_arrival $pin]
+            } elseif {[$iterm isInputSignal]} {
+                set required [pin_required $pin]
+                if {$required ne ""} {
+                    dict set requireds [iterm_key $iterm] $required
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set port [get_ports [$bterm getName]]
+            if {[$bterm getIoType] eq "INPUT"} {
+                dict set arrivals [$net getName] [pin_arrival $port]
+            } else {
+                set required [pin_required $port]
+                if {$required ne ""} {
+                    dict set requireds PIN/[$bterm getName] $required
+                }
+            }
+        }
+    }
+    return [list $arrivals $requireds]
+}
+
+# Delay of a gate is taken as a fixed part and a part that grows with the half perimeter of the net it drives,
+# which also stands for the slower edge that the next gate sees. On eco1's routed merge path a drive-1 gate lost
+# about 3 ps per um so, its own delay and the next gate's together (the b side's nand4_1 and the spare nor2 behind
+# it, 1.9 ns over 350 um), and a spare buf_4 well under 1 ps. With these figures the estimate put eco1's first two
+# placements in the order that routing gave them; the figures of a star from the driver did not.
+set model_gate_ns 0.15
+set model_wire_ns_per_um(weak) 0.003
+set model_wire_ns_per_um(buffer) 0.0006
+
+proc model_wire_factor {master} {
+    if {[string match sg13g2_buf_* $master]} {
+        return [expr {$::model_wire_ns_per_um(buffer) / 1000.0}]
+    }
+    return [expr {$::model_wire_ns_per_um(weak) / 1000.0}]
+}
+
+# The patch as a graph for the estimate. New registers start and end no path in it, since their clock and the
+# paths through them are left to the flow's own timing.
+proc patch_model {cells timing pool} {
+    lassign $timing arrivals requireds
+    set inputs [dict create]
+    set output [dict create]
+    set factor [dict create]
+    set driver [dict create]
+    set patch_loads [dict create]
+    set source [dict create]
+    set base_loads [dict create]
+    set level [patch_levels $cells]
+    set order {}
+    foreach entry [lsort -integer -index 1 [lmap cell $cells {list [lindex $cell 0] [dict get $level [lindex $cell 0]]}]] {
+        lappend order [lindex $entry 0]
+    }
+    set nets {}
+    foreach cell $cells {
+        lassign $cell name master connections
+        dict set inputs $name {}
+        dict set output $name ""
+        dict set factor $name [model_wire_factor $master]
+        set register [string match sg13g2_*df* $master]
+        foreach {pin net_name} $connections {
+            if {[lindex $net_name 0] eq "clock"} {
+                continue
+            }
+            set net [find_net $net_name]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            lappend nets $net_name
+            if {[regexp {^(X|Y|Q)$} $pin]} {
+                dict set output $name $net_name
+                dict set driver $net_name $name
+            } elseif {!$register} {
+                dict lappend inputs $name $net_name
+                dict lappend patch_loads $net_name $name
+            }
+        }
+    }
+    foreach net_name [lsort -unique $nets] {
+        set net [find_net $net_name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {![dict exists $driver $net_name]} {
+                    set arrival [expr {[dict exists $arrivals [$net getName]] ? [dict get $arrivals [$net getName]] : 0.0}]
+                    lassign [inst_center [$iterm getInst]] x y
+                    set buffer [nearest_spare $pool sg13g2_buf_4 $x $y]
+                    set buffered [expr {$buffer ne "" && [distance [inst_center $buffer] [list $x $y]] <= $::buffer_reach_um * 1000}]
+                    dict set source $net_name [list $x $y $arrival $buffered]
+                }
+            } elseif {[$iterm isInputSignal]} {
+                set key [iterm_key $iterm]
+                lappend loads [concat [inst_center [$iterm getInst]] [expr {[dict exists $requireds $key] ? [dict get $requireds $key] : ""}]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                if {![dict exists $driver $net_name]} {
+                    set arrival [expr {[dict exists $arrivals [$net getName]] ? [dict get $arrivals [$net getName]] : 0.0}]
+                    dict set source $net_name [concat [pin_center $bterm] $arrival 0]
+                }
+            } else {
+                set key PIN/[$bterm getName]
+                lappend loads [concat [pin_center $bterm] [expr {[dict exists $requireds $key] ? [dict get $requireds $key] : ""}]]
+            }
+        }
+        dict set base_loads $net_name $loads
+        if {![dict exists $patch_loads $net_name]} {
+            dict set patch_loads $net_name {}
+        }
+    }
+    return [dict create order $order inputs $inputs output $output factor $factor driver $driver \
+        patch_loads $patch_loads source $source base_loads $base_loads]
+}
+
+# Arrival at each patch cell's output on the estimate, with the cells at the given places, and the worst slack at
+# the base pins that the patch drives: {worst endpoint_net arrivals latest_input}
+proc model_times {model place} {
+    dict with model {}
+    set arrival [dict create]
+    set latest [dict create]
+    set net_arrival [dict create]
+    foreach name $order {
+        set ready 0.0
+        set from ""
+        foreach net_name [dict get $inputs $name] {
+            if {![dict exists $net_arrival $net_name]} {
+                if {[dict exists $driver $net_name]} {
+                    set other [dict get $driver $net_name]
+                    set value [expr {[dict exists $arrival $other] ? [dict get $arrival $other] : 0.0}]
+                } elseif {[dict exists $source $net_name]} {
+                    # a base driver slows by the wire that the patch adds to it
+                    lassign [dict get $source $net_name] x y value buffered
+                    set base_points [list [list $x $y]]
+                    foreach load [dict get $base_loads $net_name] {
+                        lappend base_points [lrange $load 0 1]
+                    }
+                    set points $base_points
+                    foreach other [dict get $patch_loads $net_name] {
+                        lappend points [dict get $place $other]
+                    }
+                    set wire [expr {[half_perimeter $points] - [half_perimeter $base_points]}]
+                    set weak [expr {$wire * $::model_wire_ns_per_um(weak) / 1000.0}]
+                    if {$buffered} {
+                        # the long-net step puts such loads behind a spare buffer beside the driver
+                        set weak [expr {min($weak, $::model_gate_ns + $wire * $::model_wire_ns_per_um(buffer) / 1000.0)}]
+                    }
+                    set value [expr {$value + $weak}]
+                } else {
+                    set value 0.0
+                }
+                dict set net_arrival $net_name $value
+            }
+            set value [dict get $net_arrival $net_name]
+            if {$from eq "" || $value > $ready} {
+                set ready $value
+                set from $net_name
+            }
+        }
+        set net_name [dict get $output $name]
+        set wire 0
+        if {$net_name ne ""} {
+            set points [list [dict get $place $name]]
+            foreach other [dict get $patch_loads $net_name] {
+                lappend points [dict get $place $other]
+            }
+            foreach load [dict get $base_loads $net_name] {
+                lappend points [lrange $load 0 1]
+            }
+            set wire [half_perimeter $points]
+        }
+        dict set arrival $name [expr {$ready + $::model_gate_ns + $wire * [dict get $factor $name]}]
+        dict set latest $name $from
+    }
+    set worst ""
+    set worst_net ""
+    dict for {net_name name} $driver {
+        foreach load [dict get $base_loads $net_name] {
+            set required [lindex $load 2]
+            if {$required eq ""} {
+                continue
+            }
+            set slack [expr {$required - [dict get $arrival $name]}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_net $net_name
+            }
+        }
+    }
+    if {$worst eq ""} {
+        set worst 0.0
+    }
+    return [list $worst $worst_net $arrival $latest]
+}
+
+# the patch cells of the estimate's worst path, from its first patch cell to the one that drives the endpoint,
+# with the place of its base source (or its first cell) and of its worst endpoint
+proc model_critical_path {model place times} {
+    lassign $times worst net_name arrival latest
+    if {$net_name eq ""} {
+        return ""
+    }
+    set name [dict get $model driver $net_name]
+    set end ""
+    foreach load [dict get $model base_loads $net_name] {
+        if {[lindex $load 2] ne "" && ($end eq "" || [lindex $load 2] < [lindex $end 2])} {
+            set end $load
+        }
+    }
+    set path {}
+    set start [dict get $place $name]
+    while {$name ne "" && [lsearch -exact $path $name] < 0} {
+        set path [linsert $path 0 $name]
+        set start [dict get $place $name]
+        set from [dict get $latest $name]
+        if {$from eq ""} {
+            break
+        }
+        if {[dict exists $model driver $from]} {
+            set name [dict get $model driver $from]
+        } else {
+            if {[dict exists $model source $from]} {
+                set start [lrange [dict get $model source $from] 0 1]
+            }
+            set name ""
+        }
+    }
+    return [list $path $start [lrange $end 0 1]]
+}
+
+# Each cell moves to the free spare of its cell, or swaps with another patch cell of the same cell, where the wire
+# from driver to loads of the nets it touches adds up to less, over a few passes. A move must not lower the worst
+# slack of the estimate, and a cell of the estimate's worst path takes the move that raises it most, wire or not.
+proc shorten_patch_wires {cells assigned pool model} {
     set net_cells [dict create]
     foreach cell $cells {
         lassign $cell name master connections
@@ -766,25 +1049,26 @@ proc shorten_patch_wires {cells assigned pool} {
     dict for {name spare} $assigned {
         dict set place $name [inst_center $spare]
     }
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {$pass < 8} {incr pass} {
         set moves 0
         foreach cell $cells {
             set name [lindex $cell 0]
             set master [dict get $master_of $name]
             set nets [dict get $nets_of $name]
             lassign [dict get $place $name] x y
-            set best_gain 0
-            set best ""
+            set times [model_times $model $place]
+            set worst [lindex $times 0]
+            set critical [expr {[lsearch -exact [lindex [model_critical_path $model $place $times] 0] $name] >= 0}]
+            set here [nets_length $name $x $y $nets $fixed $net_cells $place]
+            set candidates {}
             foreach spare [dict get $pool $master] {
                 lassign [inst_center $spare] spare_x spare_y
                 if {abs($spare_x - $x) + abs($spare_y - $y) > 400000} {
                     continue
                 }
-                set gain [expr {[nets_length $name $x $y $nets $fixed $net_cells $place] - \
-                    [nets_length $name $spare_x $spare_y $nets $fixed $net_cells $place]}]
-                if {$gain > $best_gain} {
-                    set best_gain $gain
-                    set best [list move $spare]
+                set gain [expr {$here - [nets_length $name $spare_x $spare_y $nets $fixed $net_cells $place]}]
+                if {$gain > 0 || $critical} {
+                    lappend candidates [list move $spare $gain [dict replace $place $name [list $spare_x $spare_y]]]
                 }
             }
             foreach other [dict keys $assigned] {
@@ -793,14 +1077,33 @@ proc shorten_patch_wires {cells assigned pool} {
                 }
                 lassign [dict get $place $other] other_x other_y
                 set other_nets [dict get $nets_of $other]
-                set before [expr {[nets_length $name $x $y $nets $fixed $net_cells $place] + \
-                    [nets_length $other $other_x $other_y $other_nets $fixed $net_cells $place]}]
+                set before [expr {$here + [nets_length $other $other_x $other_y $other_nets $fixed $net_cells $place]}]
                 set swapped [dict replace $place $name [list $other_x $other_y] $other [list $x $y]]
                 set after [expr {[nets_length $name $other_x $other_y $nets $fixed $net_cells $swapped] + \
                     [nets_length $other $x $y $other_nets $fixed $net_cells $swapped]}]
-                if {$before - $after > $best_gain} {
-                    set best_gain [expr {$before - $after}]
-                    set best [list swap $other]
+                if {$before - $after > 0 || $critical} {
+                    lappend candidates [list swap $other [expr {$before - $after}] $swapped]
+                }
+            }
+            set best ""
+            set best_worst $worst
+            set best_gain 0
+            set tried 0
+            foreach candidate [lsort -integer -decreasing -index 2 $candidates] {
+                lassign $candidate kind target gain trial
+                set trial_worst [lindex [model_times $model $trial] 0]
+                if {$trial_worst > $best_worst + 0.001} {
+                    set best $candidate
+                    set best_worst $trial_worst
+                    set best_gain $gain
+                } elseif {$trial_worst >= $best_worst - 1e-9 && $gain > $best_gain} {
+                    set best $candidate
+                    set best_worst [expr {max($best_worst, $trial_worst)}]
+                    set best_gain $gain
+                }
+                # a cell off the worst path takes the longest move that keeps the worst slack, of the first few
+                if {!$critical && ($best ne "" || [incr tried] >= 8)} {
+                    break
                 }
             }
             if {$best eq ""} {
@@ -820,7 +1123,7 @@ proc shorten_patch_wires {cells assigned pool} {
             }
             incr moves
         }
-        puts "eco: wire pass $pass moved $moves cells"
+        puts "eco: wire pass $pass moved $moves cells, worst slack on the estimate [format %.3f [lindex [model_times $model $place] 0]] ns"
         if {$moves == 0} {
             break
         }
@@ -828,7 +1131,7 @@ proc shorten_patch_wires {cells assigned pool} {
     return [list $assigned $pool]
 }
 
-proc assign_spares {cells pool} {
+proc assign_spares {cells pool timing} {
     set net_cells [dict create]
     foreach cell $cells {
         lassign $cell name master connections
@@ -884,7 +1187,73 @@ proc assign_spares {cells pool} {
             dict set assigned $name $spare
         }
     }
-    return [shorten_patch_wires $cells $assigned $pool]
+    set model [patch_model $cells $timing $pool]
+    lassign [shorten_patch_wires $cells $assigned $pool $model] assigned pool
+    set worst [model_worst $model $assigned]
+    for {set round 0} {$round < 8} {incr round} {
+        lassign [straighten_worst_path $cells $assigned $pool $model] trial trial_pool
+        lassign [shorten_patch_wires $cells $trial $trial_pool $model] trial trial_pool
+        set trial_worst [model_worst $model $trial]
+        puts "eco: straightened worst path, estimate [format %.3f $worst] ns before, [format %.3f $trial_worst] ns after"
+        if {$trial_worst <= $worst + 0.005} {
+            break
+        }
+        set assigned $trial
+        set pool $trial_pool
+        set worst $trial_worst
+    }
+    return [list $assigned $pool]
+}
+
+proc model_worst {model assigned} {
+    set place [dict create]
+    dict for {name spare} $assigned {
+        dict set place $name [inst_center $spare]
+    }
+    return [lindex [model_times $model $place] 0]
+}
+
+# The cells of the estimate's worst path are laid out afresh on the straight line from its source to its endpoint,
+# each on the free spare of its cell nearest its even share of the line. Spares chosen group by group leave such a
+# path crossing between clusters, as eco3's merge path did across 10_09 to 11_10 after eco2 took the spares nearer
+# the b side. The caller keeps the new places only where the worst slack of the estimate rises after the wire passes.
+proc straighten_worst_path {cells assigned pool model} {
+    set master_of [dict create]
+    foreach cell $cells {
+        dict set master_of [lindex $cell 0] [lindex $cell 1]
+    }
+    set place [dict create]
+    dict for {name spare} $assigned {
+        dict set place $name [inst_center $spare]
+    }
+    set times [model_times $model $place]
+    set worst [lindex $times 0]
+    lassign [model_critical_path $model $place $times] path start end
+    if {[llength $path] == 0 || $end eq ""} {
+        return [list $assigned $pool]
+    }
+    set trial_pool $pool
+    foreach name $path {
+        set master [dict get $master_of $name]
+        dict lappend trial_pool $master [dict get $assigned $name]
+    }
+    set trial $assigned
+    set trial_place $place
+    set count [llength $path]
+    set index 0
+    foreach name $path {
+        incr index
+        set x [expr {round([lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $index / ($count + 1.0))}]
+        set y [expr {round([lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $index / ($count + 1.0))}]
+        set master [dict get $master_of $name]
+        set spare [nearest_spare $trial_pool $master $x $y]
+        dict set trial_pool $master [lsearch -all -inline -not -exact [dict get $trial_pool $master] $spare]
+        dict set trial $name $spare
+        dict set trial_place $name [inst_center $spare]
+    }
+    puts "eco: worst path of [llength $path] cells from [format {%.0f %.0f} {*}[lmap value $start {expr {$value / 1000.0}}]]\
+        to [format {%.0f %.0f} {*}[lmap value $end {expr {$value / 1000.0}}]] um: [join $path]"
+    return [list $trial $trial_pool]
 }
 
 # the starting layout's table of used spares, by spare: a dict of its rows
