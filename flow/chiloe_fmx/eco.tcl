@@ -262,7 +262,11 @@ foreach name [lsort -unique $touched] {
 # loads of a base cell's net). It must lie within buffer_reach_um of the driver, or else in the nearer half of the
 # way to the far load with a detour of at most a tenth of it. A dense cluster holds two buffers only, so the nets
 # take them in order of their slack on estimated wires, worst first, which the merge path's b-side bits lost to
-# the a side's when the nets went by name.
+# the a side's when the nets went by name. A net with more than buffer_slack_ns of slack on estimated wires
+# takes none, so that the buffers stay for the nets of a later stepping that need them: eco2's register-read nets
+# took the buffers beside the merge rule's b side, which eco3 then drove 275 to 450 um unbuffered. The estimate
+# read eco1's merge path 0.9 ns better than its extraction, hence the margin.
+set buffer_slack_ns 1.5
 set used_spares [lmap entry $used {lindex $entry 2}]
 set long_buffers {}
 set long_nets {}
@@ -319,8 +323,13 @@ foreach name [lsort -unique $touched] {
     lappend long_nets [list $name $driver_name $driver_x $driver_y $far $far_point $moving $slack]
 }
 foreach entry [lsort -real -index 7 $long_nets] {
-    lassign $entry name driver_name driver_x driver_y far far_point moving
+    lassign $entry name driver_name driver_x driver_y far far_point moving slack
     set net [find_net $name]
+    if {$slack > $buffer_slack_ns} {
+        puts "eco: net $name reaches [format %.0f [expr {$far / 1000.0}]] um from $driver_name with\
+            [format %.2f $slack] ns of slack on estimated wires, left unbuffered"
+        continue
+    }
     set buffer ""
     set best 0
     foreach spare [expr {[dict exists $pool sg13g2_buf_4] ? [dict get $pool sg13g2_buf_4] : {}}] {
