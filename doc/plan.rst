@@ -446,6 +446,8 @@ It runs on the placed and the final DEF before sign-off, and CI runs it on the c
 
 A revision is made on the routed base by the eco stage.
 Each gate of its gate-level patch goes to the free spare of its cell, or of the cells that build it, nearest the mean place of the cells it connects to, and a second pass moves each to a nearer free spare once all are placed.
+That pass keeps the worst slack of an estimate that takes the arrival and required times at the patch's base pins from the start layout's own extraction, and it moves the cells of the estimate's worst path for slack first.
+A changed net that reaches a load more than 100 um from its driver moves its far loads behind a free spare buffer within 40 um of the driver or in the nearer half of the way, unless it has more than 1.5 ns of slack on estimated wires, so that the buffers stay for a later stepping.
 A spare is free while its inputs all lie on tie nets and its outputs are open, which holds for the clock gates and tie-high cells too, so a tie-high cell of a patch takes the nearest spare one.
 The spare leaves its tie nets and takes the patch's nets.
 A gate that the patch removes stays in place with its output open and its inputs moved to the nearest tie net with room.

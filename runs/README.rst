@@ -295,6 +295,14 @@ Area is the cell area including the SRAM macros.
      - not read
      - not run
      - not measured; 30 spares used
+   * - `eco_timing_1_4 <eco_timing_1_4.rst>`_ (ecotime-a5, dd40832)
+     - the base, eco1, eco2 and eco3 to the finish stage after the eco stage's buffer choice and timing estimate
+     - +0.110, +0.085, +0.066 (finish stage, slow, eco1 to eco3)
+     - 0.000
+     - +0.093 (finish stage, fast, each)
+     - not read
+     - not run
+     - not measured; no cell added, moved or removed, 35, 111 and 42 spares used
    * - `extraction_ring_inputs <extraction_ring_inputs.rst>`_
      - the base of release 1.2 timed with the flow's and sign-off's parasitics and both read orders
      - not read
