@@ -449,8 +449,8 @@ A revision is made on the routed base by the eco stage.
 The base pins that the patch moves to new nets move first.
 The patch's gates that share a net form a group, which is placed around the mean place of the base cells and ports that it connects to, readers included.
 Its gates take the free spares of their cells, or of the cells that build them, cluster by cluster from the cluster nearest that place, in order from the group's inputs to its outputs, so that a path through the group leaves a cluster once.
-A last pass moves or swaps each gate where the wire from each driver to its loads is shorter.
-A changed net that reaches a load more than 100 um from its driver moves its far loads behind a free spare buf_4 within 40 um of the driver (all loads of a spare's net, the new loads of a base cell's net), since a drive-1 gate takes about 1 ns for 200 um of wire.
+A last pass moves or swaps each gate where the wire from each driver to its loads is shorter, and keeps the worst slack of an estimate that takes the arrival and required times at the patch's base pins from the start layout's own extraction, moving the cells of the estimate's worst path first.
+A changed net that reaches a load more than 100 um from its driver moves its far loads behind a free spare buf_4 within 40 um of the driver or in the nearer half of the way (all loads of a spare's net, the new loads of a base cell's net), since a drive-1 gate takes about 1 ns for 200 um of wire, unless it has more than 1.5 ns of slack on estimated wires, so that the buffers stay for a later stepping.
 A base net whose loads already fill the fanout limit of 8 moves its new loads, and if needed its nearest base loads, behind a spare buffer.
 A spare is free while its inputs all lie on tie nets and its outputs are open, which holds for the clock gates and tie-high cells too, so a tie-high cell of a patch takes the nearest spare one.
 The spare leaves its tie nets and takes the patch's nets.

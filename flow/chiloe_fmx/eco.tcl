@@ -11,12 +11,15 @@ set base_dir [file normalize $::env(ECO_BASE)]
 set_thread_count $thread_count
 read_libraries
 read_db $base_dir/finish/$design.odb
+read_corner_spefs $base_dir/finish/$design
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook parasitics
 set report_dir $results_dir/route
 file mkdir $report_dir
 set tie_loads 8
+set long_net_um 100
+set buffer_reach_um 40
 
 source [file normalize $::env(ECO_PATCH)]
 lassign [count_cells] base_cells
@@ -26,6 +29,26 @@ set touched {}
 foreach name $eco_new_nets {
     lappend touched [[odb::dbNet_create [block] [db_name $name]] getName]
 }
+
+# start layout's timing of the nets the patch reads and drives, before any pin moves
+set patch_nets {}
+foreach entry $eco_new_cells {
+    foreach {pin net_name} [lindex $entry 2] {
+        if {[lindex $net_name 0] ne "clock"} {
+            lappend patch_nets $net_name
+        }
+    }
+}
+foreach entry $eco_reconnect {
+    lassign $entry inst_name pin
+    set inst [find_inst $inst_name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend patch_nets [[[$inst findITerm $pin] getNet] getName]
+    }
+}
+set patch_timing [record_patch_timing $patch_nets]
+puts "eco: start timing of [llength $patch_nets] patch net pins, [dict size [lindex $patch_timing 0]] arrivals,\
+    [dict size [lindex $patch_timing 1]] required times"
 
 # moved pins
 # The base pins move to their new nets first, so that the spares are placed near the readers too.
@@ -64,7 +87,7 @@ foreach cell $cells {
         }
     }
 }
-lassign [assign_spares $cells $pool] assigned pool
+lassign [assign_spares $cells $pool $patch_timing] assigned pool
 
 # A revision on another revision's layout may take only the spares that the earlier ones left.
 set taken [read_taken_spares [expr {[info exists ::env(ECO_TAKEN)] ? $::env(ECO_TAKEN) : ""}]]
@@ -236,11 +259,18 @@ foreach name [lsort -unique $touched] {
 # A drive-1 spare gate, or a base gate whose new loads sit far away, drives a long wire slowly: on the routed base
 # eco1's merge path lost up to 1.3 ns a gate so. Where a changed net reaches a load more than long_net_um from its
 # driver, the free spare buffer nearest the driver takes those loads (all loads of a spare's net, only the new
-# loads of a base cell's net), if it lies within buffer_reach_um of the driver.
-set long_net_um 100
-set buffer_reach_um 40
+# loads of a base cell's net). It must lie within buffer_reach_um of the driver, or else in the nearer half of the
+# way to the far load with a detour of at most a tenth of it. A dense cluster holds two buffers only, so the nets
+# take them in order of their slack on estimated wires, worst first, which the merge path's b-side bits lost to
+# the a side's when the nets went by name. A net with more than buffer_slack_ns of slack on estimated wires
+# takes none, so that the buffers stay for the nets of a later stepping that need them: eco2's register-read nets
+# took the buffers beside the merge rule's b side, which eco3 then drove 275 to 450 um unbuffered. The estimate
+# read eco1's merge path 0.9 ns better than its extraction, hence the margin.
+set buffer_slack_ns 1.5
 set used_spares [lmap entry $used {lindex $entry 2}]
 set long_buffers {}
+set long_nets {}
+estimate_parasitics -placement
 foreach name [lsort -unique $touched] {
     set net [find_net $name]
     if {$net eq "NULL" || [lsearch {POWER GROUND CLOCK RESET} [$net getSigType]] >= 0 || [llength [$net getITerms]] > 16} {
@@ -265,26 +295,57 @@ foreach name [lsort -unique $touched] {
     set from_spare [expr {[lsearch -exact $used_spares $driver_name] >= 0}]
     lassign [inst_center [$driver getInst]] driver_x driver_y
     set far 0
+    set far_point {}
     set moving {}
     foreach iterm $loads {
         set load_name [[$iterm getInst] getName]
         if {!$from_spare && [lsearch -exact $used_spares $load_name] < 0} {
             continue
         }
+        # a new register's reset and scan pins join their trees below
+        if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
         lappend moving $iterm
         lassign [inst_center [$iterm getInst]] x y
-        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+            set far [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set far_point [list $x $y]
+        }
     }
     if {$far <= $long_net_um * 1000 || ![llength $moving]} {
         continue
     }
-    # a buffer far from the driver only moves the long wire ahead of itself
-    set buffer [nearest_spare $pool sg13g2_buf_4 $driver_x $driver_y]
-    if {$buffer eq ""} {
+    set slack [get_property [get_pins "$driver_name/[[$driver getMTerm] getName]"] slack_max]
+    if {![string is double -strict $slack]} {
+        set slack 1e9
+    }
+    lappend long_nets [list $name $driver_name $driver_x $driver_y $far $far_point $moving $slack]
+}
+foreach entry [lsort -real -index 7 $long_nets] {
+    lassign $entry name driver_name driver_x driver_y far far_point moving slack
+    set net [find_net $name]
+    if {$slack > $buffer_slack_ns} {
+        puts "eco: net $name reaches [format %.0f [expr {$far / 1000.0}]] um from $driver_name with\
+            [format %.2f $slack] ns of slack on estimated wires, left unbuffered"
         continue
     }
-    lassign [inst_center $buffer] buffer_x buffer_y
-    if {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y) > $buffer_reach_um * 1000} {
+    set buffer ""
+    set best 0
+    foreach spare [expr {[dict exists $pool sg13g2_buf_4] ? [dict get $pool sg13g2_buf_4] : {}}] {
+        lassign [inst_center $spare] buffer_x buffer_y
+        set away [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]
+        set detour [expr {$away + [distance [list $buffer_x $buffer_y] $far_point] - $far}]
+        if {$away > $buffer_reach_um * 1000 && ($away > $far / 2 || $detour > $far / 10)} {
+            continue
+        }
+        if {$buffer eq "" || $away < $best} {
+            set buffer $spare
+            set best $away
+        }
+    }
+    if {$buffer eq ""} {
+        puts "eco: net $name reaches [format %.0f [expr {$far / 1000.0}]] um from $driver_name, no free buffer near it"
         continue
     }
     refuse_taken [list $buffer] $taken
