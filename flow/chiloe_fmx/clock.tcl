@@ -19,43 +19,6 @@ foreach port {scan_mode} {
     }
 }
 puts "clock: [keep_port_buffers] port buffers kept from repair"
-
-# scan inputs
-# Each scan input reaches the first register of its chain through a delay cell after its port buffer. The flow
-# repairs hold in functional mode, where scan_in carries nothing, so no stage repairs these paths, and with the
-# shift mode's minimum input delay of 0 ns one of them met hold by only 0.004 ns at sign-off.
-foreach bterm [[block] getBTerms] {
-    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
-    }
-    set index [regsub -all {[^0-9]} [$bterm getName] ""]
-    set level [list [$bterm getNet]]
-    set heads {}
-    while {[llength $level] > 0} {
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm X] getNet]
-                } else {
-                    lappend heads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
-        set level $next
-    }
-    insert_buffer -load_pins $heads -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name scan_in_delay_$index -net_name scan_in_delayed_$index
-}
-foreach inst [[block] getInsts] {
-    if {[string match scan_in_delay_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 detailed_placement
 
 # clock trees

@@ -23,6 +23,41 @@ set masters_before [dict create {*}[concat {*}[lmap inst [[block] getInsts] {lis
 remove_fillers
 global_route -start_incremental
 
+# scan inputs
+# Each scan input reaches the first register of its chain through a delay cell. The flow repairs hold in
+# functional mode, where scan_in carries nothing, so no repair sees these paths, and with the shift mode's
+# minimum input delay of 0 ns one of them met hold by only 0.004 ns at sign-off. The cells go in here, with the
+# hold cells, so that only their own nets are routed again.
+foreach bterm [[block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set index [regsub -all {[^0-9]} [$bterm getName] ""]
+    set level [list [$bterm getNet]]
+    set heads [dict create]
+    while {[llength $level] > 0} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } else {
+                    dict lappend heads [$net getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        set level $next
+    }
+    dict for {net_name pins} $heads {
+        insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
+            -buffer_name scan_in_delay_$index -net_name scan_in_delayed_$index
+    }
+}
+
 # Slew and load are repaired once more on the routed extraction too, since detours through the decoders' crowded
 # rows left a few nets over the limits that the estimates of global routing kept.
 repair_design
