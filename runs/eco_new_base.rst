@@ -91,28 +91,34 @@ Three further ideas were tried and taken out again.
      - -0.127
      - the estimate read the merge path at +0.895 ns where the routed layout reads -0.041 ns, so it saw nothing to fix
 
-On the base of the current head, with the SRAM clock buffers, the revisions give:
+With the SRAM clock buffers of commit c51ba34 the revisions gave eco1 +0.048, eco2 +0.091 with one capacitance miss (``u_rx_a.u_output.locked$_DFF_PP0_/Q``, 0.32 pF against 0.30 pF) and eco3 -2.125 ns.
+The eco stage's timing work that followed (*Setup of the metal-only revisions on the new base*) chose buffers by the way to the far load and the worst slack first, kept the estimated worst slack in the wire pass, and left buffers for later steppings on nets with more than 1.5 ns of slack.
+The scan-input delay cells of the shift-hold fix first went into the clock stage, which moved the whole base's tree and routing and gave eco1 -0.736 and eco3 -2.074 ns before that work (-0.228 and -0.591 ns after it); in the hold stage, with the hold cells, they leave the rest of the base as the route stage leaves it.
 
-.. list-table:: Revisions on the current base, finish stage
+.. list-table:: The base and the revisions at commit ce31702, finish stage
    :header-rows: 1
    :widths: 16 18 18 48
 
-   * - revision
+   * - level
      - setup (ns)
      - hold (ns)
      - misses
+   * - base
+     - +0.112
+     - +0.092
+     - none; the worst path runs from the line reset synchronizer to the enable of u_tx_a.u_start_delay_gate
    * - eco1
-     - +0.048
-     - +0.093
+     - +0.110
+     - +0.092
      - none
    * - eco2
-     - +0.091
-     - +0.087
-     - ``u_rx_a.u_output.locked$_DFF_PP0_/Q`` drives 0.32 pF against its limit of 0.30 pF
+     - +0.099
+     - +0.092
+     - none
    * - eco3
-     - -2.125
-     - +0.093
-     - the merge path: the base's b-side nand4 drives 1.5 ns into a spare 250 um away, and the patch's gates pass over five clusters whose nearer spares and buffers eco2 took
+     - +0.042
+     - +0.092
+     - none
 
 Other changes the new base needed
 ---------------------------------
@@ -124,6 +130,6 @@ eco3's eco stage stopped with ODB-0440 because its start layout held eco2's buff
 Not closed
 ----------
 
-eco3 misses setup and eco2 misses one capacitance limit, so release 1.4 is not signed off.
-eco1's margin of +0.048 ns at the finish stage was not yet read by a sign-off run when this record was written.
-The cause is the base's placement of the merge rule's two sides, 400 um apart, which no choice of drive-1 spares within the rules of a metal-only change recovers on eco3's start layout; a base that keeps the merge rule's inputs together, or more spare buffers in the dense clusters, are the next candidates.
+The margins are thin: eco3's +0.042 ns and the base's +0.112 ns at the finish stage leave little for sign-off's reading, and the outcome of the eco stage moves with every change of the base's placement.
+The base's worst path, from the line reset synchronizer to a clock gate's enable, routes its last net over 1,363 um between two cells 277 um apart; routing the nets of near-critical paths first in the base's route stage is proposed and not done.
+A sign-off run of the revisions on this base was not yet made when this record was written.
