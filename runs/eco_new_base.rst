@@ -132,4 +132,32 @@ Not closed
 
 The margins are thin: eco3's +0.042 ns and the base's +0.112 ns at the finish stage leave little for sign-off's reading, and the outcome of the eco stage moves with every change of the base's placement.
 The base's worst path, from the line reset synchronizer to a clock gate's enable, routes its last net over 1,363 um between two cells 277 um apart; routing the nets of near-critical paths first in the base's route stage is proposed and not done.
-A sign-off run of the revisions on this base was not yet made when this record was written.
+Sign-off's timing checks alone (``signoff run ... --only timing``, runs so-base, so-eco1, so-eco2 and so-eco3 at commit cdf60ec, whose layouts are those of ce31702) passed on all four levels:
+
+.. list-table:: Sign-off timing at cdf60ec (ns)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - setup, func, slow
+     - hold, func / shift, fast
+     - worst setup endpoint
+   * - base
+     - +0.182
+     - +0.088 / +0.088
+     - u_tx_a.u_start_delay_gate.u_cell/GATE
+   * - eco1
+     - +0.179
+     - +0.088 / +0.088
+     - the same
+   * - eco2
+     - +0.169
+     - +0.089 / +0.089
+     - the same
+   * - eco3
+     - +0.124
+     - +0.089 / +0.089
+     - u_deskew.merged_word[11], the merge path, on 7 spare gates and one spare buffer (release 1.3: 10 spare gates, +0.118)
+
+eco1, eco2 and eco3 take 35, 111 and 42 spares, and after eco3 the dense region still holds a change like eco2 (793 spares left, ``make REVISION=eco3 spares-left``).
+No whole sign-off of the revisions on this base was run; the other checks (bench, mutants, DRC, LVS, power, frozen) wait for the release run.
