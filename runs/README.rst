@@ -373,3 +373,11 @@ Area is the cell area including the SRAM macros.
      - not read
      - not read
      - not read
+   * - `ci_time <ci_time.rst>`_ (ci-1.4, 3da7899)
+     - clean clone, .ci/run with an empty HOME: 16 passed, 0 failed in 11 min 43 s, proofs and scan capture included
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read

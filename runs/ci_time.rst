@@ -1,7 +1,7 @@
 CI time
 =======
 
-``make ci`` runs its fifteen steps in three lanes side by side.
+``make ci`` runs its sixteen steps in three lanes side by side.
 The steps of one lane run one after another, a step whose prerequisite failed is not started and counts as failed, and every step keeps its own log in ``build/ci/``.
 Each line of the summary is printed when its step ends, with the step's time and the time since CI started, and ``N passed, M failed`` stays the last line.
 Each lane has a fixed job count, which ``scripts/ci.py`` passes to every make call, so that runs repeat and the lanes together never take more than the machine's 15 cores.
@@ -175,3 +175,7 @@ The scan capture check was added after place as the fifteenth step.
 Its flow lane alone, run by ``scripts/ci.py``'s own lane code in a clean clone of 76d00bd with an empty HOME and the CI job counts (run capture-ci), passed its 13 steps and ended at 202 s, with scan-capture taking 18 s and model-tests 21 s with the check's tests.
 The quick and revision lanes were not run beside it, because they take 11 more threads, so the whole of ``.ci/run`` was not timed after the change.
 The flow lane ended at 265 s in ci-lanes-3 against signoff-quick at 733 s, so 18 s more in the flow lane leaves the critical path, and the whole run of about 12 to 14 minutes, unchanged.
+
+Run ci-1.4 (commit 3da7899, a clean clone under ``/work`` with an empty HOME, ``env -i`` and the machine's tool paths, ``bash .ci/run``) took 11 min 43 s with 16 passed and 0 failed, with the scan capture step and the proofs (``make formal``) in the flow lane.
+The flow lane's proofs took 372 s and ended it at 651 s; the revision lane ended at 658 s and the whole run at 699 s.
+Nothing else ran on the machine during it, so this is the first idle figure; it stays under the 20 minutes within which the proofs may run in CI.
