@@ -160,4 +160,8 @@ Sign-off's timing checks alone (``signoff run ... --only timing``, runs so-base,
      - u_deskew.merged_word[11], the merge path, on 7 spare gates and one spare buffer (release 1.3: 10 spare gates, +0.118)
 
 eco1, eco2 and eco3 take 35, 111 and 42 spares, and after eco3 the dense region still holds a change like eco2 (793 spares left, ``make REVISION=eco3 spares-left``).
-No whole sign-off of the revisions on this base was run; the other checks (bench, mutants, DRC, LVS, power, frozen) wait for the release run.
+Whole sign-off runs of eco2 and eco3 were then made side by side with ``make REVISION=X signoff-revision SIGNOFF_JOBS=5`` in a work tree at commit 1893b41 (runs dev-eco2 and dev-eco3).
+dev-eco2 gave **SIGNOFF PASS**, 31 passed (not applicable: levels, faults, record): power 73.57 mW, IR drop 0.14%, mutants 96.7% / 80.0%, 0 cells added, moved, resized or removed, setup +0.169 ns, hold +0.089 ns.
+dev-eco3 had passed 20 checks (frozen, equivalence, slack, electrical, bench, routing, power among them) and was still in DRC, mutants and gate-level simulation when this record was written, so it has no verdict.
+The two side by side peaked at 33.7 GiB of memory in use.
+The base and eco1 had no whole sign-off on these layouts; the base's whole sign-off passed at b376473 (run dev-base-1), before the SRAM-clock and scan-input fixes.
