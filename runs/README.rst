@@ -381,7 +381,7 @@ Area is the cell area including the SRAM macros.
      - not routed
      - not routed
      - not read
-   * - `eco_new_base <eco_new_base.rst>`_ (dev-base-1 at b376473, dev-eco2 at 1893b41)
+   * - `base_1_4_signoff <base_1_4_signoff.rst>`_ and `eco_new_base <eco_new_base.rst>`_ (dev-base-1 at b376473, dev-eco2 at 1893b41)
      - whole sign-off of the new base and of eco2 on it: SIGNOFF PASS (30 and 31 passed), 73.52 and 73.57 mW; dev-eco3 unfinished
      - +0.180 (base), +0.169 (eco2)
      - 0.000

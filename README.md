@@ -43,15 +43,16 @@ Every figure comes from run release-1.3, `make signoff` at commit f2f2b2f (`runs
 
 ## Work toward release 1.4
 
-The head of `main` changes the base: the clock gates take scan_en on their test enable, so a gated register holds in capture when its enable is low (checked by `make scan-capture`, `runs/scan_capture.rst`); routed stages read their extraction before the constraints, so the flow reads the ring-input registers' hold within 0.005 ns of sign-off (`make ring-input-hold`, `runs/ring_input_hold.rst`); every lattice point on a macro's halo holds a spare cluster at the nearest legal point, and the clusters hold clock-gate and tie-high spares (`runs/spare_lattice.rst`); the proofs of `tests/formal` pass and run in CI (`runs/formal.rst`); and `make signoff` judges two levels at a time and fails above 42 GiB of memory in use.
+The head of `main` changes the base: the clock gates take scan_en on their test enable, so a gated register holds in capture when its enable is low (checked by `make scan-capture`, `runs/scan_capture.rst`); routed stages read their extraction before the constraints, so the flow reads the ring-input registers' hold within 0.005 ns of sign-off (`make ring-input-hold`, `runs/ring_input_hold.rst`); every lattice point on a macro's halo holds a spare cluster at the nearest legal point, and the clusters hold clock-gate and tie-high spares (`runs/spare_lattice.rst`); the proofs of `tests/formal` pass and run in CI (`runs/formal.rst`); and `make signoff` judges two levels at a time and fails above 42 GiB of memory in use, a schedule tried once only with a stand-in for the sign-off command (`runs/base_1_4_signoff.rst`).
 The revisions are remade on this base with their patches unchanged, and the eco stage places a patch by group, buffers its long nets with near spare buffers and keeps the estimated worst slack (`runs/eco_new_base.rst`, `runs/eco_timing_1_4.rst`).
 At commit cdf60ec, sign-off's timing checks alone (runs so-base, so-eco1, so-eco2, so-eco3) read setup +0.182, +0.179, +0.169 and +0.124 ns and hold +0.088 ns or more for the base, eco1, eco2 and eco3; eco3's merge path passes 7 spare gates and one spare buffer.
-The whole sign-off of the base passed at b376473 (run dev-base-1, SIGNOFF PASS, 73.52 mW), before the SRAM-clock and scan-input fixes, and eco2's on the current layouts (run dev-eco2, SIGNOFF PASS, 73.57 mW).
+The whole sign-off of the base passed at b376473 (run dev-base-1, SIGNOFF PASS, 73.52 mW), before the SRAM-clock and scan-input fixes that it led to (`runs/base_1_4_signoff.rst`), and eco2's on the current layouts (run dev-eco2, SIGNOFF PASS, 73.57 mW).
 Release 1.4, one `make signoff` from a clean checkout and `signoff run --release` on each level, is not made yet.
 
 ## Open
 
 * The margins on the new base are thin: +0.042 ns for eco3 at the finish stage (+0.124 ns at sign-off), and the base's worst path, from the line reset synchronizer to a clock gate's enable, detours over 1,363 um between cells 277 um apart (`runs/eco_new_base.rst`, `runs/eco_timing_1_4.rst`).
+* eco3's whole sign-off on the new base was stopped unfinished after 26 passed checks, and the base and eco1 had only sign-off's timing checks on the current layouts (`runs/eco_new_base.rst`).
 * The eco stage's outcome moves with every change of the base's placement; a change of the base must be followed by all three revisions again (`runs/eco_new_base.rst`).
 * The new base holds about 60,100 placed cells against the estimate of about 31,000; the spare clusters of release 1.4 add 1,132 spare and tie cells, and the hold repair on scan-shift paths grew with them (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
 * 85 of the 141 clock gates gate registers that also hold through their own logic, so a closed gate cannot be seen in capture and an enable stuck at one costs power only (`runs/scan_capture.rst`).
