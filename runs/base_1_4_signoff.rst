@@ -15,7 +15,7 @@ Runs
      - what it gave
    * - dev-base-0
      - 9e27f26
-     - ``signoff run signoff/chiloe_fmx.toml -j 5``, whole run: electrical failed, the rest was not read
+     - ``signoff run signoff/chiloe_fmx.toml -j 5``, stopped before its verdict once its electrical check had failed
    * - dev-base-1
      - b376473
      - whole run: SIGNOFF PASS, 30 passed; power 73.52 mW, IR drop 0.14%, mutants 96.7% / 85.0%, setup +0.180 ns, hold +0.004 ns (shift)
