@@ -167,9 +167,11 @@ Receive
 The framer searches each ring for the sync word at a distance of 2,400 words from the previous candidate.
 A word counts as sync when it differs from 0x1ACFFC1D in at most two bits.
 Lock is declared after three syncs in a row and lost after four misses in a row.
+Lock is lost at the fourth missing sync word, and the frame that it begins is not used.
 Each ring keeps a flywheel frame counter that steps at every frame start.
-It is loaded from header word 1 only when group 0 of the frame decoded in every lane and the headers of two frames in a row, both received in lock, agree with each other.
-A decoded header that disagrees with the flywheel is counted in HEADER_MISMATCH and otherwise ignored.
+It is loaded from header word 1 whenever group 0 of two frames in a row, both received in lock, decoded in every lane and their headers agree with each other, also when they disagree with it.
+A decoded header that disagrees with the flywheel is counted in HEADER_MISMATCH.
+The idle mark is read from header word 1 as it leaves the decoder, also when group 0 failed.
 A ring's frames are used (forwarded, merged, counted) from the first frame that starts after the counter has been loaded.
 With clean headers that is the second frame after the one in which lock is declared, so a ring is used from its fifth sync on.
 
@@ -238,19 +240,21 @@ Deskew and merge
 The corrected payload of both rings is written into a deskew buffer addressed by frame counter and payload index.
 The merge reads both rings at the same frame position and picks each codeword group from one ring.
 The base rule takes ring A's group unless it failed in any lane, otherwise ring B's.
-A ring takes part in the merge only while it is locked, its current frame's sync word was found and the frame is not marked idle.
-The valid idle frames of a node whose input is cut, and the all-zero words of a dead link during the four frames before lock is lost, therefore do not displace the other ring.
+A ring takes part in the merge only while it is locked, its current frame's word 0, as corrected by the decoder, is the sync word and the frame is not marked idle.
+The valid idle frames of a node whose input is cut, and the all-zero words of a dead link during the frames before lock is lost, therefore do not displace the other ring.
+A ring that loses lock leaves the merge at once, also while the timeline still reads an earlier frame of it.
 
-The merge starts once both rings take part, or four frames after the first when the other ring stays out.
+The merge starts once both rings take part, or at the fifth frame in a row that one ring receives while the merge is stopped and the other ring's latest frame, by its decoded header, takes no part; frames are counted as received, whatever their counters.
 Its timeline follows the later ring at a read distance of 8 payload words.
 The earlier ring may lead by up to 1,015 payload words (at least 1,047 cycles, 9.09 us).
+Whether a lead of 1,048 to 1,055 cycles fits is free.
 A larger lead is counted as one overflow in DESKEW_EVENTS and the earlier ring is left out of the merge, and the same holds for a ring in the merge whose lead later grows beyond the limit.
 When the ring that the timeline follows drops out, the timeline keeps its pace and the other ring stays in the merge with its lead unchanged.
 
 A ring that takes part but is not in the merge waits to rejoin, whether it has just regained lock, returned from idle frames or been left out after an overflow.
 It is checked at every frame boundary of the timeline:
 
-* if it leads the timeline by 1 to 1,023 payload words, it joins with the next frame,
+* if it leads the timeline by 1 to 1,023 payload words, it joins with the frame that begins at that boundary or with the one after it; which is free,
 * if it is later than the timeline and the ring in the merge leads it by at most 1,015 words, the timeline steps back to 8 words behind it,
 * otherwise it stays out, and one overflow is counted for the whole wait.
 
@@ -261,8 +265,10 @@ Each step back is counted as a timeline move in DESKEW_EVENTS.
 
 The merge stops when no ring is left in it, and also when the ring awaited in a step back drops out or arrives with another frame counter.
 STATUS bits 4 to 6 then read zero, and the merge starts again under the start rule, no sooner than 1,023 cycles after the stop.
-A waiting ring does not take over when the last ring in the merge leaves, because the merge then stops at once and a ring joins only at a frame boundary of a running timeline.
-If it is the only ring that takes part, it restarts the merge four frames later.
+A waiting ring is judged at each frame boundary by its latest frame.
+If it joins there, or the timeline steps back for it, it takes over when the last ring in the merge leaves with that frame, and the merge goes on.
+When the last ring leaves within a frame, by losing lock or by an overflow, the merge stops at once and no waiting ring takes over.
+If it is the only ring that takes part, it restarts the merge under the start rule.
 
 Merge rule of revision eco1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,7 +346,7 @@ Both transmitters read the half given by bit 0 of the counter of the frame they 
 Half h is open for writing from the moment both transmitters have started frames of the other parity until either starts a frame of parity h.
 Words accepted while half h is open are added to the next frame of parity h on both rings.
 With the skew between the rings at most 1,059 cycles the window is at least 1,341 cycles long.
-loc_in_ready is low outside the window, in cycles where both transmitters read the buffer, and while the line domain is in reset.
+loc_in_ready is low outside the window, in cycles where both transmitters read the buffer, and while the line domain is in reset, and high in every other cycle.
 A channel written twice in one window keeps the later word.
 When the window closes, the number of words accepted short of 256 is counted in LOCAL_UNDERRUN, and the channels not written keep the word they held two frames earlier.
 
@@ -379,7 +385,7 @@ Writes to read-only registers are ignored.
    * - 0x010
      - MBX_WINDOW
      - RW
-     - bits 7..0 first control word of the mailbox window, bits 12..8 length 0 to 16 (0 disables the mailbox, larger values are taken as 16)
+     - bits 7..0 first control word of the mailbox window, bits 12..8 length 0 to 16 (0 disables the mailbox, larger values are taken as 16); must not be written while a message is armed
    * - 0x014
      - MBX_CONTROL
      - WO
@@ -391,7 +397,7 @@ Writes to read-only registers are ignored.
    * - 0x01C
      - TX_OFFSET
      - RW
-     - bits 11..0 signed offset in cycles of transmitter A's frame start after transmitter B's start of the frame with the same counter, -1,200 to 1,199; measured while both forward
+     - bits 11..0 signed offset in cycles of transmitter A's frame start after transmitter B's start of the frame with the same counter, -1,200 to 1,199; measured while both forward; a skew outside this range is not measured and leaves the register unchanged
    * - 0x030
      - reserved in the base, UNCORRECTABLE_FLAGS in eco2
      - RO, RW1C in eco2
@@ -435,7 +441,7 @@ Writes to read-only registers are ignored.
    * - 0x100 to 0x13C
      - RX_MAILBOX
      - RO
-     - receive mailbox words 0 to 15
+     - receive mailbox words 0 to 15; words past the window's length keep what they held
    * - 0x140 to 0x17C
      - TX_MAILBOX
      - RW
@@ -445,6 +451,7 @@ Writes to read-only registers are ignored.
      - RW
      - table words 0 to 1,023
 
+Each STATUS bit follows its event within two frames; the exact delay is free.
 WC counters count up and wrap, each half of a paired counter on its own.
 A write of any value clears the whole register, and a read leaves it unchanged.
 An event that meets a clearing write in the same cycle is lost.
@@ -484,6 +491,8 @@ Both rings therefore carry the message in the same frame.
 STATUS bit 8 stays set until both transmitters have sent the frame, and IRQ_STATUS bit 2 is then set.
 While a message is armed, writes to the transmit mailbox and further arm requests are ignored.
 When no message is armed the window's control words are forwarded unchanged.
+MBX_WINDOW must not be written while a message is armed.
+A frame whose window passes the merge while MBX_WINDOW is written may be judged by the old or the new window.
 
 To receive, the merge watches the window in the merged stream.
 A window whose first word carries the mark, and whose groups were all taken from a ring on which they decoded, is captured when the receive mailbox is empty.
