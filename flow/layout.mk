@@ -29,12 +29,13 @@ FLOW_SCRIPTS += $(sort $(wildcard tools/hooks/*.tcl))
 
 # clock targets of the final layout in each mode: port-register skew, insertion delay and SRAM clock order
 $(BUILD)/finish/clock_targets.sha: $(BUILD)/finish/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $< scripts/clock_targets.tcl $(CONSTRAINTS) --setting "$(PNR_RUN) $(MACROS)"
+	@$(STAMP) $@ $< $(BUILD)/finish/$(DESIGN)_slow.spef $(BUILD)/finish/$(DESIGN)_fast.spef scripts/clock_targets.tcl \
+	  $(CONSTRAINTS) --setting "$(PNR_RUN) $(MACROS)"
 
 $(BUILD)/finish/clock_targets_met: $(BUILD)/finish/clock_targets.sha
 	rm -f $@
 	failed=0; for mode in func shift; do \
-	  CLOCK_MODE=$$mode CLOCK_DB=$(BUILD)/finish/$(DESIGN).odb CLOCK_SDC=constraints/$$mode.sdc MACROS="$(MACROS)" \
+	  CLOCK_MODE=$$mode CLOCK_DB=$(BUILD)/finish/$(DESIGN).odb CLOCK_SPEF_PREFIX=$(BUILD)/finish/$(DESIGN) CLOCK_SDC=constraints/$$mode.sdc MACROS="$(MACROS)" \
 	  $(PNR_RUN) scripts/clock_targets.tcl > $(BUILD)/finish/clock_targets_$$mode.log 2>&1 || failed=1; \
 	  grep -h -E "^(MISS|CLOCK|mode|$$mode )" $(BUILD)/finish/clock_targets_$$mode.log; \
 	done; \

@@ -23,22 +23,22 @@ foreach corner {slow fast} {
 }
 read_db $::env(CLOCK_DB)
 
-# constraints and parasitics
-# The port delays follow the tree only once it is declared built. The platform has one extraction model, which
-# serves both corners here, and the timer takes it only from a SPEF file.
+# parasitics and constraints
+# The extraction is the one that the flow's timing after routing reads, with sign-off's cut resistances and each
+# corner's capacitance scaling. It is read ahead of the constraints, as in the flow, since the port delays take
+# their reference register from the clock arrivals, and they follow the tree only once it is declared built.
+foreach corner {slow fast} {
+    set spef $::env(CLOCK_SPEF_PREFIX)_$corner.spef
+    if {![file exists $spef]} {
+        puts "CLOCK TARGETS: no extraction $spef"
+        exit 1
+    }
+    read_spef -corner $corner $spef
+}
 set clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
-if {[[[ord::get_db_block] findNet clk_line] getWire] ne "NULL"} {
-    set spef [file join [file dirname $::env(CLOCK_DB)] clock_targets_$mode.spef]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set parasitics extracted
-} else {
-    estimate_parasitics -placement
-    set parasitics estimated
-}
+set parasitics "the flow's corner extractions"
 
 # early and late arrival of the rising clock at a pin
 proc arrival {pin corner} {
@@ -184,7 +184,7 @@ if {$limited} {
 }
 
 if {$misses > 0} {
-    puts "CLOCK TARGETS: $misses misses in $mode, on $parasitics parasitics"
+    puts "CLOCK TARGETS: $misses misses in $mode, on $parasitics"
     exit 1
 }
-puts "CLOCK TARGETS: met in $mode, on $parasitics parasitics"
+puts "CLOCK TARGETS: met in $mode, on $parasitics"
