@@ -7,6 +7,7 @@ module deskew_lead
   input  logic               sample,
   input  logic [15:0]        ahead_frame,
   input  logic [11:0]        ahead_payload,
+  input  logic [2:0]         ahead_parity,
   input  logic [15:0]        behind_frame,
   input  logic [11:0]        behind_payload,
   output logic               done,
@@ -54,7 +55,7 @@ module deskew_lead
       frame_next <= (frame_difference == 16'd1);
       frame_previous <= (frame_difference == 16'hFFFF);
       frame_behind <= frame_difference[15];
-      payload_difference <= 13'(ahead_payload) - 13'(behind_payload);
+      payload_difference <= 13'(ahead_payload) - 13'(behind_payload) - 13'(ahead_parity);
     end
   end
 

@@ -78,6 +78,7 @@ module deskew_merge
   logic [15:0] a_position_frame;
   logic [11:0] a_position_payload;
   logic        a_lead_sample;
+  logic [2:0]  a_lead_parity;
   logic        a_frame_mark;
   logic        a_status_valid;
   logic        a_status_idle;
@@ -92,6 +93,7 @@ module deskew_merge
   logic [15:0] b_position_frame;
   logic [11:0] b_position_payload;
   logic        b_lead_sample;
+  logic [2:0]  b_lead_parity;
   logic        b_frame_mark;
   logic        b_status_valid;
   logic        b_status_idle;
@@ -123,6 +125,7 @@ module deskew_merge
     .position_frame(a_position_frame),
     .position_payload(a_position_payload),
     .lead_sample(a_lead_sample),
+    .lead_parity(a_lead_parity),
     .frame_mark(a_frame_mark),
     .status_index(status_slot_3),
     .status_valid(a_status_valid),
@@ -154,6 +157,7 @@ module deskew_merge
     .position_frame(b_position_frame),
     .position_payload(b_position_payload),
     .lead_sample(b_lead_sample),
+    .lead_parity(b_lead_parity),
     .frame_mark(b_frame_mark),
     .status_index(status_slot_3),
     .status_valid(b_status_valid),
@@ -182,9 +186,11 @@ module deskew_merge
   assign timeline_live = (timeline_state == TIMELINE_RUN);
 
   // Positions are compared in payload words from the flywheel counters, never from buffer addresses.
-  // One ring's lead over the other is sampled when the other writes group offset 8, where a timeline
-  // 8 words behind it would start a group. A ring's distance ahead of the timeline is sampled at each
-  // timeline group start. At these points the limit of 1,023 words held in the buffer is exact.
+  // One ring's lead over the other is taken as at the other's group offset 8, where a timeline 8 words
+  // behind it would start a group. It is sampled four words earlier, less the parity words that the first
+  // ring passes in those four words, so that it is known at the other's frame mark in the first frame both
+  // rings run. A ring's distance ahead of the timeline is sampled at each timeline group start. At these
+  // points the limit of 1,023 words held in the buffer is exact.
   logic               lead_a_done;
   logic signed [13:0] lead_a_over_b;
   logic               lead_b_done;
@@ -204,6 +210,7 @@ module deskew_merge
     .sample(b_lead_sample && a_running),
     .ahead_frame(a_position_frame),
     .ahead_payload(a_position_payload),
+    .ahead_parity(a_lead_parity),
     .behind_frame(b_position_frame),
     .behind_payload(b_position_payload),
     .done(lead_a_done),
@@ -217,6 +224,7 @@ module deskew_merge
     .sample(a_lead_sample && b_running),
     .ahead_frame(b_position_frame),
     .ahead_payload(b_position_payload),
+    .ahead_parity(b_lead_parity),
     .behind_frame(a_position_frame),
     .behind_payload(a_position_payload),
     .done(lead_b_done),
@@ -230,6 +238,7 @@ module deskew_merge
     .sample(group_sample && a_running),
     .ahead_frame(a_position_frame),
     .ahead_payload(a_position_payload),
+    .ahead_parity(3'd0),
     .behind_frame(timeline_frame),
     .behind_payload(timeline_payload),
     .done(distance_a_done),
@@ -243,6 +252,7 @@ module deskew_merge
     .sample(group_sample && b_running),
     .ahead_frame(b_position_frame),
     .ahead_payload(b_position_payload),
+    .ahead_parity(3'd0),
     .behind_frame(timeline_frame),
     .behind_payload(timeline_payload),
     .done(distance_b_done),
@@ -270,8 +280,8 @@ module deskew_merge
 
   // start, once both rings take part or four frames after the first
   logic       both_part;
-  logic       both_measured;
-  logic       reference_b;
+  logic       a_later;
+  logic       b_later;
   logic [2:0] first_frames;
   logic       a_part_before;
   logic       b_part_before;
@@ -282,11 +292,13 @@ module deskew_merge
   logic       start_b_fits;
   logic       timeline_start;
 
+  // A ring starts the timeline at its frame mark when the other ring leads it, ring B also on a tie. Only the
+  // other ring's lead over it is known there in the first frame both rings run.
   assign both_part = a_part && b_part;
-  assign both_measured = lead_a_valid && lead_b_valid;
-  assign reference_b = (lead_b_over_a <= 14'sd0);
-  assign start_with_a = a_frame_mark && a_part && (both_part ? (both_measured && !reference_b) : (first_frames == 3'(FIRST_FRAMES)));
-  assign start_with_b = b_frame_mark && b_part && (both_part ? (both_measured && reference_b) : (first_frames == 3'(FIRST_FRAMES)));
+  assign a_later = lead_b_valid && (lead_b_over_a > 14'sd0);
+  assign b_later = lead_a_valid && (lead_a_over_b >= 14'sd0);
+  assign start_with_a = a_frame_mark && a_part && (both_part ? a_later : (first_frames == 3'(FIRST_FRAMES)));
+  assign start_with_b = b_frame_mark && b_part && (both_part ? b_later : (first_frames == 3'(FIRST_FRAMES)));
   assign start_a_fits = both_part && lead_fits(lead_a_over_b);
   assign start_b_fits = both_part && lead_fits(lead_b_over_a);
   assign timeline_start = (timeline_state == TIMELINE_IDLE) && line_ready && (holdoff == 10'd0) && (start_with_a || start_with_b);

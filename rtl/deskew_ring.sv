@@ -24,6 +24,7 @@ module deskew_ring
   output logic [15:0] position_frame,
   output logic [11:0] position_payload,
   output logic        lead_sample,
+  output logic [2:0]  lead_parity,
   output logic        frame_mark,
   input  logic [2:0]  status_index,
   output logic        status_valid,
@@ -35,6 +36,7 @@ module deskew_ring
   localparam int LAST_OFFSET = GROUP_WORDS - 1;
   localparam int LAST_GROUP = GROUPS - 1;
   localparam int IDLE_OFFSET = 2;
+  localparam int LEAD_OFFSET = READ_DISTANCE - 4;
 
   function automatic logic [2:0] count_lanes(input logic [3:0] lanes);
     logic [2:0] total;
@@ -158,8 +160,18 @@ module deskew_ring
   assign taking_part = framed && !frame_idle;
   assign position_frame = frame;
   assign position_payload = payload;
-  assign lead_sample = framed && (offset == 8'(READ_DISTANCE));
+  assign lead_sample = framed && (offset == 8'(LEAD_OFFSET));
   assign frame_mark = framed && (group == 4'd0) && (offset == 8'(READ_DISTANCE - 1));
+
+  // parity words among this word and the next three
+  always_comb begin
+    lead_parity = 3'd0;
+    for (int step = 0; step < READ_DISTANCE - LEAD_OFFSET; step++) begin
+      if ((9'(offset) + 9'(step) >= 9'(DATA_WORDS)) && (9'(offset) + 9'(step) < 9'(GROUP_WORDS))) begin
+        lead_parity = lead_parity + 3'd1;
+      end
+    end
+  end
 
   // group status, eight entries indexed by (frame x 10 + group) mod 8
   logic [7:0] status_present;
