@@ -325,8 +325,11 @@ module deskew_merge
   logic reported_a;
   logic reported_b;
   logic frame_end;
+  logic first_group;
   logic a_waiting;
   logic b_waiting;
+  logic a_arriving;
+  logic b_arriving;
   logic a_lag_fits;
   logic b_lag_fits;
   logic join_a;
@@ -349,11 +352,18 @@ module deskew_merge
 
   assign a_waiting = a_part && !member_a && distance_a_valid;
   assign b_waiting = b_part && !member_b && distance_b_valid;
+
+  // A ring that began its frame after the last group start of the timeline's frame has no distance at the
+  // frame end. It joins with the next frame if the distance sampled at that frame's first group start fits,
+  // which is known one cycle before the group is selected.
+  assign first_group = timeline_live && (timeline_group == 4'd0);
+  assign a_arriving = first_group && distance_a_done && a_part && !member_a;
+  assign b_arriving = first_group && distance_b_done && b_part && !member_b;
   assign a_lag_fits = (distance_a <= 14'sd0) && member_b && lead_b_valid && (lead_b_over_a <= LEAD_MAX);
   assign b_lag_fits = (distance_b <= 14'sd0) && member_a && lead_a_valid && (lead_a_over_b <= LEAD_MAX);
 
-  assign join_a = frame_end && a_waiting && distance_fits(distance_a);
-  assign join_b = frame_end && b_waiting && distance_fits(distance_b);
+  assign join_a = ((frame_end && a_waiting) || a_arriving) && distance_fits(distance_a);
+  assign join_b = ((frame_end && b_waiting) || b_arriving) && distance_fits(distance_b);
   assign step_a = frame_end && a_waiting && !distance_fits(distance_a) && a_lag_fits;
   assign step_b = frame_end && b_waiting && !distance_fits(distance_b) && b_lag_fits;
   assign miss_a = frame_end && a_waiting && !distance_fits(distance_a) && !a_lag_fits;
