@@ -7,6 +7,7 @@ module deskew_equalizer_tb;
   localparam int ORIGIN = 3000;
   localparam int COUNTER_BASE = 65530;
   localparam int MERGE_LATENCY = 13;
+  localparam int READ_DISTANCE = 8;
 
   // scenario
   string  scenario;
@@ -323,6 +324,15 @@ module deskew_equalizer_tb;
 
   function automatic int later_skew();
     return (skew[0] > skew[1]) ? skew[0] : skew[1];
+  endfunction
+
+  // a ring that comes up with frame 6 ahead of the timeline joins with it, a later one with frame 7
+  function automatic bit lost_ring_ahead();
+    return skew[lost] - skew[1 - lost] < READ_DISTANCE;
+  endfunction
+
+  function automatic int entry_frame();
+    return lost_ring_ahead() ? 6 : 7;
   endfunction
 
   function automatic int expected_ring(input group_record_t record, input int frame, input int group);
@@ -741,6 +751,15 @@ module deskew_equalizer_tb;
         wait_frames(19);
       end
 
+      // the ring in the merge turns idle with the frame in which the other ring, just up, enters
+      "takeover": begin
+        want_up[1 - lost] = 1'b1;
+        idle_first[1 - lost] = entry_frame();
+        idle_last[1 - lost] = 1000;
+        set_up(lost, 1'b1, 6, 0);
+        wait_frames(14);
+      end
+
       // ring A carries idle frames 10 to 15, ring B fails often
       "idle": begin
         idle_first[0] = 10;
@@ -806,6 +825,7 @@ module deskew_equalizer_tb;
         lead = skew[0] - skew[1];
         lead = (lead < 0) ? -lead : lead;
         expect_count("merge starts", merge_starts, 1, 1);
+        expect_count("first merge frame", first_merge_frame, 0, 0);
         expect_count("timeline moves", move_count, 0, 0);
         if (lead <= 1047) begin
           expect_count("overflows", overflow_count, 0, 0);
@@ -837,9 +857,10 @@ module deskew_equalizer_tb;
       "late_lock": begin
         expect_count("merge starts", merge_starts, 1, 1);
         expect_count("first merge frame", first_merge_frame, 4, 4);
-        expect_count("timeline moves", move_count, (skew[lost] > skew[1 - lost]) ? 1 : 0, (skew[lost] > skew[1 - lost]) ? 1 : 0);
+        expect_count("timeline moves", move_count, lost_ring_ahead() ? 0 : 1, lost_ring_ahead() ? 0 : 1);
         expect_count("overflows", overflow_count, 0, 0);
-        expect_groups(4, 5, lost, 0, 0);
+        expect_groups(4, entry_frame() - 1, lost, 0, 0);
+        expect_groups(entry_frame(), 22, lost, 10, 10);
         expect_groups(9, 22, 0, 10, 10);
         expect_groups(9, 22, 1, 10, 10);
       end
@@ -871,6 +892,16 @@ module deskew_equalizer_tb;
         expect_groups(1, 9, 1, 0, 0);
         expect_groups(12, 20, 0, 0, 0);
         expect_groups(12, 20, 1, 10, 10);
+      end
+      "takeover": begin
+        expect_count("merge starts", merge_starts, 1, 1);
+        expect_count("merge stops", merge_stops, 0, 0);
+        expect_count("overflows", overflow_count, 0, 0);
+        expect_count("timeline moves", move_count, lost_ring_ahead() ? 0 : 1, lost_ring_ahead() ? 0 : 1);
+        expect_groups(4, entry_frame() - 1, 1 - lost, 10, 10);
+        expect_groups(entry_frame(), 16, 1 - lost, 0, 0);
+        expect_groups(4, entry_frame() - 1, lost, 0, 0);
+        expect_groups(entry_frame(), 16, lost, 10, 10);
       end
       "backpressure": begin
         expect_count("drop events", drop_events, 1, 3);

@@ -35,6 +35,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   > verilate.log 2>&1 || { tail -40 verilate.log; exit 1; }
 
 # path differences of 0, 4 us (461 cycles) and 8.9 us (1,025 cycles) each way, and both sides of the 1,047-cycle limit
+# a ring that comes up just ahead of the timeline, down to a lead of 1 word, joins or takes over with its first frame
 run() {
   ./obj/Vdeskew_equalizer_tb +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" "$@" > case.log
   cat case.log >> run.log
@@ -45,6 +46,9 @@ run() {
 : > run.log
 status=0
 run +scenario=skew +skew_a=0 +skew_b=0 || status=1
+run +scenario=skew +skew_a=3 +skew_b=0 || status=1
+run +scenario=skew +skew_a=0 +skew_b=3 || status=1
+run +scenario=skew +skew_a=0 +skew_b=300 || status=1
 run +scenario=skew +skew_a=461 +skew_b=0 || status=1
 run +scenario=skew +skew_a=0 +skew_b=461 || status=1
 run +scenario=skew +skew_a=1025 +skew_b=0 || status=1
@@ -61,6 +65,12 @@ run +scenario=reference_loss +skew_a=0 +skew_b=461 +return=1200 || status=1
 run +scenario=late_lock +skew_a=0 +skew_b=461 || status=1
 run +scenario=late_lock +skew_a=461 +skew_b=0 || status=1
 run +scenario=late_lock +skew_a=461 +skew_b=0 +lost=0 || status=1
+run +scenario=late_lock +skew_a=0 +skew_b=7 || status=1
+run +scenario=late_lock +skew_a=0 +skew_b=8 || status=1
+run +scenario=late_lock +skew_a=100 +skew_b=0 || status=1
+run +scenario=takeover +skew_a=100 +skew_b=0 || status=1
+run +scenario=takeover +skew_a=7 +skew_b=0 +lost=0 || status=1
+run +scenario=takeover +skew_a=0 +skew_b=461 || status=1
 run +scenario=idle +skew_a=0 +skew_b=0 || status=1
 run +scenario=idle +skew_a=1025 +skew_b=0 || status=1
 run +scenario=idle_only +skew_a=0 +skew_b=300 || status=1
