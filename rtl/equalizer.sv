@@ -25,8 +25,9 @@ module equalizer
   localparam int CHANNELS = 256;
 
   // The reader changes frame slot at the first control word of the merge frame, not at word 0.
-  // No dropped slot is written between there and audio slot 0 of the next frame (288 cycles),
-  // so the words left unsent can be zeroed before a delay-6 write of the next frame reuses the slot.
+  // No dropped slot is written between there and audio slot 0 of the next frame (288 cycles), so the
+  // cleanup zeroes the whole old slot before a delay-6 write of the next frame reuses it, and the stream
+  // reads the new slot alongside it from the other banks, whatever the slot table.
   localparam int SWITCH_CYCLE = CONTROL_FIRST + (CONTROL_FIRST / DATA_WORDS) * (GROUP_WORDS - DATA_WORDS);
 
   // merged words, registered at the block edge
@@ -72,13 +73,12 @@ module equalizer
 
   // target slot, a delay of 7 is taken as 6
   logic [2:0] write_slot;
-  logic [1:0] write_bank;
 
   assign write_slot = in_frame + 3'd1 + ((in_delay == 3'd7) ? 3'd6 : in_delay);
-  assign write_bank = write_slot[2:1];
 
   // frame slot being streamed
   logic        reader_run;
+  logic        reader_empty;
   logic [2:0]  reader_slot;
   logic [8:0]  read_channel;
   logic [8:0]  load_channel;
@@ -140,35 +140,27 @@ module equalizer
     end
   end
 
-  // bank requests, merged words before the reader
-  logic       zero_pending;
-  logic [2:0] zero_slot;
-  logic [7:0] zero_channel;
+  // bank requests, merged words before the cleanup and the cleanup before the reader
   logic       clean_active;
   logic [2:0] clean_slot;
   logic [7:0] clean_channel;
   logic       read_valid_1;
-  logic       returned;
-  logic       held;
-  logic       waiting;
+  logic [2:0] read_ahead;
   logic       load;
   logic       read_want;
-  logic       zero_go;
   logic       clean_go;
   logic       read_go;
 
-  // The word read last stays in the bank's wrapper register until the next read of that bank,
-  // so one word is read ahead and waits there for the port.
-  assign waiting = returned || held;
-  assign load = waiting && (!loc_out_valid || loc_out_ready) && !flush;
-  assign read_want = reader_run && in_active && !clear_now && !read_channel[8] && !zero_pending && !switch_now
-                     && !read_valid_1 && (!waiting || load);
-  assign zero_go = zero_pending && !clear_now && !(in_write && (write_bank == zero_slot[2:1]));
-  assign clean_go = clean_active && !clear_now && !(in_write && (write_bank == clean_slot[2:1]))
-                    && !(zero_go && (zero_slot[2:1] == clean_slot[2:1]));
-  assign read_go = read_want && !(in_write && (write_bank == reader_slot[2:1]))
-                   && !(clean_go && (clean_slot[2:1] == reader_slot[2:1]));
+  // A word read stays in its bank's wrapper register until the next read of that bank, so up to
+  // four words are read ahead, one per bank, and wait there for the port.
+  assign load = (read_ahead > 3'(read_valid_1)) && (!loc_out_valid || loc_out_ready) && !flush;
+  assign read_want = reader_run && in_active && !clear_now && !read_channel[8] && !switch_now && !read_ahead[2];
+  assign clean_go = clean_active && !clear_now && !(in_write && (in_channel[1:0] == clean_channel[1:0]));
+  assign read_go = read_want && (reader_empty || (!(in_write && (in_channel[1:0] == read_channel[1:0]))
+                                                  && !(clean_go && (clean_channel[1:0] == read_channel[1:0]))));
 
+  // Channel c of every frame slot lies in bank c mod 4 at {slot, c / 4}, so a slot spreads over all
+  // four banks. A write then holds up only the channels of its own bank.
   logic        bank_enable [4];
   logic        bank_write [4];
   logic [8:0]  bank_address [4];
@@ -179,22 +171,19 @@ module equalizer
     for (int bank = 0; bank < 4; bank++) begin
       bank_enable[bank] = 1'b0;
       bank_write[bank] = 1'b1;
-      bank_address[bank] = {reader_slot[0], read_channel[7:0]};
+      bank_address[bank] = {reader_slot, read_channel[7:2]};
       bank_data[bank] = 32'd0;
       if (clear_now) begin
         bank_enable[bank] = 1'b1;
         bank_address[bank] = clear_address;
-      end else if (in_write && (write_bank == 2'(bank))) begin
+      end else if (in_write && (in_channel[1:0] == 2'(bank))) begin
         bank_enable[bank] = 1'b1;
-        bank_address[bank] = {write_slot[0], in_channel};
+        bank_address[bank] = {write_slot, in_channel[7:2]};
         bank_data[bank] = in_data;
-      end else if (zero_go && (zero_slot[2:1] == 2'(bank))) begin
+      end else if (clean_go && (clean_channel[1:0] == 2'(bank))) begin
         bank_enable[bank] = 1'b1;
-        bank_address[bank] = {zero_slot[0], zero_channel};
-      end else if (clean_go && (clean_slot[2:1] == 2'(bank))) begin
-        bank_enable[bank] = 1'b1;
-        bank_address[bank] = {clean_slot[0], clean_channel};
-      end else if (read_go && (reader_slot[2:1] == 2'(bank))) begin
+        bank_address[bank] = {clean_slot, clean_channel[7:2]};
+      end else if (read_go && !reader_empty && (read_channel[1:0] == 2'(bank))) begin
         bank_enable[bank] = 1'b1;
         bank_write[bank] = 1'b0;
       end
@@ -241,27 +230,28 @@ module equalizer
     .read_data(bank_read_data[3])
   );
 
-  // reader, zero-writeback and cleanup of words left unsent
+  // reader and cleanup of the slot streamed last
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reader_run <= 1'b0;
+      reader_empty <= 1'b0;
       reader_slot <= 3'd0;
       read_channel <= 9'd0;
-      zero_pending <= 1'b0;
-      zero_slot <= 3'd0;
-      zero_channel <= 8'd0;
       clean_active <= 1'b0;
       read_valid_1 <= 1'b0;
-      returned <= 1'b0;
-      held <= 1'b0;
+      read_ahead <= 3'd0;
     end else begin
+      // The first slot after a start has not been written since the memory was cleared, and the writes
+      // of its frame may crowd a bank from audio slot 0 on, so it is sent as zeros without a read.
       if (begin_now) begin
         reader_run <= 1'b1;
+        reader_empty <= 1'b1;
         reader_slot <= in_frame;
         read_channel <= 9'd0;
       end else if (stop_now) begin
         reader_run <= 1'b0;
       end else if (switch_now) begin
+        reader_empty <= 1'b0;
         reader_slot <= in_frame + 3'd1;
         read_channel <= 9'd0;
       end else if (read_go) begin
@@ -269,30 +259,24 @@ module equalizer
       end
 
       if (stop_now) begin
-        zero_pending <= 1'b0;
-      end else if (read_go) begin
-        zero_pending <= 1'b1;
-        zero_slot <= reader_slot;
-        zero_channel <= read_channel[7:0];
-      end else if (zero_go) begin
-        zero_pending <= 1'b0;
-      end
-
-      if (stop_now) begin
         clean_active <= 1'b0;
       end else if (switch_now) begin
-        clean_active <= !read_channel[8];
-      end else if (clean_go && (clean_channel == 8'(CHANNELS - 1))) begin
+        clean_active <= 1'b1;
+      end else if (clean_go && (clean_channel == 8'd0)) begin
         clean_active <= 1'b0;
       end
 
       read_valid_1 <= read_go;
-      returned <= read_valid_1 && !flush;
-      held <= waiting && !load && !flush;
+      if (begin_now || flush) begin
+        read_ahead <= 3'd0;
+      end else begin
+        read_ahead <= read_ahead + 3'(read_go) - 3'(load);
+      end
     end
   end
 
-  // cleanup position
+  // The cleanup runs from channel 255 down while the stream climbs from channel 0, so the two never
+  // want the same bank in a cycle while both step every cycle.
   logic clean_clk;
 
   clock_gate u_clean_gate (
@@ -308,9 +292,9 @@ module equalizer
       clean_channel <= 8'd0;
     end else if (switch_now) begin
       clean_slot <= reader_slot;
-      clean_channel <= read_channel[7:0];
+      clean_channel <= 8'(CHANNELS - 1);
     end else if (clean_go && !stop_now) begin
-      clean_channel <= clean_channel + 8'd1;
+      clean_channel <= clean_channel - 8'd1;
     end
   end
 
@@ -354,7 +338,7 @@ module equalizer
 
   always_ff @(posedge out_clk) begin
     if (load) begin
-      loc_out_data <= bank_read_data[reader_slot[2:1]];
+      loc_out_data <= reader_empty ? 32'd0 : bank_read_data[load_channel[1:0]];
     end
   end
 
