@@ -3409,6 +3409,8 @@ module chiloe_fmx_tb;
     if (xcheck_data_unknown > 0) $display("note: data outputs unknown in %0d cycles", xcheck_data_unknown);
   endtask
 
+  `include "port_cases_receive.svh"
+
   function automatic void bench_init();
     rs_init();
     table_clear();
@@ -3511,6 +3513,7 @@ module chiloe_fmx_tb;
       "rejoin": run_rejoin();
       "alone": run_alone();
       "xcheck": run_xcheck();
+      "mergestart": run_mergestart();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1,0 +1,137 @@
+  // loc_out streams as taken at the port
+  typedef logic [31:0] stream_words_t [CHANNELS];
+
+  bit port_log_on = 1'b0;
+  stream_words_t port_words [$];
+  int port_taken [$];
+  longint port_begin [$];
+  longint port_end [$];
+  stream_words_t port_open_words;
+  int port_open_taken;
+  longint port_open_begin;
+  longint port_open_end;
+  bit port_open = 1'b0;
+
+  function automatic void port_log_close();
+    if (!port_open) return;
+    port_words.push_back(port_open_words);
+    port_taken.push_back(port_open_taken);
+    port_begin.push_back(port_open_begin);
+    port_end.push_back(port_open_end);
+    port_open = 1'b0;
+  endfunction
+
+  function automatic void port_log_clear();
+    port_words.delete();
+    port_taken.delete();
+    port_begin.delete();
+    port_end.delete();
+    port_open = 1'b0;
+  endfunction
+
+  always @(posedge clk_line) begin
+    if (port_log_on && loc_out_valid && loc_out_ready) begin
+      if (loc_out_channel == 8'd0) begin
+        port_log_close();
+        port_open = 1'b1;
+        port_open_begin = cycle;
+        port_open_taken = 0;
+        for (int c = 0; c < CHANNELS; c++) port_open_words[c] = '0;
+      end
+      if (port_open) begin
+        port_open_words[loc_out_channel] = loc_out_data;
+        port_open_taken++;
+        port_open_end = cycle;
+        if (loc_out_channel == 8'(CHANNELS - 1)) port_log_close();
+      end
+    end
+  end
+
+  // frame whose slots 0 to count - 1, from either ring, a logged stream carries on its first channels
+  function automatic int stream_source(input int index, input int first, input int last, input int count);
+    bit same;
+    for (int m = first; m <= last; m++) begin
+      for (int ring = 0; ring < 2; ring++) begin
+        same = 1'b1;
+        for (int c = 0; c < count; c++) begin
+          if (port_words[index][c] != audio_word(ring, m, c)) same = 1'b0;
+        end
+        if (same) return m;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit stream_zero(input int index, input int from);
+    for (int c = from; c < CHANNELS; c++) begin
+      if (port_words[index][c] != '0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string ordinal(input int index);
+    case (index)
+      0: return "first";
+      1: return "second";
+      default: return "third";
+    endcase
+  endfunction
+
+  task automatic run_mergestart();
+    int skews [4] = '{0, 117, -230, 290};
+    int skew;
+    int first;
+    int index;
+    int source;
+    longint start;
+    power_up(0, 16'h0A00);
+    port_log_on = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      skew = skews[phase];
+
+      // both rings lock in the same frame, the earlier one's first sync 650 cycles after the release
+      restart_with_skew(skew, real'(FRAME_WORDS - 650 + (skew < 0 ? skew : 0)));
+      port_log_clear();
+      first = current_frame(RING_A) + 1;
+      for (int ring = 0; ring < 2; ring++) begin
+        start = longint'(first) * FRAME_WORDS - ring_shift[ring];
+        require(start > line_release_cycle + 2 + SWEEP_CYCLES + 32 && start - FRAME_WORDS < line_release_cycle,
+                $sformatf("ring %s starts its first frame after the sweep", ring_name(ring)));
+      end
+
+      // frames 3, 4 and 5 with 1, 2 and 4 corrections, slots 0 to 63 to channels 0 to 63
+      for (int ring = 0; ring < 2; ring++) begin
+        force_errors(ring, first + 3, 3, 1, 1, 1'b0);
+        force_errors(ring, first + 4, 3, 1, 2, 1'b0);
+        force_errors(ring, first + 5, 3, 1, 4, 1'b0);
+      end
+      for (int w = 0; w < 32; w++) table_write(w, slot_pair(slot_entry(0, 1, 0, 2 * w), slot_entry(0, 1, 0, 2 * w + 1)));
+      while (!(current_frame(RING_A) == first + 7 && current_word(RING_A) >= 1200)) @(posedge clk_line);
+      for (int ring = 0; ring < 2; ring++) begin
+        require(!frame_early[ring][(first + 3) % KEPT] && !frame_late[ring][(first + 3) % KEPT]
+                && frame_early[ring][(first + 4) % KEPT] && frame_late[ring][(first + 4) % KEPT],
+                $sformatf("ring %s used from its fifth sync", ring_name(ring)));
+      end
+
+      // counters of the merge from frame 4
+      reg_expect(REG_CORRECTED_A, 32'd6, '1, $sformatf("CORRECTED_A after frames 3 to 5 with 1, 2 and 4 corrections, skew %0d", skew));
+      reg_expect(REG_CORRECTED_B, 32'd6, '1, $sformatf("CORRECTED_B after frames 3 to 5 with 1, 2 and 4 corrections, skew %0d", skew));
+
+      // frame 4 first at loc_out, then 5 and 6
+      index = -1;
+      for (int i = 0; i < port_words.size() && index < 0; i++) begin
+        if (!stream_zero(i, 0)) index = i;
+      end
+      if (index < 0) begin
+        mismatch($sformatf("skew %0d: no loc_out stream with data up to frame 7", skew));
+        continue;
+      end
+      for (int k = 0; k < 3 && index + k < port_words.size(); k++) begin
+        source = stream_source(index + k, first, first + 7, 64);
+        if (source != first + 4 + k || !stream_zero(index + k, 64)) begin
+          mismatch($sformatf("skew %0d: the %s loc_out stream with data carries %s, expected the slots of frame %0d (frames counted from the first sync, both rings used from frame 4)",
+                             skew, ordinal(k), source < 0 ? "the slots of no frame" : $sformatf("the slots of frame %0d", source - first), 4 + k));
+        end
+      end
+    end
+  endtask
