@@ -3514,6 +3514,7 @@ module chiloe_fmx_tb;
       "alone": run_alone();
       "xcheck": run_xcheck();
       "mergestart": run_mergestart();
+      "eqload": run_eqload();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

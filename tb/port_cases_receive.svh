@@ -135,3 +135,64 @@
       end
     end
   endtask
+
+  task automatic drop_table(input int count, input int delay);
+    logic [15:0] entry [2];
+    for (int w = 0; w < AUDIO_SLOTS / 2; w++) begin
+      for (int half = 0; half < 2; half++) begin
+        entry[half] = 2 * w + half < count ? slot_entry(0, 1, delay, (2 * w + half) % CHANNELS) : 16'h0000;
+      end
+      table_write(w, slot_pair(entry[0], entry[1]));
+    end
+  endtask
+
+  task automatic run_eqload();
+    int delays [2] = '{0, 6};
+    int cut;
+    int length;
+    int shortest;
+    int longest;
+    logic [31:0] data;
+    power_up(140, 16'h0E00);
+    port_log_on = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      // a line reset clears the table, which is then written faster than under load
+      if (phase > 0) begin
+        line_reset_pulse(100.0);
+        first_access("first access after the line reset");
+      end
+
+      // every slot dropped with one delay
+      drop_table(AUDIO_SLOTS, delays[phase]);
+      wait_forwarding(8);
+      wait_mid_window();
+      underrun_begin();
+      port_log_clear();
+      wait_frames(6);
+      wait_mid_window();
+      reg_read(REG_STREAM_EVENTS, data);
+      registers_checked++;
+
+      // whole streams and no equalizer drops
+      cut = 0;
+      shortest = 1 << 30;
+      longest = 0;
+      for (int i = 0; i < port_taken.size(); i++) begin
+        length = int'(port_end[i] - port_begin[i]) + 1;
+        if (port_taken[i] != CHANNELS) begin
+          cut++;
+          if (cut <= 3) mismatch($sformatf("delay %0d: loc_out stream from cycle %0d sent %0d of %0d words with loc_out_ready high",
+                                           delays[phase], port_begin[i], port_taken[i], CHANNELS));
+        end else begin
+          if (length < shortest) shortest = length;
+          if (length > longest) longest = length;
+        end
+      end
+      $display("delay %0d, %0d slots dropped: %0d streams, %0d cut, whole ones %0d to %0d cycles",
+               delays[phase], AUDIO_SLOTS, port_taken.size(), cut, shortest, longest);
+      require(port_taken.size() >= 4, "loc_out streams with every slot dropped");
+      if (data === 'x || data[15:0] != 16'd0) begin
+        mismatch($sformatf("delay %0d: STREAM_EVENTS reads %08h, %0d equalizer words dropped, expected none", delays[phase], data, data[15:0]));
+      end
+    end
+  endtask
