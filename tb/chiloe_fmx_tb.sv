@@ -3515,6 +3515,7 @@ module chiloe_fmx_tb;
       "xcheck": run_xcheck();
       "mergestart": run_mergestart();
       "eqload": run_eqload();
+      "relock": run_relock();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

@@ -47,6 +47,26 @@
     end
   end
 
+  // sync words sent on each ring, with the word after them
+  // A frame cut to one word is followed by a second sync word in place of its header.
+  bit tx_log_on = 1'b0;
+  longint tx_sync_cycle [2][$];
+  logic [31:0] tx_sync_header [2][$];
+  logic [31:0] tx_word_previous [2];
+
+  always @(posedge clk_line) begin
+    logic [31:0] word [2];
+    word[RING_A] = ring_a_tx_data;
+    word[RING_B] = ring_b_tx_data;
+    for (int ring = 0; ring < 2; ring++) begin
+      if (tx_log_on && tx_word_previous[ring] == SYNC_WORD && (word[ring][31:17] == '0 || word[ring] == SYNC_WORD)) begin
+        tx_sync_cycle[ring].push_back(cycle - 1);
+        tx_sync_header[ring].push_back(word[ring]);
+      end
+      tx_word_previous[ring] = word[ring];
+    end
+  end
+
   // frame whose slots 0 to count - 1, from either ring, a logged stream carries on its first channels
   function automatic int stream_source(input int index, input int first, input int last, input int count);
     bit same;
@@ -194,5 +214,92 @@
       if (data === 'x || data[15:0] != 16'd0) begin
         mismatch($sformatf("delay %0d: STREAM_EVENTS reads %08h, %0d equalizer words dropped, expected none", delays[phase], data, data[15:0]));
       end
+    end
+  endtask
+
+  task automatic run_relock();
+    int offsets [4] = '{110, 1, 235, 300};
+    int offset;
+    int cut;
+    int previous;
+    int forwarded;
+    longint lost;
+    longint hop;
+    longint resumed;
+    longint sync;
+    logic [31:0] header;
+    logic [15:0] counter;
+    power_up(300, 16'h0C00);
+    tx_log_on = 1'b1;
+    wait_forwarding(8);
+    for (int round = 0; round < 4; round++) begin
+      offset = offsets[round];
+      wait_ring_forwarding(RING_A, 12);
+      wait_frames(2);
+      while (current_word(RING_A) < 1000 || current_word(RING_A) > 1600) @(posedge clk_line);
+      reg_write(REG_HEADER_MISMATCH, '0);
+      tx_sync_cycle[RING_A].delete();
+      tx_sync_header[RING_A].delete();
+
+      // dead from the frame after next
+      cut = current_frame(RING_A) + 2;
+      while (current_frame(RING_A) < cut - 1) @(posedge clk_line);
+      ring_mode_next[RING_A] = MODE_ZERO;
+      ring_idle_next[RING_A] = 1'b0;
+      ring_next_pending[RING_A] = 1'b1;
+
+      // The new upstream starts offset cycles after the fourth missed sync. The shift moves once the
+      // ring step has taken that sync's place, so the bench also counts the fourth miss.
+      lost = longint'(cut + 3) * FRAME_WORDS - ring_shift[RING_A];
+      do begin
+        @(posedge clk_line);
+        #(1.0);
+      end while (cycle < lost);
+      ring_shift[RING_A] = ring_shift[RING_A] - offset;
+      ring_restore(RING_A, 1'b0);
+
+      // three dead frames in lock
+      wait_cycles(1500);
+      reg_expect(REG_HEADER_MISMATCH, 32'h00000003, '1, $sformatf("HEADER_MISMATCH after three dead frames in lock, new sync %0d cycles late", offset));
+      status_expect(32'h0, 32'h1, $sformatf("lock A after the fourth missed sync, new sync %0d cycles late", offset));
+      wait_cycles(6 * FRAME_WORDS);
+
+      // the last frame sent ahead of the dead ones gives the hop
+      previous = -1;
+      for (int i = 0; i < tx_sync_cycle[RING_A].size(); i++) begin
+        if (tx_sync_cycle[RING_A][i] < lost - 3 * FRAME_WORDS) previous = i;
+      end
+      if (previous < 0 || tx_sync_header[RING_A][previous][16]) begin
+        require(1'b0, $sformatf("ring A forwarded the frame ahead of the dead ones, new sync %0d cycles late", offset));
+        continue;
+      end
+      hop = tx_sync_cycle[RING_A][previous] - (lost - 4 * FRAME_WORDS);
+      resumed = lost + offset + 4 * FRAME_WORDS + hop;
+      counter = tx_sync_header[RING_A][previous][15:0];
+
+      // idle frames from the fourth missed sync up to the fifth new one
+      forwarded = -1;
+      for (int i = previous + 1; i < tx_sync_cycle[RING_A].size() && forwarded < 0; i++) begin
+        sync = tx_sync_cycle[RING_A][i];
+        header = tx_sync_header[RING_A][i];
+        if (i == previous + 1 && sync > lost + hop) begin
+          mismatch($sformatf("ring A sent no idle frame at cycle %0d, where its fourth sync was missed, and its next sync word came %0d cycles later (new sync %0d cycles late)",
+                             lost + hop, sync - lost - hop, offset));
+        end else if (i > previous + 1 && sync - tx_sync_cycle[RING_A][i - 1] > FRAME_WORDS) begin
+          mismatch($sformatf("ring A sync words %0d cycles apart, at cycles %0d and %0d (new sync %0d cycles late)",
+                             sync - tx_sync_cycle[RING_A][i - 1], tx_sync_cycle[RING_A][i - 1], sync, offset));
+        end
+        if (header == SYNC_WORD) continue;
+        if (!header[16]) begin
+          forwarded = i;
+          if (sync != resumed) begin
+            mismatch($sformatf("ring A forwarded again from cycle %0d, expected %0d, the fifth sync of its new upstream", sync, resumed));
+          end
+        end else if (header[15:0] != counter + 16'((sync - tx_sync_cycle[RING_A][previous] + FRAME_WORDS / 2) / FRAME_WORDS)) begin
+          mismatch($sformatf("ring A idle frame at cycle %0d carries counter %04h, expected %04h", sync, header[15:0],
+                             counter + 16'((sync - tx_sync_cycle[RING_A][previous] + FRAME_WORDS / 2) / FRAME_WORDS)));
+        end
+      end
+      if (forwarded < 0) mismatch($sformatf("ring A not forwarded again within six frames of its new upstream (new sync %0d cycles late)", offset));
     end
   endtask
