@@ -3516,6 +3516,7 @@ module chiloe_fmx_tb;
       "mergestart": run_mergestart();
       "eqload": run_eqload();
       "relock": run_relock();
+      "apbcut": run_apbcut();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

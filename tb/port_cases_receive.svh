@@ -303,3 +303,86 @@
       if (forwarded < 0) mismatch($sformatf("ring A not forwarded again within six frames of its new upstream (new sync %0d cycles late)", offset));
     end
   endtask
+
+  // apb hold registers while the line side's synchronized request is high
+  bit hold_check_on = 1'b0;
+  int hold_checks = 0;
+
+  // These signals exist only in the rtl, and sign-off bars a bench from reaching inside the design.
+  // The check is therefore built only where RTL_HIERARCHY is defined, as the seed regression does and
+  // a run on a netlist must not.
+`ifdef RTL_HIERARCHY
+  logic [10:0] issued_address;
+  logic        issued_write;
+  logic [31:0] issued_data;
+
+  always @(posedge pclk) begin
+    if (apb_psel) begin
+      issued_address = apb_paddr[12:2];
+      issued_write = apb_pwrite;
+      issued_data = apb_pwdata;
+    end
+  end
+
+  always @(posedge clk_line) begin
+    if (hold_check_on && dut.u_regs.request_synced === 1'b1) hold_checks++;
+  end
+
+  hold_stable: assert property (@(posedge clk_line) disable iff (line_low || !hold_check_on)
+      dut.u_regs.request_synced |-> dut.u_regs.hold_address == issued_address && dut.u_regs.hold_write == issued_write
+                                    && dut.u_regs.hold_data == issued_data)
+    else mismatch($sformatf("apb hold registers at address %03h, write %0d, data %08h while the line side's request is high, issued %03h, %0d, %08h",
+                            dut.u_regs.hold_address, dut.u_regs.hold_write, dut.u_regs.hold_data, issued_address, issued_write, issued_data));
+`endif
+
+  // a table write to word 4 (0x1010) that lost address bit 12 would write MBX_WINDOW (0x010)
+  task automatic run_apbcut();
+    localparam int WORD = 4;
+    real delay;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] held;
+    bit error;
+    bit done;
+    int landed;
+    int dropped;
+    power_up(0, 16'h0D00);
+    reg_write(REG_MBX_WINDOW, 32'h00000A31);
+    table_write(WORD, 32'h02C10155);
+    reg_read(REG_SLOT_TABLE + 13'(4 * WORD), held);
+    landed = 0;
+    dropped = 0;
+    hold_check_on = 1'b1;
+
+    // presetn from the setup phase to past the acknowledge, in steps of 0.6 ns
+    for (int step = 0; step < 320; step++) begin
+      delay = 0.37 + 0.6 * step;
+      value = {5'd0, 3'(step % 7), 8'(step), 5'd0, 3'((step + 3) % 7), 8'(255 - step)};
+      fork
+        apb_transfer(1'b1, REG_SLOT_TABLE + 13'(4 * WORD), value, data, error, done);
+        begin
+          @(posedge pclk);
+          #(delay);
+          apb_reset_assert();
+          #(100.0);
+          apb_reset_release();
+        end
+      join
+
+      // the write as issued or none
+      reg_read(REG_SLOT_TABLE + 13'(4 * WORD), data);
+      registers_checked++;
+      if (data === value) landed++;
+      else if (data === held) dropped++;
+      else mismatch($sformatf("table word %0d reads %08h after a write of %08h cut by presetn %0.2f ns after its setup phase, expected the write or %08h",
+                              WORD, data, value, delay, held));
+      held = data;
+      reg_expect(REG_MBX_WINDOW, 32'h00000A31, 32'h00001FFF, $sformatf("MBX_WINDOW after a table write cut by presetn %0.2f ns after its setup phase", delay));
+    end
+    hold_check_on = 1'b0;
+    $display("table writes cut by presetn: %0d landed, %0d did not; hold registers checked in %0d cycles", landed, dropped, hold_checks);
+    require(landed > 0 && dropped > 0, "cut table writes that landed and cut ones that did not");
+`ifdef RTL_HIERARCHY
+    require(hold_checks > 1000, "hold registers checked while requests were high");
+`endif
+  endtask
