@@ -11,8 +11,10 @@ EQUIV_SCRIPT = tools/equivalence.py
 
 # simulation
 SIM_RUN = poppy sim
-# one bench run of the seed regression, with its build also held to one thread
-SEED_SIM_RUN = $(SIM_RUN) -f {files} $(XCHECK_MODELS) -nospecify --top {top} --threads 1 --build-threads 1 {plusargs}
+# one bench run of the seed regression, with its build also held to one thread, and with the bench's checks on
+# signals inside the rtl
+SEED_SIM_RUN = $(SIM_RUN) -f {files} $(XCHECK_MODELS) -nospecify +define+RTL_HIERARCHY --top {top} --threads 1 --build-threads 1 \
+  {plusargs}
 # one unit bench run: file list, top, seed
 UNIT_SIM_RUN = $(SIM_RUN) -f {files} --timescale 1ns/1ps -nospecify --top {top} --seed {seed} --threads $(THREADS) \
   --build-threads $(THREADS)
