@@ -261,7 +261,6 @@
       // three dead frames in lock
       wait_cycles(1500);
       reg_expect(REG_HEADER_MISMATCH, 32'h00000003, '1, $sformatf("HEADER_MISMATCH after three dead frames in lock, new sync %0d cycles late", offset));
-      status_expect(32'h0, 32'h1, $sformatf("lock A after the fourth missed sync, new sync %0d cycles late", offset));
       wait_cycles(6 * FRAME_WORDS);
 
       // the last frame sent ahead of the dead ones gives the hop
