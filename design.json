@@ -81,6 +81,10 @@
       "+test=ringloss +seed=4",
       "+test=mailbox +seed=5",
       "+test=table +seed=6",
+      "+test=mergestart +seed=21",
+      "+test=eqload +seed=22",
+      "+test=relock +seed=23",
+      "+test=apbcut +seed=24",
       "+test=local +seed=7",
       "+test=resets +seed=8",
       "+test=poison +seed=9",
