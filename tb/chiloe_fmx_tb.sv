@@ -1029,11 +1029,15 @@ module chiloe_fmx_tb;
   int mbx_sent_frame = -1;
   int message_cut [2] = '{-1, -1};
 
+  // a test that judges the transmit mailbox at the ports itself lets the message into any frame
+  bit message_any_frame = 1'b0;
+
   function automatic bit counter_in(input logic [15:0] value, input logic [15:0] first, input logic [15:0] last);
     return 16'(value - first) <= 16'(last - first);
   endfunction
 
   function automatic bit message_candidate(input int ring, input logic [15:0] counter);
+    if (message_any_frame) return mbx_length != 0;
     if (!mbx_armed || mbx_sent[ring] >= 0 || mbx_length == 0) return 1'b0;
     if (mbx_sent[1 - ring] >= 0) return counter == 16'(mbx_sent[1 - ring]);
     return counter_in(counter, mbx_first, mbx_last);
@@ -1176,7 +1180,7 @@ module chiloe_fmx_tb;
   // a frame cut short ahead of its window gives the message up on that ring
   function automatic void message_close(input int ring, input logic [15:0] counter);
     bit cut;
-    if (!tracker_message[ring]) return;
+    if (!tracker_message[ring] || message_any_frame) return;
     cut = tracker_message_hits[ring] == 0 && tracker_pos[ring] < word_of(CONTROL_FIRST + mbx_base);
     if (tracker_message_hits[ring] == mbx_length || cut) begin
       mbx_sent[ring] = int'(counter);
