@@ -3482,6 +3482,8 @@ module chiloe_fmx_tb;
     if (!result.failed) mismatch("parity poison decodes as a correctable pattern");
   endfunction
 
+  `include "port_cases_transmit.svh"
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3515,6 +3517,7 @@ module chiloe_fmx_tb;
       "rejoin": run_rejoin();
       "alone": run_alone();
       "xcheck": run_xcheck();
+      "txstart": run_txstart();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1,0 +1,465 @@
+  // frames seen at the ring ports
+  localparam int TRANSMIT_KEPT = 16;
+  localparam int TRANSMIT_CHANNELS = 64;
+  localparam int TRANSMIT_SLOT_STEP = 32;
+  localparam int TRANSMIT_SHORTS = 8;
+
+  // A frame starts 14 cycles before its sync word is on the port. loc_in_ready is registered, so a
+  // start shows in the ready sampled 13 cycles ahead of the sampled sync word.
+  localparam int READY_LEAD = 13;
+  localparam int READY_DELAY = READY_LEAD + 3;
+
+  // Changes are placed in the control words. A frame cut short loses the adds of its last 14 words,
+  // which the read stage has left for the next frame, and that is not what these tests judge.
+  localparam int TRANSMIT_CUT_WORD = 2250;
+
+  bit transmit_watch = 1'b0;
+  bit transmit_judge [2];
+  bit transmit_offset_check;
+  bit transmit_ready_check;
+  int transmit_offset;
+  longint transmit_cycle;
+  logic [31:0] transmit_previous [2];
+  bit transmit_previous_valid;
+
+  int transmit_frames [2];
+  longint transmit_start [2][TRANSMIT_KEPT];
+  longint transmit_bench_start [2][TRANSMIT_KEPT];
+  int transmit_length [2][TRANSMIT_KEPT];
+  logic [15:0] transmit_counter [2][TRANSMIT_KEPT];
+  bit transmit_idle [2][TRANSMIT_KEPT];
+  bit transmit_judged [2][TRANSMIT_KEPT];
+  int transmit_hits [2][TRANSMIT_KEPT];
+  logic [31:0] transmit_add [2][TRANSMIT_KEPT][TRANSMIT_CHANNELS];
+  bit transmit_long_reported [2];
+
+  // forwarded headers that the flywheel has not loaded
+  int transmit_unloaded [2][2];
+
+  int transmit_shorts [2];
+  int transmit_short_length [2][TRANSMIT_SHORTS];
+  logic [15:0] transmit_short_counter [2][TRANSMIT_SHORTS];
+
+  int offsets_judged;
+  int adds_compared;
+  int add_mismatches_shown;
+  longint ready_judged;
+
+  bit ready_history [64];
+  realtime ready_time [64];
+  int ready_run;
+  realtime ready_run_time;
+  logic [15:0] ready_run_counter [2];
+
+  logic [31:0] message_word_sent [16];
+  int message_base_sent;
+  int message_length_sent;
+  int message_arms;
+  longint message_armed_at;
+
+  function automatic void transmit_reset();
+    for (int ring = 0; ring < 2; ring++) begin
+      transmit_frames[ring] = 0;
+      transmit_judge[ring] = 1'b0;
+      transmit_shorts[ring] = 0;
+      transmit_long_reported[ring] = 1'b0;
+      transmit_unloaded[ring][0] = -1;
+      transmit_unloaded[ring][1] = -1;
+    end
+    transmit_offset_check = 1'b0;
+    transmit_ready_check = 1'b0;
+    transmit_previous_valid = 1'b0;
+    message_length_sent = 0;
+    ready_run = 0;
+  endfunction
+
+  function automatic int transmit_slot(input int ring, input int back);
+    return (transmit_frames[ring] - 1 - back) % TRANSMIT_KEPT;
+  endfunction
+
+  function automatic int transmit_current(input int ring);
+    if (transmit_frames[ring] == 0) return -1;
+    return transmit_slot(ring, 0);
+  endfunction
+
+  function automatic bit transmit_loaded(input int ring, input logic [15:0] counter);
+    return transmit_unloaded[ring][0] != int'(counter) && transmit_unloaded[ring][1] != int'(counter);
+  endfunction
+
+  // one counter on both rings, started within 2,000 cycles
+  function automatic bit transmit_same(input int ring, input int k, input int j);
+    longint distance;
+    distance = transmit_start[ring][k] - transmit_start[1 - ring][j];
+    return transmit_judged[1 - ring][j] && transmit_counter[1 - ring][j] == transmit_counter[ring][k]
+           && distance <= 2000 && distance >= -2000 && transmit_loaded(1 - ring, transmit_counter[1 - ring][j]);
+  endfunction
+
+  // A transmitter that changes to forwarding may start one counter twice, so an idle frame may
+  // follow either start. A whole idle frame with a counter that the other ring did not send at all
+  // is wrong too, where the other ring's ports show every frame around it.
+  function automatic void transmit_follow(input int ring, input int k);
+    int other;
+    int j;
+    int found;
+    int around;
+    longint wanted;
+    longint nearest;
+    longint distance;
+    other = 1 - ring;
+    if (!transmit_offset_check || !transmit_idle[ring][k] || transmit_length[ring][k] != FRAME_WORDS) return;
+    wanted = ring == RING_A ? transmit_start[ring][k] - transmit_offset : transmit_start[ring][k] + transmit_offset;
+    found = 0;
+    around = 0;
+    nearest = 0;
+    for (int back = 0; back < TRANSMIT_KEPT && back < transmit_frames[other]; back++) begin
+      j = transmit_slot(other, back);
+      distance = transmit_start[other][j] - transmit_start[ring][k];
+      if (distance >= -FRAME_WORDS && distance <= FRAME_WORDS) begin
+        if (!transmit_judged[other][j] || !transmit_loaded(other, transmit_counter[other][j])) return;
+        around++;
+      end
+      if (!transmit_same(ring, k, j)) continue;
+      if (ring == RING_A && transmit_idle[other][j] && transmit_length[other][j] == FRAME_WORDS) return;
+      if (found == 0) offsets_judged++;
+      if (transmit_start[other][j] == wanted) return;
+      if (found == 0) nearest = transmit_start[other][j];
+      found++;
+    end
+    if (found > 0) begin
+      mismatch($sformatf("frame %04h starts %0d cycles later on ring A than on ring B (%s idle), TX_OFFSET %0d",
+                         transmit_counter[ring][k], ring == RING_A ? transmit_start[ring][k] - nearest : nearest - transmit_start[ring][k],
+                         ring_name(ring), transmit_offset));
+    end else if (around >= 2) begin
+      offsets_judged++;
+      mismatch($sformatf("ring %s sent idle frame %04h, a counter that ring %s did not send within 2,400 cycles of it",
+                         ring_name(ring), transmit_counter[ring][k], ring_name(other)));
+    end
+  endfunction
+
+  // same local inputs under one counter
+  function automatic void transmit_compare(input int ring, input int k);
+    int other;
+    int j;
+    int length;
+    int f;
+    logic [31:0] word [2];
+    other = 1 - ring;
+    for (int back = 0; back < TRANSMIT_KEPT && back < transmit_frames[other]; back++) begin
+      j = transmit_slot(other, back);
+      if (transmit_length[other][j] < 0 || !transmit_same(ring, k, j)) continue;
+      length = transmit_length[ring][k] < transmit_length[other][j] ? transmit_length[ring][k] : transmit_length[other][j];
+      for (int channel = 0; channel < TRANSMIT_CHANNELS; channel++) begin
+        f = word_of(AUDIO_FIRST + TRANSMIT_SLOT_STEP * channel);
+        if (f >= length || !table_now[TRANSMIT_SLOT_STEP * channel][SLOT_ADD]) continue;
+        adds_compared++;
+        word[ring] = transmit_add[ring][k][channel];
+        word[other] = transmit_add[other][j][channel];
+        if (word[RING_A] === word[RING_B]) continue;
+        if (add_mismatches_shown < 4) begin
+          add_mismatches_shown++;
+          mismatch($sformatf("frame %04h slot %0d adds channel %0d as %08h on ring A and as %08h on ring B",
+                             transmit_counter[ring][k], TRANSMIT_SLOT_STEP * channel, channel, word[RING_A], word[RING_B]));
+        end else begin
+          mismatches++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void transmit_close(input int ring, input longint end_cycle);
+    int k;
+    int n;
+    if (transmit_frames[ring] == 0) return;
+    k = transmit_slot(ring, 0);
+    transmit_length[ring][k] = int'(end_cycle - transmit_start[ring][k]);
+    if (trace && transmit_length[ring][k] != FRAME_WORDS) $display("port %s frame %04h ends after %0d words", ring_name(ring), transmit_counter[ring][k], transmit_length[ring][k]);
+    if (!transmit_judged[ring][k]) return;
+    if (transmit_length[ring][k] < FRAME_WORDS) begin
+      n = transmit_shorts[ring] % TRANSMIT_SHORTS;
+      transmit_short_length[ring][n] = transmit_length[ring][k];
+      transmit_short_counter[ring][n] = transmit_counter[ring][k];
+      transmit_shorts[ring]++;
+    end
+    if (!transmit_loaded(ring, transmit_counter[ring][k])) return;
+    transmit_follow(ring, k);
+    transmit_compare(ring, k);
+  endfunction
+
+  function automatic void transmit_open(input int ring, input longint start, input logic [31:0] header);
+    int k;
+    k = transmit_frames[ring] % TRANSMIT_KEPT;
+    transmit_frames[ring]++;
+    transmit_start[ring][k] = start;
+    transmit_bench_start[ring][k] = cycle;
+    transmit_length[ring][k] = -1;
+    transmit_counter[ring][k] = header[15:0];
+    transmit_idle[ring][k] = header[16];
+    transmit_judged[ring][k] = transmit_judge[ring];
+    transmit_hits[ring][k] = 0;
+    transmit_long_reported[ring] = 1'b0;
+    for (int channel = 0; channel < TRANSMIT_CHANNELS; channel++) transmit_add[ring][k][channel] = 'x;
+    if (trace) $display("port %s frame %04h idle %0d at %0d (%0.1f ns)", ring_name(ring), header[15:0], header[16], start, $realtime);
+  endfunction
+
+  function automatic void transmit_word(input int ring, input logic [31:0] word, input longint at);
+    int k;
+    int f;
+    int p;
+    int c;
+    if (transmit_frames[ring] == 0) return;
+    k = transmit_slot(ring, 0);
+    f = int'(at - transmit_start[ring][k]);
+    if (f >= FRAME_WORDS) begin
+      if (transmit_judge[ring] && transmit_judged[ring][k] && !transmit_long_reported[ring]) begin
+        mismatch($sformatf("ring %s frame %04h has no sync word 2,400 cycles after its own", ring_name(ring), transmit_counter[ring][k]));
+        transmit_long_reported[ring] = 1'b1;
+      end
+      return;
+    end
+    p = payload_of(f);
+    if (p >= AUDIO_FIRST && p < CONTROL_FIRST && (p - AUDIO_FIRST) % TRANSMIT_SLOT_STEP == 0 && (p - AUDIO_FIRST) / TRANSMIT_SLOT_STEP < TRANSMIT_CHANNELS) begin
+      transmit_add[ring][k][(p - AUDIO_FIRST) / TRANSMIT_SLOT_STEP] = word;
+    end
+    c = p - CONTROL_FIRST;
+    if (p >= CONTROL_FIRST && c >= message_base_sent && c < message_base_sent + message_length_sent) begin
+      if (word == message_word_sent[c - message_base_sent]) transmit_hits[ring][k]++;
+    end
+  endfunction
+
+  // parity of the frame in progress, or -1 where the ports do not tell
+  function automatic int ready_parity(input int ring, input longint at, output logic [15:0] counter);
+    int k;
+    counter = '0;
+    if (!transmit_judge[ring]) return -1;
+    for (int back = 0; back < TRANSMIT_KEPT && back < transmit_frames[ring]; back++) begin
+      k = transmit_slot(ring, back);
+      if (transmit_start[ring][k] - READY_LEAD <= at) begin
+        counter = transmit_counter[ring][k];
+        if (!transmit_judged[ring][k] || !transmit_loaded(ring, counter) || at - transmit_start[ring][k] + READY_LEAD >= FRAME_WORDS) return -1;
+        return int'(counter[0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void ready_report();
+    if (ready_run == 0) return;
+    mismatch($sformatf("loc_in_ready high for %0d cycles from %0.1f ns while ring A sends frame %04h and ring B frame %04h",
+                       ready_run, ready_run_time, ready_run_counter[RING_A], ready_run_counter[RING_B]));
+    ready_run = 0;
+  endfunction
+
+  // Half h is open while both transmitters send frames of the other parity, so ready is low
+  // wherever the frames in progress on the two rings differ in parity.
+  function automatic void ready_check();
+    longint at;
+    int parity [2];
+    logic [15:0] counter [2];
+    at = transmit_cycle - READY_DELAY;
+    if (at < 0 || !line_running() || !transmit_ready_check) return;
+    for (int ring = 0; ring < 2; ring++) parity[ring] = ready_parity(ring, at, counter[ring]);
+    if (parity[RING_A] < 0 || parity[RING_B] < 0) begin
+      ready_report();
+      return;
+    end
+    ready_judged++;
+    if (ready_history[at % 64] && parity[RING_A] != parity[RING_B]) begin
+      if (ready_run > 0 && (counter[RING_A] != ready_run_counter[RING_A] || counter[RING_B] != ready_run_counter[RING_B])) ready_report();
+      if (ready_run == 0) begin
+        ready_run_time = ready_time[at % 64];
+        ready_run_counter = counter;
+      end
+      ready_run++;
+    end else begin
+      ready_report();
+    end
+  endfunction
+
+  always @(posedge clk_line) begin
+    logic [31:0] sample [2];
+    sample[RING_A] = ring_a_tx_data;
+    sample[RING_B] = ring_b_tx_data;
+    if (transmit_watch) begin
+      transmit_cycle++;
+      ready_history[transmit_cycle % 64] = loc_in_ready;
+      ready_time[transmit_cycle % 64] = $realtime;
+      if (transmit_previous_valid) begin
+        for (int ring = 0; ring < 2; ring++) begin
+          if (transmit_previous[ring] == SYNC_WORD && sample[ring][31:17] == '0) begin
+            transmit_close(ring, transmit_cycle - 1);
+            transmit_open(ring, transmit_cycle - 1, sample[ring]);
+          end
+          transmit_word(ring, transmit_previous[ring], transmit_cycle - 1);
+        end
+      end
+      transmit_previous = sample;
+      transmit_previous_valid = 1'b1;
+      ready_check();
+    end
+  end
+
+  // test steps
+
+  task automatic transmit_begin();
+    transmit_reset();
+    transmit_cycle = 0;
+    transmit_watch = 1'b1;
+    transmit_judge[RING_A] = 1'b1;
+    transmit_judge[RING_B] = 1'b1;
+  endtask
+
+  task automatic transmit_offset_write(input int offset);
+    transmit_offset_check = 1'b0;
+    reg_write(REG_TX_OFFSET, 32'(offset) & 32'hFFF);
+    wait_frames(3);
+    transmit_offset = offset;
+    transmit_offset_check = 1'b1;
+  endtask
+
+  // slot 32k adds channel k
+  task automatic transmit_adds(input bit add);
+    for (int channel = 0; channel < TRANSMIT_CHANNELS; channel++) begin
+      table_write(TRANSMIT_SLOT_STEP * channel / 2, slot_pair(slot_entry(add, 0, 0, channel), 16'h0000));
+    end
+  endtask
+
+  // a frame with or without the idle mark, just started
+  task automatic transmit_wait_kind(input int ring, input bit idle, input int limit_frames);
+    longint deadline;
+    int k;
+    deadline = cycle + longint'(limit_frames) * FRAME_WORDS;
+    forever begin
+      k = transmit_current(ring);
+      if (k >= 0 && transmit_idle[ring][k] == idle && transmit_cycle - transmit_start[ring][k] < 100) break;
+      if (cycle >= deadline) begin
+        mismatch($sformatf("ring %s sent no frame with idle mark %0d in %0d frames", ring_name(ring), idle, limit_frames));
+        break;
+      end
+      @(posedge clk_line);
+    end
+  endtask
+
+  // at most one shortened frame per ring and change
+  task automatic transmit_shorts_expect(input int since [2], input string name);
+    int count;
+    int n;
+    string text;
+    for (int ring = 0; ring < 2; ring++) begin
+      count = transmit_shorts[ring] - since[ring];
+      if (count <= 1) continue;
+      text = "";
+      for (int i = since[ring]; i < transmit_shorts[ring] && i < since[ring] + TRANSMIT_SHORTS; i++) begin
+        n = i % TRANSMIT_SHORTS;
+        if (i > since[ring]) text = {text, ", "};
+        text = {text, $sformatf("%04h of %0d words", transmit_short_counter[ring][n], transmit_short_length[ring][n])};
+      end
+      mismatch($sformatf("ring %s shortened %0d frames for one change (%s): %s", ring_name(ring), count, name, text));
+    end
+  endtask
+
+  // The upstream restarts a whole number of frames on, at the same phase. The shift is made
+  // between two clock edges, after the last word of a frame has been driven.
+  task automatic transmit_counter_jump(input int ring, input int frames, output int first);
+    do @(negedge clk_line); while (current_word(ring) != FRAME_WORDS - 1);
+    ring_shift[ring] += longint'(frames) * FRAME_WORDS;
+    first = current_frame(ring) + 1;
+  endtask
+
+  // no frame starts show at the port while a dead link is forwarded
+  task automatic transmit_ring_dead(input int ring);
+    transmit_judge[ring] = 1'b0;
+    ring_cut(ring, MODE_ZERO);
+    transmit_wait_kind(ring, 1'b1, 8);
+    transmit_judge[ring] = 1'b1;
+  endtask
+
+  // line reset released at a word of ring A
+  task automatic transmit_restart(input int word);
+    transmit_judge[RING_A] = 1'b0;
+    transmit_judge[RING_B] = 1'b0;
+    #(1.7);
+    line_reset_assert();
+    #(120.0);
+    wait_ring_word(RING_A, word % FRAME_WORDS);
+    #(1.7);
+    line_reset_release();
+    wait_cycles(RESET_SETTLE);
+    wait_frames(1);
+    transmit_judge[RING_A] = 1'b1;
+    transmit_judge[RING_B] = 1'b1;
+  endtask
+
+  // cycles from transmitter A's idle frame start to its ring's next forwarded start
+  function automatic int transmit_idle_lead();
+    longint forwarded;
+    forwarded = frame_time(current_frame(RING_A) + 2) + HOP_EDGES;
+    return int'((forwarded - transmit_bench_start[RING_A][transmit_current(RING_A)]) % FRAME_WORDS);
+  endfunction
+
+  // runs
+
+  task automatic run_txstart();
+    int offsets [3] = '{131, -900, 0};
+    int since [2];
+    int lead;
+    int first;
+    int restart_word;
+    power_up(280, 16'h3A00);
+    ring_cut(RING_A, MODE_ZERO);
+    ring_cut(RING_B, MODE_ZERO);
+    output_policy = OUTPUT_RANDOM;
+    output_ready_percent = 90;
+    transmit_begin();
+    transmit_restart(0);
+    restart_word = transmit_idle_lead() - TRANSMIT_CUT_WORD + FRAME_WORDS;
+    transmit_ready_check = 1'b1;
+
+    // case a, ring A used while B follows the free-running timer
+    foreach (offsets[i]) begin
+      transmit_restart(restart_word);
+      lead = transmit_idle_lead();
+      transmit_adds(1'b1);
+      transmit_offset_write(offsets[i]);
+      since = transmit_shorts;
+      ring_restore(RING_A, 1'b0);
+      transmit_wait_kind(RING_A, 1'b0, 8);
+      wait_frames(4);
+      transmit_shorts_expect(since, $sformatf("ring A used, TX_OFFSET %0d", offsets[i]));
+      require(lead > TRANSMIT_CUT_WORD - 20 && lead < TRANSMIT_CUT_WORD + 20, $sformatf("idle frames cut at word %0d", lead));
+      transmit_ring_dead(RING_A);
+    end
+
+    // Case c. Ring B is used two frames before ring A, which leads it by 280 cycles, so that
+    // transmitter A follows B's forwarded frames before its own first one starts 6 to 10 cycles
+    // ahead of its idle timing, with the counter that idle timing would have given.
+    lead = random_range(6, 10);
+    transmit_offset_write(lead - 280);
+    since = transmit_shorts;
+    first = current_frame(RING_B) + 1;
+    ring_restore(RING_B, 1'b0);
+    offset_known = 1'b0;
+    while (current_frame(RING_B) != first + 1) @(posedge clk_line);
+    ring_restore(RING_A, 1'b0);
+    transmit_wait_kind(RING_B, 1'b0, 8);
+    wait_cycles(FRAME_WORDS + 200);
+    transmit_shorts_expect(since, "ring B used");
+    since = transmit_shorts;
+    transmit_wait_kind(RING_A, 1'b0, 8);
+    wait_frames(4);
+    transmit_shorts_expect(since, $sformatf("ring A used %0d cycles ahead of its idle timing", lead));
+
+    // case b, counter jumps on ring A while B follows
+    transmit_ring_dead(RING_B);
+    transmit_offset_write(131);
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1) transmit_adds(1'b0);
+      since = transmit_shorts;
+      transmit_counter_jump(RING_A, step == 0 ? 4 : 3, first);
+      transmit_unloaded[RING_A][0] = int'(counter_of(first));
+      transmit_unloaded[RING_A][1] = int'(counter_of(first + 1));
+      wait_frames(6);
+      transmit_shorts_expect(since, $sformatf("ring A's counter jumped by %0d", step == 0 ? 4 : 3));
+    end
+    $display("ports: %0d idle frame starts, %0d adds and %0d ready cycles judged", offsets_judged, adds_compared, ready_judged);
+    require(offsets_judged > 20 && adds_compared > 1000 && ready_judged > 100000, "frame offsets, adds and ready cycles judged at the ports");
+  endtask
