@@ -3518,6 +3518,7 @@ module chiloe_fmx_tb;
       "alone": run_alone();
       "xcheck": run_xcheck();
       "txstart": run_txstart();
+      "mbxframe": run_mbxframe();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

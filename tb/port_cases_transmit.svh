@@ -463,3 +463,181 @@
     $display("ports: %0d idle frame starts, %0d adds and %0d ready cycles judged", offsets_judged, adds_compared, ready_judged);
     require(offsets_judged > 20 && adds_compared > 1000 && ready_judged > 100000, "frame offsets, adds and ready cycles judged at the ports");
   endtask
+
+  // mailbox at the ports
+
+  function automatic bit message_whole(input int ring, input int k);
+    return transmit_start[ring][k] >= message_armed_at && transmit_hits[ring][k] == message_length_sent;
+  endfunction
+
+  // first counter carried whole on both rings since the arm
+  function automatic int message_common();
+    int j;
+    for (int back = TRANSMIT_KEPT - 1; back >= 0; back--) begin
+      if (back >= transmit_frames[RING_A]) continue;
+      j = transmit_slot(RING_A, back);
+      if (!message_whole(RING_A, j)) continue;
+      for (int k = 0; k < TRANSMIT_KEPT && k < transmit_frames[RING_B]; k++) begin
+        if (message_whole(RING_B, k) && transmit_counter[RING_B][k] == transmit_counter[RING_A][j]) return int'(transmit_counter[RING_A][j]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string message_frames_text();
+    string text;
+    int k;
+    int count;
+    text = "";
+    for (int ring = 0; ring < 2; ring++) begin
+      if (ring == RING_B) text = {text, ", "};
+      text = {text, "ring ", ring_name(ring), " in"};
+      count = 0;
+      for (int back = TRANSMIT_KEPT - 1; back >= 0; back--) begin
+        if (back >= transmit_frames[ring]) continue;
+        k = transmit_slot(ring, back);
+        if (!message_whole(ring, k)) continue;
+        text = {text, $sformatf(" %04h", transmit_counter[ring][k])};
+        count++;
+      end
+      if (count == 0) text = {text, " none"};
+    end
+    return text;
+  endfunction
+
+  // words sent of a ring's frame since the arm
+  function automatic int message_frame_length(input int ring, input logic [15:0] counter);
+    int k;
+    for (int back = TRANSMIT_KEPT - 1; back >= 0; back--) begin
+      if (back >= transmit_frames[ring]) continue;
+      k = transmit_slot(ring, back);
+      if (transmit_start[ring][k] >= message_armed_at && transmit_counter[ring][k] == counter) return transmit_length[ring][k];
+    end
+    return -1;
+  endfunction
+
+  task automatic message_window(input int base, input int length);
+    reg_write(REG_MBX_WINDOW, {19'd0, 5'(length), 8'(base)});
+    message_base_sent = base;
+    message_length_sent = length;
+    mbx_base = base;
+    mbx_length = length;
+  endtask
+
+  // new message, armed; MBX_FRAME[15:0] read just after
+  task automatic message_arm(output logic [15:0] frame);
+    logic [31:0] data;
+    message_arms++;
+    for (int i = 0; i < message_length_sent; i++) begin
+      message_word_sent[i] = mix(32'hB0 + 32'(message_arms), 32'(seed), 32'(i)) & 32'h7FFFFFFF;
+      reg_write(REG_TX_MAILBOX + 13'(4 * i), message_word_sent[i]);
+      mbx_words[i] = message_word_sent[i];
+    end
+    message_word_sent[0][31] = 1'b1;
+    mbx_words[0][31] = 1'b1;
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    message_armed_at = transmit_cycle;
+    reg_write(REG_MBX_CONTROL, 32'h1);
+    reg_read(REG_MBX_FRAME, data);
+    frame = data[15:0];
+  endtask
+
+  // STATUS bit 8 clears within four frames, and IRQ_STATUS bit 2 is set exactly when both rings
+  // carried the message under one counter, which MBX_FRAME then gives
+  task automatic message_resolved(input string name, output bit sent);
+    logic [31:0] data;
+    longint deadline;
+    int common;
+    deadline = cycle + 4 * FRAME_WORDS;
+    sent = 1'b0;
+    do begin
+      wait_cycles(100);
+      reg_read(REG_STATUS, data);
+    end while (data !== 'x && data[8] && cycle < deadline);
+    if (data === 'x || data[8]) begin
+      reg_read(REG_MBX_FRAME, data);
+      mismatch($sformatf("%s: STATUS bit 8 still set four frames after the arm, MBX_FRAME %04h, message carried by %s",
+                         name, data[15:0], message_frames_text()));
+      return;
+    end
+
+    // the last window words reach the ports after the transmitters report them
+    wait_cycles(100);
+    common = message_common();
+    reg_read(REG_IRQ_STATUS, data);
+    registers_checked++;
+    sent = data[2];
+    if (data[2] && common < 0) begin
+      mismatch($sformatf("%s: IRQ_STATUS bit 2 set, but no frame counter carried the message on both rings (%s)", name, message_frames_text()));
+    end else if (!data[2] && common >= 0) begin
+      mismatch($sformatf("%s: both rings carried the message in frame %04h, but IRQ_STATUS bit 2 is clear", name, common));
+    end else if (common >= 0) begin
+      reg_expect(REG_MBX_FRAME, 32'(common), 32'h0000FFFF, {name, ": MBX_FRAME of the message sent"});
+    end
+    reg_write(REG_IRQ_STATUS, 32'h4);
+  endtask
+
+  task automatic run_mbxframe();
+    logic [15:0] frame;
+    longint arm_cycle;
+    bit sent;
+    int used;
+    int lead;
+    int length;
+    power_up(200, 16'hC900);
+    ring_cut(RING_B, MODE_ZERO);
+    transmit_begin();
+    message_any_frame = 1'b1;
+    message_window(200, 16);
+    transmit_wait_kind(RING_A, 1'b0, 8);
+    while (!(transmit_counter[RING_A][transmit_current(RING_A)] == transmit_counter[RING_B][transmit_current(RING_B)]
+             && transmit_idle[RING_B][transmit_current(RING_B)])) @(posedge clk_line);
+
+    // A forwarding and B idle, one frame for both
+    message_arm(frame);
+    message_resolved("ring A forwarding, B idle", sent);
+    require(sent && message_common() == int'(frame), "message sent on both rings in the armed frame");
+
+    // Case a. Transmitter B follows A 1,000 cycles late, and ring B, 200 cycles behind ring A,
+    // becomes used from frame u, whose start cuts B's idle frame u - 1 ahead of the window.
+    reg_write(REG_TX_OFFSET, 32'h00000C18);
+    wait_frames(3);
+    used = current_frame(RING_B) + 5;
+    ring_restore(RING_B, 1'b0);
+    arm_cycle = frame_time(used - 2) + HOP_EDGES + 1500;
+    while (cycle < arm_cycle) @(posedge clk_line);
+    message_arm(frame);
+    if (frame != counter_of(used - 1)) mismatch($sformatf("MBX_FRAME %04h after an arm while both rings send frame %04h", frame, counter_of(used - 2)));
+    message_resolved("frame u - 1 cut on ring B by its first forwarded frame", sent);
+    length = message_frame_length(RING_B, frame);
+    require(length >= 0 && length < word_of(CONTROL_FIRST + 200), "frame u - 1 cut ahead of the window on ring B");
+
+    // Both transmitters idle on the free-running timer, B at offset 0. Ring A's first used frame
+    // starts about 1,000 cycles into the armed frame, while B sends that frame whole.
+    ring_cut(RING_A, MODE_ZERO);
+    ring_cut(RING_B, MODE_ZERO);
+    transmit_restart(0);
+    lead = transmit_idle_lead();
+    transmit_restart(lead - 1000 + FRAME_WORDS);
+    message_window(200, 16);
+    lead = transmit_idle_lead();
+    used = current_frame(RING_A) + 5;
+    ring_restore(RING_A, 1'b0);
+    arm_cycle = frame_time(used) + HOP_EDGES - lead - 1200;
+    while (cycle < arm_cycle) @(posedge clk_line);
+    message_arm(frame);
+    message_resolved("armed frame cut on ring A by its first forwarded frame", sent);
+    length = message_frame_length(RING_A, frame);
+    require(length >= 0 && length < word_of(CONTROL_FIRST + 200), $sformatf("armed frame cut on ring A ahead of its window, %0d cycles in", lead));
+
+    // Case b. After a line reset both transmitters count idle frames from zero, and ring B comes
+    // up with a counter 32,768 to 65,535 frames later than theirs.
+    ring_cut(RING_A, MODE_ZERO);
+    transmit_restart(0);
+    message_window(200, 16);
+    ring_restore(RING_B, 1'b0);
+    transmit_wait_kind(RING_B, 1'b0, 8);
+    message_arm(frame);
+    message_resolved("ring B forwarding a far counter while A is idle", sent);
+    message_any_frame = 1'b0;
+  endtask
