@@ -3519,6 +3519,7 @@ module chiloe_fmx_tb;
       "xcheck": run_xcheck();
       "txstart": run_txstart();
       "mbxframe": run_mbxframe();
+      "handover": run_handover();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();

@@ -641,3 +641,51 @@
     message_resolved("ring B forwarding a far counter while A is idle", sent);
     message_any_frame = 1'b0;
   endtask
+
+  // Transmitter A's first forwarded frame starts 50 to 500 cycles ahead of B's start of the same
+  // counter, and B's ring has just lost lock, so B goes idle at the end of its frame.
+  task automatic run_handover();
+    logic [31:0] data;
+    int since [2];
+    int lead;
+    int used;
+    int offset;
+    lead = random_range(50, 500);
+    power_up(lead, 16'h5400);
+    ring_cut(RING_A, MODE_ZERO);
+    transmit_begin();
+    transmit_wait_kind(RING_B, 1'b0, 8);
+    transmit_offset_write(570);
+
+    // ring A used from frame u, ring B without syncs from u - 3
+    since = transmit_shorts;
+    used = current_frame(RING_A) + 5;
+    ring_restore(RING_A, 1'b0);
+    do @(negedge clk_line); while (!(current_frame(RING_B) == used - 4 && current_word(RING_B) == FRAME_WORDS - 1));
+    transmit_judge[RING_B] = 1'b0;
+    ring_cut(RING_B, MODE_ZERO);
+    offset_known = 1'b0;
+    transmit_offset_check = 1'b0;
+    transmit_wait_kind(RING_A, 1'b0, 8);
+    transmit_wait_kind(RING_B, 1'b1, 8);
+    transmit_judge[RING_B] = 1'b1;
+
+    // The pair can still be measured at a frame start of A until B has begun a frame idle, so
+    // TX_OFFSET is read after that.
+    wait_cycles(100);
+    transmit_wait_kind(RING_B, 1'b1, 8);
+    wait_cycles(100);
+    transmit_wait_kind(RING_A, 1'b0, 8);
+    reg_read(REG_TX_OFFSET, data);
+    offset = int'($signed(data[11:0]));
+    $display("TX_OFFSET reads %0d after ring A took over %0d cycles ahead of ring B", offset, lead);
+    transmit_offset = offset;
+    transmit_offset_check = 1'b1;
+    offset_expected = offset;
+    offset_known = 1'b1;
+    offset_settle = cycle;
+    wait_frames(7);
+    reg_expect(REG_TX_OFFSET, 32'(offset), 32'h00000FFF, "TX_OFFSET with transmitter B idle since the handover");
+    transmit_shorts_expect(since, "handover from ring B to ring A");
+    require(offsets_judged >= 5, "idle frame starts of transmitter B after the handover");
+  endtask
