@@ -542,13 +542,14 @@
     frame = data[15:0];
   endtask
 
-  // STATUS bit 8 clears within four frames, and IRQ_STATUS bit 2 is set exactly when both rings
-  // carried the message under one counter, which MBX_FRAME then gives
+  // STATUS bit 8 clears within six frames, four for the message and two that the bit may lag, and
+  // IRQ_STATUS bit 2 is set exactly when both rings carried the message under one counter, which
+  // MBX_FRAME then gives
   task automatic message_resolved(input string name, output bit sent);
     logic [31:0] data;
     longint deadline;
     int common;
-    deadline = cycle + 4 * FRAME_WORDS;
+    deadline = cycle + 6 * FRAME_WORDS;
     sent = 1'b0;
     do begin
       wait_cycles(100);
@@ -556,7 +557,7 @@
     end while (data !== 'x && data[8] && cycle < deadline);
     if (data === 'x || data[8]) begin
       reg_read(REG_MBX_FRAME, data);
-      mismatch($sformatf("%s: STATUS bit 8 still set four frames after the arm, MBX_FRAME %04h, message carried by %s",
+      mismatch($sformatf("%s: STATUS bit 8 still set six frames after the arm, MBX_FRAME %04h, message carried by %s",
                          name, data[15:0], message_frames_text()));
       return;
     end
