@@ -81,6 +81,9 @@
       "+test=ringloss +seed=4",
       "+test=mailbox +seed=5",
       "+test=table +seed=6",
+      "+test=txstart +seed=13",
+      "+test=mbxframe +seed=14",
+      "+test=handover +seed=15",
       "+test=local +seed=7",
       "+test=resets +seed=8",
       "+test=poison +seed=9",
