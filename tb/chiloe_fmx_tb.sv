@@ -1029,11 +1029,15 @@ module chiloe_fmx_tb;
   int mbx_sent_frame = -1;
   int message_cut [2] = '{-1, -1};
 
+  // a test that judges the transmit mailbox at the ports itself lets the message into any frame
+  bit message_any_frame = 1'b0;
+
   function automatic bit counter_in(input logic [15:0] value, input logic [15:0] first, input logic [15:0] last);
     return 16'(value - first) <= 16'(last - first);
   endfunction
 
   function automatic bit message_candidate(input int ring, input logic [15:0] counter);
+    if (message_any_frame) return mbx_length != 0;
     if (!mbx_armed || mbx_sent[ring] >= 0 || mbx_length == 0) return 1'b0;
     if (mbx_sent[1 - ring] >= 0) return counter == 16'(mbx_sent[1 - ring]);
     return counter_in(counter, mbx_first, mbx_last);
@@ -1176,7 +1180,7 @@ module chiloe_fmx_tb;
   // a frame cut short ahead of its window gives the message up on that ring
   function automatic void message_close(input int ring, input logic [15:0] counter);
     bit cut;
-    if (!tracker_message[ring]) return;
+    if (!tracker_message[ring] || message_any_frame) return;
     cut = tracker_message_hits[ring] == 0 && tracker_pos[ring] < word_of(CONTROL_FIRST + mbx_base);
     if (tracker_message_hits[ring] == mbx_length || cut) begin
       mbx_sent[ring] = int'(counter);
@@ -3480,6 +3484,19 @@ module chiloe_fmx_tb;
     if (!result.failed) mismatch("parity poison decodes as a correctable pattern");
   endfunction
 
+  `include "port_cases_transmit.svh"
+
+  // the port cases one after another, in one run, since sign-off takes twelve runs at most
+  task automatic run_port_cases();
+    run_mergestart();
+    run_eqload();
+    run_relock();
+    run_apbcut();
+    run_txstart();
+    run_mbxframe();
+    run_handover();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3517,6 +3534,10 @@ module chiloe_fmx_tb;
       "eqload": run_eqload();
       "relock": run_relock();
       "apbcut": run_apbcut();
+      "txstart": run_txstart();
+      "mbxframe": run_mbxframe();
+      "handover": run_handover();
+      "port_cases": run_port_cases();
       default: mismatch({"unknown test ", test_name});
     endcase
     finish_run();
