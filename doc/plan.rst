@@ -86,8 +86,11 @@ Local input window.
 With the transmitters at most 1,059 cycles apart, half h is writable for at least 2,400 - 1,059 = 1,341 cycles of every frame, and 256 words need 256 of them.
 
 Equalizer bandwidth.
-The reader needs 512 accesses per frame (a read and a zero write per channel) in the bank it streams from.
-Only writes with delay 0 (even frames) or 6 (odd frames) land in that bank, so up to 1,888 such writes per frame leave the reader its cycles.
+Channel c of each frame slot lies in bank c mod 4, so every slot spreads over all four banks.
+The 288 cycles from control word 0 of frame n to audio slot 0 of frame n + 1 carry no writes, whatever the slot table.
+In them the stream of frame n + 1 reads one word per cycle and ends 259 cycles in, and the words of the slot that frame n has just left are zeroed, one per cycle from channel 255 down, so the two never want one bank in the same cycle.
+The zeroing ends 32 cycles before a delay-6 write can reuse the slot.
+Each frame the four banks see at most 2,048 writes, 256 reads and 256 zero writes in 9,600 bank cycles.
 
 Slot-table bandwidth.
 Each reader needs one table word per two cycles, on its own phase: the transmitters on even cycles, the merge on odd cycles.
@@ -526,7 +529,8 @@ SRAM clock pins always hang on free-running nets above the gate of their read re
 SRAM accesses
 ~~~~~~~~~~~~~
 
-A read port is enabled only in a cycle whose data is used, and every write stays, the sweep, the equalizer's write-back of zeros and its clearing after a stop included.
+A read port is enabled only in a cycle whose data is used, and every write stays, the sweep, the equalizer's zeroing of a used slot and its clearing after a stop included.
+The equalizer's stream reads up to four words ahead, one a bank, so a cut stream discards up to four words that were read.
 The wrappers register a port's read data only in the cycle after a read, since the macro's output changes on a read alone.
 The merge reads both rings' deskew buffers at offsets 0 to 3 of every group, and from offset 4 only the ring held in choose_b, which takes the group's choice from merge_select while offset 0 is in stage 3.
 The codeword buffers still write and read every word, the parity words included, because the decoder's unit testbench checks the corrected parity words.
