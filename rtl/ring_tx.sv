@@ -41,8 +41,9 @@ module ring_tx
 
   // The read stage, where frame_start and frame change, runs READ_LEAD cycles ahead of the
   // add-drop select and 14 ahead of the port register. The lead covers the table read (3),
-  // buffering the pair, the local read (3) and capturing the word. After a realign the
-  // frame start comes only 3 cycles ahead of the sync at the port.
+  // buffering the pair, the local read (3) and capturing the word. Every frame start keeps
+  // this lead, so a forwarded frame is started while the receiver is READ_LEAD words short
+  // of its sync.
   localparam int READ_LEAD = 11;
 
   // receive stream
@@ -51,6 +52,43 @@ module ring_tx
   logic realign;
 
   assign cor_start = cor_valid && locked && line_ready && (cor_word == 12'd0);
+
+  // The receiver's next frame is known READ_LEAD words ahead. It is used if the current one is, or
+  // if the receiver loads its counter at that start, which is decided at header word 1 by the
+  // same rule as in rx_output and must be kept in step with it.
+  logic        header_check;
+  logic        header_seen;
+  logic [15:0] header_next;
+  logic        header_reload;
+  logic        forward_due;
+  logic [15:0] forward_frame;
+
+  assign header_check = (cor_word == 12'd1) && locked && (cor_lane_fail == 4'd0);
+  assign forward_due = locked && line_ready && (cor_word == 12'(FRAME_WORDS - READ_LEAD)) && (cor_valid || header_reload);
+  assign forward_frame = header_reload ? header_next : cor_frame + 16'd1;
+
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable((cor_word == 12'd1) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_seen <= 1'b0;
+      header_next <= 16'd0;
+      header_reload <= 1'b0;
+    end else if (cor_word == 12'd1) begin
+      header_seen <= header_check;
+      header_reload <= header_check && header_seen && (cor_data[15:0] == header_next);
+      if (header_check) begin
+        header_next <= cor_data[15:0] + 16'd1;
+      end
+    end
+  end
 
   // read stage position
   logic [7:0]  read_offset;
@@ -143,6 +181,7 @@ module ring_tx
   logic               follow_schedule;
   logic               follow_armed;
   logic               follow_pending;
+  logic               peer_due;
   logic               follow_now;
   logic [15:0]        follow_target;
 
@@ -153,16 +192,19 @@ module ring_tx
   // transmitter B follows A even when A free-runs, so one timer serves both when neither ring is locked
   assign follow_schedule = peer_frame_start && !forwarding && (peer_forwarding || OFFSET_NEGATE);
   assign follow_armed = follow_schedule || follow_pending;
-  assign follow_now = !forwarding && follow_armed && (elapsed_now == follow_delay - 12'd1);
-  assign follow_target = offset_positive ? peer_frame : peer_frame + 16'd1;
+  assign peer_due = !forwarding && follow_armed && (elapsed_now == follow_delay - 12'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       follow_pending <= 1'b0;
     end else begin
-      follow_pending <= !forwarding && follow_armed && !follow_now;
+      follow_pending <= !forwarding && follow_armed && !peer_due;
     end
   end
+
+  // starts on timing from outside, the receiver's or the other transmitter's
+  assign follow_now = forward_due || peer_due;
+  assign follow_target = forward_due ? forward_frame : offset_positive ? peer_frame : peer_frame + 16'd1;
 
   // frame starts at the read stage
   logic        start_pulse;
@@ -171,8 +213,9 @@ module ring_tx
   assign start_pulse = !realign && (follow_now || last_word);
   assign start_frame = follow_now ? follow_target : frame + 16'd1;
 
-  // A realign puts the read stage READ_LEAD words into the received frame, since its first
-  // words are sync and header and need no reads.
+  // A received frame that was not announced READ_LEAD words ahead realigns the read stage that
+  // many words into it, where its frame start comes only 3 cycles ahead of the port. The
+  // receiver's counter rules leave no such frame, so this only guards the adds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_offset <= 8'(GROUP_WORDS - 1);
@@ -218,7 +261,7 @@ module ring_tx
       frame <= start_frame;
       frame_start <= 1'b1;
       start_at_zero <= 1'b1;
-      forwarding <= forwarding && locked && line_ready;
+      forwarding <= forward_due;
     end else begin
       frame_start <= 1'b0;
     end
