@@ -197,6 +197,7 @@ module chiloe_fmx
   logic [11:0] offset_write_data;
   logic [11:0] tx_a_offset;
 
+  // transmitter A's offset register is TX_OFFSET, and both follow it
   ring_tx #(
     .OFFSET_NEGATE(1'b0)
   ) u_tx_a (
@@ -219,6 +220,7 @@ module chiloe_fmx
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
     .offset(tx_a_offset),
+    .tx_offset(tx_a_offset),
     .table_phase(table_phase),
     .table_read(tx_a_table_read),
     .table_address(tx_a_table_address),
@@ -258,6 +260,7 @@ module chiloe_fmx
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
     .offset(),
+    .tx_offset(tx_a_offset),
     .table_phase(table_phase),
     .table_read(tx_b_table_read),
     .table_address(tx_b_table_address),

@@ -22,6 +22,7 @@ module ring_tx
   input  logic        offset_write,
   input  logic [11:0] offset_write_data,
   output logic [11:0] offset,
+  input  logic [11:0] tx_offset,
   input  logic        table_phase,
   output logic        table_read,
   output logic [9:0]  table_address,
@@ -185,7 +186,7 @@ module ring_tx
   logic               follow_now;
   logic [15:0]        follow_target;
 
-  assign own_offset = OFFSET_NEGATE ? -$signed(offset) : $signed(offset);
+  assign own_offset = OFFSET_NEGATE ? -$signed(tx_offset) : $signed(tx_offset);
   assign offset_positive = (own_offset > 12'sd0);
   assign follow_delay = offset_positive ? own_offset : own_offset + 12'd2400;
 
