@@ -47,6 +47,7 @@ module mailbox_sent_check #(
   logic        mbx_armed;
   logic [15:0] mbx_frame;
   logic        mbx_sent;
+  logic [11:0] tx_offset;
 
   ring_tx #(
     .OFFSET_NEGATE(1'b0)
@@ -68,7 +69,8 @@ module mailbox_sent_check #(
     .frame(a_tx_frame),
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
-    .offset(),
+    .offset(tx_offset),
+    .tx_offset(tx_offset),
     .table_phase(table_phase),
     .table_read(),
     .table_address(),
@@ -107,6 +109,7 @@ module mailbox_sent_check #(
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
     .offset(),
+    .tx_offset(tx_offset),
     .table_phase(table_phase),
     .table_read(),
     .table_address(),
