@@ -79,6 +79,7 @@ module tx_ring_tb;
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
     .offset(tx_a_offset),
+    .tx_offset(tx_a_offset),
     .table_phase(table_phase),
     .table_read(table_read[0]),
     .table_address(table_address[0]),
@@ -116,6 +117,7 @@ module tx_ring_tb;
     .offset_write(offset_write),
     .offset_write_data(offset_write_data),
     .offset(),
+    .tx_offset(tx_a_offset),
     .table_phase(table_phase),
     .table_read(table_read[1]),
     .table_address(table_address[1]),
@@ -207,8 +209,10 @@ module tx_ring_tb;
   assign mbx_data[0] = mailbox[mbx_index[0]];
   assign mbx_data[1] = mailbox[mbx_index[1]];
 
-  // Behavioural receive streams: frame n of ring r starts at ring_phase[r] + 2,400 (n - ring_base[r])
-  // and is locked between lock_start[r] and lock_end[r].
+  // Behavioural receive streams: frame n of ring r starts at ring_phase[r] + 2,400 (n - ring_base[r]),
+  // carries n in its header and is locked between lock_start[r] and lock_end[r]. The counter and the
+  // frames used follow the Interface rules: the counter is loaded at a frame start after two headers in
+  // a row, received in lock with group 0 whole, agree, and frames are used from that start on.
   int ring_phase [2] = '{0, 0};
   int ring_base [2] = '{0, 0};
   int lock_start [2] = '{-1, -1};
@@ -271,15 +275,44 @@ module tx_ring_tb;
     return at + (2400 - ring_position(ring, at)) % 2400;
   endfunction
 
+  logic [15:0] flywheel [2] = '{16'd0, 16'd0};
+  logic [15:0] header_next [2] = '{16'd0, 16'd0};
+  bit          header_seen [2] = '{1'b0, 1'b0};
+  bit          reload [2] = '{1'b0, 1'b0};
+  bit          loaded [2] = '{1'b0, 1'b0};
+  bit          header_good;
+
   always @(negedge clk) begin
     for (int ring = 0; ring < 2; ring++) begin
+      // the receiver is reset with the line
+      if (!rst_n) begin
+        flywheel[ring] = 16'd0;
+        header_next[ring] = 16'd0;
+        header_seen[ring] = 1'b0;
+        reload[ring] = 1'b0;
+        loaded[ring] = 1'b0;
+      end
       // values for the cycle counted as cycle at the next rising edge
       locked[ring] = ring_locked(ring, cycle);
-      cor_valid[ring] = locked[ring];
+      if (ring_position(ring, cycle) == 0) begin
+        loaded[ring] = loaded[ring] || reload[ring];
+        flywheel[ring] = reload[ring] ? header_next[ring] : flywheel[ring] + 16'd1;
+        reload[ring] = 1'b0;
+      end
+      loaded[ring] = loaded[ring] && locked[ring];
+      cor_valid[ring] = loaded[ring];
       cor_word[ring] = 12'(ring_position(ring, cycle));
-      cor_frame[ring] = 16'(ring_frame(ring, cycle));
+      cor_frame[ring] = flywheel[ring];
       cor_data[ring] = source_word(ring, ring_frame(ring, cycle), ring_position(ring, cycle));
       cor_lane_fail[ring] = source_fail(ring, ring_frame(ring, cycle), ring_position(ring, cycle) / 240);
+      if (ring_position(ring, cycle) == 1) begin
+        header_good = locked[ring] && (cor_lane_fail[ring] == 4'd0);
+        reload[ring] = header_good && header_seen[ring] && (cor_data[ring][15:0] == header_next[ring]);
+        if (header_good) begin
+          header_next[ring] = cor_data[ring][15:0] + 16'd1;
+        end
+        header_seen[ring] = header_good;
+      end
     end
   end
 
@@ -287,6 +320,7 @@ module tx_ring_tb;
   bit          forward_history [2][64];
   int          word_history [2][64];
   int          frame_history [2][64];
+  int          source_history [2][64];
   bit          start_history [2][64];
   int          start_frame_history [2][64];
   bit          forward_model [2] = '{1'b0, 1'b0};
@@ -303,6 +337,7 @@ module tx_ring_tb;
       forward_history[ring][cycle % 64] = forward_model[ring] && cor_valid[ring];
       word_history[ring][cycle % 64] = cor_word[ring];
       frame_history[ring][cycle % 64] = cor_frame[ring];
+      source_history[ring][cycle % 64] = ring_frame(ring, cycle);
       start_history[ring][cycle % 64] = frame_start[ring];
       start_frame_history[ring][cycle % 64] = frame[ring];
     end
@@ -319,42 +354,78 @@ module tx_ring_tb;
   logic [15:0] table_shadow [2048];
   bit adds_checked = 1'b0;
 
-  // local input shadow, window model from the transmitters' frame starts
+  // Local input shadow, with the window taken from the frame starts at the ports. The input
+  // registers see a start 14 cycles before its sync leaves the port, so loc_in_ready in cycle u
+  // follows the frames that started at the ports by u + 13, and both are judged 20 cycles late.
+  localparam int WINDOW_DELAY = 20;
   logic [31:0] local_shadow [512];
-  bit a_parity_model = 1'b1;
-  bit b_parity_model = 1'b1;
-  bit window_open_model;
-  bit both_read_last = 1'b0;
-  bit neighbor_on = 1'b0;
-  int local_accepted = 0;
-  int ready_checks = 0;
+  int          port_start [2][$];
+  bit          port_parity [2][$];
+  bit          ready_history [64];
+  bit          accept_history [64];
+  logic [7:0]  channel_history [64];
+  logic [31:0] data_history [64];
+  bit          both_read_last = 1'b0;
+  bit          neighbor_on = 1'b0;
+  int          local_accepted = 0;
+  int          ready_checks = 0;
+  int          window_checks = 0;
+
+  // parity of the frame that ring's port has sent last by cycle at, or -1
+  function automatic int port_parity_at(input int ring, input int at);
+    int parity;
+    parity = -1;
+    for (int index = 0; index < port_start[ring].size(); index++) begin
+      if (port_start[ring][index] <= at) begin
+        parity = port_parity[ring][index];
+      end
+    end
+    return parity;
+  endfunction
+
+  function automatic void port_frame(input int ring, input int at, input bit parity);
+    port_start[ring].push_back(at);
+    port_parity[ring].push_back(parity);
+    if (port_start[ring].size() > 8) begin
+      void'(port_start[ring].pop_front());
+      void'(port_parity[ring].pop_front());
+    end
+  endfunction
+
+  int window_cycle;
+  int parity_a;
+  int parity_b;
 
   always @(posedge clk) begin
+    ready_history[cycle % 64] = loc_in_ready;
+    accept_history[cycle % 64] = loc_in_valid && loc_in_ready;
+    channel_history[cycle % 64] = loc_in_channel;
+    data_history[cycle % 64] = loc_in_data;
     if (!rst_n) begin
-      a_parity_model = 1'b1;
-      b_parity_model = 1'b1;
       both_read_last = 1'b0;
-    end else begin
-      window_open_model = (a_parity_model == b_parity_model);
-      if (loc_in_valid && loc_in_ready) begin
-        check(window_open_model, "local word accepted outside the window");
-        local_shadow[{!a_parity_model, loc_in_channel}] = loc_in_data;
-        local_accepted++;
+      for (int ring = 0; ring < 2; ring++) begin
+        port_start[ring].delete();
+        port_parity[ring].delete();
       end
+    end else begin
       if (both_read_last) begin
         check(!loc_in_ready, "local input ready while both transmitters read");
         ready_checks++;
       end
-      if (!window_open_model) begin
-        check(!loc_in_ready, "local input ready outside the window");
-      end
-      if (frame_start[0]) begin
-        a_parity_model = frame[0][0];
-      end
-      if (frame_start[1]) begin
-        b_parity_model = frame[1][0];
-      end
       both_read_last = local_read[0] && local_read[1];
+      window_cycle = cycle - WINDOW_DELAY;
+      parity_a = port_parity_at(0, window_cycle + 13);
+      parity_b = port_parity_at(1, window_cycle + 13);
+      if (parity_a >= 0 && parity_b >= 0) begin
+        window_checks++;
+        if (parity_a != parity_b) begin
+          check(!ready_history[window_cycle % 64], $sformatf("local input ready in cycle %0d with the ports in frames of parity %0d and %0d", window_cycle, parity_a, parity_b));
+        end
+        if (accept_history[window_cycle % 64]) begin
+          local_shadow[{!parity_a[0], channel_history[window_cycle % 64]}] = data_history[window_cycle % 64];
+          local_accepted++;
+        end
+      end
     end
   end
 
@@ -406,6 +477,11 @@ module tx_ring_tb;
   bit          offset_check_on = 1'b0;
   int          offset_checks = 0;
   int          longest_interval [2] = '{0, 0};
+  int          short_frames [2] = '{0, 0};
+  bit          word_pending [2] = '{1'b0, 1'b0};
+  bit          word_passed [2];
+  string       word_message [2];
+  int          reset_cycle = 0;
   int          groups_checked = 0;
   int          poisoned_lanes = 0;
   int          adds_seen = 0;
@@ -448,6 +524,21 @@ module tx_ring_tb;
     return value;
   endfunction
 
+  // Counter of the frame whose sync was on the port `back` cycles ago: that of the start 14 cycles before it,
+  // or else of the latest start at least 3 cycles before it, so that a late start is judged by the lead
+  // check alone.
+  function automatic logic [15:0] started_frame(input int ring, input int back);
+    if (start_history[ring][(cycle - back - 14 + 64) % 64]) begin
+      return 16'(start_frame_history[ring][(cycle - back - 14 + 64) % 64]);
+    end
+    for (int lead = 3; lead < 14; lead++) begin
+      if (start_history[ring][(cycle - back - lead + 64) % 64]) begin
+        return 16'(start_frame_history[ring][(cycle - back - lead + 64) % 64]);
+      end
+    end
+    return 16'(start_frame_history[ring][(cycle - back - 14 + 64) % 64]);
+  endfunction
+
   task automatic record_sync(input int ring, input int frame_number, input int at);
     int other;
     int difference;
@@ -456,7 +547,6 @@ module tx_ring_tb;
     if (offset_check_on && sync_times[other].exists(frame_number)) begin
       difference = (ring == 0) ? at - sync_times[other][frame_number] : sync_times[other][frame_number] - at;
       check(difference == int'($signed(tx_a_offset)), $sformatf("frame %0d starts A - B = %0d, TX_OFFSET %0d", frame_number, difference, $signed(tx_a_offset)));
-      check(u_tx_b.offset == tx_a_offset, "transmitters hold different offsets");
       offset_checks++;
     end
   endtask
@@ -476,7 +566,13 @@ module tx_ring_tb;
       word = tx_data[ring];
       history_index = (cycle - 4 + 64) % 64;
       forwarded_here = forward_history[ring][history_index];
-      source_frame = frame_history[ring][history_index];
+      source_frame = source_history[ring][history_index];
+      // The last word of a frame cut short can lose its add, whose table pair is read in the next cycle, and
+      // the next node cannot decode that group in any case.
+      if (word_pending[ring] && word != SYNC_WORD) begin
+        check(word_passed[ring], word_message[ring]);
+      end
+      word_pending[ring] = 1'b0;
       if (!rst_n) begin
         check(word == 32'd0, "transmit data not zero in reset");
         tx_position[ring] = -1;
@@ -489,12 +585,22 @@ module tx_ring_tb;
             longest_interval[ring] = interval;
           end
         end
+        if (last_sync[ring] >= 0 && interval < 2400) begin
+          short_frames[ring]++;
+        end
         last_sync[ring] = cycle;
         tx_position[ring] = 0;
-        // the read stage started this frame 14 cycles earlier, or 3 after a realign
-        check(start_history[ring][(cycle - 14 + 64) % 64] || start_history[ring][(cycle - 3 + 64) % 64], $sformatf("ring %0d sync without a frame start", ring));
+        // every frame starts at the read stage 14 cycles before its sync leaves the port
+        check(start_history[ring][(cycle - 14 + 64) % 64], $sformatf("ring %0d sync without a frame start 14 cycles earlier", ring));
+        port_frame(ring, cycle, started_frame(ring, 0)[0]);
       end else if (tx_position[ring] >= 0) begin
         tx_position[ring]++;
+      end
+      if (!rst_n) begin
+        reset_cycle = cycle;
+      end
+      if (cycle > reset_cycle + 16 && start_history[ring][(cycle - 14 + 64) % 64]) begin
+        check(word == SYNC_WORD, $sformatf("ring %0d frame start without a sync 14 cycles later", ring));
       end
 
       if (rst_n && tx_position[ring] >= 0) begin
@@ -503,23 +609,26 @@ module tx_ring_tb;
           forwarded_words++;
         end
         if (tx_position[ring] == 1) begin
-          tx_frame[ring] = word[15:0];
+          // the transmitter's counter, which a forwarded header shows only once the receiver has loaded it
+          tx_frame[ring] = started_frame(ring, 1);
           tx_frame_forwarded[ring] = forwarded_here;
           if (forwarded_here) begin
             check(word == source_word(ring, source_frame, 1), $sformatf("ring %0d forwarded header %h", ring, word));
+            check(tx_frame[ring] == frame_history[ring][history_index], $sformatf("ring %0d forwards counter %0d as %0d", ring, frame_history[ring][history_index], tx_frame[ring]));
             forwarded_frames++;
           end else begin
             check(word[31:16] == 16'h0001, $sformatf("ring %0d idle header %h", ring, word));
+            check(tx_frame[ring] == word[15:0], $sformatf("ring %0d frame output %0d differs from header counter %0d", ring, tx_frame[ring], word[15:0]));
             idle_frames++;
           end
-          // a realign start, 3 cycles ahead of the sync, overrides a wrap 11 cycles before it
-          check(start_history[ring][(cycle - 4 + 64) % 64] ? start_frame_history[ring][(cycle - 4 + 64) % 64] == word[15:0] : start_frame_history[ring][(cycle - 15 + 64) % 64] == word[15:0], $sformatf("ring %0d frame output differs from header counter %0d", ring, word[15:0]));
           record_sync(ring, tx_frame[ring], last_sync[ring]);
         end
         if (tx_position[ring] >= 2 && tx_position[ring] % 240 < 232) begin
           expected = expected_word(ring, tx_position[ring], forwarded_here, source_frame, known);
           if (known) begin
-            check(word == expected, $sformatf("ring %0d frame %0d position %0d word %h expected %h forwarded %0b", ring, tx_frame[ring], tx_position[ring], word, expected, forwarded_here));
+            word_pending[ring] = 1'b1;
+            word_passed[ring] = (word == expected);
+            word_message[ring] = $sformatf("ring %0d frame %0d position %0d word %h expected %h forwarded %0b", ring, tx_frame[ring], tx_position[ring], word, expected, forwarded_here);
           end
           payload_here = 232 * (tx_position[ring] / 240) + tx_position[ring] % 240;
           if (adds_checked && payload_here >= 16 && payload_here < 2064 && table_shadow[payload_here - 16][15]) begin
@@ -680,8 +789,22 @@ module tx_ring_tb;
     line_ready = 1'b1;
   endtask
 
-  task automatic phase_report(input string name);
-    $display("%0t %-32s checks %0d failures %0d offset checks %0d forwarded frames %0d idle frames %0d", $time, name, checks, failures, offset_checks, forwarded_frames, idle_frames);
+  // shortened frames since the last report, at most one per ring for one change
+  task automatic phase_report(input string name, input int short_limit);
+    for (int ring = 0; ring < 2; ring++) begin
+      check(short_frames[ring] <= short_limit, $sformatf("%s: ring %0d sent %0d shortened frames", name, ring, short_frames[ring]));
+    end
+    $display("%0t %-34s checks %0d failures %0d offset checks %0d window checks %0d forwarded frames %0d idle frames %0d shortened %0d %0d",
+      $time, name, checks, failures, offset_checks, window_checks, forwarded_frames, idle_frames, short_frames[0], short_frames[1]);
+    short_frames[0] = 0;
+    short_frames[1] = 0;
+  endtask
+
+  task automatic wait_forwarding(input int ring, input bit value, input string name);
+    for (int waited = 0; forwarding[ring] != value && waited < 16 * 2400; waited++) begin
+      @(negedge clk);
+    end
+    check(forwarding[ring] == value, $sformatf("%s: ring %0d forwarding not %0b after 16 frames", name, ring, value));
   endtask
 
   int offset_checks_before;
@@ -693,7 +816,7 @@ module tx_ring_tb;
     // idle on both rings, B on A's timing
     offset_check_on = 1'b1;
     frames(3);
-    phase_report("idle, offset 0");
+    phase_report("idle, offset 0", 0);
 
     // cold-start offset: B starts 700 cycles after A
     offset_check_on = 1'b0;
@@ -703,12 +826,12 @@ module tx_ring_tb;
     offset_checks_before = offset_checks;
     frames(3);
     check(offset_checks > offset_checks_before, "no offset checked with a written offset");
-    phase_report("idle, offset -700");
+    phase_report("idle, offset -700", 1);
 
     // adds on idle frames
     program_table(1);
     frames(3);
-    phase_report("idle with adds");
+    phase_report("idle with adds", 0);
 
     // ring A locks at an unrelated phase, B follows A
     offset_check_on = 1'b0;
@@ -716,13 +839,14 @@ module tx_ring_tb;
     ring_base[0] = 1000;
     lock_start[0] = next_ring_start(0, cycle + 100);
     lock_end[0] = -1;
-    frames(4);
+    wait_forwarding(0, 1'b1, "A locks");
+    frames(1);
     check(forwarding[0] && !forwarding[1], "A should forward and B idle");
     offset_check_on = 1'b1;
     offset_checks_before = offset_checks;
     frames(3);
     check(offset_checks > offset_checks_before, "no offset checked with A forwarding");
-    phase_report("A forwards, B follows");
+    phase_report("A forwards, B follows", 1);
 
     // ring B locks 400 cycles after ring A, so TX_OFFSET becomes -400
     offset_check_on = 1'b0;
@@ -730,23 +854,24 @@ module tx_ring_tb;
     ring_base[1] = ring_base[0];
     lock_start[1] = next_ring_start(1, cycle + 50);
     lock_end[1] = -1;
-    frames(3);
+    wait_forwarding(1, 1'b1, "B locks");
+    frames(2);
     check(forwarding[0] && forwarding[1], "both should forward");
     check($signed(tx_a_offset) == -12'sd400, $sformatf("measured offset %0d", $signed(tx_a_offset)));
     offset_check_on = 1'b1;
     frames(2);
-    phase_report("both forward");
+    phase_report("both forward", 1);
 
     // messages: a window cut at word 255, one across the parity gap, one of 20 taken as 16
     arm_message(250, 16);
     arm_message(20, 5);
     arm_message(100, 20);
-    phase_report("messages, both forward");
+    phase_report("messages, both forward", 0);
 
     // adds in every slot position on forwarded frames
     program_table(2);
     frames(3);
-    phase_report("every slot adds");
+    phase_report("every slot adds", 0);
     program_table(1);
 
     // ring A loses lock in mid-frame, then follows B
@@ -759,7 +884,7 @@ module tx_ring_tb;
     frames(3);
     check(offset_checks > offset_checks_before, "no offset checked with A following B");
     arm_message(3, 4);
-    phase_report("A idle follows B");
+    phase_report("A idle follows B", 1);
 
     // ring B lost at a frame boundary: A free-runs, B follows A
     offset_check_on = 1'b0;
@@ -770,7 +895,7 @@ module tx_ring_tb;
     offset_checks_before = offset_checks;
     frames(3);
     check(offset_checks > offset_checks_before, "no offset checked with neither forwarding");
-    phase_report("neither forwards");
+    phase_report("neither forwards", 1);
 
     // ring B returns at a new phase and counter, A follows it
     offset_check_on = 1'b0;
@@ -778,13 +903,29 @@ module tx_ring_tb;
     ring_base[1] = 5000;
     lock_start[1] = next_ring_start(1, cycle + 10);
     lock_end[1] = -1;
-    frames(4);
+    wait_forwarding(1, 1'b1, "B returns");
+    frames(1);
     check(!forwarding[0] && forwarding[1], "B should forward again");
     offset_check_on = 1'b1;
     offset_checks_before = offset_checks;
     frames(3);
     check(offset_checks > offset_checks_before, "no offset checked after B returned");
-    phase_report("B back, A follows");
+    phase_report("B back, A follows", 1);
+
+    // Ring A comes back 280 cycles ahead of B with B's counters while it follows B at -272, so its first
+    // forwarded frame starts 8 cycles before the idle frame that it cuts would have ended.
+    offset_check_on = 1'b0;
+    write_offset(-272);
+    frames(2);
+    phase_report("A follows B at -272", 1);
+    ring_phase[0] = ring_phase[1] - 280;
+    ring_base[0] = ring_base[1];
+    lock_start[0] = next_ring_start(0, cycle + 10);
+    lock_end[0] = -1;
+    wait_forwarding(0, 1'b1, "A returns 8 cycles early");
+    frames(2);
+    check($signed(tx_a_offset) == -12'sd280, $sformatf("measured offset %0d", $signed(tx_a_offset)));
+    phase_report("A forwards 8 cycles early", 1);
 
     // ring A back at 1,059 cycles ahead of B, then 1,059 behind, both forwarding
     for (int lead_index = 0; lead_index < 2; lead_index++) begin
@@ -795,7 +936,8 @@ module tx_ring_tb;
       ring_base[0] = ring_base[1];
       lock_start[0] = next_ring_start(0, cycle + 10);
       lock_end[0] = -1;
-      frames(3);
+      wait_forwarding(0, 1'b1, "A returns");
+      frames(1);
       check(forwarding[0] && forwarding[1], "both should forward at the largest skew");
       check($signed(tx_a_offset) == ((lead_index == 0) ? -12'sd1059 : 12'sd1059), $sformatf("measured offset %0d", $signed(tx_a_offset)));
       offset_check_on = 1'b1;
@@ -803,32 +945,56 @@ module tx_ring_tb;
       frames(3);
       check(offset_checks > offset_checks_before, "no offset checked at the largest skew");
       arm_message(0, 16);
-      phase_report((lead_index == 0) ? "A leads B by 1,059" : "A trails B by 1,059");
+      phase_report((lead_index == 0) ? "A leads B by 1,059" : "A trails B by 1,059", 2);
     end
 
-    // ring A changes its counter while a message is armed, so A gives it up and B sends it
+    // Ring A's headers jump by 37 in frame n and its counter is loaded at the start of n + 2. A message armed
+    // for n + 2 once both have started n + 1 is given up on A and sent on B, and the timing stays.
     offset_check_on = 1'b0;
-    fork
-      arm_message(40, 8);
-      begin
-        @(negedge clk);
-        while (ring_position(0, cycle + 1) != 0) begin
-          @(negedge clk);
-        end
-        ring_base[0] = ring_base[0] + 37;
-      end
-    join
-    frames(2);
+    @(negedge clk);
+    while (ring_position(0, cycle + 1) != 0) begin
+      @(negedge clk);
+    end
+    ring_base[0] = ring_base[0] + 37;
+    frames(1);
+    repeat (200) @(negedge clk);
+    arm_message(40, 8);
     check(forwarding[0] && forwarding[1], "both should still forward after the counter change");
     check(frame[0] - frame[1] == 16'd37 || frame[0] - frame[1] == 16'd38 || frame[0] - frame[1] == 16'd36, "A did not take the new counter");
-    phase_report("counter change, message given up");
+    phase_report("counter change, message given up", 0);
+
+    // TX_OFFSET is written 570 while A is dead and B forwards. A comes back 240 cycles ahead of B, and B's
+    // ring is lost so that B goes idle at the end of the frame that it started 240 cycles after A's first
+    // forwarded one. B then follows A at the offset that A measured.
+    lock_end[0] = cycle;
+    wait_forwarding(0, 1'b0, "A lost");
+    write_offset(570);
+    frames(2);
+    phase_report("A follows B at 570", 1);
+    ring_phase[0] = ring_phase[1] - 240;
+    ring_base[0] = ring_base[1];
+    lock_start[0] = next_ring_start(0, cycle + 10);
+    lock_end[0] = -1;
+    @(posedge clk);
+    while (!cor_valid[0]) begin
+      @(posedge clk);
+    end
+    lock_end[1] = next_ring_start(1, cycle + 1);
+    wait_forwarding(1, 1'b0, "B lost");
+    frames(1);
+    check($signed(tx_a_offset) == -12'sd240, $sformatf("measured offset %0d at the handover", $signed(tx_a_offset)));
+    offset_check_on = 1'b1;
+    offset_checks_before = offset_checks;
+    frames(5);
+    check(offset_checks > offset_checks_before, "no offset checked after the handover");
+    phase_report("handover, B follows A", 1);
 
     // line reset in mid-traffic
     offset_check_on = 1'b0;
     line_reset();
     lock_start[1] = -1;
     frames(2);
-    phase_report("after line reset");
+    phase_report("after line reset", 1);
 
     check(slots_added.exists(0) && slots_added.exists(2047) && slots_added.exists(216) && slots_added.exists(1840), "special slots not seen with adds");
     check(slots_added.num() == 2048, $sformatf("only %0d slot positions carried an add", slots_added.num()));
