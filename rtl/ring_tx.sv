@@ -65,8 +65,17 @@ module ring_tx
   logic [15:0] forward_frame;
 
   assign header_check = (cor_word == 12'd1) && locked && (cor_lane_fail == 4'd0);
-  assign forward_due = locked && line_ready && (cor_word == 12'(FRAME_WORDS - READ_LEAD)) && (cor_valid || header_reload);
   assign forward_frame = header_reload ? header_next : cor_frame + 16'd1;
+
+  // Registered a word early, which keeps the decoder's word count out of the start paths. The
+  // terms hold from that word to the next, since lock changes only between groups.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_due <= 1'b0;
+    end else begin
+      forward_due <= locked && line_ready && (cor_word == 12'(FRAME_WORDS - READ_LEAD - 1)) && (cor_valid || header_reload);
+    end
+  end
 
   logic header_clk;
 
