@@ -27,16 +27,29 @@ module rx_output
   // word position and group status
   logic [11:0] next_word;
   logic        next_locked;
+  logic        group_end;
   logic        frame_start;
   logic [4:0]  group_count;
 
+  always_comb begin
+    group_end = 1'b0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (cor_word == 12'(group * GROUP_WORDS + GROUP_WORDS - 1)) begin
+        group_end = 1'b1;
+      end
+    end
+  end
+
+  // A search restart drops the group in progress without its group_last, and no output start
+  // then follows the group before it. The lock is cleared at that group's end, because it would
+  // otherwise run on into the next frame.
   always_comb begin
     if (output_start) begin
       next_word = 12'(group_index) * 12'(GROUP_WORDS);
       next_locked = group_locked;
     end else begin
       next_word = (cor_word == 12'(LAST_WORD)) ? 12'd0 : cor_word + 12'd1;
-      next_locked = locked;
+      next_locked = locked && !group_end;
     end
   end
 
