@@ -700,6 +700,53 @@ module rx_decoder_tb;
     end
   endtask
 
+  // The link goes dead at a frame boundary and the upstream comes back at another phase, its
+  // first sync jump words after the fourth missing one was due. A jump below a group length
+  // cuts the group in progress when lock is lost.
+  task automatic test_restart();
+    int frames;
+    int jump;
+    int dead_first;
+    int resume;
+    if (!$value$plusargs("jump=%d", jump)) begin
+      jump = 1 + random_below(GROUP_WORDS - 1);
+    end
+    frames = 8;
+    default_headers(frames, 300);
+    build_stream(frames, 1 + random_below(FRAME_WORDS - 2));
+
+    dead_first = stream_words;
+    resume = dead_first + 3 * FRAME_WORDS + jump;
+    for (int n = dead_first; n < resume; n++) begin
+      clean_words[n] = '0;
+      sent_words[n] = '0;
+      true_position[n] = (n - dead_first) % FRAME_WORDS;
+      true_frame[n] = frames + 1 + (n - dead_first) / FRAME_WORDS;
+    end
+
+    for (int frame = 0; frame < frames; frame++) begin
+      encode_frame(resume + frame * FRAME_WORDS, 16'(4000 + frame), 1'b0);
+    end
+    stream_words = resume + frames * FRAME_WORDS;
+    for (int n = resume; n < stream_words; n++) begin
+      sent_words[n] = clean_words[n];
+      true_position[n] = (n - resume) % FRAME_WORDS;
+      true_frame[n] = frames + 5 + (n - resume) / FRAME_WORDS;
+    end
+
+    run_stream(-1, 0);
+    if (lock_rises != 2 || lock_falls != 1) begin
+      fail($sformatf("lock rose %0d and fell %0d times, expected 2 and 1", lock_rises, lock_falls));
+    end
+    if (mismatch_pulses != 3) begin
+      fail($sformatf("%0d mismatch pulses for the dead frames, expected 3", mismatch_pulses));
+    end
+    if (!((frames + 9) inside {frame_of_output}) || ((frames + 8) inside {frame_of_output})) begin
+      fail("valid after relock is not from the fifth new sync");
+    end
+    $display("jump %0d words", jump);
+  endtask
+
   task automatic test_reset();
     int frames;
     int errors;
@@ -759,6 +806,7 @@ module rx_decoder_tb;
       "lock": test_lock();
       "flywheel": test_flywheel();
       "reset": test_reset();
+      "restart": test_restart();
       default: fail({"unknown test ", test_name});
     endcase
 
