@@ -58,9 +58,6 @@ module apb_slave (
     end
   end
 
-  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
-  // falling edge, still clears their flops in a two-state simulation.
-
   // an access is taken from its setup phase, or from its access phase when the
   // setup phase fell into the last cycles of reset
   logic take;
@@ -70,22 +67,23 @@ module apb_slave (
 
   clock_gate u_hold_gate (
     .clk(pclk),
-    .enable(take || !rst_n),
+    .enable(take),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_address <= 11'd0;
-      hold_write <= 1'b0;
-      hold_data <= 32'd0;
-    end else if (take) begin
+  // The hold registers are left without a reset, because clk_line may still take them for up to
+  // two of its edges after presetn asserts, while the old request is in its synchronizer.
+  always_ff @(posedge hold_clk) begin
+    if (take) begin
       hold_address <= apb_paddr[12:2];
       hold_write <= apb_pwrite;
       hold_data <= apb_pwdata;
     end
   end
+
+  // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
+  // falling edge, still clears their flops in a two-state simulation.
 
   // read data, zero on every error reply
   logic reply_load;
