@@ -252,6 +252,17 @@ module register_file_tb;
     end
   end
 
+  // clk_line takes the hold registers at any edge while its synchronized request is high, also
+  // after presetn has cut the access, so they must not move then. The check starts with the
+  // power-up reset, ahead of which the synchronizers hold random values.
+  bit hold_watch = 1'b0;
+
+  always @(u_regs.hold_address or u_regs.hold_write or u_regs.hold_data) begin
+    if (hold_watch && u_regs.request_synced === 1'b1) begin
+      monitor_fail("hold registers changed while the line side's request is high");
+    end
+  end
+
   // initialization sweep
   int      sweep_cycles;
   logic    line_ready_last;
@@ -612,6 +623,7 @@ module register_file_tb;
     #1;
     presetn = 1'b0;
     rst_line_n = 1'b0;
+    hold_watch = 1'b1;
     #(2 * RESET_TIME);
     presetn = 1'b1;
     idle(4);
