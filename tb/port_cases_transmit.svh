@@ -449,7 +449,10 @@
     transmit_shorts_expect(since, $sformatf("ring A used %0d cycles ahead of its idle timing", lead));
 
     // case b, counter jumps on ring A while B follows
+    // The pair at which B changes to idle may still be measured, so the offset is written a frame later.
     transmit_ring_dead(RING_B);
+    transmit_offset_check = 1'b0;
+    wait_frames(2);
     transmit_offset_write(131);
     for (int step = 0; step < 2; step++) begin
       if (step == 1) transmit_adds(1'b0);
