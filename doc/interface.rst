@@ -201,10 +201,13 @@ The idle mark of a forwarded frame is passed on unchanged.
 
 An idle transmitter takes its frame timing and counter from the other transmitter while that one forwards.
 It starts each frame at the other transmitter's start of the frame with the same counter plus the signed offset TX_OFFSET, so the two rings keep the skew they had while both were locked.
-The offset is measured whenever both transmitters forward, and firmware can write it for a cold start.
+The offset is measured at every frame that both transmitters start while forwarding; whether the pair at which one of them changes between idle and forwarding is measured is free.
+Firmware can write it for a cold start.
 When neither ring is locked both transmitters follow a free-running frame timer and counter, at the offset.
 A transmitter changes from idle to forwarding at the start of the first frame its receiver marks as used, and from forwarding to idle by continuing the frame in progress as an idle frame.
 A change can shorten one frame, never lengthen it, so the interval between transmitted sync words never exceeds 2,400 cycles.
+When the frame it follows starts more than 2,400 cycles after its own last start, it starts that frame's counter on its own timing and starts it again at the followed start, so the counter is sent twice.
+The frame at which its receiver loses lock is sent as an idle frame from its first word.
 
 Slot table
 ----------
@@ -344,8 +347,10 @@ The local input buffer holds two halves of 256 words, selected by bit 0 of the f
 Both transmitters read the half given by bit 0 of the counter of the frame they send, so one frame counter carries the same local inputs on both rings.
 
 Half h is open for writing from the moment both transmitters have started frames of the other parity until either starts a frame of parity h.
+A transmitter starts every frame, forwarded or idle, 14 cycles before its sync word is on ring_a_tx_data or ring_b_tx_data, and loc_in_ready follows a start one cycle later.
 Words accepted while half h is open are added to the next frame of parity h on both rings.
 With the skew between the rings at most 1,059 cycles the window is at least 1,341 cycles long.
+At a change of a transmitter, a window can be shorter than 1,341 cycles; LOCAL_UNDERRUN then counts the words it missed.
 loc_in_ready is low outside the window, in cycles where both transmitters read the buffer, and while the line domain is in reset, and high in every other cycle.
 A channel written twice in one window keeps the later word.
 When the window closes, the number of words accepted short of 256 is counted in LOCAL_UNDERRUN, and the channels not written keep the word they held two frames earlier.
@@ -530,7 +535,7 @@ The APB side sees its end within four pclk cycles, and every access that starts 
 
 While presetn is low apb_pready, apb_pslverr, apb_prdata and apb_irq are low.
 A reset of either domain returns the other side of the APB handshake to idle through a synchronized reset indication, so no stale request or acknowledge survives.
-Whether an access cut by presetn takes effect is free: it does if its request had already reached clk_line.
+Whether an access cut by presetn takes effect is free: it does if its request had already reached clk_line, and then exactly as issued.
 After presetn is released, an access waits with apb_pready low for a few pclk cycles until the APB side is ready, and is then served.
 
 Scan
