@@ -31,6 +31,12 @@ module mailbox_tx (
   logic        sent_b;
   logic [15:0] frame_difference;
   logic [15:0] later_frame;
+  logic        pending_a;
+  logic        pending_b;
+  logic [15:0] distance_a;
+  logic [15:0] distance_b;
+  logic        missed;
+  logic        sending;
 
   // one clock gate per word, in place of a hold mux on every flop
   for (genvar w = 0; w < 16; w++) begin : g_word
@@ -63,6 +69,19 @@ module mailbox_tx (
   // taking the later counter by serial-number order
   assign frame_difference = tx_a_frame - tx_b_frame;
   assign later_frame = frame_difference[15] ? tx_b_frame : tx_a_frame;
+
+  // A transmitter still to send the message runs on the armed counter or one of the two before it,
+  // or on the next one for the few cycles by which its pulse trails that frame's start. Any other
+  // counter means that it cut the armed frame short, passed it or runs too far from the other
+  // transmitter, and the message is dropped once neither transmitter can still be sending it.
+  assign pending_a = !(sent_a || tx_a_sent);
+  assign pending_b = !(sent_b || tx_b_sent);
+  assign distance_a = frame - tx_a_frame;
+  assign distance_b = frame - tx_b_frame;
+  assign missed = (pending_a && (distance_a > 16'd2) && (distance_a != 16'hFFFF))
+               || (pending_b && (distance_b > 16'd2) && (distance_b != 16'hFFFF));
+  assign sending = (pending_a && ((distance_a == 16'd0) || (distance_a == 16'hFFFF)))
+                || (pending_b && ((distance_b == 16'd0) || (distance_b == 16'hFFFF)));
 
   // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
   // falling edge, still clears their flops in a two-state simulation.
@@ -102,6 +121,10 @@ module mailbox_tx (
           sent_a <= 1'b0;
           sent_b <= 1'b0;
           sent <= 1'b1;
+        end else if (missed && !sending) begin
+          armed <= 1'b0;
+          sent_a <= 1'b0;
+          sent_b <= 1'b0;
         end else begin
           sent_a <= sent_a || tx_a_sent;
           sent_b <= sent_b || tx_b_sent;

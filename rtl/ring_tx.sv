@@ -276,7 +276,7 @@ module ring_tx
   logic [9:6]  request_lead;
   logic [10:0] window_lead;
   logic [10:1] first_lead;
-  logic [10:1] sent_lead;
+  logic [10:0] sent_lead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +314,7 @@ module ring_tx
     end else begin
       window_lead <= {read_window, window_lead[10:1]};
       first_lead <= {read_first, first_lead[10:2]};
-      sent_lead <= {read_sent, sent_lead[10:2]};
+      sent_lead <= {read_sent, sent_lead[10:1]};
       if (window_lead[2]) begin
         mbx_index <= first_lead[2] ? 4'd0 : mbx_index + 4'd1;
       end
@@ -367,29 +367,8 @@ module ring_tx
     end
   end
 
-  // mailbox read, local or mailbox word captured for the select stage, sent pulse
-  logic        jump;
-  logic [15:0] jump_frame;
-  logic        mbx_drop;
-  logic        mbx_sent_next;
-  logic        mbx_done;
+  // local or mailbox word captured for the select stage
   logic [31:0] insert_word;
-
-  // A jump that skips the armed frame gives the message up on this ring, so mbx_armed cannot hang.
-  assign jump = realign || (follow_now && !(last_word && (follow_target == frame + 16'd1)));
-  assign jump_frame = realign ? cor_frame : follow_target;
-  assign mbx_drop = jump && (jump_frame != mbx_frame) && (jump_frame + 16'd1 != mbx_frame);
-  assign mbx_sent_next = mbx_armed && !mbx_done && (sent_lead[1] || mbx_drop);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mbx_sent <= 1'b0;
-      mbx_done <= 1'b0;
-    end else begin
-      mbx_sent <= mbx_sent_next;
-      mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);
-    end
-  end
 
   // The select stage takes insert_word only in the cycle after add_lead[1] or window_lead[1], so it loads
   // only then and holds a stale word in between.
@@ -499,6 +478,23 @@ module ring_tx
       select_word = {15'd0, 1'b1, frame};
     end else begin
       select_word = 32'd0;
+    end
+  end
+
+  // A message counts as sent only once its last window word has taken its place in the payload, so a
+  // word that a frame start leaves in flight and the select stage drops is never reported.
+  logic mbx_sent_next;
+  logic mbx_done;
+
+  assign mbx_sent_next = mbx_armed && !mbx_done && sent_lead[0] && payload_area;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbx_sent <= 1'b0;
+      mbx_done <= 1'b0;
+    end else begin
+      mbx_sent <= mbx_sent_next;
+      mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);
     end
   end
 
