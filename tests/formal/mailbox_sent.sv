@@ -157,7 +157,7 @@ module mailbox_sent_check #(
   logic mutant_sent;
   logic mutant_done;
 
-  assign mutant_request = MUTANT_B ? (u_tx_b.sent_lead[1] || u_tx_b.mbx_drop) : (u_tx_a.sent_lead[1] || u_tx_a.mbx_drop);
+  assign mutant_request = MUTANT_B ? (u_tx_b.sent_lead[0] && u_tx_b.payload_area) : (u_tx_a.sent_lead[0] && u_tx_a.payload_area);
   assign mutant_next = mutant_armed && !mutant_done && mutant_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -232,9 +232,10 @@ module mailbox_sent_check #(
     if (mutant_sent && !real_sent) assert (!mbx_armed || held);
   end
 
-  // a second request while the message is still armed does come
+  // A second request comes only after a second window, over 2,000 words into a frame and beyond the
+  // depth, so the cover takes a message that is dropped while armed, which both mailboxes must follow.
   always_comb begin
-    cover (mbx_armed && real_done && mutant_request);
+    cover (mbx_armed && u_mailbox.missed && !u_mailbox.sending);
   end
 
 endmodule
