@@ -372,15 +372,23 @@ def transmit(state, ring, payload, failed_lanes, counter):
             payload[frame.AUDIO_FIRST + slot] = half[entry.channel]
 
     mailbox = state.mailbox
-    if mailbox.armed and not mailbox.sent[ring]:
-        difference = signed_difference(counter, mailbox.armed_frame)
-        if difference == 0:
-            for position, index in enumerate(window_indexes(mailbox)):
-                word = mailbox.tx_words[position]
-                payload[frame.CONTROL_FIRST + index] = word | MESSAGE_MARK if position == 0 else word
-        if difference >= 0:
-            mailbox.sent[ring] = True
+    if mailbox.armed and not mailbox.sent[ring] and counter == mailbox.armed_frame:
+        for position, index in enumerate(window_indexes(mailbox)):
+            word = mailbox.tx_words[position]
+            payload[frame.CONTROL_FIRST + index] = word | MESSAGE_MARK if position == 0 else word
+        mailbox.sent[ring] = True
     return frame.encode_payload(payload, failed_lanes)
+
+
+def mailbox_missed(state):
+    """A ring that has not sent the armed message and runs on a counter from which it will not send it.
+
+    The block allows one frame past the armed one, by which the sent pulse can trail the frame start,
+    so a ring that skipped the frame is found one frame later.
+    """
+    mailbox = state.mailbox
+    return any(not mailbox.sent[ring] and signed_difference(state.tx_counter[ring], mailbox.armed_frame) not in (-2, -1, 1)
+               for ring in RINGS)
 
 
 def idle_payload(counter):
@@ -545,6 +553,8 @@ def next_state(state, inputs, select=merge_select_base):
     if was_armed and all(state.mailbox.sent.values()):
         state.mailbox.armed = False
         state.irq_status |= IRQ_SENT
+    elif was_armed and mailbox_missed(state):
+        state.mailbox.armed = False
     state.free_counter = (state.tx_counter["a"] + 1) & frame.COUNTER_MASK
 
     write_local_inputs(state, inputs.local)

@@ -227,6 +227,28 @@ def test_mailbox_send():
     assert payload_word(model.transmitted(state, "a"), frame.CONTROL_FIRST + 200) == 0
 
 
+def test_mailbox_dropped_when_a_ring_skips_its_frame():
+    writes = [(model.REG_MBX_WINDOW, 3 << 8 | 200), (model.REG_IRQ_ENABLE, 0xF)]
+    writes += [(model.REG_TX_MAILBOX + 4 * index, 0x100 + index) for index in range(3)]
+    for far in (0x5000, 0xF0):
+        # ring B comes up on a counter far from ring A's in the frame after the arm
+        state = model.reset_state()
+        for index in range(5):
+            rx_b = audio_frame(far + index) if index >= 3 else None
+            arm = [(model.REG_MBX_CONTROL, 1)] if index == 4 else []
+            state = step(state, audio_frame(START + index), rx_b, writes=writes + arm if index == 0 else arm)
+        armed = model.read_register(state, model.REG_MBX_FRAME) & 0xFFFF
+        assert armed == START + 5 and model.read_register(state, model.REG_STATUS) >> 8 & 1
+        state = step(state, audio_frame(START + 5), audio_frame(far + 5))
+        assert state.tx_counter == {"a": armed, "b": far + 5}
+        window = [payload_word(model.transmitted(state, "a"), frame.CONTROL_FIRST + 200 + index) for index in range(3)]
+        assert window == [0x80000100, 0x101, 0x102]
+        assert payload_word(model.transmitted(state, "b"), frame.CONTROL_FIRST + 200) != 0x80000100
+        assert not model.read_register(state, model.REG_STATUS) >> 8 & 1
+        assert not state.irq_status & model.IRQ_SENT
+        assert model.read_register(state, model.REG_MBX_FRAME) & 0xFFFF == armed
+
+
 def test_mailbox_receive_and_loss():
     state = locked_state([(model.REG_MBX_WINDOW, 2 << 8 | 10)])
     control = [0] * frame.CONTROL_WORDS
