@@ -3001,10 +3001,12 @@ module chiloe_fmx_tb;
     mailbox_arm();
     while (!(tracker_counter_known[RING_A] && tracker_counter_known[RING_B]
              && tracker_counter[RING_A] == mbx_first + 16'd1 && tracker_counter[RING_B] == mbx_first + 16'd1)) @(posedge clk_line);
-    wait_cycles(100);
-    status_expect(32'h0, 32'h100, "message armed after both rings sent its frame");
-    mailbox_wait_sent(frame);
-    require(frame >= 0 && message_cut[RING_A] == frame && message_cut[RING_B] < 0, "armed frame cut short ahead of its window on ring A alone");
+    // ring A missed the message, which is dropped once A has started the frame after it
+    wait_frames(2);
+    status_expect(32'h0, 32'h100, "message dropped after ring A cut its frame");
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS without a message sent after ring A cut its frame");
+    require(message_cut[RING_A] >= 0 && message_cut[RING_B] < 0, "armed frame cut short ahead of its window on ring A alone");
+    mbx_armed = 1'b0;
     wait_frames(2);
     offset_expect();
 
@@ -3492,9 +3494,9 @@ module chiloe_fmx_tb;
     run_eqload();
     run_relock();
     run_apbcut();
-    run_txstart();
     run_mbxframe();
     run_handover();
+    run_txstart();
   endtask
 
   initial begin
