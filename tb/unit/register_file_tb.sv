@@ -885,10 +885,13 @@ module register_file_tb;
     check(mbx_armed && mbx_frame == 16'h0011, "mbx_armed and mbx_frame");
     write_register(TX_MAILBOX, 32'hDEAD_BEEF);
     expect_register(TX_MAILBOX, words[0], "TX_MAILBOX write ignored while armed");
+
+    // A taken arm would read 0x0012 here. The counters stay on or next to the armed frame, since one
+    // that has passed it drops the message.
     @(posedge clk_line);
     #1;
-    tx_a_frame = 16'h0100;
-    tx_b_frame = 16'h0100;
+    tx_a_frame = 16'h0011;
+    tx_b_frame = 16'h0010;
     write_register(MBX_CONTROL, 32'h1);
     expect_register(MBX_FRAME, 32'h0000_0011, "arm ignored while armed");
     @(posedge clk_line);
@@ -914,12 +917,15 @@ module register_file_tb;
     expect_register(MBX_FRAME, 32'h0000_0011, "MBX_FRAME keeps the last sent frame");
     write_register(TX_MAILBOX, 32'hDEAD_BEEF);
     expect_register(TX_MAILBOX, 32'hDEAD_BEEF, "TX_MAILBOX writable again");
+    write_register(IRQ_STATUS, 32'h4);
+
+    // counters more than one apart would drop the message at once
     @(posedge clk_line);
     #1;
     tx_a_frame = 16'hFFFF;
-    tx_b_frame = 16'h0002;
+    tx_b_frame = 16'h0000;
     write_register(MBX_CONTROL, 32'h1);
-    expect_register(MBX_FRAME, 32'h0000_0003, "later counter across the wrap");
+    expect_register(MBX_FRAME, 32'h0000_0001, "later counter across the wrap");
     @(posedge clk_line);
     #1;
     tx_a_mbx_sent = 1'b1;
@@ -929,6 +935,33 @@ module register_file_tb;
     tx_b_mbx_sent = 1'b0;
     line_cycles(2);
     check(!mbx_armed, "disarmed by two pulses in one cycle");
+    expect_register(IRQ_STATUS, 32'h4, "two pulses in one cycle set IRQ_STATUS bit 2");
+    write_register(IRQ_STATUS, 32'h4);
+
+    // counter far from the armed frame
+    @(posedge clk_line);
+    #1;
+    tx_a_frame = 16'h0020;
+    tx_b_frame = 16'h0020;
+    write_register(MBX_CONTROL, 32'h1);
+    expect_register(MBX_FRAME, 32'h0000_0021, "armed frame before the drop");
+    @(posedge clk_line);
+    #1;
+    tx_a_frame = 16'h0135;
+    tx_b_frame = 16'h0021;
+    line_cycles(40);
+    expect_register(STATUS, 32'h100, "held while B can still send the window");
+    @(posedge clk_line);
+    #1;
+    tx_b_mbx_sent = 1'b1;
+    line_cycles(1);
+    tx_b_mbx_sent = 1'b0;
+    line_cycles(2);
+    check(!mbx_armed, "dropped once B has sent and A has passed the armed frame");
+    expect_register(STATUS, 32'h0, "drop clears STATUS bit 8");
+    expect_register(IRQ_STATUS, 32'h0, "drop leaves IRQ_STATUS bit 2 clear");
+    expect_register(MBX_FRAME, 32'h0000_0021, "MBX_FRAME keeps the dropped frame");
+
     @(posedge clk_line);
     #1;
     tx_a_frame = 16'hFFFF;
