@@ -29,6 +29,7 @@ sources=(
   "$root/rtl/ring_tx.sv"
   "$root/rtl/slot_table.sv"
   "$root/rtl/local_in.sv"
+  "$root/rtl/mailbox_tx.sv"
   "$root/tb/unit/tx_code_pkg.sv"
 )
 

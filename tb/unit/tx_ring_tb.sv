@@ -52,8 +52,8 @@ module tx_ring_tb;
   logic [31:0] local_data [2];
   logic [7:0]  mbx_base = 8'd0;
   logic [4:0]  mbx_length = 5'd0;
-  logic        mbx_armed = 1'b0;
-  logic [15:0] mbx_frame = 16'd0;
+  logic        mbx_armed;
+  logic [15:0] mbx_frame;
   logic [3:0]  mbx_index [2];
   logic [31:0] mbx_data [2];
   logic        mbx_sent [2];
@@ -203,11 +203,36 @@ module tx_ring_tb;
     .underrun_words(underrun_words)
   );
 
-  // mailbox registers of the stub register file
-  logic [31:0] mailbox [16];
+  // transmit mailbox
+  logic        mbx_write = 1'b0;
+  logic [3:0]  mbx_write_index = 4'd0;
+  logic [31:0] mbx_write_data = '0;
+  logic        mbx_arm = 1'b0;
+  logic        mbx_reported;
 
-  assign mbx_data[0] = mailbox[mbx_index[0]];
-  assign mbx_data[1] = mailbox[mbx_index[1]];
+  mailbox_tx u_mailbox (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .write(mbx_write),
+    .write_index(mbx_write_index),
+    .write_data(mbx_write_data),
+    .read_index(4'd0),
+    .read_data(),
+    .arm(mbx_arm),
+    .enabled(mbx_length != 5'd0),
+    .armed(mbx_armed),
+    .frame(mbx_frame),
+    .sent(mbx_reported),
+    .tx_a_frame(frame[0]),
+    .tx_b_frame(frame[1]),
+    .tx_a_index(mbx_index[0]),
+    .tx_a_data(mbx_data[0]),
+    .tx_a_sent(mbx_sent[0]),
+    .tx_b_index(mbx_index[1]),
+    .tx_b_data(mbx_data[1]),
+    .tx_b_sent(mbx_sent[1])
+  );
 
   // Behavioural receive streams: frame n of ring r starts at ring_phase[r] + 2,400 (n - ring_base[r]),
   // carries n in its header and is locked between lock_start[r] and lock_end[r]. The counter and the
@@ -445,7 +470,7 @@ module tx_ring_tb;
   int          message_length = 0;
   logic [31:0] message_words [16];
   int          sent_count [2] = '{0, 0};
-  bit          message_sent [2] = '{1'b0, 1'b0};
+  int          reported_count = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -453,15 +478,11 @@ module tx_ring_tb;
         if (mbx_sent[ring]) begin
           check(mbx_armed, "mbx_sent while nothing is armed");
           sent_count[ring]++;
-          message_sent[ring] = 1'b1;
         end
       end
-    end
-  end
-
-  always @(negedge clk) begin
-    if (mbx_armed && message_sent[0] && message_sent[1]) begin
-      mbx_armed = 1'b0;
+      if (mbx_reported) begin
+        reported_count++;
+      end
     end
   end
 
@@ -719,11 +740,22 @@ module tx_ring_tb;
     adds_checked = 1'b1;
   endtask
 
-  // The message is tied to the first counter neither transmitter has started.
-  task automatic arm_message(input int base, input int length);
+  // The message is tied to the first counter neither transmitter has started. It is reported sent once
+  // both transmitters have sent it, or dropped without the report where transmitter A misses it.
+  task automatic arm_message(input int base, input int length, input bit a_misses = 1'b0);
     logic signed [15:0] lead;
     int count_before [2];
+    int reported_before;
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk);
+      message_words[i] = {1'b0, 7'($urandom()), 8'(i), 16'($urandom())};
+      mbx_write = 1'b1;
+      mbx_write_index = 4'(i);
+      mbx_write_data = message_words[i];
+    end
     @(negedge clk);
+    mbx_write = 1'b0;
+
     lead = $signed(frame[0] - frame[1]);
     message_frame = (lead > 0) ? frame[0] + 1 : frame[1] + 1;
     message_frame = message_frame % 65536;
@@ -732,26 +764,25 @@ module tx_ring_tb;
     if (message_base + message_length > 256) begin
       message_length = 256 - message_base;
     end
-    for (int i = 0; i < 16; i++) begin
-      message_words[i] = {1'b0, 7'($urandom()), 8'(i), 16'($urandom())};
-      mailbox[i] = message_words[i];
-    end
     message_valid = 1'b1;
     count_before[0] = sent_count[0];
     count_before[1] = sent_count[1];
-    message_sent[0] = 1'b0;
-    message_sent[1] = 1'b0;
+    reported_before = reported_count;
     mbx_base = 8'(base);
     mbx_length = 5'(length);
-    mbx_frame = 16'(message_frame);
-    mbx_armed = 1'b1;
+    mbx_arm = 1'b1;
+    @(negedge clk);
+    mbx_arm = 1'b0;
+    check(mbx_armed && mbx_frame == 16'(message_frame), $sformatf("message armed %0b for frame %0d, expected %0d", mbx_armed, mbx_frame, message_frame));
+
     for (int waited = 0; mbx_armed && waited < 10 * 2400; waited++) begin
       @(negedge clk);
     end
     check(!mbx_armed, "message still armed after ten frames");
-    check(sent_count[0] == count_before[0] + 1, "transmitter A did not send exactly once");
-    check(sent_count[1] == count_before[1] + 1, "transmitter B did not send exactly once");
     repeat (2400) @(negedge clk);
+    check(sent_count[0] == count_before[0] + (a_misses ? 0 : 1), $sformatf("transmitter A sent %0d times", sent_count[0] - count_before[0]));
+    check(sent_count[1] == count_before[1] + 1, $sformatf("transmitter B sent %0d times", sent_count[1] - count_before[1]));
+    check(reported_count == reported_before + (a_misses ? 0 : 1), $sformatf("message reported sent %0d times", reported_count - reported_before));
     message_valid = 1'b0;
   endtask
 
@@ -949,7 +980,8 @@ module tx_ring_tb;
     end
 
     // Ring A's headers jump by 37 in frame n and its counter is loaded at the start of n + 2. A message armed
-    // for n + 2 once both have started n + 1 is given up on A and sent on B, and the timing stays.
+    // for n + 2 once both have started n + 1 is missed by A and sent on B, so it is dropped without the
+    // report, and the timing stays.
     offset_check_on = 1'b0;
     @(negedge clk);
     while (ring_position(0, cycle + 1) != 0) begin
@@ -958,7 +990,7 @@ module tx_ring_tb;
     ring_base[0] = ring_base[0] + 37;
     frames(1);
     repeat (200) @(negedge clk);
-    arm_message(40, 8);
+    arm_message(40, 8, 1'b1);
     check(forwarding[0] && forwarding[1], "both should still forward after the counter change");
     check(frame[0] - frame[1] == 16'd37 || frame[0] - frame[1] == 16'd38 || frame[0] - frame[1] == 16'd36, "A did not take the new counter");
     phase_report("counter change, message given up", 0);
