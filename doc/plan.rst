@@ -165,7 +165,7 @@ Each cell is counted to the unit of the registers that it feeds (scripts/unit_pi
      - 51,390
 
 The estimate is exceeded because each decoder runs four lanes of syndromes, root search and Forney correction at one word per cycle, with the solver's locator tables, and the register file holds 1,024 mailbox flops.
-The layout adds tie cells for the 2,662 registers without a reset (every flop of the kit has a reset pin), wire and fanout buffers across the 2.6 mm die under the kit's fanout limit of 8, hold cells mostly on scan shift paths, and three trees of some 1,000 leaves each (runs/cell_budget.rst).
+The layout adds tie cells for the 2,706 registers without a reset (every flop of the kit has a reset pin), wire and fanout buffers across the 2.6 mm die under the kit's fanout limit of 8, hold cells mostly on scan shift paths, and three trees of some 1,000 leaves each (runs/cell_budget.rst).
 
 Memories
 --------

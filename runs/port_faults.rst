@@ -1,0 +1,84 @@
+Port faults and their repair
+============================
+
+Six faults of the base RTL showed at the ports when the block was run against the Interface chapter, and a seventh was a reset hazard in the APB crossing.
+Each was mended at its cause, each has a case in the testbench's run ``+test=port_cases`` that fails on the RTL of 27bbc8d and passes on the repaired RTL, and all went into one new layout of the base, on which the three revisions were remade with their patches unchanged.
+The Interface chapter states the repaired behaviour where it changed (frame starts, the mailbox outcome, the loc_out stream).
+
+The seven cases run one after another in ``port_cases``, because sign-off takes at most twelve bench runs; each also runs alone by its own name.
+They run in the order mergestart, eqload, relock, apbcut, mbxframe, handover, txstart, since cases that followed txstart failed on bench state that it leaves.
+
+Faults, mends and cases
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - fault
+     - cause
+     - mend
+     - case
+   * - merge starts a frame late
+     - a lead was known only once the other ring wrote offset 8 of a group, after the later ring's frame mark at offset 7, so the start waited for both leads and slipped a frame at every skew; a ring's distance was sampled only at group starts, so a ring in its first used frame could not join or take over at that boundary
+     - lead sampled at offset 4 less the parity words before offset 8 (same value), start judged on the other ring's lead alone, a late join checked in the first group of the timeline's frame (87ecf1b, b75237c)
+     - mergestart: skews 0, 117, -230 and 290; CORRECTED counters 6 and frame 4's drops in the second stream
+   * - equalizer stream cut with loc_out_ready high
+     - the frame slot streamed shared its bank with the slot written at delay 0 (even frames) or 6 (odd), and the reader yielded every cycle to a write, so 1,887 or more such writes left it short
+     - channel c in bank c mod 4, the stream reads one word a cycle up to four ahead in the 288 write-free cycles, the old slot is zeroed in the same cycles from channel 255 down, the first stream after a start is sent as zeros without reads (2b7ae00)
+     - eqload: all 2,048 slots dropped at delay 0, then at delay 6; every stream whole and STREAM_EVENTS zero
+   * - frame start 11 cycles late at a change to forwarding
+     - a realign raised frame_start 3 cycles ahead of the port where every other start came 14 ahead, and the follower and the local-input window took it
+     - a forwarded start predicted 11 words ahead of the receiver's sync from its counter rules, so every start comes 14 cycles ahead of the port (297d699, 745f9a4)
+     - txstart: cases a, b and c at TX_OFFSET 131, -900 and 0, counter jumps of 4 and 3
+   * - mailbox reported sent though one ring skipped, or armed for up to 1.4 s
+     - a transmitter that cut or jumped past the armed frame counted as having sent it, and a counter 32,768 or more frames away was chosen with no way out
+     - a transmitter reports sent only when the window's last word lands in the payload; one that starts a frame outside the tied counter, the two before it and the one after it misses the message, which is then dropped without IRQ_STATUS bit 2 (d9bdfd6)
+     - mbxframe: arms before a first forwarded frame cuts the armed frame on either ring, and with a far counter
+   * - frame without sync or header after a lock loss
+     - a search restart cut the group in progress without its group_last, and the receive output kept the previous frame's lock into the next frame
+     - the output's lock clears at every group end that no output start follows (a1f42df)
+     - relock: upstream back 110, 1, 235 and 300 cycles after the fourth missed sync; HEADER_MISMATCH 3 and an idle frame at the boundary
+   * - idle transmitter follows an offset that TX_OFFSET does not hold
+     - each transmitter followed its own offset register, measured at its own starts, while TX_OFFSET read A's
+     - both follow transmitter A's register (fc5c50d)
+     - handover: A's first forwarded frame 50 to 500 cycles ahead of B's lock loss
+   * - presetn clears the APB hold registers while clk_line may take them
+     - the hold registers were reset by presetn although they load only on take and are read only after a request
+     - no reset on the hold registers, whose gate opens on take alone (577d991)
+     - apbcut: presetn at 320 phases of a table write; an assertion on the hold registers while the synchronized request is high, in the simulator runs that define RTL_HIERARCHY
+
+On the RTL of 27bbc8d each case fails, for example (each case alone, in the simulator):
+
+::
+
+  MISMATCH cycle 21048 (182697.4 ns): CORRECTED_A after frames 3 to 5 with 1, 2 and 4 corrections, skew 0 reads 00000004, expected 00000006 under mask ffffffff
+  MISMATCH cycle 65232 (566217.4 ns): delay 0: loc_out stream from cycle 52330 sent 176 of 256 words with loc_out_ready high
+  MISMATCH cycle 31711 (275247.1 ns): loc_in_ready high for 11 cycles from 275012.8 ns while ring A sends frame 3a0e and ring B frame 0009
+  MISMATCH cycle 39193 (340197.4 ns): frame u - 1 cut on ring B by its first forwarded frame: IRQ_STATUS bit 2 set, but no frame counter carried the message on both rings (ring A in c910, ring B in none)
+  MISMATCH cycle 31772 (275777.4 ns): HEADER_MISMATCH after three dead frames in lock, new sync 110 cycles late reads 00000004, expected 00000003 under mask ffffffff
+  MISMATCH cycle 39518 (343011.9 ns): frame 5410 starts 570 cycles later on ring A than on ring B (B idle), TX_OFFSET -308
+  MISMATCH cycle 3288 (28535.5 ns): apb hold registers at address 000, write 0, data 00000000 while the line side's request is high, issued 404, 1, 002303dc
+
+Unit benches back each mend: the deskew and equalizer bench (17 of 34 runs fail before), a new equalizer stream bench (14 of 24 fail before), the receive decoder's restart test (jumps of 1 to 239 fail before), the register file bench's hold-register check (396 failures before), the transmit ring bench's 14-cycle lead and offset checks, and a new transmit mailbox bench (100 checks fail before).
+The existing run ``alone`` expected a message that ring A cut ahead of its window to count as sent; it now expects the drop, and the transmit ring and register file unit benches were changed to the drop rule in the same way.
+The reference model drops such a message too, and the proof ``mailbox_sent`` takes the new sent request.
+
+Size and timing
+---------------
+
+Synthesis of the repaired base gives 41,653 cells, 7,941 of them registers, against 41,613 and 7,926 at 27bbc8d.
+The transmitters add 38 registers for the predicted start, the equalizer loses 10, the mailbox gains 2, and the merge and the receive output add only logic.
+The base was laid out once with the clock tree's branches bounded to 1,000 um (``runs/clock_targets_extraction.rst``): 57,221 placed cells, setup +0.484 ns and hold +0.090 ns at the finish stage, no router violation and no antenna.
+The three revisions were remade on it with their patches unchanged; the eco stage used 30, 98 and 39 spares for eco1, eco2 and eco3.
+
+Weaknesses found and left open
+------------------------------
+
+* With a slow loc_out_ready and a table that drops most slots into channels equal modulo 4, a stream that runs past the 288 write-free cycles shares its banks with the writes and can be cut: all 64 streams at 60% ready with 2,048 slots into channels 4k at delay 3, 2 at 70%, none at 80%, where the RTL of 27bbc8d cut none. With loc_out_ready high no table cuts a stream.
+* A cut stream discards up to four words already read.
+* A frame cut short by a follow start can lose the adds of its last words; the cases place their changes in the control words.
+* ring_tx keeps its own copy of the receive output's counter-load rule to predict a forwarded start, which must stay in step with it.
+* A ring that joins through the late check is in the merge from the timeline's third cycle of that frame, so a ring in the merge that loses lock in the first two cycles stops the merge instead of handing over, which the Interface chapter allows.
+* The cases that followed txstart in one run failed on bench state that txstart leaves, so txstart runs last.
+* eqload covers delays 0 and 6 only; each further delay takes 1,024 more APB writes.
