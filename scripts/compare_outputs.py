@@ -49,10 +49,9 @@ def simulate(template, files, top, plusargs, folder, trace):
         status = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
                                 cwd=folder, timeout=1800).returncode
     text = open(os.path.join(folder, "run.log")).read()
-    if status != 0 or "BENCH PASS" not in text:
-        raise Failure(f"{folder}: the bench did not pass (exit {status}), see {folder}/run.log")
     if not os.path.isfile(trace) or os.path.getsize(trace) == 0:
-        raise Failure(f"{folder}: no port trace was written")
+        raise Failure(f"{folder}: no port trace was written (exit {status}), see {folder}/run.log")
+    return status == 0 and "BENCH PASS" in text
 
 
 def compare(reference, candidate):
@@ -104,8 +103,7 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = [pool.submit(simulate, args.run, files, top, plusargs, folder, trace)
                        for name, side, files, top, plusargs, folder, trace in jobs]
-            for future in futures:
-                future.result()
+            passed = {(name, side): future.result() for (name, side, *_), future in zip(jobs, futures)}
         differing = 0
         for run in runs:
             name = re.sub(r"[^\w]+", "_", run).strip("_")
@@ -113,11 +111,16 @@ def main():
             lines = sum(1 for _ in open(os.path.join(folder, "reference", "ports.trace")))
             difference = compare(os.path.join(folder, "reference", "ports.trace"),
                                  os.path.join(folder, "candidate", "ports.trace"))
+            # A run whose bench fails on the new RTL is a fault; one that fails on the reference shows a change that
+            # the bench now checks, and its outputs are still compared.
+            if not passed[(name, "candidate")]:
+                raise Failure(f"{folder}/candidate: the bench did not pass, see {folder}/candidate/run.log")
+            note = "" if passed[(name, "reference")] else " (the bench fails on the reference)"
             if difference:
                 differing += 1
-                print(f"DIFFER {run}: {difference}")
+                print(f"DIFFER {run}{note}: {difference}")
             else:
-                print(f"EQUAL  {run}: {lines} clock edges")
+                print(f"EQUAL  {run}{note}: {lines} clock edges")
     except (Failure, subprocess.TimeoutExpired, OSError) as error:
         print(f"OUTPUT COMPARISON FAILED{label}: {error}")
         return 1
