@@ -214,7 +214,7 @@
    endfunction
  
    // slot table shadow
-@@ -1673,39 +1813,38 @@
+@@ -1677,39 +1817,38 @@
    int stream_frame;
    int drops_counted;
    logic [31:0] expected_value [CHANNELS];
@@ -277,7 +277,7 @@
    endfunction
  
    function automatic int expected_stream(input int n);
-@@ -1719,12 +1858,15 @@
+@@ -1723,12 +1862,15 @@
      logic [15:0] entry_old;
      logic [15:0] entry_new;
      logic [31:0] word;
@@ -293,7 +293,7 @@
      int distinctive;
  
      // merge state of the source frames, and whether the equalizer was cleared since
-@@ -1736,12 +1878,15 @@
+@@ -1740,12 +1882,15 @@
          if (state[k] == NO) frame_kind[d] = 0;
          else if (state[k] == EITHER && frame_kind[d] != 0) frame_kind[d] = 2;
        end
@@ -311,7 +311,7 @@
        expected_unsure[i] = 1'b0;
        best[i] = -1;
        open[i] = -1;
-@@ -1761,10 +1906,14 @@
+@@ -1765,10 +1910,14 @@
          key = longint'(m) * AUDIO_SLOTS + s;
          kind = frame_kind[delay];
          if (kind == 0) continue;
@@ -327,7 +327,7 @@
          end
          if (kind == 2 && key > open[c]) open[c] = key;
        end
-@@ -1782,9 +1931,12 @@
+@@ -1786,9 +1935,12 @@
      count = 0;
      void'(expected_stream(n));
      for (int c = 0; c < CHANNELS; c++) begin
@@ -342,7 +342,7 @@
        end
      end
      return count;
-@@ -1805,6 +1957,8 @@
+@@ -1809,6 +1961,8 @@
      int closest;
      int fewest;
      int count;
@@ -351,7 +351,7 @@
      if (line_held() || out_begin < line_release_cycle + RESET_SETTLE) begin
        stream_known = 1'b0;
        return;
-@@ -1849,12 +2003,32 @@
+@@ -1853,12 +2007,32 @@
          mismatch($sformatf("loc_out stream of frame %04h followed frame %04h", counter_of(chosen), counter_of(stream_frame)));
        end
      end
@@ -384,7 +384,7 @@
        end
      end
      if (distinctive > 0 || stream_known) begin
-@@ -2273,6 +2447,13 @@
+@@ -2277,6 +2451,13 @@
      if (!stream_known) mismatch("loc_out streams could not be matched to merged frames");
    endtask
  
@@ -398,7 +398,7 @@
    // wait until ring A is at the given word of its frame
    task automatic wait_ring_word(input int ring, input int word);
      while (current_word(ring) != word) @(posedge clk_line);
-@@ -2672,7 +2853,7 @@
+@@ -2676,7 +2857,7 @@
        program_channels(phase % 7);
        wait_forwarding(8);
        // the first stream that can be matched carries the drops of the first settled merge frame, up to four frames after forwarding
@@ -407,7 +407,7 @@
        wait_mid_window();
        underrun_begin();
        base = current_frame(RING_A) + 1;
-@@ -2680,6 +2861,8 @@
+@@ -2684,6 +2865,8 @@
        force_errors(RING_A, base, 5, 0, 5, 1'b0);
        force_errors(RING_B, base + 1, 4, 3, 6, 1'b1);
        wait_frames(2.5);
@@ -416,7 +416,7 @@
        wait_mid_window();
        stream_events_expect(1'b1);
        offset_expect();
-@@ -2792,26 +2975,49 @@
+@@ -2796,26 +2979,49 @@
      require(streams_checked >= 20, "local output streams");
    endtask
  
@@ -472,7 +472,7 @@
      end
      if (!words[0][31]) return 1'b1;
      if (full || failed) begin
-@@ -2845,7 +3051,12 @@
+@@ -2849,7 +3055,12 @@
      logic [31:0] words [16];
      int frame;
      int base;
@@ -485,7 +485,7 @@
      reg_write(REG_MBX_WINDOW, 32'h00000814);
      up_window_base = 20;
      up_window_length = 8;
-@@ -2933,7 +3144,58 @@
+@@ -2937,7 +3148,58 @@
      require(mailbox_predict(base, full, received, lost, held, words), "window of a first group failed on both rings decoded by the bench");
      if (received > captured) $display("window of frame %0d captured, its first group miscorrected on one ring", base);
      mailbox_expect(full, held, words, received, lost, "the first window group failed on both rings");
@@ -544,7 +544,7 @@
    endtask
  
    // ring A returns 300 cycles later than the timeline, with idle frames first
-@@ -3049,6 +3311,7 @@
+@@ -3055,6 +3317,7 @@
      wait_frames(17);
      status_expect(32'h0, 32'h80, "receive mailbox empty after the merge stopped inside the window");
      reg_expect(REG_MBX_EVENTS, '0, 32'h0000FFFF, "MBX_EVENTS after the merge stopped inside the window");
@@ -552,7 +552,7 @@
      reg_expect(REG_MBX_FRAME, {received, 16'h0}, 32'hFFFF0000, "MBX_FRAME after the merge stopped inside the window");
      require(lock_changes_early[RING_B] - changes == 2 && lock_early[RING_B], "ring B lost and regained lock");
      status_steady("ring B back");
-@@ -3399,6 +3662,95 @@
+@@ -3405,6 +3668,95 @@
      require(poison_lanes_checked[RING_A] >= 12 && poison_lanes_checked[RING_B] >= 12, "poisoned lanes on both rings");
    endtask
  
@@ -648,7 +648,7 @@
    task automatic run_xcheck();
      xcheck_enabled = 1'b1;
      power_up(100, 16'h0010);
-@@ -3442,7 +3794,10 @@
+@@ -3450,7 +3802,10 @@
        parity_groups_checked[ring] = 0;
        poison_lanes_checked[ring] = 0;
      end
@@ -660,7 +660,15 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -3508,6 +3863,7 @@
+@@ -3490,6 +3845,7 @@
+ 
+   // the port cases one after another, in one run, since sign-off takes twelve runs at most
+   task automatic run_port_cases();
++    run_merge_rule();
+     run_mergestart();
+     run_eqload();
+     run_relock();
+@@ -3530,6 +3886,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -668,7 +676,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -3524,6 +3880,7 @@
+@@ -3554,6 +3911,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);
@@ -676,13 +684,3 @@
      $display("  apb: %0d accesses, %0d register checks; %0d frame offsets, %0d messages sent on a ring, %0d received; %0d decodes",
               apb_accesses, registers_checked, offsets_checked, messages_sent, messages_received, decodes);
      if (hop_latency_max >= 0) $display("  hop latency %0d to %0d cycles over the forwarded frames", hop_latency_min, hop_latency_max);
---- a/design.json
-+++ b/design.json
-@@ -84,6 +84,7 @@
-       "+test=local +seed=7",
-       "+test=resets +seed=8",
-       "+test=poison +seed=9",
-+      "+test=merge_rule +seed=12",
-       "+test=rejoin +seed=10",
-       "+test=alone +seed=11"
-     ]
