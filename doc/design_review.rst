@@ -537,3 +537,38 @@ The other unit benches pass (deskew and equalizer, tx_encoder, slot_table, local
 The reading did not work eco1's setup miss on its merge path since the change (-1.746 ns on the base with the spare changes), which the record of the spare clusters at blocked points gives and leaves open, nor eco2 and eco3 on the new base.
 A capture at speed, which no document asks for, and tb/unit/rx_decoder_tb.sv, which has no run script, were not tried.
 The reset, lockup and delayed-pclk figures come from constraints written for this reading and not committed.
+
+
+Port repairs
+------------
+
+The repair of seven port faults (``runs/port_faults.rst``) changed four parts of the architecture: the equalizer's banks and stream, the transmitters' frame starts and offset register, the transmit mailbox's outcome, and the deskew's lead sampling and start.
+The plan, the Interface chapter and the RTL at be5ed79 had one review reading with no part in the change, which worked cases through each part by hand and in unit simulations.
+It found EQ-1, MB-1 and PL-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EQ-1
+     - The Interface chapter promised one channel a cycle while loc_out_ready is high. All 2,048 slots dropped into channels 4k at delay 0 and loc_out_ready low for the first 150 cycles of a stream: past the 288 write-free cycles the bank-0 channels are read only in parity cycles, the stream waits 2,046 cycles with ready high and 48 words fall to EQ_DROPS. No word is wrong.
+     - medium
+     - The writes never wait and the banks are single-port, so the chapter now promises one channel a cycle only in the stream's first 288 cycles; a neighbor that holds loc_out_ready low in them can lose words to EQ_DROPS with such a table. Open: no bench case counts the cycles with ready high and no word offered.
+     - review simulation only
+   * - MB-1
+     - A transmitter reports its window sent when the last window word reaches the select stage. Transmitter A idle, the message tied to its frame 2 with the window at control word 0 (frame word 2,128, group 8), and A's first used frame restarting its read stage at frame word 2,145: the window leaves, mbx_sent pulses, but group 8's parity (words 2,152 to 2,159) never does, so the next node fails group 8 on ring A while IRQ_STATUS bit 2 reports the message sent on both rings.
+     - low
+     - Open. The proposed fix pulses at the end of the group that holds the window's last word, so that a start before that group's parity is a miss; it changes the RTL and so needs a new layout.
+     - review simulation only
+   * - PL-1
+     - The plan counted at least 352 cycles a frame in which a table write can land. A write needs every reader idle on both copies, and the merge reads copy A in every odd cycle of its range, so only about 176 are sure; the transmitters' free even cycles need not overlap at a skew near 1,000 cycles.
+     - low
+     - The plan gives at least 176 cycles; a write still lands within one frame.
+     - document
+
+The cases with no fault, worked with their figures: the equalizer's write-free window of 288 cycles (control word 0 at frame word 2,128, audio slot 0 of the next frame at 2,416), the stream's last word 259 cycles in and the zeroing done 32 cycles before a delay-6 write, 2,176 of 2,400 cycles of the busiest bank, no write to a slot while it streams, the clear after a stop done before the 1,023-cycle hold-off; every transmitter start 14 cycles ahead of its sync word, also at a counter reload, a lock loss and a change to forwarding, the shortest frame one word and no sync interval over 2,400 cycles, the follow delay of 1 to 2,400 cycles; the mailbox at counters far apart (dropped in the next cycle), at jumps and step-backs, at a lock loss on the tied counter (sent in the idle frame) and with words in flight; the deskew's lead sampled at offset 4 equal to offset 8's in every case, the 1,015-word limit at 1,047 cycles, and 10,692 unit runs of starts, late locks, takeovers and returns at skews of 0 to 1,100 cycles.

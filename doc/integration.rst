@@ -38,7 +38,7 @@ Clocks and resets
 -----------------
 
 clk_line (8.68 ns) and pclk (20 ns) are asynchronous to each other and enter at the south center and on the east edge.
-The block's trees are built and frozen; the chip sees clk_line with 2.264 ns of insertion delay at the slow corner and 1.063 ns at the fast corner in the base (run release-1.2), and at most 0.011 ns more in a revision.
+The block's trees are built and frozen; the chip sees clk_line with 2.453 ns of insertion delay at the slow corner and 1.101 ns at the fast corner in the base, on the flow's extraction per corner (run repairs-1, ``make clock-targets``).
 The port budgets of the ring, local and APB interfaces count from the mean clock arrival at the port registers, so the chip balances its clock to the block's clock pin plus that insertion.
 rst_line_n and presetn are asserted asynchronously and must be held low for at least 100 ns.
 
@@ -143,12 +143,15 @@ Changes in release 1.4
 ----------------------
 
 Release 1.4 changes the base before its masks are made, and the three revisions are made again on it with the same patches.
-The outline, the pins, their layers, positions and order are release 1.0's (``make pin-check``), and every output port equals release 1.3's at every clock edge of every bench run of the base and the three revisions (``make equal-outputs`` against f2f2b2f, 46 runs).
+The outline, the pins, their layers, positions and order are release 1.0's (``make pin-check``).
+The outputs differ from release 1.3's where seven port faults were repaired (``runs/port_faults.rst``, ``make equal-outputs`` against f2f2b2f).
 For the chip the changes are these:
 
 * Scan: the clock gates take scan_en on their test enable. Shift is unchanged; in a capture cycle a register behind a gate whose enable is low keeps its shifted value, so patterns must come from the final netlist with the gates' enable logic (see Scan).
 * Layout: every mask of the base is new, and so are every view of the base and of the revisions. The clock tree gives five SRAM clock pins a clock buffer of their own, and the spare clusters now stand at every lattice point, those on a macro's halo moved to the nearest legal place, each with a spare clock gate and a spare tie-high cell.
 * Timing models: the routed stages read their extraction before the constraints, as sign-off does, so the models' input delays count from the same mean-arrival register as sign-off's.
+* Ports (Interface chapter): the merge starts in the first frame in which both rings are used; a loc_out stream offers one channel a cycle in its first 288 cycles while loc_out_ready is high and is then whole for any slot table, but a neighbor that holds loc_out_ready low in those cycles can lose words to EQ_DROPS when the table crowds one bank (channels equal modulo 4); every transmitter frame starts 14 cycles before its sync word leaves the port, so the local input window follows the ports; both transmitters follow the offset that TX_OFFSET reads; a mailbox message that one ring misses is dropped without IRQ_STATUS bit 2; the frame at a lock loss is sent idle; an APB access cut by presetn takes effect as issued or not at all.
+* Clock: the tree's branches are bounded to 1,000 um, so the insertion delay above is measured on the flow's extraction with sign-off's cut resistances, where release 1.3's figure came from an extraction that took vias as shorts.
 
 This section is completed with the release's figures once release 1.4 is signed off.
 

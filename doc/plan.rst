@@ -95,7 +95,7 @@ Each frame the four banks see at most 2,048 writes, 256 reads and 256 zero write
 Slot-table bandwidth.
 Each reader needs one table word per two cycles, on its own phase: the transmitters on even cycles, the merge on odd cycles.
 A host write lands in the first cycle that no reader uses on either copy.
-The header, control and parity words leave at least 352 such cycles in every frame, so a write waits less than one frame.
+The merge reads copy A in every odd cycle of its table range, so only the odd cycles among its 352 words without a table read are sure to be free on both copies, at least 176 a frame, and a write waits less than one frame.
 
 SRAM read path.
 At the slow corner a macro's read data appears 6.4 to 6.9 ns after the clock.
