@@ -72,6 +72,20 @@ The transmitters add 38 registers for the predicted start, the equalizer loses 1
 The base was laid out once with the clock tree's branches bounded to 1,000 um (``runs/clock_targets_extraction.rst``): 57,221 placed cells, setup +0.484 ns and hold +0.090 ns at the finish stage, no router violation and no antenna.
 The three revisions were remade on it with their patches unchanged; the eco stage used 30, 98 and 39 spares for eco1, eco2 and eco3.
 
+Outputs against release 1.3
+---------------------------
+
+``make equal-outputs`` against f2f2b2f at fa388c8 (run equal-repairs) runs this bench on release 1.3's RTL and on the repaired RTL, for the base and each revision, and compares every output port at every clock edge.
+All 48 runs differ, and each run's first difference lies in one of two ports that the repairs change (``runs/reports/port_faults_equal_outputs.txt``):
+
+* loc_in_ready, at trace lines 14,255 to 17,477, in the first frames after the line reset: workload, errors, skew, ringloss, local, resets, poison, rejoin and alone in every level, and mailbox and port_cases in eco1 and eco3. The local input window follows the transmitters' frame starts, whose lead at a change to forwarding is one of the repairs.
+* loc_out_valid, with the channel or data beside it: mailbox, table and port_cases in the base and eco2, and table in eco1 and eco3. The merge now starts a frame earlier and the stream offers a channel a cycle, both repairs.
+
+The first differences were sorted by the port that differs; their cause was not traced cycle by cycle in each run.
+
+The bench fails on release 1.3's RTL in port_cases (the seven cases) and alone (the mailbox drop), as it should; these runs are compared all the same.
+No run was compared beyond its first difference, so later differences in these runs are not each explained.
+
 Weaknesses found and left open
 ------------------------------
 
