@@ -279,6 +279,12 @@
     logic [31:0] sample [2];
     sample[RING_A] = ring_a_tx_data;
     sample[RING_B] = ring_b_tx_data;
+    // a line reset ends the frames on the ports without a sync word, so they are not judged
+    if (transmit_watch && !rst_line_n) begin
+      for (int ring = 0; ring < 2; ring++) begin
+        if (transmit_frames[ring] > 0) transmit_judged[ring][transmit_slot(ring, 0)] = 1'b0;
+      end
+    end
     if (transmit_watch) begin
       transmit_cycle++;
       ready_history[transmit_cycle % 64] = loc_in_ready;
