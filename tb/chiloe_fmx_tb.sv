@@ -3488,14 +3488,30 @@ module chiloe_fmx_tb;
 
   `include "port_cases_transmit.svh"
 
-  // the port cases one after another, in one run, since sign-off takes twelve runs at most
+  // The port cases run one after another, in one run, since sign-off takes twelve runs at most. Between two
+  // cases the line domain goes into reset and the bench's models start afresh, as in a run of its own, since a
+  // case that followed another failed on the local window and frame trackers that the other left.
+  task automatic port_case_gap();
+    // a local word taken in the cycle of the reset would fall outside the bench's window
+    while (loc_in_valid) @(posedge clk_line);
+    line_reset_assert();
+    wait_cycles(16);
+    bench_init();
+  endtask
+
   task automatic run_port_cases();
     run_mergestart();
+    port_case_gap();
     run_eqload();
+    port_case_gap();
     run_relock();
+    port_case_gap();
     run_apbcut();
+    port_case_gap();
     run_mbxframe();
+    port_case_gap();
     run_handover();
+    port_case_gap();
     run_txstart();
   endtask
 

@@ -660,15 +660,16 @@
      random_state = mix(seed, 32'h0BE4C7, 32'h1) | 32'h1;
    endfunction
  
-@@ -3490,6 +3845,7 @@
+@@ -3500,6 +3855,8 @@
+   endtask
  
-   // the port cases one after another, in one run, since sign-off takes twelve runs at most
    task automatic run_port_cases();
 +    run_merge_rule();
++    port_case_gap();
      run_mergestart();
+     port_case_gap();
      run_eqload();
-     run_relock();
-@@ -3530,6 +3886,7 @@
+@@ -3546,6 +3903,7 @@
        "local": run_local();
        "resets": run_resets();
        "poison": run_poison();
@@ -676,7 +677,7 @@
        "rejoin": run_rejoin();
        "alone": run_alone();
        "xcheck": run_xcheck();
-@@ -3554,6 +3911,7 @@
+@@ -3570,6 +3928,7 @@
               forwarded_frames[RING_B], idle_frames[RING_B], words_checked[RING_B], adds_checked[RING_B], parity_groups_checked[RING_B], poison_lanes_checked[RING_B]);
      $display("  loc_out: %0d streams checked, %0d unchecked, %0d channels checked, %0d nonzero; loc_in: %0d words",
               streams_checked, streams_unchecked, channels_checked, channels_nonzero, locals_accepted);
