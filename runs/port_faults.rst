@@ -6,7 +6,8 @@ Each was mended at its cause, each has a case in the testbench's run ``+test=por
 The Interface chapter states the repaired behaviour where it changed (frame starts, the mailbox outcome, the loc_out stream).
 
 The seven cases run one after another in ``port_cases``, because sign-off takes at most twelve bench runs; each also runs alone by its own name.
-They run in the order mergestart, eqload, relock, apbcut, mbxframe, handover, txstart, since cases that followed txstart failed on bench state that it leaves.
+They run in the order mergestart, eqload, relock, apbcut, mbxframe, handover, txstart; between two cases the line domain goes into reset once no local word is in flight, and the bench's models start afresh as in a run of their own.
+Without that gap, cases that followed txstart failed on bench state that it leaves, eco1's merge rule case (which runs first in eco1's and eco3's port_cases) left a local word in flight at the next case's reset (seeds 1, 2 and 5), and the handover case's last frame was judged across the reset of the next case (seeds 2, 7 and 16).
 
 Faults, mends and cases
 -----------------------
