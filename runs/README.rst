@@ -389,3 +389,19 @@ Area is the cell area including the SRAM macros.
      - not read
      - 0 (sign-off drc)
      - not read
+   * - `clock_targets_extraction <clock_targets_extraction.rst>`_ (rel14-stopped at 27bbc8d, branch-bound trials on its placement)
+     - the clock targets on the flow's corner extraction: PHY port registers spread over 0.630 ns at the slow corner (miss), 0.380 ns with the tree's branches bounded to 1,000 um
+     - +0.112 (27bbc8d, finish), +0.732 (1,000 um trial, global route)
+     - 0.000
+     - +0.092 (27bbc8d, finish)
+     - not read
+     - 0 (router)
+     - not read
+   * - `port_faults <port_faults.rst>`_ (repairs-1, rec-base, rec-eco1, rec-eco2, rec-eco3 at e8ca551, rec-base2 at 20be357, equal-repairs)
+     - seven port faults repaired, one new layout and the revisions remade on it; whole sign-off of each level with --record: SIGNOFF PASS (30, 31, 31 and 31 passed); outputs differ from release 1.3's in all 48 bench runs, as the repairs must
+     - +0.596 (slow, func, every level)
+     - 0.000
+     - +0.085 (fast, every level)
+     - not read
+     - 0 (sign-off drc)
+     - 2,712,402 (1,020,092 of cells)

@@ -179,3 +179,6 @@ The flow lane ended at 265 s in ci-lanes-3 against signoff-quick at 733 s, so 18
 Run ci-1.4 (commit 3da7899, a clean clone under ``/work`` with an empty HOME, ``env -i`` and the machine's tool paths, ``bash .ci/run``) took 11 min 43 s with 16 passed and 0 failed, with the scan capture step and the proofs (``make formal``) in the flow lane.
 The flow lane's proofs took 372 s and ended it at 651 s; the revision lane ended at 658 s and the whole run at 699 s.
 Nothing else ran on the machine during it, so this is the first idle figure; it stays under the 20 minutes within which the proofs may run in CI.
+
+Run ci-repairs (commit 7405b4a, the repaired RTL with the port cases, the same way) took 11 min 42 s with 16 passed and 0 failed, beside eco3's sign-off run and, in its last minutes, the base's.
+The proofs took 485 s and ended the flow lane at 701 s, and signoff-quick, now with the long port_cases run, ended the quick lane at 702 s.

@@ -73,6 +73,69 @@ The transmitters add 38 registers for the predicted start, the equalizer loses 1
 The base was laid out once with the clock tree's branches bounded to 1,000 um (``runs/clock_targets_extraction.rst``): 57,221 placed cells, setup +0.484 ns and hold +0.090 ns at the finish stage, no router violation and no antenna.
 The three revisions were remade on it with their patches unchanged; the eco stage used 29, 97 and 38 spares for eco1, eco2 and eco3.
 
+Sign-off
+--------
+
+A ``make signoff`` at bfec9fa (run repairs-1, from 00:00Z) built the layouts and judged the base with every design check passing, but ``record`` failed, since ``runs/signoff.csv`` still held release 1.3's figures (power 73.448 against 75.065 mW, wire length and excepted endpoints likewise).
+Its eco1 run failed ``design``, because eco1's and eco3's bench lists held thirteen runs against sign-off's twelve, and the run was stopped to mend that (fa388c8) and a bench fault that its seed regression found (e8ca551).
+Its memory peaked at 33.4 GiB over its first 66 minutes.
+
+Each level was then judged again with ``--record`` at e8ca551, on the same layouts (runs rec-base, rec-eco1, rec-eco2, rec-eco3): the base by ``signoff run`` after ``make xcheck``, and the revisions by ``make REVISION=ecoN signoff-revision SIGNOFF_ARGS=--record``, with every project check that the target holds.
+The base and eco1 ran in one work tree and eco2 and then eco3 in another, three at a time from 01:07Z, with a 12 GB swap file added beforehand as a guard; memory in use peaked at 45.8 GiB 24 minutes in, with about 5 GB in swap.
+This was no ``make signoff``: the two-slot schedule and its 42 GiB limit were not exercised by these runs.
+
+::
+
+  rec-base:  SIGNOFF PASS chiloe_fmx: 30 passed; not applicable: frozen, levels, faults, record
+  rec-eco1:  SIGNOFF PASS chiloe_fmx_eco1: 31 passed; not applicable: levels, faults, record
+  rec-eco2:  SIGNOFF PASS chiloe_fmx_eco2: 31 passed; not applicable: levels, faults, record
+  rec-eco3:  SIGNOFF PASS chiloe_fmx_eco3: 31 passed; not applicable: levels, faults, record
+  rec-base2: SIGNOFF PASS chiloe_fmx: 30 passed; not applicable: frozen, levels, faults, record
+
+rec-eco1 wrote its figures over a copy of ``runs/signoff.csv`` that it had read before rec-base wrote the base's, so the base was judged once more with ``--record`` at 20be357, with the final bench (run rec-base2, 02:35Z to 03:27Z, beside rec-eco3); its figures equal rec-base's in every row, and ``runs/signoff.csv`` holds rec-base2's, rec-eco1's, rec-eco2's and rec-eco3's rows.
+
+The project's checks beside them passed: the hold of the base's ten worst endpoints against sign-off (``make hold-paths``), the ring input registers within 0.005 ns of sign-off (+0.0004 to +0.0023 ns), the clock targets of every level (0.293 ns spread and 2.453 ns insertion at the slow corner), the scan shift and capture on each final netlist, the four-state run, equivalence of each final netlist, the supply shapes and frozen tables of each revision, and the spares left after eco3.
+The seed regression of run repairs-1 ran 800 of its 1,500 simulations before it was stopped; only port_cases failed (seeds 2, 7 and 16 on every level, the bench fault mended in e8ca551).
+port_cases then ran over seeds 1 to 30 on every level with the bench of e85d2d5, 120 of 120 passed; the other runs' seeds were not run again.
+The bench gap between port cases (e85d2d5) came after rec-eco1, rec-eco2 and rec-eco3; the final bench ran in rec-base2 and in CI at 7405b4a (``make signoff-quick`` and ``make revision-benches``, run ci-repairs, 16 passed), but sign-off's gate-level runs of the revisions were not repeated with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, --record)
+     - base
+     - eco1
+     - eco2
+     - eco3
+   * - setup, slow, func
+     - +0.596 ns
+     - +0.596 ns
+     - +0.596 ns
+     - +0.596 ns
+   * - hold, fast, func / shift
+     - +0.085 / +0.085 ns
+     - +0.085 / +0.085 ns
+     - +0.085 / +0.085 ns
+     - +0.085 / +0.085 ns
+   * - power on the workload
+     - 73.45 mW
+     - 73.43 mW
+     - 73.45 mW
+     - 73.44 mW
+   * - cells added, moved, resized, removed
+     - -
+     - 0
+     - 0
+     - 0
+   * - spares used / nets rerouted against its start
+     - -
+     - 29 / 82
+     - 97 / 346
+     - 38 / 105 (against eco2's layout)
+
+Release 1.3's figures for the same rows were +0.583, +0.485, +0.582 and +0.118 ns of setup and 75.06 to 75.11 mW (``runs/release_1_3.rst``).
+Short excerpts of the base's reports are in ``runs/reports/port_faults_base_excerpts.txt``.
+
 Outputs against release 1.3
 ---------------------------
 

@@ -7,7 +7,7 @@ Three revisions ship beside the base as changes of metal and via masks alone: ec
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed base of releases 1.2 and 1.3 (`make picture-final`): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
+The picture shows the routed base at the head of `main` (`make picture-final`, run repairs-1): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 
 ## Releases
 
@@ -19,45 +19,54 @@ The picture shows the routed base of releases 1.2 and 1.3 (`make picture-final`)
 | 1.0 | 0522588 | `runs/release_1_0.rst` |
 
 Each release is one `make signoff` from a clean checkout of its commit with an empty build folder, followed by `signoff run --release` on each configuration.
-Release 1.3 gave **SIGNOFF PASS** for the base, eco1, eco2 and eco3 in both.
+Release 1.3 gave **SIGNOFF PASS** for the base, eco1, eco2 and eco3 in both; its figures are in its record.
+The head of `main` is not a release: release 1.4, which is to carry the changes below, has not been made.
 
-## Targets and results of release 1.3
+## The head of main
 
-Every figure comes from run release-1.3, `make signoff` at commit f2f2b2f (`runs/release_1_3.rst`).
+Since release 1.3 the base has changed twice.
+First, the changes planned for release 1.4: the clock gates take scan_en on their test enable, so a gated register holds in capture when its enable is low (`make scan-capture`, `runs/scan_capture.rst`); routed stages read their extraction before the constraints (`make ring-input-hold`, `runs/ring_input_hold.rst`); every lattice point on a macro's halo holds a spare cluster, with clock-gate and tie-high spares (`runs/spare_lattice.rst`); the proofs of `tests/formal` run in CI (`runs/formal.rst`); and `make signoff` judges two levels at a time within 42 GiB (`runs/base_1_4_signoff.rst`).
+Second, seven port faults were repaired in the RTL and laid out once with the revisions remade on the new base (`runs/port_faults.rst`): the merge now starts in the first frame both rings are used, a loc_out stream is whole for any slot table, every transmitter frame start comes 14 cycles before its sync word, both transmitters follow TX_OFFSET, a mailbox message that one ring misses is dropped, the frame at a lock loss is idle, and an APB access cut by presetn takes effect as issued or not at all.
+The clock targets are now measured on the flow's extraction, with sign-off's cut resistances, and the tree's branches are bounded to 1,000 um, which brought the PHY port registers' spread from 0.630 ns to 0.293 ns (`runs/clock_targets_extraction.rst`).
+Every ECO patch and script in the tree serves the new layout; none is left that only an earlier layout needs.
+
+## Targets and results at the head
+
+Every figure comes from the sign-off runs with `--record` on one layout of the base and the revisions remade on it: rec-base2 at commit 20be357 for the base, and rec-eco1, rec-eco2 and rec-eco3 at e8ca551, whose RTL and layouts are the same; the spread and insertion delay come from `make clock-targets` on those layouts (`runs/port_faults.rst`, `runs/clock_targets_extraction.rst`).
 
 | target | limit | base | eco1 | eco2 | eco3 |
 |---|---|---|---|---|---|
-| power on the workload, typical corner | <= 80 mW | 75.06 mW | 75.04 mW | 75.11 mW | 75.09 mW |
-| clk_line setup, slow corner (func) | >= 0 ns | +0.583 ns | +0.485 ns | +0.582 ns | +0.118 ns |
-| hold, fast corner, func / shift | >= +0.02 ns | +0.099 / +0.070 ns | +0.099 / +0.070 ns | +0.098 / +0.067 ns | +0.096 / +0.067 ns |
-| PHY port-register spread, slow | <= 0.6 ns | 0.290 ns | 0.290 ns | 0.286 ns | 0.286 ns |
-| clk_line insertion delay, slow | <= 3.0 ns | 2.264 ns | 2.264 ns | 2.275 ns | 2.275 ns |
-| static IR drop, worst rail | <= 3% | 0.23% | 0.23% | 0.23% | 0.23% |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| power on the workload, typical corner | <= 80 mW | 73.45 mW | 73.43 mW | 73.45 mW | 73.44 mW |
+| clk_line setup, slow corner (func) | >= 0 ns | +0.596 ns | +0.596 ns | +0.596 ns | +0.596 ns |
+| hold, fast corner, func / shift | >= +0.02 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns |
+| PHY port-register spread, slow | <= 0.6 ns | 0.293 ns | 0.293 ns | 0.293 ns | 0.293 ns |
+| clk_line insertion delay, slow | <= 3.0 ns | 2.453 ns | 2.453 ns | 2.453 ns | 2.453 ns |
+| static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.13% | 0.13% |
 | frame interval / hop latency | <= 2,400 / <= 320 cycles | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 |
 | DRC, LVS, router violations | clean | clean | clean | clean | clean |
-| placed cells | estimate about 31,000 | 57,546 | 57,546 | 57,546 | 57,546 |
-| cells added, moved, resized, removed against its start | 0 | - | 0 | 0 | 0 |
-| spares used / nets rerouted | - | - | 23 / 69 | 97 / 332 | 31 / 81 |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 80.0% | 96.7% / 85.0% |
-| coverage, lines / branches | >= 90% | 98.4% / 91.3% | 98.4% / 91.3% | 98.4% / 91.4% | 98.4% / 91.4% |
+| placed cells | estimate about 31,000 | 57,206 | 57,206 | 57,206 | 57,206 |
+| cells added, moved, resized, removed against its start | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| spares used / nets rerouted | - | - | 29 / 82 | 97 / 346 | 38 / 105 |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 80.0% | 96.7% / 80.0% | 96.7% / 80.0% | 96.7% / 80.0% |
+| coverage, lines / branches | >= 90% | 98.1% / 91.6% | 98.1% / 91.6% | 98.0% / 91.5% | 98.1% / 91.7% |
 
-## Work toward release 1.4
-
-The head of `main` changes the base: the clock gates take scan_en on their test enable, so a gated register holds in capture when its enable is low (checked by `make scan-capture`, `runs/scan_capture.rst`); routed stages read their extraction before the constraints, so the flow reads the ring-input registers' hold within 0.005 ns of sign-off (`make ring-input-hold`, `runs/ring_input_hold.rst`); every lattice point on a macro's halo holds a spare cluster at the nearest legal point, and the clusters hold clock-gate and tie-high spares (`runs/spare_lattice.rst`); the proofs of `tests/formal` pass and run in CI (`runs/formal.rst`); and `make signoff` judges two levels at a time and fails above 42 GiB of memory in use, a schedule tried once only with a stand-in for the sign-off command (`runs/base_1_4_signoff.rst`).
-The revisions are remade on this base with their patches unchanged, and the eco stage places a patch by group, buffers its long nets with near spare buffers and keeps the estimated worst slack (`runs/eco_new_base.rst`, `runs/eco_timing_1_4.rst`).
-At commit cdf60ec, sign-off's timing checks alone (runs so-base, so-eco1, so-eco2, so-eco3) read setup +0.182, +0.179, +0.169 and +0.124 ns and hold +0.088 ns or more for the base, eco1, eco2 and eco3; eco3's merge path passes 7 spare gates and one spare buffer.
-The whole sign-off of the base passed at b376473 (run dev-base-1, SIGNOFF PASS, 73.52 mW), before the SRAM-clock and scan-input fixes that it led to (`runs/base_1_4_signoff.rst`), and eco2's on the current layouts (run dev-eco2, SIGNOFF PASS, 73.57 mW).
-Release 1.4, one `make signoff` from a clean checkout and `signoff run --release` on each level, is not made yet.
+All four levels give **SIGNOFF PASS**, and the project's checks run beside them pass (the seed regression only in part, see Open), but the head is not a release: the runs were made level by level in work trees, not as one `make signoff` from a clean checkout, and `signoff run --release` was not run.
 
 ## Open
 
-* The margins on the new base are thin: +0.042 ns for eco3 at the finish stage (+0.124 ns at sign-off), and the base's worst path, from the line reset synchronizer to a clock gate's enable, detours over 1,363 um between cells 277 um apart (`runs/eco_new_base.rst`, `runs/eco_timing_1_4.rst`).
-* eco3's whole sign-off on the new base was stopped unfinished after 26 passed checks, and the base and eco1 had only sign-off's timing checks on the current layouts (`runs/eco_new_base.rst`).
+* Release 1.4 has not been made: one `make signoff` from a clean checkout at one commit and `signoff run --release` on each level. The sign-off runs of the head ran level by level in work trees (runs rec-base2, rec-eco1, rec-eco2, rec-eco3), not as one `make signoff`, because its first run (repairs-1) was stopped to mend eco1's and eco3's bench list.
+* A transmitter reports its mailbox window sent once the window's last word reaches its select stage, so a frame cut before that group's parity leaves the next node a failed group while IRQ_STATUS bit 2 reports the message sent (MB-1, `doc/design_review.rst`).
+* A neighbor that holds loc_out_ready low in the first 288 cycles of a stream can lose words to EQ_DROPS when the slot table crowds channels equal modulo 4; no bench case counts the cycles with ready high and no word offered (EQ-1, `runs/port_faults.rst`).
+* A frame cut short by a follow start can lose the adds of its last words, and a cut stream discards up to four words already read (`runs/port_faults.rst`).
+* ring_tx keeps its own copy of the receive output's counter-load rule to predict a forwarded start (`runs/port_faults.rst`).
+* The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, and txstart runs last. eqload covers delays 0 and 6 only (`runs/port_faults.rst`).
+* The seed regression of the head ran port_cases over seeds 1 to 30 on every level; the other runs' seeds last ran, 800 of 1,500 simulations, in run repairs-1 (`runs/port_faults.rst`).
 * The eco stage's outcome moves with every change of the base's placement; a change of the base must be followed by all three revisions again (`runs/eco_new_base.rst`).
-* The new base holds about 60,100 placed cells against the estimate of about 31,000; the spare clusters of release 1.4 add 1,132 spare and tie cells, and the hold repair on scan-shift paths grew with them (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
-* 85 of the 141 clock gates gate registers that also hold through their own logic, so a closed gate cannot be seen in capture and an enable stuck at one costs power only (`runs/scan_capture.rst`).
-* 115 registers (1.45%) lie more than one lattice pitch from a spare cluster, most east of x = 2,550 um in the south band (`runs/spare_lattice.rst`).
-* No patch can take a spare clock gate yet, and a gated new register would take the gating of its module's first register (SP-4); the revisions' hold stage has no repair with spare delay cells (SP-9).
+* The base holds 57,206 placed cells against the estimate of about 31,000 (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
+* 85 of the 141 clock gates gate registers that also hold through their own logic, so a closed gate cannot be seen in capture (`runs/scan_capture.rst`).
+* 115 registers (1.45%) lie more than one lattice pitch from a spare cluster (`runs/spare_lattice.rst`).
+* No patch can take a spare clock gate yet (SP-4), and the revisions' hold stage has no repair with spare delay cells (SP-9).
 * A later stepping that left a spare-held cell of an earlier one dead would stop its eco stage (C3-5, `doc/design_review.rst`).
 * eco2's control-mutant figure is 80% or 85% by the machine's load, from sign-off's fixed proof limit (`runs/eco2_control_mutants.rst`).
 * The registers behind the local stream inputs read up to 0.013 ns more pessimistically in the flow than at sign-off; only the ring inputs are held to 0.005 ns (`runs/ring_input_hold.rst`).
@@ -78,6 +87,7 @@ make handoff          # GDS, LEF, Liberty at three corners, netlists, SPEF and S
 make REVISION=eco1 eco-source      # a revision's patched sources (eco1, eco2 or eco3), then
 make REVISION=eco1 revision-layout # its gate-level patch, metal-only eco stage and hand-off views
 make signoff          # every stage of the base and the three revisions, their sign-off and the project's checks
+make clock-targets    # PHY port-register spread and insertion delay on the flow's extraction, both modes
 make scan-capture     # one capture clock between shifts on the placed netlist (scan-capture-final: final netlist)
 make ring-input-hold  # the flow's hold at the ring-input registers against a sign-off run's
 make spare-check      # the placed and final spares against the spare plan
