@@ -32,7 +32,7 @@ Power
 The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
 The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it.
 The chip must connect its grid to every TopMetal1 strap of the block at least every 200 um along the strap (TopVia2 arrays on the crossings), 272 feed points on VDD and 262 on VSS, as signoff/power_sources.toml lists them.
-The block's static drop, 0.16% on VDD and 0.23% on VSS of 1.20 V at the typical corner at 75.06 mW on the workload (run release-1.2), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
+The block's static drop, at most 0.13% of 1.20 V on either rail at the typical corner at 73.45 mW on the workload (run rec-base2), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
 
 Clocks and resets
 -----------------
