@@ -71,6 +71,7 @@ Size and timing
 Synthesis of the repaired base gives 41,653 cells, 7,941 of them registers, against 41,613 and 7,926 at 27bbc8d.
 The transmitters add 38 registers for the predicted start, the equalizer loses 10, the mailbox gains 2, and the merge and the receive output add only logic.
 The base was laid out once with the clock tree's branches bounded to 1,000 um (``runs/clock_targets_extraction.rst``): 57,221 placed cells, setup +0.484 ns and hold +0.090 ns at the finish stage, no router violation and no antenna.
+Its outline, pins and pin order are release 1.0's (``make pin-check``: 130 south, 103 east and 84 north pins in the same order).
 The three revisions were remade on it with their patches unchanged; the eco stage used 29, 97 and 38 spares for eco1, eco2 and eco3.
 
 Sign-off
