@@ -546,7 +546,7 @@ module tx_ring_tb;
   endfunction
 
   // Counter of the frame whose sync was on the port `back` cycles ago: that of the start 14 cycles before it,
-  // or else of the latest start at least 3 cycles before it, so that a late start is judged by how far ahead of the port it came
+  // or else of the latest start at least 3 cycles before it, so that a late start is judged by the 14-cycle
   // check alone.
   function automatic logic [15:0] started_frame(input int ring, input int back);
     if (start_history[ring][(cycle - back - 14 + 64) % 64]) begin
