@@ -80,7 +80,6 @@ module equalizer
   logic        reader_run;
   logic        reader_empty;
   logic [2:0]  reader_slot;
-  logic [8:0]  read_channel;
   logic [8:0]  load_channel;
   logic [11:0] since_start;
   logic        begin_now;
@@ -141,23 +140,47 @@ module equalizer
   end
 
   // bank requests, merged words before the cleanup and the cleanup before the reader
+  localparam int QUEUE_WORDS = 8;
+
   logic       clean_active;
   logic [2:0] clean_slot;
   logic [7:0] clean_channel;
-  logic       read_valid_1;
-  logic [2:0] read_ahead;
-  logic       load;
-  logic       read_want;
   logic       clean_go;
-  logic       read_go;
+  logic       read_want;
+  logic       load;
 
-  // A word read stays in its bank's wrapper register until the next read of that bank, so up to
-  // four words are read ahead, one per bank, and wait there for the port.
-  assign load = (read_ahead > 3'(read_valid_1)) && (!loc_out_valid || loc_out_ready) && !flush;
-  assign read_want = reader_run && in_active && !clear_now && !read_channel[8] && !switch_now && !read_ahead[2];
   assign clean_go = clean_active && !clear_now && !(in_write && (in_channel[1:0] == clean_channel[1:0]));
-  assign read_go = read_want && (reader_empty || (!(in_write && (in_channel[1:0] == read_channel[1:0]))
-                                                  && !(clean_go && (clean_channel[1:0] == read_channel[1:0]))));
+  assign read_want = reader_run && in_active && !clear_now && !switch_now;
+
+  // Every bank reads its own channels in order, whenever the merge and the cleanup leave it free, into a
+  // queue of eight words. Each bank is free in the eight parity cycles of every group, so each group's end
+  // refills every queue, and the stream can then send 32 channels before it waits on a crowded bank.
+  logic [6:0] read_index [4];
+  logic [3:0] queue_count [4];
+  logic [2:0] queue_head [4];
+  logic [2:0] queue_tail [4];
+  logic       issued_1 [4];
+  logic       issued_2 [4];
+  logic       read_go [4];
+  logic       head_ready [4];
+  logic       pop [4];
+  logic       push [4];
+  logic [31:0] queue_word [4][QUEUE_WORDS];
+  logic [31:0] head_word [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_go[bank] = read_want && !read_index[bank][6]
+                      && (5'(queue_count[bank]) + 5'(issued_1[bank]) + 5'(issued_2[bank]) < 5'(QUEUE_WORDS))
+                      && (reader_empty || (!(in_write && (in_channel[1:0] == 2'(bank)))
+                                           && !(clean_go && (clean_channel[1:0] == 2'(bank)))));
+      head_ready[bank] = (queue_count[bank] != 4'd0) || issued_2[bank];
+      pop[bank] = load && (load_channel[1:0] == 2'(bank));
+      push[bank] = issued_2[bank] && !(pop[bank] && (queue_count[bank] == 4'd0));
+    end
+  end
+
+  assign load = !load_channel[8] && head_ready[load_channel[1:0]] && (!loc_out_valid || loc_out_ready) && !flush;
 
   // Channel c of every frame slot lies in bank c mod 4 at {slot, c / 4}, so a slot spreads over all
   // four banks. A write then holds up only the channels of its own bank.
@@ -171,7 +194,7 @@ module equalizer
     for (int bank = 0; bank < 4; bank++) begin
       bank_enable[bank] = 1'b0;
       bank_write[bank] = 1'b1;
-      bank_address[bank] = {reader_slot, read_channel[7:2]};
+      bank_address[bank] = {reader_slot, read_index[bank][5:0]};
       bank_data[bank] = 32'd0;
       if (clear_now) begin
         bank_enable[bank] = 1'b1;
@@ -183,7 +206,7 @@ module equalizer
       end else if (clean_go && (clean_channel[1:0] == 2'(bank))) begin
         bank_enable[bank] = 1'b1;
         bank_address[bank] = {clean_slot, clean_channel[7:2]};
-      end else if (read_go && !reader_empty && (read_channel[1:0] == 2'(bank))) begin
+      end else if (read_go[bank] && !reader_empty) begin
         bank_enable[bank] = 1'b1;
         bank_write[bank] = 1'b0;
       end
@@ -236,10 +259,7 @@ module equalizer
       reader_run <= 1'b0;
       reader_empty <= 1'b0;
       reader_slot <= 3'd0;
-      read_channel <= 9'd0;
       clean_active <= 1'b0;
-      read_valid_1 <= 1'b0;
-      read_ahead <= 3'd0;
     end else begin
       // The first slot after a start has not been written since the memory was cleared, and the writes
       // of its frame may crowd a bank from audio slot 0 on, so it is sent as zeros without a read.
@@ -247,15 +267,11 @@ module equalizer
         reader_run <= 1'b1;
         reader_empty <= 1'b1;
         reader_slot <= in_frame;
-        read_channel <= 9'd0;
       end else if (stop_now) begin
         reader_run <= 1'b0;
       end else if (switch_now) begin
         reader_empty <= 1'b0;
         reader_slot <= in_frame + 3'd1;
-        read_channel <= 9'd0;
-      end else if (read_go) begin
-        read_channel <= read_channel + 9'd1;
       end
 
       if (stop_now) begin
@@ -265,18 +281,62 @@ module equalizer
       end else if (clean_go && (clean_channel == 8'd0)) begin
         clean_active <= 1'b0;
       end
-
-      read_valid_1 <= read_go;
-      if (begin_now || flush) begin
-        read_ahead <= 3'd0;
-      end else begin
-        read_ahead <= read_ahead + 3'(read_go) - 3'(load);
-      end
     end
   end
 
-  // The cleanup runs from channel 255 down while the stream climbs from channel 0, so the two never
-  // want the same bank in a cycle while both step every cycle.
+  // per-bank read order and queue
+  for (genvar bank = 0; bank < 4; bank++) begin : g_queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index[bank] <= 7'd0;
+        queue_count[bank] <= 4'd0;
+        queue_head[bank] <= 3'd0;
+        queue_tail[bank] <= 3'd0;
+        issued_1[bank] <= 1'b0;
+        issued_2[bank] <= 1'b0;
+      end else if (begin_now || flush) begin
+        read_index[bank] <= 7'd0;
+        queue_count[bank] <= 4'd0;
+        queue_head[bank] <= 3'd0;
+        queue_tail[bank] <= 3'd0;
+        issued_1[bank] <= 1'b0;
+        issued_2[bank] <= 1'b0;
+      end else begin
+        if (read_go[bank]) begin
+          read_index[bank] <= read_index[bank] + 7'd1;
+        end
+        issued_1[bank] <= read_go[bank];
+        issued_2[bank] <= issued_1[bank];
+        queue_count[bank] <= queue_count[bank] + 4'(push[bank]) - 4'(pop[bank] && (queue_count[bank] != 4'd0));
+        if (push[bank]) begin
+          queue_tail[bank] <= queue_tail[bank] + 3'd1;
+        end
+        if (pop[bank] && (queue_count[bank] != 4'd0)) begin
+          queue_head[bank] <= queue_head[bank] + 3'd1;
+        end
+      end
+    end
+
+    // The zeros of an empty slot take the queue's count and timing but leave its words alone.
+    for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(push[bank] && !reader_empty && (queue_tail[bank] == 3'(entry))),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue_word[bank][entry] <= bank_read_data[bank];
+      end
+    end
+
+    assign head_word[bank] = (queue_count[bank] != 4'd0) ? queue_word[bank][queue_head[bank]] : bank_read_data[bank];
+  end
+
+  // The cleanup takes its bank ahead of the stream's reads, so it ends within the write-free cycles.
   logic clean_clk;
 
   clock_gate u_clean_gate (
@@ -338,7 +398,7 @@ module equalizer
 
   always_ff @(posedge out_clk) begin
     if (load) begin
-      loc_out_data <= reader_empty ? 32'd0 : bank_read_data[load_channel[1:0]];
+      loc_out_data <= reader_empty ? 32'd0 : head_word[load_channel[1:0]];
     end
   end
 

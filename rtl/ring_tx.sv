@@ -534,20 +534,30 @@ module ring_tx
     end
   end
 
-  // A message counts as sent only once its last window word has taken its place in the payload, so a
-  // word that a frame start leaves in flight and the select stage drops is never reported.
+  // A message counts as sent only once the codeword group that holds its last window word has left
+  // whole, because the next node takes no word from a group cut short of its parity. A frame start
+  // before the group's last parity word therefore leaves the message unsent.
+  logic mbx_window_end;
+  logic mbx_group_open;
   logic mbx_sent_next;
   logic mbx_done;
+  logic select_group_end;
+  logic select_cut;
 
-  assign mbx_sent_next = mbx_armed && !mbx_done && sent_lead[0] && payload_area;
+  assign mbx_window_end = mbx_armed && !mbx_done && sent_lead[0] && payload_area;
+  assign select_group_end = (select_offset == 8'(GROUP_WORDS - 1));
+  assign select_cut = cor_start || start_delay[READ_LEAD-1];
+  assign mbx_sent_next = mbx_armed && mbx_group_open && select_group_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbx_sent <= 1'b0;
       mbx_done <= 1'b0;
+      mbx_group_open <= 1'b0;
     end else begin
       mbx_sent <= mbx_sent_next;
       mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);
+      mbx_group_open <= mbx_armed && !select_group_end && !select_cut && (mbx_group_open || mbx_window_end);
     end
   end
 

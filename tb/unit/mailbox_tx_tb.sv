@@ -60,6 +60,9 @@ module mailbox_tx_tb;
   logic [15:0] mbx_frame;
   logic        mbx_sent;
 
+  // both transmitters follow transmitter A's offset register, as in the top
+  logic [11:0] offset [2];
+
   for (genvar r = 0; r < 2; r++) begin : g_tx
     ring_tx #(.OFFSET_NEGATE(r == 1)) u_tx (
       .clk(clk),
@@ -80,7 +83,8 @@ module mailbox_tx_tb;
       .frame(frame[r]),
       .offset_write(offset_write),
       .offset_write_data(offset_write_data),
-      .offset(),
+      .offset(offset[r]),
+      .tx_offset(offset[0]),
       .table_phase(table_phase),
       .table_read(),
       .table_address(),
@@ -199,6 +203,7 @@ module mailbox_tx_tb;
   int          position [2] = '{-1, -1};
   logic [15:0] header [2];
   int          hits [2];
+  int          carry_end [2] = '{-1, -1};
   int          cut_windows = 0;
 
   always @(posedge clk) begin
@@ -212,8 +217,14 @@ module mailbox_tx_tb;
         end
         position[ring] = 0;
         hits[ring] = 0;
+        carry_end[ring] = -1;
       end else if (position[ring] >= 0) begin
         position[ring]++;
+
+        // a ring carries the message once the group of its last word has left whole
+        if (position[ring] == carry_end[ring]) begin
+          carried[ring] = int'(header[ring]);
+        end
         if (position[ring] == HEADER_FIRST) begin
           header[ring] = tx_data[ring][15:0];
         end
@@ -222,7 +233,7 @@ module mailbox_tx_tb;
           hits[ring]++;
           if (hits[ring] == message_length) begin
             check(header[ring] == message_frame, $sformatf("ring %0d carries the message armed for frame %0d in frame %0d", ring, message_frame, header[ring]));
-            carried[ring] = int'(header[ring]);
+            carry_end[ring] = (position[ring] / GROUP_WORDS) * GROUP_WORDS + GROUP_WORDS - 1;
           end
         end
       end
@@ -298,7 +309,8 @@ module mailbox_tx_tb;
     if (!stepped_back && waited > longest) begin
       longest = waited;
     end
-    repeat (100) @(negedge clk);
+    // the group of the window's last word may still be leaving when an early pulse clears the arm
+    repeat (GROUP_WORDS + 100) @(negedge clk);
     both = (carried[0] == int'(message_frame)) && (carried[1] == int'(message_frame));
     check(sent_seen == both, $sformatf("%s: message for frame %0d reported %s, carried by A in %0d and by B in %0d", name, message_frame, sent_seen ? "sent" : "dropped", carried[0], carried[1]));
     check(mbx_frame == message_frame, $sformatf("%s: MBX_FRAME moved to %0d", name, mbx_frame));

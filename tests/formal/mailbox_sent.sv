@@ -156,20 +156,27 @@ module mailbox_sent_check #(
   // armed and frame, which is what is proved, so its request is taken from the real one.
   logic mutant_armed;
   logic mutant_request;
-  logic mutant_next;
+  logic mutant_group_end;
+  logic mutant_cut;
+  logic mutant_window_end;
+  logic mutant_group_open;
   logic mutant_sent;
   logic mutant_done;
 
   assign mutant_request = MUTANT_B ? (u_tx_b.sent_lead[0] && u_tx_b.payload_area) : (u_tx_a.sent_lead[0] && u_tx_a.payload_area);
-  assign mutant_next = mutant_armed && !mutant_done && mutant_request;
+  assign mutant_group_end = MUTANT_B ? u_tx_b.select_group_end : u_tx_a.select_group_end;
+  assign mutant_cut = MUTANT_B ? u_tx_b.select_cut : u_tx_a.select_cut;
+  assign mutant_window_end = mutant_armed && !mutant_done && mutant_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mutant_sent <= 1'b0;
       mutant_done <= 1'b0;
+      mutant_group_open <= 1'b0;
     end else begin
-      mutant_sent <= mutant_next;
+      mutant_sent <= mutant_armed && mutant_group_open && mutant_group_end;
       mutant_done <= mutant_armed && (mutant_done || 1'b0);
+      mutant_group_open <= mutant_armed && !mutant_group_end && !mutant_cut && (mutant_group_open || mutant_window_end);
     end
   end
 
@@ -221,7 +228,10 @@ module mailbox_sent_check #(
   logic held;
   logic mutant_held;
 
+  logic real_group_open;
+
   assign real_done = MUTANT_B ? u_tx_b.mbx_done : u_tx_a.mbx_done;
+  assign real_group_open = MUTANT_B ? u_tx_b.mbx_group_open : u_tx_a.mbx_group_open;
   assign real_sent = MUTANT_B ? b_mbx_sent : a_mbx_sent;
   assign held = MUTANT_B ? u_mailbox.sent_b : u_mailbox.sent_a;
   assign mutant_held = MUTANT_B ? u_mutant_mailbox.sent_b : u_mutant_mailbox.sent_a;
@@ -232,6 +242,9 @@ module mailbox_sent_check #(
     assert (u_mutant_mailbox.sent_a == u_mailbox.sent_a && u_mutant_mailbox.sent_b == u_mailbox.sent_b);
     if (real_done && mbx_armed) assert (held || real_sent);
     if (real_sent) assert (mutant_sent);
+    if (real_group_open) assert (mutant_group_open);
+    if (real_done) assert (!real_group_open);
+    if (mutant_group_open && !real_group_open) assert (!mbx_armed || held || real_sent);
     if (mutant_sent && !real_sent) assert (!mbx_armed || held);
   end
 
