@@ -475,8 +475,21 @@
 
   // mailbox at the ports
 
+  // end of the codeword group that holds the window's last word
+  function automatic int message_group_end();
+    return (word_of(CONTROL_FIRST + message_base_sent + message_length_sent - 1) / GROUP_WORDS + 1) * GROUP_WORDS;
+  endfunction
+
+  function automatic int transmit_words_sent(input int ring, input int k);
+    if (transmit_length[ring][k] >= 0) return transmit_length[ring][k];
+    return int'(transmit_cycle - transmit_start[ring][k]);
+  endfunction
+
+  // The next node takes the window only from groups that decode, so a frame carries the message
+  // only once the group that holds its last word has left up to its last parity word.
   function automatic bit message_whole(input int ring, input int k);
-    return transmit_start[ring][k] >= message_armed_at && transmit_hits[ring][k] == message_length_sent;
+    return transmit_start[ring][k] >= message_armed_at && transmit_hits[ring][k] == message_length_sent
+           && transmit_words_sent(ring, k) >= message_group_end();
   endfunction
 
   // first counter carried whole on both rings since the arm
@@ -521,6 +534,17 @@
       if (back >= transmit_frames[ring]) continue;
       k = transmit_slot(ring, back);
       if (transmit_start[ring][k] >= message_armed_at && transmit_counter[ring][k] == counter) return transmit_length[ring][k];
+    end
+    return -1;
+  endfunction
+
+  // window words on a ring's frame since the arm
+  function automatic int message_frame_hits(input int ring, input logic [15:0] counter);
+    int k;
+    for (int back = TRANSMIT_KEPT - 1; back >= 0; back--) begin
+      if (back >= transmit_frames[ring]) continue;
+      k = transmit_slot(ring, back);
+      if (transmit_start[ring][k] >= message_armed_at && transmit_counter[ring][k] == counter) return transmit_hits[ring][k];
     end
     return -1;
   endfunction
@@ -649,6 +673,79 @@
     transmit_wait_kind(RING_B, 1'b0, 8);
     message_arm(frame);
     message_resolved("ring B forwarding a far counter while A is idle", sent);
+    message_any_frame = 1'b0;
+  endtask
+
+  // Transmitter B follows A 1,000 cycles late while its ring is down. Ring B then comes up
+  // W - 1,400 cycles behind ring A, so its first forwarded frame u cuts B's idle frame u - 1 after
+  // W words, in or just past group 8, which holds the whole window. W only grows from one pair to
+  // the next, so that ring B is retimed by delaying it while it is down.
+  task automatic run_mbxcut();
+    localparam int PAIRS = 5;
+    int first [PAIRS];
+    int cut [PAIRS];
+    logic [15:0] frame;
+    longint arm_cycle;
+    bit sent;
+    bit whole;
+    int used;
+    int length;
+    int hits;
+    int last_word;
+    string name;
+
+    // cut after the window's last word, in the parity, at the last parity word and past the group
+    first = '{0, 8, 4, random_range(0, 8), random_range(0, 8)};
+    cut = '{2144, 2152, random_range(2153, 2158), 2159, 2160};
+
+    power_up(cut[0] - 1400, 16'h6E00);
+    ring_cut(RING_B, MODE_ZERO);
+    transmit_begin();
+    message_any_frame = 1'b1;
+    transmit_wait_kind(RING_A, 1'b0, 8);
+
+    for (int i = 0; i < PAIRS; i++) begin
+      last_word = word_of(CONTROL_FIRST + first[i] + 15);
+      whole = cut[i] >= (last_word / GROUP_WORDS + 1) * GROUP_WORDS;
+
+      // The pair at which B changes to idle may still be measured, so TX_OFFSET is written once A
+      // has started a frame after it.
+      if (i > 0) begin
+        transmit_wait_kind(RING_B, 1'b1, 8);
+        transmit_judge[RING_B] = 1'b1;
+        transmit_wait_kind(RING_A, 1'b0, 2);
+        do @(negedge clk_line); while (current_word(RING_B) != FRAME_WORDS - 1);
+        ring_shift[RING_B] -= longint'(cut[i] - cut[i - 1]);
+      end
+
+      // ring B used from frame u, B idle 1,000 cycles after A
+      used = current_frame(RING_B) + 5;
+      ring_restore(RING_B, 1'b0);
+      name = $sformatf("frame %04h cut on ring B after %0d words, window at control word %0d", counter_of(used - 1), cut[i], first[i]);
+      reg_write(REG_TX_OFFSET, 32'h00000C18);
+      message_window(first[i], 16);
+
+      // armed while both send u - 2
+      arm_cycle = frame_time(used - 2) + HOP_EDGES + 1500;
+      while (cycle < arm_cycle) @(posedge clk_line);
+      message_arm(frame);
+      if (frame != counter_of(used - 1)) mismatch($sformatf("%s: MBX_FRAME %04h after an arm in frame %04h", name, frame, counter_of(used - 2)));
+
+      // ring B down again from frame u + 1, so that it loses lock while the message resolves
+      do @(negedge clk_line); while (!(current_frame(RING_B) == used && current_word(RING_B) == FRAME_WORDS - 1));
+      transmit_judge[RING_B] = 1'b0;
+      ring_cut(RING_B, MODE_ZERO);
+      message_resolved(name, sent);
+      reg_expect(REG_MBX_FRAME, 32'(frame), 32'h0000FFFF, {name, ": MBX_FRAME of the armed message"});
+
+      // the cut as seen at ring B's port
+      length = message_frame_length(RING_B, frame);
+      hits = message_frame_hits(RING_B, frame);
+      require(length == cut[i] && hits == 16, $sformatf("%s: ring B sent %0d words with %0d window words", name, length, hits));
+      if (whole) require(sent && message_common() == int'(frame), {name, ": message sent whole on both rings"});
+      else require(message_common() < 0, {name, ": message left whole by ring A alone"});
+      $display("mailbox cut: %s, IRQ_STATUS bit 2 %0d", name, sent);
+    end
     message_any_frame = 1'b0;
   endtask
 
