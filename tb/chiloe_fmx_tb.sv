@@ -30,6 +30,8 @@ module chiloe_fmx_tb;
 
   localparam int OUTPUT_ALWAYS = 0;
   localparam int OUTPUT_RANDOM = 1;
+  localparam int OUTPUT_HOLD = 2;
+  localparam int OUTPUT_WINDOW = 3;
 
   localparam int LANE_CLEAN = 0;
   localparam int LANE_CORRECTED = 1;
@@ -1662,6 +1664,12 @@ module chiloe_fmx_tb;
   int output_ready_percent = 100;
   longint output_stall_from = -1;
   longint output_stall_to = -1;
+  int output_hold_cycles = 150;
+  longint output_hold_end = -1;
+  int output_window_period = 240;
+  int output_window_length = 40;
+  longint output_window_phase = 0;
+  longint output_offer_cycle = -1;
   logic [31:0] out_data [CHANNELS];
   bit out_got [CHANNELS];
   int out_last;
@@ -1927,11 +1935,29 @@ module chiloe_fmx_tb;
     out_previous_channel = loc_out_channel;
     out_previous_data = loc_out_data;
 
+    // decided for the cycle that the next edge samples
     next_ready = 1'b1;
     if (output_policy == OUTPUT_RANDOM) next_ready = random_range(0, 99) < output_ready_percent;
+    if (output_policy == OUTPUT_HOLD) next_ready = cycle + 1 >= output_hold_end;
+    if (output_policy == OUTPUT_WINDOW) begin
+      next_ready = ((cycle + 1 - output_window_phase) % output_window_period + output_window_period) % output_window_period < output_window_length;
+    end
     if (cycle >= output_stall_from && cycle < output_stall_to) next_ready = 1'b0;
     loc_out_ready <= next_ready;
   endfunction
+
+  // A fresh channel 0 is looked at 1 ns after the edge that put it on the port, so that the hold
+  // lowers loc_out_ready in the first cycle the word is offered. The next edge samples that value.
+  always @(posedge clk_line) begin
+    #(1.0);
+    if (loc_out_valid === 1'b1 && loc_out_channel == 8'd0 && !(out_previous_valid && !out_previous_ready && out_previous_channel == 8'd0)) begin
+      output_offer_cycle = cycle + 1;
+      if (output_policy == OUTPUT_HOLD) begin
+        output_hold_end = output_offer_cycle + output_hold_cycles;
+        loc_out_ready = 1'b0;
+      end
+    end
+  end
 
   // four-state check of the control outputs
   bit xcheck_enabled = 1'b0;
@@ -3497,6 +3523,10 @@ module chiloe_fmx_tb;
     line_reset_assert();
     wait_cycles(16);
     bench_init();
+
+    // the transmit cases' port monitor would judge the next case's frames against their TX_OFFSET
+    transmit_watch = 1'b0;
+    transmit_reset();
   endtask
 
   task automatic run_port_cases();
@@ -3513,13 +3543,15 @@ module chiloe_fmx_tb;
     run_handover();
     port_case_gap();
     run_txstart();
+    port_case_gap();
+    run_eqslow();
   endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
-    if (test_name == "port_cases") watchdog_us = 9000.0;
+    if (test_name == "port_cases") watchdog_us = 12000.0;
     trace = $test$plusargs("trace");
     bench_init();
     rs_self_test();
@@ -3551,6 +3583,7 @@ module chiloe_fmx_tb;
       "xcheck": run_xcheck();
       "mergestart": run_mergestart();
       "eqload": run_eqload();
+      "eqslow": run_eqslow();
       "relock": run_relock();
       "apbcut": run_apbcut();
       "txstart": run_txstart();

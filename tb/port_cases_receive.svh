@@ -6,11 +6,16 @@
   int port_taken [$];
   longint port_begin [$];
   longint port_end [$];
+  longint port_offered [$];
+  int port_waits [$];
   stream_words_t port_open_words;
   int port_open_taken;
   longint port_open_begin;
   longint port_open_end;
+  longint port_open_offered;
+  int port_open_waits;
   bit port_open = 1'b0;
+  int port_waiting = 0;
 
   function automatic void port_log_close();
     if (!port_open) return;
@@ -18,6 +23,8 @@
     port_taken.push_back(port_open_taken);
     port_begin.push_back(port_open_begin);
     port_end.push_back(port_open_end);
+    port_offered.push_back(port_open_offered);
+    port_waits.push_back(port_open_waits);
     port_open = 1'b0;
   endfunction
 
@@ -26,24 +33,32 @@
     port_taken.delete();
     port_begin.delete();
     port_end.delete();
+    port_offered.delete();
+    port_waits.delete();
     port_open = 1'b0;
   endfunction
 
+  // cycles an offered word waited for loc_out_ready
   always @(posedge clk_line) begin
+    if (port_log_on && loc_out_valid && !loc_out_ready) port_waiting++;
     if (port_log_on && loc_out_valid && loc_out_ready) begin
       if (loc_out_channel == 8'd0) begin
         port_log_close();
         port_open = 1'b1;
         port_open_begin = cycle;
+        port_open_offered = cycle - port_waiting;
         port_open_taken = 0;
+        port_open_waits = 0;
         for (int c = 0; c < CHANNELS; c++) port_open_words[c] = '0;
       end
       if (port_open) begin
         port_open_words[loc_out_channel] = loc_out_data;
         port_open_taken++;
+        port_open_waits += port_waiting;
         port_open_end = cycle;
         if (loc_out_channel == 8'(CHANNELS - 1)) port_log_close();
       end
+      port_waiting = 0;
     end
   end
 
@@ -215,6 +230,128 @@
         mismatch($sformatf("delay %0d: STREAM_EVENTS reads %08h, %0d equalizer words dropped, expected none", delays[phase], data, data[15:0]));
       end
     end
+  endtask
+
+  // audio slot s drops into channel 4 (s mod 64) + bank, so every write of a frame goes to that bank
+  task automatic crowd_table(input int bank, input int delay);
+    logic [15:0] entry [2];
+    for (int w = 0; w < AUDIO_SLOTS / 2; w++) begin
+      for (int half = 0; half < 2; half++) entry[half] = slot_entry(0, 1, delay, 4 * ((2 * w + half) % 64) + bank);
+      table_write(w, slot_pair(entry[0], entry[1]));
+    end
+  endtask
+
+  task automatic eqslow_neighbour(input int delay, input int bank, input int neighbour, input int offset);
+    string name;
+    string taken;
+    int streams;
+    int nonzero;
+    int cut;
+    int length;
+    int longest;
+    int fewest;
+    int most;
+    int first_wait;
+    int slow;
+    longint previous;
+    longint deadline;
+    logic [31:0] data;
+
+    // neighbour policy
+    case (neighbour)
+      0: begin
+        name = "ready in 60% of cycles";
+        output_ready_percent = 60;
+        output_policy = OUTPUT_RANDOM;
+      end
+      1: begin
+        name = $sformatf("ready low for %0d cycles from channel 0", output_hold_cycles);
+        output_hold_end = -1;
+        output_policy = OUTPUT_HOLD;
+      end
+      default: begin
+        // the run of ready cycles starts offset cycles after a channel 0 is first offered
+        name = $sformatf("ready %0d of %0d cycles from %0d after channel 0", output_window_length, output_window_period, offset);
+        previous = output_offer_cycle;
+        deadline = cycle + 2 * FRAME_WORDS;
+        while (output_offer_cycle == previous && cycle < deadline) @(posedge clk_line);
+        require(output_offer_cycle != previous, $sformatf("delay %0d, bank %0d: channel 0 offered before the ready runs", delay, bank));
+        output_window_phase = output_offer_cycle + offset;
+        output_policy = OUTPUT_WINDOW;
+      end
+    endcase
+
+    // The stream under way at the change may be cut legally, so it is over before the counters clear.
+    wait_frames(1.1);
+    wait_mid_window();
+    underrun_begin();
+    port_log_clear();
+    streams = streams_checked;
+    nonzero = channels_nonzero;
+    wait_frames(3);
+    wait_mid_window();
+    reg_read(REG_STREAM_EVENTS, data);
+    registers_checked++;
+
+    // whole streams, slowed as the policy says
+    cut = 0;
+    longest = 0;
+    fewest = 1 << 30;
+    most = 0;
+    slow = 0;
+    taken = "";
+    for (int i = 0; i < port_taken.size(); i++) begin
+      length = int'(port_end[i] - port_offered[i]) + 1;
+      first_wait = int'(port_begin[i] - port_offered[i]);
+      taken = $sformatf("%s%s%0d", taken, i == 0 ? "" : " ", port_taken[i]);
+      if (length > longest) longest = length;
+      if (port_waits[i] < fewest) fewest = port_waits[i];
+      if (port_waits[i] > most) most = port_waits[i];
+      if (port_taken[i] != CHANNELS) begin
+        cut++;
+        if (cut <= 2) mismatch($sformatf("delay %0d, bank %0d, %s: loc_out stream offered from cycle %0d sent %0d of %0d words",
+                                         delay, bank, name, port_offered[i], port_taken[i], CHANNELS));
+      end
+      case (neighbour)
+        0: if (port_waits[i] >= CHANNELS / 4) slow++;
+        1: if (first_wait == output_hold_cycles) slow++;
+        default: if (port_waits[i] >= CHANNELS) slow++;
+      endcase
+    end
+    $display("delay %0d, bank %0d, %s: streams took %s words, %0d cut, %0d equalizer drops, longest %0d cycles, %0d to %0d waits",
+             delay, bank, name, taken, cut, data === 'x ? -1 : int'(data[15:0]), longest, fewest, most);
+    require(port_taken.size() >= 2, $sformatf("delay %0d, bank %0d, %s: loc_out streams logged", delay, bank, name));
+    require(streams_checked - streams >= 2 && channels_nonzero - nonzero >= CHANNELS / 8,
+            $sformatf("delay %0d, bank %0d, %s: loc_out streams and their audio words judged against the merged frames", delay, bank, name));
+    require(slow == port_taken.size(), $sformatf("delay %0d, bank %0d, %s: %0d of %0d streams slowed by the neighbour",
+                                                 delay, bank, name, slow, port_taken.size()));
+    if (data === 'x || data[15:0] != 16'd0) begin
+      mismatch($sformatf("delay %0d, bank %0d, %s: STREAM_EVENTS reads %08h, %0d equalizer words dropped, expected none",
+                         delay, bank, name, data, data[15:0]));
+    end
+  endtask
+
+  task automatic run_eqslow();
+    int delays [3] = '{0, 3, 6};
+    int banks [3] = '{0, 3, 1};
+    int offsets [3] = '{0, 100, 200};
+    power_up(60, 16'h0F00);
+    port_log_on = 1'b1;
+    for (int phase = 0; phase < 3; phase++) begin
+      output_policy = OUTPUT_ALWAYS;
+      if (phase > 0) begin
+        line_reset_pulse(100.0);
+        first_access("first access after the line reset");
+      end
+      crowd_table(banks[phase], delays[phase]);
+      wait_forwarding(8);
+
+      // Streams carry the slots of delay + 1 frames before, which the checker leaves unjudged while
+      // the table changed under them, so the first neighbour waits that much longer.
+      wait_frames(delays[phase]);
+      for (int neighbour = 0; neighbour < 3; neighbour++) eqslow_neighbour(delays[phase], banks[phase], neighbour, offsets[phase]);
+    end
+    output_policy = OUTPUT_ALWAYS;
   endtask
 
   task automatic run_relock();

@@ -60,7 +60,7 @@ All four levels give **SIGNOFF PASS**, and the project's checks run beside them 
 * A neighbor that holds loc_out_ready low in the first 288 cycles of a stream can lose words to EQ_DROPS when the slot table crowds channels equal modulo 4; no bench case counts the cycles with ready high and no word offered (EQ-1, `runs/port_faults.rst`).
 * A frame cut short by a follow start can lose the adds of its last words, and a cut stream discards up to four words already read (`runs/port_faults.rst`).
 * ring_tx keeps its own copy of the receive output's counter-load rule to predict a forwarded start (`runs/port_faults.rst`).
-* The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, and txstart runs last. eqload covers delays 0 and 6 only (`runs/port_faults.rst`).
+* The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, the transmit port monitor included. eqload covers delays 0 and 6 only (`runs/port_faults.rst`).
 * `signoff/pending` lists two project checks that do not pass: `make equal-outputs`, whose 48 runs differ from release 1.3's as the repairs require, and the seed regression, which was not run in full.
 * The seed regression of the head ran port_cases over seeds 1 to 30 on every level; the other runs' seeds last ran, 800 of 1,500 simulations, in run repairs-1 (`runs/port_faults.rst`).
 * The eco stage's outcome moves with every change of the base's placement; a change of the base must be followed by all three revisions again (`runs/eco_new_base.rst`).
