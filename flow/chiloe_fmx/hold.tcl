@@ -61,6 +61,14 @@ foreach bterm [[block] getBTerms] {
 # Slew and load are repaired once more on the routed extraction too, since detours through the decoders' crowded
 # rows left a few nets over the limits that the estimates of global routing kept.
 repair_design
+
+# setup on the routed extraction
+# A net that must cross a column of SRAMs can be routed several times its placed length, around the column, which
+# the global routes did not show. Setup is repaired here by sizing and buffering alone, since a move that rewires an
+# unchanged cell would leave its old routes in place.
+set routed_setup_margin 0.05
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -skip_placing_again
 repair_hold_margins $routed_register_margin $routed_sram_margin $hold_uncertainty -skip_size_down
 
 # cells that the repair added or resized, and the nets on their pins
