@@ -330,7 +330,8 @@ Latency equalizer and local outputs
 A word of an audio slot whose drop flag is set is taken from the merged stream in merge frame n and delivered in merge frame n + 1 + d, where d is the slot's delay field (7 taken as 6).
 During each merge frame the block offers the 256 local channels in order, channel 0 first, on loc_out.
 The stream of a merge frame begins 53 cycles after the later ring's sync word of that frame is on its receive port, and that of the first frame after a start 325 cycles after it.
-While loc_out_ready is high the stream offers one channel in every cycle of its first 288 cycles; after them a channel can wait while the merge writes its bank.
+While loc_out_ready is high the stream offers one channel in every cycle.
+Whatever the slot table, every stream is whole while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles, and a slower neighbor can leave a stream cut.
 A channel that no slot dropped into that frame is sent as zero.
 If two slots drop into the same channel and frame, the later slot's word is sent.
 
@@ -495,9 +496,9 @@ Bit 31 of the window's first word is the message mark.
 To send, firmware writes the transmit mailbox and then arms it.
 The armed message is tied to the first frame counter that neither transmitter has started, and both transmitters replace the window's control words of that frame with the mailbox words, the first with its mark set.
 Both rings therefore carry the message in the same frame.
-STATUS bit 8 stays set until both transmitters have sent the window of that frame, and IRQ_STATUS bit 2 is then set.
-A transmitter misses the message when, before it has sent the window, it starts a frame whose counter is neither the tied counter, one of the two before it nor the one after it.
-That happens when it cuts the tied frame short ahead of the window's end, when its counter jumps past the tied counter or back by more than two, and when the two transmitters' counters differ by two or more at the arm, as when a ring comes up on a counter of its own.
+STATUS bit 8 stays set until both transmitters have sent the codeword group that holds the window's last word in that frame, and IRQ_STATUS bit 2 is then set.
+A transmitter misses the message when, before it has sent that group, it starts a frame whose counter is neither the tied counter, one of the two before it nor the one after it.
+That happens when it cuts the tied frame short ahead of the end of that group, when its counter jumps past the tied counter or back by more than two, and when the two transmitters' counters differ by two or more at the arm, as when a ring comes up on a counter of its own.
 A missed message is dropped once neither transmitter can still be sending the window, which clears STATUS bit 8 without setting IRQ_STATUS bit 2, so a dropped message may have been carried by one ring.
 Unless a counter repeats or steps back while it is armed, STATUS bit 8 clears within four frames of the arm.
 While a message is armed, writes to the transmit mailbox and further arm requests are ignored.

@@ -88,8 +88,14 @@ With the transmitters at most 1,059 cycles apart, half h is writable for at leas
 Equalizer bandwidth.
 Channel c of each frame slot lies in bank c mod 4, so every slot spreads over all four banks.
 The 288 cycles from control word 0 of frame n to audio slot 0 of frame n + 1 carry no writes, whatever the slot table.
-In them the stream of frame n + 1 reads one word per cycle and ends 259 cycles in, and the words of the slot that frame n has just left are zeroed, one per cycle from channel 255 down, so the two never want one bank in the same cycle.
-The zeroing ends 32 cycles before a delay-6 write can reuse the slot.
+In them the words of the slot that frame n has just left are zeroed, one per cycle from channel 255 down and ahead of the stream's reads of the same bank, and the zeroing ends 32 cycles before a delay-6 write can reuse the slot.
+Each bank reads its own channels of the streamed slot in order into a queue of eight words whenever neither a write nor the zeroing takes it, and the stream takes channel c from the queue of bank c mod 4.
+With loc_out_ready high the stream of frame n + 1 offers one channel per cycle and ends 259 cycles in.
+Past the 288 cycles a bank that takes every write is free only in the eight parity cycles at the end of each group, and every bank is free in those cycles whatever the slot table.
+After each group end every queue therefore holds the next eight words of its bank, and the stream can send 32 channels without a wait.
+Groups 0 to 7 of frame n + 1 end 511 to 2,191 cycles into the stream, 240 cycles apart, and the stream is cut at 2,400.
+A neighbor that holds loc_out_ready high in at least 40 of any 240 consecutive cycles takes at least 37 channels in the first 288 cycles, in which every word is offered in time, and at least 31 more by the first group end, since the queues then hold 32 channels ahead.
+It takes 32 more after each of the next seven group ends, 292 in all, so the stream ends before the last group end.
 Each frame the four banks see at most 2,048 writes, 256 reads and 256 zero writes in 9,600 bank cycles.
 
 Slot-table bandwidth.
@@ -530,7 +536,7 @@ SRAM accesses
 ~~~~~~~~~~~~~
 
 A read port is enabled only in a cycle whose data is used, and every write stays, the sweep, the equalizer's zeroing of a used slot and its clearing after a stop included.
-The equalizer's stream reads up to four words ahead, one a bank, so a cut stream discards up to four words that were read.
+Each equalizer bank reads up to eight words ahead of the stream, so a cut stream discards up to 32 words that were read.
 The wrappers register a port's read data only in the cycle after a read, since the macro's output changes on a read alone.
 The merge reads both rings' deskew buffers at offsets 0 to 3 of every group, and from offset 4 only the ring held in choose_b, which takes the group's choice from merge_select while offset 0 is in stage 3.
 The codeword buffers still write and read every word, the parity words included, because the decoder's unit testbench checks the corrected parity words.

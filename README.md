@@ -56,9 +56,7 @@ All four levels give **SIGNOFF PASS**, and the project's checks run beside them 
 ## Open
 
 * Release 1.4 has not been made: one `make signoff` from a clean checkout at one commit and `signoff run --release` on each level. The sign-off runs of the head ran level by level in work trees (runs rec-base2, rec-eco1, rec-eco2, rec-eco3), not as one `make signoff`, because its first run (repairs-1) was stopped to mend eco1's and eco3's bench list.
-* A transmitter reports its mailbox window sent once the window's last word reaches its select stage, so a frame cut before that group's parity leaves the next node a failed group while IRQ_STATUS bit 2 reports the message sent (MB-1, `doc/design_review.rst`).
-* A neighbor that holds loc_out_ready low in the first 288 cycles of a stream can lose words to EQ_DROPS when the slot table crowds channels equal modulo 4; no bench case counts the cycles with ready high and no word offered (EQ-1, `runs/port_faults.rst`).
-* A frame cut short by a follow start can lose the adds of its last words, and a cut stream discards up to four words already read (`runs/port_faults.rst`).
+* A frame cut short by a follow start can lose the adds of its last words, and a cut stream discards up to 32 words already read (`runs/port_faults.rst`).
 * ring_tx keeps its own copy of the receive output's counter-load rule to predict a forwarded start (`runs/port_faults.rst`).
 * The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, the transmit port monitor included. eqload covers delays 0 and 6 only (`runs/port_faults.rst`).
 * `signoff/pending` lists two project checks that do not pass: `make equal-outputs`, whose 48 runs differ from release 1.3's as the repairs require, and the seed regression, which was not run in full.
