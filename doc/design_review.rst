@@ -558,13 +558,13 @@ It found EQ-1, MB-1 and PL-1.
    * - EQ-1
      - The Interface chapter promised one channel a cycle while loc_out_ready is high. All 2,048 slots dropped into channels 4k at delay 0 and loc_out_ready low for the first 150 cycles of a stream: past the 288 write-free cycles the bank-0 channels are read only in parity cycles, the stream waits 2,046 cycles with ready high and 48 words fall to EQ_DROPS. No word is wrong.
      - medium
-     - The writes never wait and the banks are single-port, so the chapter now promises one channel a cycle only in the stream's first 288 cycles; a neighbor that holds loc_out_ready low in them can lose words to EQ_DROPS with such a table. Open: no bench case counts the cycles with ready high and no word offered.
-     - review simulation only
+     - Each bank reads its own channels into a queue of eight words whenever a write and the zeroing leave it free, so every group end puts 32 channels ahead of the stream. Every stream is whole while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles (plan, Equalizer bandwidth).
+     - port_cases (eqslow)
    * - MB-1
      - A transmitter reports its window sent when the last window word reaches the select stage. Transmitter A idle, the message tied to its frame 2 with the window at control word 0 (frame word 2,128, group 8), and A's first used frame restarting its read stage at frame word 2,145: the window leaves, mbx_sent pulses, but group 8's parity (words 2,152 to 2,159) never does, so the next node fails group 8 on ring A while IRQ_STATUS bit 2 reports the message sent on both rings.
      - low
-     - Open. The proposed fix pulses at the end of the group that holds the window's last word, so that a start before that group's parity is a miss; it changes the RTL and so needs a new layout.
-     - review simulation only
+     - The window counts as sent at the last parity word of the group that holds its last word, and a frame start before it is a miss.
+     - port_cases (mbxcut), mailbox_tx unit bench
    * - PL-1
      - The plan counted at least 352 cycles a frame in which a table write can land. A write needs every reader idle on both copies, and the merge reads copy A in every odd cycle of its range, so only about 176 are sure; the transmitters' free even cycles need not overlap at a skew near 1,000 cycles.
      - low
