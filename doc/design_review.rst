@@ -572,3 +572,32 @@ It found EQ-1, MB-1 and PL-1.
      - document
 
 The cases with no fault, worked with their figures: the equalizer's write-free window of 288 cycles (control word 0 at frame word 2,128, audio slot 0 of the next frame at 2,416), the stream's last word 259 cycles in and the zeroing done 32 cycles before a delay-6 write, 2,176 of 2,400 cycles of the busiest bank, no write to a slot while it streams, the clear after a stop done before the 1,023-cycle hold-off; every transmitter start 14 cycles ahead of its sync word, also at a counter reload, a lock loss and a change to forwarding, the shortest frame one word and no sync interval over 2,400 cycles, the follow delay of 1 to 2,400 cycles; the mailbox at counters far apart (dropped in the next cycle), at jumps and step-backs, at a lock loss on the tied counter (sent in the idle frame) and with words in flight; the deskew's lead sampled at offset 4 equal to offset 8's in every case, the 1,015-word limit at 1,047 cycles, and 10,692 unit runs of starts, late locks, takeovers and returns at skews of 0 to 1,100 cycles.
+
+Stream queues and window group
+------------------------------
+
+The mends of EQ-1 and MB-1 changed the equalizer's reads (a queue of eight words per bank) and the transmitters' sent rule (the end of the window's codeword group).
+The plan, the Interface chapter and the RTL at e245724 had one review reading with no part in the change, which worked cases through both in the unit benches of the equalizer and of the transmit mailbox.
+It found EQ-2 and MB-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EQ-2
+     - The chapter promised one channel a cycle for the whole stream while loc_out_ready is high. All 2,048 slots dropped into channels 4k at delay 0 and loc_out_ready low for the first 250 cycles: the stream then waits on bank 0 between group ends, 1,226 cycles with ready high and no word offered, and ends 1,730 cycles in. Every stream is whole and no word is wrong.
+     - medium
+     - The chapter promises one channel a cycle in the first 288 cycles only, and gives the wait for a crowded bank after them.
+     - document
+   * - MB-2
+     - An upstream header that jumps within the tied frame: a window in group 8 is reported sent although ring A carried it under counter 5124 and ring B under 5087. The rule before the mend behaves the same way.
+     - low
+     - Open.
+     - review simulation only
+
+The cases with no fault, worked with their figures: a table crowding bank 0 at delays 0, 7 and mixed against a run of 40 ready cycles in every 240 at 120 phases and 300 random patterns of 40 in 240, no stream cut and the latest end 1,906 cycles in against the cut at 2,400, the first cut at runs of 30 ready cycles; tables that alternate banks 0 and 1 in stretches of 8 to 464 slots, no cut and the latest end 1,902 cycles in; merge stops at every frame word from 1 to 2,399 with the queues full and reads in flight, no wrong word after the restart; the zeroing uninterrupted in its first 256 cycles, 32 before a delay-6 write; a cut stream's sent words and EQ_DROPS adding up to 256; windows ending in groups 8 and 9, realigns and re-arms with flags in flight, and a cut before the group's last parity word always a miss.

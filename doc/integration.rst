@@ -150,7 +150,7 @@ For the chip the changes are these:
 * Scan: the clock gates take scan_en on their test enable. Shift is unchanged; in a capture cycle a register behind a gate whose enable is low keeps its shifted value, so patterns must come from the final netlist with the gates' enable logic (see Scan).
 * Layout: every mask of the base is new, and so are every view of the base and of the revisions. The clock tree gives five SRAM clock pins a clock buffer of their own, and the spare clusters now stand at every lattice point, those on a macro's halo moved to the nearest legal place, each with a spare clock gate and a spare tie-high cell.
 * Timing models: the routed stages read their extraction before the constraints, as sign-off does, so the models' input delays count from the same mean-arrival register as sign-off's.
-* Ports (Interface chapter): the merge starts in the first frame in which both rings are used; a loc_out stream offers one channel a cycle while loc_out_ready is high, and is whole for any slot table while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles; every transmitter frame starts 14 cycles before its sync word leaves the port, so the local input window follows the ports; both transmitters follow the offset that TX_OFFSET reads; a ring has sent a mailbox message only once the codeword group that holds the window's last word has left whole, and a message that one ring misses is dropped without IRQ_STATUS bit 2; the frame at a lock loss is sent idle; an APB access cut by presetn takes effect as issued or not at all.
+* Ports (Interface chapter): the merge starts in the first frame in which both rings are used; a loc_out stream offers one channel a cycle in its first 288 cycles while loc_out_ready is high, a channel can then wait about 235 cycles at most for its bank, and the stream is whole for any slot table while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles; every transmitter frame starts 14 cycles before its sync word leaves the port, so the local input window follows the ports; both transmitters follow the offset that TX_OFFSET reads; a ring has sent a mailbox message only once the codeword group that holds the window's last word has left whole, and a message that one ring misses is dropped without IRQ_STATUS bit 2; the frame at a lock loss is sent idle; an APB access cut by presetn takes effect as issued or not at all.
 * Clock: the tree's branches are bounded to 1,000 um, so the insertion delay above is measured on the flow's extraction with sign-off's cut resistances, where release 1.3's figure came from an extraction that took vias as shorts.
 
 This section is completed with the release's figures once release 1.4 is signed off.

@@ -330,7 +330,8 @@ Latency equalizer and local outputs
 A word of an audio slot whose drop flag is set is taken from the merged stream in merge frame n and delivered in merge frame n + 1 + d, where d is the slot's delay field (7 taken as 6).
 During each merge frame the block offers the 256 local channels in order, channel 0 first, on loc_out.
 The stream of a merge frame begins 53 cycles after the later ring's sync word of that frame is on its receive port, and that of the first frame after a start 325 cycles after it.
-While loc_out_ready is high the stream offers one channel in every cycle.
+While loc_out_ready is high the stream offers one channel in every cycle of its first 288 cycles, so a neighbor that is always ready takes the whole stream in them.
+Past them a channel can wait for its bank while the merge writes it, for up to about 235 cycles when the slot table crowds one bank.
 Whatever the slot table, every stream is whole while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles, and a slower neighbor can leave a stream cut.
 A channel that no slot dropped into that frame is sent as zero.
 If two slots drop into the same channel and frame, the later slot's word is sent.
