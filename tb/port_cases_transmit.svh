@@ -695,8 +695,17 @@
     string name;
 
     // cut after the window's last word, in the parity, at the last parity word and past the group
-    first = '{0, 8, 4, random_range(0, 8), random_range(0, 8)};
-    cut = '{2144, 2152, random_range(2153, 2158), 2159, 2160};
+    // Element by element, since one simulator left the random entries of such a pattern at zero.
+    first[0] = 0;
+    first[1] = 8;
+    first[2] = 4;
+    first[3] = random_range(0, 8);
+    first[4] = random_range(0, 8);
+    cut[0] = 2144;
+    cut[1] = 2152;
+    cut[2] = random_range(2153, 2158);
+    cut[3] = 2159;
+    cut[4] = 2160;
 
     power_up(cut[0] - 1400, 16'h6E00);
     ring_cut(RING_B, MODE_ZERO);
