@@ -328,9 +328,13 @@ module equalizer
         .gated_clk(entry_clk)
       );
 
+      logic [31:0] word;
+
       always_ff @(posedge entry_clk) begin
-        queue_word[bank][entry] <= bank_read_data[bank];
+        word <= bank_read_data[bank];
       end
+
+      assign queue_word[bank][entry] = word;
     end
 
     assign head_word[bank] = (queue_count[bank] != 4'd0) ? queue_word[bank][queue_head[bank]] : bank_read_data[bank];
