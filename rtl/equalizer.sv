@@ -286,36 +286,50 @@ module equalizer
 
   // per-bank read order and queue
   for (genvar bank = 0; bank < 4; bank++) begin : g_queue
+    logic [6:0] index;
+    logic [3:0] count;
+    logic [2:0] head;
+    logic [2:0] tail;
+    logic       issued_last;
+    logic       issued_before;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        read_index[bank] <= 7'd0;
-        queue_count[bank] <= 4'd0;
-        queue_head[bank] <= 3'd0;
-        queue_tail[bank] <= 3'd0;
-        issued_1[bank] <= 1'b0;
-        issued_2[bank] <= 1'b0;
+        index <= 7'd0;
+        count <= 4'd0;
+        head <= 3'd0;
+        tail <= 3'd0;
+        issued_last <= 1'b0;
+        issued_before <= 1'b0;
       end else if (begin_now || flush) begin
-        read_index[bank] <= 7'd0;
-        queue_count[bank] <= 4'd0;
-        queue_head[bank] <= 3'd0;
-        queue_tail[bank] <= 3'd0;
-        issued_1[bank] <= 1'b0;
-        issued_2[bank] <= 1'b0;
+        index <= 7'd0;
+        count <= 4'd0;
+        head <= 3'd0;
+        tail <= 3'd0;
+        issued_last <= 1'b0;
+        issued_before <= 1'b0;
       end else begin
         if (read_go[bank]) begin
-          read_index[bank] <= read_index[bank] + 7'd1;
+          index <= index + 7'd1;
         end
-        issued_1[bank] <= read_go[bank];
-        issued_2[bank] <= issued_1[bank];
-        queue_count[bank] <= queue_count[bank] + 4'(push[bank]) - 4'(pop[bank] && (queue_count[bank] != 4'd0));
+        issued_last <= read_go[bank];
+        issued_before <= issued_last;
+        count <= count + 4'(push[bank]) - 4'(pop[bank] && (count != 4'd0));
         if (push[bank]) begin
-          queue_tail[bank] <= queue_tail[bank] + 3'd1;
+          tail <= tail + 3'd1;
         end
-        if (pop[bank] && (queue_count[bank] != 4'd0)) begin
-          queue_head[bank] <= queue_head[bank] + 3'd1;
+        if (pop[bank] && (count != 4'd0)) begin
+          head <= head + 3'd1;
         end
       end
     end
+
+    assign read_index[bank] = index;
+    assign queue_count[bank] = count;
+    assign queue_head[bank] = head;
+    assign queue_tail[bank] = tail;
+    assign issued_1[bank] = issued_last;
+    assign issued_2[bank] = issued_before;
 
     // The zeros of an empty slot take the queue's count and timing but leave its words alone.
     for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_entry
