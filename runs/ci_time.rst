@@ -182,3 +182,7 @@ Nothing else ran on the machine during it, so this is the first idle figure; it 
 
 Run ci-repairs (commit 7405b4a, the repaired RTL with the port cases, the same way) took 11 min 42 s with 16 passed and 0 failed, beside eco3's sign-off run and, in its last minutes, the base's.
 The proofs took 485 s and ended the flow lane at 701 s, and signoff-quick, now with the long port_cases run, ended the quick lane at 702 s.
+
+Run ci-queues (commit 2936033, the stream queues and the window group, the same way) took 14 min 36 s with 16 passed and 0 failed, beside the base's and eco1's sign-off runs and the seed regression of run head-1.
+The proofs took 627 s and ended the flow lane at 874 s, and signoff-quick ended the quick lane at 745 s.
+The run before it, at 3485b5b, failed signoff-quick and revision-benches, because port_cases failed in Verilator on a pair of mbxcut that it read as a cut after 0 words (mended in 2936033, ``runs/stream_queues_window_group.rst``).
