@@ -1,7 +1,7 @@
 Proofs under clock gates
 ========================
 
-The five proofs in ``tests/formal`` show that mutants which the bench cannot kill change no output of their unit.
+The six proofs in ``tests/formal`` show that mutants which the bench cannot kill change no output of their unit.
 Each runs in SymbiYosys with smtbmc and Z3 as a k-induction with a cover task, and each cover must be reached.
 Since release 1.1 the units hold clock gates, which the proofs read as the latch model in ``tests/formal/clock_gate.sv``.
 A gated clock is a derived clock, which sby's single-clock mode refuses, so the four proofs of gated units run in multiclock mode at a depth of 40 solver steps.
@@ -180,3 +180,75 @@ select_wrap and mailbox_sent were not reworked: they still take their clock as a
 Their assumptions are combinational, so this allows more behaviours than the chip has, and their passes stand.
 With the clock source their base cases would likely be shorter, which was not tried.
 The proofs hold only in function, with scan_en low.
+
+Equalizer stream queues
+-----------------------
+
+Proof ``equalizer_queue`` covers two survivors of the mutant check in rtl/equalizer.sv.
+Survivor 96 holds the enable of a queue entry's clock gate with ``!reader_empty`` stuck at 1, so the entry also loads while the stream sends the zeros of an empty slot.
+Survivor 16 takes issued_2 out of the reset branch, so that it loads issued_1 at every edge, in reset as well.
+
+The proof holds the equalizer beside a mutant copy that its script writes from rtl/equalizer.sv with sed, and both take the same free inputs.
+Task ``prove_entry`` mutates entry 5 of bank 1 alone, as the sign-off drew it, and ``prove_gates`` mutates every entry of every bank.
+Task ``prove_reset`` moves issued_2 into a flop of its own without reset, which loads the next value of the other branches.
+The clock comes from the clock source and rst_n from reset_sync with scan_mode low, as the top builds line_rst_n.
+scan_en is tied low, and the registers without reset power up alike in both copies.
+The banks are read as ``tests/formal/sram_free.v``, whose read data is a free value in every step, and the check ties each bank's read data to be the same in both copies.
+This is sound because the proof also asserts that both copies drive enable, write, address and write data of every bank alike.
+
+The proof asserts that loc_out_valid, loc_out_channel, loc_out_data, drop and drop_words are equal in every cycle.
+The auxiliary invariants hold every other register equal, the words of each queue's window [head, head + count) equal while the slot is not empty, tail equal to head + count, and count + issued_1 + issued_2 at most 8.
+The words of an empty slot never reach the port, since loc_out_data loads zeros then, and the switch to a written slot flushes every queue.
+
+Survivor 16 does change loc_out_data.
+A reset that comes while issued_2 of bank 0 is set loads the offered word at the first edge in reset, although loc_out_valid stays low.
+The word stays apart until the next load, which both copies make in the same cycle.
+``prove_reset`` therefore compares loc_out_data only while loc_out_valid is high, and issued_2 only outside reset.
+A word on loc_out is taken only with loc_out_valid high (Interface, Ports), and the Interface chapter does not say what loc_out_data holds while it is low, so a neighbor cannot tell the mutant apart.
+Task ``cover_reset`` reaches a cycle out of reset with the two offered words apart, at step 5, and ``cover_gates`` reaches queue words that differ out of reset, at step 15.
+
+sram_1p is not read, since the kit macro cannot be modelled, so the proof does not check its read register or its gate.
+The times are wall seconds of each sby call from the runner at 2 threads, which took 129 s for the five tasks.
+The other proofs were not run again with it.
+read_slang takes ``--no-implicit-memories``, because the 32 gated writes of queue_word kept it as a memory, and the induction then did not end within five minutes at any depth from 3 to 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - task
+     - outcome
+     - time (s)
+   * - ``prove_entry``
+     - passes, k-induction of depth 20
+     - 32
+   * - ``prove_gates``
+     - passes, k-induction of depth 20
+     - 34
+   * - ``prove_reset``
+     - passes, k-induction of depth 20
+     - 53
+   * - ``cover_gates``
+     - cover reached at step 15
+     - 6
+   * - ``cover_reset``
+     - both covers reached at step 5
+     - 4
+
+Each broken input was a scratch copy of the proof, task ``prove_gates``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - broken input
+     - outcome
+   * - entry gate enable with ``push[bank]`` stuck at 1
+     - base case passes, induction fails on the invariant that the window words are equal, 203 s
+   * - the same, window invariant removed, depth 6
+     - induction fails on loc_out_data, 18 s
+   * - survivor 96 in every entry, window invariant removed, depth 6
+     - induction fails on loc_out_data, 14 s
+
+The bad enable writes the tail entry in every cycle of a written slot, which overwrites the head word once a queue holds eight words.
+No base case of a practical depth reaches that, because the first written slot begins some 2,100 cycles after a start.

@@ -463,3 +463,22 @@ Its survivors are release 1.1's 4, 102 and 109, and mutant 111 is caught by run 
      - 18 of 20, 2 proved equivalent and 1 set aside by the sign-off
 
 The revisions' mutant checks were not run.
+
+Equalizer stream queues
+-----------------------
+
+Two mutants of rtl/equalizer.sv survived every bench run, and proof ``equalizer_queue`` covers both (Proofs under clock gates, section Equalizer stream queues).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - mutant
+     - outcome
+     - shown by
+   * - 96, ``!reader_empty`` stuck at 1 in the entry gate enable of g_queue[1].g_entry[5]
+     - changes no output
+     - proof ``equalizer_queue``, tasks prove_entry and prove_gates
+   * - 16, u_equalizer.issued_2 never reset
+     - changes loc_out_data only while loc_out_valid is low
+     - proof ``equalizer_queue``, task prove_reset

@@ -33,12 +33,21 @@ grep -qxF "module rx_framer" rtl/rx_framer.sv
 test "$(grep -cxF "              state <= STATE_SEARCH;" rtl/rx_framer.sv)" -eq 2
 grep -qxF "            end else if (sync_count == 2'd2) begin" rtl/rx_framer.sv
 
+# the equalizer proof edits these lines of equalizer.sv into its mutants and models the four banks
+grep -qxF "module equalizer" rtl/equalizer.sv
+grep -qxF "        .enable(push[bank] && !reader_empty && (queue_tail[bank] == 3'(entry)))," rtl/equalizer.sv
+grep -qxF "  for (genvar bank = 0; bank < 4; bank++) begin : g_queue" rtl/equalizer.sv
+test "$(grep -cxF "        issued_2[bank] <= 1'b0;" rtl/equalizer.sv)" -eq 2
+grep -qxF "        issued_2[bank] <= issued_1[bank];" rtl/equalizer.sv
+test "$(grep -c "^  sram_1p u_bank_[0-3] (" rtl/equalizer.sv)" -eq 4
+grep -A3 "^  equalizer u_equalizer (" rtl/chiloe_fmx.sv | grep -qF ".rst_n(line_rst_n),"
+
 # Each task runs in its own sby call, because sby 0.68 with -j can hang for good once a task fails while another
 # task waits for a job slot. A prove task runs its base case and induction side by side, so it takes two threads.
 jobs=${THREADS:-2}
 limit=${PROOF_TIMEOUT:-1200}
 failed=
-for proof in apb_ready select_wrap mailbox_sent local_read framer_sync; do
+for proof in apb_ready select_wrap mailbox_sent local_read framer_sync equalizer_queue; do
   tasks=$(sby --dumptasks tests/formal/$proof.sby)
   [ -n "$tasks" ] || failed="$failed $proof"
   for task in $tasks; do
