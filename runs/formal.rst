@@ -208,9 +208,10 @@ A word on loc_out is taken only with loc_out_valid high (Interface, Ports), and 
 Task ``cover_reset`` reaches a cycle out of reset with the two offered words apart, at step 5, and ``cover_gates`` reaches queue words that differ out of reset, at step 15.
 
 sram_1p is not read, since the kit macro cannot be modelled, so the proof does not check its read register or its gate.
-The times are wall seconds of each sby call from the runner at 2 threads, which took 129 s for the five tasks.
+The times are wall seconds of each sby call from the runner at 2 threads, which took 129 s for the five tasks on the RTL of 2936033.
+Since 42abae6 each bank's issue flags are registers of its own scope (issued_last and issued_before, read as issued_1 and issued_2), and the mutant's script edits those lines; the five tasks passed on that RTL in 108 s (24, 30, 44, 6 and 4 s), with sby called by hand at 2 threads.
 The other proofs were not run again with it.
-read_slang takes ``--no-implicit-memories``, because the 32 gated writes of queue_word kept it as a memory, and the induction then did not end within five minutes at any depth from 3 to 12.
+read_slang takes ``--no-implicit-memories``, because the 32 gated writes of queue_word, as it was at 2936033, kept it as a memory, and the induction then did not end within five minutes at any depth from 3 to 12.
 
 .. list-table::
    :header-rows: 1

@@ -37,8 +37,9 @@ grep -qxF "            end else if (sync_count == 2'd2) begin" rtl/rx_framer.sv
 grep -qxF "module equalizer" rtl/equalizer.sv
 grep -qxF "        .enable(push[bank] && !reader_empty && (queue_tail[bank] == 3'(entry)))," rtl/equalizer.sv
 grep -qxF "  for (genvar bank = 0; bank < 4; bank++) begin : g_queue" rtl/equalizer.sv
-test "$(grep -cxF "        issued_2[bank] <= 1'b0;" rtl/equalizer.sv)" -eq 2
-grep -qxF "        issued_2[bank] <= issued_1[bank];" rtl/equalizer.sv
+test "$(grep -cxF "        issued_before <= 1'b0;" rtl/equalizer.sv)" -eq 2
+grep -qxF "        issued_before <= issued_last;" rtl/equalizer.sv
+grep -qxF "    logic       issued_before;" rtl/equalizer.sv
 test "$(grep -c "^  sram_1p u_bank_[0-3] (" rtl/equalizer.sv)" -eq 4
 grep -A3 "^  equalizer u_equalizer (" rtl/chiloe_fmx.sv | grep -qF ".rst_n(line_rst_n),"
 
