@@ -186,3 +186,4 @@ The proofs took 485 s and ended the flow lane at 701 s, and signoff-quick, now w
 Run ci-queues (commit 2936033, the stream queues and the window group, the same way) took 14 min 36 s with 16 passed and 0 failed, beside the base's and eco1's sign-off runs and the seed regression of run head-1.
 The proofs took 627 s and ended the flow lane at 874 s, and signoff-quick ended the quick lane at 745 s.
 The run before it, at 3485b5b, failed signoff-quick and revision-benches, because port_cases failed in Verilator on a pair of mbxcut that it read as a cut after 0 words (mended in 2936033, ``runs/stream_queues_window_group.rst``).
+Run ci-queues-2 (commit 42abae6, the queue registers in their own scopes) took 19 min 52 s with 16 passed and 0 failed, beside the layouts and the first sign-off checks of run queues-1; signoff-quick, the last step, ended at 1,187 s.
