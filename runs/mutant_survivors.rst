@@ -467,7 +467,8 @@ The revisions' mutant checks were not run.
 Equalizer stream queues
 -----------------------
 
-Two mutants of rtl/equalizer.sv survived every bench run, and proof ``equalizer_queue`` covers both (Proofs under clock gates, section Equalizer stream queues).
+Two mutants of rtl/equalizer.sv survived every bench run in the mutant check of CI at 2936033 (run ci-queues), and proof ``equalizer_queue`` covers both (Proofs under clock gates, section Equalizer stream queues).
+At 42abae6, with the queue registers in their own scopes, CI's draw (run ci-queues-2) left mutant 96 among its survivors, beside 3, 101 and 111 of the earlier proofs, and mutant 16 was not among them.
 
 .. list-table::
    :header-rows: 1
