@@ -294,6 +294,11 @@
           if (transmit_previous[ring] == SYNC_WORD && sample[ring][31:17] == '0) begin
             transmit_close(ring, transmit_cycle - 1);
             transmit_open(ring, transmit_cycle - 1, sample[ring]);
+          end else if (transmit_previous[ring] == SYNC_WORD && sample[ring] == SYNC_WORD) begin
+            // a frame cut to one word has no header, so it ends the frame before it and is not judged
+            transmit_close(ring, transmit_cycle - 1);
+            transmit_open(ring, transmit_cycle - 1, {15'd0, 1'b1, 16'd0});
+            transmit_judged[ring][transmit_slot(ring, 0)] = 1'b0;
           end
           transmit_word(ring, transmit_previous[ring], transmit_cycle - 1);
         end
