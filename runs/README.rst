@@ -405,3 +405,11 @@ Area is the cell area including the SRAM macros.
      - not read
      - 0 (sign-off drc)
      - 2,712,402 (1,020,092 of cells)
+   * - `stream_queues_window_group <stream_queues_window_group.rst>`_ (queues-1 at 42abae6, queues-eco1, queues-eco2, queues-eco3)
+     - two faults left by the port repairs mended, one new layout and the revisions remade on it; whole sign-off of each level with --record: base SIGNOFF PASS (30 passed), revisions not finished
+     - +0.528 (slow, func, base)
+     - 0.000
+     - +0.091 (fast, base)
+     - not read
+     - 0 (sign-off drc)
+     - 2,815,335 (1,123,025 of cells)

@@ -2,19 +2,19 @@ name,figure,value
 chiloe_fmx,bench_cycles,41172
 chiloe_fmx,bench_frame_cycles,2400
 chiloe_fmx,bench_hop_latency_cycles,310
-chiloe_fmx,cell_area_um2,1.02009e+06
+chiloe_fmx,cell_area_um2,1.12302e+06
 chiloe_fmx,core_area_um2,5.31655e+06
 chiloe_fmx,die_area_um2,5.39737e+06
-chiloe_fmx,excepted_endpoints,8166
+chiloe_fmx,excepted_endpoints,8296
 chiloe_fmx,exceptions,14
-chiloe_fmx,hold_slack_ns,0.085057
+chiloe_fmx,hold_slack_ns,0.091114
 chiloe_fmx,max_delays_ns,48.68
 chiloe_fmx,period_ns,8.68
-chiloe_fmx,power_mw,73.4477
-chiloe_fmx,setup_slack_ns,0.596253
-chiloe_fmx,synth_cells,41638
-chiloe_fmx,timed_endpoints,41538
-chiloe_fmx,wire_length_um,4.95844e+06
+chiloe_fmx,power_mw,73.9561
+chiloe_fmx,setup_slack_ns,0.527952
+chiloe_fmx,synth_cells,44041
+chiloe_fmx,timed_endpoints,46088
+chiloe_fmx,wire_length_um,4.76403e+06
 chiloe_fmx_eco1,bench_cycles,41172
 chiloe_fmx_eco1,bench_frame_cycles,2400
 chiloe_fmx_eco1,bench_hop_latency_cycles,310

@@ -7,7 +7,7 @@ Three revisions ship beside the base as changes of metal and via masks alone: ec
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed base at the head of `main` (`make picture-final`, run repairs-1): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
+The picture shows the routed base at the head of `main` (`make picture-final` on the layout of 42abae6): ring A on the west half, ring B mirrored on the east, codeword and local input buffers in the lower band, slot tables above them, the deskew pairs in the middle and the equalizer banks along the north edge.
 
 ## Releases
 
@@ -24,45 +24,50 @@ The head of `main` is not a release: release 1.4, which is to carry the changes 
 
 ## The head of main
 
-Since release 1.3 the base has changed twice.
+Since release 1.3 the base has changed three times.
 First, the changes planned for release 1.4: the clock gates take scan_en on their test enable, so a gated register holds in capture when its enable is low (`make scan-capture`, `runs/scan_capture.rst`); routed stages read their extraction before the constraints (`make ring-input-hold`, `runs/ring_input_hold.rst`); every lattice point on a macro's halo holds a spare cluster, with clock-gate and tie-high spares (`runs/spare_lattice.rst`); the proofs of `tests/formal` run in CI (`runs/formal.rst`); and `make signoff` judges two levels at a time within 42 GiB (`runs/base_1_4_signoff.rst`).
 Second, seven port faults were repaired in the RTL and laid out once with the revisions remade on the new base (`runs/port_faults.rst`): the merge now starts in the first frame both rings are used, a loc_out stream is whole for any slot table, every transmitter frame start comes 14 cycles before its sync word, both transmitters follow TX_OFFSET, a mailbox message that one ring misses is dropped, the frame at a lock loss is idle, and an APB access cut by presetn takes effect as issued or not at all.
 The clock targets are now measured on the flow's extraction, with sign-off's cut resistances, and the tree's branches are bounded to 1,000 um, which brought the PHY port registers' spread from 0.630 ns to 0.293 ns (`runs/clock_targets_extraction.rst`).
+Third, the two faults that the port repairs left were mended and laid out once more, with the revisions remade on the new base (`runs/stream_queues_window_group.rst`): a transmitter counts its mailbox window as sent only once the codeword group that holds the window's last word has left whole, and each equalizer bank reads its channels into a queue of eight words, so that every loc_out stream is whole for any slot table while the neighbor holds loc_out_ready high in at least 40 of any 240 consecutive cycles.
+The hold stage now repairs setup once more on the routed extraction, where nets that cross an SRAM column are routed around it.
 Every ECO patch and script in the tree serves the new layout; none is left that only an earlier layout needs.
 
 ## Targets and results at the head
 
-Every figure comes from the sign-off runs with `--record` on one layout of the base and the revisions remade on it: rec-base2 at commit 20be357 for the base, and rec-eco1, rec-eco2 and rec-eco3 at e8ca551, whose RTL and layouts are the same; the spread and insertion delay come from `make clock-targets` on those layouts (`runs/port_faults.rst`, `runs/clock_targets_extraction.rst`).
+Every figure comes from the sign-off runs with `--record` on one layout of the base and the revisions remade on it, at commit 42abae6: run queues-1 (`make signoff` from a clean clone) for the base, and runs queues-eco1, queues-eco2 and queues-eco3 for the revisions; the spread and insertion delay come from `make clock-targets` on those layouts (`runs/stream_queues_window_group.rst`, `runs/clock_targets_extraction.rst`).
 
 | target | limit | base | eco1 | eco2 | eco3 |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| power on the workload, typical corner | <= 80 mW | 73.45 mW | 73.43 mW | 73.45 mW | 73.44 mW |
-| clk_line setup, slow corner (func) | >= 0 ns | +0.596 ns | +0.596 ns | +0.596 ns | +0.596 ns |
-| hold, fast corner, func / shift | >= +0.02 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns | +0.085 / +0.085 ns |
-| PHY port-register spread, slow | <= 0.6 ns | 0.293 ns | 0.293 ns | 0.293 ns | 0.293 ns |
-| clk_line insertion delay, slow | <= 3.0 ns | 2.453 ns | 2.453 ns | 2.453 ns | 2.453 ns |
-| static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.13% | 0.13% |
-| frame interval / hop latency | <= 2,400 / <= 320 cycles | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 |
-| DRC, LVS, router violations | clean | clean | clean | clean | clean |
-| placed cells | estimate about 31,000 | 57,206 | 57,206 | 57,206 | 57,206 |
-| cells added, moved, resized, removed against its start | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
-| spares used / nets rerouted | - | - | 29 / 82 | 97 / 346 | 38 / 105 |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 80.0% | 96.7% / 80.0% | 96.7% / 80.0% | 96.7% / 80.0% |
-| coverage, lines / branches | >= 90% | 98.1% / 91.6% | 98.1% / 91.6% | 98.0% / 91.5% | 98.1% / 91.7% |
+| sign-off verdict | SIGNOFF PASS | PASS | not finished | not finished | not finished |
+| power on the workload, typical corner | <= 80 mW | 73.96 mW | not finished | not finished | not finished |
+| clk_line setup, slow corner (func) | >= 0 ns | +0.528 ns | not finished | not finished | not finished |
+| hold, fast corner, func / shift | >= +0.02 ns | +0.091 / +0.091 ns | not finished | not finished | not finished |
+| PHY port-register spread, slow | <= 0.6 ns | 0.321 ns | not finished | not finished | not finished |
+| clk_line insertion delay, slow | <= 3.0 ns | 2.726 ns | not finished | not finished | not finished |
+| static IR drop, worst rail | <= 3% | 0.14% | not finished | not finished | not finished |
+| frame interval / hop latency | <= 2,400 / <= 320 cycles | 2,400 / 310 | not finished | not finished | not finished |
+| DRC, LVS, router violations | clean | clean | not finished | not finished | not finished |
+| placed cells | estimate about 31,000 | 61,757 | 61,757 | 61,757 | 61,757 |
+| cells added, moved, resized, removed against its start | 0 | - | not finished | not finished | not finished |
+| spares used / nets rerouted | - | - | 29 / 70 | 96 / 312 | 32 / 83 (against eco2's layout) |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 80.0% | not finished | not finished | not finished |
+| coverage, lines / branches | >= 90% | 98.1% / 91.7% | not finished | not finished | not finished |
 
-All four levels give **SIGNOFF PASS**, and the project's checks run beside them pass (the seed regression only in part, see Open), but the head is not a release: the runs were made level by level in work trees, not as one `make signoff` from a clean checkout, and `signoff run --release` was not run.
+The base gives **SIGNOFF PASS** at 42abae6 (run queues-1), with its project checks passing. The revisions' sign-off runs (queues-eco1, queues-eco2, queues-eco3) had not finished when this was written; a column that reads 'not finished' has no verdict. The head is not a release, and `signoff run --release` was not run.
 
 ## Open
 
-* Release 1.4 has not been made: one `make signoff` from a clean checkout at one commit and `signoff run --release` on each level. The sign-off runs of the head ran level by level in work trees (runs rec-base2, rec-eco1, rec-eco2, rec-eco3), not as one `make signoff`, because its first run (repairs-1) was stopped to mend eco1's and eco3's bench list.
+* Release 1.4 has not been made: one `make signoff` from a clean checkout at one commit, every level in it, and `signoff run --release` on each level. The `make signoff` at 42abae6 (queues-1) judged the base; its revision lanes were stopped by mistake and the revisions were judged by `make REVISION=ecoN signoff-revision` in the same clone (`runs/stream_queues_window_group.rst`).
 * A frame cut short by a follow start can lose the adds of its last words, and a cut stream discards up to 32 words already read (`runs/port_faults.rst`).
 * ring_tx keeps its own copy of the receive output's counter-load rule to predict a forwarded start (`runs/port_faults.rst`).
-* The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, the transmit port monitor included. eqload covers delays 0 and 6 only (`runs/port_faults.rst`).
-* `signoff/pending` lists two project checks that do not pass: `make equal-outputs`, whose 48 runs differ from release 1.3's as the repairs require, and the seed regression, which was not run in full.
-* The seed regression of the head ran port_cases over seeds 1 to 30 on every level; the other runs' seeds last ran, 800 of 1,500 simulations, in run repairs-1 (`runs/port_faults.rst`).
+* The port cases share one bench run; between cases the line domain is reset and the bench's models start afresh, the transmit port monitor included. eqload covers delays 0 and 6 only (`runs/port_faults.rst`). mbxcut cuts only ring B's group, and eqslow never crowds bank 2 and places its 40-in-240 neighbor at three phases only (`runs/stream_queues_window_group.rst`).
+* After a slow start a loc_out channel can wait about 235 cycles for a crowded bank, and no bench case counts the cycles with loc_out_ready high and no word offered (EQ-2, `doc/design_review.rst`).
+* A mailbox window can be reported sent across an upstream header jump within the tied frame, carried under different counters on the two rings (MB-2, `doc/design_review.rst`).
+* The equalizer's mutant 16 (issued_2 without its reset) changes loc_out_data while loc_out_valid is low, so its proof compares that output only with valid high (`runs/formal.rst`).
+* `signoff/pending` lists two project checks that do not pass: `make equal-outputs`, whose 48 runs differ from release 1.3's as the repairs require (not run again since the port repairs), and the seed regression, which was not run in full.
+* The seed regression ran 501 of its 1,440 simulations on the bench of 50ee657, all passing, and one more passed when run again alone; the rest were not run (`runs/stream_queues_window_group.rst`).
 * The eco stage's outcome moves with every change of the base's placement; a change of the base must be followed by all three revisions again (`runs/eco_new_base.rst`).
-* The base holds 57,206 placed cells against the estimate of about 31,000 (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
+* The base holds 61,757 placed cells against the estimate of about 31,000 (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
 * 85 of the 141 clock gates gate registers that also hold through their own logic, so a closed gate cannot be seen in capture (`runs/scan_capture.rst`).
 * 115 registers (1.45%) lie more than one lattice pitch from a spare cluster (`runs/spare_lattice.rst`).
 * No patch can take a spare clock gate yet (SP-4), and the revisions' hold stage has no repair with spare delay cells (SP-9).
