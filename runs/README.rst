@@ -406,10 +406,10 @@ Area is the cell area including the SRAM macros.
      - 0 (sign-off drc)
      - 2,712,402 (1,020,092 of cells)
    * - `stream_queues_window_group <stream_queues_window_group.rst>`_ (queues-1 at 42abae6, queues-eco1, queues-eco2, queues-eco3)
-     - two faults left by the port repairs mended, one new layout and the revisions remade on it; whole sign-off of each level with --record: base SIGNOFF PASS (30 passed), revisions not finished
-     - +0.528 (slow, func, base)
+     - two faults left by the port repairs mended, one new layout and the revisions remade on it; whole sign-off of each level with --record: SIGNOFF PASS (30, 31, 31 and 31 passed)
+     - +0.528 (slow, func, every level)
      - 0.000
-     - +0.091 (fast, base)
+     - +0.091 (fast, every level)
      - not read
      - 0 (sign-off drc)
      - 2,815,335 (1,123,025 of cells)

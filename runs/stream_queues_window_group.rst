@@ -134,7 +134,16 @@ Its hold-paths and ring-input checks passed beside it (the ring input registers 
 The run's two revision lanes were then stopped at 08:01Z, by a command meant to stop its seed regression alone, which also matched the shell that ran the lanes: eco1 had passed every check up to routing and eco2 its first four.
 The revisions were judged again in the same clone with ``make REVISION=ecoN signoff-revision SIGNOFF_ARGS=--record``, all three side by side from 08:36Z (runs queues-eco1, queues-eco2, queues-eco3), which makes them no ``make signoff``.
 
-The three revision runs had not finished when this record was written; their verdicts are in the README's table once they have.
+Each gave SIGNOFF PASS (runs from 08:36Z to about 10:45Z)::
+
+  SIGNOFF PASS chiloe_fmx_eco1: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS chiloe_fmx_eco2: 31 passed; not applicable: levels, faults, record
+  SIGNOFF PASS chiloe_fmx_eco3: 31 passed; not applicable: levels, faults, record
+
+Their project checks (hold paths, clock targets, scan shift and capture, the four-state run, equivalence, supply shapes, frozen tables and the spares left after eco3) ran as prerequisites of each target and passed.
+Setup at the slow corner is +0.528 ns, +0.528 ns and +0.528 ns, hold at the fast corner +0.091, +0.091 and +0.091, power 73.92 mW, 73.97 mW and 73.94 mW, and every revision adds, moves, resizes and removes 0 cells.
+``runs/signoff.csv`` holds the rows as queues-1 and the three revision runs wrote them; each run changed only its own rows.
+
 
 The seed regression of queues-1 found a fault of the bench's transmit port monitor, in port_cases seed 2 of eco1 and eco3: ring A's first forwarded frame in mbxcut's set-up cut an idle frame to one word, and the monitor, which knew no one-word frame, ran the idle frame on to 2,401 words and reported a missing sync word.
 It was mended in 50ee657; port_cases seed 2 of eco1 and seeds 2, 7 and 21 of the base then passed.

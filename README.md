@@ -38,22 +38,22 @@ Every figure comes from the sign-off runs with `--record` on one layout of the b
 
 | target | limit | base | eco1 | eco2 | eco3 |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not finished | not finished | not finished |
-| power on the workload, typical corner | <= 80 mW | 73.96 mW | not finished | not finished | not finished |
-| clk_line setup, slow corner (func) | >= 0 ns | +0.528 ns | not finished | not finished | not finished |
-| hold, fast corner, func / shift | >= +0.02 ns | +0.091 / +0.091 ns | not finished | not finished | not finished |
-| PHY port-register spread, slow | <= 0.6 ns | 0.321 ns | not finished | not finished | not finished |
-| clk_line insertion delay, slow | <= 3.0 ns | 2.726 ns | not finished | not finished | not finished |
-| static IR drop, worst rail | <= 3% | 0.14% | not finished | not finished | not finished |
-| frame interval / hop latency | <= 2,400 / <= 320 cycles | 2,400 / 310 | not finished | not finished | not finished |
-| DRC, LVS, router violations | clean | clean | not finished | not finished | not finished |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| power on the workload, typical corner | <= 80 mW | 73.96 mW | 73.92 mW | 73.97 mW | 73.94 mW |
+| clk_line setup, slow corner (func) | >= 0 ns | +0.528 ns | +0.528 ns | +0.528 ns | +0.528 ns |
+| hold, fast corner, func / shift | >= +0.02 ns | +0.091 / +0.091 ns | +0.091 / +0.091 ns | +0.091 / +0.091 ns | +0.091 / +0.091 ns |
+| PHY port-register spread, slow | <= 0.6 ns | 0.321 ns | 0.321 ns | 0.330 ns | 0.330 ns |
+| clk_line insertion delay, slow | <= 3.0 ns | 2.726 ns | 2.726 ns | 2.726 ns | 2.726 ns |
+| static IR drop, worst rail | <= 3% | 0.14% | 0.14% | 0.14% | 0.14% |
+| frame interval / hop latency | <= 2,400 / <= 320 cycles | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 | 2,400 / 310 |
+| DRC, LVS, router violations | clean | clean | clean | clean | clean |
 | placed cells | estimate about 31,000 | 61,757 | 61,757 | 61,757 | 61,757 |
-| cells added, moved, resized, removed against its start | 0 | - | not finished | not finished | not finished |
+| cells added, moved, resized, removed against its start | 0 | - | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
 | spares used / nets rerouted | - | - | 29 / 70 | 96 / 312 | 32 / 83 (against eco2's layout) |
-| mutants, all / control | >= 85% / >= 70% | 96.7% / 80.0% | not finished | not finished | not finished |
-| coverage, lines / branches | >= 90% | 98.1% / 91.7% | not finished | not finished | not finished |
+| mutants, all / control | >= 85% / >= 70% | 96.7% / 80.0% | 96.7% / 85.0% | 96.7% / 80.0% | 96.7% / 80.0% |
+| coverage, lines / branches | >= 90% | 98.1% / 91.7% | 98.1% / 91.7% | 98.1% / 91.7% | 98.1% / 91.7% |
 
-The base gives **SIGNOFF PASS** at 42abae6 (run queues-1), with its project checks passing. The revisions' sign-off runs (queues-eco1, queues-eco2, queues-eco3) had not finished when this was written; a column that reads 'not finished' has no verdict. The head is not a release, and `signoff run --release` was not run.
+All four levels give **SIGNOFF PASS** at 42abae6, and the project's checks run beside them pass, but the head is not a release: the revisions were judged by `make REVISION=ecoN signoff-revision` after the revision lanes of the `make signoff` run were stopped, the seed regression ran only in part (see Open), and `signoff run --release` was not run.
 
 ## Open
 
