@@ -65,6 +65,7 @@ All four levels give **SIGNOFF PASS** at 42abae6, and the project's checks run b
 * A mailbox window can be reported sent across an upstream header jump within the tied frame, carried under different counters on the two rings (MB-2, `doc/design_review.rst`).
 * The equalizer's mutant 16 (issued_2 without its reset) changes loc_out_data while loc_out_valid is low, so its proof compares that output only with valid high (`runs/formal.rst`).
 * `signoff/pending` lists two project checks that do not pass: `make equal-outputs`, whose 48 runs differ from release 1.3's as the repairs require (not run again since the port repairs), and the seed regression, which was not run in full.
+* CI last ran in full at 42abae6 (run ci-queues-2, 16 of 16 passed, `runs/ci_time.rst`); the later commits change the bench's transmit port monitor, add the proof `equalizer_queue` to the proofs that CI runs (its five tasks passed by hand in 108 s) and change documents, and no CI run of them was completed here.
 * The seed regression ran 501 of its 1,440 simulations on the bench of 50ee657, all passing, and one more passed when run again alone; the rest were not run (`runs/stream_queues_window_group.rst`).
 * The eco stage's outcome moves with every change of the base's placement; a change of the base must be followed by all three revisions again (`runs/eco_new_base.rst`).
 * The base holds 61,757 placed cells against the estimate of about 31,000 (`runs/cell_budget.rst`, `runs/spare_lattice.rst`).
