@@ -500,6 +500,7 @@ Both rings therefore carry the message in the same frame.
 STATUS bit 8 stays set until both transmitters have sent the codeword group that holds the window's last word in that frame, and IRQ_STATUS bit 2 is then set.
 A transmitter misses the message when, before it has sent that group, it starts a frame whose counter is neither the tied counter, one of the two before it nor the one after it.
 That happens when it cuts the tied frame short ahead of the end of that group, when its counter jumps past the tied counter or back by more than two, and when the two transmitters' counters differ by two or more at the arm, as when a ring comes up on a counter of its own.
+The frame that follows a tied frame sent whole makes no miss, although it starts 14 cycles before that frame's last word leaves.
 A missed message is dropped once neither transmitter can still be sending the window, which clears STATUS bit 8 without setting IRQ_STATUS bit 2, so a dropped message may have been carried by one ring.
 Unless a counter repeats or steps back while it is armed, STATUS bit 8 clears within four frames of the arm.
 While a message is armed, writes to the transmit mailbox and further arm requests are ignored.

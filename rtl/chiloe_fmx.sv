@@ -190,9 +190,11 @@ module chiloe_fmx
   logic [3:0]  tx_a_mbx_index;
   logic [31:0] tx_a_mbx_data;
   logic        tx_a_mbx_sent;
+  logic        tx_a_mbx_sending;
   logic [3:0]  tx_b_mbx_index;
   logic [31:0] tx_b_mbx_data;
   logic        tx_b_mbx_sent;
+  logic        tx_b_mbx_sending;
   logic        offset_write;
   logic [11:0] offset_write_data;
   logic [11:0] tx_a_offset;
@@ -235,6 +237,7 @@ module chiloe_fmx
     .mbx_index(tx_a_mbx_index),
     .mbx_data(tx_a_mbx_data),
     .mbx_sent(tx_a_mbx_sent),
+    .mbx_sending(tx_a_mbx_sending),
     .tx_data(ring_a_tx_data)
   );
 
@@ -275,6 +278,7 @@ module chiloe_fmx
     .mbx_index(tx_b_mbx_index),
     .mbx_data(tx_b_mbx_data),
     .mbx_sent(tx_b_mbx_sent),
+    .mbx_sending(tx_b_mbx_sending),
     .tx_data(ring_b_tx_data)
   );
 
@@ -456,9 +460,11 @@ module chiloe_fmx
     .tx_a_mbx_index(tx_a_mbx_index),
     .tx_a_mbx_data(tx_a_mbx_data),
     .tx_a_mbx_sent(tx_a_mbx_sent),
+    .tx_a_mbx_sending(tx_a_mbx_sending),
     .tx_b_mbx_index(tx_b_mbx_index),
     .tx_b_mbx_data(tx_b_mbx_data),
     .tx_b_mbx_sent(tx_b_mbx_sent),
+    .tx_b_mbx_sending(tx_b_mbx_sending),
     .host_table_write(host_table_write),
     .host_table_read(host_table_read),
     .host_table_address(host_table_address),

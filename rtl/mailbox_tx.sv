@@ -21,9 +21,11 @@ module mailbox_tx (
   input  logic [3:0]  tx_a_index,
   output logic [31:0] tx_a_data,
   input  logic        tx_a_sent,
+  input  logic        tx_a_sending,
   input  logic [3:0]  tx_b_index,
   output logic [31:0] tx_b_data,
-  input  logic        tx_b_sent
+  input  logic        tx_b_sent,
+  input  logic        tx_b_sending
 );
 
   logic [31:0] words [16];
@@ -71,17 +73,18 @@ module mailbox_tx (
   assign later_frame = frame_difference[15] ? tx_b_frame : tx_a_frame;
 
   // A transmitter still to send the message runs on the armed counter or one of the two before it,
-  // or on the next one for the few cycles by which its pulse trails that frame's start. Any other
-  // counter means that it cut the armed frame short, passed it or runs too far from the other
-  // transmitter, and the message is dropped once neither transmitter can still be sending it.
+  // or on the next one, or has the window's group on its way to the port under whatever counter
+  // followed. Any other counter means that it cut the armed frame short, passed it or runs too far
+  // from the other transmitter, and the message is dropped once neither transmitter can still be
+  // sending it.
   assign pending_a = !(sent_a || tx_a_sent);
   assign pending_b = !(sent_b || tx_b_sent);
   assign distance_a = frame - tx_a_frame;
   assign distance_b = frame - tx_b_frame;
   assign missed = (pending_a && (distance_a > 16'd2) && (distance_a != 16'hFFFF))
                || (pending_b && (distance_b > 16'd2) && (distance_b != 16'hFFFF));
-  assign sending = (pending_a && ((distance_a == 16'd0) || (distance_a == 16'hFFFF)))
-                || (pending_b && ((distance_b == 16'd0) || (distance_b == 16'hFFFF)));
+  assign sending = (pending_a && (tx_a_sending || (distance_a == 16'd0) || (distance_a == 16'hFFFF)))
+                || (pending_b && (tx_b_sending || (distance_b == 16'd0) || (distance_b == 16'hFFFF)));
 
   // The gates below also open while rst_n is low, so that a reset held from time zero, which has no
   // falling edge, still clears their flops in a two-state simulation.

@@ -61,9 +61,11 @@ module register_file (
   input  logic [3:0]  tx_a_mbx_index,
   output logic [31:0] tx_a_mbx_data,
   input  logic        tx_a_mbx_sent,
+  input  logic        tx_a_mbx_sending,
   input  logic [3:0]  tx_b_mbx_index,
   output logic [31:0] tx_b_mbx_data,
   input  logic        tx_b_mbx_sent,
+  input  logic        tx_b_mbx_sending,
 
   // slot table host port
   output logic        host_table_write,
@@ -314,9 +316,11 @@ module register_file (
     .tx_a_index(tx_a_mbx_index),
     .tx_a_data(tx_a_mbx_data),
     .tx_a_sent(tx_a_mbx_sent),
+    .tx_a_sending(tx_a_mbx_sending),
     .tx_b_index(tx_b_mbx_index),
     .tx_b_data(tx_b_mbx_data),
-    .tx_b_sent(tx_b_mbx_sent)
+    .tx_b_sent(tx_b_mbx_sent),
+    .tx_b_sending(tx_b_mbx_sending)
   );
 
   mailbox_rx u_rx_mailbox (

@@ -37,6 +37,7 @@ module ring_tx
   output logic [3:0]  mbx_index,
   input  logic [31:0] mbx_data,
   output logic        mbx_sent,
+  output logic        mbx_sending,
   output logic [31:0] tx_data
 );
 
@@ -548,6 +549,10 @@ module ring_tx
   assign select_group_end = (select_offset == 8'(GROUP_WORDS - 1));
   assign select_cut = cor_start || start_delay[READ_LEAD-1];
   assign mbx_sent_next = mbx_armed && mbx_group_open && select_group_end;
+
+  // The next frame starts at the read stage while the last group is still on its way to the port,
+  // so the mailbox judges the counter only once this window has left or been cut.
+  assign mbx_sending = (|sent_lead) || mbx_group_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -47,6 +47,7 @@ module mailbox_tx_tb;
   logic [3:0]  mbx_index [2];
   logic [31:0] mbx_data [2];
   logic        tx_sent [2];
+  logic        tx_sending [2];
   logic [31:0] tx_data [2];
 
   // mailbox registers
@@ -99,6 +100,7 @@ module mailbox_tx_tb;
       .mbx_index(mbx_index[r]),
       .mbx_data(mbx_data[r]),
       .mbx_sent(tx_sent[r]),
+      .mbx_sending(tx_sending[r]),
       .tx_data(tx_data[r])
     );
   end
@@ -122,9 +124,11 @@ module mailbox_tx_tb;
     .tx_a_index(mbx_index[0]),
     .tx_a_data(mbx_data[0]),
     .tx_a_sent(tx_sent[0]),
+    .tx_a_sending(tx_sending[0]),
     .tx_b_index(mbx_index[1]),
     .tx_b_data(mbx_data[1]),
-    .tx_b_sent(tx_sent[1])
+    .tx_b_sent(tx_sent[1]),
+    .tx_b_sending(tx_sending[1])
   );
 
   // Frame n of ring r starts at ring_phase[r] + 2,400 (n - ring_base[r]) and is used between

@@ -87,8 +87,10 @@ module register_file_tb;
   logic [8:0]  local_underrun_words = 9'd0;
   logic [3:0]  tx_a_mbx_index = 4'd0;
   logic        tx_a_mbx_sent = 1'b0;
+  logic        tx_a_mbx_sending = 1'b0;
   logic [3:0]  tx_b_mbx_index = 4'd0;
   logic        tx_b_mbx_sent = 1'b0;
+  logic        tx_b_mbx_sending = 1'b0;
 
   // outputs
   logic        offset_write;
@@ -205,9 +207,11 @@ module register_file_tb;
     .tx_a_mbx_index(tx_a_mbx_index),
     .tx_a_mbx_data(tx_a_mbx_data),
     .tx_a_mbx_sent(tx_a_mbx_sent),
+    .tx_a_mbx_sending(tx_a_mbx_sending),
     .tx_b_mbx_index(tx_b_mbx_index),
     .tx_b_mbx_data(tx_b_mbx_data),
     .tx_b_mbx_sent(tx_b_mbx_sent),
+    .tx_b_mbx_sending(tx_b_mbx_sending),
     .host_table_write(host_table_write),
     .host_table_read(host_table_read),
     .host_table_address(host_table_address),

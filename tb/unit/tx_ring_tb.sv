@@ -57,6 +57,7 @@ module tx_ring_tb;
   logic [3:0]  mbx_index [2];
   logic [31:0] mbx_data [2];
   logic        mbx_sent [2];
+  logic        mbx_sending [2];
   logic [31:0] tx_data [2];
 
   ring_tx #(.OFFSET_NEGATE(1'b0)) u_tx_a (
@@ -94,6 +95,7 @@ module tx_ring_tb;
     .mbx_index(mbx_index[0]),
     .mbx_data(mbx_data[0]),
     .mbx_sent(mbx_sent[0]),
+    .mbx_sending(mbx_sending[0]),
     .tx_data(tx_data[0])
   );
 
@@ -132,6 +134,7 @@ module tx_ring_tb;
     .mbx_index(mbx_index[1]),
     .mbx_data(mbx_data[1]),
     .mbx_sent(mbx_sent[1]),
+    .mbx_sending(mbx_sending[1]),
     .tx_data(tx_data[1])
   );
 
@@ -229,9 +232,11 @@ module tx_ring_tb;
     .tx_a_index(mbx_index[0]),
     .tx_a_data(mbx_data[0]),
     .tx_a_sent(mbx_sent[0]),
+    .tx_a_sending(mbx_sending[0]),
     .tx_b_index(mbx_index[1]),
     .tx_b_data(mbx_data[1]),
-    .tx_b_sent(mbx_sent[1])
+    .tx_b_sent(mbx_sent[1]),
+    .tx_b_sending(mbx_sending[1])
   );
 
   // Behavioural receive streams: frame n of ring r starts at ring_phase[r] + 2,400 (n - ring_base[r]),

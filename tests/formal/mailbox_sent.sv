@@ -38,12 +38,14 @@ module mailbox_sent_check #(
   logic [3:0]  a_mbx_index;
   logic [31:0] a_mbx_data;
   logic        a_mbx_sent;
+  logic        a_mbx_sending;
   logic        b_forwarding;
   logic        b_frame_start;
   logic [15:0] b_tx_frame;
   logic [3:0]  b_mbx_index;
   logic [31:0] b_mbx_data;
   logic        b_mbx_sent;
+  logic        b_mbx_sending;
   logic        mbx_armed;
   logic [15:0] mbx_frame;
   logic        mbx_sent;
@@ -85,6 +87,7 @@ module mailbox_sent_check #(
     .mbx_index(a_mbx_index),
     .mbx_data(a_mbx_data),
     .mbx_sent(a_mbx_sent),
+    .mbx_sending(a_mbx_sending),
     .tx_data()
   );
 
@@ -124,6 +127,7 @@ module mailbox_sent_check #(
     .mbx_index(b_mbx_index),
     .mbx_data(b_mbx_data),
     .mbx_sent(b_mbx_sent),
+    .mbx_sending(b_mbx_sending),
     .tx_data()
   );
 
@@ -146,9 +150,11 @@ module mailbox_sent_check #(
     .tx_a_index(a_mbx_index),
     .tx_a_data(a_mbx_data),
     .tx_a_sent(a_mbx_sent),
+    .tx_a_sending(a_mbx_sending),
     .tx_b_index(b_mbx_index),
     .tx_b_data(b_mbx_data),
-    .tx_b_sent(b_mbx_sent)
+    .tx_b_sent(b_mbx_sent),
+    .tx_b_sending(b_mbx_sending)
   );
 
   // The mutant's sent stage, with mbx_sent_next stuck at 0 in mbx_done. Everything else in
@@ -162,11 +168,13 @@ module mailbox_sent_check #(
   logic mutant_group_open;
   logic mutant_sent;
   logic mutant_done;
+  logic mutant_sending;
 
   assign mutant_request = MUTANT_B ? (u_tx_b.sent_lead[0] && u_tx_b.payload_area) : (u_tx_a.sent_lead[0] && u_tx_a.payload_area);
   assign mutant_group_end = MUTANT_B ? u_tx_b.select_group_end : u_tx_a.select_group_end;
   assign mutant_cut = MUTANT_B ? u_tx_b.select_cut : u_tx_a.select_cut;
   assign mutant_window_end = mutant_armed && !mutant_done && mutant_request;
+  assign mutant_sending = (MUTANT_B ? (|u_tx_b.sent_lead) : (|u_tx_a.sent_lead)) || mutant_group_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,9 +210,11 @@ module mailbox_sent_check #(
     .tx_a_index(a_mbx_index),
     .tx_a_data(),
     .tx_a_sent(MUTANT_B ? a_mbx_sent : mutant_sent),
+    .tx_a_sending(MUTANT_B ? a_mbx_sending : mutant_sending),
     .tx_b_index(b_mbx_index),
     .tx_b_data(),
-    .tx_b_sent(MUTANT_B ? mutant_sent : b_mbx_sent)
+    .tx_b_sent(MUTANT_B ? mutant_sent : b_mbx_sent),
+    .tx_b_sending(MUTANT_B ? mutant_sending : b_mbx_sending)
   );
 
   logic first = 1'b1;

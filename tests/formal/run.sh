@@ -12,6 +12,7 @@ grep -qF "assign mbx_window_end = mbx_armed && !mbx_done && sent_lead[0] && payl
 grep -qF "assign mbx_sent_next = mbx_armed && mbx_group_open && select_group_end;" rtl/ring_tx.sv
 grep -qF "mbx_group_open <= mbx_armed && !select_group_end && !select_cut && (mbx_group_open || mbx_window_end);" rtl/ring_tx.sv
 grep -qF "mbx_done <= mbx_armed && (mbx_done || mbx_sent_next);" rtl/ring_tx.sv
+grep -qF "assign mbx_sending = (|sent_lead) || mbx_group_open;" rtl/ring_tx.sv
 
 # the local read proof edits these lines of local_in.sv into its mutant
 grep -qxF "module local_in (" rtl/local_in.sv

@@ -62,6 +62,7 @@ module select_wrap_check #(
     .mbx_index(),
     .mbx_data(mbx_data),
     .mbx_sent(),
+    .mbx_sending(),
     .tx_data()
   );
 
