@@ -235,10 +235,12 @@ endif
 SEEDS ?= 1-30
 SEED_JOBS ?= 12
 SEEDS_DIR := build/seeds
+# port_cases alone took close to 900 s on one thread beside the sign-off runs
+SEED_TIMEOUT ?= 1800
 
 SEED_REGRESSION = $(PYTHON) scripts/seed_regression.py --bench $(DESIGN)=design.json \
   $(foreach revision,$(REVISIONS),--bench $(revision)=build/$(revision)/src/design.json) \
-  --seeds $(SEEDS) --out $(SEEDS_DIR) --stamp $(SEEDS_DIR)/passed.sha --run '$(SEED_SIM_RUN)'
+  --seeds $(SEEDS) --out $(SEEDS_DIR) --stamp $(SEEDS_DIR)/passed.sha --timeout $(SEED_TIMEOUT) --run '$(SEED_SIM_RUN)'
 
 seed-regression:
 	for revision in $(REVISIONS); do \

@@ -33,8 +33,9 @@
   logic [31:0] transmit_add [2][TRANSMIT_KEPT][TRANSMIT_CHANNELS];
   bit transmit_long_reported [2];
 
-  // forwarded headers that the flywheel has not loaded
+  // forwarded headers that the flywheel has not loaded, and how far they lead the flywheel's counter
   int transmit_unloaded [2][2];
+  int transmit_unloaded_step [2];
 
   int transmit_shorts [2];
   int transmit_short_length [2][TRANSMIT_SHORTS];
@@ -65,6 +66,7 @@
       transmit_long_reported[ring] = 1'b0;
       transmit_unloaded[ring][0] = -1;
       transmit_unloaded[ring][1] = -1;
+      transmit_unloaded_step[ring] = 0;
     end
     transmit_offset_check = 1'b0;
     transmit_ready_check = 1'b0;
@@ -84,6 +86,13 @@
 
   function automatic bit transmit_loaded(input int ring, input logic [15:0] counter);
     return transmit_unloaded[ring][0] != int'(counter) && transmit_unloaded[ring][1] != int'(counter);
+  endfunction
+
+  // The counter a frame goes under in the transmitter, which ties a message: a forwarded header
+  // that the flywheel has not loaded leads it by the upstream's change.
+  function automatic logic [15:0] transmit_flywheel(input int ring, input int k);
+    if (transmit_loaded(ring, transmit_counter[ring][k])) return transmit_counter[ring][k];
+    return transmit_counter[ring][k] - 16'(transmit_unloaded_step[ring]);
   endfunction
 
   // one counter on both rings, started within 2,000 cycles
@@ -497,7 +506,7 @@
            && transmit_words_sent(ring, k) >= message_group_end();
   endfunction
 
-  // first counter carried whole on both rings since the arm
+  // first counter carried whole on both rings since the arm, by the transmitters' counters
   function automatic int message_common();
     int j;
     for (int back = TRANSMIT_KEPT - 1; back >= 0; back--) begin
@@ -505,7 +514,7 @@
       j = transmit_slot(RING_A, back);
       if (!message_whole(RING_A, j)) continue;
       for (int k = 0; k < TRANSMIT_KEPT && k < transmit_frames[RING_B]; k++) begin
-        if (message_whole(RING_B, k) && transmit_counter[RING_B][k] == transmit_counter[RING_A][j]) return int'(transmit_counter[RING_A][j]);
+        if (message_whole(RING_B, k) && transmit_flywheel(RING_B, k) == transmit_flywheel(RING_A, j)) return int'(transmit_flywheel(RING_A, j));
       end
     end
     return -1;
@@ -760,6 +769,175 @@
       else require(message_common() < 0, {name, ": message left whole by ring A alone"});
       $display("mailbox cut: %s, IRQ_STATUS bit 2 %0d", name, sent);
     end
+    message_any_frame = 1'b0;
+  endtask
+
+  // A window across an upstream counter change. One ring's upstream moves on a whole number of
+  // frames at the same phase: the first frame after the change has a header that disagrees with the
+  // flywheel, the second agrees with it and loads it, so the frame after that one has the changed
+  // counter on every transmitter that follows the ring. The message is armed while both transmitters
+  // send the first of the two and is tied to the second, which both send whole. The frame after the
+  // tied one starts 14 cycles before the tied frame's last word leaves, and that start is no miss,
+  // so a window in the last codeword group (control words 24 to 255) is sent as one in group 8 is.
+
+  // counter of the frame that a ring started after its frame with the given counter, since the arm
+  function automatic int message_next_counter(input int ring, input logic [15:0] counter);
+    int k;
+    for (int back = TRANSMIT_KEPT - 1; back >= 1; back--) begin
+      if (back >= transmit_frames[ring]) continue;
+      k = transmit_slot(ring, back);
+      if (transmit_start[ring][k] >= message_armed_at && transmit_counter[ring][k] == counter) begin
+        return int'(transmit_counter[ring][transmit_slot(ring, back - 1)]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // A forward change of 2 to 61,000 frames. The bench keeps a ring's received frames in 16 slots by
+  // frame number, so a change that would put the next frame in the slot of the one still forwarded
+  // is moved on by one.
+  function automatic int message_last_jump();
+    int jump;
+    jump = random_range(2, 61000);
+    if ((jump + 1) % HISTORY == 0) jump++;
+    return jump;
+  endfunction
+
+  // Ring `ring` changes counter by `jump` frames. The other transmitter either follows that ring
+  // idle (follows) or forwards its own ring, which keeps the counter.
+  task automatic message_last_case(input string name, input int ring, input int jump, input int base, input int length, input bit follows);
+    logic [15:0] frame;
+    logic [15:0] tied;
+    logic [15:0] carried [2];
+    logic [15:0] next [2];
+    longint deadline;
+    bit sent;
+    int other;
+    int first;
+    int k;
+    int j;
+    int words;
+    int hits;
+    int after;
+    other = 1 - ring;
+    message_window(base, length);
+    transmit_counter_jump(ring, jump, first);
+    transmit_unloaded[ring][0] = int'(counter_of(first));
+    transmit_unloaded[ring][1] = int'(counter_of(first + 1));
+    transmit_unloaded_step[ring] = jump;
+
+    // the tied frame at the ports: the changed ring's header and the transmitters' counter
+    tied = counter_of(first - jump + 1);
+    carried[ring] = counter_of(first + 1);
+    carried[other] = tied;
+    next[ring] = counter_of(first + 2);
+    next[other] = follows ? counter_of(first + 2) : tied + 16'd1;
+
+    // armed while both send the frame before the tied one
+    deadline = cycle + 2 * FRAME_WORDS;
+    forever begin
+      k = transmit_current(ring);
+      j = transmit_current(other);
+      if (k >= 0 && j >= 0 && transmit_counter[ring][k] == counter_of(first) && transmit_counter[other][j] == tied - 16'd1) break;
+      if (cycle >= deadline) begin
+        mismatch($sformatf("%s: ring %s never sent header %04h while ring %s sent frame %04h", name, ring_name(ring), counter_of(first), ring_name(other), tied - 16'd1));
+        return;
+      end
+      @(posedge clk_line);
+    end
+    message_arm(frame);
+    if (frame != tied) mismatch($sformatf("%s: MBX_FRAME %04h after an arm in frame %04h", name, frame, tied - 16'd1));
+
+    // the ports are judged once both rings have started the frame after the tied one
+    message_resolved(name, sent);
+    deadline = cycle + 4 * FRAME_WORDS;
+    while ((message_next_counter(RING_A, carried[RING_A]) < 0 || message_next_counter(RING_B, carried[RING_B]) < 0) && cycle < deadline) begin
+      @(posedge clk_line);
+    end
+    for (int r = 0; r < 2; r++) begin
+      words = message_frame_length(r, carried[r]);
+      hits = message_frame_hits(r, carried[r]);
+      after = message_next_counter(r, carried[r]);
+      require(words == FRAME_WORDS && hits == length,
+              $sformatf("%s: ring %s sent the tied frame %04h whole with the window (%0d words, %0d of %0d window words)",
+                        name, ring_name(r), carried[r], words, hits, length));
+      require(after == int'(next[r]), $sformatf("%s: ring %s followed frame %04h with %04h (seen %0d)", name, ring_name(r), carried[r], next[r], after));
+    end
+    require(sent && message_common() == int'(tied), $sformatf("%s: message reported sent on both rings in the tied frame %04h", name, tied));
+    $display("mailbox last: %s, tied frame %04h, IRQ_STATUS bit 2 %0d", name, tied, sent);
+  endtask
+
+  // Pairs of a window in the last group and one in group 8, as the changed ring's transmitter
+  // forwards and the other follows it idle later, B 846 cycles after A and A 100 to 1,100 cycles
+  // after B, and windows in the last group with both rings forwarding, ring B 100 to 1,000 cycles
+  // behind ring A, where the earlier or the later ring changes its counter. Any forward change
+  // leaves the next frame's counter two or more past the tied one. The bench's local input window
+  // follows the headers at the ports, while the flywheel, which selects the half, has not loaded
+  // them, so a header one off the other transmitter's counter must have the flywheel's parity: the
+  // changes are of 2 frames or more, and the one that ring B undoes is even.
+  task automatic run_mbxlast();
+    int skew;
+    int delay;
+    int jump;
+    int low;
+    int first;
+    skew = random_range(100, 1000);
+    delay = 846;
+    power_up(skew, 16'hB300);
+    ring_cut(RING_B, MODE_ZERO);
+    transmit_begin();
+    message_any_frame = 1'b1;
+    transmit_wait_kind(RING_A, 1'b0, 8);
+    transmit_offset_write(-delay);
+
+    // ring A forwarding, transmitter B idle after it
+    jump = message_last_jump();
+    message_last_case($sformatf("a: A forwarding +%0d frames, B idle %0d later, window 14 from 157 (last group)", jump, delay),
+                      RING_A, jump, 157, 14, 1'b1);
+    jump = message_last_jump();
+    low = random_range(0, 8);
+    message_last_case($sformatf("b: A forwarding +%0d frames, B idle %0d later, window 16 from %0d (group 8)", jump, delay, low),
+                      RING_A, jump, low, 16, 1'b1);
+    jump = message_last_jump();
+    message_last_case($sformatf("c: A forwarding +%0d frames, B idle %0d later, window 16 from 240 (last group, to word 255)", jump, delay),
+                      RING_A, jump, 240, 16, 1'b1);
+
+    // Both rings forwarding, transmitter B later by the skew. Ring A's changes are made on ring B's
+    // upstream too while it is down, at the same phase, so that it comes up on ring A's counter.
+    transmit_offset_check = 1'b0;
+    do @(negedge clk_line); while (current_word(RING_B) != FRAME_WORDS - 1);
+    ring_shift[RING_B] = ring_shift[RING_A] - longint'(skew);
+    ring_restore(RING_B, 1'b0);
+    transmit_wait_kind(RING_B, 1'b0, 10);
+    wait_frames(1);
+    jump = 2 * random_range(1, 30500);
+    message_last_case($sformatf("f: both forwarding, earlier A +%0d frames, %0d cycles before B, window 14 from 157 (last group)", jump, skew),
+                      RING_A, jump, 157, 14, 1'b0);
+
+    // Ring B catches up without a message, and then changes on its own. Ring A's counter comes one
+    // past ring B's unloaded headers, and the change is even, so that each of them selects the half
+    // of the local input buffer that ring B's flywheel does.
+    transmit_counter_jump(RING_B, jump, first);
+    transmit_unloaded[RING_B][0] = int'(counter_of(first));
+    transmit_unloaded[RING_B][1] = int'(counter_of(first + 1));
+    transmit_unloaded_step[RING_B] = jump;
+    wait_frames(3);
+    jump = message_last_jump();
+    message_last_case($sformatf("e: both forwarding, later B +%0d frames, %0d cycles after A, window 14 from 157 (last group)", jump, skew),
+                      RING_B, jump, 157, 14, 1'b0);
+
+    // ring B forwarding, transmitter A idle after it
+    offset_known = 1'b0;
+    transmit_ring_dead(RING_A);
+    delay = random_range(100, 1100);
+    transmit_offset_write(delay);
+    jump = message_last_jump();
+    message_last_case($sformatf("d: B forwarding +%0d frames, A idle %0d later, window 14 from 157 (last group)", jump, delay),
+                      RING_B, jump, 157, 14, 1'b1);
+    jump = message_last_jump();
+    low = random_range(0, 8);
+    message_last_case($sformatf("d8: B forwarding +%0d frames, A idle %0d later, window 16 from %0d (group 8)", jump, delay, low),
+                      RING_B, jump, low, 16, 1'b1);
     message_any_frame = 1'b0;
   endtask
 
