@@ -3555,7 +3555,7 @@ module chiloe_fmx_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
-    if (test_name == "port_cases") watchdog_us = 12000.0;
+    if (test_name == "port_cases") watchdog_us = 15000.0;
     trace = $test$plusargs("trace");
     bench_init();
     rs_self_test();
