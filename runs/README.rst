@@ -413,3 +413,11 @@ Area is the cell area including the SRAM macros.
      - not read
      - 0 (sign-off drc)
      - 2,815,335 (1,123,025 of cells)
+   * - `mailbox_last_group <mailbox_last_group.rst>`_ (lastgroup-1 at 60fbf4c)
+     - mailbox window in the last codeword group mended, one new layout and the revisions remade on it; one make signoff with --record: SIGNOFF PASS on every level (30, 31, 31 and 31 passed)
+     - +0.203 (slow, func, every level)
+     - 0.000
+     - +0.093 (fast, base)
+     - not read
+     - 0 (sign-off drc)
+     - 2,803,392 (1,111,082 of cells)
