@@ -32,13 +32,13 @@ Power
 The supply pins are the vertical TopMetal1 straps of VDD and VSS; VDDARRAY of the SRAMs joins VDD inside the block.
 The block draws nothing on TopMetal2, so the chip's TopMetal2 grid may run over it.
 The chip must connect its grid to every TopMetal1 strap of the block at least every 200 um along the strap (TopVia2 arrays on the crossings), 272 feed points on VDD and 262 on VSS, as signoff/power_sources.toml lists them.
-The block's static drop, at most 0.14% of 1.20 V on either rail at the typical corner at 73.96 mW on the workload (run queues-1), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
+The block's static drop, at most 0.14% of 1.20 V on either rail at the typical corner at 73.28 mW on the workload (run lastgroup-1), rests on those feeds; with sparser feeds it grows, and the chip's own drop adds to it.
 
 Clocks and resets
 -----------------
 
 clk_line (8.68 ns) and pclk (20 ns) are asynchronous to each other and enter at the south center and on the east edge.
-The block's trees are built and frozen; the chip sees clk_line with 2.726 ns of insertion delay at the slow corner and 1.310 ns at the fast corner in the base, on the flow's extraction per corner (run queues-1, ``make clock-targets``).
+The block's trees are built and frozen; the chip sees clk_line with 2.479 ns of insertion delay at the slow corner and 1.164 ns at the fast corner in the base, on the flow's extraction per corner (run lastgroup-1, ``make clock-targets``).
 The port budgets of the ring, local and APB interfaces count from the mean clock arrival at the port registers, so the chip balances its clock to the block's clock pin plus that insertion.
 rst_line_n and presetn are asserted asynchronously and must be held low for at least 100 ns.
 
